@@ -1,10 +1,10 @@
 package mro_pkg;
 
-  // queue sizing; a bench build may set MRO_OQ_DEPTH to test a shallower queue
+  // queue sizing; a bench build may set MRO_OQ_DEPTH to test another depth
 `ifdef MRO_OQ_DEPTH
   localparam int OQ_DEPTH = `MRO_OQ_DEPTH;
 `else
-  localparam int OQ_DEPTH = 128;
+  localparam int OQ_DEPTH = 64;
 `endif
   localparam int SLOT_W = 7;
   localparam int PTR_W = SLOT_W + 1;

@@ -1,0 +1,76 @@
+{
+  "top": "kratie_mro",
+  "files": [
+    "rtl/common/mro_pkg.sv",
+    "rtl/common/mro_async_fifo.sv",
+    "rtl/common/mro_bit_sync.sv",
+    "rtl/common/mro_clock_gate.sv",
+    "rtl/common/mro_reset_sync.sv",
+    "rtl/common/mro_sram_128x64.sv",
+    "rtl/part/mro_part.sv",
+    "rtl/part/mro_part_arbiter.sv",
+    "rtl/part/mro_part_head.sv",
+    "rtl/part/mro_part_refill.sv",
+    "rtl/part/mro_part_scoreboard.sv",
+    "rtl/top/kratie_mro.sv",
+    "rtl/top/mro_completion_input.sv",
+    "rtl/top/mro_config_regs.sv",
+    "rtl/top/mro_count_bank.sv",
+    "rtl/top/mro_decrement_crossbar.sv",
+    "rtl/top/mro_delay.sv",
+    "rtl/top/mro_enqueue_steer.sv",
+    "rtl/top/mro_error_collect.sv",
+    "rtl/top/mro_error_counter.sv",
+    "rtl/top/mro_free_return_lane.sv",
+    "rtl/top/mro_pipe_reg.sv",
+    "rtl/top/mro_release_lane.sv",
+    "rtl/top/mro_release_notice.sv",
+    "rtl/top/mro_skid_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_bm",
+      "period_ns": 1.333,
+      "target_ns": 1.333
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_bm_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kratie_mro/config.mk",
+    "sdc": [
+      "constraints/kratie_mro_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
