@@ -1,0 +1,204 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS := 6
+
+include tools/tools.mk
+
+.PHONY: all model synth-part synth-top equiv-part floorplan-part place-part views-part early-part \
+	floorplan-top place-top early-top FORCE
+
+all: place-part
+
+model:
+	$(MAKE) -C model
+
+# libraries
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIBERTY := $(LIBRARY_DIR)/fakeregfile_128x64.lib
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Slow corner, RVT and LVT. The register file comes last because the first file sets the units.
+SLOW_LIBERTY := $(foreach vt,RVT LVT,\
+	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(SRAM_LIBERTY)
+
+FAST_LIBERTY := $(foreach vt,RVT LVT,\
+	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+	$(SRAM_LIBERTY)
+
+TYPICAL_LIBERTY := $(foreach vt,RVT LVT,\
+	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+	$(SRAM_LIBERTY)
+
+# Flops are held to DFFHQN, whose SDFH twin keeps the same QN output for the scan swap.
+# The top also needs DFFASRHQN for the asynchronous assert of its reset synchronizers.
+KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+PART_DONT_USE := $(KIT_DONT_USE) DFFASRHQN*
+TOP_DONT_USE := $(KIT_DONT_USE)
+
+# The stock flow bars SDF* and ICG*; the swapped scan flops must stay sizeable.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+PART_RTL := $(call json_files,designs/mro_part.json)
+TOP_RTL := $(call json_files,design.json)
+ifeq ($(strip $(TOP_RTL)),)
+TOP_RTL := rtl/common/mro_pkg.sv $(filter-out rtl/common/mro_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+endif
+
+# content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage that depends
+# on it reruns on new content and never on a new date alone.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+PART_SYNTH := $(BUILD)/synth/mro_part
+TOP_SYNTH := $(BUILD)/synth/kratie_mro
+
+$(PART_SYNTH)/inputs.sum: FORCE
+	$(call content_sum,$(PART_RTL) constraints/mro_part_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(PART_DONT_USE) $(notdir $(SLOW_LIBERTY)))
+
+$(PART_SYNTH)/synth.v: $(PART_SYNTH)/inputs.sum
+	$(call synthesize,mro_part,$(PART_RTL),constraints/mro_part_func.sdc,,$(PART_DONT_USE),$(PART_SYNTH))
+
+$(PART_SYNTH)/synth.sum: FORCE | $(PART_SYNTH)/synth.v
+	$(call content_sum,$(PART_SYNTH)/synth.v)
+
+synth-part: $(PART_SYNTH)/synth.sum
+
+$(TOP_SYNTH)/inputs.sum: FORCE
+	$(call content_sum,$(TOP_RTL) constraints/kratie_mro_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_DONT_USE) $(notdir $(SLOW_LIBERTY)))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sum
+	$(call synthesize,kratie_mro,$(TOP_RTL),constraints/kratie_mro_func.sdc,mro_part,$(TOP_DONT_USE),$(TOP_SYNTH))
+
+$(TOP_SYNTH)/synth.sum: FORCE | $(TOP_SYNTH)/synth.v
+	$(call content_sum,$(TOP_SYNTH)/synth.v)
+
+synth-top: $(TOP_SYNTH)/synth.sum
+
+# equivalence
+$(PART_SYNTH)/equivalence/pass: $(PART_SYNTH)/synth.sum
+	$(call prove_equal,$(PART_SYNTH)/equivalence,mro_part,$(PART_SYNTH)/synth.v,$(PART_SYNTH)/stages,clk_core,$(PART_RTL))
+
+equiv-part: $(PART_SYNTH)/equivalence/pass
+
+# layout
+# The stock flow runs in the level's own build folder. Its synthesis step is replaced by
+# copying the synthesized netlist and the constraints into place, and make is told (-o) to
+# take both as current, or it would run its own synthesis. A stage's stamp clears what the
+# flow built after it, because the flow itself judges by dates.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+	-o $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+
+# $(call layout_stages,level,synthesis folder,floorplan inputs,place inputs,views of blocks)
+define layout_stages
+$(BUILD)/$(1)/floorplan.sum: FORCE | $(2)/synth.sum $(5)
+	$$(call content_sum,$(2)/synth.v constraints/$(1)_func.sdc $(3) $(5),$(FLOW_DONT_USE) $(THREADS))
+
+$(BUILD)/$(1)/results/asap7/$(1)/base/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
+	mkdir -p $(BUILD)/$(1)/results/asap7/$(1)/base
+	cp $(2)/synth.v $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+	$$(call FLOW_MAKE,$(1)) floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
+
+$(BUILD)/$(1)/place.sum: FORCE
+	$$(call content_sum,$(4),$(THREADS))
+
+$(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb: $(BUILD)/$(1)/results/asap7/$(1)/base/2_floorplan.odb $(BUILD)/$(1)/place.sum
+	rm -f $(BUILD)/$(1)/results/asap7/$(1)/base/3_*
+	$$(call FLOW_MAKE,$(1)) place > $(BUILD)/$(1)/place.log 2>&1 || { tail -30 $(BUILD)/$(1)/place.log; exit 1; }
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb scripts/report_placed.tcl
+	PLACED_DB=$$< PLACED_DEF=$$@ PLACED_REPORT=$(BUILD)/$(1)/placed_timing.txt \
+	PLACED_SDC=constraints/$(1)_func.sdc \
+	PLACED_LIBERTY_SLOW='$$(SLOW_LIBERTY) $(filter %_slow.lib,$(5))' \
+	PLACED_LIBERTY_FAST='$$(FAST_LIBERTY) $(filter %_fast.lib,$(5))' \
+	$$(ROUTER_RUN) scripts/report_placed.tcl > $(BUILD)/$(1)/placed_report.log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/placed_report.log; exit 1; }
+	@grep -E '^(wns|tns)' $(BUILD)/$(1)/placed_timing.txt
+endef
+
+# partition
+PART_FLOOR_INPUTS := constraints/mro_part_shift.sdc flow/mro_part/config.mk flow/mro_part/pins.tcl \
+	flow/mro_part/floorplan.tcl flow/mro_part/m6_bands.tcl flow/mro_part/scan_swap.tcl \
+	flow/mro_part/macros.tcl flow/mro_part/pdn.tcl
+PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl
+
+$(eval $(call layout_stages,mro_part,$(PART_SYNTH),$(PART_FLOOR_INPUTS),$(PART_PLACE_INPUTS)))
+
+$(BUILD)/mro_part/scan_chains.txt: $(BUILD)/mro_part/placed.def scripts/check_scan_chains.py
+	python3 scripts/check_scan_chains.py $< > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
+
+floorplan-part: $(BUILD)/mro_part/results/asap7/mro_part/base/2_floorplan.odb
+place-part: $(BUILD)/mro_part/placed.def $(BUILD)/mro_part/scan_chains.txt
+
+# partition views for the top
+# Written from the placed partition until it is routed, so the Liberty is an estimate with
+# ideal clocks and placement parasitics.
+PART_VIEWS := $(BUILD)/mro_part/views
+PART_PLACED_DB := $(BUILD)/mro_part/results/asap7/mro_part/base/3_place.odb
+PART_VIEW_FILES := $(PART_VIEWS)/mro_part.lef $(PART_VIEWS)/mro_part_slow.lib \
+	$(PART_VIEWS)/mro_part_typ.lib $(PART_VIEWS)/mro_part_fast.lib
+
+$(PART_VIEWS)/mro_part_slow.lib $(PART_VIEWS)/mro_part.lef &: $(PART_PLACED_DB) flow/mro_part/views.tcl
+	@mkdir -p $(PART_VIEWS)
+	VIEW_DB=$(PART_PLACED_DB) VIEW_SDC=constraints/mro_part_func.sdc VIEW_CORNER=slow \
+	VIEW_LIBERTY='$(SLOW_LIBERTY)' VIEW_LIB=$(PART_VIEWS)/mro_part_slow.lib VIEW_LEF=$(PART_VIEWS)/mro_part.lef \
+	$(ROUTER_RUN) flow/mro_part/views.tcl > $(PART_VIEWS)/slow.log 2>&1 || { tail -20 $(PART_VIEWS)/slow.log; exit 1; }
+
+# $(call part_view,corner,liberty)
+define part_view
+$(PART_VIEWS)/mro_part_$(1).lib: $(PART_PLACED_DB) flow/mro_part/views.tcl
+	@mkdir -p $(PART_VIEWS)
+	VIEW_DB=$(PART_PLACED_DB) VIEW_SDC=constraints/mro_part_func.sdc VIEW_CORNER=$(1) \
+	VIEW_LIBERTY='$(2)' VIEW_LIB=$$@ \
+	$$(ROUTER_RUN) flow/mro_part/views.tcl > $(PART_VIEWS)/$(1).log 2>&1 || { tail -20 $(PART_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call part_view,typ,$(TYPICAL_LIBERTY)))
+$(eval $(call part_view,fast,$(FAST_LIBERTY)))
+
+views-part: $(PART_VIEW_FILES)
+
+# top
+$(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(wildcard flow/kratie_mro/*),$(wildcard flow/kratie_mro/*),$(PART_VIEW_FILES)))
+
+floorplan-top: $(BUILD)/kratie_mro/results/asap7/kratie_mro/base/2_floorplan.odb
+place-top: $(BUILD)/kratie_mro/placed.def
+
+# early sign-off
+# The partition is judged on its placed layout; the top on its placed layout once it has
+# one, else on its netlist.
+early-part: $(BUILD)/mro_part/placed.def
+	signoff run signoff/mro_part.toml --early $<
+
+early-top: $(if $(wildcard $(BUILD)/kratie_mro/placed.def),$(BUILD)/kratie_mro/placed.def,$(TOP_SYNTH)/synth.v)
+	signoff run signoff/kratie_mro.toml --early $<

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M6 over the partitions
+# The abstract leaves its reserved M6 bands open for the top's east-west buses, so the
+# core grid would lay M6 straps into them. A blockage over each partition keeps the straps
+# out while the grid is built, and pdn_done.tcl removes it again.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [masters_of mro_part] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# core grid
+# M5 and M6 straps feed the rails in the strips, the bands and the horizontal channel.
+# The M7 straps and the M8 and M9 mesh run over the whole die and carry the partitions'
+# supply.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+
+# Default via arrays between wide straps break the cut spacing rules from V6 up, so the
+# M6 to M7 and M8 to M9 arrays are given their cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions, from M7 onto their M6 supply pins
+set partition_names [lmap inst [masters_of mro_part] {$inst getName}]
+define_pdn_grid -macro -name partition -instances $partition_names -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# reference-count memories, from M5 onto their M4 straps
+set memory_names [lmap inst [masters_of fakeregfile_128x64] {$inst getName}]
+define_pdn_grid -macro -name memory -instances $memory_names -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
+add_pdn_connect -grid memory -layers {M4 M5}

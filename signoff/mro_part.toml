@@ -1,0 +1,34 @@
+include = "signoff/mro_part.limits.toml"
+design = "designs/mro_part.json"
+
+[files]
+synth = "build/mro_part/results/asap7/mro_part/base/1_2_yosys.v"
+def = "build/mro_part/final.def"
+gds = "build/mro_part/results/asap7/mro_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mro_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mro_part_shift.sdc"]
+
+# boundary budgets: every input is registered at its pin and every output leaves a register,
+# so the top takes 400 ps on each side and the partition keeps 711 ps
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
