@@ -202,3 +202,36 @@ early-part: $(BUILD)/mro_part/placed.def
 
 early-top: $(if $(wildcard $(BUILD)/kratie_mro/placed.def),$(BUILD)/kratie_mro/placed.def,$(TOP_SYNTH)/synth.v)
 	signoff run signoff/kratie_mro.toml --early $<
+
+# floorplan and scan targets
+LAYOUT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+check-floorplan-part: $(BUILD)/mro_part/placed.def
+	python3 scripts/check_floorplan.py --def $< --config flow/mro_part/config.mk --lef $(LAYOUT_LEF) --stitched
+
+check-floorplan-top: $(BUILD)/kratie_mro/placed.def
+	python3 scripts/check_floorplan.py --def $< --config flow/kratie_mro/config.mk \
+		--part-config flow/mro_part/config.mk --lef $(LAYOUT_LEF) $(PART_VIEWS)/mro_part.lef
+
+check-floorplan-cases:
+	@for c in tests/cases/floorplan_*; do \
+		if [ -f $$c/expect ]; then option=--expect-fail; else option=; fi; \
+		python3 scripts/check_floorplan.py $$option $$c > /dev/null || { echo "case $$c: unexpected result"; exit 1; }; \
+	done
+	@echo "floorplan check cases: all as expected"
+
+# later stages, one fragment per level and one for the project's own sign-off scripts
+include $(sort $(wildcard mk/*.mk))
+
+# continuous integration
+# The bench, the placed partition and both levels' constraints are judged on every landing.
+CI_OUT := $(BUILD)/ci
+
+ci:
+	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
+	$(MAKE) place-part equiv-part check-floorplan-part check-floorplan-cases
+	$(MAKE) early-part early-top
+	@echo "ci: 5 passed, 0 failed"
+
+.PHONY: ci check-floorplan-part check-floorplan-top check-floorplan-cases

@@ -62,6 +62,24 @@ module kratie_mro
     .rst_n       (bm_rst_in_core_n)
   );
 
+  // port gating copies
+  // These copies release on the same edge as the main ones but drive only the handshake gates,
+  // so the gates see a short path instead of the end of the reset distribution.
+  logic core_port_rst_n;
+  logic bm_port_rst_n;
+
+  mro_reset_sync u_core_port_reset (
+    .clk         (clk_core),
+    .rst_n_async (rst_core_n),
+    .rst_n       (core_port_rst_n)
+  );
+
+  mro_reset_sync u_bm_port_reset (
+    .clk         (clk_bm),
+    .rst_n_async (rst_bm_n),
+    .rst_n       (bm_port_rst_n)
+  );
+
   // E0 input register
   logic             enq_ready_reg;
   logic             e1_valid;
@@ -500,10 +518,10 @@ module kratie_mro
   // handshakes held off in reset
   // The synchronized resets assert at once from the pins, while the output registers clear only on
   // the next edge, so the outputs are gated to keep a transfer from being taken in that edge.
-  assign enq_ready = enq_ready_reg && core_rst_n;
-  assign dsp_valid = dsp_valid_reg && core_rst_n;
-  assign rel_valid = rel_valid_reg & {LANES{core_rst_n}};
-  assign frh_valid = frh_valid_reg & {FRH_LANES{bm_rst_n}};
+  assign enq_ready = enq_ready_reg && core_port_rst_n;
+  assign dsp_valid = dsp_valid_reg && core_port_rst_n;
+  assign rel_valid = rel_valid_reg & {LANES{core_port_rst_n}};
+  assign frh_valid = frh_valid_reg & {FRH_LANES{bm_port_rst_n}};
 
   // an operation from E1 enters its bank queue within three cycles
   for (genvar b = 0; b < BANKS; b++) begin : g_op_check
