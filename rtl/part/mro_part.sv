@@ -20,7 +20,7 @@ module mro_part
   output logic [3:0]             scan_out
 );
 
-  localparam int CREDIT_W = 4;
+  localparam int CREDIT_W = $clog2(REL_FIFO_DEPTH + 1);
 
   // chains are stitched after placement
   assign scan_out = '0;

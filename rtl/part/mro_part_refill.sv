@@ -50,7 +50,7 @@ module mro_part_refill
   assign read_enable = read_issue;
   assign read_address = read_pointer[SLOT_W-1:0];
 
-  // pointers and occupancy; caught_up is kept as a flag equal to read_pointer == tail, to keep the compare off the refill path
+  // caught_up follows read_pointer == tail as a flag, so that no pointer compare sits before the read issue
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       tail <= '0;
@@ -95,7 +95,7 @@ module mro_part_refill
     mro_clock_gate u_gate (
       .clk         (clk_core),
       .enable      (load_read | load_through),
-      .scan_en (scan_en),
+      .scan_en     (scan_en),
       .gated_clk   (entry_clk)
     );
 
