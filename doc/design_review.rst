@@ -1,0 +1,166 @@
+===================
+Design review
+===================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below was shown with a failing case.
+The plan was changed as the fix column says, and the specification states the
+result. A second review of the changed plan found cases S1 to S5, and the
+protocol models found case M1 while the bank's free rules were settled.
+
+Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
+made in a second bench build at another depth. Sign-off checks are named as
+the sign-off command names them. The table names what covers each case, not a
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Without a wrap bit, a port filled to exactly OQ_DEPTH entries has head
+       equal to tail, every completion is judged out of range, and E1 holds
+       for ever.
+     - high
+     - Head, tail and read pointers carry a wrap bit. The window test is
+       (slot - head) mod OQ_DEPTH below the port's count.
+     - fill, and fill in the second bench build at another depth
+   * - R2
+     - One queue shared by all banks let a bank-2 initialisation wait behind a
+       stalled bank-0 one while its handle's decrement reached bank 2 first,
+       and a dropped first replica pushed two operations in one cycle.
+     - high
+     - Initialisation queues per bank with credits held at E1, strict priority
+       in the bank, one initialisation to fan-out minus one for a dropped
+       first replica.
+     - assertion in every run, refcount (credits withheld), config (dropped
+       first replicas)
+   * - R3
+     - With a done flop alone, a drop completion that arrives before an older
+       forward completion loses its status and is released as forward.
+     - high
+     - Two status flops per slot, set with done, and the release carries the
+       head's status.
+     - fill, random
+   * - R4
+     - Per-lane decrement queues served at their heads saturate near 0.655 per
+       lane, about 2.6 releases per cycle.
+     - high
+     - Per-bank decrement queues behind a lane-to-bank crossbar taking four
+       entries per cycle, with same-handle merging.
+     - workload (rel_per_cycle), refcount (one bank)
+   * - R5
+     - A two-entry release stage with a registered room flag gives a
+       four-cycle loop and half a release per cycle per lane.
+     - high
+     - Credit-based release path with a top FIFO as deep as the credit loop.
+     - relstall
+   * - R6
+     - The horizontal channel had no straps, about 7% drop at 1 mW, and the
+       top SRAMs' straps were unconnected.
+     - high
+     - M5 and M6 straps in the channel tied to the top mesh, a macro grid on
+       the top SRAMs, the channel counted in the top's 2%.
+     - sign-off grid and ir at the top, floorplan check in CI for unconnected
+       supplies
+   * - R7
+     - Forwarding from the pipeline alone misses an operation issued two or
+       three cycles after another to the same handle. Decrements H, G, H in one
+       bank leave H one too high.
+     - medium
+     - History registers R5 and R6, forwarding from R4 to R6, youngest first.
+     - refcount, bank model (``make model``)
+   * - R8
+     - An empty queue needs write, SRAM write, read and buffer load, 7 to 9
+       cycles from completion to release with a zero-delay thread.
+     - medium
+     - Write-through into the head buffer when the written slot is at
+       ``rd_ptr``.
+     - latency (cmp_to_rel_cycles, limit 7)
+   * - R9
+     - After a clk_core reset a thread returns a pre-reset tag, and the new
+       replica holding that tag is released before its own completion.
+     - medium
+     - Threads discard every pre-reset tag, and completions are ignored in
+       reset.
+     - reset_core
+   * - R10
+     - Credits returned in the first clk_bm cycles after ``rst_bm_n`` rises
+       are lost in the synchronizer's reset, and the lane stays short.
+     - medium
+     - The interface specification states the first counted edge, and the
+       buffer manager waits for it.
+     - reset_bm
+   * - R11
+     - A threshold of 0 holds E1 for ever with the fixing write queued behind,
+       and one above OQ_DEPTH lets a queue overwrite live entries.
+     - medium
+     - Thresholds clamped to 1 to OQ_DEPTH and counted in ERR_CFG, reset value
+       OQ_DEPTH.
+     - config
+   * - R12
+     - East-west buses were planned on M7, which is vertical in this kit.
+     - low
+     - East-west buses on the reserved M6 bands and on M4 and M6 in the
+       channel, M7 north-south only.
+     - sign-off routing at the top, with the M6 bands in force
+   * - S1
+     - A parent's buffer is freed while its last replica waits in the release
+       output register with ``rel_ready`` low for 100 cycles.
+     - high
+     - The decrement entry is reserved when the output register loads and
+       written only at the release transfer.
+     - relstall, message model (``make model``)
+   * - S2
+     - The R0 issue rule counted room for the operations in R1 to R4 but not
+       the one being issued, so a bank could overflow its free queue.
+     - high
+     - The issued operation is counted too. With deferred frees in place the
+       rule holds back only scan operations, because a count operation that
+       finds no room defers its free (S3, M1).
+     - refcount, bank model (``make model``)
+   * - S3
+     - With fan-out 1 every release frees a handle, the free return carries
+       1.67 per cycle, and the queues fill in about 48 cycles, after which
+       releases drop to 1.67 per cycle.
+     - medium
+     - Fixed by the deferred free. A count that cannot free is written as
+       8'hFF, and a scan frees such counts in idle bank cycles, so decrements
+       never wait for the free return.
+     - refcount
+   * - S4
+     - Four initialisation credits cannot sustain one enqueue per cycle to one
+       bank, because the credit loop is 6 to 7 cycles.
+     - medium
+     - Initialisation queues and credits of 8 entries.
+     - config (dropped replicas to one bank), refcount (first replicas to one
+       bank)
+   * - S5
+     - Replicas enqueued after a clk_core reset, for a parent begun before
+       it, decrement a cleared or reused count and free a buffer early.
+     - high
+     - The enqueue source discards the remaining replicas of every parent
+       begun before the reset and resumes with a first replica.
+     - reset_core
+   * - M1
+     - With both the R0 room rule and deferred frees, R3 always finds room in
+       the free queue, so no free is ever deferred, and decrements still stall
+       behind a withheld free return.
+     - medium
+     - The two are alternatives. Initialisations and decrements issue whatever
+       the free queue holds, and only scans wait for room.
+     - bank model (``make model``), refcount (free credits withheld)
+
+The review found these sound: the field widths and the handle split over
+banks, words and counts, the three-entry head buffer, the done-bit pipeline
+under four completions to one port, the port budgets, the head-check and
+reference-count loops at SS, the areas at 52% utilisation, the pin counts per
+edge and the 21 scan chains. A reset of 16 clk_bm cycles was also found sound.
+The specification now derives a much shorter minimum from the RTL, because the
+synchronizers clear asynchronously and the logic behind them is cleared after
+the pin rises.
