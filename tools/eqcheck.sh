@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: eqcheck.sh FOLDER TOP NETLIST STAGES CLOCKS -- SOURCES
-# Liberty files come from SYNTH_LIBERTY, threads from SYNTH_THREADS.
+# Liberty files come from SYNTH_LIBERTY, threads from SYNTH_THREADS. EQCHECK_REMOVE_PORTS
+# names outputs that the netlist lacks, EQCHECK_CONSTANTS holds inputs ('scan_en: 0').
 set -e
 folder=$1 top=$2 netlist=$3 stages=$4 clocks=$5
 shift 5
@@ -20,7 +21,11 @@ for library in $SYNTH_LIBERTY; do
   library_options="$library_options --lib $library"
   library_list="$library_list, '$library'"
 done
-gatesyn ref --top "$top" $library_options -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@"
+remove_options=""
+for port in $EQCHECK_REMOVE_PORTS; do
+  remove_options="$remove_options --remove-port $port"
+done
+gatesyn ref --top "$top" $library_options $remove_options -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@"
 
 clock_list=""
 for clock in $clocks; do
@@ -41,7 +46,8 @@ clock: [${clock_list#, }]
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-budget_wall_s: ${EQCHECK_WALL_S:-3600}
+budget_wall_s: ${EQCHECK_WALL_S:-3600}${EQCHECK_CONSTANTS:+
+constants: {$EQCHECK_CONSTANTS}}
 threads: ${SYNTH_THREADS:-1}
 JOB
 
