@@ -189,7 +189,11 @@ $(eval $(call part_view,fast,$(FAST_LIBERTY)))
 views-part: $(PART_VIEW_FILES)
 
 # top
-$(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(wildcard flow/kratie_mro/*),$(wildcard flow/kratie_mro/*),$(PART_VIEW_FILES)))
+TOP_FLOOR_INPUTS := constraints/kratie_mro_shift.sdc $(addprefix flow/kratie_mro/,config.mk outline.tcl \
+	geometry.tcl floorplan.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl)
+TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl
+
+$(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(TOP_FLOOR_INPUTS),$(TOP_PLACE_INPUTS),$(PART_VIEW_FILES)))
 
 floorplan-top: $(BUILD)/kratie_mro/results/asap7/kratie_mro/base/2_floorplan.odb
 place-top: $(BUILD)/kratie_mro/placed.def

@@ -52,11 +52,40 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "kratie_mro_tb",
+    "files": [
+      "tb/mro_tb_pkg.sv",
+      "tb/mro_ref_model.sv",
+      "tb/mro_thread_model.sv",
+      "tb/mro_bm_model.sv",
+      "tb/mro_tb_if.sv",
+      "tb/mro_bench.sv",
+      "tb/kratie_mro_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=fill",
+      "+test=config",
+      "+test=refcount",
+      "+test=relstall",
+      "+test=reset_core",
+      "+test=reset_bm",
+      "+test=reset_both",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/mro_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "mro_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -83,8 +83,9 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_bm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_bm_n}]
 
 # scan chains
-# The ports take a clock, so that every port is constrained: chain 20 shifts on clk_bm,
-# the other twenty on clk_core.
+# The scan ports carry no budget of their own in functional operation. They keep a zero
+# delay against their chain's clock (chain 20 on clk_bm, the rest on clk_core), which is
+# stricter than shift, so the chain ends are timed and get hold repair like any port.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
@@ -95,10 +96,3 @@ set_input_delay {*}$core_edge 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_edge 0 [get_ports $core_scan_out]
 set_input_delay {*}$bm_edge 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$bm_edge 0 [get_ports {scan_out[20]}]
-
-# The chains only move data while scan_en is high, so in functional operation nothing
-# that enters on scan_in is timed.
-set_false_path -from [get_ports scan_in*]
-
-# Likewise nothing that leaves on scan_out is timed in functional operation.
-set_false_path -to [get_ports scan_out*]

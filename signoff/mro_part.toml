@@ -2,7 +2,7 @@ include = "signoff/mro_part.limits.toml"
 design = "designs/mro_part.json"
 
 [files]
-synth = "build/mro_part/results/asap7/mro_part/base/1_2_yosys.v"
+synth = "build/synth/mro_part/synth.v"
 def = "build/mro_part/final.def"
 gds = "build/mro_part/results/asap7/mro_part/base/6_final.gds"
 

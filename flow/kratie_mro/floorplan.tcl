@@ -80,12 +80,16 @@ if {[llength $memories] != 4} {
 }
 set memory_w [[[lindex $memories 0] getMaster] getWidth]
 set memory_h [[[lindex $memories 0] getMaster] getHeight]
-lassign [macro_grid [[lindex $memories 0] getMaster]] grid_x grid_y
+lassign [macro_grid [[lindex $memories 0] getMaster] 1] grid_x grid_y
 set halo_y [um [lindex $::env(MACRO_ROWS_HALO_Y) 0]]
 set spacing [um 14.0]
 set release_band [um 20.0]
 
-set memory_x [snap_down [expr {$core_x1 - $release_band - $memory_w}] $grid_x $core_x0]
+# Their pins are reached by a short M4 stub from the M5 track 6 nm east of the pin centre,
+# seven sites past a point of the access grid. With a track right over a pin the via's M4
+# enclosure comes within the spacing of the macro's own M4 straps, and the router fails.
+set pin_shift [expr {7 * $site_w}]
+set memory_x [expr {[snap_down [expr {$core_x1 - $release_band - $memory_w - $pin_shift}] $grid_x $core_x0] + $pin_shift}]
 set memory_y(1) [snap_up [expr {$north_y + $halo_y}] $grid_y]
 set memory_y(0) [snap_up [expr {$memory_y(1) + $memory_h + $spacing}] $grid_y]
 set memory_y(2) [snap_down [expr {$channel_y0 - $halo_y - $memory_h}] $grid_y]

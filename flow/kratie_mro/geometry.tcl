@@ -36,8 +36,11 @@ proc core_site {} {
 }
 
 # A macro is placed on the site grid and with its signal pins on their layer's tracks,
-# so its grid is the least common multiple of the site and each pin layer's pitch.
-proc macro_grid {master} {
+# so its grid is the least common multiple of the site and each pin layer's pitch. With
+# access set, the pins also sit under the tracks of the layer above, which the router
+# drops its vias from. A pin off those tracks is reached by a stub that runs on into the
+# macro's own obstruction.
+proc macro_grid {master {access 0}} {
   set site [core_site]
   set grid_x [$site getWidth]
   set grid_y [$site getHeight]
@@ -55,6 +58,17 @@ proc macro_grid {master} {
           set grid_x [lcm $grid_x [$layer getPitchX]]
         } else {
           set grid_y [lcm $grid_y [$layer getPitchY]]
+        }
+        set above [$layer getUpperLayer]
+        if {$access && $above ne "NULL"} {
+          set above [$above getUpperLayer]
+        }
+        if {$access && $above ne "NULL" && [$above getType] eq "ROUTING"} {
+          if {[$above getDirection] eq "VERTICAL"} {
+            set grid_x [lcm $grid_x [$above getPitchX]]
+          } else {
+            set grid_y [lcm $grid_y [$above getPitchY]]
+          }
         }
       }
     }

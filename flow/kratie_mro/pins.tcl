@@ -79,9 +79,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
   spread $names east $top [expr {$top - $quarter + [um 4]}]
 }
 
-# free-handle return and its clock, south edge below the east strip
-set names [concat clk_bm rst_bm_n [bits frh_credit 2] [bits frh_valid 2] [bits frh_handle 24]]
+# free-handle return, its clock and the clk_bm scan chain, south edge below the east strip
+set names [concat clk_bm rst_bm_n [bits frh_credit 2] [bits frh_valid 2] [bits frh_handle 24] \
+  "scan_in\[20\]" "scan_out\[20\]"]
 spread $names south [expr {$east_x + $part_w + [um 6]}] [expr {$core_x1 - [um 6]}]
 
-# scan, south edge below the west strip
-spread [concat scan_en [bits scan_in 21] [bits scan_out 21]] south [expr {$core_x0 + [um 6]}] [expr {$west_x - [um 6]}]
+# clk_core scan chains, south edge below the west strip
+spread [concat scan_en [lrange [bits scan_in 21] 0 19] [lrange [bits scan_out 21] 0 19]] south \
+  [expr {$core_x0 + [um 6]}] [expr {$west_x - [um 6]}]

@@ -4,10 +4,20 @@ foreach library $::env(VIEW_LIBERTY) {
   read_liberty $library
 }
 read_db $::env(VIEW_DB)
-set ::timing_views 1
-read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set ::timing_views 1
+
+# A routed partition is extracted and timed with its tree; the port budgets then refer to
+# the mean clock arrival, so the SDC is read once the parasitics are in.
+if {$::env(VIEW_PARASITICS) eq "extraction"} {
+  set ::clock_tree_built 1
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  read_sdc $::env(VIEW_SDC)
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  read_sdc $::env(VIEW_SDC)
+  estimate_parasitics -placement
+}
 write_timing_model -library_name mro_part_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 
 # abstract

@@ -1,0 +1,5 @@
+foreach lef $::env(PICTURE_LEF) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -width 2000 $::env(PICTURE_OUT)
