@@ -1,10 +1,9 @@
 #!/bin/sh
-# simulate.sh LIST TOP LOG: runs a bench in four states with poppy, and passes only when
-# poppy exits 0 and the bench's last line is its own PASS verdict.
 list=$1
 top=$2
 log=$3
 
+# four states, from X, with the cells' timing off
 poppy sim -f "$list" --top "$top" --seed 1 -nospecify > "$log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
@@ -13,6 +12,8 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 grep -E '^(PASS|FAIL|INFO) ' "$log"
+
+# a zero exit alone is not enough: the bench must end on its own PASS line
 verdict=$(grep -E '^[a-z ]+: (PASS|FAIL)$' "$log" | tail -1)
 echo "${verdict:-no verdict line in $log}"
 case "$verdict" in

@@ -41,7 +41,7 @@ ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # holds port registers to 30 ps from the mean arrival.
 ROUTER_CTS_OPTIONS := -max_skew 30
 
-# repair after detailed routing, run by the flow as its POST_DETAIL_ROUTE_TCL
+# repair after detailed routing, the flow's POST_DETAIL_ROUTE_TCL for the partition
 ROUTER_ROUTE_HOOK := $(CURDIR)/tools/route_repair.tcl
 
 # simulator: poppy, four-state, for the own sign-off scripts
