@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/100fs",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
