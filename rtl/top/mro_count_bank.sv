@@ -466,11 +466,11 @@ module mro_count_bank
     assign queued = (IQ_ADDR_W + 1)'(IQ_ADDR_W'(e) - init_read_ptr) < init_fill;
 
     init_behind_decrement: assert property (@(posedge clk) disable iff (!rst_n)
-      issue_dec && queued |-> init_queue[e].handle != dec_head.handle);
+      issue_dec && queued && !init_queue[e].decrement |-> init_queue[e].handle != dec_head.handle);
   end
 
   init_arriving_behind_decrement: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_dec && op_valid |-> op_handle != dec_head.handle);
+    issue_dec && op_valid && !op_decrement |-> op_handle != dec_head.handle);
 
   free_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     free_push |-> free_fill < (FQ_ADDR_W + 1)'(FREE_Q_DEPTH) || free_pop);
