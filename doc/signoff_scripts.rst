@@ -1,0 +1,88 @@
+Own sign-off scripts
+====================
+
+The sign-off command judges each level on its own. The scripts below measure what it
+leaves out: timing across the hierarchy, the clock slew limit of the constraints, and the
+targets of the specification that no check of the command holds. ``make signoff`` builds
+every level to GDS, runs the command on the partition and then on the top, and then runs
+``make own-checks``. Its summary is written to ``build/signoff_summary.txt``, and it fails
+when any level or script fails.
+
+Every script prints one line for each item and a last line ``NAME: PASS`` or
+``NAME: FAIL``, and exits non-zero on a failure. A missing file, report section or figure,
+an unread line, a crash or a time-out is a failure. The scripts read the sign-off
+command's out folders (``build/signoff_part`` and ``build/signoff_top``): the final netlist
+and DEF in ``layout/``, the parasitics in ``parasitics/SS.spef`` and ``FF.spef``, and
+``report.json``.
+
+Checks
+------
+
+=============== ============================================= ====================== ==========================================
+Target          Measures                                      Limit                  Seen to fail on
+=============== ============================================= ====================== ==========================================
+flat-timing     setup and hold across both levels, the top    no negative slack,     an extra constraint of 1,000 ps setup
+                and four partition copies read flat, in       every driver           uncertainty (``own_flat_timing``)
+                ``sta``, one session for each mode (func,     annotated
+                shift) and corner (slow, fast); WNS and TNS
+clock-slew      slew at every pin of the clock network        80 ps, the clock path  a 200 fF load on the clock root
+                (port, buffers, gates, muxes, register and    transition of the      (``own_clock_slew``)
+                macro clock pins) in the same sessions,       specification
+                split into the top and each partition copy
+utilization     partition core utilization of the floorplan   50 to 54%, around the  a floorplan at 80% (``own_utilization``)
+                (cells, taps and macros), and of the final    starting figure of 52%
+                layout against the same core
+vt-mix          share of SLVT cells (suffix ``_SL``) among    32% at each level      a netlist with two of three cells in SLVT
+                the logic cells of each final netlist                                (``own_vt_mix``)
+ir-split        ``ir_drop_pct`` of the ir check in each       partition 1.0%, top    a partition at 1.4%
+                level's ``report.json``                       2.0%, sum 3.0% of the  (``own_ir_split_over``) and a report
+                                                              specification's 3%     without the ir check
+                                                                                     (``own_ir_split_missing``)
+eco-limits      the B0 layout of each level against its A0    3% of cells added or   a cell moved 2.7 um
+                start: cells added or resized, cells moved,   resized, 2 um, no      (``own_eco_moved``) and a resized clock
+                clock tree cells and macros, and the area of  change, under 8% of    buffer (``own_eco_clock``)
+                added buffers and delay cells                 cell area
+four-state      the RTL top in the four-state simulator from  no X or Z on           the patch ``own_four_state``, which
+                X, with both resets held for 16 clk_bm        ``enq_ready``,         removes the reset of the skid register
+                cycles, then 400 clk_core cycles with the     ``dsp_valid``,         of ``mro_skid_buffer``; ``dsp_valid``
+                ready inputs low and then high                ``rel_valid``,         stays unknown
+                                                              ``frh_valid`` and
+                                                              ``scan_out`` after the
+                                                              reset pins rise
+scan-shift      every chain of the partition and the top,     each chain's pattern   a netlist whose middle scan flop has
+                traced in the final netlist and simulated     emerges after exactly  its SI pin cut or its SE pin tied low
+                with ``scan_en`` high at 100 MHz from X       its traced length,     (``own_scan_shift``)
+                                                              with the traced
+                                                              inversions, and every
+                                                              scan flop is on a chain
+=============== ============================================= ====================== ==========================================
+
+``make own-check-cases`` runs every bad input and fails unless each check fails on it with
+the line that the case's ``expect`` file names. The flat timing and clock slew cases need
+the final layouts, because they add their constraint to a real session.
+
+Notes on the measurements
+-------------------------
+
+The flat sessions read the top's constraints only, with ``clock_tree_built`` set, so every
+clock is propagated through the real trees of both levels. The partition's own constraints
+do not take part. Each session reads its corner's Liberty for every Vt and the register
+file's typical view.
+
+A pin is on the clock network when the timer marks it so (``sta::is_clock``). The clock
+pins of the partition copies are judged in the flat sessions, where their trees are driven
+by the top's tree and not by the driving cell that the partition's own constraints assume.
+
+ASAP7's scan flop has only a QN output, so every stage inverts, and repair can add
+inverters on the chain. The trace counts both, and the bench expects the pattern inverted
+when the count is odd. Before the first bit arrives, the bench also requires ``scan_out``
+to be unknown, so a chain one stage short fails.
+
+The ECO check cannot see which path a buffer was added for, so it counts every added buffer
+and delay cell as a hold buffer. Cell area is that of the logic cells of the ECO layout,
+without fill, taps, decaps or macros. Each level's routed A0 layout (``build/mro_part/final.def`` and
+``build/kratie_mro/final.def``) is compared with the final DEF of its ECO build, and
+``ECO_LIMITS_PART_START``, ``ECO_LIMITS_PART``, ``ECO_LIMITS_TOP_START`` and
+``ECO_LIMITS_TOP`` name other layouts.
+
+The simulator is reached through ``SIMULATE`` in ``tools/tools.mk``.

@@ -1,0 +1,222 @@
+# sign-off of every level, then the project's own checks
+SIGNOFF_PART := $(BUILD)/signoff_part
+SIGNOFF_TOP := $(BUILD)/signoff_top
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+OWN := $(BUILD)/own_checks
+
+ECO_TARGETS ?= eco-part eco-top
+
+OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four-state scan-shift
+
+.PHONY: signoff own-checks own-check-cases $(OWN_CHECKS)
+
+# A whole sign-off run takes up to 36 GB, so the two levels run one after the other.
+# Every step writes its line to the summary, and the last line fails on any FAIL there.
+signoff:
+	@mkdir -p $(BUILD)
+	@: > $(SIGNOFF_SUMMARY)
+	+@if $(MAKE) final-part final-top $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
+	echo "$$result  build: final-part final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY)
+	@$(call signoff_level,mro_part,$(SIGNOFF_PART))
+	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP))
+	+@$(MAKE) -k -j 2 own-checks; \
+	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY)
+	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
+	echo "signoff: $$verdict" >> $(SIGNOFF_SUMMARY); cat $(SIGNOFF_SUMMARY); [ $$verdict = PASS ]
+
+# Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned.
+# $(call signoff_level,name,out folder)
+define signoff_level
+	signoff run signoff/$(1).toml --out $(2) > $(2).log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2).log | tail -1); \
+	case "$$verdict" in \
+		"SIGNOFF PASS"*) echo "PASS  signoff $(1): $$verdict" ;; \
+		*) echo "FAIL  signoff $(1): $${verdict:-no verdict, see $(2).log}" ;; \
+	esac >> $(SIGNOFF_SUMMARY)
+endef
+
+# own checks
+# Each check writes its lines to OWN/NAME.txt. The summary keeps every check's verdict, and
+# a check that stopped without one is listed as failed.
+own-checks:
+	@mkdir -p $(OWN)
+	@rm -f $(foreach check,$(OWN_CHECKS),$(OWN)/$(check).txt)
+	@status=0; $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		line=$$(tail -1 $(OWN)/$$check.txt 2>/dev/null); \
+		case "$$line" in \
+			*": PASS") echo "PASS  $$check" ;; \
+			*) echo "FAIL  $$check"; status=1 ;; \
+		esac; \
+	done > $(OWN)/summary.txt; \
+	cat $(OWN)/summary.txt; \
+	if [ $$status -eq 0 ]; then echo "own checks: PASS"; else echo "own checks: FAIL"; fi; \
+	exit $$status
+
+# libraries by corner, every Vt, for the flat sessions
+OWN_VTS := RVT LVT SLVT
+own_liberty = $(foreach vt,$(OWN_VTS),\
+	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(SRAM_LIBERTY)
+
+# flat timing and clock slew
+# One session for each mode and corner reads the top's final netlist and the partition's,
+# with the top's parasitics and one copy of the partition's for each instance.
+STA := sta
+STA_TIMEOUT_S := 5400
+PART_COPIES := u_part0 u_part1 u_part2 u_part3
+FLAT_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PART)/layout/final.v
+FLAT_MODES := func shift
+FLAT_CORNERS := slow:SS fast:FF
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/flat/$(mode)_$(firstword $(subst :, ,$(corner))).txt))
+
+# $(call flat_session,report,mode,corner label,kit corner,extra sdc)
+define flat_session
+	@mkdir -p $(dir $(1))
+	@rm -f $(1)
+	TIMING_REPORT=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) \
+	TIMING_LIBERTY='$(call own_liberty,$(4))' TIMING_NETLISTS='$(abspath $(FLAT_NETLISTS))' TIMING_TOP=kratie_mro \
+	TIMING_SPEF='- $(abspath $(SIGNOFF_TOP))/parasitics/$(4).spef $(foreach copy,$(PART_COPIES),$(copy) $(abspath $(SIGNOFF_PART))/parasitics/$(4).spef)' \
+	TIMING_SDC='constraints/kratie_mro_$(2).sdc $(5)' \
+	timeout $(STA_TIMEOUT_S) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(1:.txt=.log) 2>&1 \
+	|| { tail -5 $(1:.txt=.log); echo "session $(2) $(3) stopped"; }
+endef
+
+define flat_rule
+$(OWN)/flat/$(1)_$(2).txt: FORCE
+	$$(call flat_session,$$@,$(1),$(2),$(3))
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(eval $(call flat_rule,$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner)))))))
+
+flat-timing: $(FLAT_REPORTS)
+	@mkdir -p $(OWN)
+	python3 scripts/check_flat_timing.py $^ > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+clock-slew: $(FLAT_REPORTS)
+	@mkdir -p $(OWN)
+	python3 scripts/check_clock_slew.py --limit 80 $^ > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# utilization
+# The floorplan database is read as it stands, never rebuilt from here.
+PART_FLOORPLAN_DB := $(BUILD)/mro_part/results/asap7/mro_part/base/2_floorplan.odb
+
+utilization:
+	@mkdir -p $(OWN)/mro_part
+	@{ EXPORT_DB=$(PART_FLOORPLAN_DB) EXPORT_DEF=$(OWN)/mro_part/floorplan.def \
+		$(ROUTER_RUN) scripts/export_layout.tcl > $(OWN)/mro_part/export.log 2>&1 \
+	&& python3 scripts/check_utilization.py --floorplan $(OWN)/mro_part/floorplan.def \
+		--final $(SIGNOFF_PART)/layout/final.def --target 52 --band 2; } > $(OWN)/$@.txt; \
+	status=$$?; [ -s $(OWN)/$@.txt ] || printf 'FAIL  floorplan: no DEF from %s\nutilization: FAIL\n' \
+		$(PART_FLOORPLAN_DB) > $(OWN)/$@.txt; cat $(OWN)/$@.txt; exit $$status
+
+# vt mix
+vt-mix:
+	@mkdir -p $(OWN)
+	python3 scripts/check_vt_mix.py --limit 32 mro_part=$(SIGNOFF_PART)/layout/final.v \
+		kratie_mro=$(SIGNOFF_TOP)/layout/final.v > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# static drop, shared between the levels
+ir-split:
+	@mkdir -p $(OWN)
+	python3 scripts/check_ir_split.py --total 3.0 mro_part=$(SIGNOFF_PART)/report.json=1.0 \
+		kratie_mro=$(SIGNOFF_TOP)/report.json=2.0 > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# B0 ECO limits, against the routed A0 layout of each level
+ECO_LIMITS_PART_START ?= $(BUILD)/mro_part/final.def
+ECO_LIMITS_PART ?= $(ECO_PART_DEF)
+ECO_LIMITS_TOP_START ?= $(BUILD)/kratie_mro/final.def
+ECO_LIMITS_TOP ?= $(ECO_TOP_DEF)
+ECO_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+eco-limits:
+	@mkdir -p $(OWN)
+	@{ status=0; \
+	echo "INFO  level mro_part"; \
+	python3 scripts/check_eco_limits.py --start $(ECO_LIMITS_PART_START) --eco $(ECO_LIMITS_PART) \
+		--clocks clk_core --lef $(ECO_LEF) || status=1; \
+	echo "INFO  level kratie_mro"; \
+	python3 scripts/check_eco_limits.py --start $(ECO_LIMITS_TOP_START) --eco $(ECO_LIMITS_TOP) \
+		--clocks clk_core clk_bm --lef $(ECO_LEF) $(PART_VIEWS)/mro_part.lef || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco limits: PASS"; else echo "eco limits: FAIL"; fi; \
+	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# four-state simulation of the RTL top from reset
+FOUR_STATE_BENCH := tests/four_state/four_state_tb.sv
+KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call four_state_list,list,rtl folder)
+define four_state_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(patsubst rtl/%,$(2)/%,$(TOP_RTL)) models/fakeregfile_128x64.sv $(KIT_SEQ_MODEL) \
+		$(FOUR_STATE_BENCH) > $(1)
+endef
+
+four-state:
+	$(call four_state_list,$(OWN)/four_state/files.f,rtl)
+	$(SIMULATE) $(OWN)/four_state/files.f four_state_tb $(OWN)/four_state/sim.log > $(OWN)/$@.txt; \
+	status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# scan shift through every chain of both levels
+scan-shift:
+	@mkdir -p $(OWN)
+	@{ status=0; \
+	python3 scripts/scan_shift.py --top mro_part --netlist $(SIGNOFF_PART)/layout/final.v \
+		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/mro_part --simulate '$(SIMULATE)' || status=1; \
+	python3 scripts/scan_shift.py --top kratie_mro --netlist $(FLAT_NETLISTS) \
+		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro --simulate '$(SIMULATE)' || status=1; \
+	if [ $$status -eq 0 ]; then echo "scan shift: PASS"; else echo "scan shift: FAIL"; fi; \
+	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# bad inputs
+# Every case must fail its check, with the line that its expect file names.
+CASE_OUT := $(OWN)/cases
+PART_SCAN_NETLIST ?= $(SIGNOFF_PART)/layout/final.v
+
+# $(call expect_failure,case,command)
+define expect_failure
+	@mkdir -p $(CASE_OUT)
+	@if $(2) > $(CASE_OUT)/$(1).txt 2>&1; then \
+		echo "FAIL  $(1): the check passed"; exit 1; \
+	elif grep -qF "$$(cat tests/cases/$(1)/expect)" $(CASE_OUT)/$(1).txt; then \
+		echo "PASS  $(1): failed as expected"; \
+	else \
+		echo "FAIL  $(1): failed without the expected line"; tail -5 $(CASE_OUT)/$(1).txt; exit 1; \
+	fi
+endef
+
+own-check-cases:
+	$(call expect_failure,own_utilization,python3 scripts/check_utilization.py \
+		--floorplan tests/cases/own_utilization/floorplan.def --final tests/cases/own_utilization/floorplan.def)
+	$(call expect_failure,own_vt_mix,python3 scripts/check_vt_mix.py tiny=tests/cases/own_vt_mix/netlist.v)
+	$(call expect_failure,own_ir_split_over,python3 scripts/check_ir_split.py \
+		mro_part=tests/cases/own_ir_split_over/report.json=1.0)
+	$(call expect_failure,own_ir_split_missing,python3 scripts/check_ir_split.py \
+		mro_part=tests/cases/own_ir_split_missing/report.json=1.0)
+	$(call expect_failure,own_eco_moved,python3 scripts/check_eco_limits.py --clocks clk_core \
+		--start tests/cases/own_eco_moved/start.def --eco tests/cases/own_eco_moved/eco.def)
+	$(call expect_failure,own_eco_clock,python3 scripts/check_eco_limits.py --clocks clk_core \
+		--start tests/cases/own_eco_clock/start.def --eco tests/cases/own_eco_clock/eco.def)
+	@rm -rf $(CASE_OUT)/four_state && mkdir -p $(CASE_OUT)/four_state && cp -r rtl $(CASE_OUT)/four_state/rtl
+	patch -s -p1 -d $(CASE_OUT)/four_state < tests/cases/own_four_state/skid_reset.patch
+	$(call four_state_list,$(CASE_OUT)/four_state/files.f,$(CASE_OUT)/four_state/rtl)
+	$(call expect_failure,own_four_state,$(SIMULATE) $(CASE_OUT)/four_state/files.f four_state_tb $(CASE_OUT)/four_state/sim.log)
+	@for pin in SI SE; do \
+		python3 tests/cases/own_scan_shift/cut_chain.py $(PART_SCAN_NETLIST) $(CASE_OUT)/scan_cut_$$pin.v $$pin || exit 1; \
+	done
+	$(call expect_failure,own_scan_shift,python3 scripts/scan_shift.py --top mro_part \
+		--netlist $(CASE_OUT)/scan_cut_SI.v --models models/fakeregfile_128x64.sv \
+		--out $(CASE_OUT)/scan_cut_SI --simulate '$(SIMULATE)')
+	$(call expect_failure,own_scan_shift,python3 scripts/scan_shift.py --top mro_part \
+		--netlist $(CASE_OUT)/scan_cut_SE.v --models models/fakeregfile_128x64.sv \
+		--out $(CASE_OUT)/scan_cut_SE --simulate '$(SIMULATE)')
+	$(call flat_session,$(CASE_OUT)/flat_timing.txt,func,slow,SS,tests/cases/own_flat_timing/extra.sdc)
+	$(call expect_failure,own_flat_timing,python3 scripts/check_flat_timing.py $(CASE_OUT)/flat_timing.txt)
+	$(call flat_session,$(CASE_OUT)/clock_slew.txt,func,slow,SS,tests/cases/own_clock_slew/extra.sdc)
+	$(call expect_failure,own_clock_slew,python3 scripts/check_clock_slew.py $(CASE_OUT)/clock_slew.txt)
+	@echo "own check cases: PASS"

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+import layout_db
+
+
+def utilization(path, masters):
+    design = layout_db.read_def(path)
+    used = 0.0
+    for name, component in design["components"].items():
+        master = layout_db.master_of(masters, component["master"])
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        used += master["width"] * master["height"]
+    core = layout_db.core_area_um2(design)
+    return 100.0 * used / core, core
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
+    parser.add_argument("--final", required=True, help="final DEF of the same level")
+    parser.add_argument("--target", type=float, default=52.0)
+    parser.add_argument("--band", type=float, default=2.0)
+    parser.add_argument("--lef", nargs="*", default=None)
+    args = parser.parse_args()
+
+    failures = 0
+    try:
+        masters = layout_db.read_lef(args.lef or layout_db.kit_lef_files())
+        start, core = utilization(args.floorplan, masters)
+        final, final_core = utilization(args.final, masters)
+    except (layout_db.LayoutError, OSError, ValueError) as error:
+        print(f"FAIL  input: {error}")
+        print("utilization: FAIL")
+        return 1
+
+    low = args.target - args.band
+    high = args.target + args.band
+    verdict = "PASS" if low <= start <= high else "FAIL"
+    failures += verdict == "FAIL"
+    print(f"{verdict}  floorplan: {start:.1f}% of {core:.0f} um2 (cells, taps and macros), "
+          f"starting figure {args.target:.0f}%, allowed {low:.0f} to {high:.0f}%")
+    print(f"INFO  final: {final:.1f}% of {final_core:.0f} um2, {final - start:+.1f} points from the floorplan")
+    if abs(final_core - core) > 0.01 * core:
+        failures += 1
+        print(f"FAIL  core: the final core ({final_core:.0f} um2) is not the floorplan's ({core:.0f} um2)")
+    print(f"utilization: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
