@@ -80,19 +80,25 @@ set_false_path -hold -from [get_clocks clk_bm] -to [get_clocks clk_core]
 # Both resets assert asynchronously at the pins and enter three-flop synchronizers in their
 # own domains, so the pins get a delay bound in place of a budget and no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_bm_n}]
+# no removal check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_core_n rst_bm_n}]
 
 # scan chains
-# The scan ports carry no budget of their own in functional operation. They keep a zero
-# delay against their chain's clock (chain 20 on clk_bm, the rest on clk_core), which is
-# stricter than shift, so the chain ends are timed and get hold repair like any port.
+# The scan ports carry no budget of their own in functional operation. They are timed
+# against their chain's clock (chain 20 on clk_bm, the rest on clk_core) with 300 ps spent
+# outside each way, which is stricter than shift, so the chain ends get hold repair like any
+# port and chains 0 to 15 keep the partitions' 400 ps boundary budget within the period.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_edge 0 [get_ports $core_scan_out]
-set_input_delay {*}$bm_edge 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$bm_edge 0 [get_ports {scan_out[20]}]
+set_input_delay {*}$core_edge -max 300 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_edge -max 300 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$bm_edge -max 300 [get_ports {scan_in[20]}]
+set_input_delay {*}$bm_edge -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$bm_edge -max 300 [get_ports {scan_out[20]}]
+set_output_delay {*}$bm_edge -min 0 [get_ports {scan_out[20]}]

@@ -39,9 +39,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat {rst_core_n enq_valid enq_data* dsp_ready cmp_valid* cmp_data* rel_ready* scan_en} $core_scan_in]]
+set core_inputs [get_ports [concat {enq_valid enq_data* dsp_ready cmp_valid* cmp_data* rel_ready* scan_en} $core_scan_in]]
 set core_outputs [get_ports [concat {enq_ready dsp_valid dsp_data* rel_valid* rel_data*} $core_scan_out]]
-set bm_inputs [get_ports {rst_bm_n frh_credit* scan_in[20]}]
+set bm_inputs [get_ports {frh_credit* scan_in[20]}]
 set bm_outputs [get_ports {frh_valid* frh_handle* scan_out[20]}]
 set_input_delay {*}$core_edge -max 2500 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
@@ -51,6 +51,14 @@ set_input_delay {*}$bm_edge -max 2500 $bm_inputs
 set_input_delay {*}$bm_edge -min 0 $bm_inputs
 set_output_delay {*}$bm_edge -max 2500 $bm_outputs
 set_output_delay {*}$bm_edge -min 0 $bm_outputs
+
+# resets
+# The reset pins are asynchronous in shift as in functional operation: each feeds its own
+# synchronizers in both domains, so the pins get a delay bound in place of a budget and no
+# removal check.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_bm_n}]
+# no removal check on the asynchronous reset pins
+set_false_path -hold -from [get_ports {rst_core_n rst_bm_n}]
 
 # clock crossings
 # The two clock pins come from separate tester channels in shift too, and no chain crosses
