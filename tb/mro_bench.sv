@@ -273,7 +273,6 @@ package mro_bench;
       next_valid = '0;
       next_data = junk_idle ? {24'(rng.next32()), rng.next32()} : '0;
       if (!core_armed && random_start) begin
-        next_valid = 4'(rng.next32());
         next_data = {24'(rng.next32()), rng.next32()};
       end
       threads.advance(cycle);
