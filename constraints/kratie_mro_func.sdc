@@ -85,7 +85,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_bm_n}]
 
 # scan chains
 # The scan ports carry no budget of their own in functional operation. They are timed
-# against their chain's clock (chain 20 on clk_bm, the rest on clk_core) with 300 ps spent
+# against their chain's clock (chain 20 on clk_bm, the rest on clk_core) with 100 ps spent
 # outside each way, which is stricter than shift, so the chain ends get hold repair like any
 # port and chains 0 to 15 keep the partitions' 400 ps boundary budget within the period.
 set core_scan_in {}
@@ -94,11 +94,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge -max 300 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_edge -max 300 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$bm_edge -max 300 [get_ports {scan_in[20]}]
+set_input_delay {*}$bm_edge -max 100 [get_ports {scan_in[20]}]
 set_input_delay {*}$bm_edge -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$bm_edge -max 300 [get_ports {scan_out[20]}]
+set_output_delay {*}$bm_edge -max 100 [get_ports {scan_out[20]}]
 set_output_delay {*}$bm_edge -min 0 [get_ports {scan_out[20]}]

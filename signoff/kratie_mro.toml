@@ -26,13 +26,13 @@ stage = "layout"
 reason = "the top's own chains 16 to 20 are stitched after the first global placement; chains 0 to 15 pass through the partitions"
 
 # In functional operation the scan ports are timed like the other ports, so that the chain
-# ends get hold repair. Outside the chip 300 ps is spent each way, which leaves the
-# partitions' 400 ps boundary budget on chains 0 to 15 within the period.
+# ends get hold repair. Outside the chip 100 ps is spent each way, which leaves the
+# partitions' 400 ps boundary budget and the top's wires on chains 0 to 15 within the period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[macro]]
 name = "fakeregfile_128x64"
