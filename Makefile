@@ -161,30 +161,11 @@ floorplan-part: $(BUILD)/mro_part/results/asap7/mro_part/base/2_floorplan.odb
 place-part: $(BUILD)/mro_part/placed.def $(BUILD)/mro_part/scan_chains.txt
 
 # partition views for the top
-# Written from the placed partition until it is routed, so the Liberty is an estimate with
-# ideal clocks and placement parasitics.
+# Their rules stand with the partition's later stages in mk/part.mk.
 PART_VIEWS := $(BUILD)/mro_part/views
 PART_PLACED_DB := $(BUILD)/mro_part/results/asap7/mro_part/base/3_place.odb
 PART_VIEW_FILES := $(PART_VIEWS)/mro_part.lef $(PART_VIEWS)/mro_part_slow.lib \
 	$(PART_VIEWS)/mro_part_typ.lib $(PART_VIEWS)/mro_part_fast.lib
-
-$(PART_VIEWS)/mro_part_slow.lib $(PART_VIEWS)/mro_part.lef &: $(PART_PLACED_DB) flow/mro_part/views.tcl
-	@mkdir -p $(PART_VIEWS)
-	VIEW_DB=$(PART_PLACED_DB) VIEW_SDC=constraints/mro_part_func.sdc VIEW_CORNER=slow \
-	VIEW_LIBERTY='$(SLOW_LIBERTY)' VIEW_LIB=$(PART_VIEWS)/mro_part_slow.lib VIEW_LEF=$(PART_VIEWS)/mro_part.lef \
-	$(ROUTER_RUN) flow/mro_part/views.tcl > $(PART_VIEWS)/slow.log 2>&1 || { tail -20 $(PART_VIEWS)/slow.log; exit 1; }
-
-# $(call part_view,corner,liberty)
-define part_view
-$(PART_VIEWS)/mro_part_$(1).lib: $(PART_PLACED_DB) flow/mro_part/views.tcl
-	@mkdir -p $(PART_VIEWS)
-	VIEW_DB=$(PART_PLACED_DB) VIEW_SDC=constraints/mro_part_func.sdc VIEW_CORNER=$(1) \
-	VIEW_LIBERTY='$(2)' VIEW_LIB=$$@ \
-	$$(ROUTER_RUN) flow/mro_part/views.tcl > $(PART_VIEWS)/$(1).log 2>&1 || { tail -20 $(PART_VIEWS)/$(1).log; exit 1; }
-endef
-
-$(eval $(call part_view,typ,$(TYPICAL_LIBERTY)))
-$(eval $(call part_view,fast,$(FAST_LIBERTY)))
 
 views-part: $(PART_VIEW_FILES)
 

@@ -10,15 +10,19 @@ OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four
 
 .PHONY: signoff own-checks own-check-cases $(OWN_CHECKS)
 
-# A whole sign-off run takes up to 36 GB, so the two levels run one after the other.
+# A whole sign-off run takes up to 36 GB, so the levels run one after the other. Each level is
+# built by its own make call, because the partition's views are chosen from what its folder
+# holds when make reads the rules.
 # Every step writes its line to the summary, and the last line fails on any FAIL there.
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY)
-	+@if $(MAKE) final-part final-top $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
+	+@if $(MAKE) final-part && $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
 	echo "$$result  build: final-part final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY)
 	@$(call signoff_level,mro_part,$(SIGNOFF_PART))
 	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP))
+	@$(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part)
+	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top)
 	+@$(MAKE) -k -j 2 own-checks; \
 	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
