@@ -46,10 +46,14 @@ clock: [${clock_list#, }]
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-budget_wall_s: ${EQCHECK_WALL_S:-3600}${EQCHECK_CONSTANTS:+
-constants: {$EQCHECK_CONSTANTS}}
+budget_wall_s: ${EQCHECK_WALL_S:-3600}
 threads: ${SYNTH_THREADS:-1}
 JOB
+
+# held inputs, as a map on a line of their own
+if [ -n "$EQCHECK_CONSTANTS" ]; then
+  echo "constants: {$EQCHECK_CONSTANTS}" >> "$folder/job.yaml"
+fi
 
 cd "$folder"
 eqcheck --config job.yaml
