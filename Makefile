@@ -215,7 +215,7 @@ CI_OUT := $(BUILD)/ci
 
 ci:
 	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
-	$(MAKE) place-part equiv-part check-floorplan-part check-floorplan-cases
+	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
 	$(MAKE) early-part early-top
 	@echo "ci: 5 passed, 0 failed"
 

@@ -7,11 +7,9 @@ package mro_bench;
   // edges after a pin rises (interface specification, Reset)
   localparam int CORE_FIRST_EDGE = 4;
   localparam int BM_FIRST_EDGE = 3;
-  localparam int RESET_BM_PERIODS = 16;
-  // edges after a pin falls by which every valid and ready output is low
-  localparam int GRACE_EDGES = 7;
-  // clk_bm cycles after a clk_core reset starts in which an old handle may still leave
-  localparam int STALE_BM_CYCLES = 12;
+  localparam int HELD_EDGES = 3;
+  localparam real RESET_MIN_NS = 0.2;
+  localparam int RESET_LONG_BM_PERIODS = 16;
   localparam longint MAX_CYCLES = 40000;
   localparam longint STALL_CYCLES = 5000;
 
@@ -100,7 +98,9 @@ package mro_bench;
 
     int wake_probe_port;
     bit stale_open;
-    longint stale_close_at;
+    bit core_fell_in_cycle;
+    longint stale_step;
+    int bm_edges_after_core_rise;
     bit traffic_on;
     int quiet_port;
     int traffic_fanout_max;
@@ -170,19 +170,23 @@ package mro_bench;
       int start;
 
       now_cycle = cycle;
+      core_fell_in_cycle = 0;
       core_live = core_armed && pin_rst_core_n;
       enq_ready_seen = vif.enq_ready;
       dsp_valid_seen = vif.dsp_valid;
       rel_valid_seen = vif.rel_valid;
 
       // reset rules at the ports
-      if (core_armed && !pin_rst_core_n && core_edges_after_fall >= GRACE_EDGES) begin
+      if (core_armed && !pin_rst_core_n) begin
         if (vif.enq_ready !== 1'b0 || vif.dsp_valid !== 1'b0 || vif.rel_valid !== 4'b0) begin
-          bench_fail("enq_ready, dsp_valid or rel_valid high while clk_core is in reset");
+          bench_fail("enq_ready, dsp_valid or rel_valid high while rst_core_n is low");
         end
       end
-      if (core_live && core_edges_after_rise <= CORE_FIRST_EDGE - 1 && vif.enq_ready !== 1'b0) begin
-        bench_fail($sformatf("enq_ready high after edge %0d of the reset release", core_edges_after_rise));
+      if (core_live && core_edges_after_rise <= HELD_EDGES) begin
+        if (vif.enq_ready !== 1'b0 || vif.dsp_valid !== 1'b0 || vif.rel_valid !== 4'b0) begin
+          bench_fail($sformatf("enq_ready, dsp_valid or rel_valid high after edge %0d of the reset release",
+                               core_edges_after_rise));
+        end
       end
       if (core_live && core_edges_after_rise == CORE_FIRST_EDGE && vif.enq_ready !== 1'b1) begin
         bench_fail("enq_ready still low after the first edge out of reset");
@@ -245,7 +249,7 @@ package mro_bench;
       end
 
       // enqueue
-      presentable = !enq_pause && (pin_rst_core_n || core_edges_after_fall >= GRACE_EDGES);
+      presentable = !enq_pause;
       // a null test inside && is misread by the simulator, so the tests are nested
       if (cur_item == null) begin
         if (presentable && src_q.size() != 0 && !pick(enq_gap_pct)) begin
@@ -331,24 +335,26 @@ package mro_bench;
     // one clk_bm cycle of the buffer manager
     function void bm_step();
       int h;
+      // the handle shown when rst_core_n fell is the last one from before that reset
+      if (stale_open && bm_cycle != stale_step) begin
+        model.stale_window_closed();
+        stale_open = 0;
+      end
       if (!pin_rst_bm_n) begin
-        if (bm_armed && bm_edges_after_fall >= GRACE_EDGES && vif.frh_valid !== 2'b00) begin
-          bench_fail("frh_valid high while clk_bm is in reset");
-        end
-        if (bm_armed && bm_edges_after_fall < GRACE_EDGES) begin
-          // a handle still leaving as the reset begins is taken, without a credit check
-          for (int l = 0; l < FRH_LANES; l++) begin
-            if (vif.frh_valid[l] === 1'b1) begin
-              h = vif.frh_handle[12 * l +: 12];
-              bm.receive(l, bm_cycle, 0);
-              model.on_free(l, h);
-            end
-          end
+        if (bm_armed && vif.frh_valid !== 2'b00) begin
+          bench_fail("frh_valid high while rst_bm_n is low");
         end
         pin_frh_credit = bm_noise ? 2'(bm_rng.next32()) : 2'b00;
       end else if (bm_armed) begin
         if ($isunknown(vif.frh_valid)) begin
           bench_fail("unknown value on frh_valid");
+        end
+        if (bm_edges_after_rise <= HELD_EDGES && vif.frh_valid !== 2'b00) begin
+          bench_fail($sformatf("frh_valid high after clk_bm edge %0d of the reset release", bm_edges_after_rise));
+        end
+        if ((!pin_rst_core_n || bm_edges_after_core_rise <= HELD_EDGES) && !(stale_open && bm_cycle == stale_step) &&
+            vif.frh_valid !== 2'b00) begin
+          bench_fail("frh_valid high while the free return is held by a clk_core reset");
         end
         for (int l = 0; l < FRH_LANES; l++) begin
           if (vif.frh_valid[l] === 1'b1) begin
@@ -362,7 +368,7 @@ package mro_bench;
       end else begin
         pin_frh_credit = random_start ? 2'(bm_rng.next32()) : 2'b00;
       end
-      if (stale_open && bm_cycle >= stale_close_at) begin
+      if (stale_open && bm_cycle == stale_step) begin
         model.stale_window_closed();
         stale_open = 0;
       end
@@ -665,25 +671,28 @@ package mro_bench;
 
     // resets
 
-    // wait until no clock edge is within 0.1 ns, so the pin is taken at a known edge
-    task clear_of_edges();
+    // wait until no clock edge lies within 0.1 ns of the next span, so a pin that moves in it
+    // is taken at a known edge
+    task clear_of_edges(real span);
       realtime core_next;
       realtime bm_next;
       forever begin
         core_next = last_core_edge + core_period_ns - $realtime;
         bm_next = last_bm_edge + bm_period_ns - $realtime;
-        if (core_next > 0.1 && bm_next > 0.1 && ($realtime - last_core_edge) > 0.1 &&
+        if (core_next > span + 0.1 && bm_next > span + 0.1 && ($realtime - last_core_edge) > 0.1 &&
             ($realtime - last_bm_edge) > 0.1) begin
           return;
         end
-        #(0.15);
+        #(0.05);
       end
     endtask
 
     task reset_assert(bit core, bit bm_domain);
-      #(rng.range(1, 999) * 0.001);
       if (core) begin
         pin_rst_core_n = 0;
+        core_fell_in_cycle = 1;
+        core_edges_after_rise = 0;
+        bm_edges_after_core_rise = 0;
         model.core_reset();
         threads.flush();
         plan.delete();
@@ -691,10 +700,11 @@ package mro_bench;
         cur_item = null;
         dsp_hold = 0;
         stale_open = 1;
-        stale_close_at = bm_cycle + STALE_BM_CYCLES;
+        stale_step = ($realtime < last_bm_edge + bm_quarter_ns) ? bm_cycle : -1;
       end
       if (bm_domain) begin
         pin_rst_bm_n = 0;
+        bm_edges_after_rise = 0;
         bm.reset();
         model.bm_reset();
       end
@@ -702,12 +712,6 @@ package mro_bench;
     endtask
 
     task reset_release(bit core, bit bm_domain);
-      if (core) begin
-        @(core_tick);
-      end else begin
-        @(bm_tick);
-      end
-      clear_of_edges();
       if (core) begin
         pin_rst_core_n = 1;
       end
@@ -718,10 +722,10 @@ package mro_bench;
       -> pins_changed;
     endtask
 
-    // one reset at the minimum length; old tags are presented while it lasts
-    task reset_pulse(bit core, bit bm_domain);
+    // a reset of minimum length, or a long one during which old tags are presented; the
+    // completions sampled at the third and fourth edges after the rise probe the first edge
+    task reset_pulse(bit core, bit bm_domain, bit long_pulse);
       replica_record stale[$];
-      realtime start;
       longint at;
       if (core) begin
         foreach (model.by_tag[key]) begin
@@ -730,16 +734,22 @@ package mro_bench;
           end
         end
       end
+      #(rng.range(1, 1300) * 0.001);
+      clear_of_edges(long_pulse ? 0.0 : RESET_MIN_NS);
       reset_assert(core, bm_domain);
-      start = $realtime;
       if (core) begin
         wake_probe_port = rng.range(0, PORTS - 1);
-        at = cycle + GRACE_EDGES + 2;
+      end
+      if (long_pulse) begin
+        at = cycle + 2;
         foreach (stale[i]) begin
           plan_add(at + i, i % LANES, 2'(rng.next32()), stale[i].port, stale[i].slot, null, CMP_IGNORED);
         end
+        #(RESET_LONG_BM_PERIODS * bm_period_ns);
+        clear_of_edges(0.0);
+      end else begin
+        #(RESET_MIN_NS);
       end
-      #(RESET_BM_PERIODS * bm_period_ns - ($realtime - start));
       reset_release(core, bm_domain);
       if (core) begin
         ticks(CORE_FIRST_EDGE + 2);
@@ -757,17 +767,19 @@ package mro_bench;
         -> pins_changed;
         core_armed = 1;
         bm_armed = 1;
-        #(RESET_BM_PERIODS * bm_period_ns + 2.0);
+        #(RESET_LONG_BM_PERIODS * bm_period_ns + 2.0);
+        clear_of_edges(0.0);
         reset_release(1, 1);
       end else begin
         pin_rst_core_n = 1;
         pin_rst_bm_n = 1;
         -> pins_changed;
         ticks(150 + rng.range(0, 50));
+        clear_of_edges(RESET_MIN_NS);
         reset_assert(1, 1);
         core_armed = 1;
         bm_armed = 1;
-        #(RESET_BM_PERIODS * bm_period_ns);
+        #(RESET_MIN_NS);
         reset_release(1, 1);
       end
       last_progress = cycle;
@@ -786,7 +798,7 @@ package mro_bench;
       int n;
       forever begin
         @(core_tick);
-        if (traffic_on && src_q.size() < 8 && (pin_rst_core_n || core_edges_after_fall >= GRACE_EDGES)) begin
+        if (traffic_on && src_q.size() < 8) begin
           n = rng.range(1, traffic_fanout_max);
           void'(make_parent(pick_ports(n, -1, quiet_port), n, -1, 0, 1));
         end
@@ -807,7 +819,7 @@ package mro_bench;
         while (cycle <= target) begin
           @(core_tick);
         end
-        reset_pulse(core, bm_domain);
+        reset_pulse(core, bm_domain, 0);
         ticks(20);
         ports = pick_ports(3, -1, -1);
         void'(make_parent(ports, 3, -1, 0, 1));
@@ -1568,7 +1580,7 @@ package mro_bench;
         queue_write(REG_THRESH + 5, 7);
         queue_write(REG_PORT_ENABLE, ~(32'd1 << 9));
         ticks(300 + rng.range(0, 200));
-        reset_pulse(1, 0);
+        reset_pulse(1, 0, r == 0);
         read_reg(REG_PORT_ENABLE, 1, value);
         read_reg(REG_THRESH + 5, 1, value);
       end
@@ -1602,7 +1614,7 @@ package mro_bench;
       end
       bm.probe = 1;
       bm_noise = 1;
-      reset_pulse(0, 1);
+      reset_pulse(0, 1, 0);
       bm_noise = 0;
       for (int l = 0; l < FRH_LANES; l++) begin
         base[l] = bm.received[l];
@@ -1624,8 +1636,10 @@ package mro_bench;
       end
       ticks(300);
 
-      // again with credits flowing
-      reset_pulse(0, 1);
+      // again with credits flowing, held low for a while
+      bm_noise = 1;
+      reset_pulse(0, 1, 1);
+      bm_noise = 0;
       ticks(300);
       traffic_on = 0;
       drain(4000);
@@ -1642,7 +1656,7 @@ package mro_bench;
       traffic_on = 1;
       for (int r = 0; r < 2; r++) begin
         ticks(300 + rng.range(0, 200));
-        reset_pulse(1, 1);
+        reset_pulse(1, 1, r == 1);
       end
       ticks(300);
       traffic_on = 0;
@@ -1850,6 +1864,11 @@ package mro_bench;
 
     function void bm_edge();
       last_bm_edge = $realtime;
+      if (pin_rst_core_n) begin
+        bm_edges_after_core_rise++;
+      end else begin
+        bm_edges_after_core_rise = 0;
+      end
       if (pin_rst_bm_n) begin
         bm_edges_after_rise++;
         bm_edges_after_fall = 0;
@@ -1861,7 +1880,7 @@ package mro_bench;
 
     // outputs come from flops, so they must not move after the inputs do
     function void check_stable();
-      if (core_armed && pin_rst_core_n) begin
+      if (core_armed && pin_rst_core_n && !core_fell_in_cycle) begin
         if (vif.enq_ready !== enq_ready_seen || vif.dsp_valid !== dsp_valid_seen || vif.rel_valid !== rel_valid_seen) begin
           bench_fail("a valid or ready output changed within the cycle");
         end

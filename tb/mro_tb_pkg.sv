@@ -33,7 +33,7 @@ package mro_tb_pkg;
     end
   endfunction
 
-  // own generator, so that both simulators see the same traffic for a seed
+  // own generator, so the traffic does not depend on the simulator's random functions
   class prng;
     longint unsigned state;
 
