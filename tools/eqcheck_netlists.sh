@@ -16,7 +16,7 @@ cp "$candidate" "$folder/in/candidate.v"
 
 library_list=""
 for library in $SYNTH_LIBERTY; do
-  library_list="$library_list, '$library'"
+  library_list="$library_list, '$(realpath "$library")'"
 done
 clock_list=""
 for clock in $clocks; do
