@@ -9,7 +9,7 @@ PART_THREADS := 5
 PART_ROUTER_RUN = $(patsubst $(THREADS),$(PART_THREADS),$(ROUTER_RUN))
 PART_FLOW_MAKE = $(call FLOW_MAKE,mro_part) DESIGN_CONFIG=$(CURDIR)/flow/mro_part/backend.mk \
 	NUM_CORES=$(PART_THREADS) ROUTER_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' \
-	POST_DETAIL_ROUTE_TCL=$(ROUTER_ROUTE_HOOK)
+	ROUTER_ROUTE_HOOK=$(ROUTER_ROUTE_HOOK)
 
 # $(call part_stage,log name,flow targets)
 define part_stage
@@ -55,14 +55,18 @@ $(PART)/grt_timing.txt: $(PART_RESULTS)/5_1_grt.odb flow/mro_part/report_timing.
 
 grt-part: $(PART)/grt_timing.txt
 
-# detailed route, repair on extracted wires, fill cells
+# detailed route, repair on extracted wires, markers routed again, fill cells
 $(PART)/route.sum: FORCE
-	$(call content_sum,flow/mro_part/backend.mk $(ROUTER_ROUTE_HOOK),$(PART_THREADS))
+	$(call content_sum,flow/mro_part/backend.mk flow/mro_part/route_check.tcl $(ROUTER_ROUTE_HOOK),$(PART_THREADS))
 
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PART)/route.sum
 	rm -f $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route.* $(PART_RESULTS)/6_*
-	$(call part_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	@grep 'DRT-0199' $(PART)/route.log | tail -1
+	$(call part_stage,route,do-5_2_route)
+	ROUTE_DB=$(PART_RESULTS)/5_2_route.odb ROUTE_CHECK=$(PART)/route_check.rpt \
+	$(PART_ROUTER_RUN) flow/mro_part/route_check.tcl > $(PART)/route_check.log 2>&1 \
+		|| { tail -20 $(PART)/route_check.log; exit 1; }
+	@grep -E 'route check|DRT-0199' $(PART)/route_check.log | tail -2
+	$(call part_stage,fill,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(PART)/route_timing.txt: $(PART_RESULTS)/5_route.odb flow/mro_part/report_timing.tcl
 	$(call part_report,route,$<,extraction)

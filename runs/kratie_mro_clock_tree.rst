@@ -25,5 +25,21 @@ path are refreshed the same way, after which the tree and everything after it mu
 built again on those. The register files are taken off the clock before the tree is built
 and put on the nearest ungated register leaf after it.
 
-Not checked here: the spread of the port registers against the mean arrival, which
-sign-off reports under clocks.
+Sign-off timing on the routed top then found 191 register clock pins over the clock slew
+limit (99.8 ps at TT against 60, and 145 ps at SS against the 100 ps pin limit), all on the
+four leaves that also carried the register files' clock pins. Those pins load a leaf by
+25 fF each and sit up to 11 um from its buffer. Each register file now gets a buffer of
+the leaf's size beside it, fed from the net that feeds the nearest leaf buffer, and the
+router's count of pins at or over a limit after routing fell from 203 to 3.
+
+=======================================  ==================  ================
+Figure                                   Pins on the leaf    Own leaf buffer
+=======================================  ==================  ================
+Register clock pins over the slew limit  191 (TT), 199 (SS)  see sign-off run
+Pins at or over a limit after routing    203                 3
+Setup slack after routing (extracted)    +54.8 ps            +43.4 ps
+Hold slack after routing (extracted)     +17.4 ps            +17.3 ps
+=======================================  ==================  ================
+
+The second column was also built on views from a later route of the partition, so the
+slack figures of the two columns differ by more than the register file clocks.

@@ -6,3 +6,17 @@ kratie_mro_clock_tree,top,cts,43.3,0,12.0,,,50950,016d697,routed-partition views
 kratie_mro_route,top,route,,,,14,491,,016d697,register files at x 313.092: M5 track 12 nm east of the pins
 kratie_mro_route,top,route,,,,,1410,,016d697,register files at x 312.768: M5 track over the pins
 kratie_mro_route,top,route,54.8,0,17.4,18,0,51155,016d697,register files at x 312.714: track 6 nm east of the pins; extracted slack after repair
+kratie_mro_clock_tree,top,route,43.4,0,17.3,15,0,51155,016d697,register files on their own leaf-size buffer; views from the partition's second route; 3 pins at or over a limit
+kratie_mro_signoff_timing,top,signoff,40.2,0,16.9,15,0,5956,016d697,signoff --only timing on routed-partition views: func met (hold at FF); shift recovery -2518 ps and removal -31 ps from the reset pins; sdc refuses zero scan port budgets
+mro_part_route,mro_part,cts,53.2,0,15.0,,,6226,,placement parasitics; SRAM clocks on the register tree; 59% utilization
+mro_part_route,mro_part,grt,48.6,0,15.2,0,,6363,,repair at global route; no edge over real capacity; 381 edges over the 25% derated capacity (M6 over SRAM columns)
+mro_part_route,mro_part,route,52.6,0,16.9,0,3,6371,,3 markers at u_oq[3] rdata_out[42] left by the routing session; rerouted alone: 0
+mro_part_route,mro_part,final,25.7,0,16.7,0,0,6404,,trunk slew guard; port buffer added; scan_en tree aimed at 80 ps: 37 SE pins over after routing
+mro_part_route,mro_part,final,75.1,0,17.1,0,0,6372,,scan_en tree aimed at 60 ps: no slew over; extracted; 61% utilization
+eco_b0_partition,mro_part,eco,-114.6,,12.3,,,,7a2aa06,first round repeated three times: buffers piled on a net round u_oq[3]; not kept
+eco_b0_partition,mro_part,eco,53.4,0,11.9,,3,,7a2aa06,drivers free to resize: 120 added and 41 resized; six cells moved up to 1.35 um so frozen placement failed
+eco_b0_partition,mro_part,eco,84.6,0,11.7,,0,4078.8,7a2aa06,A0 cells locked: 206 buffers added and none resized or moved (0.70%); transitions 70 to 0; clock pin slew 61.9 ps at TT from the A0 tree
+eco_b0_partition,mro_part,eco,,,,,3,,7a2aa06,next A0 with its own fault at u_oq[7]: four routes left 3 faults at the u_oq[3] east pins; stopped
+mro_part_route,mro_part,final,47.9,0,16.5,0,0,6379,,tried: tree sink slew limit 65 ps; 5 scan_en pins at 111 ps after routing; not kept
+mro_part_route,mro_part,final,52.7,0,16.8,0,1,,,tried: scan_en tree aimed at 50 ps; 10 scan_en pins over and 1 router marker; not kept
+mro_part_route,mro_part,signoff,84.6,0,16.5,0,0,6372,,signoff timing layout decks logic on the final layout: 18 pass; clocks fails 6 pins at 62.7 ps TT (limit 60); power and ir need the bench

@@ -50,33 +50,56 @@ proc driver_point {net} {
   return [list 1 [$box xCenter] [$box yCenter]]
 }
 
-# register file clocks onto the nearest leaf, so that they are clocked with their flops
+# register file clocks
+# Each register file gets a buffer of its own beside its clock pins, fed from the net that
+# feeds the nearest leaf buffer, so that it is clocked with the flops around it. Its two
+# clock pins on that leaf instead would load the leaf past the clock slew limit.
 set leaves [register_leaves clk_core]
+set memories {}
 foreach {name pin old_net} $::memory_clock_pins {
-  set iterm [[$block findInst $name] findITerm $pin]
-  set box [[$block findInst $name] getBBox]
+  dict lappend memories $name $pin
+}
+dict for {name pins} $memories {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set buffer_x [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}]
+  set buffer_y [$box yCenter]
   set best NULL
   set best_distance 0
   foreach net $leaves {
     lassign [driver_point $net] - x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yCenter])}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 921 "no register leaf of clk_core for $name/$pin"
+    utl::error FLW 921 "no register leaf of clk_core for $name"
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, driver %.1f um away" $name $pin [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $feed
+  }
+  set label [string map {. _} $name]
+  set load_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name =~ *clk"]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $load_pins \
+    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+    -buffer_name clock_buffer_$label -net_name clock_net_$label
+  puts [format "clock tree: %s on a %s beside it, fed from %s" $name [[$leaf_buffer getMaster] getName] \
+    [$feed getName]]
 }
+global_connect
 
 # timing against the built tree
 # The constraints are read again so that the port budgets count from the tree's mean
 # arrival. scan_en is then freed, so that hold on the shift paths between the chains'
-# flops is repaired too; sign-off holds it by case analysis in each mode.
+# flops is repaired too. Sign-off holds it by case analysis in each mode.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 unset_case_analysis [get_ports scan_en]

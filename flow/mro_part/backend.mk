@@ -23,3 +23,7 @@ export SETUP_SLACK_MARGIN = 5
 # Routing added about 5% to the slew of long nets after repair aimed at the limit itself.
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+
+# detailed route
+# The router's own repair on extracted wires comes in by ROUTER_ROUTE_HOOK.
+export POST_DETAIL_ROUTE_TCL = $(ROUTER_ROUTE_HOOK)

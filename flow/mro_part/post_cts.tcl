@@ -2,8 +2,9 @@
 # Each register file gets a strong buffer beside its clock pins, which load it with 50 fF.
 # The buffer is fed from the net that feeds the nearest leaf buffer, and then moved up the
 # tree one level at a time while that brings its clock nearer to 10 ps before the mean
-# arrival at the flops. Its inputs need 50 ps of hold, and routing made the buffer slower
-# than its estimate, so an early clock keeps the delay chains in front of them short.
+# arrival at the flops, because its inputs need 50 ps of hold. A move that takes the slew
+# on the new feed over 64 ps (four fifths of the clock-path limit) is taken back: the
+# trunk nets have no room for a long branch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set register_file_buffer BUFx12f_ASAP7_75t_L
@@ -38,6 +39,14 @@ proc ungated {net} {
     }
   }
   return 1
+}
+
+proc feed_slew {pin} {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
 }
 
 proc clock_arrival {pins} {
@@ -125,7 +134,8 @@ foreach {buffer pins} $buffers {
     $input connect $parent
     estimate_parasitics -placement
     set earlier [clock_arrival $pins]
-    if {$register_file_arrival - $earlier > $arrival - $register_file_arrival} {
+    if {$register_file_arrival - $earlier > $arrival - $register_file_arrival
+        || [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]] > 64} {
       $input disconnect
       $input connect $child
       estimate_parasitics -placement
@@ -133,9 +143,61 @@ foreach {buffer pins} $buffers {
     }
     set arrival $earlier
   }
-  puts [format "%s: fed from %s, clock arrival %.1f ps" [get_full_name $buffer] \
-    [[$input getNet] getName] $arrival]
+  puts [format "%s: fed from %s, clock arrival %.1f ps, feed slew %.1f ps" [get_full_name $buffer] \
+    [[$input getNet] getName] $arrival [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]]]
 }
+
+# scan enable tree
+# The functional SDC holds scan_en low by case analysis, under which its tree carries no
+# slew and no repair sees it. Its limits are repaired here with the hold lifted, aiming
+# at 60 ps because routed wires added up to 85 ps to the 80 ps that a margin of 20% left.
+# The repaired tree is then held as it stands, because setup repair, which sees it as
+# untimed, had taken out most of its buffers again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20
+
+set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
+  set net [lindex $scan_enable_nets $index]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend scan_enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "scan enable tree: [llength $scan_enable_nets] nets held"
+
+# port buffers
+# Sign-off wants a buffer at every port. Synthesis left one input without it, and later
+# repairs can merge one into the gate behind it, so each port gets one here and keeps it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set label [string map {\\ "" [ _ ] _} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$label -net_name port_net_$label]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers added"
+global_connect
 
 # port budgets after the tree
 # With the tree built the SDC refers the port delays to the mean clock arrival of the

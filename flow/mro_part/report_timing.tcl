@@ -17,7 +17,7 @@ proc annotate {} {
     placement { estimate_parasitics -placement }
     global_route { estimate_parasitics -global_routing }
     extraction {
-      extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+      extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     }
   }
 }

@@ -11,9 +11,9 @@ set ::timing_views 1
 # the mean clock arrival, so the SDC is read once the parasitics are in.
 if {$::env(VIEW_PARASITICS) eq "extraction"} {
   set ::clock_tree_built 1
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   read_sdc $::env(VIEW_SDC)
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } else {
   read_sdc $::env(VIEW_SDC)
   estimate_parasitics -placement
