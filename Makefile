@@ -210,13 +210,20 @@ check-floorplan-cases:
 include $(sort $(wildcard mk/*.mk))
 
 # continuous integration
-# The bench, the placed partition and both levels' constraints are judged on every landing.
+# The bench with coverage and mutants, the placed partition with its equivalence proofs
+# and floorplan check, and both levels' constraints are judged on every landing. The
+# bench checks and the partition's flow run side by side.
 CI_OUT := $(BUILD)/ci
 
 ci:
-	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
-	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
+	+$(MAKE) -j 2 ci-function ci-flow
 	$(MAKE) early-part early-top
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
-.PHONY: ci check-floorplan-part check-floorplan-top check-floorplan-cases
+ci-function:
+	signoff run signoff/kratie_mro.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-flow:
+	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
+
+.PHONY: ci ci-function ci-flow check-floorplan-part check-floorplan-top check-floorplan-cases
