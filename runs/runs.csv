@@ -20,3 +20,5 @@ eco_b0_partition,mro_part,eco,,,,,3,,7a2aa06,next A0 with its own fault at u_oq[
 mro_part_route,mro_part,final,47.9,0,16.5,0,0,6379,,tried: tree sink slew limit 65 ps; 5 scan_en pins at 111 ps after routing; not kept
 mro_part_route,mro_part,final,52.7,0,16.8,0,1,,,tried: scan_en tree aimed at 50 ps; 10 scan_en pins over and 1 router marker; not kept
 mro_part_route,mro_part,signoff,84.6,0,16.5,0,0,6372,,signoff timing layout decks logic on the final layout: 18 pass; clocks fails 6 pins at 62.7 ps TT (limit 60); power and ir need the bench
+eco_b0_top,top,eco,16.2,0,12.3,,35,6022,7a2aa06,A0 cells locked: 195 buffers added and none resized or moved (0.47%); transitions 26 to 3 at the register file clock buffers of the frozen tree; 35 M5 faults at the partition outlines
+eco_b0_partition,mro_part,eco,84.6,0,11.9,,0,4080.4,7a2aa06,A0 of 03:32: 246 buffers added and none resized or moved (0.83%); transitions 46 to 0; fails clocks (61.9 ps at TT) and ir (1.58% and 1.65%) of A0
