@@ -215,8 +215,14 @@ include $(sort $(wildcard mk/*.mk))
 # bench checks and the partition's flow run side by side.
 CI_OUT := $(BUILD)/ci
 
+# The bench checks run in the background of the flow's own make call, because the stock
+# flow stops without a message when it runs under a parallel make.
 ci:
-	+$(MAKE) -j 2 ci-function ci-flow
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$function; checks=$$?; cat $(CI_OUT)/function.log; \
+	[ $$flow = 0 ] && [ $$checks = 0 ]
 	$(MAKE) early-part early-top
 	@echo "ci: 8 passed, 0 failed"
 
