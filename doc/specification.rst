@@ -540,12 +540,14 @@ with 21 chains, all brought to top pins.
 Chains      Flops                        Length
 ==========  ===========================  ======================
 4p to 4p+3  partition ``p``, clk_core    929 or 930
-16 to 19    top, clk_core                about 1,870 (estimate)
-20          top, clk_bm                  about 90 (estimate)
+16 to 19    top, clk_core                1,866
+20          top, clk_bm                  84
 ==========  ===========================  ======================
 
 The clk_bm flops have a chain of their own, so no chain crosses clocks. The
-longest chain shifts in about 1,870 x 10 ns = 19 us. Chains are stitched by
+longest chain shifts in 1,866 x 10 ns = 18.7 us. The 18 flops of the top's reset
+synchronizers have asynchronous clears, for which the kit has no scan flop, and stay off
+the chains. Chains are stitched by
 location after a first global placement, so the RTL ties the scan outputs to
 zero.
 
@@ -895,3 +897,11 @@ frozen, at most 3% of instances are added or resized at each level, no existing
 cell moves more than 2 um, and setup stays met. Hold buffers stay under 8% of
 cell area at each level after the ECO. The B0 netlist is proved equal to A0's,
 and both databases are delivered with GDS.
+
+RTL freeze
+==========
+
+The RTL is frozen from the first routed and signed-off pass of both levels. A later
+change to it needs a reason from a sign-off report, a review finding or a failing
+test, and reruns the bench, coverage and mutants before any layout is rebuilt. The B0
+stepping changes no RTL.

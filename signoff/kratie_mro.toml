@@ -43,6 +43,32 @@ timescale = "1ns/100fs"
 defines = ["MRO_OQ_DEPTH=128"]
 plusargs = ["+test=fill"]
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_free[*].u_lane.u_fifo.rd_gray", "g_free[*].u_lane.u_fifo.wr_gray"]
+reason = "Gray-coded pointers of the free-return FIFOs, each bit through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_port_reset.stage", "u_core_reset.stage", "u_core_reset_bm.stage"]
+modes = ["func"]
+reason = "the clk_core reset pin, asserted asynchronously and released through three-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bm_n"]
+to = ["u_bm_port_reset.stage", "u_bm_reset.stage", "u_bm_reset_core.stage"]
+modes = ["func"]
+reason = "the clk_bm reset pin, asserted asynchronously and released through three-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_free[*].u_lane.u_fifo.storage"]
+to = ["g_free[*].u_lane.frh_handle"]
+reason = "FIFO words, read on clk_bm only below the synchronized write pointer"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

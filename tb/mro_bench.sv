@@ -104,6 +104,11 @@ package mro_bench;
     bit traffic_on;
     int quiet_port;
     int traffic_fanout_max;
+    bit frh_logging;
+    int frh_order[FRH_LANES][$];
+    bit rr_check;
+    int rr_last[LANES];
+    int rr_count[LANES];
 
     function bit pick(int percent);
       if (percent >= 100) begin
@@ -235,6 +240,9 @@ package mro_bench;
             rel_seen[l] = cycle;
           end
           if (vif.rel_valid[l] === 1'b1 && pin_rel_ready[l]) begin
+            if (rr_check) begin
+              check_round_robin(l, lane_data[69:65]);
+            end
             model.on_release(l, lane_data, rel_seen[l], cycle);
             rel_lane_count[l]++;
             rel_lane_last[l] = cycle;
@@ -360,6 +368,9 @@ package mro_bench;
           if (vif.frh_valid[l] === 1'b1) begin
             h = vif.frh_handle[12 * l +: 12];
             bm.receive(l, bm_cycle, 1);
+            if (frh_logging) begin
+              frh_order[l].push_back(h);
+            end
             model.on_free(l, h);
             last_progress = cycle;
           end
@@ -537,6 +548,53 @@ package mro_bench;
 
     function void reject_at(int port, int slot, logic [1:0] status, int lane, longint at);
       plan_add(at, lane, status, port, slot, null, CMP_REJECTED);
+    endfunction
+
+    // a read's data field is not used, so it carries a value that a write would store
+    function int queue_read_data(logic [7:0] addr, logic [31:0] data);
+      logic [111:0] word;
+      enq_item item;
+      word = config_word(KIND_READ, addr, data);
+      item = new(word);
+      item.read_id = model.next_read_id;
+      model.next_read_id++;
+      src_q.push_back(item);
+      return item.read_id;
+    endfunction
+
+    // every register read back against the model
+    task read_back_all();
+      int ids[$];
+      logic [31:0] value;
+      ids.push_back(queue_read(REG_PORT_ENABLE, 1));
+      ids.push_back(queue_read(REG_DEPTH, 1));
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(queue_read(REG_THRESH + p, 1));
+      end
+      foreach (ids[i]) begin
+        wait_read(ids[i], value);
+      end
+    endtask
+
+    // with every entry done, the grant after port prev goes to the first port after it that still
+    // holds more entries than the release path can have in flight
+    function void check_round_robin(int lane, int port);
+      int local_port;
+      int r;
+      local_port = port % PART_PORTS;
+      if (rr_count[lane] >= 12) begin
+        r = (rr_last[lane] + 1) % PART_PORTS;
+        while (r != local_port) begin
+          if (model.port_queue[lane * PART_PORTS + r].size() >= 12) begin
+            bench_fail($sformatf("lane %0d released local port %0d after %0d, round robin gives %0d", lane,
+                                 local_port, rr_last[lane], r));
+            break;
+          end
+          r = (r + 1) % PART_PORTS;
+        end
+      end
+      rr_last[lane] = local_port;
+      rr_count[lane]++;
     endfunction
 
     task wait_dispatched(enq_item items[$], int limit);
@@ -884,10 +942,13 @@ package mro_bench;
       // rel_ready rise, while every lane still holds a backlog
       for (int l = 0; l < LANES; l++) begin
         rel_force[l] = 1;
+        rr_count[l] = 0;
       end
+      rr_check = 1;
       ticks(16);
       start_count = rel_total;
       ticks(128);
+      rr_check = 0;
       rel_rate = real'(rel_total - start_count) / 128.0;
       $display("FIGURE rel_per_cycle %0.3f", rel_rate);
       if (rel_rate < 4.0) begin
@@ -1111,11 +1172,111 @@ package mro_bench;
         complete_at(held[2].rec, 2'd0, 2, at + k + (k % 3));
         wait_released(held, 200);
       end
+
+      // completions outside the window at the tail, and on every lane, port and slot
+      tail_walk();
+      scoreboard_sweep();
       quiet_check();
+    endtask
+
+    // one entry per port walks every slot, and a completion for the slot at the tail is rejected
+    // each time; half the ports, each local port number in two partitions
+    task tail_walk();
+      int_q ports;
+      int offsets[4];
+      enq_item current[$];
+      enq_item next[$];
+      offsets = '{0, 1, 4, 5};
+      for (int part = 0; part < LANES; part++) begin
+        foreach (offsets[k]) begin
+          ports.push_back(part * PART_PORTS + (2 * part + offsets[k]) % PART_PORTS);
+        end
+      end
+      foreach (ports[i]) begin
+        void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+        current.push_back(last_items[0]);
+      end
+      wait_dispatched(current, 400);
+      for (int step = 0; step < model.depth; step++) begin
+        foreach (ports[i]) begin
+          reject_at(ports[i], model.tail[ports[i]], 2'd0, -1, cycle);
+        end
+        ticks(16);
+        next.delete();
+        foreach (ports[i]) begin
+          void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+          next.push_back(last_items[0]);
+        end
+        wait_dispatched(next, 400);
+        foreach (current[i]) begin
+          complete_at(current[i].rec, 2'(i % 2), -1, cycle);
+        end
+        wait_released(current, 400);
+        current = next;
+      end
+      foreach (current[i]) begin
+        complete_at(current[i].rec, 2'd0, -1, cycle);
+      end
+      wait_released(current, 400);
+    endtask
+
+    // every port filled and completed from the tail back, so every slot's done and status
+    // flops are set from each lane in turn; the two head slots are queued again and completed deep
+    task scoreboard_sweep();
+      int_q all_ports;
+      enq_item full[$];
+      enq_item again[$];
+      replica_record rec;
+      longint at;
+      int depth;
+      depth = model.depth;
+      for (int p = 0; p < PORTS; p++) begin
+        all_ports.push_back(p);
+      end
+      for (int lap = 0; lap < LANES; lap++) begin
+        full.delete();
+        again.delete();
+        for (int i = 0; i < depth; i++) begin
+          void'(make_parent(all_ports, PORTS, -1, 1, 1));
+          foreach (last_items[k]) begin
+            full.push_back(last_items[k]);
+          end
+        end
+        wait_dispatched(full, 3 * depth * PORTS);
+        ticks(10);
+        at = cycle;
+        for (int i = depth - 1; i >= 2; i--) begin
+          for (int p = 0; p < PORTS; p++) begin
+            rec = full[i * PORTS + p].rec;
+            complete_at(rec, 2'(1 - (lap >> 1)), (rec.slot + p + lap) % LANES, at + (depth - 1 - i) * PORTS / LANES);
+          end
+        end
+        while (plan.size() != 0) begin
+          @(core_tick);
+        end
+        for (int i = 1; i >= 0; i--) begin
+          for (int p = 0; p < PORTS; p++) begin
+            complete_at(full[i * PORTS + p].rec, 2'd0, -1, cycle);
+          end
+        end
+        for (int i = 0; i < 2; i++) begin
+          void'(make_parent(all_ports, PORTS, -1, 1, 1));
+          foreach (last_items[k]) begin
+            again.push_back(last_items[k]);
+          end
+        end
+        wait_dispatched(again, 2000);
+        foreach (again[k]) begin
+          complete_at(again[k].rec, 2'd1, (again[k].rec.slot + k + lap) % LANES, cycle);
+        end
+        wait_released(full, 4 * depth * PORTS);
+        wait_released(again, 400);
+      end
     endtask
 
     task test_config();
       int depth;
+      int saved[PORTS];
       int ids[$];
       logic [31:0] value;
       logic [31:0] enables;
@@ -1153,6 +1314,22 @@ package mro_bench;
         wait_read(ids[i], value);
       end
       ids.delete();
+
+      // reads whose data field holds a legal threshold leave every register as it was
+      for (int a = 0; a < 8'h60; a++) begin
+        void'(queue_read_data(8'(a), 1 + (a * 7) % (depth - 1)));
+      end
+      read_back_all();
+      saved = model.thresh;
+      for (int p = 0; p < PORTS; p++) begin
+        queue_write(REG_THRESH + p, 2 + (p * 5) % (depth - 2));
+        void'(queue_read_data(REG_THRESH + (p + 1) % PORTS, 1 + p));
+      end
+      read_back_all();
+      for (int p = 0; p < PORTS; p++) begin
+        queue_write(REG_THRESH + p, saved[p]);
+      end
+      read_back_all();
 
       // threshold 1 lets one replica of port 3 out at a time
       for (int i = 0; i < 3; i++) begin
@@ -1275,6 +1452,7 @@ package mro_bench;
         end
       end
       queue_write(REG_PORT_ENABLE, '1);
+      read_back_all();
       quiet_check();
     endtask
 
@@ -1432,6 +1610,11 @@ package mro_bench;
       bm.withhold[1] = 0;
       drain(3000);
 
+      // free-return fifo and round robin
+      threads.delay_max = 0;
+      free_fifo_upper_half();
+      free_return_turns();
+
       // first replicas into one bank at one per cycle
       for (int l = 0; l < LANES; l++) begin
         rel_force[l] = 0;
@@ -1451,6 +1634,71 @@ package mro_bench;
         bench_fail($sformatf("first replicas into one bank taken at %0.3f per cycle", rate));
       end
       quiet_check();
+    endtask
+
+    // lane 0 runs out of credits with its fifo read pointer at 13 of 16, then frees pile up
+    // behind it; the run has no reset after bring-up, so the pointer counts every handle sent
+    task free_fifo_upper_half();
+      int stop;
+      int extra;
+      int frees;
+      drain(3000);
+      bm.withhold[0] = 1;
+      bm_ticks(12);
+      stop = bm.received[0] + bm.credits[0];
+      extra = (13 - stop % 16 + 16) % 16;
+      bm.grant(0, extra);
+      frees = bm.credits[0] + extra + 24;
+      for (int i = 0; i < frees; i++) begin
+        void'(make_parent(one_port(rng.range(0, PORTS - 1)), 1, i % 2, 0, 1));
+      end
+      wait_settled(3000);
+      ticks(150);
+      if (bm.received[0] % 16 != 13) begin
+        bench_fail($sformatf("lane 0 stopped after %0d handles, expected 13 modulo 16", bm.received[0]));
+      end
+      bm.withhold[0] = 0;
+      drain(4000);
+    endtask
+
+    // banks 2 and 3 take turns on lane 1 while both hold frees
+    task free_return_turns();
+      int n;
+      int order[$];
+      drain(3000);
+      bm.withhold[1] = 1;
+      bm_ticks(12);
+
+      // the lane spends its credits and its fifo fills from bank 2 alone
+      n = bm.credits[1] + 9;
+      for (int i = 0; i < n; i++) begin
+        void'(make_parent(one_port(rng.range(0, PORTS - 1)), 1, 2, 0, 1));
+      end
+      wait_settled(2000);
+      ticks(100);
+      for (int i = 0; i < 4; i++) begin
+        void'(make_parent(one_port(rng.range(0, PORTS - 1)), 1, 2, 0, 1));
+        void'(make_parent(one_port(rng.range(0, PORTS - 1)), 1, 3, 0, 1));
+      end
+      wait_settled(1000);
+      ticks(100);
+      frh_order[1].delete();
+      frh_logging = 1;
+      bm.withhold[1] = 0;
+      drain(3000);
+      frh_logging = 0;
+
+      // the fifo's eight leave first, then the banks alternate
+      order = frh_order[1];
+      if (order.size() < 14) begin
+        bench_fail($sformatf("lane 1 returned %0d handles after its credits came back", order.size()));
+      end else begin
+        for (int i = 8; i < 14; i++) begin
+          if (bank_of(order[i]) == bank_of(order[i - 1])) begin
+            bench_fail($sformatf("lane 1 returned handle %0d from bank %0d twice in a row", i, bank_of(order[i])));
+          end
+        end
+      end
     endtask
 
     // a lane's backlog must leave in consecutive cycles once ready is high

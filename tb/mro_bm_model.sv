@@ -12,6 +12,7 @@ package mro_bm_model;
     int owed[FRH_LANES];
     longint due[FRH_LANES][$];
     bit withhold[FRH_LANES];
+    int extra[FRH_LANES];
     int received[FRH_LANES];
     int probe;
     int probe_mask;
@@ -31,6 +32,7 @@ package mro_bm_model;
       for (int i = 0; i < FRH_LANES; i++) begin
         credits[i] = 0;
         owed[i] = 0;
+        extra[i] = 0;
         due[i].delete();
         probe_counted[i] = 0;
       end
@@ -76,6 +78,10 @@ package mro_bm_model;
             credits[i]++;
             probe_counted[i]++;
           end
+        end else if (extra[i] > 0 && next_edge >= first_edge) begin
+          pulse[i] = 1'b1;
+          extra[i]--;
+          credits[i]++;
         end else if (!withhold[i] && owed[i] > 0 && next_edge >= first_edge) begin
           pulse[i] = 1'b1;
           owed[i]--;
@@ -83,6 +89,12 @@ package mro_bm_model;
         end
       end
       return pulse;
+    endfunction
+
+    // credits sent even while withheld, taken from those owed
+    function void grant(int lane, int n);
+      extra[lane] += n;
+      owed[lane] -= n;
     endfunction
   endclass
 
