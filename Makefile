@@ -226,8 +226,12 @@ ci:
 	$(MAKE) early-part early-top
 	@echo "ci: 8 passed, 0 failed"
 
+# Coverage and mutants each get a run of their own: taken together in one run, both
+# stopped on a log file that had gone from their folders.
 ci-function:
-	signoff run signoff/kratie_mro.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
+	signoff run signoff/kratie_mro.toml --only coverage --out $(CI_OUT)/coverage
+	signoff run signoff/kratie_mro.toml --only mutants --out $(CI_OUT)/mutants
 
 ci-flow:
 	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
