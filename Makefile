@@ -219,10 +219,10 @@ CI_OUT := $(BUILD)/ci
 # flow stops without a message when it runs under a parallel make.
 ci:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
-	$(MAKE) ci-flow; flow=$$?; \
-	wait $$function; checks=$$?; cat $(CI_OUT)/function.log; \
-	[ $$flow = 0 ] && [ $$checks = 0 ]
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/checks.log 2>&1 & checks_pid=$$!; \
+	$(MAKE) ci-flow; flow_status=$$?; \
+	wait $$checks_pid; checks_status=$$?; cat $(CI_OUT)/checks.log; \
+	[ $$flow_status = 0 ] && [ $$checks_status = 0 ]
 	$(MAKE) early-part early-top
 	@echo "ci: 8 passed, 0 failed"
 
