@@ -32,7 +32,7 @@ typical-only timing view and is an estimate.
 | Top outline | 3:2 | | 342.36 x 228.42 um | floorplan check |
 | Channels between partitions | 12 um at most | | 11.88 um | floorplan check |
 | SLVT share of cells | 32% at most | 0% | 0% | own check |
-| Static IR drop, shared 1.0% and 2.0% | 3% per rail | 1.65%, open | not judged yet | sign-off ir |
+| Static IR drop, shared 1.0% and 2.0% | 3% per rail | 1.65%, open | 8.82%, open | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass | lvs pass, drc not judged yet | sign-off drc, lvs |
 | Enqueue rate | 1 per cycle | | 1.000 | bench workload |
 | Release rate | 4 per cycle | | 4.000 | bench workload |
@@ -72,10 +72,11 @@ Open (also in `signoff/pending` where the sign-off command measures them):
 - Partition static IR drop 1.58% (VDD) and 1.65% (VSS) at one register file, against its
   1.0% share; the grid over the register files needs more straps.
 - The top's whole sign-off run had passed 18 checks (slack, electrical, clocks, sdc,
-  constrained, exceptions, crossings, equiv, rtl, lvs, macros, power and others) when
-  this landed; its IR drop, DRC, routing, gatesim, bench, mutants and levels had not
-  been judged. The level check cannot pass while the partition is open. An earlier top
-  layout read 2.89% of static IR drop on VSS against the top's 2.0% share.
+  constrained, exceptions, crossings, equiv, rtl, lvs, macros, power, bench, coverage
+  and others) when this landed; DRC, routing, gatesim, mutants and levels had not been
+  judged. Its static IR drop is 6.91% on VDD and 8.82% on VSS at the partitions, against
+  the top's 2.0% share: the partitions are fed only through the top's M6 straps over
+  their edges. The level check cannot pass while the partition is open.
 - B0 top: four outputs of the frozen register-file clock buffers reach 81.1 ps against
   the 80 ps limit; the partition's B0 keeps A0's 61.9 ps typical clock-pin slew. Whole
   B0 sign-off runs (power, IR, DRC, LVS) were not run.
