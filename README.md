@@ -55,7 +55,7 @@ Closed:
   findings each covered by a named run or check (`doc/`).
 - Two protocol models, run by `make model`, each with a variant that is seen to fail.
 - RTL of both levels at full size, OQ_DEPTH 64; RTL frozen (specification, RTL freeze).
-- Bench of eleven runs passing in the sign-off command and in the simulator Poppy,
+- Bench of eleven runs passing in the sign-off command and in the project's simulator (tools/),
   plus a fill run at OQ_DEPTH 128; coverage and mutants pass (commit 998189b).
 - Both levels placed, clock-treed, routed with no router violation and streamed to GDS;
   partition views (LEF, Liberty at three corners) from the routed partition.
