@@ -34,8 +34,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register files
-# Their VDD and VSS straps run east to west on M4 across the whole macro. The core grid's
-# M5 straps pass over them and drop a via onto each one.
+# Their VDD and VSS straps run east to west on M4 across the whole macro, 0.096 um wide.
+# Each macro draws 4 mW, which the core grid's two M5 straps over it could not carry to
+# M6 within the partition's share of the drop, so the macro grid lays three M5 pairs of its
+# own, each strap with a via onto every M4 strap and onto the M6 straps above. The pairs
+# keep 1.3 um from both edges, clear of the signal pins on the edge that faces the logic.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.408 -pitch 2.16 -offset 1.5 \
+  -number_of_straps 3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
