@@ -57,6 +57,59 @@ proc clock_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# leaves across register files
+# A leaf whose flops lie on both sides of a register file is routed round the macro, since
+# M2 to M4 are blocked over it and M6 is crowded there. One such leaf behind a clock gate
+# took a 70 um detour and reached 63 ps at the typical corner on a BUFx12f. Such leaves
+# are driven by a BUFx24, which gives about 30% less slew on that load. Moving the far
+# flops to a buffer of their own only moved the detour to the net above, whose driver is
+# weaker.
+set register_files {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend register_files [$inst getBBox]
+  }
+}
+set strong_leaf_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || [llength $xs] < 2} {
+    continue
+  }
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set south [tcl::mathfunc::min {*}$ys]
+  set north [tcl::mathfunc::max {*}$ys]
+  foreach box $register_files {
+    if {[$box xMin] > $west && [$box xMax] < $east && [$box yMin] < $north && [$box yMax] > $south} {
+      [$driver getInst] swapMaster $strong_leaf_buffer
+      puts "clock tree: [$net getName] crosses a register file, [[$driver getInst] getName] is now a BUFx24"
+      break
+    }
+  }
+}
+
 set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
