@@ -59,9 +59,11 @@ $(TOP_DIR)/kratie_mro.png: $(TOP_DIR)/final.def $(TOP_FLOW)/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/layout_image.tcl \
 		> $(TOP_DIR)/image.log 2>&1 || { tail -20 $(TOP_DIR)/image.log; exit 1; }
 
-# The bumps follow the die, so the sign-off power sources are written from the final DEF.
+# The bumps follow the die, so the sign-off power sources of both steppings are written
+# from the final DEF. The B0 ECO leaves the grid and the bumps as they are.
 $(TOP_DIR)/power_sources.txt: $(TOP_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< signoff/kratie_mro.toml --source $< > $@
+	python3 scripts/power_sources.py $< signoff/kratie_mro_b0.toml --source $< >> $@
 
 # sign-off
 # A whole run at the top takes up to 36 GB, so it never starts beside another one.

@@ -5,13 +5,15 @@ import argparse
 import re
 import sys
 
-FEED_SPACING_UM = 7.0
+FEED_SPACING_UM = 3.2
+FEED_STEPS = (-2, -1, 0, 1, 2)
 HEADER = """# Bump array, written by scripts/power_sources.py from {source}.
-# The floorplan puts a bump pin on a strap of its own rail every four M9 strap pitches in
-# both directions, the VSS array two and a half pitches east and half a pitch south of the
-# VDD array, with each 16 um pad at least 8 um inside the die. Each bump feeds its strap at
-# three points {spacing:g} um apart along the pad. A new die size moves the bumps: run the
-# script again on the new layout.
+# The floorplan centres a bump on a strap of its own rail every eight M9 strap pitches in
+# both directions, the VSS array four and a half pitches east and half a bump pitch south
+# of the VDD array, with each 16 um pad at least 8 um inside the die. A bump has a pin on
+# each of the three straps of its rail under its pad, and each pin feeds its strap at five
+# points {spacing:g} um apart. A new die size moves the bumps: run the script again on the
+# new layout.
 """
 
 
@@ -47,7 +49,7 @@ def sources(bumps):
     for net in sorted(bumps):
         points = []
         for layer, x, y, along_y in sorted(bumps[net], key=lambda b: (b[2], b[1])):
-            for step in (-1, 0, 1):
+            for step in FEED_STEPS:
                 if along_y:
                     points.append(f'["{layer}", {x:.3f}, {y + step * FEED_SPACING_UM:.3f}]')
                 else:
@@ -81,7 +83,8 @@ def main():
     with open(arguments.toml, "w") as handle:
         handle.write(text[:start] + "\n".join(body) + "\n")
     counts = ", ".join(f"{len(bumps[net])} {net}" for net in sorted(bumps))
-    print(f"power sources: {counts} bumps on a {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um die")
+    print(f"power sources: {counts} bump pins, {len(FEED_STEPS)} points each, on a "
+          f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um die")
 
 
 if __name__ == "__main__":

@@ -25,9 +25,30 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+
+# M7 pairs
+# A partition's supply pins are its M6 straps, 0.288 um wide and as long as the partition,
+# and the drop analysis draws its current from the middle of each. So every pitch holds a
+# VDD and VSS pair that straddles a line, and the lines run through the middle column of
+# each partition, twelve pitches apart.
+set core [[ord::get_db_block] getCoreArea]
+set columns {}
+foreach inst [masters_of mro_part] {
+  lappend columns [[$inst getBBox] xCenter]
+}
+set columns [lsort -unique -integer $columns]
+set m7_pitch [expr {([lindex $columns 1] - [lindex $columns 0]) / 12.0 / [ord::microns_to_dbu 1.0]}]
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_line [expr {([lindex $columns 0] - [$core xMin]) / double([ord::microns_to_dbu 1.0])}]
+set m7_offset [expr {fmod($m7_line - ($m7_spacing + $m7_width) / 2, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+
+# M8 and M9 mesh
+# These layers carry only supply, so the 1.6 um straps stand close to the 1.0 um spacing
+# that wide metal needs, and every bump pad spans three straps of its rail.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
 # Default via arrays between wide straps break the cut spacing rules from V6 up, so the
 # M6 to M7 and M8 to M9 arrays are given their cut pitch.
