@@ -53,7 +53,10 @@ proc driver_point {net} {
 # register file clocks
 # Each register file gets a buffer of its own beside its clock pins, fed from the net that
 # feeds the nearest leaf buffer, so that it is clocked with the flops around it. Its two
-# clock pins on that leaf instead would load the leaf past the clock slew limit.
+# clock pins on that leaf instead would load the leaf past the clock slew limit. The two
+# pins take 50 fF, on which the leaves' BUFx12f in RVT gave 80.6 ps at the slow corner, so
+# the buffer is the LVT BUFx16f.
+set register_file_buffer BUFx16f_ASAP7_75t_L
 set leaves [register_leaves clk_core]
 set memories {}
 foreach {name pin old_net} $::memory_clock_pins {
@@ -88,10 +91,10 @@ dict for {name pins} $memories {
   }
   set label [string map {. _} $name]
   set load_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name =~ *clk"]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $load_pins \
+  insert_buffer -buffer_cell $register_file_buffer -load_pins $load_pins \
     -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
     -buffer_name clock_buffer_$label -net_name clock_net_$label
-  puts [format "clock tree: %s on a %s beside it, fed from %s" $name [[$leaf_buffer getMaster] getName] \
+  puts [format "clock tree: %s on a %s beside it, fed from %s" $name $register_file_buffer \
     [$feed getName]]
 }
 global_connect
