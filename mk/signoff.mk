@@ -10,28 +10,35 @@ OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four
 
 .PHONY: signoff own-checks own-check-cases $(OWN_CHECKS)
 
-# A whole sign-off run takes up to 36 GB, so the levels run one after the other. Each level is
-# built by its own make call, because the partition's views are chosen from what its folder
-# holds when make reads the rules.
-# Every step writes its line to the summary, and the last line fails on any FAIL there.
+# A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
+# takes far less and goes on beside the top's build, and the B0 partition's beside the own
+# checks. Each level is built by its own make call, because the partition's views are
+# chosen from what its folder holds when make reads the rules. Every run has its thread
+# count pinned, and writes its line to the summary; the last line fails on any FAIL there.
+SIGNOFF_BUILD_LOG := $(BUILD)/signoff_build.log
+
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY)
-	+@if $(MAKE) final-part && $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
-	echo "$$result  build: final-part final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY)
-	@$(call signoff_level,mro_part,$(SIGNOFF_PART))
-	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP))
-	@$(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part)
-	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top)
-	+@$(MAKE) -k -j 2 own-checks; \
-	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY)
+	+@if $(MAKE) final-part; then echo "PASS  build: final-part"; else echo "FAIL  build: final-part"; fi >> $(SIGNOFF_SUMMARY)
+	+@{ if $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
+		echo "$$result  build: final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY); } > $(SIGNOFF_BUILD_LOG) 2>&1 & \
+	build=$$!; \
+	$(call signoff_level,mro_part,$(SIGNOFF_PART),8); \
+	wait $$build
+	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP),14)
+	+@{ $(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part,8); } & level=$$!; \
+	$(MAKE) -k -j 2 own-checks; \
+	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY); \
+	wait $$level
+	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "signoff: $$verdict" >> $(SIGNOFF_SUMMARY); cat $(SIGNOFF_SUMMARY); [ $$verdict = PASS ]
 
 # Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned.
-# $(call signoff_level,name,out folder)
+# $(call signoff_level,name,out folder,threads)
 define signoff_level
-	signoff run signoff/$(1).toml --out $(2) > $(2).log 2>&1; \
+	signoff run signoff/$(1).toml --out $(2) -j $(3) > $(2).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2).log | tail -1); \
 	case "$$verdict" in \
 		"SIGNOFF PASS"*) echo "PASS  signoff $(1): $$verdict" ;; \
