@@ -585,7 +585,9 @@ The eight SRAMs stand in two groups of four, along the west and east edges and
 against the north edge, away from the channel. Each group is two columns of
 two macros. The outer column is flush with the core edge, and the inner column
 stands 18 um beside it, which leaves 14 um of rows between the 2 um halos,
-enough for taps. Every macro turns its pins toward the middle of the partition
+enough for taps. The two macros of a column stand 6.48 um apart, because a
+column of two abutted macros blocks M2 to M4 for 67 um, and clock and scan
+enable nets with loads on both sides of it were routed up to 150 um round it. Every macro turns its pins toward the middle of the partition
 (MY in the west group, R0 in the east group). The head buffers sit at the
 SRAM pins, the scoreboard fills the middle, and the release arbiter and
 register lie at the interface pins.

@@ -32,7 +32,13 @@ set east_columns [list [expr {$core_east - $macro_width}] [expr {$core_east - 2 
 # place_macro snaps the pins onto the M4 tracks, so the rows start one track low to keep
 # the north macros inside the core
 set north_row [expr {$core_north - $macro_height - 0.048}]
-set rows [list $north_row [expr {$north_row - $macro_height}]]
+
+# A column of two abutted macros is a 67 um wall for M2 to M4, and M6 over it is narrow
+# beside the bands, so clock and scan enable nets whose loads lay on both sides went up
+# to 150 um round it. The two macros of a column stand 6.48 um apart (three steps of the
+# macro grid), which leaves a channel for M2 to M4 and 2.48 um of rows between the halos.
+set row_gap 6.48
+set rows [list $north_row [expr {$north_row - $macro_height - $row_gap}]]
 
 set index 0
 foreach {columns orientation} [list $west_columns MY $east_columns R0] {
