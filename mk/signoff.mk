@@ -35,10 +35,12 @@ signoff:
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "signoff: $$verdict" >> $(SIGNOFF_SUMMARY); cat $(SIGNOFF_SUMMARY); [ $$verdict = PASS ]
 
-# Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned.
+# Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned. Each run
+# writes its main figures to runs/signoff.csv, which the next run's record check compares
+# against; commit the file after a change that moves them.
 # $(call signoff_level,name,out folder,threads)
 define signoff_level
-	signoff run signoff/$(1).toml --out $(2) -j $(3) > $(2).log 2>&1; \
+	signoff run signoff/$(1).toml --out $(2) -j $(3) --record > $(2).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2).log | tail -1); \
 	case "$$verdict" in \
 		"SIGNOFF PASS"*) echo "PASS  signoff $(1): $$verdict" ;; \

@@ -83,6 +83,8 @@ name = "mro_part"
 lef = "$part_views/mro_part.lef"
 gds = "build/eco/mro_part/results/asap7/mro_part/base/6_final.gds"
 lib = { slow = "$part_views/mro_part_slow.lib", typical = "$part_views/mro_part_typ.lib", fast = "$part_views/mro_part_fast.lib" }
+# the partition's own whole run, which make signoff writes there
+report = "build/signoff_b0_part/report.json"
 
 # Bump array, written by scripts/power_sources.py from build/kratie_mro/final.def.
 # The floorplan centres a bump on a strap of its own rail every eight M9 strap pitches in
