@@ -20,15 +20,16 @@ SIGNOFF_BUILD_LOG := $(BUILD)/signoff_build.log
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY)
-	+@if $(MAKE) final-part; then echo "PASS  build: final-part"; else echo "FAIL  build: final-part"; fi >> $(SIGNOFF_SUMMARY)
+	+@if $(MAKE) final-part > $(SIGNOFF_BUILD_LOG) 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  build: final-part" >> $(SIGNOFF_SUMMARY)
 	+@{ if $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
-		echo "$$result  build: final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY); } > $(SIGNOFF_BUILD_LOG) 2>&1 & \
+		echo "$$result  build: final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY); } >> $(SIGNOFF_BUILD_LOG) 2>&1 & \
 	build=$$!; \
 	$(call signoff_level,mro_part,$(SIGNOFF_PART),8); \
 	wait $$build
 	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP),14)
 	+@{ $(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part,8); } & level=$$!; \
-	$(MAKE) -k -j 2 own-checks; \
+	$(MAKE) -k -j 2 own-checks > $(OWN).log 2>&1; \
 	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY); \
 	wait $$level
 	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14)
