@@ -65,6 +65,12 @@ define_pdn_grid -macro -name partition -instances $partition_names -voltage_doma
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # reference-count memories, from M5 onto their M4 straps
+# Each draws 4 mW through its M4 straps, which one core M5 strap of 0.12 um over the
+# macro took to M6 with 1.6% of drop. The macro grid lays three M5 pairs of its own, as
+# in the partition, 1.3 um clear of both edges.
 set memory_names [lmap inst [masters_of fakeregfile_128x64] {$inst getName}]
 define_pdn_grid -macro -name memory -instances $memory_names -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
+add_pdn_stripe -grid memory -layer M5 -width 0.312 -spacing 0.408 -pitch 2.16 -offset 1.5 \
+  -number_of_straps 3
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
