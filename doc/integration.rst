@@ -127,8 +127,10 @@ the clk_bm period for the free-handle return.
 Power
 =====
 
-The block has M8 and M9 meshes over the whole die, fed from a bump array. Its
-static IR drop limit is 3% per rail, of which 2.0% is the top's and 1.0% each
+The block has M8 and M9 meshes over the whole die, fed from a bump array of 40
+VDD and 35 VSS bumps of 16 um, each rail's bumps 43.2 um apart in both
+directions; the bump pins in the DEF and LEF give their places. Its static IR
+drop limit is 3% per rail, of which 2.0% is the top's and 1.0% each
 partition's. The figure assumes 4 mW per SRAM macro, which is an estimate.
 
 Scan

@@ -674,14 +674,28 @@ edge.
 Power
 -----
 
-The partitions have M1 and M2 rails with M5 and M6 straps, joined to the SRAMs'
-M4 straps, and keep their M6 straps out of the reserved bands. The top has M8
-and M9 meshes over the whole die, dropping to M6 over the partitions, and
-through M5 and M6 straps to its own rails in the strips and in the horizontal
-channel. The channel holds registers and the clock's central point, and fed
-only along its rails from the strip ends it would drop far more than its
-share. The top's four SRAMs get a macro grid to their M4 straps. The top is fed
-from a bump array given to sign-off as power sources.
+The partitions have M1 and M2 rails with M5 straps at a 5.4 um pitch and two
+pairs of M6 straps between each two reserved bands. Each SRAM draws 4 mW
+through its 45 M4 straps of 0.096 um, so it gets a macro grid of three M5 pairs
+of 0.312 um, 1.3 um clear of its pin edge, with vias down to its M4 straps and
+up to the M6 straps. The M6 straps are the partition's supply pins.
+
+The top has M8 and M9 meshes over the whole die, 1.6 um straps at a 5.4 um
+pitch, and M7 straps in VDD and VSS pairs at a 9.72 um pitch. A partition's
+supply pins are long and narrow, and the drop analysis draws its current from
+the middle of each, so the pairs are set out from the middle column of the
+partitions: every partition has a pair straddling that column, and twelve
+pitches span the distance between the two partition columns. M7 joins the partitions' M6
+pins, and through M5 and M6 straps the top's own rails in the strips and in the
+horizontal channel. The channel holds registers and the clock's central point,
+and fed only along its rails from the strip ends it would drop far more than
+its share. The top's four SRAMs get a macro grid to their M4 straps.
+
+The top is fed from a bump array given to sign-off as power sources. Each rail
+has a bump every 43.2 um (eight M9 pitches) in both directions, the VSS array
+offset by 24.3 um east and 21.6 um south of the VDD array, and each 16 um pad
+lies on three straps of its rail, at least 8 um inside the die: 40 VDD and 35
+VSS bumps.
 
 The drops of the two levels add, so the 3% static limit per rail is shared out
 as 1.0% for a partition, from its M6 pins to its cells, and 2.0% for the top,
