@@ -1175,6 +1175,7 @@ package mro_bench;
 
       // completions outside the window at the tail, and on every lane, port and slot
       tail_walk();
+      ahead_walk();
       scoreboard_sweep();
       quiet_check();
     endtask
@@ -1210,6 +1211,48 @@ package mro_bench;
         wait_dispatched(next, 400);
         foreach (current[i]) begin
           complete_at(current[i].rec, 2'(i % 2), -1, cycle);
+        end
+        wait_released(current, 400);
+        current = next;
+      end
+      foreach (current[i]) begin
+        complete_at(current[i].rec, 2'd0, -1, cycle);
+      end
+      wait_released(current, 400);
+    endtask
+
+    // Two entries per port walk every slot twice, so that the pointers' wrap bit takes both
+    // values. The head is completed while a completion for the slot at the tail, which is
+    // then head+2, comes in on other lanes in the same cycle and the two after it, so that
+    // one of them meets the release grant; it must be rejected, and the entry that later
+    // fills that slot must wait for its own completion. One port of each local number.
+    task ahead_walk();
+      int_q ports;
+      enq_item current[$];
+      enq_item next[$];
+      longint at;
+      for (int local_port = 0; local_port < PART_PORTS; local_port++) begin
+        ports.push_back((local_port % LANES) * PART_PORTS + local_port);
+      end
+      foreach (ports[i]) begin
+        void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+        current.push_back(last_items[0]);
+      end
+      wait_dispatched(current, 400);
+      for (int step = 0; step < 2 * model.depth; step++) begin
+        next.delete();
+        foreach (ports[i]) begin
+          void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+          next.push_back(last_items[0]);
+        end
+        wait_dispatched(next, 400);
+        ticks(4);
+        at = cycle + 1;
+        foreach (ports[i]) begin
+          complete_at(current[i].rec, 2'(step % 2), 0, at + 3 * i);
+          reject_at(ports[i], model.tail[ports[i]], 2'd1, 1, at + 3 * i);
+          reject_at(ports[i], model.tail[ports[i]], 2'd0, 2, at + 3 * i + 1);
+          reject_at(ports[i], model.tail[ports[i]], 2'd1, 3, at + 3 * i + 2);
         end
         wait_released(current, 400);
         current = next;
