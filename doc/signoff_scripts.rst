@@ -4,9 +4,10 @@ Own sign-off scripts
 The sign-off command judges each level on its own. The scripts below measure what it
 leaves out: timing across the hierarchy, the clock slew limit of the constraints, and the
 targets of the specification that no check of the command holds. ``make signoff`` builds
-every level to GDS, runs the command on the partition and then on the top, and then runs
-``make own-checks``. Its summary is written to ``build/signoff_summary.txt``, and it fails
-when any level or script fails.
+the partition to GDS, then runs the command on it while the top and both B0 ECOs are
+built, then on the top, then on the B0 partition beside ``make own-checks``, and last on
+the B0 top. Its summary is written to ``build/signoff_summary.txt``, and it fails when any
+build, level or script fails.
 
 Every script prints one line for each item and a last line ``NAME: PASS`` or
 ``NAME: FAIL``, and exits non-zero on a failure. A missing file, report section or figure,
