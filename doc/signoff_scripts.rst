@@ -56,6 +56,9 @@ scan-shift      every chain of the partition and the top,     each chain's patte
                                                               with the traced
                                                               inversions, and every
                                                               scan flop is on a chain
+nested-pads     every marker of DRC rule M4.W.3 in the top's  each marker on an M4   a marker between two supply straps of a
+                run, placed into the partition copy and the   supply pin of a        register file (``own_nested_pads``)
+                register file under it                        register file
 =============== ============================================= ====================== ==========================================
 
 ``make own-check-cases`` runs every bad input and fails unless each check fails on it with
@@ -78,6 +81,13 @@ ASAP7's scan flop has only a QN output, so every stage inverts, and repair can a
 inverters on the chain. The trace counts both, and the bench expects the pattern inverted
 when the count is odd. Before the first bit arrives, the bench also requires ``scan_out``
 to be unknown, so a chain one stage short fails.
+
+The partition's GDS holds its register files as empty cells, since the kit has no layout
+for them. The partition's own run takes them as their LEF pins, but at the top the supply
+via pads on their 0.096 um M4 straps stand alone and break M4.W.3 (a width that is an even
+multiple of the minimum). On the real macro each pad lies on its strap, so the nested-pads
+check stands in for that rule at the top while the sign-off command cannot place the
+nested macros' pins, and ``signoff/pending`` lists the rule.
 
 The ECO check cannot see which path a buffer was added for, so it counts every added buffer
 and delay cell as a hold buffer. Cell area is that of the logic cells of the ECO layout,

@@ -6,7 +6,7 @@ OWN := $(BUILD)/own_checks
 
 ECO_TARGETS ?= eco-part eco-top
 
-OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four-state scan-shift
+OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four-state scan-shift nested-pads
 
 .PHONY: signoff own-checks own-check-cases $(OWN_CHECKS)
 
@@ -160,6 +160,20 @@ eco-limits:
 	if [ $$status -eq 0 ]; then echo "eco limits: PASS"; else echo "eco limits: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
+# DRC markers on the register files inside the partitions
+# At the top the partition's GDS holds its register files as empty cells, so the supply via
+# pads on their M4 straps stand alone there, while the partition's own run takes the macros
+# as their LEF pins. Every marker of the rule must lie on those pins.
+NESTED_PAD_RULE := M4.W.3
+
+nested-pads:
+	@mkdir -p $(OWN)
+	python3 scripts/check_nested_pads.py --violations $(SIGNOFF_TOP)/drc/violations.txt \
+		--rule $(NESTED_PAD_RULE) --top-def $(SIGNOFF_TOP)/layout/final.def \
+		--block mro_part=$(SIGNOFF_PART)/layout/final.def --macro fakeregfile_128x64 \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --layer M4 > $(OWN)/$@.txt; \
+	status=$$?; cat $(OWN)/$@.txt; exit $$status
+
 # four-state simulation of the RTL top from reset
 FOUR_STATE_BENCH := tests/four_state/four_state_tb.sv
 KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -208,6 +222,10 @@ own-check-cases:
 	$(call expect_failure,own_utilization,python3 scripts/check_utilization.py \
 		--floorplan tests/cases/own_utilization/floorplan.def --final tests/cases/own_utilization/floorplan.def)
 	$(call expect_failure,own_vt_mix,python3 scripts/check_vt_mix.py tiny=tests/cases/own_vt_mix/netlist.v)
+	$(call expect_failure,own_nested_pads,python3 scripts/check_nested_pads.py \
+		--violations tests/cases/own_nested_pads/violations.txt --rule M4.W.3 \
+		--top-def tests/cases/own_nested_pads/top.def --block mro_part=tests/cases/own_nested_pads/block.def \
+		--macro fakeregfile_128x64 --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --layer M4)
 	$(call expect_failure,own_ir_split_over,python3 scripts/check_ir_split.py \
 		mro_part=tests/cases/own_ir_split_over/report.json=1.0)
 	$(call expect_failure,own_ir_split_missing,python3 scripts/check_ir_split.py \

@@ -15,6 +15,9 @@ def ir_drop(path):
     value = check.get("figures", {}).get("ir_drop_pct")
     if value is None:
         value = report.get("figures", {}).get("ir_drop_pct")
+    # a check's figures carry their value in a table when the run records them
+    if isinstance(value, dict):
+        value = value.get("value")
     if not isinstance(value, (int, float)):
         raise ValueError("the report has no figure ir_drop_pct")
     return float(value)
