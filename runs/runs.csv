@@ -22,3 +22,13 @@ mro_part_route,mro_part,final,52.7,0,16.8,0,1,,,tried: scan_en tree aimed at 50 
 mro_part_route,mro_part,signoff,84.6,0,16.5,0,0,6372,,signoff timing layout decks logic on the final layout: 18 pass; clocks fails 6 pins at 62.7 ps TT (limit 60); power and ir need the bench
 eco_b0_top,top,eco,16.2,0,12.3,,35,6022,7a2aa06,A0 cells locked: 195 buffers added and none resized or moved (0.47%); transitions 26 to 3 at the register file clock buffers of the frozen tree; 35 M5 faults at the partition outlines
 eco_b0_partition,mro_part,eco,84.6,0,11.9,,0,4080.4,7a2aa06,A0 of 03:32: 246 buffers added and none resized or moved (0.83%); transitions 46 to 0; fails clocks (61.9 ps at TT) and ir (1.58% and 1.65%) of A0
+power_grid_and_clock_leaves,mro_part,route,,,,0,1,,,register-file M5 pairs 0.2 um from the pin edge and leaves split across the macros: one open at a register-file pin after the route check; not kept
+power_grid_and_clock_leaves,mro_part,signoff,,,,0,,,,pairs 1.3 um from the edges and leaves split: SO electrical 125 ps at the split buffers' inputs and 143 ps at scan enable pins; not kept
+power_grid_and_clock_leaves,mro_part,signoff,86.4,0,10.7,0,,,,BUFx24 on straddling leaves and a scan enable limits round: SO electrical 136 ps at a gate's leaf buffers (170 um route); IR 0.70% passed; not kept
+power_grid_and_clock_leaves,mro_part,signoff,86.4,0,10.7,0,,4062.9,d8bd450,6.48 um channel in each register-file column: SO clocks electrical ir grid routing slack pass; IR 0.70% VDD 0.35% VSS
+power_grid_and_clock_leaves,top,signoff,42.4,0,10.7,,,,f7d6668,M7 pairs on the partition centres and M8 M9 at 5.4 um: SO ir 1.28% VDD 1.61% VSS with the partitions at no power; all at the reference-count register files
+make_signoff,mro_part,final,71.8,0,11.4,0,0,4062.9,d1a2dab,clean checkout; flow's own report after routing and repair
+make_signoff,mro_part,signoff,86.4,0,10.7,0,0,4062.9,d1a2dab,SIGNOFF PASS: 27 checks; IR 0.70% VDD 0.35% VSS; clock-pin slew 42.0 ps at TT
+make_signoff,top,final,49.1,0,9.1,0,0,5984.5,d1a2dab,clean checkout; 11 global-route edges over the derated capacity with free tracks; router clean
+make_signoff,top,signoff,46.5,0,14.8,0,1007,5984.5,d1a2dab,SIGNOFF FAIL: 27 pass; ir 2.32% VDD 2.71% VSS (limit 2.0%); drc 1007 M4.W.3 on via pads of the nested register files
+make_signoff,mro_part,eco,86.3,0,10.2,0,0,4086.4,d1a2dab,B0: 374 buffers added and none resized or moved (1.27%); SIGNOFF PASS of mro_part_b0: 28 checks
