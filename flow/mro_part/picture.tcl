@@ -2,4 +2,4 @@ foreach lef $::env(PICTURE_LEF) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 2000 $::env(PICTURE_OUT)
+save_image -width 1000 $::env(PICTURE_OUT)

@@ -11,41 +11,45 @@ in all.
 
 ![Routed top level](runs/kratie_mro.png)
 
-The design is **not signed off**. Both levels are routed to GDS and the B0 ECO runs on
-both; the open items are listed below and in `signoff/pending`.
+The partition is signed off in both steppings (SIGNOFF PASS for `mro_part` and
+`mro_part_b0`). The top is not: its static IR drop and one DRC rule stay open, as listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the sign-off command's runs recorded in `runs/signoff/`, on the layouts
-that the flow of commit c20857a (partition) and commit 998189b (top) builds, unless the
-source column says otherwise. Every figure that involves the SRAMs rests on their
-typical-only timing view and is an estimate.
+Figures come from the whole runs of `make signoff` from a clean checkout of commit
+d1a2dab (`runs/signoff/`, `runs/signoff.csv`), unless the source column says otherwise.
+Every figure that involves the SRAMs rests on their typical-only timing view and is an
+estimate.
 
 | Item | Target | Partition (A0) | Top (A0) | Source |
 |---|---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.111 ns, 30 ps uncertainty | +84.6 ps | +32.9 ps | sign-off slack |
-| Hold at SS and FF | 5 ps uncertainty | +16.5 ps | +14.1 ps | sign-off slack |
-| Max transition, data and clock | 100 ps, 80 ps | met | met | sign-off electrical |
-| Clock-pin slew at typical | 60 ps (sign-off bar) | 62.7 ps, open | met | sign-off clocks |
-| Port registers from the mean clock arrival | 30 ps | 13.0 ps | met | sign-off clocks |
-| Partition utilization | 52% starting figure | 52.3% at floorplan, 60.5% routed | | own check, sign-off placement |
+| clk_core setup at SS, 0.63 V, 100 C | 1.111 ns, 30 ps uncertainty | +86.4 ps | +46.5 ps | sign-off slack |
+| Hold at SS and FF | 5 ps uncertainty | +10.7 ps | +14.8 ps | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | setup +56.8 ps, hold +13.0 ps | own check flat-timing |
+| Max transition, data and clock | 100 ps, 80 ps | met | met | sign-off electrical, own check clock-slew (67.9 ps worst) |
+| Clock-pin slew at typical | 60 ps (sign-off bar) | 42.0 ps | 41.1 ps | sign-off clocks |
+| Port registers from the mean clock arrival | 30 ps | 17.3 ps | 13.3 ps | sign-off clocks |
+| Partition utilization | 52% starting figure | 52.4% at floorplan, 60.6% routed | | own check utilization |
 | Top outline | 3:2 | | 342.36 x 228.42 um | floorplan check |
 | Channels between partitions | 12 um at most | | 11.88 um | floorplan check |
-| SLVT share of cells | 32% at most | 0% | 0% | own check |
-| Static IR drop, shared 1.0% and 2.0% | 3% per rail | 1.65%, open | 8.82%, open | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | pass | lvs pass, drc not judged yet | sign-off drc, lvs |
+| SLVT share of cells | 32% at most | 0% | 0% | own check vt-mix |
+| Static IR drop, shared 1.0% and 2.0% | 3% per rail | 0.70% VDD, 0.35% VSS | 2.32% VDD, 2.71% VSS, open | sign-off ir, own check ir-split |
+| DRC and LVS | no class beyond a stock block's | pass | lvs pass; drc 1,007 M4.W.3 markers, open | sign-off drc, lvs, own check nested-pads |
 | Enqueue rate | 1 per cycle | | 1.000 | bench workload |
 | Release rate | 4 per cycle | | 4.000 | bench workload |
 | Completion to release | 7 cycles at most | | 5 | bench latency |
-| Coverage | 90% lines and branches | | 99.7%, 98.9% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | | 96.7%, 100% | sign-off mutants |
-| B0 hold at 10 ps, transition 80 ps | met | +11.7 ps, met | +9.1 ps; 4 clock-buffer pins at 81.1 ps, open | ECO report, sign-off slack and electrical |
-| B0 instances added or resized | 3% at most | 206 of 29,623 (0.70%) | 68 of 41,909 (0.16%) | ECO report |
-| B0 cells moved | 2 um at most | none moved | none moved | ECO report, sign-off frozen (partition) |
-| Hold buffers after the ECO | under 8% of cell area | 0.45% | 0.20% (earlier top A0) | own check |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 98.9% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 96.7%, 100% | sign-off mutants |
+| Power at the workload | | 77.1 mW | 354.7 mW with the partitions | sign-off power |
+| B0 hold at 10 ps, transition 80 ps | met | +10.2 ps, met | +9.8 ps, met | sign-off slack and electrical of the B0 runs |
+| B0 instances added or resized | 3% at most | 374 of 29,419 (1.27%) | 184 of 41,061 (0.45%) | own check eco-limits |
+| B0 cells moved | 2 um at most | none moved | none moved | own check eco-limits, sign-off frozen |
+| Hold buffers after the ECO | under 8% of cell area | 0.45% | 0.19% | own check eco-limits |
 
-Synthesized sizes: 20,592 cells per partition and about 26,900 at the top (OQ_DEPTH 64,
-see `runs/synthesis_depth.rst`), 29,623 placed instances per partition.
+Synthesized sizes: 20,592 cells per partition and 27,024 at the top (OQ_DEPTH 64, see
+`runs/synthesis_depth.rst`); 29,419 placed instances per partition and 41,061 at the top,
+109,361 logic cells over both levels.
 
 ## Closed and open items
 
@@ -55,38 +59,49 @@ Closed:
   findings each covered by a named run or check (`doc/`).
 - Two protocol models, run by `make model`, each with a variant that is seen to fail.
 - RTL of both levels at full size, OQ_DEPTH 64; RTL frozen (specification, RTL freeze).
-- Bench of eleven runs passing in the sign-off command and in the project's simulator (tools/),
-  plus a fill run at OQ_DEPTH 128; coverage and mutants pass (commit 998189b).
-- Both levels placed, clock-treed, routed with no router violation and streamed to GDS;
-  partition views (LEF, Liberty at three corners) from the routed partition.
-- Partition sign-off: 25 checks pass, among them slack, electrical, equiv, rtl,
-  crossings, routing, drc, lvs, gatesim, power, coverage and mutants.
-- B0 ECO scripted on each routed A0 database, each B0 netlist proved equal to A0; the
-  partition's B0 passes frozen, slack and electrical.
+- Bench of eleven runs passing in the sign-off command and in the project's simulator
+  (tools/), plus a fill run at OQ_DEPTH 128; coverage and mutants pass.
+- `make signoff` from a clean checkout: both levels built to routed databases, GDS and
+  views, both B0 ECOs with their equivalence proofs, whole sign-off runs of all four
+  configurations, and the own checks (commit d1a2dab).
+- Partition A0 and B0: SIGNOFF PASS (27 and 28 checks), IR drop 0.70% against its 1.0%
+  share after the register files got M5 straps of their own, clock-pin slew 42 ps at the
+  typical corner after a channel was left in each register-file column
+  (`runs/power_grid_and_clock_leaves.rst`).
+- Top A0: 27 checks pass, among them slack, electrical, clocks, equiv, rtl, crossings,
+  routing, lvs, gatesim, power, coverage, mutants and levels. Own checks: flat timing,
+  clock-path slew, utilization, Vt mix, ECO limits, four-state and scan shift pass.
 
 Open (also in `signoff/pending` where the sign-off command measures them):
 
-- The design is not signed off at any level.
-- Partition clock-pin slew at the typical corner: 62.7 ps on six flops behind one
-  clock gate, against the sign-off bar of 60 ps.
-- Partition static IR drop 1.58% (VDD) and 1.65% (VSS) at one register file, against its
-  1.0% share; the grid over the register files needs more straps.
-- The top's whole sign-off run had passed 18 checks (slack, electrical, clocks, sdc,
-  constrained, exceptions, crossings, equiv, rtl, lvs, macros, power, bench, coverage
-  and others) when this landed; DRC, routing, gatesim, mutants and levels had not been
-  judged. Its static IR drop is 6.91% on VDD and 8.82% on VSS at the partitions, against
-  the top's 2.0% share: the partitions are fed only through the top's M6 straps over
-  their edges. The level check cannot pass while the partition is open.
-- B0 top: four outputs of the frozen register-file clock buffers reach 81.1 ps against
-  the 80 ps limit; the partition's B0 keeps A0's 61.9 ps typical clock-pin slew. Whole
-  B0 sign-off runs (power, IR, DRC, LVS) were not run.
-- The own checks (flat timing, clock-path slew, IR split, ECO limits) were last run
-  before the final layouts; `make signoff` from a clean checkout has not been run end
-  to end.
-- The locked limits give planned sizes twice the requirements' figures (listed in
-  `signoff/pending`).
-- Mutant survivor: the error counters' upper carry needs about 10^9 cycles and is not
-  reached by a short run.
+- Top static IR drop: 2.32% on VDD and 2.71% on VSS against the top's 2.0% share, so the
+  sum over the levels is 3.0% on VDD and 3.1% on VSS against the 3% per rail; the own
+  check ir-split fails with it. It was 6.91% and 8.82% before the M7 pairs were set on
+  the partitions' middle columns and the M8 and M9 pitch was halved. Most of what is
+  left lies in the 0.4 um of partition M6 strap from the middle of each strap, where the
+  drop analysis draws its current, to the nearest M7 strap, and in the centre column's M7
+  and M8. Wider partition M6 straps and a second M7 pair at each middle column are the
+  next steps; neither was built.
+- The locked limits count every SRAM at its Liberty power (5.0 mW at the workload) plus
+  the locked 4 mW, about 9 mW, where the requirements' IR drop target assumes 4 mW, so
+  both levels' IR figures rest on about twice the SRAM current of that assumption
+  (`signoff/pending`, row limits-macro-mw). The locked cell counts are twice the
+  requirements' figures (rows limits-cells-*).
+- Top DRC: 1,007 markers of M4.W.3 (tool): they are the supply via pads on the M4 straps
+  of the register files inside the partitions, whose GDS holds those macros as empty
+  cells. The partition's own run takes them as their LEF pins and shows none. The own
+  check nested-pads places each marker on a register file's supply strap; it is run by
+  `make own-checks`, and on the outputs of the d1a2dab run it passes on all 1,007.
+- B0 top: 28 checks pass, among them frozen, slack (hold +9.8 ps at the B0 uncertainty of
+  10 ps), electrical (the register-file clock buffers that failed at 81.1 ps are now an
+  LVT BUFx16f in the A0 tree) and levels; ir and drc fail as at A0, on the same grid.
+- Mutant survivors: at the top, the error counter's upper carry, which needs about 10^9
+  cycles; in the partition, bit 1 of a completion's status in the scoreboard, which the
+  top's completion input always clears (reserved codes travel as drop), so no test
+  through the top can reach it. A third survivor, the wrap bit of head+2 in the head's
+  window test, is killed by the ahead_walk test added after the d1a2dab run (commit
+  29a58fd); its partition run with `--only bench,mutants` passes, and the whole runs of
+  the later commit were not repeated.
 
 ## Building and testing
 
@@ -103,7 +118,8 @@ constraint runs on both levels. It takes about 40 minutes on this machine.
 | `make views-part` | the partition's LEF and its slow, typical and fast Liberty views |
 | `make final-top` | the top to routed database, merged GDS and DEF |
 | `make eco-part`, `make eco-top` | the B0 ECO on each routed A0 database, with its equivalence proof |
-| `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on each level and each B0 configuration, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on each level and each B0 configuration, and the project's own checks (about 2 hours) |
+| `make own-checks`, `make own-check-cases` | the own checks on the sign-off runs' outputs, and each of them on its bad input |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
 
 Results go to `build/`, which is best made a link to a cache folder. The flow needs
