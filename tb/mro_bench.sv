@@ -1221,25 +1221,44 @@ package mro_bench;
       wait_released(current, 400);
     endtask
 
-    // Two entries per port walk every slot twice, so that the pointers' wrap bit takes both
-    // values. The head is completed while a completion for the slot at the tail, which is
-    // then head+2, comes in on other lanes in the same cycle and the two after it, so that
-    // one of them meets the release grant; it must be rejected, and the entry that later
-    // fills that slot must wait for its own completion. One port of each local number.
+    // Two entries per port walk 24 steps. At each step the head is completed while a
+    // completion for the slot at the tail, which is then head+2, comes in on other lanes in
+    // the same cycle and the two after it, so that one of them meets the release grant; it
+    // must be rejected, and the entry that later fills that slot must wait for its own
+    // completion. A lap of depth - 1 entries per port, queued and completed in bulk, comes
+    // between two such walks, so that one of them runs with the pointers' wrap bit at 1.
+    // One port of each local number.
     task ahead_walk();
       int_q ports;
-      enq_item current[$];
-      enq_item next[$];
-      longint at;
+      enq_item lap[$];
       for (int local_port = 0; local_port < PART_PORTS; local_port++) begin
         ports.push_back((local_port % LANES) * PART_PORTS + local_port);
       end
+      ahead_steps(ports, 24);
+      for (int k = 0; k < model.depth - 1; k++) begin
+        foreach (ports[i]) begin
+          void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+          lap.push_back(last_items[0]);
+        end
+      end
+      wait_dispatched(lap, 8 * model.depth + 400);
+      foreach (lap[i]) begin
+        complete_at(lap[i].rec, 2'(i % 2), -1, cycle + 1 + i / LANES);
+      end
+      wait_released(lap, 4 * model.depth + 800);
+      ahead_steps(ports, 24);
+    endtask
+
+    task ahead_steps(int_q ports, int steps);
+      enq_item current[$];
+      enq_item next[$];
+      longint at;
       foreach (ports[i]) begin
         void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
         current.push_back(last_items[0]);
       end
       wait_dispatched(current, 400);
-      for (int step = 0; step < 2 * model.depth; step++) begin
+      for (int step = 0; step < steps; step++) begin
         next.delete();
         foreach (ports[i]) begin
           void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
