@@ -40,7 +40,7 @@ estimate.
 | Release rate | 4 per cycle | | 4.000 | bench workload |
 | Completion to release | 7 cycles at most | | 5 | bench latency |
 | Coverage | 90% lines and branches | 100%, 100% | 99.7%, 98.9% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 96.7%, 100% | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% (96.7% at cc01ce7) | 96.7%, 100% | sign-off mutants |
 | Power at the workload | | 77.1 mW | 354.7 mW with the partitions | sign-off power |
 | B0 hold at 10 ps, transition 80 ps | met | +10.2 ps, met | +9.8 ps, met | sign-off slack and electrical of the B0 runs |
 | B0 instances added or resized | 3% at most | 374 of 29,419 (1.27%) | 184 of 41,061 (0.45%) | own check eco-limits |
@@ -98,10 +98,11 @@ Open (also in `signoff/pending` where the sign-off command measures them):
 - Mutant survivors: at the top, the error counter's upper carry, which needs about 10^9
   cycles; in the partition, bit 1 of a completion's status in the scoreboard, which the
   top's completion input always clears (reserved codes travel as drop), so no test
-  through the top can reach it. A third survivor, the wrap bit of head+2 in the head's
-  window test, is killed by the ahead_walk test added after the d1a2dab run (commit
-  29a58fd); its partition run with `--only bench,mutants` passes, and the whole runs of
-  the later commit were not repeated.
+  through the top can reach it. A third survivor of the d1a2dab run, the wrap bit of
+  head+2 in the head's window test, is killed by the ahead_walk test of commit cc01ce7.
+  At that commit the partition's whole run passes again (SIGNOFF PASS, mutants 96.7%),
+  and the top's bench, coverage and mutants pass (`runs/signoff/*_cc01ce7.txt`); the
+  top's and the B0 levels' whole runs were not repeated.
 
 ## Building and testing
 
