@@ -86,3 +86,31 @@ Hold slack (ps)                  +16.5         +10.7         +14.1         +10.7
 
 Not judged here: the top's drop with the partitions' current, drc, lvs, gatesim,
 mutants, the B0 levels and flat timing, which the whole runs of ``make signoff`` cover.
+
+Whole runs
+----------
+
+``make signoff`` from a clean checkout of commit d1a2dab, with the partitions counted at
+the 77.1 mW of their own run:
+
+============================  ===============  ===============
+Figure                        partition        top
+============================  ===============  ===============
+Verdict                       SIGNOFF PASS     FAIL: ir, drc
+IR drop VDD                   0.70%            2.32%
+IR drop VSS                   0.35%            2.71%
+Clock-pin slew at TT (ps)     42.0             41.1
+Setup slack, SS (ps)          +86.4            +46.5
+Hold slack (ps)               +10.7            +14.8
+============================  ===============  ===============
+
+The top's drop still sits at the middle of the partitions' M6 straps::
+
+   5.39 mV  M6 x 112.860-113.260 y 122.724  10.2 mA   (VSS, u_part0)
+   7.31 mV  M6 x 229.100-229.500 y 87.852   13.8 mA   (VDD, u_part1)
+
+and the M7 strap of the middle column stands 9 to 14 mV from the bumps, against 4 to 6 mV
+for the straps one pitch away. Each register file counts at 9 mW there, its Liberty power
+and the 4 mW of the locked limits, where the requirements assume 4 mW. Not tried: wider
+partition M6 straps, a second M7 pair at each middle column, and bump columns through the
+partitions' middles.
