@@ -90,8 +90,9 @@ Open (also in `signoff/pending` where the sign-off command measures them):
 - Top DRC: 1,007 markers of M4.W.3 (tool): they are the supply via pads on the M4 straps
   of the register files inside the partitions, whose GDS holds those macros as empty
   cells. The partition's own run takes them as their LEF pins and shows none. The own
-  check nested-pads places each marker on a register file's supply strap; it is run by
-  `make own-checks`, and on the outputs of the d1a2dab run it passes on all 1,007.
+  check nested-pads places each marker on a register file's supply strap; `make
+  own-checks` at commit cc01ce7, on the outputs of the d1a2dab run, passes it on all
+  1,007 (`runs/signoff/own_checks.txt`).
 - B0 top: 28 checks pass, among them frozen, slack (hold +9.8 ps at the B0 uncertainty of
   10 ps), electrical (the register-file clock buffers that failed at 81.1 ps are now an
   LVT BUFx16f in the A0 tree) and levels; ir and drc fail as at A0, on the same grid.
