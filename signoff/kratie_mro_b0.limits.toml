@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# planned size: twice the estimate of about 11,000 cells of top logic, so that the
+# size check bounds synthesis without judging the estimate itself
 cells = 22000
 
 [limits]
@@ -10,9 +12,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# sram power assumed by the specification
-macro_mw.fakeregfile_128x64 = 4.0
+# The register files count at their own Liberty power, about 5 mW each at the
+# workload, which is above the 4 mW per macro that the IR drop target assumes. No
+# power.macro_mw is set, because it would be added to that figure.
 
 [timing]
 # data transition limit; clock paths are held to 80 ps by the sdc
@@ -92,3 +94,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_cmp_to_rel_cycles"
 max = 7
+
+# top outline, a 3:2 rectangle around the four partitions and their channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 78300

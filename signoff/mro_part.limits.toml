@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# planned size: twice the estimate of about 22,000 cells, so that the size check
+# bounds synthesis without judging the estimate itself
 cells = 44000
 
 [limits]
@@ -10,9 +12,9 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-# sram power assumed by the specification
-macro_mw.fakeregfile_128x64 = 4.0
+# The register files count at their own Liberty power, about 5 mW each at the
+# workload, which is above the 4 mW per macro that the IR drop target assumes. No
+# power.macro_mw is set, because it would be added to that figure.
 
 [timing]
 # data transition limit; clock paths are held to 80 ps by the sdc
@@ -30,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.030]
+
+# partition outline at the 52% starting utilization, near-square, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 11000
