@@ -9,7 +9,12 @@ include tools/tools.mk
 .PHONY: all model synth-part synth-top equiv-part floorplan-part place-part views-part early-part \
 	floorplan-top place-top early-top FORCE
 
-all: place-part
+# Both levels to routed database and GDS, then both B0 ECOs with their proofs. The top
+# is made by a second call, because the partition's views are chosen from what its
+# folder holds when make reads the rules.
+all:
+	$(MAKE) final-part
+	$(MAKE) final-top $(ECO_TARGETS)
 
 model:
 	$(MAKE) -C model

@@ -6,9 +6,13 @@ OWN := $(BUILD)/own_checks
 
 ECO_TARGETS ?= eco-part eco-top
 
+# Every run records its figures in runs/signoff.csv. A release run applies the release bars
+# and compares its figures with that file instead (make release).
+SIGNOFF_FLAGS ?= --record
+
 OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four-state scan-shift nested-pads
 
-.PHONY: signoff own-checks own-check-cases $(OWN_CHECKS)
+.PHONY: signoff release own-checks own-check-cases $(OWN_CHECKS)
 
 # A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
 # takes far less and goes on beside the top's build, and the B0 partition's beside the own
@@ -36,12 +40,15 @@ signoff:
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "signoff: $$verdict" >> $(SIGNOFF_SUMMARY); cat $(SIGNOFF_SUMMARY); [ $$verdict = PASS ]
 
+release:
+	+$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 # Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned. Each run
 # writes its main figures to runs/signoff.csv, which the next run's record check compares
 # against; commit the file after a change that moves them.
 # $(call signoff_level,name,out folder,threads)
 define signoff_level
-	signoff run signoff/$(1).toml --out $(2) -j $(3) --record > $(2).log 2>&1; \
+	signoff run signoff/$(1).toml --out $(2) -j $(3) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2).log | tail -1); \
 	case "$$verdict" in \
 		"SIGNOFF PASS"*) echo "PASS  signoff $(1): $$verdict" ;; \

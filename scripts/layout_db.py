@@ -19,8 +19,14 @@ def open_text(path):
     return open(path)
 
 
+def flow_home():
+    if not os.environ.get("FLOW_HOME"):
+        raise LayoutError("FLOW_HOME is not set")
+    return os.environ["FLOW_HOME"]
+
+
 def kit_lef_files():
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    platform = os.path.join(flow_home(), "platforms", "asap7", "lef")
     files = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
     files.append(os.path.join(platform, "fakeregfile_128x64.lef"))
     return files

@@ -242,8 +242,14 @@ def scan_flops(modules, top):
     return found
 
 
+def flow_home():
+    if not os.environ.get("FLOW_HOME"):
+        raise NetlistError("FLOW_HOME is not set")
+    return os.environ["FLOW_HOME"]
+
+
 def model_files(cells, folder):
-    stdcell = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+    stdcell = os.path.join(flow_home(), "platforms", "asap7", "verilog", "stdcell")
     sources = sorted(glob.glob(os.path.join(stdcell, "asap7sc7p5t_*_RVT_TT_*.v"))) + [os.path.join(stdcell, "empty.v")]
     if len(sources) < 6:
         raise NetlistError(f"the kit's cell models are missing from {stdcell}")
