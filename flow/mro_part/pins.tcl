@@ -1,30 +1,33 @@
 # interface pins
 # Every pin is on the south edge, which faces the channel. From west to east: the
 # order-queue write, reset and scan entry, the clock at the middle of the edge, the
-# completion lanes, then the release and error outputs with the scan exits.
-proc bus_bits {name width} {
+# completion lanes, then the release and error outputs with the scan exits. Bus widths
+# are read from the netlist's ports.
+set block [ord::get_db_block]
+
+proc bus_bits {block name} {
   set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
+  for {set bit 0} {[$block findBTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
     lappend bits "$name\[$bit\]"
   }
   return $bits
 }
 
-set west_pins [concat qw_valid [bus_bits qw_port 3] [bus_bits qw_slot 7] [bus_bits qw_data 64] \
-  rst_n scan_en [bus_bits scan_in 4]]
+set west_pins [concat qw_valid [bus_bits $block qw_port] [bus_bits $block qw_slot] [bus_bits $block qw_data] \
+  rst_n scan_en [bus_bits $block scan_in]]
 
+set completion_bits [bus_bits $block pc_data]
+set lanes [llength [bus_bits $block pc_valid]]
+set lane_width [expr {[llength $completion_bits] / $lanes}]
 set east_pins {}
-for {set lane 0} {$lane < 4} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend east_pins "pc_valid\[$lane\]"
-  for {set bit [expr {12 * $lane}]} {$bit < 12 * $lane + 12} {incr bit} {
-    lappend east_pins "pc_data\[$bit\]"
-  }
+  lappend east_pins {*}[lrange $completion_bits [expr {$lane * $lane_width}] [expr {($lane + 1) * $lane_width - 1}]]
 }
-set east_pins [concat $east_pins pr_credit pr_valid [bus_bits pr_data 70] [bus_bits ps_error 4] \
-  [bus_bits scan_out 4]]
+set east_pins [concat $east_pins pr_credit pr_valid [bus_bits $block pr_data] [bus_bits $block ps_error] \
+  [bus_bits $block scan_out]]
 
 # pins every seven M5 tracks
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]

@@ -25,8 +25,8 @@ package mro_pkg;
   localparam int DSP_W = 124;
   localparam int CMP_W = 14;
   localparam int REL_W = 72;
-  localparam int PC_W = 12;
-  localparam int PR_W = 70;
+  localparam int PC_W = 11;
+  localparam int PR_W = 69;
 
   // release credit loop
   localparam int REL_FIFO_DEPTH = 8;

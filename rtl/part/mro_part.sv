@@ -56,12 +56,12 @@ module mro_part
   // completion lanes
   logic [LANES-1:0][LPORT_W-1:0] lane_port;
   logic [LANES-1:0][SLOT_W-1:0]  lane_slot;
-  logic [LANES-1:0][1:0]         lane_status;
+  logic [LANES-1:0]              lane_drop;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     assign lane_slot[l] = lane_data_q[PC_W*l +: SLOT_W];
     assign lane_port[l] = lane_data_q[PC_W*l + SLOT_W +: LPORT_W];
-    assign lane_status[l] = lane_data_q[PC_W*l + SLOT_W + LPORT_W +: 2];
+    assign lane_drop[l] = lane_data_q[PC_W*l + SLOT_W + LPORT_W];
   end
 
   // per-port queues
@@ -77,8 +77,8 @@ module mro_part
   logic [PART_PORTS-1:0][PTR_W-1:0]   head;
   logic [PART_PORTS-1:0][PTR_W-1:0]   head_plus2;
   logic [PART_PORTS-1:0]              done_plus2;
-  logic [PART_PORTS-1:0][1:0]         status_plus2;
-  logic [PART_PORTS-1:0][1:0]         release_status;
+  logic [PART_PORTS-1:0]              drop_plus2;
+  logic [PART_PORTS-1:0]              release_drop;
   logic [PART_PORTS-1:0]              release_last;
   logic [PART_PORTS-1:0]              grant;
 
@@ -120,17 +120,17 @@ module mro_part
       .rst_n          (rst_n),
       .lane_valid     (port_lane_valid[p]),
       .lane_slot      (lane_slot),
-      .lane_status    (lane_status),
+      .lane_drop      (lane_drop),
       .tail           (tail[p]),
       .write_valid    (write_valid[p]),
       .entry_valid    (entry_valid[p]),
       .done_plus2     (done_plus2[p]),
-      .status_plus2   (status_plus2[p]),
+      .drop_plus2     (drop_plus2[p]),
       .grant          (grant[p]),
       .request        (port_request[p]),
       .head           (head[p]),
       .head_plus2     (head_plus2[p]),
-      .release_status (release_status[p]),
+      .release_drop   (release_drop[p]),
       .release_last   (release_last[p])
     );
   end
@@ -142,13 +142,13 @@ module mro_part
     .lane_valid    (lane_valid_q),
     .lane_port     (lane_port),
     .lane_slot     (lane_slot),
-    .lane_status   (lane_status),
+    .lane_drop     (lane_drop),
     .head          (head),
     .head_plus2    (head_plus2),
     .tail          (tail),
     .release_grant (grant),
     .done_plus2    (done_plus2),
-    .status_plus2  (status_plus2),
+    .drop_plus2    (drop_plus2),
     .lane_error    (ps_error)
   );
 
@@ -180,7 +180,7 @@ module mro_part
     release_word = '0;
     for (int p = 0; p < PART_PORTS; p++) begin
       if (grant[p])
-        release_word = release_word | {release_status[p], LPORT_W'(p), release_last[p], head_entry[p]};
+        release_word = release_word | {release_drop[p], LPORT_W'(p), release_last[p], head_entry[p]};
     end
   end
 

@@ -5,17 +5,17 @@ module mro_part_head
   input  logic                         rst_n,
   input  logic [LANES-1:0]             lane_valid,
   input  logic [LANES-1:0][SLOT_W-1:0] lane_slot,
-  input  logic [LANES-1:0][1:0]        lane_status,
+  input  logic [LANES-1:0]             lane_drop,
   input  logic [PTR_W-1:0]             tail,
   input  logic                         write_valid,
   input  logic                         entry_valid,
   input  logic                         done_plus2,
-  input  logic [1:0]                   status_plus2,
+  input  logic                         drop_plus2,
   input  logic                         grant,
   output logic                         request,
   output logic [PTR_W-1:0]             head,
   output logic [PTR_W-1:0]             head_plus2,
-  output logic [1:0]                   release_status,
+  output logic                         release_drop,
   output logic                         release_last
 );
 
@@ -25,13 +25,13 @@ module mro_part_head
     return pointer + 1'b1;
   endfunction
 
-  // status of the lowest matching lane
-  function automatic logic [1:0] first_status(input logic [LANES-1:0] match, input logic [LANES-1:0][1:0] status);
-    logic [1:0] result;
-    result = status[LANES-1];
+  // drop flag of the lowest matching lane
+  function automatic logic first_drop(input logic [LANES-1:0] match, input logic [LANES-1:0] drop);
+    logic result;
+    result = drop[LANES-1];
     for (int l = LANES - 2; l >= 0; l--) begin
       if (match[l])
-        result = status[l];
+        result = drop[l];
     end
     return result;
   endfunction
@@ -39,8 +39,8 @@ module mro_part_head
   logic [PTR_W-1:0] head_plus1;
   logic             head_done;
   logic             next_done;
-  logic [1:0]       head_status;
-  logic [1:0]       next_status;
+  logic             head_drop;
+  logic             next_drop;
 
   // completion bypass on the three leading slots
   logic [LANES-1:0] match_head;
@@ -70,7 +70,7 @@ module mro_part_head
 
   // an entry in the head buffer implies a nonempty queue, so the head match needs no window term here
   assign request = (head_done | (|match_head)) & entry_valid;
-  assign release_status = head_done ? head_status : first_status(match_head, lane_status);
+  assign release_drop = head_done ? head_drop : first_drop(match_head, lane_drop);
   assign release_last = (tail == head_plus1) & ~write_valid;
 
   // head pointers and done flags
@@ -93,14 +93,14 @@ module mro_part_head
     end
   end
 
-  // status codes, valid only with their done flags
+  // drop flags, valid only with their done flags
   always_ff @(posedge clk_core) begin
     if (grant) begin
-      head_status <= next_done ? next_status : first_status(match_next, lane_status);
-      next_status <= done_plus2 ? status_plus2 : first_status(match_ahead, lane_status);
+      head_drop <= next_done ? next_drop : first_drop(match_next, lane_drop);
+      next_drop <= done_plus2 ? drop_plus2 : first_drop(match_ahead, lane_drop);
     end else begin
-      head_status <= release_status;
-      next_status <= next_done ? next_status : first_status(match_next, lane_status);
+      head_drop <= release_drop;
+      next_drop <= next_done ? next_drop : first_drop(match_next, lane_drop);
     end
   end
 

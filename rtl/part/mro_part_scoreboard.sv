@@ -6,33 +6,33 @@ module mro_part_scoreboard
   input  logic [LANES-1:0]                  lane_valid,
   input  logic [LANES-1:0][LPORT_W-1:0]     lane_port,
   input  logic [LANES-1:0][SLOT_W-1:0]      lane_slot,
-  input  logic [LANES-1:0][1:0]             lane_status,
+  input  logic [LANES-1:0]                  lane_drop,
   input  logic [PART_PORTS-1:0][PTR_W-1:0]  head,
   input  logic [PART_PORTS-1:0][PTR_W-1:0]  head_plus2,
   input  logic [PART_PORTS-1:0][PTR_W-1:0]  tail,
   input  logic [PART_PORTS-1:0]             release_grant,
   output logic [PART_PORTS-1:0]             done_plus2,
-  output logic [PART_PORTS-1:0][1:0]        status_plus2,
+  output logic [PART_PORTS-1:0]             drop_plus2,
   output logic [LANES-1:0]                  lane_error
 );
 
   localparam int SLOTS = 1 << SLOT_W;
 
-  logic [PART_PORTS-1:0][OQ_DEPTH-1:0]      done;
-  logic [PART_PORTS-1:0][OQ_DEPTH-1:0][1:0] status;
+  logic [PART_PORTS-1:0][OQ_DEPTH-1:0] done;
+  logic [PART_PORTS-1:0][OQ_DEPTH-1:0] drop;
 
   // slot-addressed views, zero above the queue depth
-  logic [PART_PORTS-1:0][SLOTS-1:0]      done_table;
-  logic [PART_PORTS-1:0][SLOTS-1:0][1:0] status_table;
+  logic [PART_PORTS-1:0][SLOTS-1:0] done_table;
+  logic [PART_PORTS-1:0][SLOTS-1:0] drop_table;
 
   for (genvar p = 0; p < PART_PORTS; p++) begin : g_table
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       if (s < OQ_DEPTH) begin : g_used
         assign done_table[p][s] = done[p][s];
-        assign status_table[p][s] = status[p][s];
+        assign drop_table[p][s] = drop[p][s];
       end else begin : g_unused
         assign done_table[p][s] = 1'b0;
-        assign status_table[p][s] = 2'd0;
+        assign drop_table[p][s] = 1'b0;
       end
     end
   end
@@ -72,19 +72,19 @@ module mro_part_scoreboard
   end
 
   // set by accepted lanes, cleared by release of the head
-  logic [PART_PORTS-1:0][OQ_DEPTH-1:0]      set;
-  logic [PART_PORTS-1:0][OQ_DEPTH-1:0]      clear;
-  logic [PART_PORTS-1:0][OQ_DEPTH-1:0][1:0] status_in;
+  logic [PART_PORTS-1:0][OQ_DEPTH-1:0] set;
+  logic [PART_PORTS-1:0][OQ_DEPTH-1:0] clear;
+  logic [PART_PORTS-1:0][OQ_DEPTH-1:0] drop_in;
 
   always_comb begin
     for (int p = 0; p < PART_PORTS; p++) begin
       for (int s = 0; s < OQ_DEPTH; s++) begin
         set[p][s] = 1'b0;
-        status_in[p][s] = 2'd0;
+        drop_in[p][s] = 1'b0;
         for (int l = 0; l < LANES; l++) begin
           if (accept[l] & (lane_port[l] == LPORT_W'(p)) & (lane_slot[l] == SLOT_W'(s))) begin
             set[p][s] = 1'b1;
-            status_in[p][s] = status_in[p][s] | lane_status[l];
+            drop_in[p][s] = drop_in[p][s] | lane_drop[l];
           end
         end
         clear[p][s] = release_grant[p] & (head[p][SLOT_W-1:0] == SLOT_W'(s));
@@ -103,7 +103,7 @@ module mro_part_scoreboard
     for (int p = 0; p < PART_PORTS; p++) begin
       for (int s = 0; s < OQ_DEPTH; s++) begin
         if (set[p][s])
-          status[p][s] <= status_in[p][s];
+          drop[p][s] <= drop_in[p][s];
       end
     end
   end
@@ -118,7 +118,7 @@ module mro_part_scoreboard
   // look-ahead select for the head check, from the registered head+2 pointer
   for (genvar p = 0; p < PART_PORTS; p++) begin : g_ahead
     assign done_plus2[p] = done_table[p][head_plus2[p][SLOT_W-1:0]];
-    assign status_plus2[p] = status_table[p][head_plus2[p][SLOT_W-1:0]];
+    assign drop_plus2[p] = drop_table[p][head_plus2[p][SLOT_W-1:0]];
   end
 
 endmodule

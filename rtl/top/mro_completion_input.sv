@@ -29,7 +29,7 @@ module mro_completion_input
     c1_data <= cmp_data;
   end
 
-  // reserved status codes travel as drop
+  // reserved status codes, counted in ERR_STATUS
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     assign reserved[i] = c1_valid[i] && c1_data[i][13];
   end
@@ -55,13 +55,10 @@ module mro_completion_input
     end
   end
 
+  // drop flag, set for drop and for the reserved codes
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (c1_data[i][13]) begin
-        pc_data[PC_W*i +: PC_W] <= {ST_DROP, c1_data[i][9:0]};
-      end else begin
-        pc_data[PC_W*i +: PC_W] <= {c1_data[i][13:12], c1_data[i][9:0]};
-      end
+      pc_data[PC_W*i +: PC_W] <= {c1_data[i][13:12] != ST_FORWARD, c1_data[i][9:0]};
     end
   end
 

@@ -40,7 +40,6 @@ module mro_release_lane
   logic              candidate_valid;
   logic [PR_W-1:0]   candidate;
   logic              transfer;
-  logic [REL_W-1:0]  rel_next;
 
   // candidate for the output register; the fifo is bypassed when empty
   assign empty = fill == '0;
@@ -90,8 +89,6 @@ module mro_release_lane
   end
 
   // output register
-  assign rel_next = {candidate[69:68], 2'(LANE), candidate[67:0]};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
@@ -115,9 +112,14 @@ module mro_release_lane
     .gated_clk (out_clk)
   );
 
+  logic [PR_W-1:0] out_word;
+
   always_ff @(posedge out_clk) begin
-    rel_data <= rel_next;
+    out_word <= candidate;
   end
+
+  // status and partition index are formed at the port, so that no output flop holds a constant
+  assign rel_data = {out_word[PR_W-1] ? ST_DROP : ST_FORWARD, 2'(LANE), out_word[PR_W-2:0]};
 
   // transfer register
   always_ff @(posedge clk) begin
@@ -130,8 +132,8 @@ module mro_release_lane
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      done_handle <= rel_data[HANDLE_W-1:0];
-      done_port <= rel_data[67:65];
+      done_handle <= out_word[HANDLE_W-1:0];
+      done_port <= out_word[67:65];
     end
   end
 
