@@ -6,7 +6,10 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each finding below was shown with a failing case.
 The plan was changed as the fix column says, and the specification states the
 result. A second review of the changed plan found cases S1 to S5, and the
-protocol models found case M1 while the bank's free rules were settled.
+protocol models found case M1 while the bank's free rules were settled. Cases
+R13 to R16 were found after the first full pass through sign-off, R13 from a
+surviving mutant in the partition, and R14 to R16 from a reading of every
+partition input and stored field for the same fault.
 
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
@@ -45,7 +48,7 @@ result.
        forward completion loses its status and is released as forward.
      - high
      - Two status flops per slot, set with done, and the release carries the
-       head's status.
+       head's status. R13 later reduced the storage to one drop flop per slot.
      - fill, random
    * - R4
      - Per-lane decrement queues served at their heads saturate near 0.655 per
@@ -155,6 +158,52 @@ result.
      - The two are alternatives. Initialisations and decrements issue whatever
        the free queue holds, and only scans wait for room.
      - bank model (``make model``), refcount (free credits withheld)
+   * - R13
+     - The top passes the reserved completion codes on as drop, so bit 1 of
+       every slot's stored status in the partition is always zero. At
+       OQ_DEPTH 64 that is 512 flops per partition, with their write logic and
+       select trees, and the hardened boundary keeps synthesis from removing
+       them. The partition's mutant on that bit survived for this reason.
+     - medium
+     - One drop flop per slot. The completion lane carries a 1-bit drop flag
+       and the release word a 1-bit drop flag (``pc_data`` 44 bits,
+       ``pr_data`` 69 bits), and the top forms the 2-bit release status from
+       it. The top's ports and formats are unchanged. This replaces the two
+       status flops of R3.
+     - fill, random (mixed forward, drop and reserved codes against the
+       reference model), config (a reserved code counted and released as
+       drop), the cell and register counts before and after in the synthesis
+       record. The mutant survivor on status bit 1 is gone with the bit.
+   * - R14
+     - The top's release output register stored the partition index of its
+       lane, 2 bits per lane that never change, and after R13 it would also
+       have stored bit 1 of the status, which is always zero: 12 flops that
+       hold constants.
+     - low
+     - The output register holds the partition's 69-bit release word, and
+       the status and the partition index are formed after it.
+     - every run (the reference model checks the status and that each
+       release's port belongs to its lane)
+   * - R15
+     - At OQ_DEPTH 64 bit 6 of every slot field is always zero: ``qw_slot[6]``
+       and the slot bits of the partition's tail, read and head pointers (41
+       flops per partition), and at the top the tails and the order-queue
+       write register (33 flops).
+     - low
+     - None. The bit is live at every legal depth above 64, and removing it
+       would size the slot fields from OQ_DEPTH while the tag and the SRAM
+       address keep 7 bits, through the window test and the head-check loop.
+     - fill in the second bench build at another depth, where the bit is live
+   * - R16
+     - ``qw_slot`` repeats the partition's own tail for the written port
+       (the assertion ``write_order`` checks it), so 7 pins, 7 partition flops
+       and 7 top flops carry no information of their own.
+     - low
+     - None yet. Addressing the order-queue write from the partition's tail
+       would remove them, but it also removes the check between the top's and
+       the partition's tails, so it is left as a change of the write interface
+       for a later revision.
+     - assertion ``write_order`` in every run
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline

@@ -142,11 +142,11 @@ with ``scan_en`` high. Clock gates take ``scan_en`` as their test enable.
 =========  ==========================  ======================
 Chains     Flops                       Length
 =========  ==========================  ======================
-0 to 3     partition ``u_part0``       929 or 930 each
-4 to 7     partition ``u_part1``       929 or 930 each
-8 to 11    partition ``u_part2``       929 or 930 each
-12 to 15   partition ``u_part3``       929 or 930 each
-16 to 19   top, clk_core               about 1,870 each (estimate)
+0 to 3     partition ``u_part0``       796 or 797 each
+4 to 7     partition ``u_part1``       796 or 797 each
+8 to 11    partition ``u_part2``       796 or 797 each
+12 to 15   partition ``u_part3``       796 or 797 each
+16 to 19   top, clk_core               about 1,854 each (estimate)
 20         top, clk_bm                 about 90 (estimate)
 =========  ==========================  ======================
 

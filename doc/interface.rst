@@ -87,9 +87,9 @@ qw_port         in    3      local port
 qw_slot         in    7      slot
 qw_data         in    64     queue entry
 pc_valid        in    4      completion valid, one bit per lane
-pc_data         in    48     four 12-bit completions
+pc_data         in    44     four 11-bit completions
 pr_valid        out   1      release valid
-pr_data         out   70     release
+pr_data         out   69     release
 pr_credit       in    1      one release credit returned per pulse
 ps_error        out   4      bit ``i`` pulses when completion lane ``i`` is rejected
 scan_en         in    1      scan shift enable
@@ -171,10 +171,10 @@ Partition formats
 =================  =======  ====================================================
 Word               Bits     Field
 =================  =======  ====================================================
-pc_data lane       [11:10]  status (reserved codes arrive as 1, drop)
+pc_data lane       [10]     drop: 1 for status 1, 2 or 3, 0 for forward
 pc_data lane       [9:7]    local port
 pc_data lane       [6:0]    slot
-pr_data            [69:68]  status
+pr_data            [68]     drop
 pr_data            [67:65]  local port
 pr_data            [64]     queue-empty-after
 pr_data            [63:0]   queue entry
@@ -182,7 +182,8 @@ pr_data            [63:0]   queue entry
 
 The top routes completion lane ``j`` to lane ``j`` of partition
 ``port[4:3]``, with local port ``port[2:0]``. On the way out it forms the
-global port of partition ``p`` as ``{p, local port}``.
+global port of partition ``p`` as ``{p, local port}``, and the release status
+as 1 (drop) when the drop flag is set and 0 (forward) when it is clear.
 
 Configuration registers
 =======================

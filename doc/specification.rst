@@ -117,15 +117,18 @@ it and one is in flight from the SRAM.
 Completion scoreboard
 ---------------------
 
-Each slot of each port has one done flop and two status flops, which is
-3 x 8 x OQ_DEPTH = 1,536 flops per partition. Up to four completions per cycle
-set them. A completion is accepted when its slot is below OQ_DEPTH, the slot
-lies in the port's window, that is (slot - head) mod OQ_DEPTH is less than the
-number of entries the partition holds for the port, and its done flop is clear.
-Any other completion changes nothing and is reported on ``ps_error``. When two
-lanes complete one slot in the same cycle, the slot is set once with the status
-of the lower lane and the higher lane is reported as an error. Releasing a slot
-clears its done flop, and the release carries the slot's status.
+Each slot of each port has one done flop and one drop flop, which is
+2 x 8 x OQ_DEPTH = 1,024 flops per partition. The top counts the reserved
+status codes and passes them on as drop, so a completion reaches the partition
+with a single drop flag, set for every status but forward. Up to four
+completions per cycle set the flops. A completion is accepted when its slot is
+below OQ_DEPTH, the slot lies in the port's window, that is (slot - head) mod
+OQ_DEPTH is less than the number of entries the partition holds for the port,
+and its done flop is clear. Any other completion changes nothing and is
+reported on ``ps_error``. When two lanes complete one slot in the same cycle,
+the slot is set once with the drop flag of the lower lane and the higher lane
+is reported as an error. Releasing a slot clears its done flop, and the
+release carries the slot's drop flag.
 
 A tag can only reach the scoreboard after the write for its slot has updated
 the partition's tail. With E1 in cycle ``e`` the write updates the tail at the
@@ -173,8 +176,10 @@ after the release transfer, from a register, into the entry reserved at the
 load. A transfer therefore never waits for the decrement queue, the queue
 never overflows, and a parent's handle is never freed while its last replica
 still waits on the release output. A low ``rel_ready`` stalls only its own
-lane. The top adds the partition index to the port field, and sends a release
-notice to the west strip for the occupancy count.
+lane. The output register holds the partition's release word as it came. The
+release status (1 for a set drop flag, else 0) and the partition index in the
+port field are formed after it, so no output flop holds a constant. The top
+also sends a release notice to the west strip for the occupancy count.
 
 Reference counts
 ----------------
@@ -539,13 +544,13 @@ with 21 chains, all brought to top pins.
 ==========  ===========================  ======================
 Chains      Flops                        Length
 ==========  ===========================  ======================
-4p to 4p+3  partition ``p``, clk_core    929 or 930
-16 to 19    top, clk_core                1,866
+4p to 4p+3  partition ``p``, clk_core    796 or 797
+16 to 19    top, clk_core                1,854
 20          top, clk_bm                  84
 ==========  ===========================  ======================
 
 The clk_bm flops have a chain of their own, so no chain crosses clocks. The
-longest chain shifts in 1,866 x 10 ns = 18.7 us. The 18 flops of the top's reset
+longest chain shifts in 1,854 x 10 ns = 18.5 us. The 18 flops of the top's reset
 synchronizers have asynchronous clears, for which the kit has no scan flop, and stay off
 the chains. Chains are stitched by
 location after a first global placement, so the RTL ties the scan outputs to
@@ -557,25 +562,31 @@ Floorplan
 Partition
 ---------
 
-The partition is square. Its outline follows from the synthesis at
-OQ_DEPTH = 64, with the macros counted in the 52% utilisation.
+The partition is square. Its outline was derived from the synthesis at
+OQ_DEPTH = 64 with two status flops per slot, with the macros counted in the
+52% utilisation, and has been fixed since RTL freeze. The scoreboard now keeps
+one drop flop per slot (design review, R13), which takes about 500 um\ :sup:`2`
+of cells out of the partition.
 
-=======================================  ==================
-Item                                     Figure
-=======================================  ==================
-cells and taps after the scan-flop swap  about 3,300 um\ :sup:`2`
-register files, 8 x 275.2 (Liberty)      2,201 um\ :sup:`2`
-total at 100%                            about 5,500 um\ :sup:`2`
-core at 52%                              about 10,600 um\ :sup:`2`
+=======================================  =========================  =========================
+Item                                     Two status flops per slot  One drop flop per slot
+=======================================  =========================  =========================
+cells and taps after the scan-flop swap  about 3,300 um\ :sup:`2`   about 2,800 um\ :sup:`2`
+register files, 8 x 275.2 (Liberty)      2,201 um\ :sup:`2`         2,201 um\ :sup:`2`
+total at 100%                            about 5,500 um\ :sup:`2`   about 5,000 um\ :sup:`2`
+core at 52%                              about 10,600 um\ :sup:`2`  about 9,650 um\ :sup:`2`
 core, 380 rows of 0.27 um                102.6 x 102.6 um
 outline with a 1.08 um margin            104.76 x 104.76 um
-=======================================  ==================
+=======================================  =========================  =========================
 
-After placement the partition holds 28,127 cells and 2,546 taps, and the
-utilisation rises to 59%, mostly from buffering.
+In the fixed outline the partition starts at 47.6% utilisation, below the
+52% starting figure, and after placement it holds 24,524 cells and 2,211 taps
+at 53.5%, the rise coming mostly from buffering. An outline of about
+100.4 um (364 rows) would start it at 52% again. That outline has not been
+built, and the miss stands in the sign-off open items.
 
 All partition pins are on the edge that faces the horizontal channel, one pin
-every seven M5 tracks (0.336 um). The 214 pins take 72 um of the 104.76 um
+every seven M5 tracks (0.336 um). The 209 pins take 70 um of the 104.76 um
 edge: the order-queue write, reset and scan inputs to the west of the clock pin
 at the middle, the completion lanes, release, errors and scan outputs to the
 east. The north copies are placed R0 with their pins on the south edge, and
@@ -646,7 +657,7 @@ The top routes to M7. M7 is vertical in this kit and carries north-south wiring
 only. East-west buses between the strips and to the far partitions run on the
 reserved M6 bands over the partitions and on M4 and M6 in the horizontal
 channel. Each row of partitions offers 546 band tracks, and the buses need
-about 420 (four 71-bit release buses, the initialisation operations and their
+about 416 (four 70-bit release buses, the initialisation operations and their
 credits, the release notices, the error pulses and the release credits), so
 the two rows and the channel leave room.
 
@@ -761,7 +772,7 @@ Figures are in ps. The top's worst path is a flop's clock-to-output (about
 75 ps at SS), about 250 um of buffered M6 wire across the near partition and
 the partition's setup or the far flop's, some 350 ps, so the top is given
 400 ps. The partition keeps 711 ps, and its worst use of it is ``rst_n``,
-whose buffer tree reaches all of its 3,719 flops. The partition is constrained
+whose buffer tree reaches all of its 3,186 flops. The partition is constrained
 with 400 ps of input and output delay on these ports, relative to the mean
 arrival of its clock. Its scan ports (``scan_en``, ``scan_in``, ``scan_out``)
 keep the same budgets in ``func``, because each is a single wire between a pin
@@ -778,31 +789,34 @@ it is the reference-count forwarding in R3 (three word compares made in R2, a
 count select, the subtract, the zero detect and the choice between a push and
 8'hFF), which follows an SRAM read in the east strip. In the placed partition
 the completion lanes into the scoreboard are the longest paths, and they meet
-with about 76 ps to spare at SS with ideal clocks.
+with 68.6 ps to spare at SS with ideal clocks (commit 30eb7b6).
 
 Sizes
 =====
 
-OQ_DEPTH sets most of the size. Synthesis of the partition gave 33,427 cells
-at a depth of 128, 26,815 at 96 and 20,159 at 64. With the flow's settings the
-partition at 64 has about 20,600 cells, and the top with the partitions as
-black boxes about 26,900. Four partitions and the top come to about
-109,000 synthesized cells, which is over the planned 99,000 placed cells even
-at the smallest legal depth, so OQ_DEPTH is 64, the depth that comes nearest.
-The planned sizes are corrected to these figures.
+OQ_DEPTH sets most of the size. The first synthesis of the partition, with two
+status flops per slot, gave 33,427 cells at a depth of 128, 26,815 at 96 and
+20,159 at 64. Four partitions and the top came to about 109,000 synthesized
+cells, over the planned 99,000 placed cells even at the smallest legal depth,
+so OQ_DEPTH is 64, the depth that comes nearest. With one drop flop per slot
+the unit synthesizes to about 95,400 cells, but placement adds buffers, taps
+and the scan swap (the placed partition alone holds about 26,700 cells and
+taps), so the placed count stays well above 99,000 and 64 is still the depth
+that comes nearest. The planned sizes are corrected to the figures below, from
+the flow's own synthesis and placement at commit 30eb7b6.
 
 =========================  ===========================  =========  ======
 Level                      Cells                        Registers  SRAMs
 =========================  ===========================  =========  ======
-partition, synthesized     20,600                       3,719      8
-partition, placed          28,127 and 2,546 taps        3,719      8
-top, synthesized           26,900                       7,560      4
-unit, synthesized          109,300                      22,436     36
+partition, synthesized     17,106                       3,186      8
+partition, placed          24,524 and 2,211 taps        3,186      8
+top, synthesized           26,947                       7,518      4
+unit, synthesized          95,371                       20,262     36
 =========================  ===========================  =========  ======
 
-The partition's registers are the done and status flops (1,536), the head
-buffers (1,536 entry bits and their valid bits), the pointers with wrap bits,
-the head-check registers and the boundary registers.
+The partition's registers are the done and drop flops (1,024), the head
+buffers (1,536 entry bits), the pointers with wrap bits, the head-check
+registers and the boundary registers.
 
 The top is over the planned 11,000 cells mainly because of the release FIFOs,
 the decrement queues, which take four writes per cycle, and the per-port
@@ -816,12 +830,12 @@ enqueue input and skid                                        230
 tails, occupancy, full flags, credits, count operation        550
 configuration registers, error counters and collection        440
 dispatch output and skid                                      250
-registers in the horizontal channel                            240
-release FIFOs (4 x 8 x 70) and output stages                  2,640
+registers in the horizontal channel                            236
+release FIFOs (4 x 8 x 69) and output stages                  2,596
 bank queues, pipelines, scan and sweep state (4 banks)        2,880
 free-return lanes, both sides                                 320
 release notices and reset synchronizers                       70
-total counted from the RTL (synthesis keeps 7,560)            7,620
+total counted from the RTL (synthesis keeps 7,518)            7,572
 ============================================================  =====
 
 Cells are RVT and LVT. SLVT may take at most 32% of cells and is not used.
