@@ -32,3 +32,5 @@ make_signoff,mro_part,signoff,86.4,0,10.7,0,0,4062.9,d1a2dab,SIGNOFF PASS: 27 ch
 make_signoff,top,final,49.1,0,9.1,0,0,5984.5,d1a2dab,clean checkout; 11 global-route edges over the derated capacity with free tracks; router clean
 make_signoff,top,signoff,46.5,0,14.8,0,1007,5984.5,d1a2dab,SIGNOFF FAIL: 27 pass; ir 2.32% VDD 2.71% VSS (limit 2.0%); drc 1007 M4.W.3 on via pads of the nested register files
 make_signoff,mro_part,eco,86.3,0,10.2,0,0,4086.4,d1a2dab,B0: 374 buffers added and none resized or moved (1.27%); SIGNOFF PASS of mro_part_b0: 28 checks
+synthesis_depth,mro_part,place,74.1,0,-0.9,,,,aa2ae20,before one drop flop per slot: 28501 cells and 2211 taps; 52.4% at floorplan and 58.7% placed; ideal clocks
+synthesis_depth,mro_part,place,68.6,0,0.8,,,,30eb7b6,one drop flop per slot: 24524 cells and 2211 taps; 47.6% at floorplan (own band 50 to 54%) and 53.5% placed; ideal clocks

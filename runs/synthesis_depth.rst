@@ -26,3 +26,91 @@ occupancy counters. Nothing was added or taken out to reach a size.
 
 At 64 the partition's placed layout came out 104.76 um square at 52% utilization, where
 the first floorplan at 128 had needed 118.8 um.
+
+One drop flop per slot
+======================
+
+The partition's mutant run at commit cc01ce7 left one survivor in the scoreboard: bit 1 of
+a completion's status stuck at 0 in ``status_in``. The top turns the reserved status codes
+into drop before a completion reaches a partition, so that bit was zero in every slot and
+no test through the top could set it. Synthesis of the hardened partition cannot see the
+constant across its boundary, and at OQ_DEPTH 64 it kept 512 such flops with their write
+enables and the head+2 select over them (design review, R13).
+
+The partition now keeps one drop flop per slot. Its completion lane carries a 1-bit drop
+flag in place of the status (``pc_data`` 48 to 44 bits) and its release word a drop flag
+(``pr_data`` 70 to 69 bits). The top forms the 2-bit release status from the flag, and its
+release output register holds the partition's word as it came, so it stores neither the
+status bit 1 nor the partition index of its lane (R14). The top's ports and formats are
+unchanged.
+
+Both levels were synthesized with ``make synth-part synth-top`` at commit aa2ae20, before
+the change, and at commit 30eb7b6, with the same settings as above. The area includes the
+eight register files (2,201.5 um2) of the partition and is the synthesis estimate.
+
+=================================  ========  ========  =========  =========  ==========  ==========
+Level                              Cells     Cells     Registers  Registers  Area (um2)  Area (um2)
+                                   aa2ae20   30eb7b6   aa2ae20    30eb7b6    aa2ae20     30eb7b6
+=================================  ========  ========  =========  =========  ==========  ==========
+partition                          20,600    17,106    3,719      3,186      5,129.9     4,665.9
+top, partitions as black boxes     27,032    26,947    7,566      7,518      5,248.5     5,229.5
+unit, four partitions and the top  109,432   95,371    22,442     20,262
+=================================  ========  ========  =========  =========  ==========  ==========
+
+The partition loses 533 registers: 512 in the scoreboard, 16 in the head's drop flags
+(``head_drop`` and ``next_drop``), 4 in the lane input register and 1 in the release
+register. Its cells fall by 3,494 (17%), far more than the registers, because the write
+logic of every slot's second flop and its share of the 64-to-1 select go with it. The top
+loses 48 registers: 32 bits of the release FIFOs, 12 of the release output registers and 4
+of the completion lane register. The synthesis estimate of the partition's clock meets
+with 3 ps to spare, against 1 ps before.
+
+``make place-part`` was run on both commits as well.
+
+=====================================  ====================  ====================
+Placed partition                       aa2ae20               30eb7b6
+=====================================  ====================  ====================
+cells and taps                         28,501 and 2,211      24,524 and 2,211
+utilization at floorplan, placed       52.4%, 58.7%          47.6%, 53.5%
+setup WNS at SS, ideal clocks          74.1 ps               68.6 ps
+scan chains                            929 or 930 flops      796 or 797 flops
+=====================================  ====================  ====================
+
+The worst placed paths still run from the completion lane register into the scoreboard
+(``lane_data_q[34]`` to ``u_scoreboard.drop[257]``). The outline stays at 104.76 um,
+fixed since RTL freeze, so the partition now starts at 47.6% utilization, outside the own
+check's band of 50 to 54% around the 52% starting figure. An outline of about 100.4 um
+(364 rows) would start at 52% again. It has not been built, and ``signoff/pending`` lists
+the miss.
+
+The partition's and the top's function checks pass at commit 30eb7b6 (``signoff run
+--only lock,design,bench,coverage,mutants -j 4``):
+
+::
+
+   mro_part    mutants all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   mro_part    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   mro_part    coverage lines 100 % (at least 90), 151 of 151 covered
+   mro_part    coverage branches 100 % (at least 90), 62 of 62 covered
+   SIGNOFF PARTIAL mro_part (not signed off): 5 passed
+   kratie_mro  mutants all 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   kratie_mro  mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   kratie_mro  coverage lines 99.697 % (at least 90), 657 of 659 covered
+   kratie_mro  coverage branches 98.909 % (at least 90), 272 of 275 covered
+   SIGNOFF PARTIAL kratie_mro (not signed off): 5 passed
+
+The top's one survivor is the error counter's upper carry, as at commit cc01ce7.
+
+The partition's survivor on status bit 1 is gone with the bit, not killed by a test. The
+mutant now drawn in the same expression (``drop_in[p][s] | lane_drop[l]``) was proved
+equivalent by the sign-off command and replaced. The synthesized and placed partition
+netlists were proved equal to the RTL, the floorplan check passed on the placed partition
+and on its cases, and the early runs of both levels passed, the top's on its synthesized
+netlist without the partition's timing views.
+
+Not run at commit 30eb7b6: routing of either level, the partition's views, the top's
+layout, the gate-level simulations, the whole sign-off runs and the own checks on final
+layouts. The top's scan chain length of 1,854 in the specification follows from its
+synthesized register count (7,518, less 18 synchronizer flops and 84 clk_bm flops, over
+four chains), not from a stitched layout. Figures of the other records come from the
+commits they name.
