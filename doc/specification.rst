@@ -562,11 +562,12 @@ Floorplan
 Partition
 ---------
 
-The partition is square. Its outline was derived from the synthesis at
+The partition is square. Its outline was first derived from the synthesis at
 OQ_DEPTH = 64 with two status flops per slot, with the macros counted in the
-52% utilisation, and has been fixed since RTL freeze. The scoreboard now keeps
-one drop flop per slot (design review, R13), which takes about 500 um\ :sup:`2`
-of cells out of the partition.
+52% utilisation. The scoreboard now keeps one drop flop per slot (design
+review, R13), which takes about 500 um\ :sup:`2` of cells out of the
+partition, so the outline was derived again from the new synthesis at the same
+52%. The die stays within the outline goal of the sign-off limits.
 
 =======================================  =========================  =========================
 Item                                     Two status flops per slot  One drop flop per slot
@@ -575,18 +576,12 @@ cells and taps after the scan-flop swap  about 3,300 um\ :sup:`2`   about 2,800 
 register files, 8 x 275.2 (Liberty)      2,201 um\ :sup:`2`         2,201 um\ :sup:`2`
 total at 100%                            about 5,500 um\ :sup:`2`   about 5,000 um\ :sup:`2`
 core at 52%                              about 10,600 um\ :sup:`2`  about 9,650 um\ :sup:`2`
-core, 380 rows of 0.27 um                102.6 x 102.6 um
-outline with a 1.08 um margin            104.76 x 104.76 um
+core, rows of 0.27 um                    102.6 x 102.6 um (380)     98.28 x 98.28 um (364)
+outline with a 1.08 um margin            104.76 x 104.76 um         100.44 x 100.44 um
 =======================================  =========================  =========================
 
-In the fixed outline the partition starts at 47.6% utilisation, below the
-52% starting figure, and after placement it holds 24,524 cells and 2,211 taps
-at 53.5%, the rise coming mostly from buffering. An outline of about
-100.4 um (364 rows) would start it at 52% again. That outline has not been
-built, and the miss stands in the sign-off open items.
-
 All partition pins are on the edge that faces the horizontal channel, one pin
-every seven M5 tracks (0.336 um). The 209 pins take 70 um of the 104.76 um
+every seven M5 tracks (0.336 um). The pins take about 70 um of the 100.44 um
 edge: the order-queue write, reset and scan inputs to the west of the clock pin
 at the middle, the completion lanes, release, errors and scan outputs to the
 east. The north copies are placed R0 with their pins on the south edge, and
@@ -604,8 +599,8 @@ SRAM pins, the scoreboard fills the middle, and the release arbiter and
 register lie at the interface pins.
 
 The partition routes on M1 to M6, with its supply pins on M6. A third of the M6
-tracks are kept for the top as six horizontal bands of 5.82 um (91 tracks) at
-a pitch of 17.46 um, a sixth of the outline, placed symmetrically about the
+tracks are kept for the top as six horizontal bands of 5.58 um at
+a pitch of 16.74 um, a sixth of the outline, placed symmetrically about the
 middle of the partition so that the mirrored copies keep them in the same
 rows. They are named in the database (``m6_band_1`` to ``m6_band_6``). The
 partition's wires and straps stay out of them, and its abstract shows no M6
@@ -656,8 +651,8 @@ rows run its full length.
 The top routes to M7. M7 is vertical in this kit and carries north-south wiring
 only. East-west buses between the strips and to the far partitions run on the
 reserved M6 bands over the partitions and on M4 and M6 in the horizontal
-channel. Each row of partitions offers 546 band tracks, and the buses need
-about 416 (four 70-bit release buses, the initialisation operations and their
+channel. Each row of partitions offers about 520 band tracks, and the buses need
+about 412 (four 69-bit release buses, the initialisation operations and their
 credits, the release notices, the error pulses and the release credits), so
 the two rows and the channel leave room.
 

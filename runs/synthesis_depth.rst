@@ -77,11 +77,10 @@ scan chains                            929 or 930 flops      796 or 797 flops
 =====================================  ====================  ====================
 
 The worst placed paths still run from the completion lane register into the scoreboard
-(``lane_data_q[34]`` to ``u_scoreboard.drop[257]``). The outline stays at 104.76 um,
-fixed since RTL freeze, so the partition now starts at 47.6% utilization, outside the own
-check's band of 50 to 54% around the 52% starting figure. An outline of about 100.4 um
-(364 rows) would start at 52% again. It has not been built, and ``signoff/pending`` lists
-the miss.
+(``lane_data_q[34]`` to ``u_scoreboard.drop[257]``). The outline was then derived
+again at 52% from the new synthesis, 100.44 um square (364 rows of core) in place of
+104.76 um. ``make place-part`` on it gave 58.4% placed and a setup WNS of 64.7 ps at SS
+with ideal clocks.
 
 The partition's and the top's function checks pass at commit 30eb7b6 (``signoff run
 --only lock,design,bench,coverage,mutants -j 4``):

@@ -22,10 +22,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# About 5,500 um2 of cells, taps and register files after the scan swap give a core of
-# 10,600 um2 at 52%, so 102.6 um (380 rows) square.
-export DIE_AREA = 0 0 104.76 104.76
-export CORE_AREA = 1.08 1.08 103.68 103.68
+# About 5,000 um2 of cells, taps and register files after the scan swap give a core of
+# 9,660 um2 at 52%, so 98.28 um (364 rows) square.
+export DIE_AREA = 0 0 100.44 100.44
+export CORE_AREA = 1.08 1.08 99.36 99.36
 export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PART_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
@@ -34,11 +34,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # m6 bands for the top
-# Six bands of 5.82 um (91 tracks) at a pitch of a sixth of the die, symmetric about its
-# middle so that the mirrored copies keep them in the same rows: a third of the M6 tracks.
+# Six bands of 5.58 um at a pitch of a sixth of the die, symmetric about its middle so
+# that the mirrored copies keep them in the same rows: a third of the M6 tracks.
 export M6_BAND_COUNT = 6
-export M6_BAND_PITCH = 17.46
-export M6_BAND_HEIGHT = 5.82
+export M6_BAND_PITCH = 16.74
+export M6_BAND_HEIGHT = 5.58
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
