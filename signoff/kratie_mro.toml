@@ -125,11 +125,6 @@ sources.VDD = [
   ["M9", 277.264, 34.400], ["M9", 277.264, 37.600], ["M9", 277.264, 40.800],
   ["M9", 277.264, 44.000], ["M9", 282.664, 31.200], ["M9", 282.664, 34.400],
   ["M9", 282.664, 37.600], ["M9", 282.664, 40.800], ["M9", 282.664, 44.000],
-  ["M9", 315.064, 31.200], ["M9", 315.064, 34.400], ["M9", 315.064, 37.600],
-  ["M9", 315.064, 40.800], ["M9", 315.064, 44.000], ["M9", 320.464, 31.200],
-  ["M9", 320.464, 34.400], ["M9", 320.464, 37.600], ["M9", 320.464, 40.800],
-  ["M9", 320.464, 44.000], ["M9", 325.864, 31.200], ["M9", 325.864, 34.400],
-  ["M9", 325.864, 37.600], ["M9", 325.864, 40.800], ["M9", 325.864, 44.000],
   ["M9", 12.664, 74.400], ["M9", 12.664, 77.600], ["M9", 12.664, 80.800],
   ["M9", 12.664, 84.000], ["M9", 12.664, 87.200], ["M9", 18.064, 74.400],
   ["M9", 18.064, 77.600], ["M9", 18.064, 80.800], ["M9", 18.064, 84.000],
@@ -165,11 +160,6 @@ sources.VDD = [
   ["M9", 277.264, 77.600], ["M9", 277.264, 80.800], ["M9", 277.264, 84.000],
   ["M9", 277.264, 87.200], ["M9", 282.664, 74.400], ["M9", 282.664, 77.600],
   ["M9", 282.664, 80.800], ["M9", 282.664, 84.000], ["M9", 282.664, 87.200],
-  ["M9", 315.064, 74.400], ["M9", 315.064, 77.600], ["M9", 315.064, 80.800],
-  ["M9", 315.064, 84.000], ["M9", 315.064, 87.200], ["M9", 320.464, 74.400],
-  ["M9", 320.464, 77.600], ["M9", 320.464, 80.800], ["M9", 320.464, 84.000],
-  ["M9", 320.464, 87.200], ["M9", 325.864, 74.400], ["M9", 325.864, 77.600],
-  ["M9", 325.864, 80.800], ["M9", 325.864, 84.000], ["M9", 325.864, 87.200],
   ["M9", 12.664, 117.600], ["M9", 12.664, 120.800], ["M9", 12.664, 124.000],
   ["M9", 12.664, 127.200], ["M9", 12.664, 130.400], ["M9", 18.064, 117.600],
   ["M9", 18.064, 120.800], ["M9", 18.064, 124.000], ["M9", 18.064, 127.200],
@@ -205,11 +195,6 @@ sources.VDD = [
   ["M9", 277.264, 120.800], ["M9", 277.264, 124.000], ["M9", 277.264, 127.200],
   ["M9", 277.264, 130.400], ["M9", 282.664, 117.600], ["M9", 282.664, 120.800],
   ["M9", 282.664, 124.000], ["M9", 282.664, 127.200], ["M9", 282.664, 130.400],
-  ["M9", 315.064, 117.600], ["M9", 315.064, 120.800], ["M9", 315.064, 124.000],
-  ["M9", 315.064, 127.200], ["M9", 315.064, 130.400], ["M9", 320.464, 117.600],
-  ["M9", 320.464, 120.800], ["M9", 320.464, 124.000], ["M9", 320.464, 127.200],
-  ["M9", 320.464, 130.400], ["M9", 325.864, 117.600], ["M9", 325.864, 120.800],
-  ["M9", 325.864, 124.000], ["M9", 325.864, 127.200], ["M9", 325.864, 130.400],
   ["M9", 12.664, 160.800], ["M9", 12.664, 164.000], ["M9", 12.664, 167.200],
   ["M9", 12.664, 170.400], ["M9", 12.664, 173.600], ["M9", 18.064, 160.800],
   ["M9", 18.064, 164.000], ["M9", 18.064, 167.200], ["M9", 18.064, 170.400],
@@ -245,51 +230,6 @@ sources.VDD = [
   ["M9", 277.264, 164.000], ["M9", 277.264, 167.200], ["M9", 277.264, 170.400],
   ["M9", 277.264, 173.600], ["M9", 282.664, 160.800], ["M9", 282.664, 164.000],
   ["M9", 282.664, 167.200], ["M9", 282.664, 170.400], ["M9", 282.664, 173.600],
-  ["M9", 315.064, 160.800], ["M9", 315.064, 164.000], ["M9", 315.064, 167.200],
-  ["M9", 315.064, 170.400], ["M9", 315.064, 173.600], ["M9", 320.464, 160.800],
-  ["M9", 320.464, 164.000], ["M9", 320.464, 167.200], ["M9", 320.464, 170.400],
-  ["M9", 320.464, 173.600], ["M9", 325.864, 160.800], ["M9", 325.864, 164.000],
-  ["M9", 325.864, 167.200], ["M9", 325.864, 170.400], ["M9", 325.864, 173.600],
-  ["M9", 12.664, 204.000], ["M9", 12.664, 207.200], ["M9", 12.664, 210.400],
-  ["M9", 12.664, 213.600], ["M9", 12.664, 216.800], ["M9", 18.064, 204.000],
-  ["M9", 18.064, 207.200], ["M9", 18.064, 210.400], ["M9", 18.064, 213.600],
-  ["M9", 18.064, 216.800], ["M9", 23.464, 204.000], ["M9", 23.464, 207.200],
-  ["M9", 23.464, 210.400], ["M9", 23.464, 213.600], ["M9", 23.464, 216.800],
-  ["M9", 55.864, 204.000], ["M9", 55.864, 207.200], ["M9", 55.864, 210.400],
-  ["M9", 55.864, 213.600], ["M9", 55.864, 216.800], ["M9", 61.264, 204.000],
-  ["M9", 61.264, 207.200], ["M9", 61.264, 210.400], ["M9", 61.264, 213.600],
-  ["M9", 61.264, 216.800], ["M9", 66.664, 204.000], ["M9", 66.664, 207.200],
-  ["M9", 66.664, 210.400], ["M9", 66.664, 213.600], ["M9", 66.664, 216.800],
-  ["M9", 99.064, 204.000], ["M9", 99.064, 207.200], ["M9", 99.064, 210.400],
-  ["M9", 99.064, 213.600], ["M9", 99.064, 216.800], ["M9", 104.464, 204.000],
-  ["M9", 104.464, 207.200], ["M9", 104.464, 210.400], ["M9", 104.464, 213.600],
-  ["M9", 104.464, 216.800], ["M9", 109.864, 204.000], ["M9", 109.864, 207.200],
-  ["M9", 109.864, 210.400], ["M9", 109.864, 213.600], ["M9", 109.864, 216.800],
-  ["M9", 142.264, 204.000], ["M9", 142.264, 207.200], ["M9", 142.264, 210.400],
-  ["M9", 142.264, 213.600], ["M9", 142.264, 216.800], ["M9", 147.664, 204.000],
-  ["M9", 147.664, 207.200], ["M9", 147.664, 210.400], ["M9", 147.664, 213.600],
-  ["M9", 147.664, 216.800], ["M9", 153.064, 204.000], ["M9", 153.064, 207.200],
-  ["M9", 153.064, 210.400], ["M9", 153.064, 213.600], ["M9", 153.064, 216.800],
-  ["M9", 185.464, 204.000], ["M9", 185.464, 207.200], ["M9", 185.464, 210.400],
-  ["M9", 185.464, 213.600], ["M9", 185.464, 216.800], ["M9", 190.864, 204.000],
-  ["M9", 190.864, 207.200], ["M9", 190.864, 210.400], ["M9", 190.864, 213.600],
-  ["M9", 190.864, 216.800], ["M9", 196.264, 204.000], ["M9", 196.264, 207.200],
-  ["M9", 196.264, 210.400], ["M9", 196.264, 213.600], ["M9", 196.264, 216.800],
-  ["M9", 228.664, 204.000], ["M9", 228.664, 207.200], ["M9", 228.664, 210.400],
-  ["M9", 228.664, 213.600], ["M9", 228.664, 216.800], ["M9", 234.064, 204.000],
-  ["M9", 234.064, 207.200], ["M9", 234.064, 210.400], ["M9", 234.064, 213.600],
-  ["M9", 234.064, 216.800], ["M9", 239.464, 204.000], ["M9", 239.464, 207.200],
-  ["M9", 239.464, 210.400], ["M9", 239.464, 213.600], ["M9", 239.464, 216.800],
-  ["M9", 271.864, 204.000], ["M9", 271.864, 207.200], ["M9", 271.864, 210.400],
-  ["M9", 271.864, 213.600], ["M9", 271.864, 216.800], ["M9", 277.264, 204.000],
-  ["M9", 277.264, 207.200], ["M9", 277.264, 210.400], ["M9", 277.264, 213.600],
-  ["M9", 277.264, 216.800], ["M9", 282.664, 204.000], ["M9", 282.664, 207.200],
-  ["M9", 282.664, 210.400], ["M9", 282.664, 213.600], ["M9", 282.664, 216.800],
-  ["M9", 315.064, 204.000], ["M9", 315.064, 207.200], ["M9", 315.064, 210.400],
-  ["M9", 315.064, 213.600], ["M9", 315.064, 216.800], ["M9", 320.464, 204.000],
-  ["M9", 320.464, 207.200], ["M9", 320.464, 210.400], ["M9", 320.464, 213.600],
-  ["M9", 320.464, 216.800], ["M9", 325.864, 204.000], ["M9", 325.864, 207.200],
-  ["M9", 325.864, 210.400], ["M9", 325.864, 213.600], ["M9", 325.864, 216.800],
 ]
 sources.VSS = [
   ["M9", 36.964, 9.600], ["M9", 36.964, 12.800], ["M9", 36.964, 16.000],

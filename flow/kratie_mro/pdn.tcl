@@ -24,14 +24,26 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# The M6 pairs stand 2.7 um either side of the horizontal channel's middle. A pair at the
+# partitions' pin edge brings its M5 straps down to within end-of-line spacing of the pin
+# wires there.
+set core [[ord::get_db_block] getCoreArea]
+set edges {}
+foreach inst [masters_of mro_part] {
+  lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+set edges [lsort -unique -integer $edges]
+set channel_middle [expr {([lindex $edges 1] + [lindex $edges 2]) / 2.0 / [ord::microns_to_dbu 1.0]}]
+set core_south [expr {[$core yMin] / double([ord::microns_to_dbu 1.0])}]
+set m6_offset [expr {fmod($channel_middle - 2.7 - (0.288 + 0.096) / 2 - $core_south + 100 * 5.4, 5.4)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # M7 pairs
 # A partition's supply pins are its M6 straps, 0.288 um wide and as long as the partition,
 # and the drop analysis draws its current from the middle of each. So every pitch holds a
 # VDD and VSS pair that straddles a line, and the lines run through the middle column of
 # each partition, twelve pitches apart.
-set core [[ord::get_db_block] getCoreArea]
 set columns {}
 foreach inst [masters_of mro_part] {
   lappend columns [[$inst getBBox] xCenter]
