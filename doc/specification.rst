@@ -700,16 +700,18 @@ its share. The top's four SRAMs get a macro grid to their M4 straps.
 The top is fed from a bump array given to sign-off as power sources. Each rail
 has a bump every 43.2 um (eight M9 pitches) in both directions, the VSS array
 offset by 24.3 um east and 21.6 um south of the VDD array, and each 16 um pad
-lies on three straps of its rail, at least 8 um inside the die: 40 VDD and 35
-VSS bumps.
+lies on three straps of its rail, at least 8 um inside the die: 28 VDD and 35
+VSS bumps on the 329.40 x 219.78 um die.
 
 The drops of the two levels add, so the 3% static limit per rail is shared out
 as 1.0% for a partition, from its M6 pins to its cells, and 2.0% for the top,
 from the bumps to the partition pins and to its own cells. The top's mesh
 carries the current of all four partitions as well as its own, over the die's
-full span, while a partition spreads only its own current over about 105 um of
-dense straps, so the top gets the larger share. Both figures assume 4 mW per
-SRAM macro, which is an estimate resting on the typical-only SRAM view.
+full span, while a partition spreads only its own current over about 100 um of
+dense straps, so the top gets the larger share. The shares assume 4 mW per
+SRAM macro. Sign-off counts each macro at its Liberty power, about 5 mW at the
+workload, so its drop figures are estimates resting on the typical-only SRAM
+view.
 
 Timing budgets
 ==============

@@ -1,0 +1,47 @@
+DRC on the register files inside the partitions
+================================================
+
+At the top, sign-off's DRC reports rule M4.W.3 (an M4 vertical width that is an even
+multiple of the minimum width) on the supply via pads of the register files. The partition's
+own run reports none.
+
+Cause
+-----
+
+A register file has a LEF and no layout, so the partition's GDS holds it as an empty cell.
+In the partition's own run the sign-off command draws each register file's LEF pins into the
+deck's windows, and the 0.096 um M4 straps then merge with the via pads of the register-file
+grid. At the top the command notes ``black boxes with no layout, taken as their LEF pins:
+fakeregfile_128x64``, but it does this only for the top's own four register files. Inside a
+partition's GDS the register files stay empty, so each via pad stands alone on M4 and reads
+as a wire of twice the minimum width.
+
+What was run
+------------
+
+A ``--only drc`` run of the top in this session, on the earlier layouts with a 104.76 um
+partition, was read window by window with KLayout:
+
+========================================================  =========
+Item                                                      Count
+========================================================  =========
+M4.W.3 markers                                            564
+of these, on M4 supply pins of a register file in a       564
+partition (own check nested-pads)
+deck windows that cover one of the top's own register     9
+files, with 110 to 182 M4 shapes inside the macro each
+M4.W.3 markers on the top's own register files            0
+========================================================  =========
+
+The top's own register files carry the same macro grid of M5 pairs with vias down to their
+M4 straps, so the zero there shows that the command takes a top-level black box as its LEF
+pins and a nested one not. The row ``kratie_mro:drc:rule/M4.W.3`` (and the B0 row) stays in
+``signoff/pending`` with a reason that starts with ``tool:``. The own check nested-pads
+stands in: it places every marker of the rule on a register file's M4 supply pin inside a
+partition, and fails on any other (its bad case is ``tests/cases/own_nested_pads``).
+
+Not done
+--------
+
+The deck samples windows (161 of 805 at the top), so markers elsewhere are not excluded by
+this run. The top's DRC is not signed off by the command for this reason.
