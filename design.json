@@ -55,6 +55,7 @@
   "bench": {
     "top": "kratie_mro_tb",
     "files": [
+      "tb/kratie_mro_tb.vlt",
       "tb/mro_tb_pkg.sv",
       "tb/mro_ref_model.sv",
       "tb/mro_thread_model.sv",

@@ -44,6 +44,7 @@
       "rtl/top/mro_release_lane.sv",
       "rtl/top/mro_release_notice.sv",
       "rtl/top/mro_skid_buffer.sv",
+      "tb/kratie_mro_tb.vlt",
       "tb/mro_tb_pkg.sv",
       "tb/mro_ref_model.sv",
       "tb/mro_thread_model.sv",

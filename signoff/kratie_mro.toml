@@ -38,7 +38,7 @@ output_ns = [0.0, 0.100]
 # window check are also run where the slot field is used in full
 [[extra_bench]]
 top = "kratie_mro_tb"
-files = ["tb/mro_tb_pkg.sv", "tb/mro_ref_model.sv", "tb/mro_thread_model.sv", "tb/mro_bm_model.sv", "tb/mro_tb_if.sv", "tb/mro_bench.sv", "tb/kratie_mro_tb.sv"]
+files = ["tb/kratie_mro_tb.vlt", "tb/mro_tb_pkg.sv", "tb/mro_ref_model.sv", "tb/mro_thread_model.sv", "tb/mro_bm_model.sv", "tb/mro_tb_if.sv", "tb/mro_bench.sv", "tb/kratie_mro_tb.sv"]
 timescale = "1ns/100fs"
 defines = ["MRO_OQ_DEPTH=128"]
 plusargs = ["+test=fill"]
