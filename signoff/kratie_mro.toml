@@ -35,10 +35,12 @@ input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
 # the queue-fill case again at the largest legal depth, so that pointers, wrap bits and the
-# window check are also run where the slot field is used in full
+# window check are also run where the slot field is used in full. The bench's Verilator
+# configuration is left out: the loops that it serves are not unrolled at this depth, and
+# its isolated assignments stop the coverage build there with an internal error.
 [[extra_bench]]
 top = "kratie_mro_tb"
-files = ["tb/kratie_mro_tb.vlt", "tb/mro_tb_pkg.sv", "tb/mro_ref_model.sv", "tb/mro_thread_model.sv", "tb/mro_bm_model.sv", "tb/mro_tb_if.sv", "tb/mro_bench.sv", "tb/kratie_mro_tb.sv"]
+files = ["tb/mro_tb_pkg.sv", "tb/mro_ref_model.sv", "tb/mro_thread_model.sv", "tb/mro_bm_model.sv", "tb/mro_tb_if.sv", "tb/mro_bench.sv", "tb/kratie_mro_tb.sv"]
 timescale = "1ns/100fs"
 defines = ["MRO_OQ_DEPTH=128"]
 plusargs = ["+test=fill"]

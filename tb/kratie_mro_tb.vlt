@@ -1,8 +1,12 @@
 `verilator_config
 
-// Keep the scoreboard's set block out of Verilator's dataflow optimization, which spends
-// about ten minutes on it over the four partitions. At the design's depth of 64 the slot
-// loop of that block is unrolled in full (the default unroll count is 64), and a public
-// variable makes the block ineligible. Nothing outside reads or writes the variable. A
-// renamed variable matches nothing here, without a warning, and the long build returns.
+// At the design's depth of 64 Verilator unrolls the slot loop of the scoreboard's set block
+// in full (its default unroll count is 64), and two of its passes then take minutes over the
+// four partitions: the dataflow optimization, and with line coverage the statement reorder.
+// A public status variable keeps the block out of the first. Isolating the assignments to
+// that variable and to the set bits splits the block for the second. Nothing outside reads
+// or writes the variable. A renamed variable matches nothing here, without a warning, and
+// the long build returns.
 public -module "mro_part_scoreboard" -var "status_in"
+isolate_assignments -module "mro_part_scoreboard" -var "status_in"
+isolate_assignments -module "mro_part_scoreboard" -var "set"
