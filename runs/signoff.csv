@@ -49,18 +49,18 @@ mro_part,bench_cycles,5124
 mro_part,bench_enq_per_cycle,1
 mro_part,bench_init_enq_per_cycle,1
 mro_part,bench_rel_per_cycle,4
-mro_part,cell_area_um2,4062.86
-mro_part,core_area_um2,10526.8
-mro_part,die_area_um2,10974.7
+mro_part,cell_area_um2,3484.97
+mro_part,core_area_um2,9658.96
+mro_part,die_area_um2,10088.2
 mro_part,excepted_endpoints,0
 mro_part,exceptions,2
-mro_part,hold_slack_ns,0.01072
+mro_part,hold_slack_ns,0.012816
 mro_part,period_ns,1.111
-mro_part,power_mw,77.0961
-mro_part,setup_slack_ns,0.086376
-mro_part,synth_cells,20592
-mro_part,timed_endpoints,16362
-mro_part,wire_length_um,260730
+mro_part,power_mw,44.3391
+mro_part,setup_slack_ns,0.060261
+mro_part,synth_cells,17098
+mro_part,timed_endpoints,14228
+mro_part,wire_length_um,228835
 mro_part_b0,bench_activity_end_ns,2606.1
 mro_part_b0,bench_activity_start_ns,330.8
 mro_part_b0,bench_bank_fallback_rel_per_cycle,1
