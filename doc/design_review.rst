@@ -7,9 +7,15 @@ concrete cases through it. Each finding below was shown with a failing case.
 The plan was changed as the fix column says, and the specification states the
 result. A second review of the changed plan found cases S1 to S5, and the
 protocol models found case M1 while the bank's free rules were settled. Cases
-R13 to R16 were found after the first full pass through sign-off, R13 from a
-surviving mutant in the partition, and R14 to R16 from a reading of every
-partition input and stored field for the same fault.
+R13 to R17 were found after the first full pass through sign-off, R13 from a
+surviving mutant in the partition, and R14 to R17 from a reading of every
+partition input and stored field, and of the top's stored fields, for the same
+fault. The change for R13 and R14 was then reviewed apart from its writing:
+against the plan, and by a lockstep simulation of the top before and after it
+on the same random stimulus (completion codes 0 to 3, duplicate and rejected
+completions, random back-pressure and resets mid-run), 8 seeds of 100,000
+cycles with no mismatch at any output. That probe is not kept in the
+repository.
 
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
@@ -176,9 +182,9 @@ result.
        record. The mutant survivor on status bit 1 is gone with the bit.
    * - R14
      - The top's release output register stored the partition index of its
-       lane, 2 bits per lane that never change, and after R13 it would also
-       have stored bit 1 of the status, which is always zero: 12 flops that
-       hold constants.
+       lane, 2 bits per lane that never change, and bit 1 of the status, which
+       was always zero in the release FIFOs and the output register alike: 12
+       output-register flops that hold constants.
      - low
      - The output register holds the partition's 69-bit release word, and
        the status and the partition index are formed after it.
@@ -204,6 +210,20 @@ result.
        the partition's tails, so it is left as a change of the write interface
        for a later revision.
      - assertion ``write_order`` in every run
+   * - R17
+     - At the top, further stored fields hold constants at OQ_DEPTH 64: bit 7
+       of each port's threshold (clamped to 1 to OQ_DEPTH, 32 flops) and of
+       each port's occupancy (never above the threshold, 32 flops), and in the
+       dispatch skid buffer's two words the tag's slot bit 6 and the kind's
+       upper bit, which is zero at every depth because only kinds 0 and 1 are
+       dispatched (4 flops).
+     - low
+     - None. Bit 7 of the threshold and occupancy and the slot bit are live at
+       the depths above 64. The kind bit could be formed after the skid
+       buffer, as R14 does for the release word, but the dispatch path was
+       not changed after RTL freeze for 2 flops.
+     - config (threshold writes outside 1 to OQ_DEPTH), fill in the second
+       bench build at another depth
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline

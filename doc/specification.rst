@@ -163,7 +163,8 @@ Release output
 
 Release lane ``i`` carries partition ``i``. Each lane has a FIFO of
 REL_FIFO_DEPTH entries in the east strip, bypassed when it is empty, and an
-output register that drives ``rel_valid`` and ``rel_data``. The output register
+output register that holds the partition's release word behind ``rel_valid``
+and ``rel_data``. The output register
 takes the next entry when it is empty or its entry is being transferred, and
 only if the entry's bank has at least eight decrement-queue entries that are
 neither full nor reserved. Loads are counted by the bank one cycle late, so the
