@@ -216,24 +216,34 @@ include $(sort $(wildcard mk/*.mk))
 CI_OUT := $(BUILD)/ci
 
 # The bench checks run in the background of the flow's own make call, because the stock
-# flow stops without a message when it runs under a parallel make.
+# flow stops without a message when it runs under a parallel make. The early runs follow
+# the flow while the bench checks go on.
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/checks.log 2>&1 & checks_pid=$$!; \
-	$(MAKE) ci-flow; flow_status=$$?; \
+	$(MAKE) ci-flow && $(MAKE) early-part early-top; flow_status=$$?; \
 	wait $$checks_pid; checks_status=$$?; cat $(CI_OUT)/checks.log; \
 	[ $$flow_status = 0 ] && [ $$checks_status = 0 ]
-	$(MAKE) early-part early-top
 	@echo "ci: 8 passed, 0 failed"
 
 # Coverage and mutants each get a run of their own: taken together in one run, both
-# stopped on a log file that had gone from their folders.
+# stopped on a log file that had gone from their folders. The three runs share no folder,
+# so they go side by side, and the lines of each are printed together.
+CI_FUNCTION := ci-bench ci-coverage ci-mutants
+
 ci-function:
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(CI_FUNCTION)
+
+ci-bench:
 	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
+
+ci-coverage:
 	signoff run signoff/kratie_mro.toml --only coverage --out $(CI_OUT)/coverage
+
+ci-mutants:
 	signoff run signoff/kratie_mro.toml --only mutants --out $(CI_OUT)/mutants
 
 ci-flow:
 	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
 
-.PHONY: ci ci-function ci-flow check-floorplan-part check-floorplan-top check-floorplan-cases
+.PHONY: ci ci-function $(CI_FUNCTION) ci-flow check-floorplan-part check-floorplan-top check-floorplan-cases
