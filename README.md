@@ -97,21 +97,23 @@ Open (also in `signoff/pending` where the sign-off command measures them):
   10 ps), electrical (the register-file clock buffers that failed at 81.1 ps are now an
   LVT BUFx16f in the A0 tree) and levels; ir and drc fail as at A0, on the same grid.
 - Mutant survivors: at the top, the error counter's upper carry, which needs about 10^9
-  cycles; in the partition, bit 1 of a completion's status in the scoreboard, which the
-  top's completion input always clears (reserved codes travel as drop), so no test
-  through the top can reach it. A third survivor of the d1a2dab run, the wrap bit of
-  head+2 in the head's window test, is killed by the ahead_walk test of commit cc01ce7.
-  At that commit the partition's whole run passes again (SIGNOFF PASS, mutants 96.7%),
-  and the top's bench, coverage and mutants pass (`runs/signoff/*_cc01ce7.txt`); the
-  top's and the B0 levels' whole runs were not repeated.
+  cycles, because a write to an error counter clears it and cannot preload it; in the
+  partition, bit 1 of a completion's status in the scoreboard, which the top's
+  completion input always clears (reserved codes travel as drop), so no test through the
+  top can reach it. A third survivor of the d1a2dab run, the wrap bit of head+2 in the
+  head's window test, is killed by the ahead_walk test of commit cc01ce7. At that commit
+  the partition's whole run passes again (SIGNOFF PASS, mutants 96.7%), and the top's
+  bench, coverage and mutants pass (`runs/signoff/*_cc01ce7.txt`); the top's and the B0
+  levels' whole runs were not repeated.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the testbench, coverage and
-mutants through the sign-off command, and beside them the partition through synthesis
-and global placement with equivalence proofs of its synthesized and placed netlists,
-the floorplan check on the placed partition and on its bad cases, and then the early
-constraint runs on both levels. It takes about 40 minutes on this machine.
+mutants in three sign-off runs side by side, and beside them the partition through
+synthesis and global placement with equivalence proofs of its synthesized and placed
+netlists, the floorplan check on the placed partition and on its bad cases, and then the
+early constraint runs on both levels. At commit e991eca it took 17 minutes on four cores
+of this machine (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
