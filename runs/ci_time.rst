@@ -36,7 +36,9 @@ a Verilator configuration file, ``tb/kratie_mro_tb.vlt``, at the head of its fil
 It makes ``status_in`` public, which keeps the block out of the dataflow pass, and it
 isolates the assignments to ``status_in`` and ``set``, which splits the block for the
 reorder. The RTL is unchanged, and nothing reads or writes the variable from outside.
-The trials were made on the scoreboard alone:
+With one drop flop per slot the variable is ``drop_in``, and the file names it so; the
+top's bench and coverage checks then took 139 s and a further 273 s on a loaded machine.
+The trials below were made on the scoreboard alone, before that change:
 
 ===================================================  ============  ====================
 Configuration                                        Build         With line coverage
