@@ -206,8 +206,9 @@ check-floorplan-cases:
 	done
 	@echo "floorplan check cases: all as expected"
 
-# later stages, one fragment per level and one for the project's own sign-off scripts
-include $(sort $(wildcard mk/*.mk))
+# later stages, one fragment per level and one for the project's own sign-off scripts,
+# then the hand-off views, whose rules name the levels' folders
+include $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk))) mk/handoff.mk
 
 # continuous integration
 # The bench with coverage and mutants, the placed partition with its equivalence proofs
