@@ -262,3 +262,44 @@ handoff:
 
 .PHONY: handoff
 
+# bad inputs
+# Each case is one small design that fails one check, with the line that its expect file
+# names. The good design stands in tests/cases/handoff_tiny, and each case replaces one of
+# its files.
+HANDOFF_TINY := tests/cases/handoff_tiny
+HANDOFF_CASE_OUT = $(CASE_OUT)/handoff
+
+# $(call handoff_tiny_session,report,parasitics,constraints)
+handoff_tiny_session = $(call handoff_session,$(1),HANDOFF_TOP=tiny HANDOFF_NETLISTS=$(HANDOFF_TINY)/tiny.v \
+	HANDOFF_LIBERTY='$(SLOW_LIBERTY)' HANDOFF_SPEF=$(2) HANDOFF_SDC=$(3))
+
+handoff-check-cases:
+	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/unannotated.txt,tests/cases/handoff_timing_unannotated/tiny.spef,$(HANDOFF_TINY)/tiny.sdc)
+	$(call expect_failure,handoff_timing_unannotated,python3 scripts/check_handoff_timing.py --name "handoff timing tiny" \
+		reports $(HANDOFF_CASE_OUT)/unannotated.txt)
+	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/unmatched.txt,$(HANDOFF_TINY)/tiny.spef,tests/cases/handoff_timing_unmatched/tiny.sdc)
+	$(call expect_failure,handoff_timing_unmatched,python3 scripts/check_handoff_timing.py --name "handoff timing tiny" \
+		reports $(HANDOFF_CASE_OUT)/unmatched.txt)
+	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/unconstrained.txt,$(HANDOFF_TINY)/tiny.spef,tests/cases/handoff_timing_unconstrained/tiny.sdc)
+	$(call expect_failure,handoff_timing_unconstrained,python3 scripts/check_handoff_timing.py --name "handoff timing tiny" \
+		reports $(HANDOFF_CASE_OUT)/unconstrained.txt)
+	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/flat.txt,$(HANDOFF_TINY)/tiny.spef,$(HANDOFF_TINY)/tiny.sdc)
+	python3 scripts/handoff_harness.py $(HANDOFF_TINY)/tiny.v tiny $(HANDOFF_CASE_OUT)/harness.v
+	$(call handoff_session,$(HANDOFF_CASE_OUT)/view.txt,HANDOFF_TOP=harness HANDOFF_NETLISTS=$(HANDOFF_CASE_OUT)/harness.v \
+		HANDOFF_HARNESS=1 HANDOFF_LIBERTY='$(SLOW_LIBERTY) tests/cases/handoff_views_optimistic/tiny_slow.lib' \
+		HANDOFF_SDC=$(HANDOFF_TINY)/tiny.sdc)
+	$(call expect_failure,handoff_views_optimistic,python3 scripts/check_handoff_timing.py --name "handoff views tiny" \
+		views --optimism $(HANDOFF_VIEW_OPTIMISM) --pessimism $(HANDOFF_VIEW_PESSIMISM) \
+		$(HANDOFF_CASE_OUT)/flat.txt $(HANDOFF_CASE_OUT)/view.txt)
+	$(call expect_failure,handoff_lef_pins,( HANDOFF_LEF='$(LAYOUT_LEF)' HANDOFF_BLOCK_LEF=tests/cases/handoff_lef_pins/tiny.lef \
+		HANDOFF_HARNESS=$(HANDOFF_CASE_OUT)/harness.v HANDOFF_SIZE="$$(cat $(HANDOFF_TINY)/die.txt)" \
+		HANDOFF_SITE=$(HANDOFF_SITE) HANDOFF_CONFIG=tiny HANDOFF_REPORT=$(HANDOFF_CASE_OUT)/lef.txt \
+		$(HANDOFF_CHECK_ROUTER_RUN) scripts/check_handoff_lef.tcl > $(HANDOFF_CASE_OUT)/lef.log 2>&1; \
+		status=$$?; cat $(HANDOFF_CASE_OUT)/lef.txt; exit $$status ))
+	$(call expect_failure,handoff_gds_labels,python3 scripts/check_handoff_gds.py --gds tests/cases/handoff_gds_labels/tiny.gds \
+		--lef $(HANDOFF_TINY)/tiny.lef --top tiny --config tiny)
+	$(call expect_failure,handoff_gds_block,python3 scripts/check_handoff_gds.py --gds tests/cases/handoff_gds_block/tiny.gds \
+		--lef $(HANDOFF_TINY)/tiny.lef --top tiny --block blk=tests/cases/handoff_gds_block/blk.gds --config tiny)
+	@echo "handoff check cases: PASS"
+
+.PHONY: handoff-check-cases

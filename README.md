@@ -122,6 +122,7 @@ constraint runs on both levels. It takes about 40 minutes on this machine.
 | `make eco-part`, `make eco-top` | the B0 ECO on each routed A0 database, with its equivalence proof |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on each level and each B0 configuration, and the project's own checks (about 2 hours) |
 | `make own-checks`, `make own-check-cases` | the own checks on the sign-off runs' outputs, and each of them on its bad input |
+| `make handoff`, `make handoff-check-cases` | the hand-off views of both levels and steppings from the final databases, each set read back (`doc/integration.rst`), and each read-back check on its bad input |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
 
 Results go to `build/`, which is best made a link to a cache folder. The flow needs
