@@ -82,9 +82,9 @@ def reference_arrivals(path):
     found = []
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"#\s+(\S+): ([\d.]+) ps late, ([\d.]+) ps early", line)
+            match = re.match(r"#\s+(\S+) at (\S+): ([\d.]+) ps late, ([\d.]+) ps early", line)
             if match:
-                found.append((match.group(1), float(match.group(2)), float(match.group(3))))
+                found.append((match.group(1), match.group(2), float(match.group(3)), float(match.group(4))))
             elif not line.startswith("#"):
                 break
     return found
@@ -142,11 +142,11 @@ def main():
         for pin, values in sorted(clock_tree(path).items()):
             print(f"  {corner:5} {pin:10} {values.get('min', float('nan')):8.1f} {values.get('max', float('nan')):8.1f}")
 
-    print("\nport budgets count from these clock arrivals, in ps: mode and corner, register, late, early")
+    print("\nport budgets count from these clock arrivals, in ps: mode and corner, clock, late, early, register")
     for entry in args.sdc:
         label, _, path = entry.partition("=")
-        for pin, late, early in reference_arrivals(path):
-            print(f"  {label:11} {pin} {late:8.1f} {early:8.1f}")
+        for clock, pin, late, early in reference_arrivals(path):
+            print(f"  {label:11} {clock:9} {late:8.1f} {early:8.1f}  {pin}")
 
     if args.netlist:
         print("\nscan chains: chain, flops, from and to, inversions between the ports")

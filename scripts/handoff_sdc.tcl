@@ -27,8 +27,10 @@ file delete $written
 # arrivals of the reference pins
 set arrivals {}
 foreach line $lines {
-  if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name] && ![dict exists $arrivals $name]} {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock name]
+      && ![dict exists $arrivals $name]} {
     set pin [get_pins $name]
+    dict set arrivals $name clock $clock
     dict set arrivals $name max [get_property $pin arrival_max_rise]
     dict set arrivals $name min [get_property $pin arrival_min_rise]
   }
@@ -86,7 +88,8 @@ set sdc [open $::env(HANDOFF_SDC).new w]
 puts $sdc "# $::env(HANDOFF_TOP), mode $::env(HANDOFF_MODE), corner $::env(HANDOFF_CORNER)"
 puts $sdc "# Port delays include the clock arrival at the register that the budgets count from:"
 dict for {name times} $arrivals {
-  puts $sdc [format "#   %s: %.3f ps late, %.3f ps early" $name [dict get $times max] [dict get $times min]]
+  puts $sdc [format "#   %s at %s: %.3f ps late, %.3f ps early" [dict get $times clock] $name \
+    [dict get $times max] [dict get $times min]]
 }
 dict for {name loads} $held {
   puts $sdc "# $name is held on its [llength $loads] loads other than the test enables of [dict get $held_gates $name] clock gates,"
