@@ -103,9 +103,9 @@ define handoff_top_view
 endef
 
 # hand-off constraints
-# The project's constraints are read in openroad, as sign-off reads them. There the helper
-# leaves the register files and partitions out of the mean clock arrival, where the timer
-# alone would count their clock pins in.
+# The project's constraints are read in openroad, as sign-off reads them. There the sign-off
+# command's at_mean_arrival leaves the register files and partitions out of the mean clock
+# arrival, where the timer alone would count their clock pins in.
 # $(call handoff_constraints,config,level,mode,corner,block config)
 define handoff_constraints
 $(HANDOFF)/$(1)/$(2)_$(3)_$(4).sdc: $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_$(4).spef \

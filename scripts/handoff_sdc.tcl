@@ -1,9 +1,10 @@
 # hand-off constraints of one mode and corner
 # The project's constraints count each port budget from the clock arrival at one register
-# of the level, which the sign-off helper picks as the one nearest the mean. This session
-# reads them as sign-off does, writes them out, and turns every reference pin into its
-# arrival at this corner: the late one on -max delays and the early one on -min, as the
-# timer takes it. The file then needs neither the helper nor the layout's clock tree.
+# of the level, which the sign-off command's at_mean_arrival picks as the one nearest the
+# mean. This session reads them as sign-off does, writes them out, and turns every
+# reference pin into its arrival at this corner: the late one on -max delays and the early
+# one on -min, as the timer takes it. The file then needs neither the sign-off command's
+# procedures nor the layout's clock tree.
 foreach lef $::env(HANDOFF_LEF) {
   read_lef $lef
 }
