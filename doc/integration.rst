@@ -2,44 +2,176 @@
 Kratie-MRO integration notes
 ============================
 
-Kratie-MRO is delivered as one hardened top block, ``kratie_mro``, with the
-partition ``mro_part`` placed four times inside it. The chip carries two
-copies, one per ingress pipeline, and each copy connects to the enqueue source,
-the packet threads, the egress scheduler and the buffer manager. These notes
-give what the chip needs to place, connect, time and test the block. Ports and
-rules are in the interface specification, and sizes and budgets in the
-specification.
+Kratie-MRO is delivered as one hardened block, ``kratie_mro``, with the
+partition ``mro_part`` placed four times inside it. The chip carries two copies
+of the block, one per ingress pipeline, and each copy connects to the enqueue
+source, the packet threads, the egress scheduler and the buffer manager. Both
+steppings are delivered: A0 at the base targets and B0, an ECO on each routed
+A0 database. These notes give what the chip needs to place, connect, supply,
+time and test the block. Ports and rules are in the interface specification,
+and sizes and budgets in the specification.
+
+Unless a figure names another run, it comes from ``make handoff`` at commit
+eaaef59, on the layouts built from commit aa2ae20 (the partitions of both
+steppings, then the top and its B0 ECO). Sign-off figures come from the runs of
+``make signoff`` from a clean checkout of commit d1a2dab. Every figure that
+involves the SRAMs rests on their typical-only timing view and is an estimate.
+The pin, supply, clock and scan figures below are those of the hand-off report
+``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes again from
+the final databases, so a rebuilt level is described by refreshing them from
+that file.
+
+Pins
+====
+
+The block is 342.36 x 228.42 um. Its 671 signal pins stand on the die edge,
+on M4 on the west and east edges and on M5 on the north and south edges, each
+0.024 um wide and 0.5 um deep on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 8 8 20
+
+   * - Edge
+     - Ports, in order along the edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - ``dsp_data``, ``dsp_ready``, ``dsp_valid`` from the south end,
+       ``rst_core_n`` (112.19), ``clk_core`` (114.20), ``enq_data``,
+       ``enq_ready``, ``enq_valid`` to the north end
+     - 242
+     - M4
+     - 4.0 to 224.4
+   * - north
+     - ``cmp_valid``, ``cmp_data``, over the vertical channel
+     - 60
+     - M5
+     - 147.2 to 195.2
+   * - east
+     - ``rel_valid[i]``, ``rel_ready[i]`` and lane i of ``rel_data``, lane 0
+       at the north end (172.9 to 225.6), lane 3 at the south end (2.8 to
+       55.5)
+     - 296
+     - M4
+     - 2.8 to 225.6
+   * - south
+     - ``scan_en`` (6.88), ``scan_in[0:19]`` (8.1 to 30.7),
+       ``scan_out[0:19]`` (31.9 to 54.5), then ``clk_bm`` (287.87),
+       ``rst_bm_n``, ``frh_credit``, ``frh_valid``, ``frh_handle`` (297.1 to
+       332.4), ``scan_in[20]``, ``scan_out[20]``
+     - 73
+     - M5
+     - 6.9 to 335.5
+
+Spans are measured from the south-west corner, along the edge. Every input is
+constrained as driven by a BUFx2_ASAP7_75t_R and every output as loaded with
+4 fF.
+
+Each interface's budget is the time outside the block, counted from the clock
+arrival at the block's registers on that interface (see Clocks). The minimum
+delay outside is 0 on every port: an input may change no earlier than that
+arrival, and the block's outputs hold at least until it.
+
+=====================================  ========  ================  ================
+Ports                                  Clock     Budget in func    Budget in shift
+=====================================  ========  ================  ================
+``enq_*``                              clk_core  440 ps            2.5 ns
+``dsp_*``                              clk_core  610 ps            2.5 ns
+``cmp_*``                              clk_core  610 ps            2.5 ns
+``rel_*``                              clk_core  500 ps            2.5 ns
+``frh_*``                              clk_bm    530 ps            2.5 ns
+``scan_in``, ``scan_out`` 0 to 19      clk_core  100 ps            2.5 ns
+``scan_in[20]``, ``scan_out[20]``      clk_bm    100 ps            2.5 ns
+``scan_en``                                      held at 0         2.5 ns (clk_core)
+``rst_core_n``, ``rst_bm_n``                     1,111 ps to the   1,111 ps
+                                                 synchronizers
+=====================================  ========  ================  ================
+
+The ready and valid outputs each pass one reset gate after their flop, and the
+budget covers the gate. In func the scan ports carry 100 ps, so that the chain
+ends are timed and repaired like other ports although the chains move no data
+then. The reset pins are bound by a maximum delay from the pin that ignores
+clock latency, with no hold or removal check, because they assert
+asynchronously. The flat layout meets that bound with 490 ps to spare on
+``rst_core_n`` and 1,041 ps on ``rst_bm_n`` at the slow corner.
+
+The partition's 214 signal pins lie on its south edge on M5, one every seven
+M5 tracks (0.336 um), from 25.2 to 96.7 um: the order-queue write, reset,
+``scan_en``, ``scan_in`` and the clock at 52.38 um, then the completion lanes,
+release, errors and ``scan_out``. The copies north of the channel are placed R0
+and the south copies MX. Every partition port has 400 ps outside the partition,
+against the mean clock arrival at the partition's registers, in both modes.
 
 Clocks
 ======
 
-``clk_core`` (900 MHz) clocks every interface but the free-handle return.
-``clk_bm`` (750 MHz) clocks the free-handle return and is asynchronous to
-clk_core. The block contains the crossings between them. The clk_core pin is at
-the centre of the west edge and the clk_bm pin on the south edge near the east
-corner. In mode ``shift`` both pins run at 100 MHz.
+``clk_core`` (900 MHz, 1,111 ps) clocks every interface but the free-handle
+return. ``clk_bm`` (750 MHz, 1,333 ps) clocks the free-handle return and scan
+chain 20, and is asynchronous to clk_core. The block contains the crossings
+between them: the Gray pointers of the two free-return FIFOs and the reset
+synchronizers, each bounded to 1,111 ps without clock latency and with no hold
+check. The chip needs no relation between the two clocks. In mode ``shift``
+both pins run at 100 MHz (10 ns), from separate tester channels.
 
-The block's clock views give the insertion delay from each clock pin. The chip
-tree should balance the block's clock pins against the neighbours' registers
-on each interface, because the interface budgets assume an ideal clock at the
-pins.
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the clock pin. The chip should therefore clock the
+registers on the other side of each interface about that arrival later than it
+clocks the block's pin, or spend the difference from the budget. The arrivals
+below are those at the register that the budgets count from, with the
+constraints' 5% derates, in mode func.
+
+==============  ==============  ==============  ==============
+Clock pin       Slow            Typical         Fast
+==============  ==============  ==============  ==============
+``clk_core``    433.3 (372.3)   314.6 (270.1)   245.7 (212.5)
+``clk_bm``      109.4 (93.3)    75.2 (64.3)     55.8 (47.9)
+==============  ==============  ==============  ==============
+
+Figures are in ps, late (early). The timing views carry the insertion at their
+clock pins as tree-path arcs: from 343.9 to 407.2 ps on ``clk_core`` and 71.9 to
+77.6 ps on ``clk_bm`` at the slow corner, at a clock pin with no transition. In
+B0 the arrivals differ from A0's by less than 1 ps.
+
+Inside the block, the clk_core tree runs from the pin at the west centre to a
+central point in the horizontal channel and is balanced to the four partitions'
+clock pins, the top's registers and the four bank SRAMs. The partition's
+budgets count from 206.0 ps (late) and 173.0 ps (early) after its clock pin at
+the slow corner, and its views carry its insertion as 157.6 to 200.2 ps, which
+the top's tree balances against its own registers. The clk_bm tree is a small
+tree at the south end of the east strip. Clock paths meet an 80 ps transition
+at the slow corner.
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_bm_n`` are active low, act at once when they fall,
-and are released through synchronizers inside the block. Each must be held low
-for at least 0.2 ns, alone or with the other, and both clocks must run for
-three edges after a pin rises, because the logic behind the synchronizers is
-cleared on those edges. The block's ready and valid outputs go low as soon as a
-pin falls.
+and are released through three-flop synchronizers inside the block. The block's
+ready and valid outputs go low as soon as a pin falls, and no port accepts a
+transfer while the logic behind it is in reset.
 
-The domains can be reset alone or together. At power-up both should be
-asserted together and may be released in either order. The first enqueue is
-taken at the fifth rising clk_core edge after ``rst_core_n`` rises, and the
-first counted credit is the one sampled at the third rising clk_bm edge after
-``rst_bm_n`` rises. After a clk_core reset the reference-count banks clear
-their SRAMs for 128 cycles, and enqueues of first replicas can wait that long.
+===============  ========  ==================================  ====================================
+Pin              Low for   Clocks that must run after it       First use after it rises
+                 at least  rises
+===============  ========  ==================================  ====================================
+``rst_core_n``   0.2 ns    3 rising edges of clk_core and of   completions from clk_core edge 4,
+                           clk_bm                              first enqueue at edge 5
+``rst_bm_n``     0.2 ns    3 rising edges of clk_bm and of     first counted credit sampled at
+                           clk_core                            clk_bm edge 3
+===============  ========  ==================================  ====================================
+
+Edges are numbered from the first one at which the pin's synchronizer samples
+it high, and a pin that rises close to an edge may be taken one edge later. A
+reset of the minimum length holds the clk_core logic for about 3.5 ns and the
+clk_bm logic for about 4.2 ns. Each pin also resets one side of the free-return
+FIFOs in the other domain, which is why both clocks must run. The two pins feed
+separate synchronizers, so asserting them together needs no longer pulse.
+
+At power-up both pins should be asserted together and may be released in
+either order. After a clk_core reset the reference-count banks clear their
+SRAMs for 128 cycles (142 ns) from edge 4, and enqueues of first replicas can
+wait that long. The pin need not be held for this sweep.
 
 Duties of the neighbours
 ------------------------
@@ -103,75 +235,263 @@ cycles later without contention. The workload run of the testbench measures
 the sustained enqueue and release rates, and the latency run the worst
 completion-to-release latency.
 
-Pins
-====
-
-===========  =================================================================
-Edge         Ports
-===========  =================================================================
-west         ``enq_*`` and ``dsp_*``, ``clk_core`` at the centre, ``rst_core_n``
-north        ``cmp_valid`` and ``cmp_data``, centred
-east         ``rel_valid``, ``rel_ready`` and ``rel_data``
-south        ``frh_*``, ``clk_bm`` and ``rst_bm_n`` near the east corner,
-             ``scan_en``, ``scan_in`` and ``scan_out``
-===========  =================================================================
-
-Pins are on M4 on the east and west edges and on M5 on the north and south
-edges. The block routes signals up to M7, and M8 and M9 carry its power
-meshes.
-The block expects every input driven like a BUFx2_ASAP7_75t_R and every output
-loaded with at most 4 fF. The port budgets outside the block are 440 ps for
-enqueue, 610 ps for dispatch and completion, 500 ps for release, and 530 ps of
-the clk_bm period for the free-handle return.
-
 Power
 =====
 
-The block has M8 and M9 meshes over the whole die, fed from a bump array of 40
-VDD and 35 VSS bumps of 16 um, each rail's bumps 43.2 um apart in both
-directions; the bump pins in the DEF and LEF give their places. Its static IR
-drop limit is 3% per rail, of which 2.0% is the top's and 1.0% each
-partition's. The figure assumes 4 mW per SRAM macro, which is an estimate.
+The block has one supply, VDD and VSS, and its supply pins are the bump pads on
+M9. M9 runs north-south and M8 east-west, each in 1.6 um straps at a 5.4 um
+pitch per rail over the whole core, the two rails alternating every 2.7 um. The
+meshes end 1 to 5 um inside the outline. They feed M7 pairs set out from the
+middle column of each partition, which join the partitions' M6 supply pins, and
+the top's own M5 and M6 straps.
+
+The bumps or the chip's pads must land on the block's supply pins. Each bump is
+a 16 um pad over three M9 straps of its rail, and the LEF gives it as three pin
+shapes of 1.6 x 16 um, 5.4 um apart. Each rail has a bump every 43.2 um (eight
+M9 pitches) in both directions.
+
+=====  =====  ======================================  ======================================
+Rail   Bumps  Centres, x (um)                         Centres, y (um)
+=====  =====  ======================================  ======================================
+VDD    40     18.064 + 43.2 i, i = 0 to 7             37.6 + 43.2 j, j = 0 to 4
+VSS    35     42.364 + 43.2 i, i = 0 to 6             16.0 + 43.2 j, j = 0 to 4
+=====  =====  ======================================  ======================================
+
+The static IR drop limit is 3% per rail from the bumps, taken as ideal sources,
+to every cell, of which 1.0% is the partition's (from its M6 pins) and 2.0% the
+top's (from the bumps to the partition pins and its own cells). The chip's drop
+ahead of the bumps, in the package, the bumps and any redistribution, is not
+part of it, and the block leaves no share of the 3% for it. At commit d1a2dab
+the partition dropped 0.70% on VDD and 0.35% on VSS and the top 2.32% on VDD
+and 2.71% on VSS, so the block is over its own limit on both rails (3.02% on
+VDD and 3.06% on VSS rail by rail), which is an open item. These figures count
+each SRAM at its Liberty power, about 5 mW at the workload, and are estimates.
+
+Keep-outs and routing over the block
+====================================
+
+The block's abstract closes every layer from M1 to M9 over the whole outline,
+so the chip may route no signal and place no shape over the block on those
+layers. Only the Pad layer above M9 stays open, for the bumps or a
+redistribution layer onto the supply pins. The chip's wires reach the signal
+pins from outside the outline, on M4 at the west and east edges and on M5 at
+the north and south edges, and the chip keeps its own cells and M8 and M9
+shapes outside the outline with the layer's spacing to the block's edge shapes.
+
+Inside the block, the partitions route M1 to M6 and the top to M7, with M7
+north-south only. A third of the partition M6 tracks, six named bands, carry
+the top's east-west buses over the partitions.
 
 Scan
 ====
 
-The block is full scan with 21 chains, shifted at 100 MHz on both clock pins
-with ``scan_en`` high. Clock gates take ``scan_en`` as their test enable.
+The block is full scan with 21 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. It is shifted with ``scan_en`` high and both clock pins at
+100 MHz, each tester port with 2.5 ns outside the block in each direction. The
+clock gates take ``scan_en`` as their test enable, so every gate is open while
+it is high. In mode func ``scan_en`` must be held at 0.
 
-=========  ==========================  ======================
-Chains     Flops                       Length
-=========  ==========================  ======================
-0 to 3     partition ``u_part0``       929 or 930 each
-4 to 7     partition ``u_part1``       929 or 930 each
-8 to 11    partition ``u_part2``       929 or 930 each
-12 to 15   partition ``u_part3``       929 or 930 each
-16 to 19   top, clk_core               about 1,870 each (estimate)
-20         top, clk_bm                 about 90 (estimate)
-=========  ==========================  ======================
+=========  ==========  ================================  ======  ================
+Chains     Clock       Flops                             Length  Inverting
+=========  ==========  ================================  ======  ================
+4p         clk_core    partition ``u_part``\ p           929     yes
+4p+1       clk_core    partition ``u_part``\ p           930     no
+4p+2       clk_core    partition ``u_part``\ p           930     no
+4p+3       clk_core    partition ``u_part``\ p           930     no
+16 to 19   clk_core    top                               1,866   no
+20         clk_bm      top                               84      no
+=========  ==========  ================================  ======  ================
 
-Chain 20 holds only clk_bm flops, so no chain crosses clocks. The chains are
-stitched by location after placement, and the stitched order is in the
-delivered netlist. In mode ``func`` ``scan_en`` must be held at 0.
+p is 0 to 3. A chain is inverting when an odd number of inversions lies
+between its two ports. Every scan flop passes its QN to the next scan input, so
+the bit that a flop holds is also inverted according to its place on the
+chain, and the pattern generator takes the order and the inverters from the
+delivered netlist, where the chains are stitched by location. Chain 20 holds
+only clk_bm flops, so no chain crosses clocks. The 18 flops of the top's reset
+synchronizers have asynchronous clears and stay off the chains. The longest
+chain shifts in 1,866 x 10 ns = 18.7 us.
+
+The project's shift constraints hold ``scan_en`` at 1 at its port. In the
+hand-off SDC of mode shift the value is held instead on the loads of the scan
+enable tree other than the clock gates' test enables (the scan flops' SE pins,
+and each partition's ``scan_en`` at the top), because OpenSTA passes no rising
+edge through a clock gate whose test enable is held at 1 and would leave the
+registers behind the gates untimed. At the top those are the release output
+registers and the ends of chains 16 to 19, 295 ports in all. A flat run of the
+top in shift should hold the partitions' ``scan_en`` as their own shift SDC
+does.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views of each level from its routed database,
-starting from a clean checkout.
+``make handoff`` writes the views of four configurations into
+``build/handoff/CONFIG`` from the final databases, as they stand: it starts no
+layout stage, so the levels must be built first. It then reads each set back,
+writes one verdict line for each check into ``CONFIG/checks``, and ends with a
+summary that fails on any failed check. From an empty hand-off folder it took
+21 minutes on four threads at commit 5a18756.
 
-==========  =====================================================================
-View        Contents
-==========  =====================================================================
-GDS         layout of the top with the four partitions merged, without SRAM
-            layout
-LEF         abstracts of the top and of the partition
-Liberty     timing views of the top and of the partition, one per corner
-netlist     Verilog of the top and of the partition, with the scan chains
-            stitched
-SPEF        parasitics of each level at each corner
-SDC         constraints of each level for modes ``func`` and ``shift``
-==========  =====================================================================
+=================  =========  ========  ==========================================
+Configuration      Level      Stepping  Database
+=================  =========  ========  ==========================================
+``mro_part``       partition  A0        the routed partition
+``mro_part_b0``    partition  B0        the partition's ECO
+``kratie_mro``     top        A0        the routed top, built on ``mro_part``
+``kratie_mro_b0``  top        B0        the top's ECO, built on ``mro_part_b0``
+=================  =========  ========  ==========================================
+
+Each configuration's folder holds these files, named after the level (L) with
+the corners slow, typ and fast (C) and the modes func and shift (M).
+
+=================  ==============================================================  =====================
+File               Contents                                                        Read back by
+=================  ==============================================================  =====================
+``L.gds``          layout; the top's with its four partitions merged and no SRAM    gds
+                   layout
+``L.lef``          abstract; the partition's is the one the top was built on        lef
+``L_C.lib``        timing view of mode func, one corner a session                   views, timing (top)
+``L.v``            netlist with the stitched chains, without taps, fill and        timing, views, lef
+                   decoupling cells
+``L_C.spef``       parasitics of the routed database                               timing, views
+``L_M_C.sdc``      constraints of one mode and corner, standing alone              timing, views
+``interface.txt``  pins by edge, supply pins, clock insertion, the arrivals that
+                   the budgets count from, scan chains
+=================  ==============================================================  =====================
+
+The top's timing views are written from its routed database with the
+partitions timed by the hand-off partition views of the same stepping and
+corner, and the partition's are the views that the top was built on, written
+from the partition's final database by its own rules. Each view is written in
+a session with one corner loaded, because with several loaded the fast view
+takes the slow clock-to-output, and from the func constraints without driving
+cells, because a timing model counts the clock port's driver into every arc.
+
+The kit has one set of extraction rules, so the three SPEF files of a level are
+the same extraction, given once for each corner. The timing views are written
+from the same parasitics.
+
+The hand-off SDC is the project's constraints of that mode, read as sign-off
+reads them in OpenROAD on the hand-off netlist and parasitics, and written out
+in plain SDC, with ``set_units -time ps -capacitance fF``. The project's
+constraints count each port budget from the clock arrival at the register that
+the sign-off command's ``at_mean_arrival`` finds nearest the mean arrival, by a
+reference pin. The hand-off SDC writes that arrival as a number into every port
+delay instead, the late arrival on -max delays and the early one on -min, as
+the timer takes it at that corner: an input delay is the budget plus the
+arrival, an output delay the budget less it. Its header names the register and
+the two arrivals. The file names no machine path and needs none of the sign-off
+command's procedures. Apart from that and from the shift mode's ``scan_en``
+(see Scan), each line is the project's.
+
+Checks
+------
+
+=========  ==============================================================  =====================
+Check      Passes when                                                     Result at eaaef59
+=========  ==============================================================  =====================
+timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass, all four
+           partition views at the top, the SPEF and the hand-off SDC of    configurations, both
+           each mode and corner, with every loaded driver annotated (tie   modes, three corners
+           cells and unloaded outputs aside), no warning from the SDC,
+           and a finite setup slack at every port that is neither a clock
+           nor held by case analysis
+views      at each corner, the level's timing view in a harness with the   pass; worst above the
+           hand-off SDC of func gives each port's setup and hold slack     layout 0.80 ps, worst
+           within 2 ps above and 30 ps below the flat layout (the          below 19.6 ps
+           partition's netlist, the top's with its four partitions'        (B0 top, SS,
+           netlists and parasitics)                                        ``enq_data`` hold)
+lef        the router links the harness against the kit's LEF and the      pass
+           abstract, every port meets a pin with shapes, every pin is a
+           port or a supply, both supplies are present, the outline
+           equals the layout's die, and the block places in a die of its
+           own
+gds        KLayout reads the GDS (the router has no GDS reader): one top   pass; the top's
+           cell named as the level, within the abstract's outline, a       partition cell equal
+           label of every pin on its pin shape, no empty cell but the      to the partition's
+           SRAM, and in a top's GDS the partition cell equal, shape for    GDS in both
+           shape, to the partition's own GDS                               steppings
+=========  ==============================================================  =====================
+
+A view above the layout would let the chip pass what the layout fails. The
+views' tables are read between their points and give each pin one capacitance,
+which came to under 1 ps on every port, so the 2 ps bound keeps such errors
+well inside the 5 ps hold uncertainty. Below the layout a view costs the chip
+margin only. The top's hold arcs at the enqueue inputs come out up to 19.6 ps
+under the layout at the slow corner (15.5 ps in A0, 6.8 to 12.2 ps at the
+other corners), so 30 ps holds them and still catches a view that lost a stage
+of its path. The reset pins are listed and not held to the bounds: their
+bound ignores clock latency, which a view cannot carry, and the views give
+them 80 ps more slack than the layout at the slow corner. The chip should
+budget the reset pins by the layout's figures under Pins.
+
+The views were compared under the hand-off constraints' own derates, 5% early
+and late on cell and net delays, applied to the view's instance as to any
+cell. The views' clock-to-output arcs carry no derate of their own: without
+the derates on its instance, the partition's view gave output delays 25 to
+27 ps shorter than the layout at the slow corner.
+
+``make handoff-check-cases`` runs each check once on a bad input in
+``tests/cases/handoff_*``, a four-cell design with one file changed: an
+unannotated net, a constraint on a port that does not exist, an output without
+a delay, a timing view 55 ps above its layout, an abstract pin that is no
+port, a GDS without a pin's label, and a block cell that differs from the
+block's own layout. Each fails with the line that its case expects.
+
+What the checks leave out: sign-off's own checks are not repeated on the
+hand-off files, the timing views are compared in mode func only (they are
+func views), and the flat top is not read in mode shift. That the hand-off SDC
+times the ports as the project's constraints do was compared once by hand, not
+by a check: on both A0 levels in mode func at the slow corner, every port's
+setup and hold slack under the hand-off SDC agreed with that under the
+project's constraints to 0.001 ps.
+
+A0 and B0
+=========
+
+B0 is the A0 layout of each level with the hold and transition ECO. It has the
+same RTL, outline, pins, supply pins, clock trees and macros, and its netlists
+are proved equal to A0's by the equivalence checker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - data transition limit
+     - 100 ps
+     - 80 ps
+   * - clock-path transition limit
+     - 80 ps
+     - 80 ps
+   * - partition instances
+     - 29,419
+     - 29,793 (374 added, 1.27%)
+   * - top instances
+     - 41,061
+     - 41,245 (184 added, 0.45%)
+   * - existing cells moved or resized
+     -
+     - none
+   * - abstract
+     -
+     - the partition's differs only in its Vt implant obstructions, where the
+       ECO added cells; its pins and metal obstructions, and the top's
+       abstract, are as in A0
+   * - timing views, SPEF, GDS
+     -
+     - each stepping's own
+   * - hand-off SDC
+     -
+     - differs in the hold uncertainty, the transition limit and the clock
+       arrivals (under 1 ps)
+
+A chip that takes B0 takes all of a B0 configuration's files, the top with the
+B0 partition views, since the B0 top's GDS holds the B0 partition.
 
 SRAM model caveats
 ==================
