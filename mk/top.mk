@@ -25,7 +25,7 @@ endef
 
 # clock tree
 $(TOP_DIR)/cts.sum: FORCE
-	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_done.tcl \
+	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/constant_ports.tcl $(TOP_FLOW)/cts_done.tcl \
 		constraints/kratie_mro_func.sdc $(PART_SLOW_LIB) $(PART_FAST_LIB),$(THREADS) $(ROUTER_CTS_OPTIONS))
 
 $(TOP_BASE)/4_cts.odb: $(TOP_BASE)/3_place.odb $(TOP_DIR)/cts.sum

@@ -16,6 +16,16 @@ gds = "build/eco/kratie_mro/results/asap7/kratie_mro/base/6_final.gds"
 start = "build/kratie_mro/final.def"
 keep = ["clock_tree", "placement", "pins", "outline", "logic"]
 
+# constant release bits
+# A lane's partition index and the release status's upper bit are formed at the ports:
+# lane l always carries partition l, and reserved completion codes leave as drop, so the
+# upper status bit is 0 (design review R13 and R14). Each bit has a tie cell of its own.
+[[allow]]
+what = "constant_output"
+names = ["rel_data[68]", "rel_data[69]", "rel_data[71]", "rel_data[140]", "rel_data[141]", "rel_data[143]",
+  "rel_data[212]", "rel_data[213]", "rel_data[215]", "rel_data[284]", "rel_data[285]", "rel_data[287]"]
+reason = "rel_data[72*l+69:72*l+68] is the lane's own partition index l and rel_data[72*l+71] the upper status bit, which is 0 because reserved codes are released as drop"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kratie_mro_b0_func.sdc"]

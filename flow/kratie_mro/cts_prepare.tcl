@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] constant_ports.tcl]
+
 # register file clocks
 # The tree builder would give the register files a branch of their own, clocked well ahead
 # of the flops around them. Their clock pins leave the clock net here and join the
