@@ -25,7 +25,8 @@ foreach net [$block getNets] {
   set master [[$tie getInst] getMaster]
   set pin [[$tie getMTerm] getName]
   foreach bterm $ports {
-    set name "constant_[$bterm getName]"
+    # brackets would read as a bus index in the parasitics
+    set name "constant_[string map {[ _ ] {}} [$bterm getName]]"
     set port_net [odb::dbNet_create $block "${name}_net"]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm $pin] connect $port_net
