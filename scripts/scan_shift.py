@@ -11,7 +11,7 @@ import layout_db
 
 SCAN_FLOPS = ("SDFH", "SDFL")
 PASS_CELLS = ("BUF", "HB")
-INVERTERS = ("INV",)
+INVERTERS = ("INV", "CKINV")
 SHIFT_PERIOD_PS = 10000
 CHECKED_BITS = 64
 
