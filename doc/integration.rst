@@ -12,9 +12,11 @@ time and test the block. Ports and rules are in the interface specification,
 and sizes and budgets in the specification.
 
 Unless a figure names another run, it comes from ``make handoff`` at commit
-eaaef59, on the layouts built from commit aa2ae20 (the partitions of both
-steppings, then the top and its B0 ECO). Sign-off figures come from the runs of
-``make signoff`` from a clean checkout of commit d1a2dab. Every figure that
+34f019b, on the layouts built from commit 398cfce (the partitions of both
+steppings, then the top and its B0 ECO). Those layouts differ from the release
+layouts only in the names of twelve tie nets at the top. Sign-off figures come
+from ``make signoff`` on a clean checkout of commit c762b91, which the README's
+results name. Every figure that
 involves the SRAMs rests on their typical-only timing view and is an estimate.
 The pin, supply, clock and scan figures below are those of the hand-off report
 ``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes again from
@@ -24,7 +26,7 @@ that file.
 Pins
 ====
 
-The block is 342.36 x 228.42 um. Its 671 signal pins stand on the die edge,
+The block is 329.40 x 219.78 um. Its 671 signal pins stand on the die edge,
 on M4 on the west and east edges and on M5 on the north and south edges, each
 0.024 um wide and 0.5 um deep on a track of its layer.
 
@@ -39,31 +41,29 @@ on M4 on the west and east edges and on M5 on the north and south edges, each
      - Span (um)
    * - west
      - ``dsp_data``, ``dsp_ready``, ``dsp_valid`` from the south end,
-       ``rst_core_n`` (112.19), ``clk_core`` (114.20), ``enq_data``,
+       ``rst_core_n`` (107.87), ``clk_core`` (109.88), ``enq_data``,
        ``enq_ready``, ``enq_valid`` to the north end
      - 242
      - M4
-     - 4.0 to 224.4
+     - 4.0 to 215.8
    * - north
      - ``cmp_valid``, ``cmp_data``, over the vertical channel
      - 60
      - M5
-     - 147.2 to 195.2
+     - 140.7 to 188.7
    * - east
      - ``rel_valid[i]``, ``rel_ready[i]`` and lane i of ``rel_data``, lane 0
-       at the north end (172.9 to 225.6), lane 3 at the south end (2.8 to
-       55.5)
+       at the north end, lane 3 at the south end, a quarter of the edge each
      - 296
      - M4
-     - 2.8 to 225.6
+     - 2.8 to 217.0
    * - south
-     - ``scan_en`` (6.88), ``scan_in[0:19]`` (8.1 to 30.7),
-       ``scan_out[0:19]`` (31.9 to 54.5), then ``clk_bm`` (287.87),
-       ``rst_bm_n``, ``frh_credit``, ``frh_valid``, ``frh_handle`` (297.1 to
-       332.4), ``scan_in[20]``, ``scan_out[20]``
+     - ``scan_en`` (6.88), ``scan_in[0:19]``, ``scan_out[0:19]``, then
+       ``clk_bm`` (277.07), ``rst_bm_n``, ``frh_credit``, ``frh_valid``,
+       ``frh_handle`` (285.9 to 319.6), ``scan_in[20]``, ``scan_out[20]``
      - 73
      - M5
-     - 6.9 to 335.5
+     - 6.9 to 322.5
 
 Spans are measured from the south-west corner, along the edge. Every input is
 constrained as driven by a BUFx2_ASAP7_75t_R and every output as loaded with
@@ -94,12 +94,12 @@ budget covers the gate. In func the scan ports carry 100 ps, so that the chain
 ends are timed and repaired like other ports although the chains move no data
 then. The reset pins are bound by a maximum delay from the pin that ignores
 clock latency, with no hold or removal check, because they assert
-asynchronously. The flat layout meets that bound with 490 ps to spare on
-``rst_core_n`` and 1,041 ps on ``rst_bm_n`` at the slow corner.
+asynchronously. The flat layout meets that bound with 524 ps to spare on
+``rst_core_n`` and 927 ps on ``rst_bm_n`` at the slow corner.
 
-The partition's 214 signal pins lie on its south edge on M5, one every seven
-M5 tracks (0.336 um), from 25.2 to 96.7 um: the order-queue write, reset,
-``scan_en``, ``scan_in`` and the clock at 52.38 um, then the completion lanes,
+The partition's 209 signal pins lie on its south edge on M5, one every seven
+M5 tracks (0.336 um), from 23.0 to 92.9 um: the order-queue write, reset,
+``scan_en``, ``scan_in`` and the clock at 50.22 um, then the completion lanes,
 release, errors and ``scan_out``. The copies north of the channel are placed R0
 and the south copies MX. Every partition port has 400 ps outside the partition,
 against the mean clock arrival at the partition's registers, in both modes.
@@ -125,20 +125,20 @@ constraints' 5% derates, in mode func.
 ==============  ==============  ==============  ==============
 Clock pin       Slow            Typical         Fast
 ==============  ==============  ==============  ==============
-``clk_core``    433.3 (372.3)   314.6 (270.1)   245.7 (212.5)
-``clk_bm``      109.4 (93.3)    75.2 (64.3)     55.8 (47.9)
+``clk_core``    403.7 (346.9)   294.8 (253.8)   232.4 (200.6)
+``clk_bm``      163.2 (141.1)   116.7 (101.7)   90.7 (78.5)
 ==============  ==============  ==============  ==============
 
 Figures are in ps, late (early). The timing views carry the insertion at their
-clock pins as tree-path arcs: from 343.9 to 407.2 ps on ``clk_core`` and 71.9 to
-77.6 ps on ``clk_bm`` at the slow corner, at a clock pin with no transition. In
-B0 the arrivals differ from A0's by less than 1 ps.
+clock pins as tree-path arcs: from 335.4 to 387.2 ps on ``clk_core`` and 138.9 to
+148.7 ps on ``clk_bm`` at the slow corner, at a clock pin with no transition. In
+B0 the arrivals differ from A0's by at most 2 ps.
 
 Inside the block, the clk_core tree runs from the pin at the west centre to a
 central point in the horizontal channel and is balanced to the four partitions'
 clock pins, the top's registers and the four bank SRAMs. The partition's
-budgets count from 206.0 ps (late) and 173.0 ps (early) after its clock pin at
-the slow corner, and its views carry its insertion as 157.6 to 200.2 ps, which
+budgets count from 201.7 ps (late) and 170.4 ps (early) after its clock pin at
+the slow corner, and its views carry its insertion as 153.5 to 187.8 ps, which
 the top's tree balances against its own registers. The clk_bm tree is a small
 tree at the south end of the east strip. Clock paths meet an 80 ps transition
 at the slow corner.
@@ -253,7 +253,7 @@ M9 pitches) in both directions.
 =====  =====  ======================================  ======================================
 Rail   Bumps  Centres, x (um)                         Centres, y (um)
 =====  =====  ======================================  ======================================
-VDD    40     18.064 + 43.2 i, i = 0 to 7             37.6 + 43.2 j, j = 0 to 4
+VDD    28     18.064 + 43.2 i, i = 0 to 6             37.6 + 43.2 j, j = 0 to 3
 VSS    35     42.364 + 43.2 i, i = 0 to 6             16.0 + 43.2 j, j = 0 to 4
 =====  =====  ======================================  ======================================
 
@@ -261,11 +261,11 @@ The static IR drop limit is 3% per rail from the bumps, taken as ideal sources,
 to every cell, of which 1.0% is the partition's (from its M6 pins) and 2.0% the
 top's (from the bumps to the partition pins and its own cells). The chip's drop
 ahead of the bumps, in the package, the bumps and any redistribution, is not
-part of it, and the block leaves no share of the 3% for it. At commit d1a2dab
-the partition dropped 0.70% on VDD and 0.35% on VSS and the top 2.32% on VDD
-and 2.71% on VSS, so the block is over its own limit on both rails (3.02% on
-VDD and 3.06% on VSS rail by rail), which is an open item. These figures count
-each SRAM at its Liberty power, about 5 mW at the workload, and are estimates.
+part of it. In the clean run of commit c762b91 the partition dropped
+@@PIR@@ and the top @@TIR@@, @@SUMIR@@ rail by rail, which leaves
+@@LEFTIR@@ of the 3% that the chip may add ahead of the bumps. These figures
+count each SRAM at its Liberty power, about 5 mW at the workload, and are
+estimates.
 
 Keep-outs and routing over the block
 ====================================
@@ -294,11 +294,11 @@ it is high. In mode func ``scan_en`` must be held at 0.
 =========  ==========  ================================  ======  ================
 Chains     Clock       Flops                             Length  Inverting
 =========  ==========  ================================  ======  ================
-4p         clk_core    partition ``u_part``\ p           796     yes
-4p+1       clk_core    partition ``u_part``\ p           797     no
+4p         clk_core    partition ``u_part``\ p           796     no
+4p+1       clk_core    partition ``u_part``\ p           797     yes
 4p+2       clk_core    partition ``u_part``\ p           796     no
-4p+3       clk_core    partition ``u_part``\ p           797     no
-16 to 19   clk_core    top                               1,866   no
+4p+3       clk_core    partition ``u_part``\ p           797     yes
+16 to 19   clk_core    top                               1,854   no
 20         clk_bm      top                               84      no
 =========  ==========  ================================  ======  ================
 
@@ -309,7 +309,7 @@ chain, and the pattern generator takes the order and the inverters from the
 delivered netlist, where the chains are stitched by location. Chain 20 holds
 only clk_bm flops, so no chain crosses clocks. The 18 flops of the top's reset
 synchronizers have asynchronous clears and stay off the chains. The longest
-chain shifts in 1,866 x 10 ns = 18.7 us.
+chain shifts in 1,854 x 10 ns = 18.5 us.
 
 The project's shift constraints hold ``scan_en`` at 1 at its port. In the
 hand-off SDC of mode shift the value is held instead on the loads of the scan
@@ -329,7 +329,7 @@ Hand-off views
 layout stage, so the levels must be built first. It then reads each set back,
 writes one verdict line for each check into ``CONFIG/checks``, and ends with a
 summary that fails on any failed check. From an empty hand-off folder it took
-21 minutes on four threads at commit 5a18756.
+18 minutes on four threads at commit 34f019b.
 
 =================  =========  ========  ==========================================
 Configuration      Level      Stepping  Database
@@ -387,7 +387,7 @@ Checks
 ------
 
 =========  ==============================================================  =====================
-Check      Passes when                                                     Result at eaaef59
+Check      Passes when                                                     Result at 34f019b
 =========  ==============================================================  =====================
 timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass, all four
            partition views at the top, the SPEF and the hand-off SDC of    configurations, both
@@ -395,11 +395,11 @@ timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass,
            cells and unloaded outputs aside), no warning from the SDC,
            and a finite setup slack at every port that is neither a clock
            nor held by case analysis
-views      at each corner, the level's timing view in a harness with the   pass; worst above the
-           hand-off SDC of func gives each port's setup and hold slack     layout 0.80 ps, worst
-           within 2 ps above and 30 ps below the flat layout (the          below 19.6 ps
-           partition's netlist, the top's with its four partitions'        (B0 top, SS,
-           netlists and parasitics)                                        ``enq_data`` hold)
+views      at each corner, the level's timing view in a harness with the   pass for both
+           hand-off SDC of func gives each port's setup and hold slack     partitions; fails for
+           within 2 ps above and 30 ps below the flat layout (the          both tops, 2.09 to
+           partition's netlist, the top's with its four partitions'        3.77 ps above on one
+           netlists and parasitics)                                        hold arc each (below)
 lef        the router links the harness against the kit's LEF and the      pass
            abstract, every port meets a pin with shapes, every pin is a
            port or a supply, both supplies are present, the outline
@@ -416,13 +416,21 @@ A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance,
 which came to under 1 ps on every port, so the 2 ps bound keeps such errors
 well inside the 5 ps hold uncertainty. Below the layout a view costs the chip
-margin only. The top's hold arcs at the enqueue inputs come out up to 19.6 ps
-under the layout at the slow corner (15.5 ps in A0, 6.8 to 12.2 ps at the
-other corners), so 30 ps holds them and still catches a view that lost a stage
-of its path. The reset pins are listed and not held to the bounds: their
-bound ignores clock latency, which a view cannot carry, and the views give
-them 80 ps more slack than the layout at the slow corner. The chip should
-budget the reset pins by the layout's figures under Pins.
+margin only. The top's hold arcs at the enqueue inputs come out up to 16.2 ps
+under the layout at the slow corner (8.1 ps at the fast corner), so 30 ps holds
+them and still catches a view that lost a stage of its path. The reset pins
+are listed and not held to the bounds: their bound ignores clock latency,
+which a view cannot carry, and the views give them up to 225 ps more slack
+than the layout at the slow corner. The chip should budget the reset pins by
+the layout's figures under Pins.
+
+On the layouts of commit 398cfce the top's views miss the 2 ps bound on single
+hold arcs: ``scan_in[3]`` at the typical corner, 2.09 ps above the layout in A0
+and 2.10 ps in B0, and ``rel_ready[2]`` at the slow corner in B0, 3.77 ps above
+(60.2 ps in the view against 56.4 ps in the layout). Every other port of the
+four configurations is within the bounds. The check fails on them and is an
+open item. Until it is closed, the chip should take the layout's hold slack on
+these two ports, which the hand-off SDC and netlist give in a flat run.
 
 The views were compared under the hand-off constraints' own derates, 5% early
 and late on cell and net delays, applied to the view's instance as to any
@@ -488,7 +496,7 @@ are proved equal to A0's by the equivalence checker.
    * - hand-off SDC
      -
      - differs in the hold uncertainty, the transition limit and the clock
-       arrivals (under 1 ps)
+       arrivals (at most 2 ps)
 
 A chip that takes B0 takes all of a B0 configuration's files, the top with the
 B0 partition views, since the B0 top's GDS holds the B0 partition.

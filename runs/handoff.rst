@@ -84,3 +84,32 @@ the same                                   eaaef59  18 min     PASS
 
 Each run used four threads: the router's sessions one at a time on four, then
 the constraint and timer sessions on one each, four side by side.
+
+Views on the rebuilt levels
+---------------------------
+
+``make handoff`` at commit 34f019b, on the layouts of commit 398cfce (partition of
+100.44 um with one drop flop per slot, top with a tie cell per constant output), took
+18 minutes. 14 of its 16 checks pass; the views check fails at both tops:
+
+::
+
+   FAIL  view_typ: scan_in[3] hold: the view gives 2.09 ps more slack than the layout
+   FAIL  view_slow: rel_ready[2] hold: the view gives 3.77 ps more slack than the layout   (B0)
+   FAIL  view_typ: scan_in[3] hold: the view gives 2.10 ps more slack than the layout      (B0)
+
+==============  ======================  ======================
+Configuration   view above the layout   view below the layout
+==============  ======================  ======================
+mro_part        1.84 (fast)             2.07 (slow)
+mro_part_b0     1.90 (slow)             2.15 (slow)
+kratie_mro      2.09 (typ), fail        16.23 (slow)
+kratie_mro_b0   3.77 (slow), fail       16.24 (slow)
+==============  ======================  ======================
+
+The misses are single hold arcs with large slack (``rel_ready[2]`` has 56.4 ps in the
+layout), so they cost the chip nothing at these figures, but the bound stands and the
+check stays failed, listed in ``signoff/pending``. Their cause, the timing model's reading
+of these two input arcs, was not found. The first run of this session's check stopped
+early in its interface report: the scan tracer took the partition's CKINVDCx20 on chain
+4p+1 for a logic cell, and now takes clock inverters as inverters (commit 34f019b).
