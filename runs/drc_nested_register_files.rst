@@ -19,19 +19,21 @@ as a wire of twice the minimum width.
 What was run
 ------------
 
-A ``--only drc`` run of the top in this session, on the earlier layouts with a 104.76 um
-partition, was read window by window with KLayout:
+The top's DRC of ``make signoff`` on a clean checkout of commit c762b91 was read window by
+window with KLayout, as was a ``--only drc`` run earlier in the same work on the layouts
+with a 104.76 um partition:
 
-========================================================  =========
-Item                                                      Count
-========================================================  =========
-M4.W.3 markers                                            564
-of these, on M4 supply pins of a register file in a       564
+========================================================  ===============  ==========
+Item                                                      104.76 um        c762b91
+========================================================  ===============  ==========
+deck windows run                                          161 of 805       146 of 726
+M4.W.3 markers                                            564              1,068
+of these, on M4 supply pins of a register file in a       564              1,068
 partition (own check nested-pads)
-deck windows that cover one of the top's own register     9
-files, with 110 to 182 M4 shapes inside the macro each
-M4.W.3 markers on the top's own register files            0
-========================================================  =========
+windows that cover one of the top's own register files    9                11
+with more than 100 M4 shapes inside the macro
+M4.W.3 markers on the top's own register files            0                0
+========================================================  ===============  ==========
 
 The top's own register files carry the same macro grid of M5 pairs with vias down to their
 M4 straps, so the zero there shows that the command takes a top-level black box as its LEF
@@ -43,5 +45,5 @@ partition, and fails on any other (its bad case is ``tests/cases/own_nested_pads
 Not done
 --------
 
-The deck samples windows (161 of 805 at the top), so markers elsewhere are not excluded by
-this run. The top's DRC is not signed off by the command for this reason.
+The deck samples windows (146 of 726 in the clean run), so markers elsewhere are not
+excluded. The top's DRC is not signed off by the command for this reason.
