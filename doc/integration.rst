@@ -262,8 +262,9 @@ to every cell, of which 1.0% is the partition's (from its M6 pins) and 2.0% the
 top's (from the bumps to the partition pins and its own cells). The chip's drop
 ahead of the bumps, in the package, the bumps and any redistribution, is not
 part of it. In the clean run of commit c762b91 the partition dropped
-@@PIR@@ and the top @@TIR@@, @@SUMIR@@ rail by rail, which leaves
-@@LEFTIR@@ of the 3% that the chip may add ahead of the bumps. These figures
+0.23% on VDD and 0.26% on VSS and the top 1.37% on VDD and 1.35% on VSS, 1.60%
+on each rail over both levels, which leaves about 1.4% of the 3% that the chip
+may add ahead of the bumps. These figures
 count each SRAM at its Liberty power, about 5 mW at the workload, and are
 estimates.
 

@@ -7,7 +7,9 @@ targets of the specification that no check of the command holds. ``make signoff`
 the partition to GDS, then runs the command on it while the top and both B0 ECOs are
 built, then on the top, then on the B0 partition beside ``make own-checks``, and last on
 the B0 top. Its summary is written to ``build/signoff_summary.txt``, and it fails when any
-build, level or script fails.
+build, level or script fails. Each sign-off run records its figures in ``runs/signoff.csv``;
+``make release`` runs the same steps with the release bars, and its runs compare their
+figures with that file instead of writing it.
 
 Every script prints one line for each item and a last line ``NAME: PASS`` or
 ``NAME: FAIL``, and exits non-zero on a failure. A missing file, report section or figure,

@@ -34,3 +34,16 @@ make_signoff,top,signoff,46.5,0,14.8,0,1007,5984.5,d1a2dab,SIGNOFF FAIL: 27 pass
 make_signoff,mro_part,eco,86.3,0,10.2,0,0,4086.4,d1a2dab,B0: 374 buffers added and none resized or moved (1.27%); SIGNOFF PASS of mro_part_b0: 28 checks
 synthesis_depth,mro_part,place,74.1,0,-0.9,,,,aa2ae20,before one drop flop per slot: 28501 cells and 2211 taps; 52.4% at floorplan and 58.7% placed; ideal clocks
 synthesis_depth,mro_part,place,68.6,0,0.8,,,,30eb7b6,one drop flop per slot: 24524 cells and 2211 taps; 47.6% at floorplan (own band 50 to 54%) and 53.5% placed; ideal clocks
+closure_after_drop_flag,mro_part,place,64.7,0,,,,,908f9af,outline 100.44 um at 52%: 51.8% at floorplan and 58.4% placed; ideal clocks
+closure_after_drop_flag,mro_part,final,54.4,0,13.2,0,0,,908f9af,routed partition; flow's final report
+closure_after_drop_flag,mro_part,signoff,60.3,0,12.8,0,0,3485.0,908f9af,SIGNOFF PASS: 28 checks; IR 0.23% VDD 0.26% VSS at 44.3 mW
+closure_after_drop_flag,top,final,53.0,0,,0,16,,908f9af,16 M5 spacing markers at the south partitions' pin edge; M6 pair at the edge
+closure_after_drop_flag,top,final,45.2,0,,0,0,,04e2076,M6 pairs set from the channel's middle; router clean
+closure_after_drop_flag,top,signoff,,,,,,,04e2076,--only ir and power: IR 1.37% VDD 1.35% VSS with each partition at 44.3 mW
+closure_after_drop_flag,top,signoff,51.7,0,14.3,0,1068,5933.6,45a29e0,clean run: SIGNOFF FAIL on structure (12 constant outputs) and electrical (rel_data[287] 100.6 ps); drc open on the tool row
+closure_after_drop_flag,top,final,52.9,0,,0,0,,398cfce,a tie cell per constant output; --only structure and electrical pass
+closure_after_drop_flag,top,signoff,,,,,,,398cfce,clean run stopped after parasitics failed: 12 tie nets unannotated (brackets in their names)
+make_signoff,mro_part,signoff,60.3,0,12.8,0,0,3485.0,c762b91,clean checkout; SIGNOFF PASS: 28 checks; IR 0.23% VDD 0.26% VSS; 44.3 mW
+make_signoff,top,signoff,58.2,0,10.0,0,1068,5932.8,c762b91,clean checkout; SIGNOFF OPEN: 28 pass; drc open on the tool row (1068 M4.W.3 on nested register files); IR 1.37% VDD 1.35% VSS
+make_signoff,mro_part,eco,60.3,0,11.1,0,0,3498.5,c762b91,B0: 219 buffers added and none resized or moved (0.86%); SIGNOFF PASS of mro_part_b0: 29 checks
+make_signoff,own,checks,56.5,0,12.8,,,,34f019b,all 9 own checks pass; flat setup and hold; ir-split 1.63%
