@@ -73,31 +73,36 @@ $(HANDOFF)/mro_part_b0/views.sum: FORCE
 
 # $(call handoff_top_views,config,block config)
 # The timing views are written from the func constraints without driving cells, as the
-# partition's are, one corner a session.
+# partition's are, one corner a session, into characterised/; the delivered view adds the
+# hold margin to them.
 define handoff_top_views
 $(HANDOFF)/$(1)/view.sdc: $(call handoff_sdc_sources,$(1),func)
 	@mkdir -p $$(@D)
 	for file in $$^; do grep -v -e set_driving_cell -e '^source \[file' $$$$file; done > $$@
 
-$(HANDOFF)/$(1)/kratie_mro_slow.lib $(HANDOFF)/$(1)/kratie_mro.lef &: $(HANDOFF)/$(1)/kratie_mro_slow.spef \
+$(HANDOFF)/$(1)/characterised/kratie_mro_slow.lib $(HANDOFF)/$(1)/kratie_mro.lef &: $(HANDOFF)/$(1)/kratie_mro_slow.spef \
 		$(HANDOFF)/$(1)/view.sdc flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_slow.lib
 	$$(call handoff_top_view,$(1),$(2),slow,VIEW_LEF=$(HANDOFF)/$(1)/kratie_mro.lef)
 
-$(HANDOFF)/$(1)/kratie_mro_typ.lib: $(HANDOFF)/$(1)/kratie_mro_typ.spef $(HANDOFF)/$(1)/view.sdc \
+$(HANDOFF)/$(1)/characterised/kratie_mro_typ.lib: $(HANDOFF)/$(1)/kratie_mro_typ.spef $(HANDOFF)/$(1)/view.sdc \
 		flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_typ.lib
 	$$(call handoff_top_view,$(1),$(2),typ)
 
-$(HANDOFF)/$(1)/kratie_mro_fast.lib: $(HANDOFF)/$(1)/kratie_mro_fast.spef $(HANDOFF)/$(1)/view.sdc \
+$(HANDOFF)/$(1)/characterised/kratie_mro_fast.lib: $(HANDOFF)/$(1)/kratie_mro_fast.spef $(HANDOFF)/$(1)/view.sdc \
 		flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_fast.lib
 	$$(call handoff_top_view,$(1),$(2),fast)
+
+$(HANDOFF)/$(1)/kratie_mro_%.lib: $(HANDOFF)/$(1)/characterised/kratie_mro_%.lib scripts/liberty_hold_margin.py
+	python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) $$< $$@
 endef
 
 # $(call handoff_top_view,config,block config,corner,more settings)
 define handoff_top_view
+	@mkdir -p $(HANDOFF)/$(1)/characterised
 	VIEW_DB=$(handoff_results_$(1))/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/kratie_mro_$(3).spef \
 	VIEW_SDC=$(HANDOFF)/$(1)/view.sdc VIEW_CORNER=$(3) \
 	VIEW_LIBERTY='$(handoff_liberty_$(3)) $(HANDOFF)/$(2)/mro_part_$(3).lib' \
-	VIEW_LIB=$(HANDOFF)/$(1)/kratie_mro_$(3).lib $(4) \
+	VIEW_LIB=$(HANDOFF)/$(1)/characterised/kratie_mro_$(3).lib $(4) \
 	$(HANDOFF_ROUTER_RUN) flow/kratie_mro/views.tcl > $(HANDOFF)/$(1)/view_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/view_$(3).log; exit 1; }
 endef
@@ -216,6 +221,16 @@ endef
 HANDOFF_VIEW_OPTIMISM := 2
 HANDOFF_VIEW_PESSIMISM := 30
 
+# hold margin of the top's delivered timing views, in ps
+# As characterised, the top's views gave up to 3.77 ps more hold slack than the layout on
+# single input arcs (rel_ready[2] at the slow corner in B0, scan_in[3] at 2.1 ps), although
+# the timer reads the same path in the layout alike in both sessions: the view's own hold
+# table lies under the layout's constraint there (runs record: the top's timing views). The
+# delivered views therefore ask for 5 ps more hold time at every input, the hold uncertainty
+# of the constraints, and the check above holds them to the same bounds. Setup arcs and the
+# partition's views, which the top is built and read with, stay as characterised.
+HANDOFF_VIEW_HOLD_MARGIN := 5
+
 $(eval $(call handoff_common,mro_part,mro_part,$(PART_RESULTS)))
 $(eval $(call handoff_common,mro_part_b0,mro_part,$(ECO_PART_RESULTS)))
 $(eval $(call handoff_common,kratie_mro,kratie_mro,$(TOP_BASE)))
@@ -238,8 +253,8 @@ HANDOFF_CHECKS := $(foreach config,$(HANDOFF_CONFIGS),$(foreach check,timing vie
 # checks, which take one thread each, side by side. The summary keeps every check's
 # verdict, and a check that stopped without one is listed as failed.
 HANDOFF_ROUTER_FILES := $(foreach config,$(HANDOFF_CONFIGS),$(addprefix $(HANDOFF)/$(config)/,\
-	$(handoff_level_$(config)).v $(handoff_level_$(config))_slow.lib $(handoff_level_$(config))_typ.lib \
-	$(handoff_level_$(config))_fast.lib))
+	$(handoff_level_$(config)).v $(foreach corner,$(HANDOFF_CORNERS),\
+	$(if $(handoff_block_$(config)),characterised/)$(handoff_level_$(config))_$(corner).lib)))
 
 handoff:
 	@mkdir -p $(HANDOFF)
@@ -291,6 +306,8 @@ handoff-check-cases:
 	$(call expect_failure,handoff_views_optimistic,python3 scripts/check_handoff_timing.py --name "handoff views tiny" \
 		views --optimism $(HANDOFF_VIEW_OPTIMISM) --pessimism $(HANDOFF_VIEW_PESSIMISM) \
 		$(HANDOFF_CASE_OUT)/flat.txt $(HANDOFF_CASE_OUT)/view.txt)
+	$(call expect_failure,handoff_margin_no_hold,python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) \
+		tests/cases/handoff_margin_no_hold/view.lib $(HANDOFF_CASE_OUT)/margin.lib)
 	$(call expect_failure,handoff_lef_pins,( HANDOFF_LEF='$(LAYOUT_LEF)' HANDOFF_BLOCK_LEF=tests/cases/handoff_lef_pins/tiny.lef \
 		HANDOFF_HARNESS=$(HANDOFF_CASE_OUT)/harness.v HANDOFF_SIZE="$$(cat $(HANDOFF_TINY)/die.txt)" \
 		HANDOFF_SITE=$(HANDOFF_SITE) HANDOFF_CONFIG=tiny HANDOFF_REPORT=$(HANDOFF_CASE_OUT)/lef.txt \
