@@ -12,11 +12,10 @@ time and test the block. Ports and rules are in the interface specification,
 and sizes and budgets in the specification.
 
 Unless a figure names another run, it comes from ``make handoff`` at commit
-34f019b, on the layouts built from commit 398cfce (the partitions of both
-steppings, then the top and its B0 ECO). Those layouts differ from the release
-layouts only in the names of twelve tie nets at the top. Sign-off figures come
-from ``make signoff`` on a clean checkout of commit c762b91, which the README's
-results name. Every figure that
+6a50714, on the layouts that ``make signoff`` built from a clean checkout of
+commit c762b91 (the partitions of both steppings, then the top and its B0 ECO),
+which are the release layouts. Sign-off figures come from that same run, which
+the README's results name. Every figure that
 involves the SRAMs rests on their typical-only timing view and is an estimate.
 The pin, supply, clock and scan figures below are those of the hand-off report
 ``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes again from
@@ -330,7 +329,7 @@ Hand-off views
 layout stage, so the levels must be built first. It then reads each set back,
 writes one verdict line for each check into ``CONFIG/checks``, and ends with a
 summary that fails on any failed check. From an empty hand-off folder it took
-18 minutes on four threads at commit 34f019b.
+14 minutes on four threads at commit 6a50714.
 
 =================  =========  ========  ==========================================
 Configuration      Level      Stepping  Database
@@ -350,7 +349,8 @@ File               Contents                                                     
 ``L.gds``          layout; the top's with its four partitions merged and no SRAM    gds
                    layout
 ``L.lef``          abstract; the partition's is the one the top was built on        lef
-``L_C.lib``        timing view of mode func, one corner a session                   views, timing (top)
+``L_C.lib``        timing view of mode func, one corner a session; the top's with   views, timing (top)
+                   a hold margin of 5 ps (below)
 ``L.v``            netlist with the stitched chains, without taps, fill and        timing, views, lef
                    decoupling cells
 ``L_C.spef``       parasitics of the routed database                               timing, views
@@ -366,6 +366,18 @@ from the partition's final database by its own rules. Each view is written in
 a session with one corner loaded, because with several loaded the fast view
 takes the slow clock-to-output, and from the func constraints without driving
 cells, because a timing model counts the clock port's driver into every arc.
+
+The top's views, as characterised, gave up to 3.77 ps more hold slack than
+the layout on single input arcs (``rel_ready[2]`` at the slow corner in B0,
+``scan_in[3]`` at 2.1 ps in both steppings), over the views check's 2 ps bound,
+although both timers read the layout's path alike. The delivered top views
+therefore ask for 5 ps more hold time at every input than characterised, the
+hold uncertainty of the constraints; ``characterised/`` in the same folder
+keeps the views without it. Setup arcs, clock-to-output arcs and the
+partition's views, which the top is built and read with, are as characterised.
+A chip that times the block by its views thus sees up to 5 ps less hold slack
+at the inputs than the layout gives, and up to 21.2 ps at the enqueue inputs
+at the slow corner.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are
 the same extraction, given once for each corner. The timing views are written
@@ -388,7 +400,7 @@ Checks
 ------
 
 =========  ==============================================================  =====================
-Check      Passes when                                                     Result at 34f019b
+Check      Passes when                                                     Result at 6a50714
 =========  ==============================================================  =====================
 timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass, all four
            partition views at the top, the SPEF and the hand-off SDC of    configurations, both
@@ -396,11 +408,11 @@ timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass,
            cells and unloaded outputs aside), no warning from the SDC,
            and a finite setup slack at every port that is neither a clock
            nor held by case analysis
-views      at each corner, the level's timing view in a harness with the   pass for both
-           hand-off SDC of func gives each port's setup and hold slack     partitions; fails for
-           within 2 ps above and 30 ps below the flat layout (the          both tops, 2.09 to
-           partition's netlist, the top's with its four partitions'        3.77 ps above on one
-           netlists and parasitics)                                        hold arc each (below)
+views      at each corner, the level's timing view in a harness with the   pass, all four
+           hand-off SDC of func gives each port's setup and hold slack     configurations; the
+           within 2 ps above and 30 ps below the flat layout (the          tops with the hold
+           partition's netlist, the top's with its four partitions'        margin (below)
+           netlists and parasitics)
 lef        the router links the harness against the kit's LEF and the      pass
            abstract, every port meets a pin with shapes, every pin is a
            port or a supply, both supplies are present, the outline
@@ -414,24 +426,32 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
 =========  ==============================================================  =====================
 
 A view above the layout would let the chip pass what the layout fails. The
-views' tables are read between their points and give each pin one capacitance,
-which came to under 1 ps on every port, so the 2 ps bound keeps such errors
-well inside the 5 ps hold uncertainty. Below the layout a view costs the chip
-margin only. The top's hold arcs at the enqueue inputs come out up to 16.2 ps
-under the layout at the slow corner (8.1 ps at the fast corner), so 30 ps holds
-them and still catches a view that lost a stage of its path. The reset pins
+views' tables are read between their points and give each pin one capacitance;
+the 2 ps bound keeps such errors well inside the 5 ps hold uncertainty. Below
+the layout a view costs the chip margin only. With the hold margin, the top's
+hold arcs at the enqueue inputs come out up to 21.2 ps under the layout at the
+slow corner (13.1 ps at the fast corner), so 30 ps holds them and still catches
+a view that lost a stage of its path. The reset pins
 are listed and not held to the bounds: their bound ignores clock latency,
 which a view cannot carry, and the views give them up to 225 ps more slack
 than the layout at the slow corner. The chip should budget the reset pins by
 the layout's figures under Pins.
 
-On the layouts of commit 398cfce the top's views miss the 2 ps bound on single
-hold arcs: ``scan_in[3]`` at the typical corner, 2.09 ps above the layout in A0
-and 2.10 ps in B0, and ``rel_ready[2]`` at the slow corner in B0, 3.77 ps above
-(60.2 ps in the view against 56.4 ps in the layout). Every other port of the
-four configurations is within the bounds. The check fails on them and is an
-open item. Until it is closed, the chip should take the layout's hold slack on
-these two ports, which the hand-off SDC and netlist give in a flat run.
+Worst view against the flat layout on the release layouts, in ps:
+
+==============  ==========================  ==========================
+Configuration   view above the layout       view below the layout
+==============  ==========================  ==========================
+mro_part        1.84 (fast, hold)           2.07 (slow, setup)
+mro_part_b0     1.90 (slow, hold)           2.15 (slow, setup)
+kratie_mro      0.13 (typ, setup)           21.23 (slow, hold)
+kratie_mro_b0   0.13 (slow, setup)          21.24 (slow, hold)
+==============  ==========================  ==========================
+
+Without the hold margin the top's views stood 1.99, 2.09 and 1.98 ps above
+the layout at ``scan_in[3]`` (slow, typical, fast) in A0, and 3.77 ps at
+``rel_ready[2]`` (slow) and 2.10 ps at ``scan_in[3]`` (typical) in B0, which
+failed the check; the runs record of the hand-off views gives the paths.
 
 The views were compared under the hand-off constraints' own derates, 5% early
 and late on cell and net delays, applied to the view's instance as to any
@@ -442,13 +462,17 @@ the derates on its instance, the partition's view gave output delays 25 to
 ``make handoff-check-cases`` runs each check once on a bad input in
 ``tests/cases/handoff_*``, a four-cell design with one file changed: an
 unannotated net, a constraint on a port that does not exist, an output without
-a delay, a timing view 55 ps above its layout, an abstract pin that is no
+a delay, a timing view 55 ps above its layout, a timing view without a hold
+arc given to the hold margin, an abstract pin that is no
 port, a GDS without a pin's label, and a block cell that differs from the
 block's own layout. Each fails with the line that its case expects.
 
 What the checks leave out: sign-off's own checks are not repeated on the
 hand-off files, the timing views are compared in mode func only (they are
-func views), and the flat top is not read in mode shift. That the hand-off SDC
+func views), and the flat top is not read in mode shift. The cause of the top
+views' hold optimism was not found; the 5 ps margin covers the largest figure
+measured on these layouts, 3.77 ps, and a layout whose views erred by more
+would fail the views check again. That the hand-off SDC
 times the ports as the project's constraints do was compared once by hand, not
 by a check: on both A0 levels in mode func at the slow corner, every port's
 setup and hold slack under the hand-off SDC agreed with that under the
@@ -477,12 +501,12 @@ are proved equal to A0's by the equivalence checker.
    * - clock-path transition limit
      - 80 ps
      - 80 ps
-   * - partition instances
-     - 29,419
-     - 29,793 (374 added, 1.27%)
-   * - top instances
-     - 41,061
-     - 41,245 (184 added, 0.45%)
+   * - partition cells (taps, fill and decoupling aside)
+     - 25,339
+     - 25,558 (219 added, 0.86%)
+   * - top cells (taps, fill and decoupling aside)
+     - 40,829
+     - 40,990 (161 added, 0.39%)
    * - existing cells moved or resized
      -
      - none

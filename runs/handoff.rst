@@ -113,3 +113,48 @@ check stays failed, listed in ``signoff/pending``. Their cause, the timing model
 of these two input arcs, was not found. The first run of this session's check stopped
 early in its interface report: the scan tracer took the partition's CKINVDCx20 on chain
 4p+1 for a logic cell, and now takes clock inverters as inverters (commit 34f019b).
+
+Hold margin of the top's views
+------------------------------
+
+The top's hold optimism was traced on the two ports, on the hand-off files of the
+layouts of commit 398cfce, with the timer (OpenSTA) on the netlists, SPEF and SDC, and
+with the router's timer on the B0 database:
+
+- ``rel_ready[2]``, B0, slow corner: the layout's worst hold path runs from the port
+  through ``input179``, an OR2, an OA211 and a full adder into
+  ``g_release[2].u_lane.fill[1]``, at 56.41 ps of slack in the timer and 56.40 ps in the
+  router's timer. The view gives 60.32 ps on the rising edge and 60.18 ps on the falling
+  one. At the layout's own input and clock transitions (10.7 and 22.5 ps), the view's
+  rising hold arc asks for about 3.9 ps less than the layout's path does, so the gap lies in
+  the view's table, not in the reading of the layout.
+- ``scan_in[3]``: the partition's own view is already 1.61 ps above the partition's
+  layout there (typical corner). Its pin is modelled as one capacitance: the port's
+  driver takes 13.81 ps into it in the view and 15.96 ps into the extracted net in the
+  layout, and the view's hold arc asks for 3.6 ps less than the layout's path. The top's
+  view reads that partition view and adds its own 0.5 ps.
+
+A top view characterised from the flat netlist instead (the timer, both netlists and
+the parasitics of each partition copy, the hand-off SDC) was tried at the typical
+corner of A0 and stood 14 to 23 ps above the layout on most completion inputs, so it
+was not taken.
+
+The delivered top views now carry 5 ps more hold time at every input
+(``scripts/liberty_hold_margin.py``); the characterised ones stay in
+``characterised/``. ``make handoff`` at commit 6a50714, on the layouts of the clean run
+of commit c762b91 (the release layouts), took 14 minutes and passed all 16 checks:
+
+==============  ==========================  ==========================
+Configuration   view above the layout       view below the layout
+==============  ==========================  ==========================
+mro_part        1.84 (fast, hold)           2.07 (slow, setup)
+mro_part_b0     1.90 (slow, hold)           2.15 (slow, setup)
+kratie_mro      0.13 (typ, setup)           21.23 (slow, hold)
+kratie_mro_b0   0.13 (slow, setup)          21.24 (slow, hold)
+==============  ==========================  ==========================
+
+The characterised top views, read back on the same layouts, gave the same misses as on
+the layouts of commit 398cfce (1.99, 2.09 and 1.98 ps at ``scan_in[3]`` in A0; 3.77 ps at
+``rel_ready[2]`` and 2.10 ps at ``scan_in[3]`` in B0). ``make handoff-check-cases``
+passed with the new case, a view without a hold arc, which the margin script refuses.
+The cause of the table error was not found.

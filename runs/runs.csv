@@ -47,3 +47,6 @@ make_signoff,mro_part,signoff,60.3,0,12.8,0,0,3485.0,c762b91,clean checkout; SIG
 make_signoff,top,signoff,58.2,0,10.0,0,1068,5932.8,c762b91,clean checkout; SIGNOFF OPEN: 28 pass; drc open on the tool row (1068 M4.W.3 on nested register files); IR 1.37% VDD 1.35% VSS
 make_signoff,mro_part,eco,60.3,0,11.1,0,0,3498.5,c762b91,B0: 219 buffers added and none resized or moved (0.86%); SIGNOFF PASS of mro_part_b0: 29 checks
 make_signoff,own,checks,56.5,0,12.8,,,,34f019b,all 9 own checks pass; flat setup and hold; ir-split 1.63%
+release_run,top,signoff,58.2,0,10.0,0,1068,5932.8,f4ea4f5,signoff run --release on the clean run's build of c762b91; SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
+release_run,top,eco,30.4,0,9.4,0,1068,5942.4,f4ea4f5,signoff run --release of kratie_mro_b0 on the same build; SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the same tool row alone
+handoff_margin,both,handoff,,,,,,,6a50714,make handoff on the release layouts with a 5 ps hold margin on the top's views; 16 of 16 checks pass in 14 min

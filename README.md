@@ -62,25 +62,27 @@ gives the sizes before and after one drop flop per slot.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `release-1.0`. Its build inputs
+Release 1.0 is commit f4ea4f5, tagged `release-1.0`. Its build inputs
 are those of commit c762b91: the commits after it change only the own checks' scan tracer
 (34f019b), documents, run records, `signoff/pending` (a project row) and
 `runs/signoff.csv`, which holds the figures that the clean run above recorded. It builds from its own checkout with the installed tools alone
 (`make`, then `make signoff` or `make release`).
 
 The release bars were applied with `signoff run --release`, which compares each run's
-figures with `runs/signoff.csv` (the check `record`) instead of writing them:
+figures with `runs/signoff.csv` (the check `record`) instead of writing them. The two
+top runs were made after the release commit, from a clean checkout of it:
 
 | Configuration | Release run | Verdict |
 |---|---|---|
 | `mro_part` | on the build of the clean checkout of 45a29e0, whose partition is that of the release (its recorded figures are unchanged since) | SIGNOFF PASS, 29 checks, record among them |
 | `mro_part_b0` | on the build of the clean run above | SIGNOFF PASS, 30 checks, record among them |
-| `kratie_mro` | not run | would fail: the release bars fail on an open item, and the DRC rule M4.W.3 is open as a `tool:` row |
-| `kratie_mro_b0` | not run | would fail on the same open row |
+| `kratie_mro` | on the build of the clean run above, from a clean checkout of the release commit | SIGNOFF FAIL: 29 checks pass, record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
+| `kratie_mro_b0` | the same | SIGNOFF FAIL: 30 checks pass, record and frozen among them; drc fails on the same row alone |
 
-The two top runs were not made because a whole top run takes about 50 minutes and up to
-36 GB, one at a time, and their verdict is set by the open row; `make release` runs all
-four once the row is closed.
+The release bars let no open item stand, so the `tool:` row on the register files nested
+in the partitions (below) fails both tops' release runs, and nothing else does
+(`runs/signoff/release_tops.txt`). The release is therefore signed off for the partition
+in both steppings and not for the top.
 
 ## Closed and open items
 
@@ -107,7 +109,10 @@ Closed:
 - Every own script passes: flat timing, clock-path slew, utilization, Vt mix, IR split,
   ECO limits, four-state, scan shift through all 21 chains, and nested-pads.
 - `make handoff` writes GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both
-  modes for both levels and steppings, and reads each set back (`runs/handoff.rst`).
+  modes for both levels and steppings, and reads each set back: all 16 checks pass on the
+  release layouts at commit 6a50714 (`runs/handoff.rst`). The top's timing views, which
+  as characterised stood up to 3.77 ps above the layout's hold slack on single inputs,
+  are delivered with a 5 ps hold margin at every input.
 - CI (`bash .ci/run`) passes in 16 minutes, against 40 before the bench build was mended
   (`runs/ci_time.rst`).
 
@@ -119,17 +124,18 @@ Open:
   command draws a black box's LEF pins only for the top's own register files, where the
   same pads give no marker. The own check nested-pads stands in and passes on all 1,068
   (`runs/drc_nested_register_files.rst`). The top's DRC is therefore not signed off by
-  the command.
-- The hand-off views check fails at both tops: the top's timing views give 2.09 to
-  3.77 ps more hold slack than the layout on one arc each (`scan_in[3]`, and
-  `rel_ready[2]` in B0), over the check's 2 ps bound (`signoff/pending`, row
-  own-handoff-views; `doc/integration.rst`). The cause was not found.
+  the command. Tried again in the release runs of both tops with the command at
+  version 1.6d: the same 1,068 markers.
+- The cause of the top's timing views' hold optimism (up to 3.77 ps as characterised,
+  closed above by a 5 ps margin) was not found.
 - Mutant survivor at the top: the error counter's upper carry (`mro_error_counter`,
   ERR_COUNT). A write to an error counter clears it, whatever the data, so no
   configuration write can preload it below the carry, and counting there takes about
-  10^9 cycles; no test was added. The partition's former survivor on status bit 1 is
+  10^9 cycles; the sign-off command's bench rules bar a bench from reaching inside the
+  design, so no preload from the bench either. No test was added; the mutant bars are
+  met with it. The partition's former survivor on status bit 1 is
   gone with the bit, not killed.
-- The release runs of the two tops were not made (above).
+- The release runs of both tops end SIGNOFF FAIL on that DRC row alone (above).
 - Every figure that rests on the register files' typical-only timing view or on their
   Liberty power is an estimate (marked (e)); the kit has no GDS for them either, so they
   are black boxes in DRC and LVS.
