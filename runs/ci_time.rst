@@ -110,3 +110,10 @@ CI and were neither changed nor measured. The configuration names the scoreboard
 variables, and a renamed variable matches nothing there without a warning, so the long
 build would come back unnoticed. The figures come from a shared machine and vary with
 its load, and the README's CI time is the e991eca run.
+
+Later run
+---------
+
+At commit c20a210, ``bash .ci/run`` from a clean clone with an empty HOME and no core
+limit, on an otherwise idle machine, ended ``ci: 8 passed, 0 failed`` in 6 min 7 s of wall
+time (54 min of CPU).

@@ -147,8 +147,8 @@ mutants through the sign-off command side by side, and beside them the partition
 synthesis and global placement with equivalence proofs of its synthesized and placed
 netlists, the floorplan check on the placed partition and on its bad cases, and then the
 early constraint runs on both levels. At commit 398cfce it took 16 minutes on four cores
-of a loaded machine, against 40 minutes before the bench's build was mended
-(`runs/ci_time.rst`).
+of a loaded machine, against 40 minutes before the bench's build was mended, and at commit
+c20a210 6 minutes with every core of an idle machine (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
