@@ -47,3 +47,19 @@ Not done
 
 The deck samples windows (146 of 726 in the clean run), so markers elsewhere are not
 excluded. The top's DRC is not signed off by the command for this reason.
+
+Another draw of windows
+-----------------------
+
+After the release runs, ``signoff run signoff/kratie_mro.toml --only drc --seed 2`` drew
+another 146 of the 726 windows on the same build (the clean run of commit c762b91), from
+a clean checkout of the release commit. By the positions of their active shapes, 54 of
+those windows were not in the first draw, so the two draws cover about 200 windows. It
+reported 868 markers of M4.W.3 and none of any other judged rule, and the own check
+nested-pads, run by hand on that report with the clean run's layouts, placed all 868 on
+the M4 supply pins of the register files inside the partitions::
+
+   PASS  M4.W.3: 868 of 868 markers lie on the M4 supply pins of fakeregfile_128x64 inside mro_part
+   nested pads: PASS
+
+The other 526 windows or so remain unread by the deck.

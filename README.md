@@ -125,7 +125,8 @@ Open:
   same pads give no marker. The own check nested-pads stands in and passes on all 1,068
   (`runs/drc_nested_register_files.rst`). The top's DRC is therefore not signed off by
   the command. Tried again in the release runs of both tops with the command at
-  version 1.6d: the same 1,068 markers.
+  version 1.6d: the same 1,068 markers; a second draw of windows (`--seed 2`) gave 868,
+  all on the same pads. About 200 of the 726 windows have been read by the deck.
 - The cause of the top's timing views' hold optimism (up to 3.77 ps as characterised,
   closed above by a 5 ps margin) was not found.
 - Mutant survivor at the top: the error counter's upper carry (`mro_error_counter`,
