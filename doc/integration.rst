@@ -375,9 +375,9 @@ therefore ask for 5 ps more hold time at every input than characterised, the
 hold uncertainty of the constraints; ``characterised/`` in the same folder
 keeps the views without it. Setup arcs, clock-to-output arcs and the
 partition's views, which the top is built and read with, are as characterised.
-A chip that times the block by its views thus sees up to 5 ps less hold slack
-at the inputs than the layout gives, and up to 21.2 ps at the enqueue inputs
-at the slow corner.
+A chip that times the block by its views thus sees about 5 ps less hold slack
+at most inputs than the layout gives, and up to 21.2 ps less at the enqueue
+inputs at the slow corner.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are
 the same extraction, given once for each corner. The timing views are written
