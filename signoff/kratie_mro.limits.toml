@@ -12,9 +12,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The register files count at their own Liberty power, about 5 mW each at the
-# workload, which is above the 4 mW per macro that the IR drop target assumes. No
-# power.macro_mw is set, because it would be added to that figure.
+# The IR drop target assumes 4 mW per SRAM macro. With their clocks gated the
+# register files draw well under that at the workload, so each counts with 4 mW
+# on top of its own Liberty power, and the drop analysis stays at or above the
+# assumption.
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
 
 [timing]
 # data transition limit; clock paths are held to 80 ps by the sdc
@@ -99,3 +102,10 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 78300
+
+# power at the bench's workload, without the 4 mW per register file that the IR
+# drop analysis adds (36 register files, 32 of them in the partitions)
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 144.0"
+max = 54.0
