@@ -84,6 +84,7 @@ module mro_part
 
   mro_sram_128x64 u_oq [PART_PORTS-1:0] (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .rd_en   (read_enable),
     .rd_addr (read_address),
     .rd_data (read_data),

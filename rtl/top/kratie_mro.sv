@@ -438,6 +438,7 @@ module kratie_mro
 
   mro_sram_128x64 u_rc_0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .rd_en   (mem_rd_en[0]),
     .rd_addr (mem_rd_addr[0]),
     .rd_data (mem_rd_data[0]),
@@ -449,6 +450,7 @@ module kratie_mro
 
   mro_sram_128x64 u_rc_1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .rd_en   (mem_rd_en[1]),
     .rd_addr (mem_rd_addr[1]),
     .rd_data (mem_rd_data[1]),
@@ -460,6 +462,7 @@ module kratie_mro
 
   mro_sram_128x64 u_rc_2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .rd_en   (mem_rd_en[2]),
     .rd_addr (mem_rd_addr[2]),
     .rd_data (mem_rd_data[2]),
@@ -471,6 +474,7 @@ module kratie_mro
 
   mro_sram_128x64 u_rc_3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .rd_en   (mem_rd_en[3]),
     .rd_addr (mem_rd_addr[3]),
     .rd_data (mem_rd_data[3]),
