@@ -350,7 +350,7 @@ File               Contents                                                     
                    layout
 ``L.lef``          abstract; the partition's is the one the top was built on        lef
 ``L_C.lib``        timing view of mode func, one corner a session; the top's with   views, timing (top)
-                   a hold margin of 5 ps (below)
+                   its hold tables raised to the timer's (below)
 ``L.v``            netlist with the stitched chains, without taps, fill and        timing, views, lef
                    decoupling cells
 ``L_C.spef``       parasitics of the routed database                               timing, views
@@ -367,17 +367,21 @@ a session with one corner loaded, because with several loaded the fast view
 takes the slow clock-to-output, and from the func constraints without driving
 cells, because a timing model counts the clock port's driver into every arc.
 
-The top's views, as characterised, gave up to 3.77 ps more hold slack than
-the layout on single input arcs (``rel_ready[2]`` at the slow corner in B0,
-``scan_in[3]`` at 2.1 ps in both steppings), over the views check's 2 ps bound,
-although both timers read the layout's path alike. The delivered top views
-therefore ask for 5 ps more hold time at every input than characterised, the
-hold uncertainty of the constraints; ``characterised/`` in the same folder
-keeps the views without it. Setup arcs, clock-to-output arcs and the
-partition's views, which the top is built and read with, are as characterised.
-A chip that times the block by its views thus sees about 5 ps less hold slack
-at most inputs than the layout gives, and up to 21.2 ps less at the enqueue
-inputs at the slow corner.
+The timing model follows no arc from one output of a cell to another. The
+kit's full adder has such arcs (CON to SN), so where an input's shortest path
+takes one, as at ``rel_ready[2]``, the model's hold table asks too little:
+3.9 ps at the slow corner and 1.7 ps at the typical one in B0. The session that
+writes each top view therefore also writes the timer's own hold constraint at
+every input, for both edges, from ports and clock pins without transition as
+the table's first entry has them (``characterised/kratie_mro_C.holds``). The
+delivered view raises each hold table that lies under that figure by the
+difference, and then adds a hold margin of 1 ps at every input. The margin
+covers the partition's view, which the top's view is written through: its pin
+is one capacitance and its tables come from an ideal ramp at the port, so on a
+long port net it stands up to 1.9 ps above the partition's layout, and the top
+carries that on (2.1 ps at ``scan_in[3]``). ``characterised/`` keeps the views
+as written. Setup arcs, clock-to-output arcs and the partition's views, which
+the top is built and read with, are as characterised.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are
 the same extraction, given once for each corner. The timing views are written
@@ -428,10 +432,10 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
 A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance;
 the 2 ps bound keeps such errors well inside the 5 ps hold uncertainty. Below
-the layout a view costs the chip margin only. With the hold margin, the top's
-hold arcs at the enqueue inputs come out up to 21.2 ps under the layout at the
-slow corner (13.1 ps at the fast corner), so 30 ps holds them and still catches
-a view that lost a stage of its path. The reset pins
+the layout a view costs the chip margin only. With the former 5 ps hold margin,
+the top's hold arcs at the enqueue inputs came out up to 21.2 ps under the
+layout at the slow corner (13.1 ps at the fast corner), so 30 ps holds them and
+still catches a view that lost a stage of its path. The reset pins
 are listed and not held to the bounds: their bound ignores clock latency,
 which a view cannot carry, and the views give them up to 225 ps more slack
 than the layout at the slow corner. The chip should budget the reset pins by
@@ -448,10 +452,14 @@ kratie_mro      0.13 (typ, setup)           21.23 (slow, hold)
 kratie_mro_b0   0.13 (slow, setup)          21.24 (slow, hold)
 ==============  ==========================  ==========================
 
-Without the hold margin the top's views stood 1.99, 2.09 and 1.98 ps above
-the layout at ``scan_in[3]`` (slow, typical, fast) in A0, and 3.77 ps at
-``rel_ready[2]`` (slow) and 2.10 ps at ``scan_in[3]`` (typical) in B0, which
-failed the check; the runs record of the hand-off views gives the paths.
+These figures are those of the views with a 5 ps hold margin. Without a
+margin the top's views stood 1.99, 2.09 and 1.98 ps above the layout at
+``scan_in[3]`` (slow, typical, fast) in A0, and 3.77 ps at ``rel_ready[2]``
+(slow) and 2.10 ps at ``scan_in[3]`` (typical) in B0, which failed the check.
+With the timer's hold constraints and a 1 ps margin, B0 stood 0.99 ps (slow)
+and 1.10 ps (typical) above, both at ``scan_in[3]``; the other four corners of
+the tops have not been run so. The runs record of the hand-off views gives the
+paths.
 
 The views were compared under the hand-off constraints' own derates, 5% early
 and late on cell and net delays, applied to the view's instance as to any
@@ -463,7 +471,8 @@ the derates on its instance, the partition's view gave output delays 25 to
 ``tests/cases/handoff_*``, a four-cell design with one file changed: an
 unannotated net, a constraint on a port that does not exist, an output without
 a delay, a timing view 55 ps above its layout, a timing view without a hold
-arc given to the hold margin, an abstract pin that is no
+arc given to the hold margin, a timer's hold file that lacks one edge of a hold
+arc, an abstract pin that is no
 port, a GDS without a pin's label, and a block cell that differs from the
 block's own layout. Each fails with the line that its case expects.
 

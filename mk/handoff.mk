@@ -73,27 +73,33 @@ $(HANDOFF)/mro_part_b0/views.sum: FORCE
 
 # $(call handoff_top_views,config,block config)
 # The timing views are written from the func constraints without driving cells, as the
-# partition's are, one corner a session, into characterised/; the delivered view adds the
-# hold margin to them.
+# partition's are, one corner a session, into characterised/, with the timer's hold
+# constraint at each input beside them; the delivered view raises each hold table to that
+# constraint where it lies under it, and adds the hold margin.
 define handoff_top_views
 $(HANDOFF)/$(1)/view.sdc: $(call handoff_sdc_sources,$(1),func)
 	@mkdir -p $$(@D)
 	for file in $$^; do grep -v -e set_driving_cell -e '^source \[file' $$$$file; done > $$@
 
-$(HANDOFF)/$(1)/characterised/kratie_mro_slow.lib $(HANDOFF)/$(1)/kratie_mro.lef &: $(HANDOFF)/$(1)/kratie_mro_slow.spef \
+$(HANDOFF)/$(1)/characterised/kratie_mro_slow.lib $(HANDOFF)/$(1)/characterised/kratie_mro_slow.holds \
+		$(HANDOFF)/$(1)/kratie_mro.lef &: $(HANDOFF)/$(1)/kratie_mro_slow.spef \
 		$(HANDOFF)/$(1)/view.sdc flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_slow.lib
 	$$(call handoff_top_view,$(1),$(2),slow,VIEW_LEF=$(HANDOFF)/$(1)/kratie_mro.lef)
 
-$(HANDOFF)/$(1)/characterised/kratie_mro_typ.lib: $(HANDOFF)/$(1)/kratie_mro_typ.spef $(HANDOFF)/$(1)/view.sdc \
+$(HANDOFF)/$(1)/characterised/kratie_mro_typ.lib $(HANDOFF)/$(1)/characterised/kratie_mro_typ.holds &: \
+		$(HANDOFF)/$(1)/kratie_mro_typ.spef $(HANDOFF)/$(1)/view.sdc \
 		flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_typ.lib
 	$$(call handoff_top_view,$(1),$(2),typ)
 
-$(HANDOFF)/$(1)/characterised/kratie_mro_fast.lib: $(HANDOFF)/$(1)/kratie_mro_fast.spef $(HANDOFF)/$(1)/view.sdc \
+$(HANDOFF)/$(1)/characterised/kratie_mro_fast.lib $(HANDOFF)/$(1)/characterised/kratie_mro_fast.holds &: \
+		$(HANDOFF)/$(1)/kratie_mro_fast.spef $(HANDOFF)/$(1)/view.sdc \
 		flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_fast.lib
 	$$(call handoff_top_view,$(1),$(2),fast)
 
-$(HANDOFF)/$(1)/kratie_mro_%.lib: $(HANDOFF)/$(1)/characterised/kratie_mro_%.lib scripts/liberty_hold_margin.py
-	python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) $$< $$@
+$(HANDOFF)/$(1)/kratie_mro_%.lib: $(HANDOFF)/$(1)/characterised/kratie_mro_%.lib $(HANDOFF)/$(1)/characterised/kratie_mro_%.holds \
+		scripts/liberty_hold_margin.py
+	python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) \
+		--timer $(HANDOFF)/$(1)/characterised/kratie_mro_$$*.holds $$< $$@
 endef
 
 # $(call handoff_top_view,config,block config,corner,more settings)
@@ -102,7 +108,7 @@ define handoff_top_view
 	VIEW_DB=$(handoff_results_$(1))/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/kratie_mro_$(3).spef \
 	VIEW_SDC=$(HANDOFF)/$(1)/view.sdc VIEW_CORNER=$(3) \
 	VIEW_LIBERTY='$(handoff_liberty_$(3)) $(HANDOFF)/$(2)/mro_part_$(3).lib' \
-	VIEW_LIB=$(HANDOFF)/$(1)/characterised/kratie_mro_$(3).lib $(4) \
+	VIEW_LIB=$(HANDOFF)/$(1)/characterised/kratie_mro_$(3).lib VIEW_HOLDS=$(HANDOFF)/$(1)/characterised/kratie_mro_$(3).holds $(4) \
 	$(HANDOFF_ROUTER_RUN) flow/kratie_mro/views.tcl > $(HANDOFF)/$(1)/view_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/view_$(3).log; exit 1; }
 endef
@@ -222,14 +228,14 @@ HANDOFF_VIEW_OPTIMISM := 2
 HANDOFF_VIEW_PESSIMISM := 30
 
 # hold margin of the top's delivered timing views, in ps
-# As characterised, the top's views gave up to 3.77 ps more hold slack than the layout on
-# single input arcs (rel_ready[2] at the slow corner in B0, scan_in[3] at 2.1 ps), although
-# the timer reads the same path in the layout alike in both sessions: the view's own hold
-# table lies under the layout's constraint there (runs record: the top's timing views). The
-# delivered views therefore ask for 5 ps more hold time at every input, the hold uncertainty
-# of the constraints, and the check above holds them to the same bounds. Setup arcs and the
-# partition's views, which the top is built and read with, stay as characterised.
-HANDOFF_VIEW_HOLD_MARGIN := 5
+# The top's inputs that enter a partition are timed through the partition's view, whose
+# pin is one capacitance and whose tables were characterised from an ideal ramp at the
+# port. On a long port net that view lies up to 1.9 ps above the partition's layout, and
+# the top's view carries it on (2.1 ps at scan_in[3] at the typical corner), over the 2 ps
+# bound above. The delivered top views therefore ask for 1 ps more hold time at every
+# input. Setup arcs and the partition's views, which the top is built and read with, stay
+# as characterised.
+HANDOFF_VIEW_HOLD_MARGIN := 1
 
 $(eval $(call handoff_common,mro_part,mro_part,$(PART_RESULTS)))
 $(eval $(call handoff_common,mro_part_b0,mro_part,$(ECO_PART_RESULTS)))
@@ -308,6 +314,9 @@ handoff-check-cases:
 		$(HANDOFF_CASE_OUT)/flat.txt $(HANDOFF_CASE_OUT)/view.txt)
 	$(call expect_failure,handoff_margin_no_hold,python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) \
 		tests/cases/handoff_margin_no_hold/view.lib $(HANDOFF_CASE_OUT)/margin.lib)
+	$(call expect_failure,handoff_margin_no_timer,python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) \
+		--timer tests/cases/handoff_margin_no_timer/holds.txt tests/cases/handoff_views_optimistic/tiny_slow.lib \
+		$(HANDOFF_CASE_OUT)/margin.lib)
 	$(call expect_failure,handoff_lef_pins,( HANDOFF_LEF='$(LAYOUT_LEF)' HANDOFF_BLOCK_LEF=tests/cases/handoff_lef_pins/tiny.lef \
 		HANDOFF_HARNESS=$(HANDOFF_CASE_OUT)/harness.v HANDOFF_SIZE="$$(cat $(HANDOFF_TINY)/die.txt)" \
 		HANDOFF_SITE=$(HANDOFF_SITE) HANDOFF_CONFIG=tiny HANDOFF_REPORT=$(HANDOFF_CASE_OUT)/lef.txt \
