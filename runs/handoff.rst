@@ -158,3 +158,102 @@ the layouts of commit 398cfce (1.99, 2.09 and 1.98 ps at ``scan_in[3]`` in A0; 3
 ``rel_ready[2]`` and 2.10 ps at ``scan_in[3]`` in B0). ``make handoff-check-cases``
 passed with the new case, a view without a hold arc, which the margin script refuses.
 The cause of the table error was not found.
+
+Cause of the top views' hold error
+----------------------------------
+
+The two arcs were traced again on the hand-off files of the release layouts
+(B0), in the session that writes the top's view (the router's timer, the
+routed database, the hand-off SPEF and the view SDC without driving cells, so
+that ports and clock pins have no transition), and in the read-back sessions of
+the views check. The model reproduced the characterised view byte for byte.
+
+``rel_ready[2]`` (slow corner). The timer's shortest hold path passes the full
+adder ``_44671_`` from CI to CON and on to SN, an arc from one output of the
+cell to another. The next path takes the adder's direct CI to SN arc, which is
+3.91 ps slower, and its constraint is exactly the model's:
+
+::
+
+   31.891    0.807  423.818 ^ _44671_/CI (FAx1_ASAP7_75t_L)
+    0.418   22.314   18.272  442.089 v _44671_/CON (FAx1_ASAP7_75t_L)
+    0.581   21.355   15.243  457.333 ^ _44671_/SN (FAx1_ASAP7_75t_L)
+   ...
+                             57.157   slack (MET)      (next path: 61.064)
+
+====================================  ===============  =====================
+Hold constraint at the port, in ps    timer's path     view's table at (0, 0)
+====================================  ===============  =====================
+capture clock at ``fill[1]``, late    388.56           388.56
+library hold time                     15.53            15.53
+clock reconvergence pessimism         0.00             0.00
+data delay from the port, early       137.89           141.80 (CI to SN)
+hold constraint                       266.19           262.28
+====================================  ===============  =====================
+
+With the CI to SN arc of that one cell disabled, the model fell to 257.48 ps,
+the next path (to ``rel_valid``), and never took CON to SN: the timing model
+follows no arc from one output to another. Every other factor was turned off
+or compared and left the gap in place:
+
+=====================================================  ============  ============  =======
+Session setting                                        timer (ps)    table (ps)    gap
+=====================================================  ============  ============  =======
+as characterised                                       266.19        262.28        3.91
+clock reconvergence pessimism removal off              266.19        262.28        3.91
+early derate 1.0 on cells, nets and register files     258.94        254.82        4.12
+=====================================================  ============  ============  =======
+
+The input delays hang on a reference pin, and the timer gives such a path no
+reconvergence credit. The gap grows by the early derate's inverse, as a data
+delay does. The input and clock transitions in the views check (10.7 and
+22.5 ps) are the same in the harness and the flat layout. Of the 396 hold arcs
+at the clk_core inputs, 395 equal the timer's constraint within 0.005 ps at
+zero transitions; ``rel_ready[2]`` rising is the only exception, by 3.91 ps at
+the slow corner and 1.66 ps at the typical one.
+
+``scan_in[3]``. The top's model equals the timer here. The error is the
+partition's view (typical corner, falling edge), which the top reads:
+
+================================  =============  ===============  ===========
+Term                              layout         view, harness    view slack
+================================  =============  ===============  ===========
+port driver (BUFx2) delay         15.96          13.81            -2.15
+clock port driver delay           6.85           6.69             +0.16
+hold constraint at the port       87.40          83.80            +3.60
+slack                             38.54          40.15            +1.61
+================================  =============  ===============  ===========
+
+The view's pin is one capacitance (7.68 fF), so the driver is faster into it.
+The table is characterised from an ideal ramp at the port: at the layout's own
+transitions (16.1 and 33.4 ps) the characterisation session gives 82.54 ps,
+because the ramp meets 2.6 ps of port wire and a slower edge at the first
+buffer, where the timer with a driving cell counts the wire into the driver's
+delay (87.40 ps). At zero transitions all 258 hold arcs of the partition's view
+equal its timer within 0.005 ps.
+
+The fix (commit 72e351c): the session that writes each top view also writes
+the timer's hold constraint at every input and edge (``characterised/``), the
+delivered view raises each hold table that lies under it by the difference, and
+the blanket margin falls from 5 to 1 ps, which covers the partition's pin.
+The views check on B0, with views written by hand from the committed scripts
+and read back against the release run's flat reports:
+
+================  ==================  ==================  ==================  ==================
+B0, views check   as characterised    5 ps margin         timer, no margin    timer, 1 ps margin
+================  ==================  ==================  ==================  ==================
+slow, above       3.77 (FAIL)         0.13 (setup)        1.99 (scan_in[3])   0.99 (scan_in[3])
+slow, below       16.24               21.24               16.24               17.24
+typical, above    2.10 (FAIL)         0.11 (setup)        2.10 (FAIL)         1.10 (scan_in[3])
+typical, below    11.28               16.28               11.28               12.28
+================  ==================  ==================  ==================  ==================
+
+``make handoff-check-cases`` passed with the new case, a timer file without one
+edge of a hold arc. Not run: ``make handoff`` (the fast corner of B0 and all of
+A0 with the new views), and setup, clock-to-output and input-to-output arcs
+through an output-to-output arc, which the model would miss alike; the views
+check held setup within 0.13 ps of the layout on the release run. The
+partition's pin error is covered by the margin, not removed. ``make handoff``
+checks the fix: ``handoff-views-kratie_mro`` and ``handoff-views-kratie_mro_b0``
+must pass at all three corners, and each view log names how many tables were
+raised.

@@ -112,7 +112,7 @@ Closed:
   modes for both levels and steppings, and reads each set back: all 16 checks pass on the
   release layouts at commit 6a50714 (`runs/handoff.rst`). The top's timing views, which
   as characterised stood up to 3.77 ps above the layout's hold slack on single inputs,
-  are delivered with a 5 ps hold margin at every input.
+  were delivered there with a 5 ps hold margin at every input.
 - CI (`bash .ci/run`) passes in 16 minutes, against 40 before the bench build was mended
   (`runs/ci_time.rst`).
 
@@ -127,8 +127,11 @@ Open:
   the command. Tried again in the release runs of both tops with the command at
   version 1.6d: the same 1,068 markers; a second draw of windows (`--seed 2`) gave 868,
   all on the same pads. About 200 of the 726 windows have been read by the deck.
-- The cause of the top's timing views' hold optimism (up to 3.77 ps as characterised,
-  closed above by a 5 ps margin) was not found.
+- The top's timing views' hold optimism has its cause: the timing model follows no arc
+  from one cell output to another, such as the full adder's CON to SN. From commit
+  72e351c the views are raised to the timer's own hold constraint at each input, with a
+  1 ps margin for the partition view's pin; checked by hand on B0 at the slow and typical
+  corners, and not yet by a full `make handoff`.
 - Mutant survivor at the top: the error counter's upper carry (`mro_error_counter`,
   ERR_COUNT). A write to an error counter clears it, whatever the data, so no
   configuration write can preload it below the carry, and counting there takes about
