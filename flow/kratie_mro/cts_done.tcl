@@ -51,27 +51,36 @@ proc driver_point {net} {
 }
 
 # register file clocks
-# Each register file gets a buffer of its own beside its clock pins, fed from the net that
-# feeds the nearest leaf buffer, so that it is clocked with the flops around it. Its two
-# clock pins on that leaf instead would load the leaf past the clock slew limit. The two
-# pins take 50 fF, on which the leaves' BUFx12f in RVT gave 80.6 ps at the slow corner, so
-# the buffer is the LVT BUFx16f.
-set register_file_buffer BUFx16f_ASAP7_75t_L
+# Each register file clock pin has its own strong clock gate, placed beside the pin. The
+# two gates of a register file share a buffer beside them, fed from the net that feeds
+# the nearest leaf buffer, so that the pins are clocked with the flops around them. The
+# gates' clock pins (5.6 fF each) on that net instead would load it past the clock slew
+# limit.
+set register_file_buffer BUFx12f_ASAP7_75t_L
 set leaves [register_leaves clk_core]
 set memories {}
-foreach {name pin old_net} $::memory_clock_pins {
-  dict lappend memories $name $pin
+foreach {name pin gate_name} $::memory_clock_gates {
+  dict lappend memories $name $pin $gate_name
 }
-dict for {name pins} $memories {
+set row_height [ord::microns_to_dbu 0.27]
+dict for {name pin_gates} $memories {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set buffer_x [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}]
-  set buffer_y [$box yCenter]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set east [expr {[$pin_box xCenter] > [$box xCenter]}]
+  if {$east} {
+    set gate_x [expr {[$box xMax] + [ord::microns_to_dbu 2.5]}]
+    set buffer_x [expr {$gate_x + [ord::microns_to_dbu 3.5]}]
+  } else {
+    set gate_x [expr {[$box xMin] - [ord::microns_to_dbu 2.5]}]
+    set buffer_x [expr {$gate_x - [ord::microns_to_dbu 3.5]}]
+  }
+  set pin_y [$pin_box yCenter]
   set best NULL
   set best_distance 0
   foreach net $leaves {
     lassign [driver_point $net] - x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -86,16 +95,28 @@ dict for {name pins} $memories {
     }
   }
   set feed [[$leaf_buffer findITerm A] getNet]
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $feed
+  set row 0
+  set gates {}
+  set gate_pins {}
+  foreach {pin gate_name} $pin_gates {
+    set gate [$block findInst $gate_name]
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {$east ? $gate_x : $gate_x - $width}] [expr {$pin_y - $row * $row_height}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    lappend gates $gate
+    lappend gate_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $gate_name]] -filter "lib_pin_name == CLK"]
+    incr row
   }
-  set label [string map {. _} $name]
-  set load_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name =~ *clk"]
-  insert_buffer -buffer_cell $register_file_buffer -load_pins $load_pins \
-    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+  set label [string map {. _ \\ "" [ _ ] _} $name]
+  insert_buffer -buffer_cell $register_file_buffer -load_pins $gate_pins \
+    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clock_buffer_$label -net_name clock_net_$label
-  puts [format "clock tree: %s on a %s beside it, fed from %s" $name $register_file_buffer \
-    [$feed getName]]
+  foreach gate $gates {
+    $gate setDoNotTouch 1
+  }
+  puts [format "clock tree: %s gated beside its pins, on a %s fed from %s" $name \
+    $register_file_buffer [$feed getName]]
 }
 global_connect
 

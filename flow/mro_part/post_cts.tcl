@@ -1,13 +1,12 @@
 # register file clocks
-# Each register file gets a strong buffer beside its clock pins, which load it with 50 fF.
-# The buffer is fed from the net that feeds the nearest leaf buffer, and then moved up the
-# tree one level at a time while that brings its clock nearer to 10 ps before the mean
-# arrival at the flops, because its inputs need 50 ps of hold. A move that takes the slew
-# on the new feed over 64 ps (four fifths of the clock-path limit) is taken back: the
-# trunk nets have no room for a long branch.
+# Each register file clock pin has its own strong clock gate, placed beside the pin, and
+# the two gates of a register file share a buffer beside them. The buffer's feed and size
+# aim the pins' clock at 10 ps before the mean arrival at the flops, because the register
+# file's inputs need 50 ps of hold. A feed above the nearest leaf's own whose slew would
+# pass 64 ps (four fifths of the clock-path limit) is not taken: the trunk nets have no
+# room for a long branch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set register_file_buffer BUFx12f_ASAP7_75t_L
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -130,37 +129,58 @@ foreach net [$block getNets] {
 }
 puts "register tree: [llength $leaf_buffers] ungated leaf buffers"
 
+set macro_gates {}
+foreach {macro pin gate} $::register_file_gates {
+  dict lappend macro_gates $macro $pin $gate
+}
+
+# A gate's clock pin is 5.6 fF, so four gates on one leaf net took its slew to 80 ps. The
+# two gates of a register file therefore share a buffer, which joins the tree instead.
+set register_file_buffer BUFx12f_ASAP7_75t_L
 set buffers {}
-foreach {rclk wclk} $::register_file_clock_pins {
-  set macro [$rclk getInst]
+set gates {}
+dict for {macro pin_gates} $macro_gates {
   set box [$macro getBBox]
-  set pin_box [$rclk getBBox]
+  set pin_box [[$macro findITerm rclk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
-    set buffer_x [expr {[$box xMax] + 3 * $dbu}]
+  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+  if {$east} {
+    set gate_x [expr {[$box xMax] + round(2.5 * $dbu)}]
+    set buffer_x [expr {$gate_x + round(3.5 * $dbu)}]
   } else {
-    set buffer_x [expr {[$box xMin] - 3 * $dbu}]
+    set gate_x [expr {[$box xMin] - round(2.5 * $dbu)}]
+    set buffer_x [expr {$gate_x - round(3.5 * $dbu)}]
   }
 
   set nearest NULL
   set best 1e18
   foreach leaf $leaf_buffers {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
       set best $distance
       set nearest $leaf
     }
   }
   set feed [[$nearest findITerm A] getNet]
-  $rclk connect $feed
-  $wclk connect $feed
 
-  set macro_name [$macro getName]
-  set label [string map {\\ "" [ _ ] _ . _} $macro_name]
-  set pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $macro_name]] -filter "name =~ *clk"]
-  set buffer [insert_buffer -buffer_cell $register_file_buffer -load_pins $pins \
+  # the two gates stand one above the other, the read gate at the pins' height
+  set row 0
+  set gate_pins {}
+  set pins {}
+  foreach {pin gate} $pin_gates {
+    set gate_y [expr {$pin_y - $row * round(0.27 * $dbu)}]
+    $gate setLocation [expr {$east ? $gate_x : $gate_x - [[$gate getMaster] getWidth]}] $gate_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    lappend gate_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$gate getName]]] -filter "lib_pin_name == CLK"]
+    lappend pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$macro getName]]] -filter "name == $pin"]
+    lappend gates $gate
+    incr row
+  }
+  set label [string map {\\ "" [ _ ] _ . _} [$macro getName]]
+  set buffer [insert_buffer -buffer_cell $register_file_buffer -load_pins $gate_pins \
     -location [list [expr {$buffer_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name clock_buffer_$label -net_name clock_net_$label]
   lappend buffers $buffer $pins
@@ -174,30 +194,51 @@ set flop_arrival [clock_arrival $flop_clock_pins]
 puts [format "flops: mean clock arrival %.1f ps" $flop_arrival]
 set register_file_arrival [expr {$flop_arrival - 10}]
 
+# Each step up the tree moves the pins' clock by a whole buffer stage, about 40 ps, so the
+# buffer's size is chosen with its feed: of the feeds from the nearest leaf's net up to
+# two levels above it, and four sizes, the pair that brings the pins nearest the aim.
+set buffer_sizes [lmap size {4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
 foreach {buffer pins} $buffers {
-  set input [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
-  set arrival [clock_arrival $pins]
-  while {$arrival > $register_file_arrival} {
-    set parent [parent_net [$input getNet]]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set input [$inst findITerm A]
+  set feeds [list [$input getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent [parent_net [lindex $feeds end]]
     if {$parent eq "NULL"} {
       break
     }
-    set child [$input getNet]
-    $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    set earlier [clock_arrival $pins]
-    if {$register_file_arrival - $earlier > $arrival - $register_file_arrival
-        || [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]] > 64} {
-      $input disconnect
-      $input connect $child
-      estimate_parasitics -placement
-      break
-    }
-    set arrival $earlier
+    lappend feeds $parent
   }
-  puts [format "%s: fed from %s, clock arrival %.1f ps, feed slew %.1f ps" [get_full_name $buffer] \
-    [[$input getNet] getName] $arrival [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]]]
+  set best {}
+  set best_error 1e9
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    foreach master $buffer_sizes {
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pins]
+      set slew [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]]
+      if {$feed ne [lindex $feeds 0] && $slew > 64} {
+        continue
+      }
+      set error [expr {abs($arrival - $register_file_arrival)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $feed $master $arrival $slew]
+      }
+    }
+  }
+  lassign $best feed master arrival slew
+  $input disconnect
+  $input connect $feed
+  $inst swapMaster $master
+  puts [format "%s: %s fed from %s, clock arrival %.1f ps, feed slew %.1f ps" [get_full_name $buffer] \
+    [$master getName] [$feed getName] $arrival $slew]
+}
+estimate_parasitics -placement
+foreach gate $gates {
+  $gate setDoNotTouch 1
 }
 
 # scan enable tree
