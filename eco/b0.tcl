@@ -217,7 +217,9 @@ puts "delay cells at remaining hold misses: $count"
 
 # port buffers
 # Every port must meet a buffer before any logic. An input that reaches logic directly gets
-# one, as the flow gives the other ports.
+# one, as the flow gives the other ports. A buffer is known by its Liberty function, because
+# the repairs of A0 made some input buffers delay cells (HB1xp67), and a second buffer in
+# front of one costs that port's paths about 29 ps of setup.
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
@@ -230,7 +232,7 @@ foreach port [get_ports -filter "direction == input"] {
   }
   set logic 0
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {![string match "BUF*" [get_property [get_cells -of_objects $load] ref_name]]} {
+    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] is_buffer]} {
       set logic 1
     }
   }
