@@ -58,10 +58,15 @@ rel_data        out   288    clk_core   four 72-bit releases
 frh_valid       out   2      clk_bm     free handle valid, one bit per lane
 frh_handle      out   24     clk_bm     two 12-bit handles
 frh_credit      in    2      clk_bm     one credit returned per pulse
-scan_en         in    1                 scan shift enable
+scan_en         in    1                 scan shift enable, test enable of
+                                        every clock gate
 scan_in         in    21                one bit per scan chain
 scan_out        out   21                one bit per scan chain
 ==============  ====  =====  =========  ==========================================
+
+``scan_en`` is held at 0 in functional operation. At 1 the flops shift their
+chains and every clock gate of the unit passes its clock, the gates of the
+order-queue and reference-count SRAMs included.
 
 Release lane ``i`` carries partition ``i``, that is global ports ``8i`` to
 ``8i+7``. Free-handle lane 0 carries the handles of banks 0 and 1, and lane 1
@@ -92,7 +97,7 @@ pr_valid        out   1      release valid
 pr_data         out   69     release
 pr_credit       in    1      one release credit returned per pulse
 ps_error        out   4      bit ``i`` pulses when completion lane ``i`` is rejected
-scan_en         in    1      scan shift enable
+scan_en         in    1      scan shift enable, test enable of every clock gate
 scan_in         in    4      scan chain inputs
 scan_out        out   4      scan chain outputs, tied to 0 in the RTL
 ==============  ====  =====  ===================================================

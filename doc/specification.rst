@@ -399,9 +399,8 @@ Memories
 
 All 36 SRAMs are the kit's 1R1W register file ``fakeregfile_128x64``
 (8.36 x 33.6 um, pins on the west edge on M4, supply straps on M4, separate
-read and write clocks, both on clk_core, 64-bit write mask). Each is placed
-behind the wrapper ``mro_sram_128x64``, whose read data arrives one cycle after
-the read enable.
+read and write clocks, 64-bit write mask). Each is placed behind the wrapper
+``mro_sram_128x64``, whose read data arrives one cycle after the read enable.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +420,64 @@ A read of a word in the cycle it is written returns the old word. The logic
 does not depend on it. The order queues read only slots written in an earlier
 cycle and take a same-cycle write through into the head buffer, and the banks
 forward from R4 to R6.
+
+Register-file wrapper
+---------------------
+
+The wrapper gates each clock of its macro with a clock gate of its own behind
+``mro_clock_gate``. The read clock is enabled by ``rd_en`` and the write clock
+by ``wr_en``, so each port of the macro is clocked only in the cycles in which
+it reads or writes. A partition therefore holds 16 of these gates and the top
+8.
+
+=========  ====  =====  ==================================================
+Port       Dir   Width  Use
+=========  ====  =====  ==================================================
+clk        in    1      clk_core, ahead of both gates
+scan_en    in    1      test enable of both gates, tied to ``scan_en``
+rd_en      in    1      read enable, and enable of the read clock
+rd_addr    in    7      read word
+rd_data    out   64     read data, one cycle after an enabled read
+wr_en      in    1      write enable, and enable of the write clock
+wr_addr    in    7      written word
+wr_data    in    64     write data
+wr_mask    in    64     bit write mask, 1 writes the bit
+=========  ====  =====  ==================================================
+
+The read data holds while the read clock is stopped, and it is valid only in
+the cycle after an enabled read. Every user takes it only in that cycle. A
+head buffer loads read data only when its refill issued a read in the cycle
+before (``read_pending``), and a bank uses read data only for an operation
+that read the word in R1, registering it in R2.
+
+A macro clock pin is 25 fF, and no tree buffer goes between a gate and its
+pin. The kit's x1 gate would drive it with a transition of about 357 ps at SS,
+far over the 80 ps clock-path limit. The wrapper parameter CLOCK_BUFFER
+chooses the drive.
+
+============  =====================================================
+CLOCK_BUFFER  Driver of each macro clock pin
+============  =====================================================
+0 (default)   ``ICGx8DC_ASAP7_75t_R``
+1             ``ICGx1_ASAP7_75t_R`` followed by ``BUFx12f_ASAP7_75t_R``
+============  =====================================================
+
+Every instance uses the default. The placement of the gates and the timing of
+the gated clocks are given under Clocks.
+
+A clock gate samples its enable before the clock edge at the gate, so the
+enables come from registers through a few gates.
+
+========================  =================================  ==============================
+Register files            Read enable                        Write enable
+========================  =================================  ==============================
+order queue, port ``p``   ``room & ~caught_up`` in the       write register's valid, decoded
+                          port's refill, both registered     from its port
+reference-count bank      ``r1.valid && !r1.init``           ``r4.write``
+========================  =================================  ==============================
+
+An enable that turns out late is made a cycle earlier in the RTL. It is not
+given a timing exception.
 
 The macro's Liberty is a single typical view. Its clock-to-output is 218 ps
 and its setup and hold are 50 ps on every input. Timing at SS and FF applies a
@@ -445,15 +502,45 @@ crossings are the two free-return FIFOs and the reset synchronizers.
 
 The clk_core tree runs from the pin at the centre of the west edge to a
 central point in the horizontal channel, and is then balanced to the four
-partition clock pins (using the insertion delay in the partition views), the
-top's registers and the four bank SRAMs. Port registers on every edge are
-placed within 30 ps of the mean arrival. The clk_bm tree is a small tree at
-the south end of the east strip. Clock paths meet an 80 ps transition limit at
-the slow corner.
+partition clock pins (using the insertion delay in the partition views) and
+the top's registers. The clock gates of the four bank SRAMs join it after it
+is built (see Register-file clocks). Port registers on every edge are placed
+within 30 ps of the mean arrival. The clk_bm tree is a small tree at the south
+end of the east strip. Clock paths meet an 80 ps transition limit at the slow
+corner.
 
 Registers with a common load enable (release FIFO entries, release output
 registers, head buffers and configuration registers) are gated by ICG cells
-behind ``mro_clock_gate``, whose test enable is tied to ``scan_en``.
+behind ``mro_clock_gate``. So are the read and write clocks of every register
+file, in its wrapper (see Memories). Every clock gate of the design has its
+test enable tied to ``scan_en``.
+
+Register-file clocks
+--------------------
+
+Each gate of a register file is placed beside its macro's clock pins, 2.5 um
+outside the pin edge, with the read gate at the pins' height and the write
+gate one row below it. It drives its pin directly. The two gates of a macro
+share one clock buffer, placed 3.5 um further out, which joins the clk_core
+tree. The buffer keeps the gates' clock pins off the leaf nets, which they
+would load past the clock transition limit.
+
+Tree synthesis would give the gates a branch of their own, clocked well ahead
+of the flops around them. The clock-tree step of each level therefore holds
+the gates' clock pins off tree synthesis and joins them to the built tree
+through their buffer afterwards. The gated nets are left as synthesis wrote
+them, and the gates are then fixed, so the final netlist keeps every gate on
+its macro.
+
+The macro's inputs need 50 ps of hold, so the macro clock pins are aimed about
+10 ps ahead of the mean clock arrival at the flops, counting the delay of the
+buffer and the gate. In the partition the buffer is fed from the net of the
+nearest leaf buffer or from one of the two nets above it, and sized from
+BUFx4f to BUFx16f (LVT). The feed and size that bring the pins nearest the aim
+are kept, except that a feed above the nearest leaf's own is not taken where
+its transition would pass 64 ps, four fifths of the clock-path limit. At the
+top the buffer is a BUFx12f (LVT) fed from the net that feeds the nearest leaf
+buffer, without a search over feeds and sizes.
 
 Resets
 ------
@@ -539,8 +626,9 @@ Modes
 -----
 
 The unit has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
-``scan_en`` is 1 and both clock pins run at 100 MHz. The design is full scan,
-with 21 chains, all brought to top pins.
+``scan_en`` is 1 and both clock pins run at 100 MHz, and every clock gate,
+the register files' included, passes its clock. The design is full scan, with
+21 chains, all brought to top pins.
 
 ==========  ===========================  ======================
 Chains      Flops                        Length
@@ -710,9 +798,10 @@ from the bumps to the partition pins and to its own cells. The top's mesh
 carries the current of all four partitions as well as its own, over the die's
 full span, while a partition spreads only its own current over about 100 um of
 dense straps, so the top gets the larger share. The shares assume 4 mW per
-SRAM macro. Sign-off counts each macro at its Liberty power, about 5 mW at the
-workload, so its drop figures are estimates resting on the typical-only SRAM
-view.
+SRAM macro. Sign-off counts each macro at its Liberty power plus 4 mW, which
+keeps every macro at or above that assumption with its clocks gated (see
+Power consumption). The drop figures rest on the typical-only SRAM view and
+are estimates.
 
 Timing budgets
 ==============
@@ -837,6 +926,61 @@ total counted from the RTL (synthesis keeps 7,518)            7,572
 ============================================================  =====
 
 Cells are RVT and LVT. SLVT may take at most 32% of cells and is not used.
+
+Power consumption
+=================
+
+Power is taken at the testbench's workload run, at the typical corner, with
+the register files at their Liberty power. The register files have a
+typical-only view, so every power figure is an estimate.
+
+The Liberty of ``fakeregfile_128x64`` charges 1.345 pJ on every edge of each
+clock pin. A clock pin that runs in every cycle therefore takes
+2 x 1.345 pJ x 0.9 GHz = 2.42 mW, and an ungated macro 4.84 mW at any
+activity, plus 0.13 mW of leakage. In release 1.0, whose register files were
+ungated, the 36 macros took about 179 mW of the 207.6 mW that the block drew at
+the workload (commit c762b91), and they took 39.8 mW of a partition's 44.3 mW.
+
+With the clocks gated, a clock pin runs only in the cycles in which its port
+reads or writes. Every enqueue carries one replica and every release removes
+one, so releases average at most one per cycle at the workload, although four
+can leave in one cycle. A port's queue is then written and read in about 1/32
+of cycles, and a bank reads and writes its counts in about a quarter of
+cycles. The rest of the logic is taken at its release 1.0 figure, about
+4.5 mW in a partition and 10.5 mW in the top's own logic.
+
+================================  ========  ===================================
+Item                              Estimate  Derivation
+================================  ========  ===================================
+order-queue macro                 0.27 mW   2 x 2.42 mW / 32 + 0.13 mW, less
+                                            where a write goes straight to the
+                                            head buffer and the read is skipped
+partition                         6.7 mW    8 x 0.27 mW + 4.5 mW
+reference-count bank              1.4 mW    2 x 2.42 mW / 4 + 0.13 mW, a
+                                            little more for the writes of
+                                            initialisations
+block, with the partitions        43 mW     4 x 6.7 mW + 4 x 1.4 mW + 10.5 mW
+================================  ========  ===================================
+
+The static IR drop target assumes 4 mW per SRAM macro. With gated clocks a
+macro's Liberty power is far below that, and a drop analysis on it alone would
+be kinder than the assumption. Sign-off therefore counts each register file at
+its Liberty power plus 4 mW, about 4.3 mW for an order-queue macro and 5.4 mW
+for a bank, so every macro counts at or above the assumption. The sign-off
+power of a level includes these 4 mW per register file. The workload power is
+the sign-off power less 4 mW per register file, and it is held to a goal about
+25% above the estimate.
+
+=======================  ==============  ==========  ========  ===============
+Level                    Register files  Subtracted  Estimate  Workload goal
+=======================  ==============  ==========  ========  ===============
+partition                8               32 mW       6.7 mW    8.5 mW at most
+block, with partitions   36              144 mW      43 mW     54 mW at most
+=======================  ==============  ==========  ========  ===============
+
+A register file whose clock enable is stuck on adds about
+4.84 + 0.13 - 0.27 = 4.7 mW, which takes a partition to about 11.4 mW, so the
+partition's goal fails on a single ungated macro.
 
 
 Verification
