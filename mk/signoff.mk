@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?= --record
 
 OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four-state scan-shift nested-pads
 
-.PHONY: signoff release own-checks own-check-cases $(OWN_CHECKS)
+.PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing $(OWN_CHECKS)
 
 # A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
 # takes far less and goes on beside the top's build, and the B0 partition's beside the own
@@ -42,6 +42,12 @@ signoff:
 
 release:
 	+$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# The partition's power at the workload and its goals alone, which its planted fault of a
+# register file's clocks left running must fail. Placement gives the areas that the goals
+# read too.
+power-goal-part:
+	signoff run signoff/mro_part.toml --only placement,power,goals --out $(BUILD)/power_goal_part -j 4
 
 # Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned. Each run
 # writes its main figures to runs/signoff.csv, which the next run's record check compares
@@ -259,3 +265,32 @@ own-check-cases:
 	$(call flat_session,$(CASE_OUT)/clock_slew.txt,func,slow,SS,tests/cases/own_clock_slew/extra.sdc)
 	$(call expect_failure,own_clock_slew,python3 scripts/check_clock_slew.py $(CASE_OUT)/clock_slew.txt)
 	@echo "own check cases: PASS"
+
+# register file pins
+# Slack at the register files' inputs and outputs, their clock pins' slew and their mean
+# clock arrival beside the flops', for each configuration at SS and FF, from its sign-off
+# run's netlist and parasitics. A record for the run notes, judged by no limit here.
+RF := $(BUILD)/register_files
+RF_CONFIGS := mro_part:$(SIGNOFF_PART):mro_part_func: \
+	mro_part_b0:$(BUILD)/signoff_b0_part:mro_part_b0_func: \
+	kratie_mro:$(SIGNOFF_TOP):kratie_mro_func:$(BUILD)/mro_part/views \
+	kratie_mro_b0:$(BUILD)/signoff_b0_top:kratie_mro_b0_func:$(BUILD)/eco/mro_part/views
+RF_CORNERS := SS:slow FF:fast
+RF_REPORTS := $(foreach config,$(RF_CONFIGS),$(foreach corner,$(RF_CORNERS),\
+	$(RF)/$(word 1,$(subst :, ,$(config)))_$(word 1,$(subst :, ,$(corner))).txt))
+
+# $(call rf_rule,config,sign-off folder,sdc,partition views or empty,kit corner,view corner)
+define rf_rule
+$(RF)/$(1)_$(5).txt: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	RF_REPORT=$$@ RF_TOP=$(if $(4),kratie_mro,mro_part) RF_NETLIST=$(2)/layout/final.v RF_SPEF=$(2)/parasitics/$(5).spef \
+	RF_LIBERTY='$$(call own_liberty,$(5)) $(if $(4),$(4)/mro_part_$(6).lib)' RF_SDC=constraints/$(3).sdc \
+	timeout 1800 $(STA) -no_init -no_splash -exit scripts/register_file_timing.tcl > $$(@:.txt=.log) 2>&1 \
+		|| { tail -5 $$(@:.txt=.log); exit 1; }
+endef
+
+$(foreach config,$(RF_CONFIGS),$(foreach corner,$(RF_CORNERS),$(eval $(call rf_rule,$(word 1,$(subst :, ,$(config))),$(word 2,$(subst :, ,$(config))),$(word 3,$(subst :, ,$(config))),$(word 4,$(subst :, ,$(config))),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))))
+
+register-file-timing: $(RF_REPORTS)
+	@for report in $^; do printf '%s ' $$(basename $$report .txt); grep -v '^end' $$report | tr '\n' ' '; echo; done | tee $(RF)/summary.txt

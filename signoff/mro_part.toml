@@ -32,3 +32,12 @@ reason = "the scan flops are swapped in after the floorplan and stitched after t
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Both clock enables of one order-queue register file tied high in the routed layout: its
+# clocks then run in every cycle, which the workload power goal must catch. The goal is not
+# a check that a fault can name, so the fault runs the power and the goals in the copy.
+[[fault]]
+name = "register_file_clock_on"
+build = "python3 tests/cases/fault_clock_enable_on/force_enable.py build/mro_part/final.def"
+command = "make power-goal-part"
+says = "fail workload_power_mw"
