@@ -2,12 +2,12 @@
 SYNTH_EXE ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
-# $(call synthesize,top,sources,sdc,black boxes,dont use,folder)
+# $(call synthesize,top,sources,sdc,black boxes,dont use,folder,threads)
 define synthesize
 	@mkdir -p $(6)
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOX='$(4)' \
 	SYNTH_DONT_USE='$(5)' SYNTH_OUT='$(6)' SYNTH_LIBERTY='$(SLOW_LIBERTY)' \
-	SYNTH_THREADS='$(THREADS)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	SYNTH_THREADS='$(7)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1 || { tail -20 $(6)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(6)/synth.log || true
 endef
