@@ -2,19 +2,22 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+# thread counts
+# Each level's synthesis, floorplan and placement run at a fixed count, because the layout
+# tools repeat a result exactly only at the same count. The later stages have counts of
+# their own in mk/.
 THREADS := 6
+TOP_THREADS := 4
 
 include tools/tools.mk
 
 .PHONY: all model synth-part synth-top equiv-part floorplan-part place-part views-part early-part \
 	floorplan-top place-top early-top FORCE
 
-# Both levels to routed database and GDS, then both B0 ECOs with their proofs. The top
-# is made by a second call, because the partition's views are chosen from what its
-# folder holds when make reads the rules.
+# Both levels to routed database and GDS, then both B0 ECOs with their proofs.
 all:
-	$(MAKE) final-part
-	$(MAKE) final-top $(ECO_TARGETS)
+	$(MAKE) final-part final-top $(ECO_TARGETS)
 
 model:
 	$(MAKE) -C model
@@ -71,9 +74,10 @@ endif
 # content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage that depends
 # on it reruns on new content and never on a new date alone.
+# A missing input fails the stamp, which would otherwise differ by what was built first.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+	@set -o pipefail; { sha256sum $(1) | sed 's| .*/| |' && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -82,10 +86,10 @@ PART_SYNTH := $(BUILD)/synth/mro_part
 TOP_SYNTH := $(BUILD)/synth/kratie_mro
 
 $(PART_SYNTH)/inputs.sum: FORCE
-	$(call content_sum,$(PART_RTL) constraints/mro_part_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(PART_DONT_USE) $(notdir $(SLOW_LIBERTY)))
+	$(call content_sum,$(PART_RTL) constraints/mro_part_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(PART_DONT_USE) $(notdir $(SLOW_LIBERTY)) $(THREADS))
 
 $(PART_SYNTH)/synth.v: $(PART_SYNTH)/inputs.sum
-	$(call synthesize,mro_part,$(PART_RTL),constraints/mro_part_func.sdc,,$(PART_DONT_USE),$(PART_SYNTH))
+	$(call synthesize,mro_part,$(PART_RTL),constraints/mro_part_func.sdc,,$(PART_DONT_USE),$(PART_SYNTH),$(THREADS))
 
 $(PART_SYNTH)/synth.sum: FORCE | $(PART_SYNTH)/synth.v
 	$(call content_sum,$(PART_SYNTH)/synth.v)
@@ -93,10 +97,10 @@ $(PART_SYNTH)/synth.sum: FORCE | $(PART_SYNTH)/synth.v
 synth-part: $(PART_SYNTH)/synth.sum
 
 $(TOP_SYNTH)/inputs.sum: FORCE
-	$(call content_sum,$(TOP_RTL) constraints/kratie_mro_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_DONT_USE) $(notdir $(SLOW_LIBERTY)))
+	$(call content_sum,$(TOP_RTL) constraints/kratie_mro_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_DONT_USE) $(notdir $(SLOW_LIBERTY)) $(TOP_THREADS))
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sum
-	$(call synthesize,kratie_mro,$(TOP_RTL),constraints/kratie_mro_func.sdc,mro_part,$(TOP_DONT_USE),$(TOP_SYNTH))
+	$(call synthesize,kratie_mro,$(TOP_RTL),constraints/kratie_mro_func.sdc,mro_part,$(TOP_DONT_USE),$(TOP_SYNTH),$(TOP_THREADS))
 
 $(TOP_SYNTH)/synth.sum: FORCE | $(TOP_SYNTH)/synth.v
 	$(call content_sum,$(TOP_SYNTH)/synth.v)
@@ -114,37 +118,38 @@ equiv-part: $(PART_SYNTH)/equivalence/pass
 # copying the synthesized netlist and the constraints into place, and make is told (-o) to
 # take both as current, or it would run its own synthesis. A stage's stamp clears what the
 # flow built after it, because the flow itself judges by dates.
+# $(call FLOW_MAKE,level,threads)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(2) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
 	-o $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 
-# $(call layout_stages,level,synthesis folder,floorplan inputs,place inputs,views of blocks)
+# $(call layout_stages,level,synthesis folder,floorplan inputs,place inputs,views of blocks,threads)
 define layout_stages
 $(BUILD)/$(1)/floorplan.sum: FORCE | $(2)/synth.sum $(5)
-	$$(call content_sum,$(2)/synth.v constraints/$(1)_func.sdc $(3) $(5),$(FLOW_DONT_USE) $(THREADS))
+	$$(call content_sum,$(2)/synth.v constraints/$(1)_func.sdc $(3) $(5),$(FLOW_DONT_USE) $(6))
 
 $(BUILD)/$(1)/results/asap7/$(1)/base/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(BUILD)/$(1)/results/asap7/$(1)/base
 	cp $(2)/synth.v $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
-	$$(call FLOW_MAKE,$(1)) floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
+	$$(call FLOW_MAKE,$(1),$(6)) floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
 $(BUILD)/$(1)/place.sum: FORCE
-	$$(call content_sum,$(4),$(THREADS))
+	$$(call content_sum,$(4),$(6))
 
 $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb: $(BUILD)/$(1)/results/asap7/$(1)/base/2_floorplan.odb $(BUILD)/$(1)/place.sum
 	rm -f $(BUILD)/$(1)/results/asap7/$(1)/base/3_*
-	$$(call FLOW_MAKE,$(1)) place > $(BUILD)/$(1)/place.log 2>&1 || { tail -30 $(BUILD)/$(1)/place.log; exit 1; }
+	$$(call FLOW_MAKE,$(1),$(6)) place > $(BUILD)/$(1)/place.log 2>&1 || { tail -30 $(BUILD)/$(1)/place.log; exit 1; }
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb scripts/report_placed.tcl
 	PLACED_DB=$$< PLACED_DEF=$$@ PLACED_REPORT=$(BUILD)/$(1)/placed_timing.txt \
 	PLACED_SDC=constraints/$(1)_func.sdc \
 	PLACED_LIBERTY_SLOW='$$(SLOW_LIBERTY) $(filter %_slow.lib,$(5))' \
 	PLACED_LIBERTY_FAST='$$(FAST_LIBERTY) $(filter %_fast.lib,$(5))' \
-	$$(ROUTER_RUN) scripts/report_placed.tcl > $(BUILD)/$(1)/placed_report.log 2>&1 \
+	$$(ROUTER_EXE) -no_init -no_splash -threads $(6) -exit scripts/report_placed.tcl > $(BUILD)/$(1)/placed_report.log 2>&1 \
 	|| { tail -30 $(BUILD)/$(1)/placed_report.log; exit 1; }
 	@grep -E '^(wns|tns)' $(BUILD)/$(1)/placed_timing.txt
 endef
@@ -155,7 +160,7 @@ PART_FLOOR_INPUTS := constraints/mro_part_shift.sdc flow/mro_part/config.mk flow
 	flow/mro_part/macros.tcl flow/mro_part/pdn.tcl
 PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl
 
-$(eval $(call layout_stages,mro_part,$(PART_SYNTH),$(PART_FLOOR_INPUTS),$(PART_PLACE_INPUTS)))
+$(eval $(call layout_stages,mro_part,$(PART_SYNTH),$(PART_FLOOR_INPUTS),$(PART_PLACE_INPUTS),,$(THREADS)))
 
 $(BUILD)/mro_part/scan_chains.txt: $(BUILD)/mro_part/placed.def scripts/check_scan_chains.py
 	python3 scripts/check_scan_chains.py $< > $@.new || { cat $@.new; exit 1; }
@@ -179,7 +184,7 @@ TOP_FLOOR_INPUTS := constraints/kratie_mro_shift.sdc $(addprefix flow/kratie_mro
 	geometry.tcl floorplan.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl
 
-$(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(TOP_FLOOR_INPUTS),$(TOP_PLACE_INPUTS),$(PART_VIEW_FILES)))
+$(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(TOP_FLOOR_INPUTS),$(TOP_PLACE_INPUTS),$(PART_VIEW_FILES),$(TOP_THREADS)))
 
 floorplan-top: $(BUILD)/kratie_mro/results/asap7/kratie_mro/base/2_floorplan.odb
 place-top: $(BUILD)/kratie_mro/placed.def

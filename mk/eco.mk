@@ -48,7 +48,7 @@ endef
 # $(call eco_finish,level folder,level,flow config,more settings)
 define eco_finish
 	rm -f $(1)/results/asap7/$(2)/base/6_final.* $(1)/results/asap7/$(2)/base/6_1_merged.gds
-	$(call FLOW_MAKE,$(2)) DESIGN_CONFIG=$(CURDIR)/$(3) WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(ECO_THREADS) $(4) \
+	$(call FLOW_MAKE,$(2),$(ECO_THREADS)) DESIGN_CONFIG=$(CURDIR)/$(3) WORK_HOME=$(CURDIR)/$(1) $(4) \
 		do-6_report do-gds > $(1)/finish.log 2>&1 || { tail -30 $(1)/finish.log; exit 1; }
 endef
 

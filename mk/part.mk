@@ -7,8 +7,8 @@ PART := $(BUILD)/mro_part
 PART_RESULTS := $(PART)/results/asap7/mro_part/base
 PART_THREADS := 5
 PART_ROUTER_RUN = $(patsubst $(THREADS),$(PART_THREADS),$(ROUTER_RUN))
-PART_FLOW_MAKE = $(call FLOW_MAKE,mro_part) DESIGN_CONFIG=$(CURDIR)/flow/mro_part/backend.mk \
-	NUM_CORES=$(PART_THREADS) ROUTER_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' \
+PART_FLOW_MAKE = $(call FLOW_MAKE,mro_part,$(PART_THREADS)) DESIGN_CONFIG=$(CURDIR)/flow/mro_part/backend.mk \
+	ROUTER_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' \
 	ROUTER_ROUTE_HOOK=$(ROUTER_ROUTE_HOOK)
 
 # $(call part_stage,log name,flow targets)
@@ -93,12 +93,11 @@ $(PART)/mro_part.png: $(PART)/final.def flow/mro_part/picture.tcl
 final-part: $(PART)/final.def $(PART)/final_timing.txt $(PART)/mro_part.png
 
 # hand-off views
-# Once the partition is routed the views come from its final database, extracted and with
-# the tree; until then from the placed one. Each corner is written in a session of its
-# own, from an SDC without driving cells, because a timing model counts the clock port's
+# The views come from the final database, extracted and with the tree, so the top is
+# always built on the routed partition. Each corner is written in a session of its own,
+# from an SDC without driving cells, because a timing model counts the clock port's
 # driver into every arc.
-PART_VIEW_DB := $(if $(wildcard $(PART_RESULTS)/6_final.gds),$(PART_RESULTS)/6_final.odb,$(PART_PLACED_DB))
-PART_VIEW_PARASITICS := $(if $(wildcard $(PART_RESULTS)/6_final.gds),extraction,placement)
+PART_VIEW_DB := $(PART_RESULTS)/6_final.odb
 
 $(PART_VIEWS)/view.sdc: constraints/mro_part_func.sdc
 	@mkdir -p $(PART_VIEWS)
@@ -107,18 +106,20 @@ $(PART_VIEWS)/view.sdc: constraints/mro_part_func.sdc
 # $(call part_routed_view,corner,liberty,more settings)
 define part_routed_view
 	VIEW_DB=$(PART_VIEW_DB) VIEW_SDC=$(PART_VIEWS)/view.sdc VIEW_CORNER=$(1) \
-	VIEW_PARASITICS=$(PART_VIEW_PARASITICS) VIEW_LIBERTY='$(2)' VIEW_LIB=$(PART_VIEWS)/mro_part_$(1).lib $(3) \
+	VIEW_PARASITICS=extraction VIEW_LIBERTY='$(2)' VIEW_LIB=$(PART_VIEWS)/mro_part_$(1).lib $(3) \
 	$(PART_ROUTER_RUN) flow/mro_part/views.tcl > $(PART_VIEWS)/$(1).log 2>&1 \
 	|| { tail -20 $(PART_VIEWS)/$(1).log; exit 1; }
 endef
 
-$(PART_VIEWS)/mro_part_slow.lib $(PART_VIEWS)/mro_part.lef &: $(PART_VIEW_DB) $(PART_VIEWS)/view.sdc flow/mro_part/views.tcl
+PART_VIEW_INPUTS := $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/view.sdc flow/mro_part/views.tcl
+
+$(PART_VIEWS)/mro_part_slow.lib $(PART_VIEWS)/mro_part.lef &: $(PART_VIEW_INPUTS)
 	$(call part_routed_view,slow,$(SLOW_LIBERTY),VIEW_LEF=$(PART_VIEWS)/mro_part.lef)
 
-$(PART_VIEWS)/mro_part_typ.lib: $(PART_VIEW_DB) $(PART_VIEWS)/view.sdc flow/mro_part/views.tcl
+$(PART_VIEWS)/mro_part_typ.lib: $(PART_VIEW_INPUTS)
 	$(call part_routed_view,typ,$(TYPICAL_LIBERTY))
 
-$(PART_VIEWS)/mro_part_fast.lib: $(PART_VIEW_DB) $(PART_VIEWS)/view.sdc flow/mro_part/views.tcl
+$(PART_VIEWS)/mro_part_fast.lib: $(PART_VIEW_INPUTS)
 	$(call part_routed_view,fast,$(FAST_LIBERTY))
 
 # equivalence of the placed netlist

@@ -16,9 +16,9 @@ OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four
 
 # A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
 # takes far less and goes on beside the top's build, and the B0 partition's beside the own
-# checks. Each level is built by its own make call, because the partition's views are
-# chosen from what its folder holds when make reads the rules. Every run has its thread
-# count pinned, and writes its line to the summary; the last line fails on any FAIL there.
+# checks, so the partition is built by a make call of its own first. Every run has its
+# thread count pinned, and writes its line to the summary; the last line fails on any FAIL
+# there.
 SIGNOFF_BUILD_LOG := $(BUILD)/signoff_build.log
 
 signoff:

@@ -5,11 +5,7 @@ TOP_DIR := $(BUILD)/kratie_mro
 TOP_BASE := $(TOP_DIR)/results/asap7/kratie_mro/base
 TOP_FLOW := flow/kratie_mro
 TOP_SIGNOFF := $(BUILD)/signoff_top
-TOP_STAGES := floorplan-top place-top cts-top route-top final-top signoff-top signoff-timing-top \
-	check-floorplan-top
-
-# Runs at a fixed thread count repeat exactly.
-$(TOP_STAGES): THREADS = 4
+TOP_ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # The partition's timing views as the tree and the repairs see them.
 PART_SLOW_LIB ?= $(PART_VIEWS)/mro_part_slow.lib
@@ -18,40 +14,40 @@ PART_FAST_LIB ?= $(PART_VIEWS)/mro_part_fast.lib
 # $(call top_stage,name,flow target)
 # The router's tree bound and its repair after detailed routing come from the tools.
 define top_stage
-	$(call FLOW_MAKE,kratie_mro) ROUTER_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' \
+	$(call FLOW_MAKE,kratie_mro,$(TOP_THREADS)) ROUTER_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' \
 		POST_DETAIL_ROUTE_TCL=$(ROUTER_ROUTE_HOOK) $(2) > $(TOP_DIR)/$(1).log 2>&1 \
 		|| { tail -30 $(TOP_DIR)/$(1).log; exit 1; }
 endef
 
 # clock tree
-$(TOP_DIR)/cts.sum: FORCE
+$(TOP_DIR)/cts.sum: FORCE | $(PART_SLOW_LIB) $(PART_FAST_LIB)
 	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/constant_ports.tcl $(TOP_FLOW)/cts_done.tcl \
-		constraints/kratie_mro_func.sdc $(PART_SLOW_LIB) $(PART_FAST_LIB),$(THREADS) $(ROUTER_CTS_OPTIONS))
+		constraints/kratie_mro_func.sdc $(PART_SLOW_LIB) $(PART_FAST_LIB),$(TOP_THREADS) $(ROUTER_CTS_OPTIONS))
 
 $(TOP_BASE)/4_cts.odb: $(TOP_BASE)/3_place.odb $(TOP_DIR)/cts.sum
 	rm -f $(TOP_BASE)/4_* $(TOP_BASE)/5_* $(TOP_BASE)/6_* $(TOP_DIR)/final.def
 	$(call top_stage,cts,cts)
 
 # routing
-$(TOP_DIR)/route.sum: FORCE
-	$(call content_sum,$(TOP_FLOW)/config.mk $(PART_SLOW_LIB) $(PART_FAST_LIB) $(ROUTER_ROUTE_HOOK),$(THREADS))
+$(TOP_DIR)/route.sum: FORCE | $(PART_SLOW_LIB) $(PART_FAST_LIB)
+	$(call content_sum,$(TOP_FLOW)/config.mk $(PART_SLOW_LIB) $(PART_FAST_LIB) $(ROUTER_ROUTE_HOOK),$(TOP_THREADS))
 
 $(TOP_BASE)/5_route.odb: $(TOP_BASE)/4_cts.odb $(TOP_DIR)/route.sum
 	rm -f $(TOP_BASE)/5_* $(TOP_BASE)/6_* $(TOP_DIR)/final.def
 	$(call top_stage,route,route)
 
 # final layout, merged GDS, DEF and picture
-# The partition's GDS is merged once it exists, so its sum is one of the inputs.
-$(TOP_DIR)/final.sum: FORCE
+# The partition's GDS is merged, so its sum is one of the inputs.
+$(TOP_DIR)/final.sum: FORCE | $(PART_RESULTS)/6_final.gds
 	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/write_final.tcl \
-		$(TOP_FLOW)/layout_image.tcl $(wildcard $(BUILD)/mro_part/results/asap7/mro_part/base/6_final.gds),$(THREADS))
+		$(TOP_FLOW)/layout_image.tcl $(PART_RESULTS)/6_final.gds,$(TOP_THREADS))
 
 $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.gds &: $(TOP_BASE)/5_route.odb $(TOP_DIR)/final.sum
 	rm -f $(TOP_BASE)/6_* $(TOP_DIR)/final.def
 	$(call top_stage,final,finish)
 
 $(TOP_DIR)/final.def: $(TOP_BASE)/6_final.odb
-	FINAL_DB=$< FINAL_DEF=$@ $(ROUTER_RUN) $(TOP_FLOW)/write_final.tcl > $(TOP_DIR)/final_def.log 2>&1 \
+	FINAL_DB=$< FINAL_DEF=$@ $(TOP_ROUTER_RUN) $(TOP_FLOW)/write_final.tcl > $(TOP_DIR)/final_def.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/final_def.log; exit 1; }
 
 $(TOP_DIR)/kratie_mro.png: $(TOP_DIR)/final.def $(TOP_FLOW)/layout_image.tcl
@@ -74,7 +70,7 @@ endef
 TOP_SIGNOFF_INPUTS := $(TOP_DIR)/final.def $(TOP_BASE)/6_final.gds $(TOP_DIR)/power_sources.txt
 
 # SIGNOFF_PART_VIEWS names another folder of partition views, as the layout was built on.
-TOP_SIGNOFF_RUN = signoff run signoff/kratie_mro.toml --out $(TOP_SIGNOFF) -j $(THREADS) \
+TOP_SIGNOFF_RUN = signoff run signoff/kratie_mro.toml --out $(TOP_SIGNOFF) -j $(TOP_THREADS) \
 	$(if $(SIGNOFF_PART_VIEWS),-D part_views=$(SIGNOFF_PART_VIEWS))
 
 signoff-timing-top: $(TOP_SIGNOFF_INPUTS)
