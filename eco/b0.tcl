@@ -21,25 +21,16 @@ set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 # parasitics
 # The timer reads the extracted wires back as SPEF at both corners, since the kit has one
 # set of extraction rules.
-proc annotate {} {
-  set spef $::env(ECO_OUT_DIR)/extracted.spef
-  extract_parasitics -ext_model_file $::rules
-  write_spef $spef
+proc read_extracted {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(ECO_OUT_DIR)/extracted.spef
   }
 }
 
-# The sign-off parasitics of A0 are taken where they were extracted from this database.
-# They are read before and after the SDC, because the port budgets refer to the mean clock
-# arrival and a later set_load is timed wrongly until the parasitics are read again.
-proc annotate_start {} {
-  if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-    read_spef -corner slow $::env(ECO_SPEF_SLOW)
-    read_spef -corner fast $::env(ECO_SPEF_FAST)
-  } else {
-    annotate
-  }
+proc annotate {} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::env(ECO_OUT_DIR)/extracted.spef
+  read_extracted
 }
 
 # scan_en is held by case analysis in each mode, under which the timer sees no slew on its
@@ -60,10 +51,12 @@ proc timing_summary {label} {
   return $summary
 }
 
+# The A0 wires are read again after the SDC, because the port budgets refer to the mean
+# clock arrival and a later set_load is timed wrongly until the parasitics are read again.
 set ::clock_tree_built 1
-annotate_start
+annotate
 read_sdc $::env(ECO_SDC)
-annotate_start
+read_extracted
 set_false_path -from [get_ports scan_en]
 set timing_before [timing_summary A0]
 report_check_types -max_slew -violators

@@ -23,22 +23,13 @@ ECO_PART_DEF := $(ECO_PART)/final.def
 ECO_TOP_DEF := $(ECO_TOP)/final.def
 ECO_TARGETS := eco-part eco-top equiv-eco-part equiv-eco-top
 
-# The A0 sign-off parasitics are used where that run read the DEF of the database at hand.
-# $(call signoff_spef,sign-off folder,A0 DEF) gives its SS and FF files, or nothing.
-signoff_spef = $(shell python3 -c 'import hashlib, json, os, sys; \
-	folder, layout = sys.argv[1:3]; \
-	report = os.path.join(folder, "report.json"); \
-	files = [os.path.join(folder, "parasitics", corner + ".spef") for corner in ("SS", "FF")]; \
-	same = os.path.exists(report) and os.path.exists(layout) and \
-		json.load(open(report)).get("inputs", {}).get(layout) == hashlib.sha256(open(layout, "rb").read()).hexdigest(); \
-	print(" ".join(files) if same and all(map(os.path.exists, files)) else "")' $(1) $(2))
-
-# $(call eco_run,level folder,start database,sdc,liberty slow,liberty fast,routing layers,parasitics)
+# The ECO extracts the A0 wires itself, so that its input is the routed database alone,
+# whatever sign-off runs the build folder holds.
+# $(call eco_run,level folder,start database,sdc,liberty slow,liberty fast,routing layers)
 define eco_run
 	@mkdir -p $(1)/results/asap7/$(notdir $(1))/base
 	ECO_START_DB=$(strip $(2)) ECO_SDC=$(strip $(3)) ECO_LIBERTY_SLOW='$(4)' ECO_LIBERTY_FAST='$(5)' \
-	ECO_ROUTING_LAYERS=$(strip $(6)) ECO_SPEF_SLOW=$(word 1,$(7)) ECO_SPEF_FAST=$(word 2,$(7)) \
-	ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR) \
+	ECO_ROUTING_LAYERS=$(strip $(6)) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR) \
 	ECO_OUT_DIR=$(1)/results/asap7/$(notdir $(1))/base \
 	$(ECO_ROUTER_RUN) $(ECO_SCRIPT) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cp $(1)/results/asap7/$(notdir $(1))/base/eco.txt $(1)/eco.txt
@@ -53,15 +44,13 @@ define eco_finish
 endef
 
 # partition
-ECO_PART_SPEF = $(call signoff_spef,$(BUILD)/signoff_part,$(BUILD)/mro_part/final.def)
-
 $(ECO_PART)/eco.sum: FORCE | $(BUILD)/mro_part/final.def
 	$(call content_sum,$(ECO_PART_START)/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTED_REPAIR) \
-		constraints/mro_part_b0_func.sdc constraints/mro_part_func.sdc $(ECO_PART_SPEF),$(ECO_THREADS) $(ECO_FILL_CELLS))
+		constraints/mro_part_b0_func.sdc constraints/mro_part_func.sdc,$(ECO_THREADS) $(ECO_FILL_CELLS))
 
 $(ECO_PART_RESULTS)/6_1_fill.odb: $(ECO_PART)/eco.sum
 	$(call eco_run,$(ECO_PART),$(ECO_PART_START)/6_final.odb,constraints/mro_part_b0_func.sdc,\
-		$(SLOW_LIBERTY),$(FAST_LIBERTY),M2-M6,$(ECO_PART_SPEF))
+		$(SLOW_LIBERTY),$(FAST_LIBERTY),M2-M6)
 
 $(ECO_PART_RESULTS)/6_final.gds: $(ECO_PART_RESULTS)/6_1_fill.odb
 	$(call eco_finish,$(ECO_PART),mro_part,flow/mro_part/backend.mk)
@@ -100,18 +89,16 @@ eco-part: $(ECO_PART_DEF) $(ECO_PART_VIEW_FILES)
 
 # top
 # The top's ECO times the partitions by their B0 views, and its GDS takes the B0 partition.
-ECO_TOP_SPEF = $(call signoff_spef,$(BUILD)/signoff_top,$(BUILD)/kratie_mro/final.def)
-
 $(ECO_TOP)/eco.sum: FORCE | $(BUILD)/kratie_mro/final.def $(ECO_PART_VIEW_FILES)
 	$(call content_sum,$(ECO_TOP_START)/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTED_REPAIR) \
 		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc \
-		$(ECO_PART_VIEWS)/mro_part_slow.lib $(ECO_PART_VIEWS)/mro_part_fast.lib $(ECO_TOP_SPEF),\
+		$(ECO_PART_VIEWS)/mro_part_slow.lib $(ECO_PART_VIEWS)/mro_part_fast.lib,\
 		$(ECO_THREADS) $(ECO_FILL_CELLS))
 
 $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP)/eco.sum
 	$(call eco_run,$(ECO_TOP),$(ECO_TOP_START)/6_final.odb,constraints/kratie_mro_b0_func.sdc,\
 		$(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib,$(FAST_LIBERTY) $(ECO_PART_VIEWS)/mro_part_fast.lib,\
-		M2-M7,$(ECO_TOP_SPEF))
+		M2-M7)
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_PART_RESULTS)/6_final.gds
 	$(call eco_finish,$(ECO_TOP),kratie_mro,flow/kratie_mro/config.mk,\

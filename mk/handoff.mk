@@ -5,7 +5,7 @@
 # never starts a layout stage: build them first (make signoff). The A0 partition's views
 # come by their own rules in mk/part.mk, which write them again from the final database
 # when it is newer. The B0 partition's views are taken as they stand too, because their
-# rules reach back into the ECO, whose stamp changes once the A0 sign-off parasitics exist.
+# rules reach back into the ECO.
 # A top is delivered with the partition only when its GDS holds that partition's own
 # layout, which the GDS check compares.
 HANDOFF := $(BUILD)/handoff
