@@ -156,7 +156,7 @@ c20a210 6 minutes with every core of an idle machine (`runs/ci_time.rst`).
 | `make` | both levels to routed database and GDS, then both B0 ECOs with their equivalence proofs |
 | `make synth-part`, `make synth-top` | synthesis of each level, the partition a black box at the top |
 | `make place-part`, `make final-part` | the partition through placement, and to routed database, GDS and DEF |
-| `make views-part` | the partition's LEF and its slow, typical and fast Liberty views |
+| `make views-part` | the partition's LEF and its slow, typical and fast Liberty views, from its routed database |
 | `make final-top` | the top to routed database, merged GDS and DEF |
 | `make eco-part`, `make eco-top` | the B0 ECO on each routed A0 database, with its equivalence proof |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on each level and each B0 configuration, recording their figures, and the project's own checks (about 2 hours) |
@@ -164,6 +164,12 @@ c20a210 6 minutes with every core of an idle machine (`runs/ci_time.rst`).
 | `make own-checks`, `make own-check-cases` | the own checks on the sign-off runs' outputs, and each of them on its bad input |
 | `make handoff`, `make handoff-check-cases` | the hand-off views of both levels and steppings, each read back once, and each read-back check on its bad input |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
+
+Each stage's stamp holds the content of its inputs and its level's fixed thread count, so
+a stage runs again only when that content changes, whichever target make is given. The
+top is always built on the routed partition. `scripts/build_digests.sh FOLDER` prints the
+digests of the A0 and B0 netlists and DEFs of both levels in a build folder, so that two
+builds compare with diff.
 
 Results go to `build/`, which is best made a link to a cache folder. The flow needs
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, the machine's `signoff`
