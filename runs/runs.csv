@@ -50,3 +50,4 @@ make_signoff,own,checks,56.5,0,12.8,,,,34f019b,all 9 own checks pass; flat setup
 release_run,top,signoff,58.2,0,10.0,0,1068,5932.8,f4ea4f5,signoff run --release on the clean run's build of c762b91; SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
 release_run,top,eco,30.4,0,9.4,0,1068,5942.4,f4ea4f5,signoff run --release of kratie_mro_b0 on the same build; SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the same tool row alone
 handoff_margin,both,handoff,,,,,,,6a50714,make handoff on the release layouts with a 5 ps hold margin on the top's views; 16 of 16 checks pass in 14 min
+build_order,both,eco,,,,,,,12f3ce0,final-part final-top eco-top eco-part against eco-top first in an empty folder; equal digests of all eight A0 and B0 netlists and DEFs; GDS differs in date records alone

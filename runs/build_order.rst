@@ -1,0 +1,84 @@
+Build order and repeatable databases
+====================================
+
+Two faults let a database depend on the order in which make targets ran. The top's
+stages set their thread count as a target-specific variable (4), which make also hands
+to every prerequisite of the goal it was entered by. Entered by ``make eco-top``, the
+same stamps read the global count (6), so the top was redone from its clock tree. The
+B0 ECO of each level read the A0 sign-off parasitics when a sign-off run of the same DEF
+had finished in the build folder, and extracted its own otherwise.
+
+A review of the Makefile and ``mk/`` found three more. The partition's views and
+abstract came from the placed or the routed database by what the folder held when make
+read the rules. The top's final stamp summed the partition's GDS only if it existed then.
+A content stamp left out an input that did not exist yet.
+
+Fixes
+-----
+
+- Each level has a plain thread count, written into its stamps and passed to the flow,
+  the router and synthesis (fae25d9, 37e888c). The counts are unchanged: the partition's
+  synthesis, floorplan and placement at 6, its later stages at 5, the top at 4 and the
+  ECOs at 4.
+- The partition's views always come from its routed database, and a stamp fails on a
+  missing input (37e888c).
+- Both ECOs always extract the A0 wires themselves (9441411).
+- The top's final stamp sums the partition's final database instead of its GDS (f3e36a9),
+  because the GDS files of two builds differ in their date records alone.
+
+Runs
+----
+
+Each order was built in an empty folder on a shared machine. ``scripts/build_digests.sh``
+printed the digests of the netlists and DEFs. No sign-off run was in any folder.
+
+=========== ============ ========================================== =============================
+Run         Commit       Targets, one make call each                Result
+=========== ============ ========================================== =============================
+before      63bd44f      final-part, final-top, eco-top             eco-top rewrote the top's
+                                                                    cts, route and final stamps
+                                                                    and redid the three stages
+                                                                    at 6 threads
+order 1     12f3ce0      final-part, final-top, eco-top, eco-part   eco-top and eco-part redid no
+                                                                    A0 stage; the 93 A0 database,
+                                                                    GDS, netlist and DEF files
+                                                                    kept their digests and dates
+order 2     12f3ce0      eco-top, eco-part, then final-top and      eco-top built both levels and
+                         final-part in one call                     both ECOs; the later calls
+                                                                    made only the pictures, the
+                                                                    power sources and a timing
+                                                                    report
+=========== ============ ========================================== =============================
+
+The eight digests were equal in orders 1 and 2:
+
+============================================================ ==================
+File                                                         sha256 (first 16)
+============================================================ ==================
+``mro_part/results/asap7/mro_part/base/6_final.v``           434c37f10ad71cfc
+``mro_part/final.def``                                       c5972da6d5b87f51
+``kratie_mro/results/asap7/kratie_mro/base/6_final.v``       822792918bb52f89
+``kratie_mro/final.def``                                     d9f7c3046653ebbe
+``eco/mro_part/results/asap7/mro_part/base/6_final.v``       85294c4404930c88
+``eco/mro_part/final.def``                                   78d054aa58617dd8
+``eco/kratie_mro/results/asap7/kratie_mro/base/6_final.v``   ceaf703f178f4885
+``eco/kratie_mro/final.def``                                 c3dd16468ddc9849
+============================================================ ==================
+
+Of the 121 databases, netlists, DEFs, views and GDS files of the two folders, only the
+eight GDS files differed, and with their date records cleared they were equal. The
+stamps were equal but for the top's final stamp, which held the partition's GDS. After
+f3e36a9 the top's final stage ran once more, for its new stamp, with the same digests,
+and a following ``make final-part final-top eco-top eco-part`` did nothing.
+
+At 63bd44f the top's stages redone at 6 threads gave the same databases as at 4, and
+the ECO script before 9441411, which extracted twice, gave the same B0 netlists as the
+present one. So the first fault cost time here and not a different layout, which
+need not hold on another netlist.
+
+At f3e36a9 the flow part of CI (``make ci-flow``, with both equivalence proofs, the scan
+chains and the floorplan checks) passed, and so did the early runs of both levels
+(SIGNOFF PARTIAL, 5 and 4 passed). The bench, coverage and mutant runs of CI were not run.
+
+Not run: the ECO equivalence proofs, sign-off of any level, ``make signoff`` and
+``make all``. How far the A0 sign-off parasitics had moved a B0 result was not measured.
