@@ -52,10 +52,9 @@ proc driver_point {net} {
 
 # register file clocks
 # Each register file clock pin has its own strong clock gate, placed beside the pin. The
-# two gates of a register file share a buffer beside them, fed from the net that feeds
-# the nearest leaf buffer, so that the pins are clocked with the flops around them. The
-# gates' clock pins (5.6 fF each) on that net instead would load it past the clock slew
-# limit.
+# two gates of a register file share a buffer beside them, first fed from the net that
+# feeds the nearest leaf buffer. The gates' clock pins (5.6 fF each) on that net instead
+# would load it past the clock slew limit.
 set register_file_buffer BUFx12f_ASAP7_75t_L
 set leaves [register_leaves clk_core]
 set memories {}
@@ -63,6 +62,8 @@ foreach {name pin gate_name} $::memory_clock_gates {
   dict lappend memories $name $pin $gate_name
 }
 set row_height [ord::microns_to_dbu 0.27]
+set buffers {}
+set all_gates {}
 dict for {name pin_gates} $memories {
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -103,22 +104,133 @@ dict for {name pin_gates} $memories {
     set width [[$gate getMaster] getWidth]
     $gate setLocation [expr {$east ? $gate_x : $gate_x - $width}] [expr {$pin_y - $row * $row_height}]
     $gate setPlacementStatus PLACED
+    if {[dict exists $::register_file_gate_buffers $gate_name]} {
+      set gate_buffer [dict get $::register_file_gate_buffers $gate_name]
+      set buffer_width [[$gate_buffer getMaster] getWidth]
+      $gate_buffer setLocation [expr {$east ? $gate_x - $buffer_width : $gate_x}] [expr {$pin_y - $row * $row_height}]
+      $gate_buffer setPlacementStatus PLACED
+      lappend gates $gate_buffer
+    }
     [$gate findITerm CLK] connect $feed
     lappend gates $gate
     lappend gate_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $gate_name]] -filter "lib_pin_name == CLK"]
     incr row
   }
   set label [string map {. _ \\ "" [ _ ] _} $name]
-  insert_buffer -buffer_cell $register_file_buffer -load_pins $gate_pins \
+  set buffer [insert_buffer -buffer_cell $register_file_buffer -load_pins $gate_pins \
     -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clock_buffer_$label -net_name clock_net_$label
-  foreach gate $gates {
-    $gate setDoNotTouch 1
-  }
-  puts [format "clock tree: %s gated beside its pins, on a %s fed from %s" $name \
-    $register_file_buffer [$feed getName]]
+    -buffer_name clock_buffer_$label -net_name clock_net_$label]
+  set macro_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name == rclk || name == wclk"]
+  lappend buffers $buffer $macro_pins
+  lappend all_gates {*}$gates
 }
 global_connect
+
+# clock aim
+# The gate adds about 44 ps to the pins' clock, so the buffer's feed and size are chosen
+# as in the partition: of the feeds from the nearest leaf's net up to two levels above it,
+# and four sizes, the pair that brings the pins nearest 10 ps before the mean arrival at
+# the registers that launch into the register file, because its inputs need 50 ps of hold.
+# A feed above the leaf's own whose slew would pass 64 ps is not taken, and the choice is
+# made twice over, since each buffer loads the feeds of the others.
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc feed_slew {pin} {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+proc clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc launch_clock_pins {macro_pins} {
+  set macro [get_cells -of_objects [lindex $macro_pins 0]]
+  set inputs [get_pins -of_objects $macro -filter "direction == input && name != rclk && name != wclk"]
+  set clocks {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      lappend clocks {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+  }
+  return $clocks
+}
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set flop_arrival [clock_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFF*" *] \
+  -filter "lib_pin_name == CLK"]]
+set buffer_sizes [lmap size {4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+set buffer_feeds {}
+foreach {buffer pins} $buffers {
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set feeds [list [$input getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent [parent_net [lindex $feeds end]]
+    if {$parent eq "NULL"} {
+      break
+    }
+    lappend feeds $parent
+  }
+  dict set buffer_feeds [get_full_name $buffer] $feeds
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach {buffer pins} $buffers {
+    set inst [$block findInst [get_full_name $buffer]]
+    set input [$inst findITerm A]
+    set feeds [dict get $buffer_feeds [get_full_name $buffer]]
+    set launch [launch_clock_pins $pins]
+    set aim [expr {([llength $launch] ? [clock_arrival $launch] : $flop_arrival) - 10}]
+    set best {}
+    set best_error 1e9
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      foreach master $buffer_sizes {
+        $inst swapMaster $master
+        estimate_parasitics -placement
+        set arrival [clock_arrival $pins]
+        set slew [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]]
+        if {$feed ne [lindex $feeds 0] && $slew > 64} {
+          continue
+        }
+        set error [expr {abs($arrival - $aim)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best [list $feed $master $arrival $slew]
+        }
+      }
+    }
+    lassign $best feed master arrival slew
+    $input disconnect
+    $input connect $feed
+    $inst swapMaster $master
+    puts [format "clock tree: pass %d, %s: %s fed from %s, clock arrival %.1f ps, aim %.1f ps, feed slew %.1f ps" \
+      $pass [get_full_name $buffer] [$master getName] [$feed getName] $arrival $aim $slew]
+  }
+}
+foreach gate $all_gates {
+  $gate setDoNotTouch 1
+}
 
 # timing against the built tree
 # The constraints are read again so that the port budgets count from the tree's mean

@@ -7,23 +7,43 @@ set_wire_rc -clock -layer M5
 # would give those gates a macro tree of their own, clocked well ahead of the flops, so
 # their clock pins leave the clock net for the build and join the register tree afterwards
 # (post_cts.tcl). The gated nets themselves are left as synthesis wrote them.
+
+# The gate drives the pin alone, or through a clock buffer of its own (the wrapper's
+# CLOCK_BUFFER choice).
+proc pin_gate {net} {
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return {NULL NULL}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list $driver NULL]
+    }
+    if {[string match BUF* $master]} {
+      set gate [lindex [pin_gate [[$driver findITerm A] getNet]] 0]
+      return [list $gate $driver]
+    }
+  }
+  return {NULL NULL}
+}
+
+set ::register_file_gate_buffers {}
 set ::register_file_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
   foreach pin {rclk wclk} {
-    set net [[$inst findITerm $pin] getNet]
-    set gate NULL
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-          set gate [$iterm getInst]
-        }
-      }
-    }
-    if {$gate eq "NULL" || [llength [$net getITerms]] != 2} {
+    lassign [pin_gate [[$inst findITerm $pin] getNet]] gate buffer
+    if {$gate eq "NULL"} {
       error "register file clocks: [$inst getName]/$pin is not driven by a clock gate of its own"
+    }
+    if {$buffer ne "NULL"} {
+      dict set ::register_file_gate_buffers [$gate getName] $buffer
     }
     $gate setDoNotTouch 0
     [$gate findITerm CLK] disconnect

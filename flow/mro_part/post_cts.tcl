@@ -1,8 +1,8 @@
 # register file clocks
 # Each register file clock pin has its own strong clock gate, placed beside the pin, and
 # the two gates of a register file share a buffer beside them. The buffer's feed and size
-# aim the pins' clock at 10 ps before the mean arrival at the flops, because the register
-# file's inputs need 50 ps of hold. A feed above the nearest leaf's own whose slew would
+# aim the pins' clock at 10 ps before the mean arrival at the registers that launch into
+# the register file, because its inputs need 50 ps of hold. A feed above the nearest leaf's own whose slew would
 # pass 64 ps (four fifths of the clock-path limit) is not taken: the trunk nets have no
 # room for a long branch.
 set block [ord::get_db_block]
@@ -171,8 +171,16 @@ dict for {macro pin_gates} $macro_gates {
   set pins {}
   foreach {pin gate} $pin_gates {
     set gate_y [expr {$pin_y - $row * round(0.27 * $dbu)}]
-    $gate setLocation [expr {$east ? $gate_x : $gate_x - [[$gate getMaster] getWidth]}] $gate_y
+    set gate_width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {$east ? $gate_x : $gate_x - $gate_width}] $gate_y
     $gate setPlacementStatus PLACED
+    if {[dict exists $::register_file_gate_buffers [$gate getName]]} {
+      set gate_buffer [dict get $::register_file_gate_buffers [$gate getName]]
+      set buffer_width [[$gate_buffer getMaster] getWidth]
+      $gate_buffer setLocation [expr {$east ? $gate_x - $buffer_width : $gate_x}] $gate_y
+      $gate_buffer setPlacementStatus PLACED
+      lappend gates $gate_buffer
+    }
     [$gate findITerm CLK] connect $feed
     lappend gate_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$gate getName]]] -filter "lib_pin_name == CLK"]
     lappend pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$macro getName]]] -filter "name == $pin"]
@@ -192,15 +200,29 @@ estimate_parasitics -placement
 set flop_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
 set flop_arrival [clock_arrival $flop_clock_pins]
 puts [format "flops: mean clock arrival %.1f ps" $flop_arrival]
-set register_file_arrival [expr {$flop_arrival - 10}]
+
+# the registers that launch into a register file, whose mean clock the aim follows
+proc launch_clock_pins {macro_pins} {
+  set macro [get_cells -of_objects [lindex $macro_pins 0]]
+  set inputs [get_pins -of_objects $macro -filter "direction == input && name != rclk && name != wclk"]
+  set clocks {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set master [get_property $cell ref_name]
+    if {[string match SDFH* $master]} {
+      lappend clocks {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+  }
+  return $clocks
+}
 
 # Each step up the tree moves the pins' clock by a whole buffer stage, about 40 ps, so the
 # buffer's size is chosen with its feed: of the feeds from the nearest leaf's net up to
-# two levels above it, and four sizes, the pair that brings the pins nearest the aim.
+# two levels above it, and four sizes, the pair that brings the pins nearest the aim. The
+# choice is made twice over, since each buffer loads the feeds of the others.
 set buffer_sizes [lmap size {4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+set buffer_feeds {}
 foreach {buffer pins} $buffers {
-  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-  set input [$inst findITerm A]
+  set input [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
   set feeds [list [$input getNet]]
   for {set level 0} {$level < 2} {incr level} {
     set parent [parent_net [lindex $feeds end]]
@@ -209,32 +231,42 @@ foreach {buffer pins} $buffers {
     }
     lappend feeds $parent
   }
-  set best {}
-  set best_error 1e9
-  foreach feed $feeds {
-    $input disconnect
-    $input connect $feed
-    foreach master $buffer_sizes {
-      $inst swapMaster $master
-      estimate_parasitics -placement
-      set arrival [clock_arrival $pins]
-      set slew [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]]
-      if {$feed ne [lindex $feeds 0] && $slew > 64} {
-        continue
-      }
-      set error [expr {abs($arrival - $register_file_arrival)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list $feed $master $arrival $slew]
+  dict set buffer_feeds [get_full_name $buffer] $feeds
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach {buffer pins} $buffers {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set input [$inst findITerm A]
+    set feeds [dict get $buffer_feeds [get_full_name $buffer]]
+    set launch [launch_clock_pins $pins]
+    set aim [expr {([llength $launch] ? [clock_arrival $launch] : $flop_arrival) - 10}]
+    set best {}
+    set best_error 1e9
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      foreach master $buffer_sizes {
+        $inst swapMaster $master
+        estimate_parasitics -placement
+        set arrival [clock_arrival $pins]
+        set slew [feed_slew [get_pins -of_objects $buffer -filter "direction == input"]]
+        if {$feed ne [lindex $feeds 0] && $slew > 64} {
+          continue
+        }
+        set error [expr {abs($arrival - $aim)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best [list $feed $master $arrival $slew]
+        }
       }
     }
+    lassign $best feed master arrival slew
+    $input disconnect
+    $input connect $feed
+    $inst swapMaster $master
+    puts [format "pass %d, %s: %s fed from %s, clock arrival %.1f ps, aim %.1f ps, feed slew %.1f ps" \
+      $pass [get_full_name $buffer] [$master getName] [$feed getName] $arrival $aim $slew]
   }
-  lassign $best feed master arrival slew
-  $input disconnect
-  $input connect $feed
-  $inst swapMaster $master
-  puts [format "%s: %s fed from %s, clock arrival %.1f ps, feed slew %.1f ps" [get_full_name $buffer] \
-    [$master getName] [$feed getName] $arrival $slew]
 }
 estimate_parasitics -placement
 foreach gate $gates {
