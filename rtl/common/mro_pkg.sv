@@ -6,8 +6,11 @@ package mro_pkg;
 `else
   localparam int OQ_DEPTH = 64;
 `endif
-  localparam int SLOT_W = 7;
+  localparam int SLOT_W = $clog2(OQ_DEPTH);
   localparam int PTR_W = SLOT_W + 1;
+
+  // tag slots and SRAM addresses keep 7 bits at every depth
+  localparam int TAG_SLOT_W = 7;
 
   // ports and partitions
   localparam int PORTS = 32;
@@ -20,7 +23,7 @@ package mro_pkg;
   // data widths
   localparam int HANDLE_W = 12;
   localparam int ENTRY_W = 64;
-  localparam int TAG_W = PORT_W + SLOT_W;
+  localparam int TAG_W = PORT_W + TAG_SLOT_W;
   localparam int ENQ_W = 112;
   localparam int DSP_W = 124;
   localparam int CMP_W = 14;

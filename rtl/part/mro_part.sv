@@ -5,7 +5,10 @@ module mro_part
   input  logic                   rst_n,
   input  logic                   qw_valid,
   input  logic [LPORT_W-1:0]     qw_port,
-  input  logic [SLOT_W-1:0]      qw_slot,
+  // above SLOT_W the slot is 0, so those bits are not stored
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [TAG_SLOT_W-1:0]  qw_slot,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [ENTRY_W-1:0]     qw_data,
   input  logic [LANES-1:0]       pc_valid,
   input  logic [LANES*PC_W-1:0]  pc_data,
@@ -48,39 +51,39 @@ module mro_part
 
   always_ff @(posedge clk_core) begin
     write_port_q <= qw_port;
-    write_slot_q <= qw_slot;
+    write_slot_q <= qw_slot[SLOT_W-1:0];
     write_data_q <= qw_data;
     lane_data_q <= pc_data;
   end
 
   // completion lanes
-  logic [LANES-1:0][LPORT_W-1:0] lane_port;
-  logic [LANES-1:0][SLOT_W-1:0]  lane_slot;
-  logic [LANES-1:0]              lane_drop;
+  logic [LANES-1:0][LPORT_W-1:0]    lane_port;
+  logic [LANES-1:0][TAG_SLOT_W-1:0] lane_slot;
+  logic [LANES-1:0]                 lane_drop;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign lane_slot[l] = lane_data_q[PC_W*l +: SLOT_W];
-    assign lane_port[l] = lane_data_q[PC_W*l + SLOT_W +: LPORT_W];
-    assign lane_drop[l] = lane_data_q[PC_W*l + SLOT_W + LPORT_W];
+    assign lane_slot[l] = lane_data_q[PC_W*l +: TAG_SLOT_W];
+    assign lane_port[l] = lane_data_q[PC_W*l + TAG_SLOT_W +: LPORT_W];
+    assign lane_drop[l] = lane_data_q[PC_W*l + TAG_SLOT_W + LPORT_W];
   end
 
   // per-port queues
-  logic [PART_PORTS-1:0]              write_valid;
-  logic [PART_PORTS-1:0][LANES-1:0]   port_lane_valid;
-  logic [PART_PORTS-1:0]              read_enable;
-  logic [PART_PORTS-1:0][SLOT_W-1:0]  read_address;
-  logic [PART_PORTS-1:0][ENTRY_W-1:0] read_data;
-  logic [PART_PORTS-1:0][PTR_W-1:0]   tail;
-  logic [PART_PORTS-1:0]              entry_valid;
-  logic [PART_PORTS-1:0][ENTRY_W-1:0] head_entry;
-  logic [PART_PORTS-1:0]              port_request;
-  logic [PART_PORTS-1:0][PTR_W-1:0]   head;
-  logic [PART_PORTS-1:0][PTR_W-1:0]   head_plus2;
-  logic [PART_PORTS-1:0]              done_plus2;
-  logic [PART_PORTS-1:0]              drop_plus2;
-  logic [PART_PORTS-1:0]              release_drop;
-  logic [PART_PORTS-1:0]              release_last;
-  logic [PART_PORTS-1:0]              grant;
+  logic [PART_PORTS-1:0]                 write_valid;
+  logic [PART_PORTS-1:0][LANES-1:0]      port_lane_valid;
+  logic [PART_PORTS-1:0]                 read_enable;
+  logic [PART_PORTS-1:0][TAG_SLOT_W-1:0] read_address;
+  logic [PART_PORTS-1:0][ENTRY_W-1:0]    read_data;
+  logic [PART_PORTS-1:0][PTR_W-1:0]      tail;
+  logic [PART_PORTS-1:0]                 entry_valid;
+  logic [PART_PORTS-1:0][ENTRY_W-1:0]    head_entry;
+  logic [PART_PORTS-1:0]                 port_request;
+  logic [PART_PORTS-1:0][PTR_W-1:0]      head;
+  logic [PART_PORTS-1:0][PTR_W-1:0]      head_plus2;
+  logic [PART_PORTS-1:0]                 done_plus2;
+  logic [PART_PORTS-1:0]                 drop_plus2;
+  logic [PART_PORTS-1:0]                 release_drop;
+  logic [PART_PORTS-1:0]                 release_last;
+  logic [PART_PORTS-1:0]                 grant;
 
   mro_sram_128x64 u_oq [PART_PORTS-1:0] (
     .clk     (clk_core),
@@ -89,7 +92,7 @@ module mro_part
     .rd_addr (read_address),
     .rd_data (read_data),
     .wr_en   (write_valid),
-    .wr_addr ({PART_PORTS{write_slot_q}}),
+    .wr_addr ({PART_PORTS{TAG_SLOT_W'(write_slot_q)}}),
     .wr_data ({PART_PORTS{write_data_q}}),
     .wr_mask ({PART_PORTS*ENTRY_W{1'b1}})
   );
@@ -219,7 +222,7 @@ module mro_part
 
   // a completion must not overtake the write of its slot, which is still on its way while in either write register
   for (genvar l = 0; l < LANES; l++) begin : g_lane_check
-    completion_after_write: assert property (@(posedge clk_core) disable iff (!rst_n) lane_valid_q[l] |-> !(write_valid_q && (write_port_q == lane_port[l]) && (write_slot_q == lane_slot[l])) && !(qw_valid && (qw_port == lane_port[l]) && (qw_slot == lane_slot[l])));
+    completion_after_write: assert property (@(posedge clk_core) disable iff (!rst_n) lane_valid_q[l] |-> !(write_valid_q && (write_port_q == lane_port[l]) && (TAG_SLOT_W'(write_slot_q) == lane_slot[l])) && !(qw_valid && (qw_port == lane_port[l]) && (qw_slot == lane_slot[l])));
   end
 
 endmodule

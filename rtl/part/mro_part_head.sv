@@ -4,7 +4,7 @@ module mro_part_head
   input  logic                         clk_core,
   input  logic                         rst_n,
   input  logic [LANES-1:0]             lane_valid,
-  input  logic [LANES-1:0][SLOT_W-1:0] lane_slot,
+  input  logic [LANES-1:0][TAG_SLOT_W-1:0] lane_slot,
   input  logic [LANES-1:0]             lane_drop,
   input  logic [PTR_W-1:0]             tail,
   input  logic                         write_valid,
@@ -48,9 +48,9 @@ module mro_part_head
   logic [LANES-1:0] match_ahead;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign match_head[l] = lane_valid[l] & (lane_slot[l] == head[SLOT_W-1:0]);
-    assign match_next[l] = lane_valid[l] & (lane_slot[l] == head_plus1[SLOT_W-1:0]);
-    assign match_ahead[l] = lane_valid[l] & (lane_slot[l] == head_plus2[SLOT_W-1:0]);
+    assign match_head[l] = lane_valid[l] & (lane_slot[l] == TAG_SLOT_W'(head[SLOT_W-1:0]));
+    assign match_next[l] = lane_valid[l] & (lane_slot[l] == TAG_SLOT_W'(head_plus1[SLOT_W-1:0]));
+    assign match_ahead[l] = lane_valid[l] & (lane_slot[l] == TAG_SLOT_W'(head_plus2[SLOT_W-1:0]));
   end
 
   // a slot takes a completion only while it lies inside the queue

@@ -7,7 +7,7 @@ module mro_part_refill
   input  logic               write_valid,
   input  logic [ENTRY_W-1:0] write_data,
   output logic               read_enable,
-  output logic [SLOT_W-1:0]  read_address,
+  output logic [TAG_SLOT_W-1:0] read_address,
   input  logic [ENTRY_W-1:0] read_data,
   input  logic               pop,
   output logic [PTR_W-1:0]   tail,
@@ -48,7 +48,7 @@ module mro_part_refill
   assign through_index = read_pending ? next_index(write_index) : write_index;
 
   assign read_enable = read_issue;
-  assign read_address = read_pointer[SLOT_W-1:0];
+  assign read_address = TAG_SLOT_W'(read_pointer[SLOT_W-1:0]);
 
   // caught_up follows read_pointer == tail as a flag, so that no pointer compare sits before the read issue
   always_ff @(posedge clk_core) begin

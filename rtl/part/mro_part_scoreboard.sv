@@ -5,7 +5,7 @@ module mro_part_scoreboard
   input  logic                              rst_n,
   input  logic [LANES-1:0]                  lane_valid,
   input  logic [LANES-1:0][LPORT_W-1:0]     lane_port,
-  input  logic [LANES-1:0][SLOT_W-1:0]      lane_slot,
+  input  logic [LANES-1:0][TAG_SLOT_W-1:0]  lane_slot,
   input  logic [LANES-1:0]                  lane_drop,
   input  logic [PART_PORTS-1:0][PTR_W-1:0]  head,
   input  logic [PART_PORTS-1:0][PTR_W-1:0]  head_plus2,
@@ -16,7 +16,7 @@ module mro_part_scoreboard
   output logic [LANES-1:0]                  lane_error
 );
 
-  localparam int SLOTS = 1 << SLOT_W;
+  localparam int SLOTS = 1 << TAG_SLOT_W;
 
   logic [PART_PORTS-1:0][OQ_DEPTH-1:0] done;
   logic [PART_PORTS-1:0][OQ_DEPTH-1:0] drop;
@@ -63,9 +63,9 @@ module mro_part_scoreboard
     assign lane_head = head[lane_port[l]];
     assign lane_tail = tail[lane_port[l]];
     assign wrapped = lane_head[PTR_W-1] ^ lane_tail[PTR_W-1];
-    assign above_head = (lane_slot[l] >= lane_head[SLOT_W-1:0]);
-    assign below_tail = (lane_slot[l] < lane_tail[SLOT_W-1:0]);
-    assign in_range = ({1'b0, lane_slot[l]} < PTR_W'(OQ_DEPTH));
+    assign above_head = (lane_slot[l] >= TAG_SLOT_W'(lane_head[SLOT_W-1:0]));
+    assign below_tail = (lane_slot[l] < TAG_SLOT_W'(lane_tail[SLOT_W-1:0]));
+    assign in_range = ({1'b0, lane_slot[l]} < (TAG_SLOT_W + 1)'(OQ_DEPTH));
     assign in_window = in_range & (wrapped ? (above_head | below_tail) : (above_head & below_tail));
     assign already_done = done_table[lane_port[l]][lane_slot[l]];
     assign accept[l] = lane_valid[l] & in_window & ~already_done & ~duplicate[l];
@@ -82,7 +82,7 @@ module mro_part_scoreboard
         set[p][s] = 1'b0;
         drop_in[p][s] = 1'b0;
         for (int l = 0; l < LANES; l++) begin
-          if (accept[l] & (lane_port[l] == LPORT_W'(p)) & (lane_slot[l] == SLOT_W'(s))) begin
+          if (accept[l] & (lane_port[l] == LPORT_W'(p)) & (lane_slot[l][SLOT_W-1:0] == SLOT_W'(s))) begin
             set[p][s] = 1'b1;
             drop_in[p][s] = drop_in[p][s] | lane_drop[l];
           end
@@ -117,8 +117,8 @@ module mro_part_scoreboard
 
   // look-ahead select for the head check, from the registered head+2 pointer
   for (genvar p = 0; p < PART_PORTS; p++) begin : g_ahead
-    assign done_plus2[p] = done_table[p][head_plus2[p][SLOT_W-1:0]];
-    assign drop_plus2[p] = drop_table[p][head_plus2[p][SLOT_W-1:0]];
+    assign done_plus2[p] = done_table[p][TAG_SLOT_W'(head_plus2[p][SLOT_W-1:0])];
+    assign drop_plus2[p] = drop_table[p][TAG_SLOT_W'(head_plus2[p][SLOT_W-1:0])];
   end
 
 endmodule

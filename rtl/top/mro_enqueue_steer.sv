@@ -118,7 +118,7 @@ module mro_enqueue_steer
     end else begin
       dsp_data[123:122] = DSP_REPLICA;
       dsp_data[121:117] = port;
-      dsp_data[116:110] = tail[port];
+      dsp_data[116:110] = TAG_SLOT_W'(tail[port]);
       dsp_data[109:0] = in_data[109:0];
     end
   end
