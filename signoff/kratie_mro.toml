@@ -21,6 +21,15 @@ names = ["rel_data[68]", "rel_data[69]", "rel_data[71]", "rel_data[140]", "rel_d
   "rel_data[212]", "rel_data[213]", "rel_data[215]", "rel_data[284]", "rel_data[285]", "rel_data[287]"]
 reason = "rel_data[72*l+69:72*l+68] is the lane's own partition index l and rel_data[72*l+71] the upper status bit, which is 0 because reserved codes are released as drop"
 
+# constant dispatch bits
+# Both dispatched kinds (replica 0, status response 1) have an upper kind bit of 0, and at
+# OQ_DEPTH 64 the tag's slot fits in 6 bits. Both bits are formed after the dispatch
+# register (design review R15 and R17).
+[[allow]]
+what = "constant_output"
+names = ["dsp_data[116]", "dsp_data[123]"]
+reason = "dsp_data[123] is the upper kind bit, 0 for both dispatched kinds, and dsp_data[116] the tag's slot bit 6, 0 while OQ_DEPTH is 64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kratie_mro_func.sdc"]

@@ -8,6 +8,7 @@ package mro_pkg;
 `endif
   localparam int SLOT_W = $clog2(OQ_DEPTH);
   localparam int PTR_W = SLOT_W + 1;
+  localparam int OCC_W = $clog2(OQ_DEPTH + 1);
 
   // tag slots and SRAM addresses keep 7 bits at every depth
   localparam int TAG_SLOT_W = 7;
@@ -26,6 +27,7 @@ package mro_pkg;
   localparam int TAG_W = PORT_W + TAG_SLOT_W;
   localparam int ENQ_W = 112;
   localparam int DSP_W = 124;
+  localparam int DSP_REG_W = DSP_W - 1 - TAG_SLOT_W + SLOT_W;
   localparam int CMP_W = 14;
   localparam int REL_W = 72;
   localparam int PC_W = 11;

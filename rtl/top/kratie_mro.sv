@@ -100,7 +100,7 @@ module kratie_mro
   // E1 steering
   logic                         e2_valid;
   logic                         e2_ready;
-  logic [DSP_W-1:0]             e2_data;
+  logic [DSP_REG_W-1:0]         e2_data;
   logic                         cfg_wr_en;
   logic                         cfg_rd_en;
   logic [7:0]                   cfg_addr;
@@ -108,8 +108,8 @@ module kratie_mro
   logic [31:0]                  cfg_rd_data;
   logic                         cfg_reserved_kind;
   logic [PORTS-1:0]             port_enable;
-  logic [PORTS-1:0][7:0]        threshold;
-  logic [PORTS-1:0][7:0]        occupancy;
+  logic [PORTS-1:0][OCC_W-1:0]  threshold;
+  logic [PORTS-1:0][OCC_W-1:0]  occupancy;
   logic [PARTS-1:0]             qw_valid;
   logic [LPORT_W-1:0]           qw_port;
   logic [SLOT_W-1:0]            qw_slot;
@@ -178,9 +178,10 @@ module kratie_mro
   );
 
   // E2 dispatch register
-  logic dsp_valid_reg;
+  logic                 dsp_valid_reg;
+  logic [DSP_REG_W-1:0] dsp_word;
 
-  mro_skid_buffer #(.WIDTH(DSP_W)) u_dispatch (
+  mro_skid_buffer #(.WIDTH(DSP_REG_W)) u_dispatch (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .in_valid  (e2_valid),
@@ -188,8 +189,11 @@ module kratie_mro
     .in_data   (e2_data),
     .out_valid (dsp_valid_reg),
     .out_ready (dsp_ready),
-    .out_data  (dsp_data)
+    .out_data  (dsp_word)
   );
+
+  // both dispatched kinds (0 and 1) have an upper bit of 0
+  assign dsp_data = {1'b0, dsp_word[DSP_REG_W-1 -: 1 + PORT_W], TAG_SLOT_W'(dsp_word[110 +: SLOT_W]), dsp_word[109:0]};
 
   // order-queue write, one register in the channel shared by the four partitions
   logic [PARTS-1:0]     part_qw_valid;

@@ -16,9 +16,9 @@ module mro_config_regs
   input  logic [2:0]            err_status_add,
   input  logic [2:0]            err_count_add,
 
-  input  logic [PORTS-1:0][7:0] occupancy,
-  output logic [PORTS-1:0]      port_enable,
-  output logic [PORTS-1:0][7:0] threshold
+  input  logic [PORTS-1:0][OCC_W-1:0] occupancy,
+  output logic [PORTS-1:0]            port_enable,
+  output logic [PORTS-1:0][OCC_W-1:0] threshold
 );
 
   logic        hit_enable;
@@ -33,7 +33,7 @@ module mro_config_regs
   logic        read_only;
   logic        threshold_low;
   logic        threshold_high;
-  logic [7:0]  threshold_value;
+  logic [OCC_W-1:0] threshold_value;
   logic [31:0] err_cmp;
   logic [31:0] err_status;
   logic [31:0] err_cfg;
@@ -56,11 +56,11 @@ module mro_config_regs
   assign threshold_low = wr_data[31:0] == 32'd0;
   assign threshold_high = wr_data[31:0] > 32'(OQ_DEPTH);
   always_comb begin
-    threshold_value = wr_data[7:0];
+    threshold_value = wr_data[OCC_W-1:0];
     if (threshold_low) begin
-      threshold_value = 8'd1;
+      threshold_value = OCC_W'(1);
     end else if (threshold_high) begin
-      threshold_value = 8'(OQ_DEPTH);
+      threshold_value = OCC_W'(OQ_DEPTH);
     end
   end
 
@@ -95,11 +95,11 @@ module mro_config_regs
       .gated_clk (threshold_clk)
     );
 
-    logic [7:0] value;
+    logic [OCC_W-1:0] value;
 
     always_ff @(posedge threshold_clk) begin
       if (!rst_n) begin
-        value <= 8'(OQ_DEPTH);
+        value <= OCC_W'(OQ_DEPTH);
       end else begin
         value <= threshold_value;
       end
@@ -163,10 +163,10 @@ module mro_config_regs
       rd_data = 32'(OQ_DEPTH);
     end
     if (hit_threshold) begin
-      rd_data = {24'd0, threshold[addr[4:0]]};
+      rd_data = 32'(threshold[addr[4:0]]);
     end
     if (hit_occupancy) begin
-      rd_data = {24'd0, occupancy[addr[4:0]]};
+      rd_data = 32'(occupancy[addr[4:0]]);
     end
   end
 

@@ -12,7 +12,7 @@ module mro_enqueue_steer
   // dispatch register input
   output logic                    dsp_valid,
   input  logic                    dsp_ready,
-  output logic [DSP_W-1:0]        dsp_data,
+  output logic [DSP_REG_W-1:0]    dsp_data,
 
   // configuration access
   output logic                    cfg_wr_en,
@@ -22,8 +22,8 @@ module mro_enqueue_steer
   input  logic [31:0]             cfg_rd_data,
   output logic                    cfg_reserved_kind,
   input  logic [PORTS-1:0]        port_enable,
-  input  logic [PORTS-1:0][7:0]   threshold,
-  output logic [PORTS-1:0][7:0]   occupancy,
+  input  logic [PORTS-1:0][OCC_W-1:0] threshold,
+  output logic [PORTS-1:0][OCC_W-1:0] occupancy,
 
   // order-queue write, registered in the channel
   output logic [PARTS-1:0]        qw_valid,
@@ -66,7 +66,7 @@ module mro_enqueue_steer
 
   logic [PORTS-1:0][SLOT_W-1:0]   tail;
   logic [PORTS-1:0]               full;
-  logic [PORTS-1:0][7:0]          occupancy_next;
+  logic [PORTS-1:0][OCC_W-1:0]    occupancy_next;
   logic [BANKS-1:0][CREDIT_W-1:0] credit;
 
   // decode
@@ -107,18 +107,20 @@ module mro_enqueue_steer
     end
   end
 
-  // dispatch word
+  // dispatch register word
+  // It leaves out the kind's upper bit and the tag's slot bits above SLOT_W, which are 0
+  // and are added after the dispatch register.
   assign dsp_valid = send_replica || take_read;
   always_comb begin
     dsp_data = '0;
     if (is_read) begin
-      dsp_data[123:122] = DSP_STATUS;
+      dsp_data[DSP_REG_W-1] = DSP_STATUS[0];
       dsp_data[103:96] = cfg_addr;
       dsp_data[95:64] = cfg_rd_data;
     end else begin
-      dsp_data[123:122] = DSP_REPLICA;
-      dsp_data[121:117] = port;
-      dsp_data[116:110] = TAG_SLOT_W'(tail[port]);
+      dsp_data[DSP_REG_W-1] = DSP_REPLICA[0];
+      dsp_data[DSP_REG_W-2 -: PORT_W] = port;
+      dsp_data[110 +: SLOT_W] = tail[port];
       dsp_data[109:0] = in_data[109:0];
     end
   end
@@ -140,12 +142,12 @@ module mro_enqueue_steer
     logic at_down;
 
     assign enqueue = send_replica && port == 5'(p);
-    assign occupancy_next[p] = occupancy[p] + 8'(enqueue) - 8'(port_release[p]);
+    assign occupancy_next[p] = occupancy[p] + OCC_W'(enqueue) - OCC_W'(port_release[p]);
 
     // compares are made before the late enqueue decision picks one
-    assign at_up = occupancy[p] + 8'd1 >= threshold[p];
+    assign at_up = {1'b0, occupancy[p]} + 1'b1 >= {1'b0, threshold[p]};
     assign at_same = occupancy[p] >= threshold[p];
-    assign at_down = occupancy[p] - 8'd1 >= threshold[p] && occupancy[p] != 8'd0;
+    assign at_down = occupancy[p] - OCC_W'(1) >= threshold[p] && occupancy[p] != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
