@@ -15,7 +15,9 @@ against the plan, and by a lockstep simulation of the top before and after it
 on the same random stimulus (completion codes 0 to 3, duplicate and rejected
 completions, random back-pressure and resets mid-run), 8 seeds of 100,000
 cycles with no mismatch at any output. That probe is not kept in the
-repository.
+repository. Release 1.1 removed the fields of R15 and R17 and kept R16 with
+its reason. That change was judged by the locked testbench, coverage and
+mutants at both levels, and no lockstep comparison was run for it.
 
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
@@ -196,19 +198,27 @@ result.
        flops per partition), and at the top the tails and the order-queue
        write register (33 flops).
      - low
-     - None. The bit is live at every legal depth above 64, and removing it
-       would size the slot fields from OQ_DEPTH while the tag and the SRAM
-       address keep 7 bits, through the window test and the head-check loop.
-     - fill in the second bench build at another depth, where the bit is live
+     - Release 1.1: the slot fields follow the depth (SLOT_W is
+       $clog2(OQ_DEPTH), 6 bits at 64) in the top's tails and order-queue
+       write register and in the partition's write register and pointers.
+       The tag, the completion lanes' slot, the ``qw_slot`` pins and the SRAM
+       addresses keep 7 bits and are zero-extended from them, and the
+       partition ignores ``qw_slot[6]`` at 64. The window test and the
+       head-check bypass still compare all 7 bits of a completion's slot.
+     - fill (a slot above OQ_DEPTH rejected), fill in the second bench build
+       at OQ_DEPTH 128, where the bit is live, and the cell and register
+       counts before and after in the synthesis record
    * - R16
      - ``qw_slot`` repeats the partition's own tail for the written port
        (the assertion ``write_order`` checks it), so 7 pins, 7 partition flops
        and 7 top flops carry no information of their own.
      - low
-     - None yet. Addressing the order-queue write from the partition's tail
-       would remove them, but it also removes the check between the top's and
-       the partition's tails, so it is left as a change of the write interface
-       for a later revision.
+     - Kept in release 1.1, narrowed to SLOT_W bits by R15. The top's tail
+       gives the slot in the dispatch tag, which the threads return, and the
+       partition's tail gives the window in which that slot is accepted.
+       ``write_order`` compares the two on every write, and addressing the
+       write from the partition's tail would remove that check for 6 flops
+       per partition and 6 at the top, while the pins stay.
      - assertion ``write_order`` in every run
    * - R17
      - At the top, further stored fields hold constants at OQ_DEPTH 64: bit 7
@@ -218,12 +228,15 @@ result.
        upper bit, which is zero at every depth because only kinds 0 and 1 are
        dispatched (4 flops).
      - low
-     - None. Bit 7 of the threshold and occupancy and the slot bit are live at
-       the depths above 64. The kind bit could be formed after the skid
-       buffer, as R14 does for the release word, but the dispatch path was
-       not changed after RTL freeze for 2 flops.
-     - config (threshold writes outside 1 to OQ_DEPTH), fill in the second
-       bench build at another depth
+     - Release 1.1: thresholds and occupancies are stored in
+       $clog2(OQ_DEPTH + 1) bits, 7 at 64, and read as 8-bit fields. The
+       dispatch register and its skid hold the word without the kind's upper
+       bit and with the slot at SLOT_W bits, and both are driven as 0 after
+       it, as R14 does for the release word. The sign-off configurations list
+       ``dsp_data[116]`` and ``dsp_data[123]`` as constant outputs.
+     - config (threshold writes outside 1 to OQ_DEPTH, threshold and
+       occupancy reads), fill in the second bench build at OQ_DEPTH 128, and
+       the counts in the synthesis record
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline

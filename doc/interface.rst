@@ -77,6 +77,11 @@ The partition has no parameters set by its instance. Every input is registered
 at the partition boundary, and ``pr_valid``, ``pr_data`` and ``ps_error`` are
 register outputs.
 
+The partition's slot ports keep 7 bits at every depth. Inside, a slot is
+SLOT_W = $clog2(OQ_DEPTH) bits wide (6 at a depth of 64), so the partition
+ignores the bits of ``qw_slot`` above SLOT_W, which the top drives with 0. The
+slot of a completion lane is compared in all 7 bits.
+
 ==============  ====  =====  ===================================================
 Port            Dir   Width  Use
 ==============  ====  =====  ===================================================
@@ -84,7 +89,7 @@ clk_core        in    1      clock
 rst_n           in    1      synchronous reset, active low, from the top
 qw_valid        in    1      order-queue write valid
 qw_port         in    3      local port
-qw_slot         in    7      slot
+qw_slot         in    7      slot, of which the low SLOT_W bits are used
 qw_data         in    64     queue entry
 pc_valid        in    4      completion valid, one bit per lane
 pc_data         in    44     four 11-bit completions

@@ -66,7 +66,9 @@ The enqueue path lies in the west strip of the top. E0 is the input register,
 with a skid register behind it so that ``enq_ready`` comes from a flop,
 gated only by the reset (see Resets). E1 is the decision on the E0 word. E2 is the dispatch output register,
 also with a skid register, so a low ``dsp_ready`` stalls E1 and then E0
-without a combinational path back to ``enq_ready``.
+without a combinational path back to ``enq_ready``. Neither register stores
+the kind's upper bit, which is 0 for both dispatched kinds, nor the tag's slot
+bits above SLOT_W. Both are driven as 0 at the port.
 
 At E1 a replica for an enabled port below its queue-full threshold takes the
 port's tail as its slot, and the tail and the port's occupancy advance. In the
@@ -91,7 +93,9 @@ used. A read produces a status response at E2 in enqueue order.
 Occupancy counts up at E1 and down when the west strip hears of the port's
 release transfer, three cycles after it. Occupancy therefore over-counts for
 those cycles, and a port can never hold more entries than its threshold.
-Thresholds are clamped to 1 to OQ_DEPTH and reset to OQ_DEPTH.
+Thresholds are clamped to 1 to OQ_DEPTH and reset to OQ_DEPTH. Thresholds and
+occupancies are stored in $clog2(OQ_DEPTH + 1) bits, 7 at a depth of 64, and
+read as 8-bit fields.
 
 Order queues
 ------------
@@ -103,6 +107,14 @@ each, is registered again at the partition input, and is written into the SRAM
 in the next cycle. The partition keeps its own tail per port from these
 writes. Head, tail and read pointers carry a wrap bit, so a queue holding
 OQ_DEPTH entries reads as full and not as empty.
+
+Slot fields inside the unit are SLOT_W = $clog2(OQ_DEPTH) bits wide, 6 at a
+depth of 64: the top's tails, the order-queue write registers and the
+partition's pointers. The dispatch tag, the completion lanes, ``qw_slot`` and
+the SRAM addresses keep 7 bits, and a slot is zero-extended where it meets
+them. The partition ignores the bits of ``qw_slot`` above SLOT_W. A completion
+compares all 7 bits of its slot, so a slot at or above OQ_DEPTH is still
+rejected and never matches a head.
 
 Each port prefetches its queue into a head buffer of three entries. A read of
 slot ``rd_ptr`` is issued only when that slot was written in an earlier cycle
@@ -365,8 +377,9 @@ free queue per bank             8      bursts of frees while the return is busy
 free-return FIFO per lane       8      Gray-pointer round trip
 ==============================  =====  ==========================================
 
-The reorder window is 32 x OQ_DEPTH = 2,048 replicas. Slots keep 7 bits and the
-SRAM stays 128 words deep at any legal depth.
+The reorder window is 32 x OQ_DEPTH = 2,048 replicas. The tag's slot keeps 7
+bits and the SRAM stays 128 words deep at any legal depth, while the slot
+fields inside the unit follow the depth (see Order queues).
 
 Release credit loop. A credit spent on a grant in cycle ``t`` comes back as
 follows. The partition register holds the entry at the end of ``t``. The top
@@ -835,6 +848,13 @@ free-return lanes, both sides                                 320
 release notices and reset synchronizers                       70
 total counted from the RTL (synthesis keeps 7,518)            7,572
 ============================================================  =====
+
+The figures above are from before release 1.1, which stopped storing the
+fields that hold constants at OQ_DEPTH 64 (design review, R15 and R17). That
+takes 41 registers out of each partition (5 pointer bits per port and a write
+register bit) and 101 out of the top (32 tail bits, 64 threshold and
+occupancy bits, 4 dispatch register bits and a channel bit). The run records
+give the synthesized figures before and after.
 
 Cells are RVT and LVT. SLVT may take at most 32% of cells and is not used.
 
