@@ -6,8 +6,12 @@ package mro_pkg;
 `else
   localparam int OQ_DEPTH = 64;
 `endif
-  localparam int SLOT_W = 7;
+  localparam int SLOT_W = $clog2(OQ_DEPTH);
   localparam int PTR_W = SLOT_W + 1;
+  localparam int OCC_W = $clog2(OQ_DEPTH + 1);
+
+  // tag slots and SRAM addresses keep 7 bits at every depth
+  localparam int TAG_SLOT_W = 7;
 
   // ports and partitions
   localparam int PORTS = 32;
@@ -20,9 +24,10 @@ package mro_pkg;
   // data widths
   localparam int HANDLE_W = 12;
   localparam int ENTRY_W = 64;
-  localparam int TAG_W = PORT_W + SLOT_W;
+  localparam int TAG_W = PORT_W + TAG_SLOT_W;
   localparam int ENQ_W = 112;
   localparam int DSP_W = 124;
+  localparam int DSP_REG_W = DSP_W - 1 - TAG_SLOT_W + SLOT_W;
   localparam int CMP_W = 14;
   localparam int REL_W = 72;
   localparam int PC_W = 11;
