@@ -19,6 +19,18 @@ repository. Release 1.1 removed the fields of R15 and R17 and kept R16 with
 its reason. That change was judged by the locked testbench, coverage and
 mutants at both levels, and no lockstep comparison was run for it.
 
+R18 to R22 are the findings of a review of the release 1.1 plan, which gates the
+register files' clocks, made before the change. The change itself was then given
+to one further reviewer who had not seen it, hunting faults of the gated
+register files across operation, scan, modes, timing, budgets and the flow, by
+reading the RTL and flow scripts and by timing sessions on a routed partition
+and top. R23 to R27 are its findings. It found sound: the enables of both levels
+on registered state (gate enable setup slack at SS at least 397 ps in the
+partition and 601 ps at the top), no consumer of read data without an enabled
+read in the cycle before, no enable lost when it rises in the same cycle, the
+slew at the gated pins (at most 41.3 ps at SS), the register files' setup, the
+gated nets left as synthesis wrote them, and scan_en on every gate.
+
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
 the sign-off command names them. The table names what covers each case, not a
@@ -237,6 +249,102 @@ result.
      - config (threshold writes outside 1 to OQ_DEPTH, threshold and
        occupancy reads), fill in the second bench build at OQ_DEPTH 128, and
        the counts in the synthesis record
+   * - R18
+     - Release 1.1 plan: the wrapper's gate was the kit's x1 ICG. Into a 25 fF
+       register-file clock pin, with no tree buffer below it, it gives a 357 ps
+       transition and 184 ps of delay at SS, against the 80 ps clock-path
+       limit, and it eats the early clock that the register files' hold
+       relies on. The frozen tree leaves B0 no way to repair it.
+     - high
+     - Each pin is driven by an ICGx8DC (or, with CLOCK_BUFFER, an x1 gate
+       and a BUFx12f) placed beside the macro. The two gates of a macro share
+       a clock buffer whose feed and size are chosen after the tree to bring
+       the pins near their aim.
+     - sign-off electrical and clocks, own check clock-slew, and the register
+       files' pin record (``make register-file-timing``) at SS and FF in A0
+       and B0
+   * - R19
+     - Release 1.1 plan: both levels' clock-tree steps disconnected every
+       register-file ``rclk`` and ``wclk`` and joined them to the ungated tree
+       afterwards. Behind the new gates this reconnects the macros to the
+       free-running clock, the gates drive nothing, and the final netlist no
+       longer matches synthesis.
+     - high
+     - The clock-tree steps hold back the gates' clock pins, not the macro
+       pins, and reconnect nothing on the gated side. They stop with an error
+       where a macro clock pin is not driven by a gate of its own.
+     - sign-off equiv and rtl at both levels, the power goals, the planted
+       fault ``register_file_clock_on``
+   * - R20
+     - Release 1.1 plan: power goals resting on four releases per cycle sat
+       1.8 times above the estimates, so one register file left ungated
+       (4.7 mW) still passed.
+     - medium
+     - Rates by conservation, estimates 6.7 mW per partition and 43 mW for
+       the block, goals 8.5 and 54 mW.
+     - the planted fault ``register_file_clock_on`` in the partition's
+       sign-off configuration
+   * - R21
+     - Release 1.1 plan: 4 mW added to each register file's Liberty power
+       counts the busy count banks at about 5.4 mW, above the 4 mW that the IR
+       target assumes.
+     - low
+     - None. Every macro counts at or above the assumption.
+     - sign-off ir at both levels, own check ir-split
+   * - R22
+     - Release 1.1 plan: the wrapper had no ``scan_en`` port, so the new gates
+       could not take ``scan_en`` as their test enable.
+     - low
+     - The wrapper gains a ``scan_en`` port, tied to ``scan_en`` at both
+       levels.
+     - own checks scan-shift (every chain) and four-state
+   * - R23
+     - Release 1.1 change: the register files' clock missed its aim of 10 ps
+       before the flops at both levels. In the partition one feed and size
+       left macros from 36 ps early to 22 ps late once routed, and at the top,
+       where the buffer was fed from the nearest leaf's feed with no aim, the
+       count banks were clocked 15 to 20 ps after their banks' flops.
+     - medium
+     - Both levels choose each buffer's feed (the nearest leaf's net up to two
+       levels above it) and size (BUFx4f to BUFx16f) for the arrival nearest
+       10 ps before the mean clock of the registers that launch into that
+       macro, in two passes, since each buffer loads the feeds of the others.
+     - the register files' pin record (clock arrival beside the flops' mean,
+       hold at the inputs at FF in A0 and B0), sign-off slack
+   * - R24
+     - Release 1.1 change: a planted fault that forces only the read gate on
+       adds 2.4 mW, which fails the 8.5 mW goal by 0.02 mW, less than the
+       difference between two layouts.
+     - medium
+     - The fault ties both enables of one macro, which adds 4.8 mW.
+     - sign-off faults
+   * - R25
+     - Release 1.1 change: with CLOCK_BUFFER set, a buffer stands between the
+       gate and the pin, and the clock-tree steps, which looked for a gate on
+       the pin, stopped.
+     - low
+     - The clock-tree steps walk back through the gate's own buffer, and place
+       the buffer beside the gate.
+     - none: the release builds the strong gate only, and the buffered form
+       is neither built nor simulated by the project's own four-state list
+   * - R26
+     - Release 1.1 change: in shift mode ``scan_en`` is held at 1, and the
+       timer passes no rising edge through an ICG whose test enable is held
+       at 1, so the own flat-timing check's shift sessions leave every gated
+       register and the register files untimed. This holds for the design's
+       other gates too.
+     - low
+     - None in the design. Sign-off times them (its clocks check counts the
+       same clock pins in shift as in func).
+     - sign-off slack and clocks in shift mode; the own check is not mended
+   * - R27
+     - The register file's hold check is not derated: the typical-only view's
+       50 ps is timed as it stands at SS and FF, while the derate of 10% for a
+       typical-only view is applied to cell delays only.
+     - low
+     - None in this release. The register files' pin record gives the hold
+       slack at their inputs, which is judged against the extra 5 ps.
+     - the register files' pin record at FF in A0 and B0
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline

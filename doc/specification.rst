@@ -542,18 +542,21 @@ Tree synthesis would give the gates a branch of their own, clocked well ahead
 of the flops around them. The clock-tree step of each level therefore holds
 the gates' clock pins off tree synthesis and joins them to the built tree
 through their buffer afterwards. The gated nets are left as synthesis wrote
-them, and the gates are then fixed, so the final netlist keeps every gate on
-its macro.
+them, and the gates are then held against resizing (dont-touch), so the final
+netlist keeps every gate on its macro.
 
 The macro's inputs need 50 ps of hold, so the macro clock pins are aimed about
-10 ps ahead of the mean clock arrival at the flops, counting the delay of the
-buffer and the gate. In the partition the buffer is fed from the net of the
-nearest leaf buffer or from one of the two nets above it, and sized from
-BUFx4f to BUFx16f (LVT). The feed and size that bring the pins nearest the aim
-are kept, except that a feed above the nearest leaf's own is not taken where
-its transition would pass 64 ps, four fifths of the clock-path limit. At the
-top the buffer is a BUFx12f (LVT) fed from the net that feeds the nearest leaf
-buffer, without a search over feeds and sizes.
+10 ps ahead of the mean clock arrival at the registers that launch into that
+macro, counting the delay of the buffer and the gate. At both levels the buffer
+is fed from the net of the nearest leaf buffer or from one of the two nets
+above it, and sized from BUFx4f to BUFx16f (LVT). The feed and size that bring
+the pins nearest the aim are kept, except that a feed above the nearest leaf's
+own is not taken where its transition would pass 64 ps, four fifths of the
+clock-path limit. Each buffer loads the feeds of the others, so the choice is
+made twice over. One step up the tree moves the clock by a whole buffer stage,
+so a macro can end some tens of picoseconds from its aim. An early macro clock
+costs setup only on the paths into the macro, which have over 200 ps to spare,
+and a late one is met by hold buffers on its inputs.
 
 Resets
 ------
