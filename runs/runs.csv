@@ -52,3 +52,5 @@ release_run,top,eco,30.4,0,9.4,0,1068,5942.4,f4ea4f5,signoff run --release of kr
 handoff_margin,both,handoff,,,,,,,6a50714,make handoff on the release layouts with a 5 ps hold margin on the top's views; 16 of 16 checks pass in 14 min
 eco_b0_top_setup,top,eco,57.3,0,9.4,,0,,2f474bf,B0 ECO with port buffers known by Liberty function on the A0 top of c762b91: 158 buffers and no port buffer (161 and 30.4 ps before); sign-off slack and electrical and frozen and routing pass
 build_order,both,eco,,,,,,,12f3ce0,final-part final-top eco-top eco-part against eco-top first in an empty folder; equal digests of all eight A0 and B0 netlists and DEFs; GDS differs in date records alone
+synthesis_depth,mro_part,synth,,,,,,4630.1,0fbb5a1,release 1.1 constant fields: 16974 cells and 3145 registers (63bd44f: 17073 and 3186 and 4672.2 um2); clock estimate met with 1 ps
+synthesis_depth,top,synth,,,,,,5152.4,0fbb5a1,release 1.1 constant fields: 26601 cells and 7417 registers (63bd44f: 27041 and 7518 and 5237.1 um2); clock estimate met with 3 ps

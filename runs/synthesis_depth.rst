@@ -113,3 +113,92 @@ layouts. The top's scan chain length of 1,854 in the specification follows from 
 synthesized register count (7,518, less 18 synchronizer flops and 84 clk_bm flops, over
 four chains), not from a stitched layout. Figures of the other records come from the
 commits they name.
+
+Constant fields in release 1.1
+==============================
+
+The review after the first full pass listed stored fields that hold constants at
+OQ_DEPTH 64 (design review, R15 to R17). As with the status bit of R13, the registers
+that synthesis keeps and the hardened boundary leave them in the netlist. Release 1.1
+sizes the slot fields from the depth (SLOT_W is $clog2(OQ_DEPTH), 6 bits at 64), keeps
+thresholds and occupancies in $clog2(OQ_DEPTH + 1) bits, and forms the dispatch word's
+upper kind bit and the tag's slot bit 6 after the dispatch register. The tag, the
+completion lanes, the ``qw_slot`` pins and the SRAM addresses keep 7 bits. The top's
+ports and formats and the partition's pins are unchanged. The repeated slot of the
+order-queue write (R16) is kept, narrowed to SLOT_W bits, for the assertion
+``write_order``.
+
+Both levels were synthesized with ``make synth-part`` and ``make synth-top`` at commit
+63bd44f, before the change, and at commit 0fbb5a1, whose RTL is unchanged by the
+commits after it. Settings are those of the runs above, and the area includes the eight
+register files of the partition (2,201.5 um2).
+
+=================================  ========  ========  =========  =========  ==========  ==========
+Level                              Cells     Cells     Registers  Registers  Area (um2)  Area (um2)
+                                   63bd44f   0fbb5a1   63bd44f    0fbb5a1    63bd44f     0fbb5a1
+=================================  ========  ========  =========  =========  ==========  ==========
+partition                          17,073    16,974    3,186      3,145      4,672.2     4,630.1
+top, partitions as black boxes     27,041    26,601    7,518      7,417      5,237.1     5,152.4
+unit, four partitions and the top  95,333    94,497    20,262     19,997     23,926.8    23,672.6
+=================================  ========  ========  =========  =========  ==========  ==========
+
+The registers that go match the review table. In each partition these are bit 6 of
+the tail, read pointer, head, head+1 and head+2 of every port (40) and of the write
+register ``write_slot_q`` (1). At the top they are bit 6 of the 32 tails and of the
+channel's ``part_qw_slot`` (33), bit 7 of the 32 thresholds and 32 occupancies (64), and
+two bits in each of the dispatch register's two words (4). The top loses 440 cells, more
+than its registers, because the 32 occupancy counters and their threshold compares are
+a bit narrower.
+
+Synthesis estimates the clock with wires, clock tree and port buffers included. It
+still meets at both levels, with 5 ps to spare before and 1 ps after at the partition,
+and 1 ps before and 3 ps after at the top.
+
+The partition's cell area falls by 42.1 um2, 1.7% of its standard cells. On the core of
+the 100.44 um outline (98.28 um square, 9,659 um2) that is about 0.4 points of starting
+utilization. Release 1.0 started at 51.8%, so the partition should start near 51.4%
+before the register-file clock gates of 63bd44f are counted, inside the band of 50 to
+54%, and the outline stays. This is an estimate from the synthesis area, since the
+floorplan and placement were not run on the new netlist.
+
+The function checks were run at commit 0fbb5a1 (``signoff run --only
+design,bench,coverage -j 4``, then ``--only mutants -j 4``, each with its own output
+folder):
+
+::
+
+   mro_part    bench 14 of 14 items passed (through kratie_mro_tb, u_part0 to u_part3)
+   mro_part    coverage lines 100 % (at least 90), 151 of 151 covered
+   mro_part    coverage branches 100 % (at least 90), 62 of 62 covered
+   mro_part    mutants all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   mro_part    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   kratie_mro  bench 15 of 15 items passed (the fill run also at OQ_DEPTH 128)
+   kratie_mro  coverage lines 99.697 % (at least 90), 657 of 659 covered
+   kratie_mro  coverage branches 98.909 % (at least 90), 272 of 275 covered
+   kratie_mro  mutants all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   kratie_mro  mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Coverage is as in release 1.0 at both levels, with the same lines and branches not
+reached at the top. The partition's mutant figures are those of release 1.0. At the top
+the error counter's upper carry survives as before, and two mutants survive that release
+1.0 did not draw. Both sit in the head's bypass compare on head+2
+(``match_ahead``), one instance port each:
+
+::
+
+   survivor 25: mro_part_head.sv:53: u_part1...lane_slot[25] stuck at 1 in
+                'lane_slot[l] == TAG_SLOT_W'(head_plus2[SLOT_W-1:0])' (bit 4 of 7)
+   survivor 27: mro_part_head.sv:53: u_part3...lane_slot[5] stuck at 0 in
+                'lane_slot[l] == TAG_SLOT_W'(head_plus2[SLOT_W-1:0])' (bit 5 of 7)
+
+The draw follows each expression's text, and this line changed by its cast, so the
+draw now lands on it. Bits 4 and 5 of that compare are live at every depth and were
+compared in the same way before. The survivors therefore most likely show a case the
+bench does not make, a completion for head+2 in the cycle of that port's grant on one
+given lane, rather than a fault of the change, but no run at 63bd44f with the same
+mutant was made to show it. The testbench is locked for this release, so no test was
+added, and the survivors stand as misses of the bench.
+
+Not run for this change: the lockstep comparison of the top before and after, the
+equivalence check, the gate-level simulations, the floorplan, placement and layout of
+either level, the own sign-off scripts and the power runs.
