@@ -11,6 +11,14 @@ gds = "build/eco/mro_part/results/asap7/mro_part/base/6_final.gds"
 start = "build/mro_part/final.def"
 keep = ["clock_tree", "placement", "pins", "outline", "logic"]
 
+# slot bit 6
+# The partition's port keeps the top's 7-bit slot, whose bit 6 is 0 at OQ_DEPTH 64, so the
+# partition stores and reads only the depth's 6 bits (design review R15).
+[[allow]]
+what = "unread_input"
+names = ["qw_slot[6]"]
+reason = "qw_slot[6] is 0 at OQ_DEPTH 64; the slot fields follow the depth and the port keeps the top's 7-bit slot"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mro_part_b0_func.sdc"]
