@@ -306,7 +306,7 @@ result.
        count banks were clocked 15 to 20 ps after their banks' flops.
      - medium
      - Both levels choose each buffer's feed (the nearest leaf's net up to two
-       levels above it) and size (BUFx4f to BUFx16f) for the arrival nearest
+       levels above it) and size (BUFx2 to BUFx16f) for the arrival nearest
        10 ps before the mean clock of the registers that launch into that
        macro, in two passes, since each buffer loads the feeds of the others.
      - the register files' pin record (clock arrival beside the flops' mean,

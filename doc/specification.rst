@@ -549,7 +549,7 @@ The macro's inputs need 50 ps of hold, so the macro clock pins are aimed about
 10 ps ahead of the mean clock arrival at the registers that launch into that
 macro, counting the delay of the buffer and the gate. At both levels the buffer
 is fed from the net of the nearest leaf buffer or from one of the two nets
-above it, and sized from BUFx4f to BUFx16f (LVT). The feed and size that bring
+above it, and sized from BUFx2 to BUFx16f (LVT). The feed and size that bring
 the pins nearest the aim are kept, except that a feed above the nearest leaf's
 own is not taken where its transition would pass 64 ps, four fifths of the
 clock-path limit. Each buffer loads the feeds of the others, so the choice is

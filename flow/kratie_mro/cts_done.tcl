@@ -129,7 +129,7 @@ global_connect
 # clock aim
 # The gate adds about 44 ps to the pins' clock, so the buffer's feed and size are chosen
 # as in the partition: of the feeds from the nearest leaf's net up to two levels above it,
-# and four sizes, the pair that brings the pins nearest 10 ps before the mean arrival at
+# and six sizes, the pair that brings the pins nearest 10 ps before the mean arrival at
 # the registers that launch into the register file, because its inputs need 50 ps of hold.
 # A feed above the leaf's own whose slew would pass 64 ps is not taken, and the choice is
 # made twice over, since each buffer loads the feeds of the others.
@@ -179,7 +179,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set flop_arrival [clock_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFF*" *] \
   -filter "lib_pin_name == CLK"]]
-set buffer_sizes [lmap size {4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+set buffer_sizes [lmap size {2 3 4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
 set buffer_feeds {}
 foreach {buffer pins} $buffers {
   set input [[$block findInst [get_full_name $buffer]] findITerm A]

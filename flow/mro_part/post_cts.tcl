@@ -217,9 +217,9 @@ proc launch_clock_pins {macro_pins} {
 
 # Each step up the tree moves the pins' clock by a whole buffer stage, about 40 ps, so the
 # buffer's size is chosen with its feed: of the feeds from the nearest leaf's net up to
-# two levels above it, and four sizes, the pair that brings the pins nearest the aim. The
+# two levels above it, and six sizes, the pair that brings the pins nearest the aim. The
 # choice is made twice over, since each buffer loads the feeds of the others.
-set buffer_sizes [lmap size {4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+set buffer_sizes [lmap size {2 3 4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
 set buffer_feeds {}
 foreach {buffer pins} $buffers {
   set input [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
