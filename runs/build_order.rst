@@ -82,3 +82,28 @@ chains and the floorplan checks) passed, and so did the early runs of both level
 
 Not run: the ECO equivalence proofs, sign-off of any level, ``make signoff`` and
 ``make all``. How far the A0 sign-off parasitics had moved a B0 result was not measured.
+
+Release 1.1
+-----------
+
+The same proof was made on the release commit f679a2d. Order 1 is the clean checkout's
+``make signoff``, which calls ``make final-part`` and then ``make final-top`` and the
+ECO targets. Order 2 is a second clean checkout in an empty folder: ``make eco-top``
+alone, then ``make eco-part``, then ``make final-top final-part``, and after those
+``make eco-top`` once more, which did nothing. The eight digests were equal:
+
+============================================================ ==================
+File                                                         sha256 (first 16)
+============================================================ ==================
+``mro_part/results/asap7/mro_part/base/6_final.v``           860611bd2cc463b2
+``mro_part/final.def``                                       add338c1c2933960
+``kratie_mro/results/asap7/kratie_mro/base/6_final.v``       5fd8a3651f988ee8
+``kratie_mro/final.def``                                     379205739cf0142b
+``eco/mro_part/results/asap7/mro_part/base/6_final.v``       8969ea78802ed522
+``eco/mro_part/final.def``                                   cc7fba4a8a6a1d58
+``eco/kratie_mro/results/asap7/kratie_mro/base/6_final.v``   73ec62cf33f51e23
+``eco/kratie_mro/final.def``                                 729ef013838ffea4
+============================================================ ==================
+
+Order 2 took 9 minutes to both ECOs on a machine shared with the sign-off runs of
+order 1.
