@@ -232,6 +232,42 @@ foreach gate $all_gates {
   $gate setDoNotTouch 1
 }
 
+# input port buffers
+# Sign-off wants a buffer at every port. Timing repair after the tree took the stock
+# flow's buffer off rel_ready[0] once, so each input's buffers are held from here on, and
+# an input whose net reaches logic gets a buffer in front of all its loads. Delay cells
+# count as buffers.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  set buffers {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    } else {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set label [string map {\\ "" [ _ ] _} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$label -net_name port_net_$label]
+    set buffers [list [$block findInst [get_full_name $buffer]]]
+    incr port_buffers
+  }
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+}
+puts "clock tree: $port_buffers input port buffers added"
+global_connect
+
 # timing against the built tree
 # The constraints are read again so that the port budgets count from the tree's mean
 # arrival. scan_en is then freed, so that hold on the shift paths between the chains'
