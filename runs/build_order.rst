@@ -86,24 +86,30 @@ Not run: the ECO equivalence proofs, sign-off of any level, ``make signoff`` and
 Release 1.1
 -----------
 
-The same proof was made on the release commit f679a2d. Order 1 is the clean checkout's
-``make signoff``, which calls ``make final-part`` and then ``make final-top`` and the
-ECO targets. Order 2 is a second clean checkout in an empty folder: ``make eco-top``
-alone, then ``make eco-part``, then ``make final-top final-part``, and after those
-``make eco-top`` once more, which did nothing. The eight digests were equal:
+The same proof was made for release 1.1. Order 1 is the clean checkout's ``make
+signoff`` at commit f679a2d, which calls ``make final-part`` and then ``make
+final-top`` and the ECO targets. Order 2 is a second clean checkout in an empty folder:
+``make eco-top`` alone, then ``make eco-part``, then ``make final-top final-part``, and
+after those ``make eco-top`` once more, which did nothing. The eight digests were equal.
+
+Commit 7b79717 then changed the top's clock-tree script. Both folders were moved to it
+and rebuilt, order 1 by ``make final-top eco-part eco-top equiv-eco-part
+equiv-eco-top`` and order 2 by ``make eco-top``, then ``make eco-part``, then ``make
+final-top final-part``. Each redid the top from its clock tree and the top's ECO, and
+neither touched the partition. The eight digests were again equal:
 
 ============================================================ ==================
 File                                                         sha256 (first 16)
 ============================================================ ==================
 ``mro_part/results/asap7/mro_part/base/6_final.v``           860611bd2cc463b2
 ``mro_part/final.def``                                       add338c1c2933960
-``kratie_mro/results/asap7/kratie_mro/base/6_final.v``       5fd8a3651f988ee8
-``kratie_mro/final.def``                                     379205739cf0142b
+``kratie_mro/results/asap7/kratie_mro/base/6_final.v``       e5a679b244fa9c7b
+``kratie_mro/final.def``                                     ce47acd7aee6637b
 ``eco/mro_part/results/asap7/mro_part/base/6_final.v``       8969ea78802ed522
 ``eco/mro_part/final.def``                                   cc7fba4a8a6a1d58
-``eco/kratie_mro/results/asap7/kratie_mro/base/6_final.v``   73ec62cf33f51e23
-``eco/kratie_mro/final.def``                                 729ef013838ffea4
+``eco/kratie_mro/results/asap7/kratie_mro/base/6_final.v``   d05f7d896467152f
+``eco/kratie_mro/final.def``                                 a1eb06e180434894
 ============================================================ ==================
 
-Order 2 took 9 minutes to both ECOs on a machine shared with the sign-off runs of
-order 1.
+The partition's four files are those of f679a2d. Order 2 took 9 minutes to both ECOs at
+f679a2d, on a machine shared with the sign-off runs of order 1.
