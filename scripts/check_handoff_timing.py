@@ -9,7 +9,7 @@ class ReportError(Exception):
 
 
 def read_report(path):
-    report = {"path": path, "ports": {}, "unannotated_drivers": [], "sdc_warning_lines": []}
+    report = {"path": path, "ports": {}, "unloaded": [], "unannotated_drivers": [], "sdc_warning_lines": []}
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -34,6 +34,8 @@ def read_report(path):
             report["sdc_warnings"] = int(words[1])
         elif key in ("clock", "constant"):
             continue
+        elif key == "unloaded" and len(words) == 2:
+            report["unloaded"].append(words[1])
         elif key == "port" and len(words) == 6:
             name, direction, setup, hold, kind = words[1:]
             report["ports"][name] = (direction, to_slack(setup, line), to_slack(hold, line), kind)
@@ -85,8 +87,10 @@ def check_reports(paths):
             for problem in problems:
                 print(f"FAIL  {label(path)}: {problem}")
         else:
+            unloaded = (f", {len(report['unloaded'])} inputs drive nothing: {' '.join(report['unloaded'][:8])}"
+                        if report["unloaded"] else "")
             print(f"PASS  {label(path)}: every driver annotated, every constraint matched, "
-                  f"{len(report['ports'])} ports constrained")
+                  f"{len(report['ports'])} ports constrained{unloaded}")
     return failures
 
 

@@ -91,7 +91,8 @@ foreach line [split $messages "\n"] {
 puts $report "sdc_warnings $warnings"
 
 # ports
-# Clock sources and ports held by case analysis carry no data. Every other port is listed
+# Clock sources, ports held by case analysis and inputs that drive nothing (an unread pin
+# such as the partition's qw_slot[6]) carry no data. Every other port is listed
 # with its worst setup and hold slack, where INF marks a port that no check reaches, and
 # with the kind of its constraint: a budget from an input or output delay, or a bound from
 # a path exception alone.
@@ -119,6 +120,9 @@ foreach port [get_ports *] {
     puts $report "clock $name"
   } elseif {[sta::pin_sim_logic_value $pin] ne "X"} {
     puts $report "constant $name [sta::pin_sim_logic_value $pin]"
+  } elseif {[get_property $port direction] eq "input"
+            && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]} {
+    puts $report "unloaded $name"
   } else {
     set kind [expr {[dict exists $delayed $name] ? "budget" : "bound"}]
     puts $report "port $name [get_property $port direction] [slack_text $port max] [slack_text $port min] $kind"
