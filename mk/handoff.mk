@@ -304,6 +304,9 @@ handoff-check-cases:
 	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/unconstrained.txt,$(HANDOFF_TINY)/tiny.spef,tests/cases/handoff_timing_unconstrained/tiny.sdc)
 	$(call expect_failure,handoff_timing_unconstrained,python3 scripts/check_handoff_timing.py --name "handoff timing tiny" \
 		reports $(HANDOFF_CASE_OUT)/unconstrained.txt)
+	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/input_unconstrained.txt,$(HANDOFF_TINY)/tiny.spef,tests/cases/handoff_timing_input_unconstrained/tiny.sdc)
+	$(call expect_failure,handoff_timing_input_unconstrained,python3 scripts/check_handoff_timing.py --name "handoff timing tiny" \
+		reports $(HANDOFF_CASE_OUT)/input_unconstrained.txt)
 	$(call handoff_tiny_session,$(HANDOFF_CASE_OUT)/flat.txt,$(HANDOFF_TINY)/tiny.spef,$(HANDOFF_TINY)/tiny.sdc)
 	python3 scripts/handoff_harness.py $(HANDOFF_TINY)/tiny.v tiny $(HANDOFF_CASE_OUT)/harness.v
 	$(call handoff_session,$(HANDOFF_CASE_OUT)/view.txt,HANDOFF_TOP=harness HANDOFF_NETLISTS=$(HANDOFF_CASE_OUT)/harness.v \

@@ -113,6 +113,17 @@ proc slack_text {port side} {
   }
   return [format %.3f $slack]
 }
+# An input drives nothing when each end of its fanout is a cell output that no pin loads,
+# such as a port buffer left on an unread pin.
+proc reaches_endpoint {port} {
+  foreach end [get_fanout -from $port -flat -endpoints_only] {
+    if {[get_ports -quiet [get_full_name $end]] ne "" || [get_property $end direction] ne "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach port [get_ports *] {
   set pin [sta::get_port_pin_error port $port]
   set name [get_full_name $port]
@@ -120,8 +131,7 @@ foreach port [get_ports *] {
     puts $report "clock $name"
   } elseif {[sta::pin_sim_logic_value $pin] ne "X"} {
     puts $report "constant $name [sta::pin_sim_logic_value $pin]"
-  } elseif {[get_property $port direction] eq "input"
-            && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]} {
+  } elseif {[get_property $port direction] eq "input" && ![reaches_endpoint $port]} {
     puts $report "unloaded $name"
   } else {
     set kind [expr {[dict exists $delayed $name] ? "budget" : "bound"}]
