@@ -11,16 +11,23 @@ A0 database. These notes give what the chip needs to place, connect, supply,
 time and test the block. Ports and rules are in the interface specification,
 and sizes and budgets in the specification.
 
-Unless a figure names another run, it comes from ``make handoff`` at commit
-6a50714, on the layouts that ``make signoff`` built from a clean checkout of
-commit c762b91 (the partitions of both steppings, then the top and its B0 ECO),
-which are the release layouts. Sign-off figures come from that same run, which
-the README's results name. Every figure that
-involves the SRAMs rests on their typical-only timing view and is an estimate.
+The figures describe the release 1.1 layouts, built from a clean checkout: the
+partition of both steppings at commit f679a2d and the top of both steppings at
+commit 7b79717, whose partition inputs equal those of f679a2d. ``make handoff``
+ran twice on them. The first run, at commit 527a993, wrote every file and read
+each set back. The second, at commit 6b14b0c, whose build inputs equal those of
+7b79717, reused those files and ran the checks again after a fix to the timing
+check (see Checks). Unless a figure names another run, it comes from the first.
 The pin, supply, clock and scan figures below are those of the hand-off report
-``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes again from
-the final databases, so a rebuilt level is described by refreshing them from
-that file.
+``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes from the
+final databases, so a rebuilt level is described by refreshing them from that
+file.
+
+Sign-off figures come from the sign-off runs of the same four layouts, whose
+GDS digests equal those that the hand-off records. Both partitions signed off
+there, and both tops ended open on the one DRC row that the README lists. Every
+figure that involves the SRAMs rests on their typical-only timing view or on
+their Liberty power, and is an estimate.
 
 Pins
 ====
@@ -93,15 +100,27 @@ budget covers the gate. In func the scan ports carry 100 ps, so that the chain
 ends are timed and repaired like other ports although the chains move no data
 then. The reset pins are bound by a maximum delay from the pin that ignores
 clock latency, with no hold or removal check, because they assert
-asynchronously. The flat layout meets that bound with 524 ps to spare on
-``rst_core_n`` and 927 ps on ``rst_bm_n`` at the slow corner.
+asynchronously. The flat layout meets that bound with 579 ps to spare on
+``rst_core_n`` and 1,000 ps on ``rst_bm_n`` at the slow corner, in both
+steppings.
+
+Each input of the top drives one port buffer ahead of any logic. Timing repair
+after the clock tree keeps these buffers, and sign-off finds no port that meets
+logic without one. Fourteen outputs of the top are constant: ``dsp_data[116]`` and
+``dsp_data[123]`` at 0 (slot bit 6 and the upper kind bit), and bits 68, 69 and
+71 of each release lane (the partition's number in the global port, and the
+upper status bit at 0). The hand-off timing check finds them held by case
+analysis, so no path to them is timed.
 
 The partition's 209 signal pins lie on its south edge on M5, one every seven
 M5 tracks (0.336 um), from 23.0 to 92.9 um: the order-queue write, reset,
 ``scan_en``, ``scan_in`` and the clock at 50.22 um, then the completion lanes,
 release, errors and ``scan_out``. The copies north of the channel are placed R0
 and the south copies MX. Every partition port has 400 ps outside the partition,
-against the mean clock arrival at the partition's registers, in both modes.
+against the mean clock arrival at the partition's registers, in both modes. At
+OQ_DEPTH 64 the partition reads only the low six bits of ``qw_slot``, and the
+top drives ``qw_slot[6]`` with 0. The pin keeps its port buffer, whose output
+drives nothing, so no timing check reaches ``qw_slot[6]``.
 
 Clocks
 ======
@@ -124,23 +143,28 @@ constraints' 5% derates, in mode func.
 ==============  ==============  ==============  ==============
 Clock pin       Slow            Typical         Fast
 ==============  ==============  ==============  ==============
-``clk_core``    403.7 (346.9)   294.8 (253.8)   232.4 (200.6)
-``clk_bm``      163.2 (141.1)   116.7 (101.7)   90.7 (78.5)
+``clk_core``    416.4 (355.6)   302.3 (258.5)   237.0 (203.5)
+``clk_bm``      179.8 (157.5)   129.2 (112.7)   99.7 (87.0)
 ==============  ==============  ==============  ==============
 
 Figures are in ps, late (early). The timing views carry the insertion at their
-clock pins as tree-path arcs: from 335.4 to 387.2 ps on ``clk_core`` and 138.9 to
-148.7 ps on ``clk_bm`` at the slow corner, at a clock pin with no transition. In
-B0 the arrivals differ from A0's by at most 2 ps.
+clock pins as tree-path arcs: from 309.4 to 395.0 ps on ``clk_core`` and 152.0 to
+158.3 ps on ``clk_bm`` at the slow corner, at a clock pin with no transition. In
+B0 the insertion is the same and the arrivals differ from A0's by at most 1.4 ps
+(``clk_core`` at the slow corner).
 
 Inside the block, the clk_core tree runs from the pin at the west centre to a
 central point in the horizontal channel and is balanced to the four partitions'
-clock pins, the top's registers and the four bank SRAMs. The partition's
-budgets count from 201.7 ps (late) and 170.4 ps (early) after its clock pin at
-the slow corner, and its views carry its insertion as 153.5 to 187.8 ps, which
-the top's tree balances against its own registers. The clk_bm tree is a small
-tree at the south end of the east strip. Clock paths meet an 80 ps transition
-at the slow corner.
+clock pins, the top's registers and the clock gates of the four bank SRAMs.
+Every register file's read and write clocks are gated in its wrapper, 16 gates
+in a partition and 8 at the top, so an SRAM clock pin runs only in the cycles
+in which its port reads or writes. The partition's budgets count from 212.7 ps
+(late) and 175.7 ps (early) after its clock pin at the slow corner, and its
+views carry its insertion as 145.2 to 203.6 ps, which the top's tree balances
+against its own registers. The clk_bm tree is a small tree at the south end of
+the east strip. Clock paths meet an 80 ps transition at the slow corner. The
+B0 sign-off runs found 74.4 ps at worst at the top and 73.1 ps in the
+partition.
 
 Resets
 ======
@@ -260,12 +284,34 @@ The static IR drop limit is 3% per rail from the bumps, taken as ideal sources,
 to every cell, of which 1.0% is the partition's (from its M6 pins) and 2.0% the
 top's (from the bumps to the partition pins and its own cells). The chip's drop
 ahead of the bumps, in the package, the bumps and any redistribution, is not
-part of it. In the clean run of commit c762b91 the partition dropped
-0.23% on VDD and 0.26% on VSS and the top 1.37% on VDD and 1.35% on VSS, 1.60%
-on each rail over both levels, which leaves about 1.4% of the 3% that the chip
-may add ahead of the bumps. These figures
-count each SRAM at its Liberty power, about 5 mW at the workload, and are
+part of it. The limit assumes 4 mW per SRAM macro. The register files' clocks
+are gated, so their Liberty power at the workload lies far below that, and
+sign-off therefore counts each register file at its Liberty power plus 4 mW for
+the drop. On the release 1.1 layouts the partition dropped 0.22% on VDD and
+0.23% on VSS and the top 1.15% on each rail, 1.37% on VDD and 1.38% on VSS over
+both levels, which leaves about 1.6% of the 3% that the chip may add ahead of
+the bumps. B0 gave the same figures to within 0.001%. The figures are
 estimates.
+
+Power is taken by sign-off at the testbench's workload run, in mode func at the
+typical corner, from activity without cell delays, so glitch power is left out.
+The sign-off power carries the 4 mW per register file that the drop analysis
+adds. The workload power, the sign-off power less those 4 mW per register
+file, is the estimate of what the block draws at that activity, and the
+specification holds it to a goal.
+
+==================  ==============  ==============  ==============  =============
+Configuration       Register files  Sign-off power  Workload power  Workload goal
+==================  ==============  ==============  ==============  =============
+``mro_part``        8               37.97 mW        5.97 mW         8.5 mW
+``mro_part_b0``     8               37.97 mW        5.97 mW         8.5 mW
+``kratie_mro``      36              183.4 mW        39.4 mW         54 mW
+``kratie_mro_b0``   36              183.5 mW        39.5 mW         54 mW
+==================  ==============  ==============  ==============  =============
+
+The top's figures include its four partitions, each at the 37.97 mW of the
+partition's own run. Every power figure rests on the register files' Liberty
+power and is an estimate.
 
 Keep-outs and routing over the block
 ====================================
@@ -294,11 +340,12 @@ it is high. In mode func ``scan_en`` must be held at 0.
 =========  ==========  ================================  ======  ================
 Chains     Clock       Flops                             Length  Inverting
 =========  ==========  ================================  ======  ================
-4p         clk_core    partition ``u_part``\ p           796     no
-4p+1       clk_core    partition ``u_part``\ p           797     yes
-4p+2       clk_core    partition ``u_part``\ p           796     no
-4p+3       clk_core    partition ``u_part``\ p           797     yes
-16 to 19   clk_core    top                               1,854   no
+4p         clk_core    partition ``u_part``\ p           786     no
+4p+1       clk_core    partition ``u_part``\ p           786     no
+4p+2       clk_core    partition ``u_part``\ p           786     no
+4p+3       clk_core    partition ``u_part``\ p           787     yes
+16         clk_core    top                               1,828   no
+17 to 19   clk_core    top                               1,829   yes
 20         clk_bm      top                               84      no
 =========  ==========  ================================  ======  ================
 
@@ -309,7 +356,7 @@ chain, and the pattern generator takes the order and the inverters from the
 delivered netlist, where the chains are stitched by location. Chain 20 holds
 only clk_bm flops, so no chain crosses clocks. The 18 flops of the top's reset
 synchronizers have asynchronous clears and stay off the chains. The longest
-chain shifts in 1,854 x 10 ns = 18.5 us.
+chain shifts in 1,829 x 10 ns = 18.3 us.
 
 The project's shift constraints hold ``scan_en`` at 1 at its port. In the
 hand-off SDC of mode shift the value is held instead on the loads of the scan
@@ -317,7 +364,7 @@ enable tree other than the clock gates' test enables (the scan flops' SE pins,
 and each partition's ``scan_en`` at the top), because OpenSTA passes no rising
 edge through a clock gate whose test enable is held at 1 and would leave the
 registers behind the gates untimed. At the top those are the release output
-registers and the ends of chains 16 to 19, 295 ports in all. A flat run of the
+registers and the ends of chains 16 to 19. A flat run of the
 top in shift should hold the partitions' ``scan_en`` as their own shift SDC
 does.
 
@@ -328,8 +375,8 @@ Hand-off views
 ``build/handoff/CONFIG`` from the final databases, as they stand: it starts no
 layout stage, so the levels must be built first. It then reads each set back,
 writes one verdict line for each check into ``CONFIG/checks``, and ends with a
-summary that fails on any failed check. From an empty hand-off folder it took
-14 minutes on four threads at commit 6a50714.
+summary that fails on any failed check. On the release 1.1 layouts, writing
+every file, it took 18 minutes at commit 527a993.
 
 =================  =========  ========  ==========================================
 Configuration      Level      Stepping  Database
@@ -369,19 +416,28 @@ cells, because a timing model counts the clock port's driver into every arc.
 
 The timing model follows no arc from one output of a cell to another. The
 kit's full adder has such arcs (CON to SN), so where an input's shortest path
-takes one, as at ``rel_ready[2]``, the model's hold table asks too little:
-3.9 ps at the slow corner and 1.7 ps at the typical one in B0. The session that
+takes one, as at ``rel_ready[2]`` on the release 1.0 layouts, the model's hold
+table asks too little: 3.9 ps at the slow corner and 1.7 ps at the typical one
+in B0. The session that
 writes each top view therefore also writes the timer's own hold constraint at
 every input, for both edges, from ports and clock pins without transition as
 the table's first entry has them (``characterised/kratie_mro_C.holds``). The
 delivered view raises each hold table that lies under that figure by the
-difference, and then adds a hold margin of 1 ps at every input. The margin
-covers the partition's view, which the top's view is written through: its pin
-is one capacitance and its tables come from an ideal ramp at the port, so on a
-long port net it stands up to 1.9 ps above the partition's layout, and the top
-carries that on (2.1 ps at ``scan_in[3]``). ``characterised/`` keeps the views
-as written. Setup arcs, clock-to-output arcs and the partition's views, which
-the top is built and read with, are as characterised.
+difference, and then adds a hold margin of 1 ps at every input (201 hold groups
+in each top view). On the release 1.1 layouts no hold table lay under the
+timer's figure, in either stepping or at any corner, so the delivered views
+differ from the characterised ones by the margin alone.
+
+The margin covers the partition's view, which the top's view is written
+through. The partition view's pin is one capacitance and its tables come from
+an ideal ramp at the port, so on a long port net the view can stand above the
+partition's layout, and the top carries that on. On the release 1.0 layouts
+that reached 1.9 ps in the partition and 2.1 ps at the top's ``scan_in[3]``. On
+the release 1.1 layouts the partition's views stood at most 0.50 ps above the
+layout (``qw_data[6]``, hold). The margin replaced a blanket 5 ps, which had
+covered the full adder's error before its cause was found. ``characterised/``
+keeps the views as written. Setup arcs, clock-to-output arcs and the
+partition's views, which the top is built and read with, are as characterised.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are
 the same extraction, given once for each corner. The timing views are written
@@ -404,18 +460,19 @@ Checks
 ------
 
 =========  ==============================================================  =====================
-Check      Passes when                                                     Result at 6a50714
+Check      Passes when                                                     Result, release 1.1
 =========  ==============================================================  =====================
-timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass, all four
-           partition views at the top, the SPEF and the hand-off SDC of    configurations, both
-           each mode and corner, with every loaded driver annotated (tie   modes, three corners
-           cells and unloaded outputs aside), no warning from the SDC,
-           and a finite setup slack at every port that is neither a clock
-           nor held by case analysis
+timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass at both tops
+           partition views at the top, the SPEF and the hand-off SDC of    (654 ports in func,
+           each mode and corner, with every loaded driver annotated (tie   655 in shift); fail
+           cells and unloaded outputs aside), no warning from the SDC,     at both partitions on
+           and a finite setup slack at every port that is neither a clock  ``qw_slot[6]`` alone
+           nor held by case analysis; from commit 6b14b0c an input that
+           drives nothing is named and passed
 views      at each corner, the level's timing view in a harness with the   pass, all four
-           hand-off SDC of func gives each port's setup and hold slack     configurations; the
-           within 2 ps above and 30 ps below the flat layout (the          tops with the hold
-           partition's netlist, the top's with its four partitions'        margin (below)
+           hand-off SDC of func gives each port's setup and hold slack     configurations
+           within 2 ps above and 30 ps below the flat layout (the
+           partition's netlist, the top's with its four partitions'
            netlists and parasitics)
 lef        the router links the harness against the kit's LEF and the      pass
            abstract, every port meets a pin with shapes, every pin is a
@@ -429,37 +486,47 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
            shape, to the partition's own GDS                               steppings
 =========  ==============================================================  =====================
 
+The results are those of the first run (commit 527a993). The second run
+(commit 6b14b0c) passed all 16 checks, but its timing report took every input
+of each configuration for one that drives nothing, 129 at the partition and
+203 at the top in mode func, although they drive port buffers and logic. Its
+timing check therefore timed the outputs alone (78 at the partition, 451 at
+the top), and its views check, which reads the same reports, compared only
+those. Every input was timed and compared in the first run, on the same
+netlists, views, SPEF and SDC, and the second run changed none of these files.
+Until the timing report names only inputs that are unread, a pass of these two
+checks covers the outputs alone.
+
 A view above the layout would let the chip pass what the layout fails. The
-views' tables are read between their points and give each pin one capacitance;
-the 2 ps bound keeps such errors well inside the 5 ps hold uncertainty. Below
-the layout a view costs the chip margin only. With the former 5 ps hold margin,
-the top's hold arcs at the enqueue inputs came out up to 21.2 ps under the
-layout at the slow corner (13.1 ps at the fast corner), so 30 ps holds them and
-still catches a view that lost a stage of its path. The reset pins
-are listed and not held to the bounds: their bound ignores clock latency,
-which a view cannot carry, and the views give them up to 225 ps more slack
-than the layout at the slow corner. The chip should budget the reset pins by
-the layout's figures under Pins.
+views' tables are read between their points and give each pin one capacitance,
+and the 2 ps bound keeps such errors well inside the 5 ps hold uncertainty.
+Below the layout a view costs the chip margin only. With the 1 ps hold margin
+the top's hold arcs at the enqueue inputs come out up to 26.2 ps under the
+layout at the slow corner (19.0 ps typical, 15.0 ps fast, at
+``enq_data[111]``), so 30 ps holds them, with 3.8 ps to spare, and still
+catches a view that lost a stage of its path. With the former 5 ps margin they
+stood 21.2 ps under the release 1.0 layouts. The reset pins are listed and not
+held to the bounds. Their bound ignores clock latency, which a view cannot
+carry, and the views give them up to 151 ps more slack than the layout at the
+slow corner (109 ps typical, 84 ps fast). The chip should budget the reset
+pins by the layout's figures under Pins.
 
-Worst view against the flat layout on the release layouts, in ps:
+Worst view against the flat layout on the release 1.1 layouts, over all ports
+and the three corners, in ps:
 
-==============  ==========================  ==========================
-Configuration   view above the layout       view below the layout
-==============  ==========================  ==========================
-mro_part        1.84 (fast, hold)           2.07 (slow, setup)
-mro_part_b0     1.90 (slow, hold)           2.15 (slow, setup)
-kratie_mro      0.13 (typ, setup)           21.23 (slow, hold)
-kratie_mro_b0   0.13 (slow, setup)          21.24 (slow, hold)
-==============  ==========================  ==========================
+==============  =====================================  =====================================
+Configuration   view above the layout                  view below the layout
+==============  =====================================  =====================================
+mro_part        0.50 (fast, hold, ``qw_data[6]``)      0.63 (slow, setup, ``scan_out[3]``)
+mro_part_b0     0.49 (typ, hold, ``qw_data[6]``)       0.63 (slow, setup, ``scan_out[3]``)
+kratie_mro      0.23 (slow, hold, ``frh_handle[17]``)  26.23 (slow, hold, ``enq_data[111]``)
+kratie_mro_b0   0.23 (slow, hold, ``frh_handle[17]``)  26.23 (slow, hold, ``enq_data[111]``)
+==============  =====================================  =====================================
 
-These figures are those of the views with a 5 ps hold margin. Without a
-margin the top's views stood 1.99, 2.09 and 1.98 ps above the layout at
-``scan_in[3]`` (slow, typical, fast) in A0, and 3.77 ps at ``rel_ready[2]``
-(slow) and 2.10 ps at ``scan_in[3]`` (typical) in B0, which failed the check.
-With the timer's hold constraints and a 1 ps margin, B0 stood 0.99 ps (slow)
-and 1.10 ps (typical) above, both at ``scan_in[3]``; the other four corners of
-the tops have not been run so. The runs record of the hand-off views gives the
-paths.
+On the release 1.0 layouts the characterised top views, without a margin,
+stood up to 3.77 ps above the layout (``rel_ready[2]``, slow, B0), which failed
+the check. The runs record of the hand-off views gives the paths and each
+corner's figures.
 
 The views were compared under the hand-off constraints' own derates, 5% early
 and late on cell and net delays, applied to the view's instance as to any
@@ -474,18 +541,21 @@ a delay, a timing view 55 ps above its layout, a timing view without a hold
 arc given to the hold margin, a timer's hold file that lacks one edge of a hold
 arc, an abstract pin that is no
 port, a GDS without a pin's label, and a block cell that differs from the
-block's own layout. Each fails with the line that its case expects.
+block's own layout. Each fails with the line that its case expects. No case
+holds a loaded input without a constraint, and no run of the cases at commit
+6b14b0c is recorded.
 
 What the checks leave out: sign-off's own checks are not repeated on the
 hand-off files, the timing views are compared in mode func only (they are
-func views), and the flat top is not read in mode shift. The cause of the top
-views' hold optimism was not found; the 5 ps margin covers the largest figure
-measured on these layouts, 3.77 ps, and a layout whose views erred by more
-would fail the views check again. That the hand-off SDC
-times the ports as the project's constraints do was compared once by hand, not
-by a check: on both A0 levels in mode func at the slow corner, every port's
-setup and hold slack under the hand-off SDC agreed with that under the
-project's constraints to 0.001 ps.
+func views), and the flat top is not read in mode shift. Setup,
+clock-to-output and input-to-output arcs whose path passes an output-to-output
+arc are missed by the timing model in the same way, and only the hold tables
+are raised to the timer's figures. A layout whose top views err by more than
+the margin fails the views check again. That the hand-off SDC
+times the ports as the project's constraints do was compared once by hand on
+the release 1.0 layouts, not by a check: on both A0 levels in mode func at the
+slow corner, every port's setup and hold slack under the hand-off SDC agreed
+with that under the project's constraints to 0.001 ps.
 
 A0 and B0
 =========
@@ -511,12 +581,12 @@ are proved equal to A0's by the equivalence checker.
      - 80 ps
      - 80 ps
    * - partition cells (taps, fill and decoupling aside)
-     - 25,339
-     - 25,558 (219 added, 0.86%)
+     - 24,343
+     - 24,552 (209 added, 0.86%)
    * - top cells (taps, fill and decoupling aside)
-     - 40,829
-     - 40,990 (161 added, 0.39%)
-   * - existing cells moved or resized
+     - 40,181
+     - 40,262 (81 added, 0.20%)
+   * - existing cells moved, resized or removed
      -
      - none
    * - abstract
@@ -530,7 +600,11 @@ are proved equal to A0's by the equivalence checker.
    * - hand-off SDC
      -
      - differs in the hold uncertainty, the transition limit and the clock
-       arrivals (at most 2 ps)
+       arrivals (at most 1.4 ps)
+
+The cell counts are the standard cells of the hand-off netlists of the first
+run, which equal the placed cells of sign-off. The added cells and the cells
+moved, resized or removed are those of sign-off's frozen check in the B0 runs.
 
 A chip that takes B0 takes all of a B0 configuration's files, the top with the
 B0 partition views, since the B0 top's GDS holds the B0 partition.

@@ -257,3 +257,131 @@ partition's pin error is covered by the margin, not removed. ``make handoff``
 checks the fix: ``handoff-views-kratie_mro`` and ``handoff-views-kratie_mro_b0``
 must pass at all three corners, and each view log names how many tables were
 raised.
+
+Release 1.1 layouts
+-------------------
+
+``make handoff`` ran twice on the release 1.1 layouts, built from a clean
+checkout (partitions of both steppings at commit f679a2d, tops at commit
+7b79717). The first run, at commit 527a993, wrote every file of the four
+configurations in 18 minutes and failed the timing check of both partitions on
+one input:
+
+::
+
+   FAIL  func_slow: 1 unconstrained ports: qw_slot[6]
+   handoff timing mro_part: FAIL
+
+At OQ_DEPTH 64 the partition no longer stores slot bit 6, so ``qw_slot[6]``
+feeds only its port buffer (``port_buffer_qw_slot_6_8739``), whose output
+drives nothing, and no check reaches the port. Commit 6b14b0c lets the timing
+report name an input that drives nothing (``unloaded``) and the check pass it by
+name. The second run, at that commit, found every view, netlist, SPEF and SDC
+up to date and ran the checks again. All 16 passed:
+
+==================  ======  =====  ====  ====
+Configuration       timing  views  lef   gds
+==================  ======  =====  ====  ====
+``mro_part``        PASS    PASS   PASS  PASS
+``mro_part_b0``     PASS    PASS   PASS  PASS
+``kratie_mro``      PASS    PASS   PASS  PASS
+``kratie_mro_b0``   PASS    PASS   PASS  PASS
+==================  ======  =====  ====  ====
+
+The fix does not do what it was meant to. Its rule takes every input of every
+configuration for one that drives nothing, including inputs whose nets reach
+logic through a buffer (``qw_valid`` at ``rebuffer715``, ``enq_valid`` at
+``rebuffer1857``), and ``qw_slot[6]`` itself, whose net reaches the buffer's
+input pin, should not have matched it. The second run's timing check therefore
+timed only outputs, and its views check, which reads the same reports, compared
+only those:
+
+::
+
+   PASS  func_slow: every driver annotated, every constraint matched, 78 ports constrained,
+         129 inputs drive nothing: pr_credit qw_valid rst_n pc_data[43] pc_data[42] ...
+
+====================================  =======================  =======================
+Mode func, slow corner                first run (527a993)      second run (6b14b0c)
+====================================  =======================  =======================
+partition ports timed                 207, ``qw_slot[6]``      78 outputs, 129 inputs
+                                      unconstrained            passed as unloaded
+top ports timed                       654                      451 outputs, 203 inputs
+                                                               passed as unloaded
+ports in the partition's views check  207                      78
+ports in the top's views check        652                      451
+summary                               FAIL, 2 of 16            PASS, 16 of 16
+====================================  =======================  =======================
+
+The second run changed no delivered file, so the inputs stand timed and
+compared once, by the first run, on the same files, where ``qw_slot[6]`` was
+the only failure. Why the report's query finds no load on any input was not
+traced, and no bad case in ``tests/cases/`` holds a loaded input, so
+``make handoff-check-cases`` could not have caught it, and no run of the cases
+at commit 6b14b0c is recorded. The check must name only an input whose net
+reaches no timing check, with a bad case for a loaded input, and ``make
+handoff`` must run again before its pass covers the inputs.
+
+The hold margin step raised no table in either top, at any corner, and added
+the 1 ps margin alone:
+
+::
+
+   build/handoff/kratie_mro_b0/kratie_mro_slow.lib: 201 hold groups, 1 ps added
+   build/handoff/kratie_mro_b0/kratie_mro_slow.lib: 0 hold tables raised to the timer's constraint
+
+Worst difference of a view's port slack from the flat layout's, in ps, from
+``checks/views.txt`` of the second run (outputs only):
+
+==================  ======  ===================================  ===================================
+Configuration       Corner  view above the layout                view below the layout
+==================  ======  ===================================  ===================================
+``mro_part``        slow    0.21 (``pr_data[68]``, hold)         0.63 (``scan_out[3]``, setup)
+``mro_part``        typ     0.14 (``pr_data[66]``, hold)         0.53 (``pr_data[17]``, setup)
+``mro_part``        fast    0.15 (``pr_data[66]``, hold)         0.41 (``scan_out[0]``, setup)
+``mro_part_b0``     slow    0.21 (``pr_data[68]``, hold)         0.63 (``scan_out[3]``, setup)
+``mro_part_b0``     typ     0.14 (``pr_data[66]``, hold)         0.52 (``pr_data[17]``, setup)
+``mro_part_b0``     fast    0.15 (``pr_data[66]``, hold)         0.41 (``scan_out[0]``, setup)
+``kratie_mro``      slow    0.23 (``frh_handle[17]``, hold)      1.53 (``scan_out[11]``, setup)
+``kratie_mro``      typ     0.14 (``frh_handle[19]``, hold)      1.38 (``scan_out[10]``, setup)
+``kratie_mro``      fast    0.13 (``frh_handle[17]``, hold)      0.91 (``scan_out[8]``, setup)
+``kratie_mro_b0``   slow    0.23 (``frh_handle[17]``, hold)      1.54 (``scan_out[11]``, setup)
+``kratie_mro_b0``   typ     0.14 (``frh_handle[19]``, hold)      1.39 (``scan_out[10]``, setup)
+``kratie_mro_b0``   fast    0.13 (``frh_handle[17]``, hold)      0.91 (``scan_out[8]``, setup)
+==================  ======  ===================================  ===================================
+
+The same from the first run, over every port:
+
+==================  ======  ===================================  ===================================
+Configuration       Corner  view above the layout                view below the layout
+==================  ======  ===================================  ===================================
+``mro_part``        slow    0.42 (``qw_data[6]``, hold)          0.63 (``scan_out[3]``, setup)
+``mro_part``        typ     0.49 (``qw_data[6]``, hold)          0.53 (``pr_data[17]``, setup)
+``mro_part``        fast    0.50 (``qw_data[6]``, hold)          0.49 (``qw_data[6]``, setup)
+``mro_part_b0``     slow    0.42 (``qw_data[6]``, hold)          0.63 (``scan_out[3]``, setup)
+``mro_part_b0``     typ     0.49 (``qw_data[6]``, hold)          0.52 (``pr_data[17]``, setup)
+``mro_part_b0``     fast    0.48 (``qw_data[6]``, hold)          0.50 (``qw_data[6]``, setup)
+``kratie_mro``      slow    0.23 (``frh_handle[17]``, hold)      26.23 (``enq_data[111]``, hold)
+``kratie_mro``      typ     0.14 (``frh_handle[19]``, hold)      18.99 (``enq_data[111]``, hold)
+``kratie_mro``      fast    0.13 (``frh_handle[17]``, hold)      14.96 (``enq_data[111]``, hold)
+``kratie_mro_b0``   slow    0.23 (``frh_handle[17]``, hold)      26.23 (``enq_data[111]``, hold)
+``kratie_mro_b0``   typ     0.14 (``frh_handle[19]``, hold)      18.98 (``enq_data[111]``, hold)
+``kratie_mro_b0``   fast    0.13 (``frh_handle[17]``, hold)      14.96 (``enq_data[111]``, hold)
+==================  ======  ===================================  ===================================
+
+The top's views now stand at most 0.23 ps above the layout, against 0.99 and
+1.10 ps at ``scan_in[3]`` when the timer's constraints and the 1 ps margin were
+checked by hand on the release 1.0 layouts of B0. Below the layout the enqueue
+inputs' hold grew to 26.23 ps at the slow corner, from 17.24 ps in that check,
+which leaves 3.8 ps under the 30 ps bound. The cause of that growth was not
+traced. Outside the bounds the views gave the reset pins up to 151.1 ps
+(``rst_bm_n``) more slack than the layout at the slow corner, where the flat
+layout has 579.3 ps on ``rst_core_n`` and 1,000.5 ps on ``rst_bm_n``.
+
+===================================  =======  ==========  =====================================
+Run                                  Commit   Time        Result
+===================================  =======  ==========  =====================================
+``make handoff``, every file         527a993  18 min      FAIL, timing of both partitions on
+written                                                   ``qw_slot[6]``
+``make handoff``, checks again       6b14b0c  not timed   PASS, 16 of 16, inputs not timed
+===================================  =======  ==========  =====================================
