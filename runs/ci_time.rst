@@ -117,3 +117,7 @@ Later run
 At commit c20a210, ``bash .ci/run`` from a clean clone with an empty HOME and no core
 limit, on an otherwise idle machine, ended ``ci: 8 passed, 0 failed`` in 6 min 7 s of wall
 time (54 min of CPU).
+
+At commit f679a2d (release 1.1's partition), ``bash .ci/run`` from a clean clone with an
+empty HOME, at a lower priority beside a build and a sign-off run, ended ``ci: 8 passed,
+0 failed`` in about 12 minutes of wall time.
