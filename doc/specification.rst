@@ -917,6 +917,20 @@ top, synthesized           26,947                       7,518      4
 unit, synthesized          95,371                       20,262     36
 =========================  ===========================  =========  ======
 
+Release 1.1 removed the constant fields and gated the register files' clocks.
+Its sign-off runs (partition at commit f679a2d, top at commit 7b79717) count:
+
+=========================  ===========================  =========  ======
+Level                      Cells                        Registers  SRAMs
+=========================  ===========================  =========  ======
+partition, synthesized     16,966, 16 clock gates in    3,145      8
+                           the register-file wrappers
+partition, placed          24,343 instances             3,145      8
+top, synthesized           26,593, 8 register-file      7,417      4
+                           clock gates
+unit, synthesized          94,457                       19,997     36
+=========================  ===========================  =========  ======
+
 The partition's registers are the done and drop flops (1,024), the head
 buffers (1,536 entry bits), the pointers with wrap bits, the head-check
 registers and the boundary registers.
