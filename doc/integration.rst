@@ -14,10 +14,12 @@ and sizes and budgets in the specification.
 The figures describe the release 1.1 layouts, built from a clean checkout: the
 partition of both steppings at commit f679a2d and the top of both steppings at
 commit 7b79717, whose partition inputs equal those of f679a2d. ``make handoff``
-ran twice on them. The first run, at commit 527a993, wrote every file and read
-each set back. The second, at commit 6b14b0c, whose build inputs equal those of
-7b79717, reused those files and ran the checks again after a fix to the timing
-check (see Checks). Unless a figure names another run, it comes from the first.
+ran three times on them. The first run, at commit 527a993, wrote every file and
+read each set back, and failed only on the partition's unread input
+``qw_slot[6]``. The last, at commit a8656aa, whose build inputs equal those of
+7b79717, reused those files and ran the checks again with a timing check that
+names an input driving nothing, and all 16 checks passed (see Checks). Its
+figures equal the first run's.
 The pin, supply, clock and scan figures below are those of the hand-off report
 ``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes from the
 final databases, so a rebuilt level is described by refreshing them from that
@@ -462,13 +464,13 @@ Checks
 =========  ==============================================================  =====================
 Check      Passes when                                                     Result, release 1.1
 =========  ==============================================================  =====================
-timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass at both tops
-           partition views at the top, the SPEF and the hand-off SDC of    (654 ports in func,
-           each mode and corner, with every loaded driver annotated (tie   655 in shift); fail
-           cells and unloaded outputs aside), no warning from the SDC,     at both partitions on
-           and a finite setup slack at every port that is neither a clock  ``qw_slot[6]`` alone
-           nor held by case analysis; from commit 6b14b0c an input that
-           drives nothing is named and passed
+timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass: 654 ports at
+           partition views at the top, the SPEF and the hand-off SDC of    both tops in func
+           each mode and corner, with every loaded driver annotated (tie   (655 in shift), 206
+           cells and unloaded outputs aside), no warning from the SDC,     at both partitions
+           and a finite setup slack at every port that is neither a clock  and ``qw_slot[6]``
+           nor held by case analysis; an input whose fanout ends on        named as unread
+           unloaded cell outputs is named and passed
 views      at each corner, the level's timing view in a harness with the   pass, all four
            hand-off SDC of func gives each port's setup and hold slack     configurations
            within 2 ps above and 30 ps below the flat layout (the
@@ -486,16 +488,13 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
            shape, to the partition's own GDS                               steppings
 =========  ==============================================================  =====================
 
-The results are those of the first run (commit 527a993). The second run
-(commit 6b14b0c) passed all 16 checks, but its timing report took every input
-of each configuration for one that drives nothing, 129 at the partition and
-203 at the top in mode func, although they drive port buffers and logic. Its
-timing check therefore timed the outputs alone (78 at the partition, 451 at
-the top), and its views check, which reads the same reports, compared only
-those. Every input was timed and compared in the first run, on the same
-netlists, views, SPEF and SDC, and the second run changed none of these files.
-Until the timing report names only inputs that are unread, a pass of these two
-checks covers the outputs alone.
+The results are those of the last run (commit a8656aa): at both partitions 206
+ports timed in func and ``qw_slot[6]`` named as an input that drives nothing, and
+654 ports at both tops. A run between them, at commit 6b14b0c, took every input
+for one that drives nothing and so timed only the outputs. Its rule was replaced
+in a8656aa, which takes an input as driving nothing only where its fanout ends on
+cell outputs that nothing loads, and a bad case with an unconstrained input now
+shows the check failing.
 
 A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance,
@@ -541,9 +540,8 @@ a delay, a timing view 55 ps above its layout, a timing view without a hold
 arc given to the hold margin, a timer's hold file that lacks one edge of a hold
 arc, an abstract pin that is no
 port, a GDS without a pin's label, and a block cell that differs from the
-block's own layout. Each fails with the line that its case expects. No case
-holds a loaded input without a constraint, and no run of the cases at commit
-6b14b0c is recorded.
+block's own layout, and an input without a delay. Each fails with the line
+that its case expects (run at commit a8656aa).
 
 What the checks leave out: sign-off's own checks are not repeated on the
 hand-off files, the timing views are compared in mode func only (they are

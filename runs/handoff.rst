@@ -385,3 +385,27 @@ Run                                  Commit   Time        Result
 written                                                   ``qw_slot[6]``
 ``make handoff``, checks again       6b14b0c  not timed   PASS, 16 of 16, inputs not timed
 ===================================  =======  ==========  =====================================
+
+A third run, at commit a8656aa, replaced the rule: an input drives nothing only
+where every end of its fanout is a cell output that nothing loads, and the case
+``handoff_timing_input_unconstrained`` (an input without a delay) shows the check
+failing where the earlier rule passed. It reused the delivered files and ran the
+checks again in 13 minutes. All 16 passed, with every input timed:
+
+::
+
+   PASS  func_slow: every driver annotated, every constraint matched, 206 ports constrained,
+         1 inputs drive nothing: qw_slot[6]
+   PASS  func_slow: every driver annotated, every constraint matched, 654 ports constrained
+   PASS  view_slow: 652 ports, the view at most 0.23 ps above (frh_handle[17] hold) and
+         26.23 ps below (enq_data[111] hold) the layout
+
+The views' figures over every port equal those of the first run in the table above.
+
+===================================  =======  ==========  =====================================
+Run                                  Commit   Time        Result
+===================================  =======  ==========  =====================================
+``make handoff``, checks again       a8656aa  13 min      PASS, 16 of 16, every input timed
+                                                          but ``qw_slot[6]``, which drives
+                                                          nothing
+===================================  =======  ==========  =====================================
