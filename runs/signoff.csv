@@ -7,19 +7,20 @@ kratie_mro,bench_cycles,5124
 kratie_mro,bench_enq_per_cycle,1
 kratie_mro,bench_init_enq_per_cycle,1
 kratie_mro,bench_rel_per_cycle,4
-kratie_mro,cell_area_um2,5932.81
+kratie_mro,cell_area_um2,5820.63
 kratie_mro,core_area_um2,71484.9
 kratie_mro,die_area_um2,72395.5
 kratie_mro,excepted_endpoints,232
 kratie_mro,exceptions,14
-kratie_mro,hold_slack_ns,0.01005
+kratie_mro,hold_slack_ns,0.015473
 kratie_mro,max_delays_ns,1.111
 kratie_mro,period_ns,1.111
-kratie_mro,power_mw,207.562
-kratie_mro,setup_slack_ns,0.05817
-kratie_mro,synth_cells,26939
-kratie_mro,timed_endpoints,33224
-kratie_mro,wire_length_um,287155
+kratie_mro,power_mw,183.442
+kratie_mro,setup_slack_ns,0.048819
+kratie_mro,synth_cells,26593
+kratie_mro,timed_endpoints,32888
+kratie_mro,wire_length_um,284157
+kratie_mro,workload_power_mw,39.4422
 kratie_mro_b0,bench_activity_end_ns,2606.1
 kratie_mro_b0,bench_activity_start_ns,330.8
 kratie_mro_b0,bench_bank_fallback_rel_per_cycle,1
@@ -28,19 +29,20 @@ kratie_mro_b0,bench_cycles,5124
 kratie_mro_b0,bench_enq_per_cycle,1
 kratie_mro_b0,bench_init_enq_per_cycle,1
 kratie_mro_b0,bench_rel_per_cycle,4
-kratie_mro_b0,cell_area_um2,5942.4
+kratie_mro_b0,cell_area_um2,5825.41
 kratie_mro_b0,core_area_um2,71484.9
 kratie_mro_b0,die_area_um2,72395.5
 kratie_mro_b0,excepted_endpoints,232
 kratie_mro_b0,exceptions,14
-kratie_mro_b0,hold_slack_ns,0.009407
+kratie_mro_b0,hold_slack_ns,0.010476
 kratie_mro_b0,max_delays_ns,1.111
 kratie_mro_b0,period_ns,1.111
-kratie_mro_b0,power_mw,207.575
-kratie_mro_b0,setup_slack_ns,0.030447
-kratie_mro_b0,synth_cells,26939
-kratie_mro_b0,timed_endpoints,33224
-kratie_mro_b0,wire_length_um,287304
+kratie_mro_b0,power_mw,183.46
+kratie_mro_b0,setup_slack_ns,0.0394
+kratie_mro_b0,synth_cells,26593
+kratie_mro_b0,timed_endpoints,32888
+kratie_mro_b0,wire_length_um,284156
+kratie_mro_b0,workload_power_mw,39.4603
 mro_part,bench_activity_end_ns,2606.1
 mro_part,bench_activity_start_ns,330.8
 mro_part,bench_bank_fallback_rel_per_cycle,1
@@ -49,18 +51,19 @@ mro_part,bench_cycles,5124
 mro_part,bench_enq_per_cycle,1
 mro_part,bench_init_enq_per_cycle,1
 mro_part,bench_rel_per_cycle,4
-mro_part,cell_area_um2,3484.97
+mro_part,cell_area_um2,3379.59
 mro_part,core_area_um2,9658.96
 mro_part,die_area_um2,10088.2
 mro_part,excepted_endpoints,0
 mro_part,exceptions,2
-mro_part,hold_slack_ns,0.012816
+mro_part,hold_slack_ns,0.013822
 mro_part,period_ns,1.111
-mro_part,power_mw,44.3391
-mro_part,setup_slack_ns,0.060261
-mro_part,synth_cells,17098
-mro_part,timed_endpoints,14228
-mro_part,wire_length_um,228835
+mro_part,power_mw,37.9654
+mro_part,setup_slack_ns,0.069996
+mro_part,synth_cells,16966
+mro_part,timed_endpoints,14064
+mro_part,wire_length_um,214953
+mro_part,workload_power_mw,5.96545
 mro_part_b0,bench_activity_end_ns,2606.1
 mro_part_b0,bench_activity_start_ns,330.8
 mro_part_b0,bench_bank_fallback_rel_per_cycle,1
@@ -69,15 +72,16 @@ mro_part_b0,bench_cycles,5124
 mro_part_b0,bench_enq_per_cycle,1
 mro_part_b0,bench_init_enq_per_cycle,1
 mro_part_b0,bench_rel_per_cycle,4
-mro_part_b0,cell_area_um2,3498.5
+mro_part_b0,cell_area_um2,3392.33
 mro_part_b0,core_area_um2,9658.96
 mro_part_b0,die_area_um2,10088.2
 mro_part_b0,excepted_endpoints,0
 mro_part_b0,exceptions,2
-mro_part_b0,hold_slack_ns,0.011079
+mro_part_b0,hold_slack_ns,0.012017
 mro_part_b0,period_ns,1.111
-mro_part_b0,power_mw,44.3417
-mro_part_b0,setup_slack_ns,0.060273
-mro_part_b0,synth_cells,17098
-mro_part_b0,timed_endpoints,14228
-mro_part_b0,wire_length_um,228740
+mro_part_b0,power_mw,37.9696
+mro_part_b0,setup_slack_ns,0.072347
+mro_part_b0,synth_cells,16966
+mro_part_b0,timed_endpoints,14064
+mro_part_b0,wire_length_um,215016
+mro_part_b0,workload_power_mw,5.96964
