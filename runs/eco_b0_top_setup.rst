@@ -111,3 +111,81 @@ from the ECO's database without the flow's last report step. The next full build
 them. The three ports lose their ECO buffer, so their hold now rests on the A0 delay cells
 alone. The ECO's hold figures and sign-off's worst hold slack did not change, but hold at
 those three ports was not looked at separately. The partition's ECO was not run again.
+
+Release 1.1
+-----------
+
+On the clean build of a8656aa the top signs off with 48.8 ps of setup slack at A0 and
+39.4 ps at B0, at the slow corner. The ECO added 81 cells (70 hold buffers and 11 slew
+buffers) and no port buffer. Its own summary gave 40.0 ps before and 40.2 ps after, so it
+saw no loss.
+
+The loss comes from one hold buffer of the ECO on the ``dsp_ready`` port net. The worst
+A0 endpoint (``g_bank[3].u_bank.deferred[5]``) keeps its 48.8 ps at B0. The endpoints
+that now lead are those from ``dsp_ready``, and each of its 247 setup endpoints lost 26 to
+28.6 ps. The ECO put ``hold15623`` (HB1xp67) between the port and ``hold14668``, the A0
+delay cell that serves as the port's buffer. Point by point the two paths are the same
+cells with the same delays after that cell (slow corner, ns)::
+
+   A0   1   0.4939   0.0103   0.0017   1.0374 v dsp_ready (in)
+        1   0.6320   0.0167   0.0311   1.0686 v hold14668/Y (HB1xp67_ASAP7_75t_R)
+        2   1.8956   0.0117   0.0243   1.0929 v input61/Y (BUFx3_ASAP7_75t_L)
+                                       1.3379   data arrival time
+                                       0.0680   slack (MET)
+   B0   1   0.4673   0.0102   0.0016   1.0373 v dsp_ready (in)
+        1   0.3262   0.0123   0.0280   1.0653 v hold15623/Y (HB1xp67_ASAP7_75t_R)
+        1   0.6320   0.0167   0.0318   1.0972 v hold14668/Y (HB1xp67_ASAP7_75t_R)
+        2   1.8956   0.0117   0.0243   1.1215 v input61/Y (BUFx3_ASAP7_75t_L)
+                                       1.3665   data arrival time
+                                       0.0394   slack (MET)
+
+The new cell takes 28.0 ps, and ``hold14668`` is 0.7 ps slower behind it. The capture
+clock is the same to 0.1 ps, and the port budget's reference register changed
+(``sweep_word[4]`` at A0, ``free_queue[6][3]`` at B0) with a clock arrival that differs by
+0.006 ps, so the reference plays no part this time.
+
+The buffer was not needed for any limit. The ECO's hold repair found no hold violation and
+then padded endpoints that met hold by a narrow margin, and all 70 of its hold buffers
+come from that padding. At sign-off the worst ``dsp_ready`` hold endpoint
+(``u_dispatch.in_ready``, fast corner) has 25.9 ps at A0 with 5 ps of uncertainty, so
+about 20.9 ps at the B0 uncertainty of 10 ps, and 32.1 ps with the buffer. The padding
+spends setup slack as the ECO's extraction sees it. Timed with the ECO's own SPEF of the
+B0 layout, the ``dsp_ready`` paths keep 40.0 ps, close to the ECO's own worst slack,
+while sign-off's SPEF gives 39.4 ps there. The bank paths come out 5.7 ps more pessimistic
+in the ECO's extraction (``deferred[5]`` 43.1 against 48.8 ps), so the padding left the
+ECO's worst slack in place and still lowered sign-off's by 9.4 ps.
+
+Among the endpoints within 120 ps of the worst at either stepping, 194 moved by more than
+1 ps: 190 from ``dsp_ready``, two ``u_enqueue.skid_data`` endpoints (30 ps, hold buffers
+at their D pins, over 100 ps of slack left) and two ``u_steer.credit`` endpoints (1.1 ps
+gained). No slew buffer, rerouted net or parasitic change moved any other of them by more
+than 1 ps, and the partition view is not on these paths.
+
+Worst setup endpoints at the slow corner, in ps, from the sign-off timing of a8656aa.
+OpenSTA, loading each design as sign-off does with its SS parasitics, gave the same
+figures for ``skid_data[65]``, ``out_data[83]`` and ``deferred[5]``.
+
+==================================  =================  =====  =====  ======
+Endpoint                            Start              A0     B0     Change
+==================================  =================  =====  =====  ======
+``u_dispatch.skid_data[65]``        ``dsp_ready``      68.0   39.4   -28.6
+``u_dispatch.skid_data[67]``        ``dsp_ready``      69.7   41.1   -28.6
+``u_dispatch.skid_data[66]``        ``dsp_ready``      70.3   41.6   -28.6
+``u_dispatch.skid_data[68]``        ``dsp_ready``      70.3   41.7   -28.6
+``u_dispatch.skid_data[69]``        ``dsp_ready``      70.6   42.0   -28.6
+``g_bank[3].u_bank.deferred[5]``    register           48.8   48.8   0.0
+``g_bank[0].u_bank.dec_fill[4]``    register           49.2   49.3   0.0
+``u_dispatch.out_data[83]``         ``dsp_ready``      79.6   51.0   -28.6
+``g_bank[1].u_bank.deferred[8]``    register           51.3   51.3   0.0
+``g_bank[3].u_bank.deferred[6]``    register           53.1   53.1   0.0
+==================================  =================  =====  =====  ======
+
+B0 still meets setup, so no change was made. Holding the hold repair's padding to the setup
+slack that sign-off sees, or keeping it off port nets whose hold already meets the B0
+uncertainty, would give the 28.6 ps back. Neither was tried.
+
+Not checked: the ECO was not run again, so the fix above is untested and the A0 endpoint
+behind the ECO's own 40.0 ps (its A0 extraction is not kept) was not found. The repair's
+rule for choosing which endpoints to pad was not examined. Only the functional mode at
+the slow corner was compared path by path, and the fast and typical corners, the scan
+mode and the partition's ECO were not.
