@@ -121,3 +121,7 @@ time (54 min of CPU).
 At commit f679a2d (release 1.1's partition), ``bash .ci/run`` from a clean clone with an
 empty HOME, at a lower priority beside a build and a sign-off run, ended ``ci: 8 passed,
 0 failed`` in about 12 minutes of wall time.
+
+At commit 1e37334, the last change of code for release 1.1, ``bash .ci/run`` from a clean
+clone with an empty HOME, at a lower priority beside two whole sign-off runs, ended
+``ci: 8 passed, 0 failed`` in 28 minutes of wall time.

@@ -54,3 +54,11 @@ eco_b0_top_setup,top,eco,57.3,0,9.4,,0,,2f474bf,B0 ECO with port buffers known b
 build_order,both,eco,,,,,,,12f3ce0,final-part final-top eco-top eco-part against eco-top first in an empty folder; equal digests of all eight A0 and B0 netlists and DEFs; GDS differs in date records alone
 synthesis_depth,mro_part,synth,,,,,,4630.1,0fbb5a1,release 1.1 constant fields: 16974 cells and 3145 registers (63bd44f: 17073 and 3186 and 4672.2 um2); clock estimate met with 1 ps
 synthesis_depth,top,synth,,,,,,5152.4,0fbb5a1,release 1.1 constant fields: 26601 cells and 7417 registers (63bd44f: 27041 and 7518 and 5237.1 um2); clock estimate met with 3 ps
+release_1_1,mro_part,signoff,70.0,0,13.8,0,0,3379.6,f679a2d,make signoff from a clean checkout; SIGNOFF PASS 29 checks; workload power 5.97 mW against 8.5; planted fault caught at 10.75 mW
+release_1_1,mro_part,eco,72.3,0,12.0,0,0,3392.3,f679a2d,make signoff; SIGNOFF PASS 29 checks; 209 cells added (0.86%)
+release_1_1,top,signoff,48.8,0,15.5,0,1068,5820.6,7b79717,same build with the top rebuilt from its tree; SIGNOFF OPEN on the drc tool row alone; workload power 39.4 mW against 54
+release_1_1,top,eco,39.4,0,10.5,0,1068,5825.4,7b79717,SIGNOFF OPEN on the drc tool row alone; 81 cells added (0.20%); 9.4 ps of setup lost to a padding hold cell on dsp_ready
+release_run_1_1,mro_part,signoff,70.0,0,13.8,0,0,3379.6,7b79717,signoff run --release on the release 1.1 build; SIGNOFF PASS 30 checks incl. record and faults
+release_run_1_1,top,signoff,48.8,0,15.5,0,1068,5820.6,6b14b0c,signoff run --release; SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
+release_run_1_1,mro_part,eco,72.3,0,12.0,0,0,3392.3,a8656aa,signoff run --release of mro_part_b0; SIGNOFF PASS 30 checks incl. record
+release_run_1_1,top,eco,39.4,0,10.5,0,1068,5825.4,a8656aa,signoff run --release of kratie_mro_b0; SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the open tool row alone

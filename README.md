@@ -51,7 +51,7 @@ register files' typical-only timing view or on their Liberty power, and are esti
 | Completion to release | 7 cycles at most | | 5 | bench latency |
 | Coverage | 90% lines and branches | 100%, 100% | 99.7%, 98.9% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 90.0% [96.7%], 100% | sign-off mutants (`runs/mutants.rst`) |
-| Sign-off power at the workload | | 37.97 mW [44.3] (e) | 183.4 mW with the partitions [207.6] (e) | sign-off power |
+| Sign-off power at the workload, with 4 mW added for each register file in 1.1 | | 37.97 mW [44.3 without] (e) | 183.4 mW with the partitions [207.6 without] (e) | sign-off power |
 | Workload power (less 4 mW a register file) | 8.5 and 54 mW at most | 5.97 mW (e) | 39.4 mW (e) | sign-off goals |
 | Planted fault: one register file's clocks left running | fails the power goal | 10.75 mW, caught | | sign-off faults |
 | B0 hold at 10 ps uncertainty, SS and FF | met | +12.0 ps [+11.1] | +10.5 ps [+9.4] | sign-off slack of the B0 runs |
@@ -80,14 +80,23 @@ because the ECO's own extraction read those paths as no worse than its worst
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.1 | the commit that records this run (see the run record `runs/signoff/release_1_1.txt`); build inputs of 7b79717 | above | `make`, then `make signoff` or `make release`, from a checkout of main |
+| 1.1 | the commit "Release 1.1: ..." on main, which records the runs below; its build inputs are those of 7b79717 | above | `make`, then `make signoff` or `make release`, from a checkout of main |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
 
 The release bars were applied to release 1.1 with `signoff run --release` on each
 configuration, on the build above, comparing each run's figures with `runs/signoff.csv`
 (the check `record`):
 
-RELEASE_TABLE
+| Configuration | Release run, at commit | Verdict |
+|---|---|---|
+| `mro_part` | 7b79717 | SIGNOFF PASS, 30 checks, record and faults among them |
+| `mro_part_b0` | a8656aa | SIGNOFF PASS, 30 checks, record among them |
+| `kratie_mro` | 6b14b0c | SIGNOFF FAIL: 29 checks pass, record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
+| `kratie_mro_b0` | a8656aa | SIGNOFF FAIL: 30 checks pass, record and frozen among them; drc fails on the same row alone |
+
+The commits of the release runs differ from 7b79717 only in the hand-off scripts, its
+records and documents, so their build inputs and sign-off configurations are those of
+7b79717 (`runs/signoff/release_1_1.txt`).
 
 The release bars let no open item stand, so the `tool:` row on the register files
 nested in the partitions fails both tops' release runs, as in release 1.0. Release 1.1
@@ -103,8 +112,8 @@ is therefore signed off for the partition in both steppings and not for the top.
   of both levels now hold the gates' clock pins off tree synthesis, place each gate
   beside its pin, and feed each macro's pair of gates by a buffer whose feed and size
   aim the pins 10 ps ahead of the registers that launch into the macro (review findings
-  R18 to R27). This takes each partition from 44.3 to 38.0 mW and its workload power to
-  6.0 mW. The specification states at the wrapper that read data holds while the read
+  R18 to R27). This takes a partition's power at the workload from 44.3 to 6.0 mW (38.0
+  mW as the sign-off limits count it, with 4 mW added for each register file). The specification states at the wrapper that read data holds while the read
   clock is stopped.
 - Constant fields out (R15, R17): slot fields follow OQ_DEPTH, thresholds and
   occupancies are stored in the depth's width, and the dispatch word's kind bit and slot
@@ -120,6 +129,10 @@ is therefore signed off for the partition in both steppings and not for the top.
   databases (`runs/build_order.rst`).
 - The top's B0 ECO no longer adds a port buffer in front of a delay cell that is already
   a buffer, which had cost 28 ps of setup on `rel_ready[1]` (`runs/eco_b0_top_setup.rst`).
+- The top's clock-tree step holds every input port's buffers, and buffers an input whose
+  net reaches logic, after timing repair had taken the buffer off `rel_ready[0]`. The
+  hand-off timing check names an input that drives nothing (`qw_slot[6]`), with a bad
+  input of an unconstrained input.
 - The top's timing views are raised to the timer's own hold constraint at each input,
   because the timing model follows no arc from one cell output to another; the blanket
   hold margin falls from 5 to 1 ps (`runs/handoff.rst`).
@@ -197,8 +210,8 @@ synthesis and global placement with equivalence proofs of its synthesized and pl
 netlists, the floorplan check on the placed partition and on its bad cases, and then the
 early constraint runs on both levels. At commit 398cfce it took 16 minutes on four cores
 of a loaded machine, against 40 minutes before the bench's build was mended, at commit
-c20a210 6 minutes with every core of an idle machine, and at commit f679a2d 12 minutes
-beside a sign-off run (`runs/ci_time.rst`).
+c20a210 6 minutes with every core of an idle machine, and at commits f679a2d and 1e37334
+12 and 28 minutes at a lower priority beside sign-off runs (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
