@@ -80,7 +80,7 @@ because the ECO's own extraction read those paths as no worse than its worst
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.1 | the commit "Release 1.1: ..." on main, which records the runs below; its build inputs are those of 7b79717 | above | `make`, then `make signoff` or `make release`, from a checkout of main |
+| 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept), which records the runs below; its build inputs are those of 7b79717 | above | `make`, then `make signoff` or `make release`, from a checkout of main |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
 
 The release bars were applied to release 1.1 with `signoff run --release` on each
