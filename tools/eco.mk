@@ -3,6 +3,10 @@
 # repair on routed wires: laypnr's repair_routed_timing, sourced by the ECO script
 ECO_ROUTED_REPAIR := tools/eco_routed_repair.tcl
 
+# hold repair before the first route: laypnr's repair_timing without padding of ends that
+# meet the margin, sourced by the ECO script
+ECO_HOLD_REPAIR := tools/eco_hold_repair.tcl
+
 # equivalence of a netlist after an ECO with the netlist it started from: eqcheck
 # $(call prove_eco_equal,folder,top,golden netlist,candidate netlist,clocks,liberty)
 define prove_eco_equal
