@@ -189,8 +189,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Hold is aimed 5 ps past the 10 ps uncertainty at both corners, for the detours of the
 # new nets. The buffer cap keeps the change count well within the 3% of the stepping.
+# Ends that already meet the margin get no padding, because padding one port net cost
+# every path of that port its setup slack.
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+source $::env(ECO_HOLD_REPAIR)
 
 # last hold misses
 # A few ends can stay under the margin after the repair (RSZ-0064). Each gets a delay

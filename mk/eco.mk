@@ -29,7 +29,7 @@ ECO_TARGETS := eco-part eco-top equiv-eco-part equiv-eco-top
 define eco_run
 	@mkdir -p $(1)/results/asap7/$(notdir $(1))/base
 	ECO_START_DB=$(strip $(2)) ECO_SDC=$(strip $(3)) ECO_LIBERTY_SLOW='$(4)' ECO_LIBERTY_FAST='$(5)' \
-	ECO_ROUTING_LAYERS=$(strip $(6)) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR) \
+	ECO_ROUTING_LAYERS=$(strip $(6)) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR) ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) \
 	ECO_OUT_DIR=$(1)/results/asap7/$(notdir $(1))/base \
 	$(ECO_ROUTER_RUN) $(ECO_SCRIPT) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	@cp $(1)/results/asap7/$(notdir $(1))/base/eco.txt $(1)/eco.txt
@@ -45,7 +45,7 @@ endef
 
 # partition
 $(ECO_PART)/eco.sum: FORCE | $(BUILD)/mro_part/final.def
-	$(call content_sum,$(ECO_PART_START)/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTED_REPAIR) \
+	$(call content_sum,$(ECO_PART_START)/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTED_REPAIR) $(ECO_HOLD_REPAIR) \
 		constraints/mro_part_b0_func.sdc constraints/mro_part_func.sdc,$(ECO_THREADS) $(ECO_FILL_CELLS))
 
 $(ECO_PART_RESULTS)/6_1_fill.odb: $(ECO_PART)/eco.sum
@@ -90,7 +90,7 @@ eco-part: $(ECO_PART_DEF) $(ECO_PART_VIEW_FILES)
 # top
 # The top's ECO times the partitions by their B0 views, and its GDS takes the B0 partition.
 $(ECO_TOP)/eco.sum: FORCE | $(BUILD)/kratie_mro/final.def $(ECO_PART_VIEW_FILES)
-	$(call content_sum,$(ECO_TOP_START)/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTED_REPAIR) \
+	$(call content_sum,$(ECO_TOP_START)/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTED_REPAIR) $(ECO_HOLD_REPAIR) \
 		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc \
 		$(ECO_PART_VIEWS)/mro_part_slow.lib $(ECO_PART_VIEWS)/mro_part_fast.lib,\
 		$(ECO_THREADS) $(ECO_FILL_CELLS))
