@@ -189,3 +189,32 @@ behind the ECO's own 40.0 ps (its A0 extraction is not kept) was not found. The 
 rule for choosing which endpoints to pad was not examined. Only the functional mode at
 the slow corner was compared path by path, and the fast and typical corners, the scan
 mode and the partition's ECO were not.
+
+Release 1.2: no padding
+-----------------------
+
+The router's hold repair pads ends that meet the margin narrowly, on top of mending the
+ones that miss it. Its log said so at the top's B0 of release 1.1 (``No hold violations
+found``, then 115 ends padded and 70 hold buffers). The ECO's hold repair now comes from
+a hook of the tools' make include that mends only the ends under the 5 ps margin, in the
+first repair and in the repair on routed wires (``tools/eco_hold_repair.tcl``,
+``tools/eco_routed_repair.tcl``).
+
+The changed ECO was run on the A0 databases of the release 1.1 build (a8656aa, without
+spare cells), and sign-off's slack, electrical and frozen checks were run on the result
+(``--only`` runs at 45fed60):
+
+=========================================  ====================  ====================
+Figure                                     B0 of release 1.1     B0, no padding
+=========================================  ====================  ====================
+Top: cells added                           81 (70 hold, 11 slew)  11 (slew)
+Top: setup at SS (A0 48.8 ps)              39.4 ps               48.8 ps
+Top: hold at 10 ps uncertainty             10.5 ps               10.5 ps
+Partition: cells added                     209                   29
+Partition: setup at SS (A0 70.0 ps)        72.3 ps               72.3 ps
+Partition: hold at 10 ps uncertainty       12.0 ps               12.0 ps
+=========================================  ====================  ====================
+
+The top's B0 now keeps its A0 setup slack, and neither level's hold slack at sign-off
+moved, so the padding had bought no hold margin that sign-off sees. The figures of
+release 1.2, with spare cells in both levels, are in the README.
