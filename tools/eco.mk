@@ -11,3 +11,13 @@ define prove_eco_equal
 	|| { tail -20 $(1).log; exit 1; }
 	@grep -h 'Verdict' $(1).log
 endef
+
+# equivalence of a netlist with a functional patch and the resynthesised netlist: eqcheck
+# $(call prove_patch,folder,top,golden netlist,candidate netlist,clocks,liberty,expect)
+# expect is equal, or differs for a bad candidate, which passes only on a proved difference.
+define prove_patch
+	SYNTH_LIBERTY='$(6)' SYNTH_THREADS='$(ECO_THREADS)' EQCHECK_WALL_S=1800 EQCHECK_CONSTANTS='scan_en: 0' \
+	sh tools/eqcheck_patch.sh $(1) $(2) $(3) $(4) '$(5)' $(7) > $(1).log 2>&1 \
+	|| { tail -20 $(1).log; exit 1; }
+	@grep -h 'Verdict' $(1).log
+endef
