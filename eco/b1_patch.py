@@ -8,6 +8,7 @@ import argparse
 import fnmatch
 import itertools
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -215,6 +216,10 @@ class Analysis:
         return border
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def real_net(model, net):
     name = model.names[net]
     return not (name.startswith("state:") or name.startswith("enable:") or name.startswith("1'b"))
@@ -408,7 +413,7 @@ def main():
         sys.exit("the netlists do not have the same compare points")
     if not changed:
         sys.exit("no compare point differs: nothing to patch")
-    note(f"changed points: {len(changed)}")
+    note(f"points seen to differ: {len(changed)}")
     for point in changed:
         note(f"  {point}")
     unregistered = [point for point in changed if not point.startswith("reg:")]
@@ -471,6 +476,8 @@ def main():
             for point in behind:
                 note(f"  {point}")
         changed += behind
+    changed.sort(key=natural)
+    note(f"changed registers: {len(changed)}")
 
     # border of the new logic in the resynthesised netlist
     frozen_positive, _ = analysis.signatures(frozen, analysis.frozen_nets)

@@ -43,7 +43,7 @@ $(B1)/patch.json $(B1)/patched_b0.v &: $(B1)/patch.sum
 		$(B1_PATCH_OPTIONS) --out $(B1)/patch.json --record $(B1)/patch.txt > $(B1)/patch.log 2>&1 \
 		|| { tail -20 $(B1)/patch.log; exit 1; }
 	python3 eco/b1_apply.py patch $(B1_FROZEN) $(B1)/patch.json $(B1)/patched_b0.v --vt $(B1_SPARE_VT)
-	@grep -E '^(changed points|rectification point|patched frozen)' $(B1)/patch.txt
+	@grep -E '^(changed registers|rectification point|patched frozen)' $(B1)/patch.txt
 
 # The scan outputs are taken off both sides: the resynthesised netlist has no top chains.
 $(B1)/proof/inputs.done: $(B1)/patched_b0.v
