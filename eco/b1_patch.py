@@ -174,7 +174,7 @@ class Analysis:
     def rectify(self, net, positions, points):
         """Care sets of a net's new value that make every point it reaches match the new netlist."""
         on_sets, off_sets = [], []
-        self.sensitive = set()
+        self.sensitive = {}
         for number in range(len(self.stimulus)):
             zero = self.forced_points(net, positions, points, number, 0)
             one = self.forced_points(net, positions, points, number, self.mask)
@@ -186,12 +186,66 @@ class Analysis:
                 fits_zero &= ~(zero[point] ^ target)
                 fits_one &= ~(one[point] ^ target)
                 if zero[point] != one[point]:
-                    self.sensitive.add(point)
+                    rows = self.sensitive.setdefault(point, [0] * len(self.stimulus))
+                    rows[number] = zero[point] ^ one[point]
             if (fits_zero | fits_one) & self.mask != self.mask:
                 return None
             on_sets.append(fits_one & ~fits_zero & self.mask)
             off_sets.append(fits_zero & ~fits_one & self.mask)
         return on_sets, off_sets
+
+    def support(self, model, nets):
+        free = {net: name for name, net in model.free.items()}
+        seen = set()
+        names = set()
+        work = list(nets)
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in free:
+                names.add(free[net])
+            if net in model.position:
+                work.extend(model.program[model.position[net]][1])
+        return names
+
+    def witnesses(self, net, changes, sensitive, pairs=32):
+        """Registers that differ in samples joined from a change of net and their dependence."""
+        reads = self.support(self.frozen, [net])
+        first = [(number, bit) for number, rows in enumerate(changes) for bit in range(self.width)
+                 if rows >> bit & 1][:pairs]
+        if not first:
+            return []
+        points = sorted(sensitive)
+        width = pairs * len(points)
+        values = {name: 0 for name in self.stimulus[0]}
+        column = 0
+        slots = {}
+        for point in points:
+            second = [(number, bit) for number, rows in enumerate(sensitive[point])
+                      for bit in range(self.width) if rows >> bit & 1][:pairs]
+            slots[point] = []
+            for index in range(pairs):
+                if not second:
+                    break
+                change = first[index % len(first)]
+                depends = second[index % len(second)]
+                for name in values:
+                    number, bit = change if name in reads else depends
+                    values[name] |= (self.stimulus[number][name] >> bit & 1) << column
+                slots[point].append(column)
+                column += 1
+        frozen_nets = nl.simulate(self.frozen, values, width)
+        new_nets = nl.simulate(self.new, values, width)
+        mask = (1 << width) - 1
+        found = []
+        for point in points:
+            differ = nl.point_value(self.frozen, frozen_nets, point, mask) ^ \
+                nl.point_value(self.new, new_nets, point, mask)
+            if any(differ >> column & 1 for column in slots[point]):
+                found.append(point)
+        return found
 
     # new logic of the resynthesised netlist
 
@@ -445,7 +499,7 @@ def main():
             form = "and"
         else:
             form = "other"
-        valid.append((net, depth, positions, points, covered, care, form, set(analysis.sensitive)))
+        valid.append((net, depth, positions, points, covered, care, form, dict(analysis.sensitive)))
     valid.sort(key=lambda item: (-len(item[4]), item[6] != "or", item[6] != "and", item[1],
                                  preference(frozen, item[0])))
     note(f"valid rectification points: {len(valid)}")
@@ -466,16 +520,27 @@ def main():
     if left:
         sys.exit(f"no rectification found for {sorted(left)}")
 
-    # registers behind a rectification point whose change needs values too rare to be
-    # sampled together with its term (a counter's upper bits) are counted as changed
-    # when they depend on the point; the proof of the unpatched netlist names them all
+    # A register behind a rectification point can need values too rare to be sampled
+    # together with the point's change (a counter's upper bits). Its witness joins the
+    # inputs that the point's new value reads, from a sample where the point changes,
+    # with the rest of the inputs from a sample where the register depends on the point.
     for item in chosen:
-        behind = sorted(point for point in item[7] - set(changed) if point.startswith("reg:"))
-        if behind:
-            note(f"registers behind {frozen.names[item[0]]} that depend on it, not seen to differ: {len(behind)}")
-            for point in behind:
-                note(f"  {point}")
-        changed += behind
+        behind = sorted((point for point in item[7] if point.startswith("reg:") and point not in changed),
+                        key=natural)
+        if not behind:
+            continue
+        old = [nets[item[0]] for nets in analysis.frozen_nets]
+        on_sets, off_sets = item[5]
+        changes = [(on & ~value) | (off & value) for on, value, off in zip(on_sets, old, off_sets)]
+        witnessed = analysis.witnesses(item[0], changes, {point: item[7][point] for point in behind})
+        note(f"registers behind {frozen.names[item[0]]} not seen to differ: {len(behind)}, "
+             f"{len(witnessed)} of them differ in a joined sample")
+        for point in behind:
+            note(f"  {point}{'' if point in witnessed else ' (no witness)'}")
+        changed += witnessed
+        unwitnessed = [point for point in behind if point not in witnessed]
+        if unwitnessed:
+            sys.exit(f"registers that depend on a rectification point without a witness: {unwitnessed}")
     changed.sort(key=natural)
     note(f"changed registers: {len(changed)}")
 
