@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Write a netlist with a functional patch applied, or a copy without some ports.
-
-usage: b1_apply.py patch NETLIST PATCH.json OUT.v [--vt R|L]
-       b1_apply.py drop-ports NETLIST OUT.v PORT...
-"""
+"""A netlist with a functional patch applied, or a copy without some ports."""
 
 import argparse
 import json

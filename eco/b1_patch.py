@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Compute the B1 functional patch of the top from the frozen and the resynthesised netlist.
-
-usage: b1_patch.py --frozen B0.v --new B1.v --liberty FILE... --out patch.json --record FILE
-"""
+"""The B1 functional patch of the top, from the frozen and the resynthesised netlist."""
 
 import argparse
 import fnmatch
@@ -101,13 +98,11 @@ class Analysis:
     # signatures
 
     def signatures(self, model, nets_by_round):
-        positive = {}
-        negative = {}
+        nets_by_value = {}
         for net in range(len(model.names)):
             values = tuple(nets[net] for nets in nets_by_round)
-            positive.setdefault(hash(values), []).append(net)
-            negative.setdefault(hash(tuple(value ^ self.mask for value in values)), []).append(net)
-        return positive, negative
+            nets_by_value.setdefault(hash(values), []).append(net)
+        return nets_by_value
 
     def signature_of(self, values):
         return hash(tuple(values))
@@ -545,7 +540,7 @@ def main():
     note(f"changed registers: {len(changed)}")
 
     # border of the new logic in the resynthesised netlist
-    frozen_positive, _ = analysis.signatures(frozen, analysis.frozen_nets)
+    frozen_positive = analysis.signatures(frozen, analysis.frozen_nets)
     real_frozen = {key for key, nets in frozen_positive.items() if any(real_net(frozen, n) for n in nets)}
     matched = {}
     for net in range(len(new.names)):

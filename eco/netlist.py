@@ -330,7 +330,6 @@ class Model:
 
         self.resolve = resolve
         registers = []
-        gates = []
         for instance in netlist.instances:
             cell = self.cells.get(instance.cell)
             if cell is None:
@@ -354,7 +353,6 @@ class Model:
             if cell.is_register():
                 registers.append((instance, cell, outputs))
             elif cell.is_clock_gate():
-                gates.append((instance, cell))
                 for pin in outputs:
                     self.free[f"clock:{instance.name}/{pin}"] = pins[pin]
             elif all(cell.functions.get(pin) for pin in outputs) and outputs:
