@@ -9,7 +9,7 @@ RTL (``make synth-b1``, the top's own synthesis script and settings on ``build/b
 ``make b1-patch`` runs ``eco/b1_patch.py``, which finds the changed registers and the
 patch and writes ``build/b1/patch.json``, then ``eco/b1_apply.py``, which writes the
 patched B0 netlist ``build/b1/patched_b0.v``, and then the equivalence checker on it.
-The figures below are from the run at commit 78a1f9c.
+The figures below are from the run at commit eb8c45e.
 
 Method
 ------
