@@ -107,24 +107,14 @@ one near each point.
 Proof
 -----
 
-The patched netlist was proved equal to the resynthesised netlist, register by register,
-with the macros compared at their pins and ``scan_en`` held at 0:
+The patched netlist was proved equal to the resynthesised netlist in the checker's
+strict mode, register by register, with ``scan_en`` held at 0, the clock rule off and the
+8 macros compared at their pins. The checker's lines are kept with the tools.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   register by register, assuming inputs held at constants: scan_en=0; control_rule: off
-   (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 8
-
-The unpatched B0 netlist, proved the same way, fails, so the proof is seen to fail on a
-bad input. The checker names 8 of the 33 registers (``count[6:0]`` and ``op_value[0]``),
-with the driver of ``_24377_`` and the AND3 behind the event (``_33568_``) among its
-suspects:
-
-.. code-block:: text
-
-   Found difference for PO: u_steer.op_value[0]$_DFFE_PP_:data (index 7)
-   Verdict: NOT-EQUIVALENT (exit 1)
+The unpatched B0 netlist, proved the same way, is found not equal, so the proof is seen
+to fail on a bad input. The checker names 8 of the 33 registers (``count[6:0]`` and
+``op_value[0]``), with the driver of ``_24377_`` and the AND3 behind the event
+(``_33568_``) among its suspects.
 
 The simulation of the patched netlist also matched the new one at every compare point in
 all 65,536 samples. The two proofs take about 5 s each and the patch about 45 s.
