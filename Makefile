@@ -158,7 +158,7 @@ endef
 PART_FLOOR_INPUTS := constraints/mro_part_shift.sdc flow/mro_part/config.mk flow/mro_part/pins.tcl \
 	flow/mro_part/floorplan.tcl flow/mro_part/m6_bands.tcl flow/mro_part/scan_swap.tcl \
 	flow/mro_part/macros.tcl flow/mro_part/pdn.tcl
-PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl
+PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl flow/spare_cells.tcl
 
 $(eval $(call layout_stages,mro_part,$(PART_SYNTH),$(PART_FLOOR_INPUTS),$(PART_PLACE_INPUTS),,$(THREADS)))
 
@@ -182,7 +182,7 @@ views-part: $(PART_VIEW_FILES)
 # top
 TOP_FLOOR_INPUTS := constraints/kratie_mro_shift.sdc $(addprefix flow/kratie_mro/,config.mk outline.tcl \
 	geometry.tcl floorplan.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl)
-TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl
+TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl flow/spare_cells.tcl
 
 $(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(TOP_FLOOR_INPUTS),$(TOP_PLACE_INPUTS),$(PART_VIEW_FILES),$(TOP_THREADS)))
 

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--flop", default="SDFH")
+    parser.add_argument("--spare-prefix", default="spare_")
     arguments = parser.parse_args()
 
     nets, masters = read_nets(arguments.def_file)
@@ -90,6 +91,8 @@ def main():
                         reached.append(("PIN", end))
                     elif pin == "SI" and master(instance).startswith(arguments.flop):
                         reached.append((instance, pin))
+                        if instance.startswith(arguments.spare_prefix):
+                            failures.append(f"chain {chain}: spare flop {instance} is chained")
                     elif pin == "A" and re.match(r"(BUF|INV|HB)", master(instance)):
                         following = output_net(instance)
                         if following is not None and following not in visited:
@@ -110,8 +113,20 @@ def main():
         lengths.append(length)
         print(f"chain {chain}: {length} flops")
 
+    # Spare flops stand apart from the chains, with every input on their island's tie cell
+    # and the output open.
     flops = [name for name, cell in masters.items() if cell.startswith(arguments.flop)]
-    missing = len(flops) - len(chained)
+    spares = [name for name in flops if name.startswith(arguments.spare_prefix)]
+    flops = [name for name in flops if not name.startswith(arguments.spare_prefix)]
+    for spare in spares:
+        for pin in ("D", "SI", "SE", "CLK"):
+            net = net_of.get((spare, pin))
+            drivers = [instance for instance, _ in loads_of.get(net, []) if master(instance).startswith("TIELO")]
+            if not drivers:
+                failures.append(f"spare flop {spare}: {pin} is not tied low")
+        if (spare, "QN") in net_of and len(loads_of[net_of[(spare, "QN")]]) > 1:
+            failures.append(f"spare flop {spare}: QN drives {net_of[(spare, 'QN')]}")
+    missing = len(set(flops) - chained)
     if missing:
         failures.append(f"{missing} scan flops are on no chain")
     if lengths and max(lengths) - min(lengths) > 1:
@@ -122,7 +137,8 @@ def main():
 
     for failure in failures:
         print("FAIL", failure)
-    print(f"{len(flops)} scan flops, {len(lengths)} chains: {'FAIL' if failures else 'PASS'}")
+    print(f"{len(flops)} scan flops, {len(spares)} spare flops apart, {len(lengths)} chains: "
+          f"{'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 

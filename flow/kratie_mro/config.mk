@@ -59,6 +59,15 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# spare cells
+# The west strip, which holds the configuration and enqueue steering, gets islands on a
+# 20 um grid. The rest of the top logic lies in the east strip, the channel between the
+# partition rows and the thin bands along the north and south edges, where a 32 um grid
+# keeps the spares near 2% of the logic cells.
+export SPARE_VT = L
+export SPARE_PITCH = 32
+export SPARE_WEST_PITCH = 20
+
 # clock tree
 # Timing is repaired in POST_CTS_TCL, once the constraints have been read again against
 # the built tree. The flow clears SDC_FILE by then, so the path goes under its own name.

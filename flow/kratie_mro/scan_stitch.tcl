@@ -121,7 +121,7 @@ set ::flop_domain {}
 set flops(clk_core) {}
 set flops(clk_bm) {}
 foreach inst [$block getInsts] {
-  if {![is_register $inst]} {
+  if {![is_register $inst] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_port [$inst findITerm CLK]]
@@ -189,3 +189,7 @@ foreach {chain domain members} $chains {
   $port connect $previous
   puts "scan chain $chain ($domain): [llength $order] flops, ends on [[lindex $order end 0] getName]"
 }
+
+# spare cells
+# They come after the chains, so that no spare flop is stitched.
+source $::env(PROJECT_DIR)/flow/spare_cells.tcl

@@ -49,3 +49,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# spare cells
+# 25 islands of 16 LVT cells on a 5 by 5 grid over the 98 um core give about 1.6% of the
+# 24,000 logic cells, and no logic cell lies more than 14 um from the centre of an island.
+export SPARE_VT = L
+export SPARE_PITCH = 19.6

@@ -17,7 +17,7 @@ set column_width 6.0
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -85,3 +85,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $port connect $previous
   puts "scan chain $chain: [llength $order] flops in $columns columns"
 }
+
+# spare cells
+# They come after the chains, so that no spare flop is stitched.
+source $::env(PROJECT_DIR)/flow/spare_cells.tcl
