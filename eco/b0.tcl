@@ -141,6 +141,23 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 
+# spare cells
+# The spare gates and their tie nets take their marks back, so that no repair uses,
+# resizes or removes them. The spare flops are held with the other registers below.
+set spare_cells 0
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_cells
+  }
+}
+puts "spare gates kept: $spare_cells"
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue

@@ -31,10 +31,35 @@ proc is_physical {master} {
 }
 
 # logic cells placed by the first global placement
-set logic {}
+# This placement still leaves some cells over blocks and blockages, which are left out.
+set blocks {}
 foreach inst [$block getInsts] {
-  if {![is_physical [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
-    lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set logic {}
+set logic_count 0
+foreach inst [$block getInsts] {
+  if {[is_physical [$inst getMaster]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr logic_count
+  lassign [$inst getLocation] x y
+  set covered 0
+  foreach box $blocks {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
     lappend logic [list $x $y]
   }
 }
@@ -163,27 +188,38 @@ for {set j 0} {$j < $grid_rows} {incr j} {
   }
 }
 
-# A grid cell that the first placement left without logic gets no island.
+# An island aims at the middle of the logic that the first placement put in its grid cell,
+# which keeps it on the rows of a channel or edge band that the cell only partly covers.
+# A grid cell without logic gets no island.
 set kept {}
 foreach point $points {
   lassign $point x y width height
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
   foreach cell $logic {
-    if {abs([lindex $cell 0] - $x) <= $width / 2 && abs([lindex $cell 1] - $y) <= $height / 2} {
-      lappend kept $point
-      break
+    lassign $cell cell_x cell_y
+    if {$cell_x >= $x - $width / 2 && $cell_x < $x + $width / 2
+        && $cell_y >= $y - $height / 2 && $cell_y < $y + $height / 2} {
+      incr count
+      set sum_x [expr {$sum_x + $cell_x}]
+      set sum_y [expr {$sum_y + $cell_y}]
     }
+  }
+  if {$count} {
+    lappend kept [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $width $height]
   }
 }
 
 # islands
-# Each island takes three runs of cells on the rows nearest its grid point.
+# Each island takes three runs of cells on the rows nearest its aim.
 set run_width [expr {$island_width / 3 + 1}]
 set island 0
 foreach point $kept {
   lassign $point x y width height
   set x [expr {round($x)}]
   set y [expr {round($y)}]
-  set reach [expr {round(min($width, $height) / 2)}]
+  set reach [expr {round(max($width, $height) / 2)}]
   set name [format spare_i%03d $island]
 
   set runs {}
@@ -271,6 +307,6 @@ foreach point $kept {
 global_connect
 
 set spare_count [expr {$island * [llength $island_cells] / 2}]
-puts [format "spare cells: %d islands of %d cells, %d cells, %.2f%% of %d logic cells" \
+puts [format "spare cells: %d islands of %d cells, %d cells, %.2f%% of the %d logic cells before repair" \
   $island [expr {[llength $island_cells] / 2}] $spare_count \
-  [expr {100.0 * $spare_count / max(1, [llength $logic])}] [llength $logic]]
+  [expr {100.0 * $spare_count / max(1, $logic_count)}] $logic_count]
