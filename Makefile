@@ -151,7 +151,7 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb scri
 	PLACED_LIBERTY_FAST='$$(FAST_LIBERTY) $(filter %_fast.lib,$(5))' \
 	$$(ROUTER_EXE) -no_init -no_splash -threads $(6) -exit scripts/report_placed.tcl > $(BUILD)/$(1)/placed_report.log 2>&1 \
 	|| { tail -30 $(BUILD)/$(1)/placed_report.log; exit 1; }
-	@grep -E '^(wns|tns)' $(BUILD)/$(1)/placed_timing.txt
+	@grep -E '^(wns|tns|cells)' $(BUILD)/$(1)/placed_timing.txt
 endef
 
 # partition

@@ -10,7 +10,7 @@ ECO_TARGETS ?= eco-part eco-top
 # and compares its figures with that file instead (make release).
 SIGNOFF_FLAGS ?= --record
 
-OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits four-state scan-shift nested-pads
+OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits spares four-state scan-shift nested-pads
 
 .PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing $(OWN_CHECKS)
 
@@ -173,6 +173,21 @@ eco-limits:
 	if [ $$status -eq 0 ]; then echo "eco limits: PASS"; else echo "eco limits: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
+# spare cells
+# Count, share and reach of the spares in the final DEFs of A0 and B0 at each level, and
+# their places in B0 against A0. The limits of reach follow from each level's grid
+# (flow/*/config.mk): 20 um in the partition, and 28 um at the top, whose thin edge bands and
+# channel would need twice the spares for 20 um.
+SPARE_LIMIT_PART := 20
+SPARE_LIMIT_TOP := 28
+
+spares:
+	@mkdir -p $(OWN)
+	python3 scripts/check_spares.py --lef $(ECO_LEF) $(PART_VIEWS)/mro_part.lef \
+		--level mro_part $(BUILD)/mro_part/final.def $(ECO_PART_DEF) $(SPARE_LIMIT_PART) \
+		--level kratie_mro $(BUILD)/kratie_mro/final.def $(ECO_TOP_DEF) $(SPARE_LIMIT_TOP) \
+		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
 # DRC markers on the register files inside the partitions
 # At the top the partition's GDS holds its register files as empty cells, so the supply via
 # pads on their M4 straps stand alone there, while the partition's own run takes the macros
@@ -247,6 +262,22 @@ own-check-cases:
 		--start tests/cases/own_eco_moved/start.def --eco tests/cases/own_eco_moved/eco.def)
 	$(call expect_failure,own_eco_clock,python3 scripts/check_eco_limits.py --clocks clk_core \
 		--start tests/cases/own_eco_clock/start.def --eco tests/cases/own_eco_clock/eco.def)
+	$(call expect_failure,own_spares_missing,python3 scripts/check_spares.py --level case \
+		tests/cases/own_spares_missing/a0.def tests/cases/own_spares_missing/a0.def 20)
+	$(call expect_failure,own_spares_share,python3 scripts/check_spares.py --level case \
+		tests/cases/own_spares_share/a0.def tests/cases/own_spares_share/a0.def 20)
+	$(call expect_failure,own_spares_distance,python3 scripts/check_spares.py --level case \
+		tests/cases/own_spares_distance/a0.def tests/cases/own_spares_distance/a0.def 20)
+	$(call expect_failure,own_spares_wired,python3 scripts/check_spares.py --level case \
+		tests/cases/own_spares_wired/a0.def tests/cases/own_spares_wired/a0.def 20)
+	$(call expect_failure,own_spares_moved,python3 scripts/check_spares.py --level case \
+		tests/cases/own_spares_moved/a0.def tests/cases/own_spares_moved/b0.def 20)
+	$(call expect_failure,own_scan_chains_spare_chained,python3 scripts/check_scan_chains.py \
+		tests/cases/own_scan_chains_spare_chained/partition.def)
+	$(call expect_failure,own_scan_chains_spare_clocked,python3 scripts/check_scan_chains.py \
+		tests/cases/own_scan_chains_spare_clocked/partition.def)
+	$(call expect_failure,own_scan_chains_left,python3 scripts/check_scan_chains.py \
+		tests/cases/own_scan_chains_left/partition.def)
 	@rm -rf $(CASE_OUT)/four_state && mkdir -p $(CASE_OUT)/four_state && cp -r rtl $(CASE_OUT)/four_state/rtl
 	patch -s -p1 -d $(CASE_OUT)/four_state < tests/cases/own_four_state/skid_reset.patch
 	$(call four_state_list,$(CASE_OUT)/four_state/files.f,$(CASE_OUT)/four_state/rtl)

@@ -22,6 +22,7 @@ BAND_SHARE_MIN = 1.0 / 3.0 - 0.005
 CHAINS = {PARTITION: 4, TOP: 21}
 MAX_LAYER = {PARTITION: "M6", TOP: "M7"}
 SCAN_INPUT_PINS = ("SI", "TI", "SDI")
+SPARE_PREFIX = "spare_"
 
 # top pins by edge
 TOP_EDGES = [
@@ -1074,6 +1075,7 @@ def check_scan(design, library, level, stitched_required, report):
         return []
 
     loose, lengths, own = [], [], []
+    chained = set()
     for chain in range(count):
         start = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
         sinks = [c for c in loads.get(start, []) if c[0] != "PIN"] if start else []
@@ -1097,6 +1099,7 @@ def check_scan(design, library, level, stitched_required, report):
                     continue
                 if pin in SCAN_INPUT_PINS:
                     flops += 1
+                    chained.add(instance)
                 frontier.extend(follow(instance, pin))
         if reached != {chain}:
             where = ", ".join(f"scan_out[{r}]" for r in sorted(reached)) or "no scan_out"
@@ -1107,6 +1110,29 @@ def check_scan(design, library, level, stitched_required, report):
             own.append(chain)
     if lengths:
         report.note(f"scan chains traced, scan flops at this level: {' '.join(lengths)}")
+
+    # Spare flops stand apart from the chains, with clock and scan pins tied low.
+    flops = [c for c in design.components.values()
+             if library.macros[c.master].is_cell() and any(p in SCAN_INPUT_PINS for p in library.macros[c.master].pins)]
+    spares = [c for c in flops if c.name.startswith(SPARE_PREFIX)]
+    report.note(f"{len(flops) - len(spares)} scan flops, {len(spares)} spare flops apart from the chains")
+    for spare in spares:
+        if spare.name in chained:
+            report.fail("scan", f"spare flop {spare.name} is on a scan chain")
+        macro = library.macros[spare.master]
+        for pin in macro.pins.values():
+            if pin.direction != "INPUT" or pin.is_supply():
+                continue
+            net = net_of_pin.get((spare.name, pin.name))
+            tied = net is not None and any(
+                instance != "PIN" and design.components[instance].master.startswith("TIELO")
+                for instance, _ in loads.get(net, []) if instance in design.components or instance == "PIN")
+            if not tied:
+                report.fail("scan", f"spare flop {spare.name}: {pin.name} is not tied low")
+    if own:
+        left = [c.name for c in flops if not c.name.startswith(SPARE_PREFIX) and c.name not in chained]
+        if left:
+            report.fail("scan", f"{len(left)} scan flops on no chain, such as {left[0]}")
     # a chain that only passes through a partition says nothing of this level's stitching
     loose_text = ("chain " if len(loose) == 1 else "chains ") + ", ".join(map(str, loose))
     if own and loose:

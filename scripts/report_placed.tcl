@@ -16,6 +16,19 @@ puts $report [format "wns %.1f ps (slow)" [worst_slack -max -corner slow]]
 puts $report [format "tns %.1f ps (slow)" [total_negative_slack -max -corner slow]]
 puts $report [format "hold wns %.1f ps (fast)" [worst_slack -min -corner fast]]
 
+# cell counts, spares apart from the logic
+set logic_cells 0
+set spare_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  } elseif {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr logic_cells
+  }
+}
+puts $report "cells $logic_cells logic, $spare_cells spare"
+
 # worst endpoints, one path each
 puts $report "\nslack_ps startpoint endpoint"
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {

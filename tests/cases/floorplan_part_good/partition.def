@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 118800 118800 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2160 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 117450 FS DO 2160 BY 1 STEP 54 0 ;
-COMPONENTS 60 ;
+COMPONENTS 62 ;
     - u_oq_0.u_macro fakeregfile_128x64 + FIXED ( 1080 84072 ) FN ;
     - u_oq_1.u_macro fakeregfile_128x64 + FIXED ( 1080 50472 ) FN ;
     - u_oq_2.u_macro fakeregfile_128x64 + FIXED ( 27440 84072 ) FN ;
@@ -67,6 +67,8 @@ COMPONENTS 60 ;
     - u_chain2_1 SDFHx1_ASAP7_75t_R + PLACED ( 60000 46440 ) N ;
     - u_chain3_0 SDFHx1_ASAP7_75t_R + PLACED ( 70000 46170 ) N ;
     - u_chain3_1 SDFHx1_ASAP7_75t_R + PLACED ( 70000 46440 ) N ;
+    - spare_i000_flop SDFHx1_ASAP7_75t_L + FIXED ( 80000 46170 ) N ;
+    - spare_i000_tie TIELOx1_ASAP7_75t_L + FIXED ( 81350 46170 ) N ;
 END COMPONENTS
 PINS 14 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -120,7 +122,7 @@ SPECIALNETS 2 ;
       NEW M6 288 + SHAPE STRIPE ( 1080 115840 ) ( 117720 * )
       NEW M5 120 + SHAPE STRIPE ( 22000 1080 ) ( * 117720 ) ;
 END SPECIALNETS
-NETS 18 ;
+NETS 3 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain0_0 SI ) + USE SIGNAL ;
     - chain0_link ( u_chain0_0 QN ) ( u_chain0_1 SI ) + USE SIGNAL ;
     - scan_out[0] ( u_chain0_1 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
@@ -139,5 +141,6 @@ NETS 18 ;
     - pr_valid ( PIN pr_valid ) + USE SIGNAL ;
     - pr_credit ( PIN pr_credit ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) + USE SIGNAL ;
+    - spare_i000_tie_lo ( spare_i000_tie L ) ( spare_i000_flop D ) ( spare_i000_flop SI ) ( spare_i000_flop SE ) ( spare_i000_flop CLK ) + USE SIGNAL ;
 END NETS
 END DESIGN
