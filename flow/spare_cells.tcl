@@ -30,37 +30,10 @@ proc is_physical {master} {
   return [expr {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
-# logic cells placed by the first global placement
-# This placement still leaves some cells over blocks and blockages, which are left out.
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set logic {}
 set logic_count 0
 foreach inst [$block getInsts] {
-  if {[is_physical [$inst getMaster]] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  incr logic_count
-  lassign [$inst getLocation] x y
-  set covered 0
-  foreach box $blocks {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set covered 1
-      break
-    }
-  }
-  if {!$covered} {
-    lappend logic [list $x $y]
+  if {![is_physical [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
+    incr logic_count
   }
 }
 
@@ -126,13 +99,16 @@ proc free_spans {row} {
   return $spans
 }
 
-# The run of cells goes into the free span of the row nearest to x, on the row's sites.
-# Returns the run's left edge, or nothing when no span holds it within reach.
-proc fit_run {row x width reach} {
+# The run of cells goes into the free span of the row nearest to x, on the row's sites and
+# inside the window from low to high. Returns the run's left edge, or nothing when no span
+# holds it.
+proc fit_run {row x width low high} {
   lassign $row x0 y0 x1 y1 site_width
   set best ""
   foreach span [free_spans $row] {
     lassign $span lo hi
+    set lo [expr {max($lo, $low)}]
+    set hi [expr {min($hi, $high)}]
     set lo [expr {$x0 + (($lo - $x0 + $site_width - 1) / $site_width) * $site_width}]
     set hi [expr {$x0 + (($hi - $x0) / $site_width) * $site_width}]
     if {$hi - $lo < $width} {
@@ -144,7 +120,7 @@ proc fit_run {row x width reach} {
       incr left $site_width
     }
     set distance [expr {abs($left + $width / 2 - $x)}]
-    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+    if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $left $distance]
     }
   }
@@ -152,13 +128,23 @@ proc fit_run {row x width reach} {
 }
 
 # grid
+# Each grid cell that holds free rows gets one island, on the rows nearest its middle. Cells
+# over a block or blockage thus put their island on the channel or edge band beside it.
 # The west strip of the top, between the core edge and the first block, holds the
-# configuration and enqueue steering logic, so its grid is finer there where set.
-set columns [expr {max(1, round(double($area_x1 - $area_x0) / $pitch))}]
-set grid_rows [expr {max(1, round(double($area_y1 - $area_y0) / $pitch))}]
-set step_x [expr {double($area_x1 - $area_x0) / $columns}]
-set step_y [expr {double($area_y1 - $area_y0) / $grid_rows}]
-set points {}
+# configuration and enqueue steering logic, so its grid is finer where set.
+proc grid_cells {x0 y0 x1 y1 pitch} {
+  set columns [expr {max(1, round(double($x1 - $x0) / $pitch))}]
+  set rows [expr {max(1, round(double($y1 - $y0) / $pitch))}]
+  set cells {}
+  for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      lappend cells [list [expr {$x0 + $i * ($x1 - $x0) / $columns}] [expr {$y0 + $j * ($y1 - $y0) / $rows}] \
+        [expr {$x0 + ($i + 1) * ($x1 - $x0) / $columns}] [expr {$y0 + ($j + 1) * ($y1 - $y0) / $rows}]]
+    }
+  }
+  return $cells
+}
+
 set west_x1 $area_x0
 if {[info exists ::env(SPARE_WEST_PITCH)] && $::env(SPARE_WEST_PITCH) ne ""} {
   set west_x1 $area_x1
@@ -167,59 +153,22 @@ if {[info exists ::env(SPARE_WEST_PITCH)] && $::env(SPARE_WEST_PITCH) ne ""} {
       set west_x1 [expr {min($west_x1, [[$inst getBBox] xMin])}]
     }
   }
+}
+set cells [grid_cells $west_x1 $area_y0 $area_x1 $area_y1 $pitch]
+if {$west_x1 > $area_x0} {
   set west_pitch [expr {round($::env(SPARE_WEST_PITCH) * $dbu)}]
-  set west_columns [expr {max(1, round(double($west_x1 - $area_x0) / $west_pitch))}]
-  set west_rows [expr {max(1, round(double($area_y1 - $area_y0) / $west_pitch))}]
-  set west_step_x [expr {double($west_x1 - $area_x0) / $west_columns}]
-  set west_step_y [expr {double($area_y1 - $area_y0) / $west_rows}]
-  for {set j 0} {$j < $west_rows} {incr j} {
-    for {set i 0} {$i < $west_columns} {incr i} {
-      lappend points [list [expr {$area_x0 + ($i + 0.5) * $west_step_x}] \
-        [expr {$area_y0 + ($j + 0.5) * $west_step_y}] $west_step_x $west_step_y]
-    }
-  }
-}
-for {set j 0} {$j < $grid_rows} {incr j} {
-  for {set i 0} {$i < $columns} {incr i} {
-    set x [expr {$area_x0 + ($i + 0.5) * $step_x}]
-    if {$x >= $west_x1} {
-      lappend points [list $x [expr {$area_y0 + ($j + 0.5) * $step_y}] $step_x $step_y]
-    }
-  }
-}
-
-# An island aims at the middle of the logic that the first placement put in its grid cell,
-# which keeps it on the rows of a channel or edge band that the cell only partly covers.
-# A grid cell without logic gets no island.
-set kept {}
-foreach point $points {
-  lassign $point x y width height
-  set count 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach cell $logic {
-    lassign $cell cell_x cell_y
-    if {$cell_x >= $x - $width / 2 && $cell_x < $x + $width / 2
-        && $cell_y >= $y - $height / 2 && $cell_y < $y + $height / 2} {
-      incr count
-      set sum_x [expr {$sum_x + $cell_x}]
-      set sum_y [expr {$sum_y + $cell_y}]
-    }
-  }
-  if {$count} {
-    lappend kept [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $width $height]
-  }
+  set cells [concat [grid_cells $area_x0 $area_y0 $west_x1 $area_y1 $west_pitch] $cells]
 }
 
 # islands
-# Each island takes three runs of cells on the rows nearest its aim.
+# Each island takes three runs of cells on the rows nearest the middle of its grid cell.
 set run_width [expr {$island_width / 3 + 1}]
 set island 0
-foreach point $kept {
-  lassign $point x y width height
-  set x [expr {round($x)}]
-  set y [expr {round($y)}]
-  set reach [expr {round(max($width, $height) / 2)}]
+set empty 0
+foreach cell $cells {
+  lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+  set x [expr {($cell_x0 + $cell_x1) / 2}]
+  set y [expr {($cell_y0 + $cell_y1) / 2}]
   set name [format spare_i%03d $island]
 
   set runs {}
@@ -239,9 +188,8 @@ foreach point $kept {
 
   set candidates {}
   foreach row $rows {
-    set distance [expr {abs(([lindex $row 1] + [lindex $row 3]) / 2 - $y)}]
-    if {$distance <= $reach} {
-      lappend candidates [list $distance $row]
+    if {[lindex $row 1] >= $cell_y0 && [lindex $row 3] <= $cell_y1} {
+      lappend candidates [list [expr {abs(([lindex $row 1] + [lindex $row 3]) / 2 - $y)}] $row]
     }
   }
   set candidates [lsort -integer -index 0 $candidates]
@@ -253,13 +201,13 @@ foreach point $kept {
     }
     set row [lindex $candidate 1]
     lassign [lindex $runs [llength $placements]] functions run_used
-    set left [fit_run $row $x $run_used $reach]
+    set left [fit_run $row $x $run_used $cell_x0 $cell_x1]
     if {$left ne ""} {
       lappend placements [list $functions $left $row]
     }
   }
   if {[llength $placements] < [llength $runs]} {
-    utl::warn FLW 921 "no room for a spare island near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    incr empty
     continue
   }
 
@@ -307,6 +255,6 @@ foreach point $kept {
 global_connect
 
 set spare_count [expr {$island * [llength $island_cells] / 2}]
-puts [format "spare cells: %d islands of %d cells, %d cells, %.2f%% of the %d logic cells before repair" \
-  $island [expr {[llength $island_cells] / 2}] $spare_count \
+puts [format "spare cells: %d islands of %d cells (%d grid cells without room), %d cells, %.2f%% of the %d logic cells before repair" \
+  $island [expr {[llength $island_cells] / 2}] $empty $spare_count \
   [expr {100.0 * $spare_count / max(1, $logic_count)}] $logic_count]

@@ -61,12 +61,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # spare cells
 # The west strip, which holds the configuration and enqueue steering, gets islands on a
-# 20 um grid. The rest of the top logic lies in the east strip, the channel between the
-# partition rows and the thin bands along the north and south edges, where a 32 um grid
-# keeps the spares near 2% of the logic cells.
+# 24 um grid, three columns across its 55 um. The rest of the top logic lies in the east
+# strip, the channel between the partition rows and the thin bands along the north and
+# south edges, which a 30 um grid covers with one island per grid cell that holds rows:
+# about 53 islands, 2.1% of the logic cells.
 export SPARE_VT = L
-export SPARE_PITCH = 32
-export SPARE_WEST_PITCH = 20
+export SPARE_PITCH = 30
+export SPARE_WEST_PITCH = 24
 
 # clock tree
 # Timing is repaired in POST_CTS_TCL, once the constraints have been read again against
