@@ -40,7 +40,12 @@ proc mean_arrival {pins} {
 set clock_pins [get_pins -of_objects $macros -filter "name == rclk || name == wclk"]
 set inputs [get_pins -of_objects $macros -filter "direction == input && name != rclk && name != wclk"]
 set outputs [get_pins -of_objects $macros -filter "direction == output"]
-set flop_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFF*" *] -filter "lib_pin_name == CLK"]
+set flop_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFF*" *] -filter "lib_pin_name == CLK"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend flop_clocks $pin
+  }
+}
 
 set report [open $::env(RF_REPORT).new w]
 puts $report "macros [llength $macros]"

@@ -177,8 +177,15 @@ proc launch_clock_pins {macro_pins} {
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set flop_arrival [clock_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFF*" *] \
-  -filter "lib_pin_name == CLK"]]
+# Spare flops have their clock tied low and no arrival, so they are left out.
+set flop_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFF*" *] \
+  -filter "lib_pin_name == CLK"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend flop_clock_pins $pin
+  }
+}
+set flop_arrival [clock_arrival $flop_clock_pins]
 set buffer_sizes [lmap size {2 3 4f 6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
 set buffer_feeds {}
 foreach {buffer pins} $buffers {

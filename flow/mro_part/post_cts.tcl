@@ -197,7 +197,13 @@ global_connect
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set flop_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
+# Spare flops have their clock tied low and no arrival, so they are left out.
+set flop_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend flop_clock_pins $pin
+  }
+}
 set flop_arrival [clock_arrival $flop_clock_pins]
 puts [format "flops: mean clock arrival %.1f ps" $flop_arrival]
 
