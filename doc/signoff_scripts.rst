@@ -45,6 +45,14 @@ eco-limits      the B0 layout of each level against its A0    3% of cells added 
                 start: cells added or resized, cells moved,   resized, 2 um, no      (``own_eco_moved``) and a resized clock
                 clock tree cells and macros, and the area of  change, under 8% of    buffer (``own_eco_clock``)
                 added buffers and delay cells                 cell area
+spares          the spare cells in the final A0 and B0 DEFs   every function in     a missing XOR (``own_spares_missing``),
+                of each level: count by function, share of    each level, 1.0 to     a 4% share (``own_spares_share``), a
+                the logic cells, largest distance from a      2.5% of the logic      logic cell 36 um away
+                logic cell to the nearest spare of each       cells, 20 um in the    (``own_spares_distance``), a spare
+                function, wiring, and places in B0 against    partition and 28 um    output driving logic
+                A0                                            at the top, inputs on  (``own_spares_wired``) and a spare NAND
+                                                              the tie net, outputs   moved in B0 (``own_spares_moved``)
+                                                              open, no spare moved
 four-state      the RTL top in the four-state simulator from  no X or Z on           the patch ``own_four_state``, which
                 X, with both resets held for 16 clk_bm        ``enq_ready``,         removes the reset of the skid register
                 cycles, then 400 clk_core cycles with the     ``dsp_valid``,         of ``mro_skid_buffer``; ``dsp_valid``
@@ -62,6 +70,12 @@ nested-pads     every marker of DRC rule M4.W.3 in the top's  each marker on an 
                 run, placed into the partition copy and the   supply pin of a        register file (``own_nested_pads``)
                 register file under it                        register file
 =============== ============================================= ====================== ==========================================
+
+The chain check of the placed partition (``scripts/check_scan_chains.py``) and the
+floorplan check count the spare flops apart from the chains. Their bad inputs are a spare
+flop on a chain (``own_scan_chains_spare_chained``, ``floorplan_part_spare_chained``), a
+spare flop on the clock (``own_scan_chains_spare_clocked``) and a scan flop left off the
+chains (``own_scan_chains_left``, ``floorplan_part_scan_left``).
 
 ``make own-check-cases`` runs every bad input and fails unless each check fails on it with
 the line that the case's ``expect`` file names. The flat timing and clock slew cases need

@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?= --record
 
 OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits spares four-state scan-shift nested-pads
 
-.PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing $(OWN_CHECKS)
+.PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing spare-table $(OWN_CHECKS)
 
 # A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
 # takes far less and goes on beside the top's build, and the B0 partition's beside the own
@@ -187,6 +187,12 @@ spares:
 		--level mro_part $(BUILD)/mro_part/final.def $(ECO_PART_DEF) $(SPARE_LIMIT_PART) \
 		--level kratie_mro $(BUILD)/kratie_mro/final.def $(ECO_TOP_DEF) $(SPARE_LIMIT_TOP) \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# The integration notes include this table of the spare islands of both levels.
+spare-table: $(BUILD)/mro_part/final.def $(BUILD)/kratie_mro/final.def
+	python3 scripts/spare_table.py --level mro_part $(BUILD)/mro_part/final.def \
+		--level kratie_mro $(BUILD)/kratie_mro/final.def > doc/spare_islands.rst.new
+	mv doc/spare_islands.rst.new doc/spare_islands.rst
 
 # DRC markers on the register files inside the partitions
 # At the top the partition's GDS holds its register files as empty cells, so the supply via

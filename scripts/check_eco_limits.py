@@ -91,8 +91,9 @@ def main():
     changed = 100.0 * (len(added) + len(resized)) / len(start_cells)
     verdict = "PASS" if changed <= args.changed_pct else "FAIL"
     failures += verdict == "FAIL"
-    print(f"{verdict}  changed: {len(added)} added and {len(resized)} resized of {len(start_cells)} cells, "
-          f"{changed:.2f}% (limit {args.changed_pct:.0f}%)")
+    spares = sum(name.startswith("spare_") for name in start_cells)
+    print(f"{verdict}  changed: {len(added)} added and {len(resized)} resized of {len(start_cells)} cells "
+          f"({len(start_cells) - spares} logic and {spares} spare), {changed:.2f}% (limit {args.changed_pct:.0f}%)")
     print(f"INFO  removed: {len(removed)} cells" + (f", first {removed[0]}" if removed else ""))
 
     # movement of cells that both layouts hold
