@@ -607,6 +607,80 @@ moved, resized or removed are those of sign-off's frozen check in the B0 runs.
 A chip that takes B0 takes all of a B0 configuration's files, the top with the
 B0 partition views, since the B0 top's GDS holds the B0 partition.
 
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only changes, in A0 and B0 alike. They
+stand in islands, and every island contains the cells below, all LVT, with its
+own tie cell. Every input of an island, the flop's clock, D, SI and SE among
+them, is tied to the island's tie net ``spare_<island>_tie_lo``, and every
+output is left open. A spare is named ``spare_<island>_<function>``, for
+example ``spare_i012_nand2``.
+
+=========  ========================  ========================================
+Function   Cell                      Instance
+=========  ========================  ========================================
+nand2      NAND2x1_ASAP7_75t_L       ``spare_<island>_nand2``
+nor2       NOR2x1_ASAP7_75t_L        ``spare_<island>_nor2``
+and2       AND2x2_ASAP7_75t_L        ``spare_<island>_and2``
+or2        OR2x2_ASAP7_75t_L         ``spare_<island>_or2``
+nand3      NAND3x1_ASAP7_75t_L       ``spare_<island>_nand3``
+nor3       NOR3x1_ASAP7_75t_L        ``spare_<island>_nor3``
+nand4      NAND4xp75_ASAP7_75t_L     ``spare_<island>_nand4``
+nor4       NOR4xp75_ASAP7_75t_L      ``spare_<island>_nor4``
+inv        INVx2_ASAP7_75t_L         ``spare_<island>_inv_0``, ``_inv_1``
+aoi21      AOI21x1_ASAP7_75t_L       ``spare_<island>_aoi21``
+oai21      OAI21x1_ASAP7_75t_L       ``spare_<island>_oai21``
+xor2       XOR2x1_ASAP7_75t_L        ``spare_<island>_xor2``
+buf        BUFx4_ASAP7_75t_L         ``spare_<island>_buf``
+flop       SDFHx1_ASAP7_75t_L        ``spare_<island>_flop``
+tie        TIELOx1_ASAP7_75t_L       ``spare_<island>_tie``
+=========  ========================  ========================================
+
+The islands are placed after the first global placement, on a grid over the
+standard-cell rows, and fixed before the logic is placed around them. A grid
+cell that holds free rows gets one island on the rows nearest its middle, so a
+grid cell over a partition or register file puts its island in the channel or
+edge band beside it. The partition has a 19.6 um grid, five by five. The top
+has a 24 um grid over the west strip, where the configuration and enqueue
+steering sit, and a 30 um grid elsewhere. The gates and tie cells are
+dont_touch at every stage and in the B0 ECO. The flops are not, because the
+clock tree builder stops on a dont_touch flop, but they are on no clock and no
+scan chain, and they keep their places like the gates. Using a spare flop
+needs a clock and a chain connection, which change the clock tree.
+
+The build of commit f0cbde9 gives these figures. The largest distance is the
+worst over the functions, from the middle of a logic cell to the middle of the
+nearest spare of that function.
+
+==============  =======  ===========  ===========  =====  ================  =====
+Level           Islands  Spare cells  Logic cells  Share  Largest distance  Limit
+==============  =======  ===========  ===========  =====  ================  =====
+mro_part A0     25       400          24,598       1.63%  16.4 um           20 um
+mro_part B0     25       400          24,756       1.62%  16.4 um           20 um
+kratie_mro A0   53       848          39,718       2.14%  21.9 um           24 um
+kratie_mro B0   53       848          39,788       2.13%  21.9 um           24 um
+==============  =======  ===========  ===========  =====  ================  =====
+
+In the top's west strip 18 islands stand within 19.1 um of every logic cell,
+and within 18.7 um of every cell of the enqueue steering. The top's limit
+follows from its 30 um grid. A 20 um reach there needs a grid of about 24 um,
+whose islands along the edge bands and the channel come to an estimated 2.8%
+of the logic cells, over the 2.5% that the check allows.
+
+The figures come from the own check ``scripts/check_spares.py``, which reads
+the final DEFs of A0 and B0 of both levels, counts the spares by function and
+measures from every logic cell to the nearest spare of each function. It fails
+on a missing function, a share outside 1.0 to 2.5% of the logic cells, a
+distance over the level's limit, a spare wired to anything but its tie net, and
+a spare that B0 moved, resized or removed. Taps, fill and decoupling cells are
+not logic cells.
+
+The table below is generated from the final A0 DEFs by
+``scripts/spare_table.py`` (``make spare-table``). B0 has the same islands.
+
+.. include:: spare_islands.rst
+
 SRAM model caveats
 ==================
 

@@ -49,7 +49,7 @@ spares          the spare cells in the final A0 and B0 DEFs   every function in 
                 of each level: count by function, share of    each level, 1.0 to     a 4% share (``own_spares_share``), a
                 the logic cells, largest distance from a      2.5% of the logic      logic cell 36 um away
                 logic cell to the nearest spare of each       cells, 20 um in the    (``own_spares_distance``), a spare
-                function, wiring, and places in B0 against    partition and 28 um    output driving logic
+                function, wiring, and places in B0 against    partition and 24 um    output driving logic
                 A0                                            at the top, inputs on  (``own_spares_wired``) and a spare NAND
                                                               the tie net, outputs   moved in B0 (``own_spares_moved``)
                                                               open, no spare moved

@@ -176,10 +176,12 @@ eco-limits:
 # spare cells
 # Count, share and reach of the spares in the final DEFs of A0 and B0 at each level, and
 # their places in B0 against A0. The limits of reach follow from each level's grid
-# (flow/*/config.mk): 20 um in the partition, and 28 um at the top, whose thin edge bands and
-# channel would need twice the spares for 20 um.
+# (flow/*/config.mk): half the diagonal of a grid cell and the 2.5 um of an island, 20 um
+# on the partition's 19.6 um grid and 24 um on the top's 30 um grid. A 20 um reach at the
+# top needs a 24 um grid, whose islands along the edge bands and the channel come to about
+# 2.8% of its logic cells, over the 2.5% that the check allows.
 SPARE_LIMIT_PART := 20
-SPARE_LIMIT_TOP := 28
+SPARE_LIMIT_TOP := 24
 
 spares:
 	@mkdir -p $(OWN)
