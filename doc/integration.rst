@@ -644,9 +644,10 @@ grid cell over a partition or register file puts its island in the channel or
 edge band beside it. The partition has a 19.6 um grid, five by five. The top
 has a 24 um grid over the west strip, where the configuration and enqueue
 steering sit, and a 30 um grid elsewhere. The gates and tie cells are
-dont_touch at every stage and in the B0 ECO. The flops are not, because the
-clock tree builder stops on a dont_touch flop, but they are on no clock and no
-scan chain, and they keep their places like the gates. Using a spare flop
+dont_touch at every stage and in the B0 ECO. The flops are not dont_touch in
+A0, because the clock tree builder stops on a dont_touch flop, and the B0 ECO
+marks them with every other register. They are on no clock and no scan chain,
+and they keep their places like the gates. Using a spare flop
 needs a clock and a chain connection, which change the clock tree.
 
 The build of commit f0cbde9 gives these figures. The largest distance is the

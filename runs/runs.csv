@@ -62,3 +62,7 @@ release_run_1_1,mro_part,signoff,70.0,0,13.8,0,0,3379.6,7b79717,signoff run --re
 release_run_1_1,top,signoff,48.8,0,15.5,0,1068,5820.6,6b14b0c,signoff run --release; SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
 release_run_1_1,mro_part,eco,72.3,0,12.0,0,0,3392.3,a8656aa,signoff run --release of mro_part_b0; SIGNOFF PASS 30 checks incl. record
 release_run_1_1,top,eco,39.4,0,10.5,0,1068,5825.4,a8656aa,signoff run --release of kratie_mro_b0; SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the open tool row alone
+spare_cells,mro_part,final,105.8,0,14.7,,,,f0cbde9,flow final report; 25 spare islands (400 cells; 1.63% of logic cells; 16.4 um reach); see runs/spare_cells.rst
+spare_cells,mro_part,eco,106.0,0,11.7,,,,f0cbde9,B0 ECO summary; 158 cells added; no spare moved; frozen 5 of 5
+spare_cells,top,final,31.6,0,14.0,,,,f0cbde9,flow final report; 53 spare islands (848 cells; 2.14%; 21.9 um reach); setup 23 ps below release 1.1
+spare_cells,top,eco,31.7,0,9.0,,,,f0cbde9,B0 ECO summary; 70 cells added; no spare moved; frozen 5 of 5
