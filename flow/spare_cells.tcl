@@ -163,28 +163,28 @@ if {$west_x1 > $area_x0} {
 # islands
 # Each island takes three runs of cells on the rows nearest the middle of its grid cell.
 set run_width [expr {$island_width / 3 + 1}]
+set runs {}
+set run {}
+set used 0
+foreach {function cell} $island_cells {
+  set cell_width [[dict get $masters $function] getWidth]
+  if {$used > 0 && $used + $cell_width > $run_width} {
+    lappend runs [list $run $used]
+    set run {}
+    set used 0
+  }
+  lappend run $function
+  incr used $cell_width
+}
+lappend runs [list $run $used]
+
 set island 0
 set empty 0
-foreach cell $cells {
-  lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+foreach grid_cell $cells {
+  lassign $grid_cell cell_x0 cell_y0 cell_x1 cell_y1
   set x [expr {($cell_x0 + $cell_x1) / 2}]
   set y [expr {($cell_y0 + $cell_y1) / 2}]
   set name [format spare_i%03d $island]
-
-  set runs {}
-  set run {}
-  set used 0
-  foreach {function cell} $island_cells {
-    set cell_width [[dict get $masters $function] getWidth]
-    if {$used > 0 && $used + $cell_width > $run_width} {
-      lappend runs [list $run $used]
-      set run {}
-      set used 0
-    }
-    lappend run $function
-    incr used $cell_width
-  }
-  lappend runs [list $run $used]
 
   set candidates {}
   foreach row $rows {
