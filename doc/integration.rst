@@ -611,8 +611,9 @@ Spare cells
 ===========
 
 Both levels carry spare cells for metal-only changes, in A0 and B0 alike. They
-stand in islands, and every island contains the cells below, all LVT, with its
-own tie cell. Every input of an island, the flop's clock, D, SI and SE among
+stand in islands, and every island contains the cells below with its own tie
+cell. They are LVT, the faster of the block's two flavours, which a late patch
+needs most, and the specification's Vt mix bounds SLVT alone. Every input of an island, the flop's clock, D, SI and SE among
 them, is tied to the island's tie net ``spare_<island>_tie_lo``, and every
 output is left open. A spare is named ``spare_<island>_<function>``, for
 example ``spare_i012_nand2``.
