@@ -57,5 +57,18 @@ Setup is at the slow corner and hold at the fast one. The top's A0 setup fell by
 and from ``dsp_ready``; B0 already stood at 30.7 ps there before. The B0 ECO added
 158 cells to the partition and 70 to the top, moved no cell, and left every
 spare in place (``scripts/check_spares.py`` on the four final DEFs, and the
-``frozen`` check of both B0 configurations, 5 of 5 items each). Whole sign-off
-runs were not made on this build.
+``frozen`` check of both B0 configurations, 5 of 5 items each). The B0 netlists
+of both levels were proved equal to A0's (``make equiv-eco-part equiv-eco-top``).
+
+Sign-off was run on single checks only. On the partition's A0 layout
+``placement`` passed 4 of 4 items, ``equiv`` passed, and ``slack,electrical``
+passed 36 and 13 items with 119.8 ps of setup and 14.2 ps of hold slack
+(release 1.1: 70.0 and 13.8 ps)::
+
+   PASS  electrical   13 of 13 items passed, 215 s
+   PASS  slack        36 of 36 items passed, 215 s
+   figures: period_ns=1.111 setup_slack_ns=0.11975 hold_slack_ns=0.014239
+
+The A0 layouts were built again at commit 75d6704, which reorders the island
+script, and both final databases came out byte for byte as before. Whole
+sign-off runs were not made.

@@ -812,7 +812,9 @@ def check(arguments):
     used = sum(m.width * m.height for _, m, _ in cells) + sum(m.width * m.height for _, m, _ in macros)
     utilisation = 100.0 * used / core_area
     report.note(f"die {die_w:.3f} x {die_h:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
-    report.note(f"utilisation {utilisation:.1f}% ({len(cells)} cells, {len(macros)} macros)")
+    spares = sum(c.name.startswith(SPARE_PREFIX) for c, _, _ in cells)
+    report.note(f"utilisation {utilisation:.1f}% ({len(cells) - spares} cells and taps, {spares} spare cells, "
+                f"{len(macros)} macros)")
     if level == PARTITION:
         low, high = PARTITION_UTILISATION
         if not low <= utilisation <= high:
