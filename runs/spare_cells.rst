@@ -69,6 +69,13 @@ passed 36 and 13 items with 119.8 ps of setup and 14.2 ps of hold slack
    PASS  slack        36 of 36 items passed, 215 s
    figures: period_ns=1.111 setup_slack_ns=0.11975 hold_slack_ns=0.014239
 
+On the top's A0 layout ``slack,electrical`` passed 42 and 13 items with 30.5 ps
+of setup and 13.9 ps of hold slack (release 1.1: 48.8 and 15.5 ps)::
+
+   PASS  electrical   13 of 13 items passed, 287 s
+   PASS  slack        42 of 42 items passed, 288 s
+   figures: period_ns=1.111 setup_slack_ns=0.030464 hold_slack_ns=0.013905
+
 The A0 layouts were built again at commit 75d6704, which reorders the island
 script, and both final databases came out byte for byte as before. Whole
 sign-off runs were not made.
