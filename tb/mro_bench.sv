@@ -10,7 +10,7 @@ package mro_bench;
   localparam int HELD_EDGES = 3;
   localparam real RESET_MIN_NS = 0.2;
   localparam int RESET_LONG_BM_PERIODS = 16;
-  localparam longint MAX_CYCLES = 40000;
+  localparam longint MAX_CYCLES = 48000;
   localparam longint STALL_CYCLES = 5000;
 
   typedef int int_q[$];
@@ -1176,6 +1176,7 @@ package mro_bench;
       // completions outside the window at the tail, and on every lane, port and slot
       tail_walk();
       ahead_walk();
+      ahead_hits(32);
       scoreboard_sweep();
       quiet_check();
     endtask
@@ -1280,6 +1281,55 @@ package mro_bench;
         complete_at(current[i].rec, 2'd0, -1, cycle);
       end
       wait_released(current, 400);
+    endtask
+
+    // Each port holds three entries per step. The head and head+2 are completed on two
+    // lanes in one cycle, so head+2 is taken by the bypass in the cycle of the head's grant,
+    // and head+1 follows two cycles later. A step releases three entries, and the lane of
+    // head+2 moves so that, from any start slot, 32 steps give each lane every slot bit at
+    // 0 and at 1. Two ports of different partitions go together on the four lanes, pairs
+    // three cycles apart, and the next step's entries are queued behind while a step runs.
+    task ahead_hits(int steps);
+      int_q ports;
+      enq_item current[$];
+      enq_item next[$];
+      int lane;
+      int count;
+      longint at;
+      for (int local_port = 0; local_port < PART_PORTS; local_port++) begin
+        for (int part = 0; part < LANES; part++) begin
+          ports.push_back(part * PART_PORTS + local_port);
+        end
+      end
+      count = ports.size();
+      for (int k = 0; k < 3; k++) begin
+        foreach (ports[i]) begin
+          void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+          current.push_back(last_items[0]);
+        end
+      end
+      for (int step = 0; step < steps; step++) begin
+        wait_dispatched(current, 600);
+        ticks(4);
+        lane = (step + step / 4 + step / 16) % LANES;
+        at = cycle + 1;
+        foreach (ports[i]) begin
+          complete_at(current[i].rec, 2'(step % 2), (lane + i % 2 + 2) % LANES, at + 3 * (i / 2));
+          complete_at(current[2 * count + i].rec, 2'(i % 2), (lane + i % 2) % LANES, at + 3 * (i / 2));
+          complete_at(current[count + i].rec, 2'd0, -1, at + 3 * (i / 2) + 2);
+        end
+        next.delete();
+        if (step < steps - 1) begin
+          for (int k = 0; k < 3; k++) begin
+            foreach (ports[i]) begin
+              void'(make_parent(one_port(ports[i]), 1, -1, 1, 1));
+              next.push_back(last_items[0]);
+            end
+          end
+        end
+        wait_released(current, 3 * count + 200);
+        current = next;
+      end
     endtask
 
     // every port filled and completed from the tail back, so every slot's done and status
