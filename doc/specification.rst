@@ -78,7 +78,8 @@ toward the bank of its handle. A replica for a disabled port is dropped at E1.
 It sends one count operation to its handle's bank instead, a decrement of one,
 or for a first replica an initialisation to fan-out minus one (zero for a
 fan-out of zero). Both kinds of operation from E1 travel in the bank's
-initialisation queue and spend one of E1's credits for it.
+initialisation queue and spend one of E1's credits for it. Stepping B1 changes
+only the first replica with fan-out 0, as given under B1 stepping.
 
 E1 holds its word (head-of-line) while the port is at or above its threshold,
 while E2 cannot take a dispatch word, or while it needs a credit for the bank's
@@ -1106,6 +1107,29 @@ frozen, at most 3% of instances are added or resized at each level, no existing
 cell moves more than 2 um, and setup stays met. Hold buffers stay under 8% of
 cell area at each level after the ECO. The B0 netlist is proved equal to A0's,
 and both databases are delivered with GDS.
+
+B1 stepping
+===========
+
+A0 and B0 let a first replica with fan-out 0 on an enabled port initialise a
+zero count, so its handle is freed while the replica is still queued, and the
+buffer manager can hand the buffer out again before a thread has read it. In
+stepping B1 such a replica initialises a count of 1, and its handle is freed
+once the replica is released. On a disabled port no replica is queued, so it
+still initialises 0 and is freed at once. Every first replica with fan-out 0
+is counted in ERR_CFG in the cycle that E1 takes it
+(``send_op && first && fanout == 0``), whatever held it at E1 before, so it
+counts once. Only bit 0 of the count value of ``mro_enqueue_steer`` and the
+configuration error event of ``mro_config_regs`` change.
+
+B1 is a metal-only ECO on the top's routed B0 database, with the partitions at
+B0 and the limits of B0. The frozen RTL stays as it is. The B1 change of RTL,
+reference model and testbench is a patch that make applies to a copy of the
+sources, from which B1 is resynthesised, proved and simulated. The B1
+testbench holds a first replica with fan-out 0 at or before E1 for a full
+port, a missing initialisation credit and dispatch back-pressure, on an
+enabled and a disabled port, and expects one count in ERR_CFG and the
+handle's free after the replica's release (enabled) or at once (disabled).
 
 RTL freeze
 ==========
