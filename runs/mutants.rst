@@ -1,10 +1,14 @@
-Mutant notes, release 1.1
-=========================
+Mutant notes
+============
 
 The sign-off command draws 30 mutants over all modules of a level and 20 more in its
-control logic, runs the bench on each, and asks that 85% and 70% of them be caught. The
-bench is locked for release 1.1, so what it does not catch stands as a miss of the bench
-and is listed in ``signoff/pending`` (row ``locked-bench-mutants``). The figures below
+control logic, runs the bench on each, and asks that 85% and 70% of them be caught. What
+the bench does not catch is listed in ``signoff/pending`` (row ``bench-mutants``).
+
+Release 1.1
+-----------
+
+The bench was locked for release 1.1, so its survivors stood as misses. The figures below
 come from the release 1.1 sign-off runs: the partition's at commit f679a2d and the top's
 at commit 7b79717, on one clean build (``runs/signoff/release_1_1.txt``).
 
@@ -51,6 +55,53 @@ Survivors at the top:
    * - 27
      - The same compare in ``u_part3``, lane 0's slot bit 5 stuck at 0
      - As for 25.
+
+Head+2 compare
+--------------
+
+Survivors 25 and 27 lie in the partition's head+2 compare, which feeds ``next_done``
+only in the cycle of the port's grant. Before that cycle a completion for head+2 sets its
+done flop, and the grant reads that flop through the 64-to-1 select. A completion for
+head+2 in the very cycle of the grant is taken by the bypass alone, and a missed bypass
+loses it: head+2 is never released and its port stalls. No run completed head+2 in that
+cycle with a valid tag. The one walk that came close (``ahead_walk``) presents a slot at
+the tail, outside the queue, which must be rejected.
+
+The fill run now has a walk (``ahead_hits``) in which every port holds three entries per
+step, and its head and head+2 are completed on two lanes in one cycle, head+1 two cycles
+later. Each step releases three entries and moves the lane of head+2, so that over 32
+steps every lane meets every slot bit of head+2 at 0 and at 1, from any start slot and at
+both depths. Two ports of different partitions go together, pairs three cycles apart. The
+walk adds about 3,500 cycles to the fill run (19,730 to 23,251 at depth 64), and the
+run's cycle watchdog rises from 40,000 to 48,000 so that the fill run at depth 128 (40,208
+cycles) still fits. Before the sign-off run, both mutants were planted by hand in each of
+the eight head instances of their partition, and the new walk stopped each of the sixteen
+with ``replicas not released in time``.
+
+``signoff run signoff/kratie_mro.toml --only mutants --out build/so_mut -j 4`` at commit
+dc24832 (579 s) drew the same 50 mutants, since the RTL is unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - All
+     - Control
+     - Not caught
+   * - release 1.1, commit 7b79717
+     - 27 of 30
+     - 20 of 20
+     - 15, 25, 27
+   * - commit dc24832
+     - 29 of 30
+     - 20 of 20
+     - 15
+
+Mutants 25 (``u_part1.g_port[1]``, lane 3, slot bit 4 stuck at 1) and 27
+(``u_part3.g_port[1]``, lane 0, slot bit 5 stuck at 0) are now caught by the fill run.
+Mutant 21 was again proved equivalent. Survivor 15, the upper carry of ``ERR_COUNT``,
+stays for the reason given above.
 
 Mutants that only waste power
 -----------------------------

@@ -185,11 +185,11 @@ Open:
   the command. Tried again in release 1.1's runs with the command at version 1.6d: the
   same 1,068 markers.
 - The release runs of both tops end SIGNOFF FAIL on that DRC row alone (above).
-- Three of the top's 30 mutants survive the locked bench (project row
-  `locked-bench-mutants` in `signoff/pending`, `runs/mutants.rst`): the error counter's
-  upper carry, which a write clears and only about 10^9 cycles reach, and two stuck slot
-  bits in the partition's head+2 compare, which the draw reaches in release 1.1 because
-  that line changed. The bench is locked, so no test was added; the bars are met.
+- One of the top's 30 mutants survives the bench (project row `bench-mutants` in
+  `signoff/pending`, `runs/mutants.rst`): the error counter's upper carry, which a write
+  clears and only about 10^9 cycles reach. The two stuck slot bits of the partition's
+  head+2 compare that survived release 1.1's locked bench are caught since the fill run
+  completes head+2 in the cycle of its port's grant (29 of 30 at commit dc24832).
 - The top's B0 ECO still costs 9.4 ps of setup (48.8 to 39.4 ps), by a hold padding
   cell on `dsp_ready` that no hold limit needed; the ECO script was not changed for it
   (`runs/eco_b0_top_setup.rst`).
