@@ -4,8 +4,9 @@ B1 bench on the patched copy
 The B1 change of RTL, reference model and bench is the patch ``eco/b1.patch``, which
 ``make b1-source`` applies to a copy of the sources in ``build/b1/src``. These runs show
 that the copy passes its bench, that release 1.1's sources still pass theirs, and that
-the patch without its RTL part fails the B1 bench. All at commit a7b9ddf, with no layout
-of B1 yet.
+the patch without its RTL part fails the B1 bench. The sources, the patch and the bench
+are those of commit c18b378, unchanged through a7b9ddf, on which the fault was run. No
+layout of B1 exists yet.
 
 The zero_fanout run holds a first replica with fan-out 0 for a credit of its bank (after
 a reset, while the banks clear their words), at or behind a port at threshold 1, and
