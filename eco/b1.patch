@@ -276,8 +276,8 @@ diff -ru a/tb/mro_ref_model.sv b/tb/mro_ref_model.sv
          bench_fail($sformatf("testbench sent handle %03h that it does not own", h));
          return;
        end
-+      // fan-out 0 counts one in ERR_CFG; on an enabled port it counts 1 for its own replica,
-+      // on a disabled port it initialises 0 with no decrement, and the handle is due at once
++      // A first replica with fan-out 0 counts one in ERR_CFG. It initialises 1 on an enabled
++      // port, and 0 with no decrement on a disabled port, where its handle is due at once.
 +      zero = item.word[104] && item.word[103:96] == 8'd0;
        if (item.word[104]) begin
          h_begun[h] = 1;
