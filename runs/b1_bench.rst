@@ -4,9 +4,9 @@ B1 bench on the patched copy
 The B1 change of RTL, reference model and bench is the patch ``eco/b1.patch``, which
 ``make b1-source`` applies to a copy of the sources in ``build/b1/src``. These runs show
 that the copy passes its bench, that release 1.1's sources still pass theirs, and that
-the patch without its RTL part fails the B1 bench. The sources, the patch and the bench
-are those of commit c18b378, unchanged through a7b9ddf, on which the fault was run. No
-layout of B1 exists yet.
+the patch without its RTL part fails the B1 bench. The runs were made at commit c18b378
+and again at d85709a, where only a comment of the patch had changed, with the same
+results. No layout of B1 exists yet.
 
 The zero_fanout run holds a first replica with fan-out 0 for a credit of its bank (after
 a reset, while the banks clear their words), at or behind a port at threshold 1, and
@@ -34,7 +34,7 @@ comes back after its release. On the disabled port it comes back without a relea
      - Notes
    * - ``signoff run signoff/kratie_mro_b1.toml --only lock,design,bench --out build/so_b1_bench -j 4``
      - PASS
-     - 16 of 16 bench items, 12 runs and the depth-128 fill; the runs take 18.6 s together
+     - 16 of 16 bench items, 12 runs and the depth-128 fill; the 12 runs take 18.6 s together
    * - ``signoff run signoff/kratie_mro.toml --only lock,design,bench --out build/so_a0_bench -j 4``
      - PASS
      - 15 of 15 bench items on release 1.1's sources
