@@ -1,0 +1,65 @@
+# B1 stepping: a metal-only functional ECO on the top's routed B0 database
+# The patch names its gates by function and its nets by their B0 names. Each gate goes on a
+# free spare, and only the patch's nets are routed, up to M6, in a scratch session that holds
+# every other net as special wiring. Their wires are then replayed into the patched database,
+# which the stock flow's last steps finish as for B0.
+B1 := $(BUILD)/b1
+B1_PATCH ?= $(B1)/patch.json
+ECO_B1 := $(BUILD)/eco_b1/kratie_mro
+ECO_B1_RESULTS := $(ECO_B1)/results/asap7/kratie_mro/base
+ECO_B1_DEF := $(ECO_B1)/final.def
+ECO_B1_SCRIPTS := eco/b1_patch.tcl eco/b1_route.tcl eco/b1_finish.tcl
+
+# A spare gate drives one hop of up to this length, and a longer net gets a strong buffer.
+ECO_B1_HOP_UM := 10
+
+ECO_B1_LEF := $(LAYOUT_LEF) $(ECO_PART_VIEWS)/mro_part.lef
+
+ECO_B1_ENV = B1_START_DB=$(ECO_TOP_RESULTS)/6_final.odb B1_PATCH=$(B1_PATCH) B1_OUT_DIR=$(ECO_B1_RESULTS) \
+	B1_SDC=constraints/kratie_mro_b0_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_LEF='$(ECO_B1_LEF)' \
+	B1_LIBERTY_SLOW='$(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib' \
+	B1_LIBERTY_FAST='$(FAST_LIBERTY) $(ECO_PART_VIEWS)/mro_part_fast.lib'
+
+# $(call eco_b1_step,script,log)
+define eco_b1_step
+	$(ECO_B1_ENV) $(ECO_ROUTER_RUN) $(1) > $(ECO_B1)/$(2).log 2>&1 || { tail -30 $(ECO_B1)/$(2).log; exit 1; }
+endef
+
+$(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES)
+	$(call content_sum,$(ECO_TOP_RESULTS)/6_final.odb $(B1_PATCH) $(ECO_B1_SCRIPTS) \
+		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
+		$(ECO_THREADS) $(ECO_B1_HOP_UM))
+
+$(ECO_B1_RESULTS)/6_1_fill.odb: $(ECO_B1)/eco.sum
+	rm -rf $(ECO_B1_RESULTS) $(ECO_B1_DEF)
+	@mkdir -p $(ECO_B1_RESULTS)
+	$(call eco_b1_step,eco/b1_patch.tcl,patch)
+	$(call eco_b1_step,eco/b1_route.tcl,route)
+	$(call eco_b1_step,eco/b1_finish.tcl,eco)
+
+$(ECO_B1_RESULTS)/6_final.gds: $(ECO_B1_RESULTS)/6_1_fill.odb $(ECO_PART_RESULTS)/6_final.gds
+	$(call eco_finish,$(ECO_B1),kratie_mro,flow/kratie_mro/config.mk,\
+		PART_VIEWS=$(CURDIR)/$(ECO_PART_VIEWS) PART_GDS=$(CURDIR)/$(ECO_PART_RESULTS)/6_final.gds)
+
+$(ECO_B1_DEF): $(ECO_B1_RESULTS)/6_final.gds flow/kratie_mro/write_final.tcl
+	FINAL_DB=$(ECO_B1_RESULTS)/6_final.odb FINAL_DEF=$@ $(ECO_ROUTER_RUN) flow/kratie_mro/write_final.tcl \
+		> $(ECO_B1)/final_def.log 2>&1 || { tail -20 $(ECO_B1)/final_def.log; exit 1; }
+
+# base layers and the upper routing layers against B0, and the record
+$(ECO_B1)/frozen.txt: $(ECO_B1_DEF) $(ECO_TOP_DEF) scripts/check_b1_frozen.py
+	python3 scripts/check_b1_frozen.py $(ECO_TOP_DEF) $(ECO_B1_DEF) --report $@.new > $(ECO_B1)/frozen.log \
+		|| { cat $(ECO_B1)/frozen.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_B1)/eco_b1.txt: $(ECO_B1)/frozen.txt scripts/b1_record.py
+	python3 scripts/b1_record.py $(ECO_B1_RESULTS) $(ECO_B1)/frozen.txt > $@
+	@cat $@
+
+$(ECO_B1)/kratie_mro_b1.png: $(ECO_B1_DEF) eco/b1_image.tcl
+	LAYOUT_LEF='$(ECO_B1_LEF)' LAYOUT_DEF=$< LAYOUT_IMAGE=$@ B1_OUT_DIR=$(ECO_B1_RESULTS) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/b1_image.tcl \
+		> $(ECO_B1)/image.log 2>&1 || { tail -20 $(ECO_B1)/image.log; exit 1; }
+
+eco-b1: $(ECO_B1_DEF) $(ECO_B1)/eco_b1.txt $(ECO_B1)/kratie_mro_b1.png
+
+.PHONY: eco-b1
