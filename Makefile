@@ -151,14 +151,14 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb scri
 	PLACED_LIBERTY_FAST='$$(FAST_LIBERTY) $(filter %_fast.lib,$(5))' \
 	$$(ROUTER_EXE) -no_init -no_splash -threads $(6) -exit scripts/report_placed.tcl > $(BUILD)/$(1)/placed_report.log 2>&1 \
 	|| { tail -30 $(BUILD)/$(1)/placed_report.log; exit 1; }
-	@grep -E '^(wns|tns)' $(BUILD)/$(1)/placed_timing.txt
+	@grep -E '^(wns|tns|cells)' $(BUILD)/$(1)/placed_timing.txt
 endef
 
 # partition
 PART_FLOOR_INPUTS := constraints/mro_part_shift.sdc flow/mro_part/config.mk flow/mro_part/pins.tcl \
 	flow/mro_part/floorplan.tcl flow/mro_part/m6_bands.tcl flow/mro_part/scan_swap.tcl \
 	flow/mro_part/macros.tcl flow/mro_part/pdn.tcl
-PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl
+PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl flow/spare_cells.tcl
 
 $(eval $(call layout_stages,mro_part,$(PART_SYNTH),$(PART_FLOOR_INPUTS),$(PART_PLACE_INPUTS),,$(THREADS)))
 
@@ -182,7 +182,7 @@ views-part: $(PART_VIEW_FILES)
 # top
 TOP_FLOOR_INPUTS := constraints/kratie_mro_shift.sdc $(addprefix flow/kratie_mro/,config.mk outline.tcl \
 	geometry.tcl floorplan.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl)
-TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl
+TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl flow/spare_cells.tcl
 
 $(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(TOP_FLOOR_INPUTS),$(TOP_PLACE_INPUTS),$(PART_VIEW_FILES),$(TOP_THREADS)))
 
