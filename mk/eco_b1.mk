@@ -63,3 +63,17 @@ $(ECO_B1)/kratie_mro_b1.png: $(ECO_B1_DEF) eco/b1_image.tcl
 eco-b1: $(ECO_B1_DEF) $(ECO_B1)/eco_b1.txt $(ECO_B1)/kratie_mro_b1.png
 
 .PHONY: eco-b1
+
+# The comparison must fail on a moved cell and on a changed M7 wire.
+check-b1-frozen-cases:
+	@for c in tests/cases/b1_frozen_*; do \
+		result=$$(cd $$c && python3 $(CURDIR)/scripts/check_b1_frozen.py $$(cat args)); status=$$?; \
+		if [ -f $$c/expect ]; then \
+			[ $$status -ne 0 ] && echo "$$result" | grep -q "$$(cat $$c/expect)" || { echo "case $$c: unexpected result"; exit 1; }; \
+		else \
+			[ $$status -eq 0 ] || { echo "case $$c: unexpected result"; exit 1; }; \
+		fi; \
+	done
+	@echo "B1 frozen check cases: all as expected"
+
+.PHONY: check-b1-frozen-cases
