@@ -6,7 +6,7 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# region around the new nets' wires and pins, with a margin of 4 um; every patch net is
+# region around the cells on the new nets, with a margin of 4 um; every patch net is
 # highlighted
 set file [open $::env(B1_OUT_DIR)/patch_nets.txt]
 set x0 ""
@@ -17,14 +17,8 @@ foreach line [split [string trim [read $file]] \n] {
   if {$kind ne "new"} {
     continue
   }
-  set boxes {}
-  if {[$net getWire] ne "NULL"} {
-    lappend boxes [[$net getWire] getBBox]
-  }
   foreach iterm [$net getITerms] {
-    lappend boxes [[$iterm getInst] getBBox]
-  }
-  foreach box $boxes {
+    set box [[$iterm getInst] getBBox]
     if {$x0 eq ""} {
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
     }
@@ -41,4 +35,5 @@ set area [list [expr {$x0 / double($dbu) - $margin}] [expr {$y0 / double($dbu) -
 puts "patched region: $area um"
 
 save_image -area $area -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Instances/Physical/* false} $::env(LAYOUT_IMAGE)

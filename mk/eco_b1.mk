@@ -57,7 +57,7 @@ $(ECO_B1)/eco_b1.txt: $(ECO_B1)/frozen.txt scripts/b1_record.py
 
 $(ECO_B1)/kratie_mro_b1.png: $(ECO_B1_DEF) eco/b1_image.tcl
 	LAYOUT_LEF='$(ECO_B1_LEF)' LAYOUT_DEF=$< LAYOUT_IMAGE=$@ B1_OUT_DIR=$(ECO_B1_RESULTS) \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/b1_image.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit eco/b1_image.tcl \
 		> $(ECO_B1)/image.log 2>&1 || { tail -20 $(ECO_B1)/image.log; exit 1; }
 
 eco-b1: $(ECO_B1_DEF) $(ECO_B1)/eco_b1.txt $(ECO_B1)/kratie_mro_b1.png
