@@ -1,5 +1,3 @@
-package require json
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 set rules $platform/rcx_patterns.rules
 set out $::env(B1_OUT_DIR)
@@ -103,13 +101,25 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# patch
-set file [open $::env(B1_PATCH)]
-set patch [json::json2dict [read $file]]
+# patch, as lists written from its description
+set gates {}
+set rewires {}
+set new_nets {}
+set file [open $::env(B1_PATCH_LIST)]
+foreach line [split [string trim [read $file]] \n] {
+  switch -- [lindex $line 0] {
+    gate {
+      lappend gates [dict create name [lindex $line 1] function [lindex $line 2] pins [lindex $line 3]]
+    }
+    rewire {
+      lappend rewires [dict create instance [lindex $line 1] pin [lindex $line 2] net [lindex $line 3]]
+    }
+    new {
+      lappend new_nets [lindex $line 1]
+    }
+  }
+}
 close $file
-set gates [dict get $patch gates]
-set rewires [expr {[dict exists $patch rewire] ? [dict get $patch rewire] : {}}]
-set new_nets [expr {[dict exists $patch new_nets] ? [dict get $patch new_nets] : {}}]
 
 foreach net $new_nets {
   if {[$block findNet $net] ne "NULL"} {
@@ -386,7 +396,8 @@ foreach net_name $patch_nets {
     continue
   }
 
-  # strong buffer nearest the point where the branch leaves, then the loads
+  # The strong buffer must stand within one hop of the point where the net leaves its
+  # driver or its old wires, which in practice is the driver's own island.
   set from [pin_point $origin]
   set to_x 0
   set to_y 0
@@ -398,16 +409,16 @@ foreach net_name $patch_nets {
   set to [list [expr {$to_x / [llength $moved_loads]}] [expr {$to_y / [llength $moved_loads]}]]
   set best ""
   foreach inst [expr {[dict exists $spares $buffer_function] ? [dict get $spares $buffer_function] : {}}] {
-    if {$inst in $buffers} {
+    if {$inst in $buffers || [distance $from [center $inst]] > $hop_limit} {
       continue
     }
-    set cost [expr {2 * [distance $from [center $inst]] + [distance [center $inst] $to]}]
+    set cost [expr {[distance $from [center $inst]] + [distance [center $inst] $to]}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $inst]
     }
   }
   if {$best eq ""} {
-    puts "no free strong buffer for $net_name ([expr {$length / double($dbu)}] um)"
+    puts [format "no free strong buffer within a hop of %s, which stays direct (%.1f um)" $net_name [expr {$length / double($dbu)}]]
     continue
   }
   set buffer [lindex $best 1]
@@ -532,6 +543,15 @@ dict for {net_name kind} $changed {
 set upper_wires [lsort -unique $upper_wires]
 if {[llength $upper_wires]} {
   error "nets of the patch have wires on M7 or above, which the patch may not change: $upper_wires"
+}
+
+# slew of each patch net at the slow corner, with the new wires estimated
+foreach net_name [dict keys $changed] {
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  puts [format "estimated slew of %s (%s): %.1f ps" $net_name [dict get $changed $net_name] $slew]
 }
 
 # records for the routing and the report

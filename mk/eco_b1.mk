@@ -8,14 +8,14 @@ B1_PATCH ?= $(B1)/patch.json
 ECO_B1 := $(BUILD)/eco_b1/kratie_mro
 ECO_B1_RESULTS := $(ECO_B1)/results/asap7/kratie_mro/base
 ECO_B1_DEF := $(ECO_B1)/final.def
-ECO_B1_SCRIPTS := eco/b1_patch.tcl eco/b1_route.tcl eco/b1_finish.tcl
+ECO_B1_SCRIPTS := scripts/b1_patch_list.py eco/b1_patch.tcl eco/b1_route.tcl eco/b1_finish.tcl
 
 # A spare gate drives one hop of up to this length, and a longer net gets a strong buffer.
 ECO_B1_HOP_UM := 10
 
 ECO_B1_LEF := $(LAYOUT_LEF) $(ECO_PART_VIEWS)/mro_part.lef
 
-ECO_B1_ENV = B1_START_DB=$(ECO_TOP_RESULTS)/6_final.odb B1_PATCH=$(B1_PATCH) B1_OUT_DIR=$(ECO_B1_RESULTS) \
+ECO_B1_ENV = B1_START_DB=$(ECO_TOP_RESULTS)/6_final.odb B1_PATCH_LIST=$(ECO_B1_RESULTS)/patch.txt B1_OUT_DIR=$(ECO_B1_RESULTS) \
 	B1_SDC=constraints/kratie_mro_b0_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_LEF='$(ECO_B1_LEF)' \
 	B1_LIBERTY_SLOW='$(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib' \
 	B1_LIBERTY_FAST='$(FAST_LIBERTY) $(ECO_PART_VIEWS)/mro_part_fast.lib'
@@ -33,6 +33,7 @@ $(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES)
 $(ECO_B1_RESULTS)/6_1_fill.odb: $(ECO_B1)/eco.sum
 	rm -rf $(ECO_B1_RESULTS) $(ECO_B1_DEF)
 	@mkdir -p $(ECO_B1_RESULTS)
+	python3 scripts/b1_patch_list.py $(B1_PATCH) > $(ECO_B1_RESULTS)/patch.txt
 	$(call eco_b1_step,eco/b1_patch.tcl,patch)
 	$(call eco_b1_step,eco/b1_route.tcl,route)
 	$(call eco_b1_step,eco/b1_finish.tcl,eco)
