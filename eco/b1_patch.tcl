@@ -342,6 +342,22 @@ proc half_perimeter {points} {
 
 set patch_insts [lmap inst [dict values $placed] {$inst getName}]
 set patch_nets [lsort -unique [lmap connection $connections {lindex $connection 2}]]
+
+proc net_slew {net_name} {
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+set file [open $out/b0_slew.tsv w]
+foreach net_name $patch_nets {
+  if {[$block findNet $net_name] ne "NULL"} {
+    puts $file [format "%s\t%.1f" $net_name [net_slew $net_name]]
+  }
+}
+close $file
 set buffers {}
 set buffered_nets {}
 foreach net_name $patch_nets {
@@ -499,10 +515,6 @@ foreach connection $connections {
   }
 }
 
-foreach object $marked {
-  $object setDoNotTouch 1
-}
-
 # Spare inputs that the patch leaves unused stay tied, so a gate's input count must match.
 foreach gate $gates {
   set inst [dict get $placed [dict get $gate name]]
@@ -545,13 +557,137 @@ if {[llength $upper_wires]} {
   error "nets of the patch have wires on M7 or above, which the patch may not change: $upper_wires"
 }
 
+# repeaters
+# A patch net whose slew, with its new wires estimated, is over the target gets a
+# repeater for its patch loads: a free strong buffer within one hop of the point where the
+# loads leave the net, or else the island's two inverters in series. The target leaves
+# room for the detours of the routed wires.
+set slew_target $::env(B1_SLEW_TARGET_PS)
+set repeaters {}
+set used [concat [dict values $placed] $buffers]
+
+proc free_near {function point} {
+  set found {}
+  if {![dict exists $::spares $function]} {
+    return {}
+  }
+  foreach inst [dict get $::spares $function] {
+    set length [distance $point [center $inst]]
+    if {$inst ni $::used && $length <= $::hop_limit} {
+      lappend found [list $length $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc lift_mark {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::marked $object
+  }
+}
+
+set over {}
+dict for {net_name kind} $changed {
+  if {$kind ne "tie"} {
+    lappend over [list $net_name [net_slew $net_name]]
+  }
+}
+foreach entry [lsort -real -decreasing -index 1 $over] {
+  lassign $entry net_name slew
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set driver ""
+  set moved {}
+  set kept {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {$name in $patch_insts || [$iterm getInst] in $used
+              || [dict exists $moved_pins "$name/[[$iterm getMTerm] getName]"]} {
+      lappend moved $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $moved]} {
+    continue
+  }
+  # The loads leave at the existing pin nearest to them, or else at the driver.
+  set origins [list [center [$driver getInst]]]
+  if {[[$driver getInst] getName] in $patch_insts} {
+    set moved [concat $moved $kept]
+  } else {
+    set first [center [[lindex $moved 0] getInst]]
+    set nearest [lindex $origins 0]
+    foreach iterm $kept {
+      if {[distance [center [$iterm getInst]] $first] < [distance $nearest $first]} {
+        set nearest [center [$iterm getInst]]
+      }
+    }
+    set origins [list $nearest {*}$origins]
+  }
+
+  set chain {}
+  foreach origin $origins {
+    set chain [lrange [free_near $buffer_function $origin] 0 0]
+    if {[llength $chain]} {
+      break
+    }
+    foreach inverter [free_near inv $origin] {
+      regexp {^(spare_[^_]+)_} [$inverter getName] match island
+      set pair {}
+      foreach candidate [free_near inv $origin] {
+        if {[string match ${island}_* [$candidate getName]]} {
+          lappend pair $candidate
+        }
+      }
+      if {[llength $pair] >= 2} {
+        set chain [lrange $pair 0 1]
+        break
+      }
+    }
+    if {[llength $chain]} {
+      break
+    }
+  }
+  if {![llength $chain]} {
+    puts [format "no free repeater within a hop of %s, slew %.1f ps" $net_name $slew]
+    continue
+  }
+
+  set input $net
+  set index 0
+  foreach repeater $chain {
+    lift_mark $repeater
+    set output [odb::dbNet_create $block "${net_name}_rep$index"]
+    dict set changed [$output getName] new
+    [$repeater findITerm [cell_pin $repeater A]] connect $input
+    [$repeater findITerm [cell_pin $repeater Y]] connect $output
+    lappend used $repeater
+    lappend repeaters [list [$repeater getName] $net_name]
+    set input $output
+    incr index
+  }
+  foreach iterm $moved {
+    lift_mark [$iterm getInst]
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "repeater %s on %s (slew %.1f ps, %d loads moved)" [join [lmap repeater $chain {$repeater getName}] ,] \
+    $net_name $slew [llength $moved]]
+}
+
+foreach object $marked {
+  $object setDoNotTouch 1
+}
+
 # slew of each patch net at the slow corner, with the new wires estimated
 foreach net_name [dict keys $changed] {
-  set slew 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  puts [format "estimated slew of %s (%s): %.1f ps" $net_name [dict get $changed $net_name] $slew]
+  puts [format "estimated slew of %s (%s): %.1f ps" $net_name [dict get $changed $net_name] [net_slew $net_name]]
 }
 
 # records for the routing and the report
@@ -579,9 +715,17 @@ foreach buffer $buffers {
   puts $file [join [list "buffer:$net_name" $buffer_function [$buffer getName] [[$buffer getMaster] getName] \
     [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]]] \t]
 }
+foreach repeater $repeaters {
+  lassign $repeater name net_name
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  regexp {^spare_[^_]+_([a-z0-9]+)} $name match function
+  puts $file [join [list "repeater:$net_name" $function $name [[$inst getMaster] getName] \
+    [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]]] \t]
+}
 close $file
 
-puts "patch: [llength $gates] gates, [llength $buffers] strong buffers, [dict size $changed] nets to route"
+puts "patch: [llength $gates] gates, [llength $buffers] strong buffers, [llength $repeaters] repeater cells, [dict size $changed] nets to route"
 
 write_db $out/patched.odb
 write_def $out/patched.def

@@ -13,10 +13,14 @@ ECO_B1_SCRIPTS := scripts/b1_patch_list.py eco/b1_patch.tcl eco/b1_route.tcl eco
 # A spare gate drives one hop of up to this length, and a longer net gets a strong buffer.
 ECO_B1_HOP_UM := 10
 
+# A patch net whose estimated slew at the slow corner passes this gets a repeater. Routed
+# slews came out up to 17 ps above the estimates, against the 80 ps limit.
+ECO_B1_SLEW_TARGET_PS := 60
+
 ECO_B1_LEF := $(LAYOUT_LEF) $(ECO_PART_VIEWS)/mro_part.lef
 
 ECO_B1_ENV = B1_START_DB=$(ECO_TOP_RESULTS)/6_final.odb B1_PATCH_LIST=$(ECO_B1_RESULTS)/patch.txt B1_OUT_DIR=$(ECO_B1_RESULTS) \
-	B1_SDC=constraints/kratie_mro_b0_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_LEF='$(ECO_B1_LEF)' \
+	B1_SDC=constraints/kratie_mro_b0_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_SLEW_TARGET_PS=$(ECO_B1_SLEW_TARGET_PS) B1_LEF='$(ECO_B1_LEF)' \
 	B1_LIBERTY_SLOW='$(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib' \
 	B1_LIBERTY_FAST='$(FAST_LIBERTY) $(ECO_PART_VIEWS)/mro_part_fast.lib'
 
@@ -28,7 +32,7 @@ endef
 $(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES)
 	$(call content_sum,$(ECO_TOP_RESULTS)/6_final.odb $(B1_PATCH) $(ECO_B1_SCRIPTS) \
 		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
-		$(ECO_THREADS) $(ECO_B1_HOP_UM))
+		$(ECO_THREADS) $(ECO_B1_HOP_UM) $(ECO_B1_SLEW_TARGET_PS))
 
 $(ECO_B1_RESULTS)/6_1_fill.odb: $(ECO_B1)/eco.sum
 	rm -rf $(ECO_B1_RESULTS) $(ECO_B1_DEF)
