@@ -143,9 +143,14 @@ proc endpoint_slack {pattern} {
     }
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    if {$worst eq "" || $setup < [lindex $worst 0]} {
+    if {$worst eq ""} {
       set worst [list $setup $hold [get_full_name $pin]]
     }
+    if {$setup < [lindex $worst 0]} {
+      lset worst 0 $setup
+      lset worst 2 [get_full_name $pin]
+    }
+    lset worst 1 [expr {min([lindex $worst 1], $hold)}]
   }
   if {$worst eq ""} {
     error "no register D pin matches $pattern"

@@ -39,9 +39,14 @@ proc endpoint_slack {pattern} {
     }
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    if {$worst eq "" || $setup < [lindex $worst 0]} {
+    if {$worst eq ""} {
       set worst [list $setup $hold [get_full_name $pin]]
     }
+    if {$setup < [lindex $worst 0]} {
+      lset worst 0 $setup
+      lset worst 2 [get_full_name $pin]
+    }
+    lset worst 1 [expr {min([lindex $worst 1], $hold)}]
   }
   if {$worst eq ""} {
     error "no register D pin matches $pattern"
@@ -358,9 +363,9 @@ foreach net_name $patch_nets {
   }
 }
 close $file
-set buffers {}
-set buffered_nets {}
-foreach net_name $patch_nets {
+# Each net's hop: the driver, or the existing pin where the new loads leave a tapped net,
+# and the half perimeter of what it drives.
+proc hop_of {net_name} {
   set pins [net_pins $net_name]
   set driver ""
   set loads {}
@@ -372,16 +377,16 @@ foreach net_name $patch_nets {
     }
   }
   if {$driver eq "" || ![llength $loads]} {
-    continue
+    return {}
   }
   set new_loads {}
-  foreach connection $connections {
+  foreach connection $::connections {
     lassign $connection inst pin net
     if {$net eq $net_name && "$inst/$pin" ne $driver} {
       lappend new_loads "$inst/$pin"
     }
   }
-  set existing [expr {[lindex [split $driver /] 0] ni $patch_insts}]
+  set existing [expr {[lindex [split $driver /] 0] ni $::patch_insts}]
   if {$existing} {
     # a tapped net is judged by the branch to its new loads
     set tap ""
@@ -406,6 +411,21 @@ foreach net_name $patch_nets {
     set length [half_perimeter [lmap key [dict keys $pins] {pin_point $key}]]
     set moved_loads $loads
   }
+  return [list $net_name $length $origin $moved_loads $driver $existing]
+}
+
+# Nets are buffered longest first, because an island holds one strong buffer.
+set hops {}
+foreach net_name $patch_nets {
+  set hop [hop_of $net_name]
+  if {$hop ne ""} {
+    lappend hops $hop
+  }
+}
+set buffers {}
+set buffered_nets {}
+foreach hop [lsort -integer -decreasing -index 1 $hops] {
+  lassign $hop net_name length origin moved_loads driver existing
   set driver_inst [$block findInst [lindex [split $driver /] 0]]
   set driver_master [[$driver_inst getMaster] getName]
   if {$length <= $hop_limit || [string match BUFx4* $driver_master]} {

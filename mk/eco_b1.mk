@@ -29,7 +29,7 @@ define eco_b1_step
 	$(ECO_B1_ENV) $(ECO_ROUTER_RUN) $(1) > $(ECO_B1)/$(2).log 2>&1 || { tail -30 $(ECO_B1)/$(2).log; exit 1; }
 endef
 
-$(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES)
+$(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES) $(B1_PATCH)
 	$(call content_sum,$(ECO_TOP_RESULTS)/6_final.odb $(B1_PATCH) $(ECO_B1_SCRIPTS) \
 		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
 		$(ECO_THREADS) $(ECO_B1_HOP_UM) $(ECO_B1_SLEW_TARGET_PS))

@@ -24,13 +24,15 @@ synth-b1: $(B1_SYNTH)/synth.sum
 .PHONY: synth-b1
 
 # functional patch of the top's B0 netlist
-# The changed registers are found by simulating both netlists from the same random free
+# The spare cells of B0 have no counterpart in the resynthesised netlist, so they are left
+# out of the comparison. The changed registers are found by simulating both netlists from the same random free
 # inputs (ports, register states, macro outputs); the patch is mapped onto the spare
 # functions and proved on the netlist, once patched and once, as a bad input, without it.
 B1_FROZEN := $(ECO_TOP_RESULTS)/6_final.v
 B1_LIBERTY := $(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib
 B1_SPARE_VT := R
-B1_PATCH_OPTIONS := --constant scan_en=0 --ignore 'port:scan_out*' --rounds 32 --width 2048 --seed 1
+B1_PATCH_OPTIONS := --constant scan_en=0 --ignore 'port:scan_out*' --ignore 'reg:spare_*' --ignore 'macro:spare_*' \
+	--rounds 32 --width 2048 --seed 1
 B1_PATCH_SCRIPTS := eco/netlist.py eco/b1_patch.py eco/b1_apply.py
 
 $(B1)/patch.sum: FORCE | $(B1_SYNTH)/synth.sum $(ECO_TOP_DEF)

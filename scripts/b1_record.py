@@ -58,10 +58,10 @@ def main():
                 [[row["net"], row["kind"], row["length"], row["driver"], row["slew"],
                   row["layers"].replace(",", " ")] for row in sorted(nets, key=lambda row: -float(row["length"]))]))
     print()
-    print("Slack at the patch's endpoints (setup at slow, hold over both corners)")
+    print("Worst slack at the patch's endpoints (setup at slow, hold over both corners)")
     print()
     after_by_name = {row["endpoint"]: row for row in after}
-    print(table(["Endpoint", "Pin", "B0 setup (ps)", "B1 setup (ps)", "B0 hold (ps)", "B1 hold (ps)"],
+    print(table(["Endpoint", "Worst setup pin (B1)", "B0 setup (ps)", "B1 setup (ps)", "B0 hold (ps)", "B1 hold (ps)"],
                 [[row["endpoint"], after_by_name[row["endpoint"]]["pin"], row["setup"],
                   after_by_name[row["endpoint"]]["setup"], row["hold"], after_by_name[row["endpoint"]]["hold"]]
                  for row in before]))
