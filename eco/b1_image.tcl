@@ -34,6 +34,6 @@ set area [list [expr {$x0 / double($dbu) - $margin}] [expr {$y0 / double($dbu) -
   [expr {$x1 / double($dbu) + $margin}] [expr {$y1 / double($dbu) + $margin}]]
 puts "patched region: $area um"
 
-save_image -area $area -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $area -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Instances/Physical/* false} $::env(LAYOUT_IMAGE)

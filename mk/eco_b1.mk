@@ -82,3 +82,10 @@ check-b1-frozen-cases:
 	@echo "B1 frozen check cases: all as expected"
 
 .PHONY: check-b1-frozen-cases
+
+# tables and picture of the B1 record in runs/, from the last eco-b1 run
+b1-record: $(ECO_B1)/eco_b1.txt $(ECO_B1)/kratie_mro_b1.png
+	cp $(ECO_B1)/eco_b1.txt runs/eco_b1_top_tables.rst
+	cp $(ECO_B1)/kratie_mro_b1.png runs/eco_b1_top.png
+
+.PHONY: b1-record

@@ -66,12 +66,13 @@ def main():
                   after_by_name[row["endpoint"]]["setup"], row["hold"], after_by_name[row["endpoint"]]["hold"]]
                  for row in before]))
     print()
-    print(summary)
-    print(frozen)
     longest = max(nets, key=lambda row: float(row["length"]))
     worst = max(nets, key=lambda row: float(row["slew"]))
-    print(f"longest patch net {longest['net']} {longest['length']} um, slew {longest['slew']} ps; "
-          f"worst slew {worst['slew']} ps on {worst['net']}")
+    for line in summary.splitlines() + [
+            f"comparison with B0: {frozen}",
+            f"longest patch net {longest['net']}, {longest['length']} um, slew {longest['slew']} ps",
+            f"worst patch net slew {worst['slew']} ps, on {worst['net']}"]:
+        print(f"- {line}")
     return 0
 
 

@@ -1,0 +1,95 @@
+B1 metal-only ECO of the top
+============================
+
+Stepping B1 is made on the top's routed B0 database with metal and vias alone. ``make
+eco-b1`` reads the patch of ``make b1-patch`` (``build/b1/patch.json``), places each patch
+gate on a free spare of its function, routes only the nets whose pins changed and finishes
+the database with the stock flow's last steps in ``build/eco_b1/kratie_mro``, as the B0
+ECO does. No cell is added, removed, moved or resized.
+
+Stage
+-----
+
+``eco/b1_patch.tcl`` runs in the router's shell on the B0 database. It extracts the B0
+wires, reads the B0 constraints (``constraints/kratie_mro_b0_func.sdc``) with the slow and
+fast Liberty and the partition's B0 views, and logs the slack at the patch's endpoints
+before any spare is chosen. Each gate then takes the free spare that is nearest, in sum, to
+the nets it joins: an existing net counts from its nearest pin, a new net from each pin it
+will reach. The placement runs twice, so that gates between two patch gates settle between
+them.
+
+Each patch net is budgeted for slew at the slow corner against 80 ps. A net whose half
+perimeter passes 10 um gets the strong buffer (BUFx4) of an island within one hop of its
+driver, or of the pin where it leaves its old wires, longest net first. After the edits the
+timer estimates the new wires. A net above 60 ps then gets a repeater within one hop: a
+free strong buffer, or an island's two inverters in series. The used spares leave their
+tie nets, the rewired pins leave their nets, and every net that gained or lost a pin loses
+its wires. The script stops if such a net had wires on M7 or above.
+
+``eco/b1_route.tcl`` routes in a scratch session read from the patched DEF, since turning
+nets into special nets is known to crash in a session opened from the database. Every net outside the
+patch is made a special net whose special wires are its own segments and vias, exactly as
+routed, so the router treats them as fixed and neither reroutes nor moves them. Wire type
+FIXED and dont_touch on ordinary nets do not stop it. Only the patch nets are then routed,
+on M2 to M6, and the router's fault report must be empty. Their wires are written op by op
+and ``eco/b1_finish.tcl`` replays them into the patched database, which keeps every other
+wire as B0 has it. It extracts the result and times it as before, and writes the
+database as ``6_1_fill.odb`` for the flow's last steps.
+
+``scripts/check_b1_frozen.py`` compares the B1 DEF with the B0 DEF: outline, rows, pins,
+components, blockages and supply wiring must be identical, and no net may change wiring
+on M7, M8, M9 or the vias between them. Its cases in ``tests/cases/b1_frozen_*`` (a moved
+spare, a new M7 wire) fail it (``make check-b1-frozen-cases``). ``make b1-record`` writes
+the tables below and the picture from the last run.
+
+Result
+------
+
+Run of the ECO scripts of commit 8bf9c2b on the B0 top with spare islands (35 islands at the
+top), with the patch of ``make b1-patch`` on that build: five gates in two levels, two
+rewired pins. The stage took about a minute at four threads, of which the scratch session
+(40,878 held nets, 716,471 shapes) took about four seconds.
+
+========================================= ============ ============
+Figure                                    B0           B1
+========================================= ============ ============
+Setup slack at ``op_value[0]`` (slow)     379.8 ps     248.8 ps
+Setup slack at the ERR_CFG count (slow)   193.3 ps     158.5 ps
+Hold slack at the ERR_CFG count           48.0 ps      48.0 ps
+Setup WNS, flow's final report            63.3 ps      62.0 ps
+Hold WNS, flow's final report             12.2 ps      12.2 ps
+Transition violations (ECO's timer)       0            0
+Worst patch net slew (slow)               --           72.5 ps
+Nets routed (rerouted and new)            --           17 (9 and 8)
+Layers of the patch nets                  --           M1 to M5
+Components changed                        --           0
+========================================= ============ ============
+
+.. include:: eco_b1_top_tables.rst
+
+.. image:: eco_b1_top.png
+
+The picture shows the patched region (7.6 to 42.9 um by 102.7 to 126.6 um) with only the
+patch nets drawn; the three used islands are i006 (left), i007 (middle) and i010 (top).
+
+The comparison with B0 passed: 138,111 components kept, 9 nets rerouted and 8 new, every
+other net identical. OpenROAD's DRC checker over 0 to 100 um by 85 to 135 um of both DEFs
+found the same 49 markers in each, none on a patch net.
+
+Findings
+--------
+
+Six nets over 10 um stay without a strong buffer, because an island holds one and the
+three islands near the patch spent theirs on longer nets. Their routed slews are 34.8 to
+67.5 ps. The worst patch slew, 72.5 ps, is on ``_12259_``, a tapped net driven by an x1
+inverter with no free repeater within a hop. It was estimated at 61.4 ps before routing,
+so routing added 11 ps there, against the 20 ps that the 60 ps target allows.
+
+A trial with a stand-in patch of seven gates, whose zero detect tapped the eight QN nets of
+the enqueue fan-out registers directly, broke the 80 ps limit on several of those nets (up to
+126 ps at SS). The registers are x1 scan flops with loaded outputs (B0 slews 23 to 49 ps),
+and only one island lies within 10 um of them, so the second four-input gate sat 17 um
+away. The patch of ``make b1-patch`` taps other nets and meets the limit.
+
+Not run: sign-off of B1 (the branch has no B1 configuration yet), the equivalence of the
+routed B1 netlist, antennas, and DRC or LVS of the whole GDS.
