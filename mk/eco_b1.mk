@@ -89,3 +89,18 @@ b1-record: $(ECO_B1)/eco_b1.txt $(ECO_B1)/kratie_mro_b1.png
 	cp $(ECO_B1)/kratie_mro_b1.png runs/eco_b1_top.png
 
 .PHONY: b1-record
+
+# equivalence of the routed B1 netlist with the resynthesised netlist, scan outputs taken
+# off both as for the patch's own proof
+$(ECO_B1)/proof/inputs.done: $(ECO_B1_RESULTS)/6_final.gds $(B1)/proof/inputs.done
+	@mkdir -p $(@D)
+	python3 eco/b1_apply.py drop-ports $(ECO_B1_RESULTS)/6_final.v $(@D)/routed.v scan_out
+	touch $@
+
+$(ECO_B1)/equivalence/pass: $(ECO_B1)/proof/inputs.done
+	$(call prove_patch,$(ECO_B1)/equivalence,kratie_mro,$(B1)/proof/golden.v,$(ECO_B1)/proof/routed.v,\
+		clk_core clk_bm,$(B1_LIBERTY),equal)
+
+equiv-eco-b1: $(ECO_B1)/equivalence/pass
+
+.PHONY: equiv-eco-b1

@@ -91,5 +91,9 @@ the enqueue fan-out registers directly, broke the 80 ps limit on several of thos
 and only one island lies within 10 um of them, so the second four-input gate sat 17 um
 away. The patch of ``make b1-patch`` taps other nets and meets the limit.
 
-Not run: sign-off of B1 (the branch has no B1 configuration yet), the equivalence of the
-routed B1 netlist, antennas, and DRC or LVS of the whole GDS.
+``make equiv-eco-b1`` proved the routed B1 netlist, strong buffers and unused spares
+included, equal to the resynthesised B1 netlist register by register, with ``scan_en``
+held at 0 and the scan outputs taken off both.
+
+Not run: sign-off of B1 (the branch has no B1 configuration yet), antennas, and DRC or LVS
+of the whole GDS.
