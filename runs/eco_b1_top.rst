@@ -95,5 +95,7 @@ away. The patch of ``make b1-patch`` taps other nets and meets the limit.
 included, equal to the resynthesised B1 netlist register by register, with ``scan_en``
 held at 0 and the scan outputs taken off both.
 
-Not run: sign-off of B1 (the branch has no B1 configuration yet), antennas, and DRC or LVS
-of the whole GDS.
+The router's antenna check found no violation in B1, as in B0.
+
+Not run: sign-off of B1 (the branch has no B1 configuration yet), and DRC or LVS of the
+whole GDS.
