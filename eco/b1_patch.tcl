@@ -15,7 +15,6 @@ foreach library $::env(B1_LIBERTY_FAST) {
 read_db $::env(B1_START_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
 
 # B0 slack at the patch's endpoints
 # The parasitics are extracted from the B0 wires and read back at both corners, as the B0
@@ -80,13 +79,13 @@ foreach inst [$block getInsts] {
   if {$function ni $functions} {
     continue
   }
-  set used 0
+  set connected 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set used 1
+      set connected 1
     }
   }
-  if {!$used} {
+  if {!$connected} {
     dict lappend spares $function $inst
   }
 }
@@ -260,7 +259,7 @@ foreach pass {1 2} {
 
 # pin names
 # The patch names inputs A, B, C, D in order. A cell with other names (A1, A2, B) takes
-# them in the order of its Liberty pins.
+# them in the sorted order of its pin names.
 proc cell_pin {inst pin} {
   set master [$inst getMaster]
   if {[$master findMTerm $pin] ne "NULL"} {
