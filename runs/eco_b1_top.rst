@@ -45,7 +45,7 @@ the tables below and the picture from the last run.
 Result
 ------
 
-Run of the ECO scripts of commit 8bf9c2b on the B0 top with spare islands (35 islands at the
+Run of the ECO scripts of commit 981bc35 on the B0 top with spare islands (35 islands at the
 top), with the patch of ``make b1-patch`` on that build: five gates in two levels, two
 rewired pins. The stage took about a minute at four threads, of which the scratch session
 (40,878 held nets, 716,471 shapes) took about four seconds.

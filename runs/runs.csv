@@ -62,4 +62,4 @@ release_run_1_1,mro_part,signoff,70.0,0,13.8,0,0,3379.6,7b79717,signoff run --re
 release_run_1_1,top,signoff,48.8,0,15.5,0,1068,5820.6,6b14b0c,signoff run --release; SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
 release_run_1_1,mro_part,eco,72.3,0,12.0,0,0,3392.3,a8656aa,signoff run --release of mro_part_b0; SIGNOFF PASS 30 checks incl. record
 release_run_1_1,top,eco,39.4,0,10.5,0,1068,5825.4,a8656aa,signoff run --release of kratie_mro_b0; SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the open tool row alone
-eco_b1_top,top,eco_b1,62.0,0,12.2,,,,8bf9c2b,B1 metal-only ECO on B0 with spares: 5 patch gates and 3 strong buffers on spares; 17 nets routed on M1-M5; 0 cells changed; endpoint setup 248.8 ps (op_value[0]) and 158.5 ps (ERR_CFG); worst patch slew 72.5 ps
+eco_b1_top,top,eco_b1,62.0,0,12.2,,,,981bc35,B1 metal-only ECO on B0 with spares: 5 patch gates and 3 strong buffers on spares; 17 nets routed on M1-M5; 0 cells changed; endpoint setup 248.8 ps (op_value[0]) and 158.5 ps (ERR_CFG); worst patch slew 72.5 ps
