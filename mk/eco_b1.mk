@@ -4,7 +4,7 @@
 # every other net as special wiring. Their wires are then replayed into the patched database,
 # which the stock flow's last steps finish as for B0.
 B1 := $(BUILD)/b1
-B1_PATCH ?= $(B1)/patch.json
+ECO_B1_PATCH := $(B1)/patch.json
 ECO_B1 := $(BUILD)/eco_b1/kratie_mro
 ECO_B1_RESULTS := $(ECO_B1)/results/asap7/kratie_mro/base
 ECO_B1_DEF := $(ECO_B1)/final.def
@@ -29,15 +29,15 @@ define eco_b1_step
 	$(ECO_B1_ENV) $(ECO_ROUTER_RUN) $(1) > $(ECO_B1)/$(2).log 2>&1 || { tail -30 $(ECO_B1)/$(2).log; exit 1; }
 endef
 
-$(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES) $(B1_PATCH)
-	$(call content_sum,$(ECO_TOP_RESULTS)/6_final.odb $(B1_PATCH) $(ECO_B1_SCRIPTS) \
+$(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES) $(ECO_B1_PATCH)
+	$(call content_sum,$(ECO_TOP_RESULTS)/6_final.odb $(ECO_B1_PATCH) $(ECO_B1_SCRIPTS) \
 		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
 		$(ECO_THREADS) $(ECO_B1_HOP_UM) $(ECO_B1_SLEW_TARGET_PS))
 
 $(ECO_B1_RESULTS)/6_1_fill.odb: $(ECO_B1)/eco.sum
 	rm -rf $(ECO_B1_RESULTS) $(ECO_B1_DEF)
 	@mkdir -p $(ECO_B1_RESULTS)
-	python3 scripts/b1_patch_list.py $(B1_PATCH) > $(ECO_B1_RESULTS)/patch.txt
+	python3 scripts/b1_patch_list.py $(ECO_B1_PATCH) > $(ECO_B1_RESULTS)/patch.txt
 	$(call eco_b1_step,eco/b1_patch.tcl,patch)
 	$(call eco_b1_step,eco/b1_route.tcl,route)
 	$(call eco_b1_step,eco/b1_finish.tcl,eco)
