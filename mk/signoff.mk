@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?= --record
 
 OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits spares four-state scan-shift nested-pads
 
-.PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing $(OWN_CHECKS)
+.PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing spare-table $(OWN_CHECKS)
 
 # A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
 # takes far less and goes on beside the top's build, and the B0 partition's beside the own
@@ -176,10 +176,12 @@ eco-limits:
 # spare cells
 # Count, share and reach of the spares in the final DEFs of A0 and B0 at each level, and
 # their places in B0 against A0. The limits of reach follow from each level's grid
-# (flow/*/config.mk): 20 um in the partition, and 28 um at the top, whose thin edge bands and
-# channel would need twice the spares for 20 um.
+# (flow/*/config.mk): half the diagonal of a grid cell and the 2.5 um of an island, 20 um
+# on the partition's 19.6 um grid and 24 um on the top's 30 um grid. A 20 um reach at the
+# top needs a 24 um grid, whose islands along the edge bands and the channel come to about
+# 2.8% of its logic cells, over the 2.5% that the check allows.
 SPARE_LIMIT_PART := 20
-SPARE_LIMIT_TOP := 28
+SPARE_LIMIT_TOP := 24
 
 spares:
 	@mkdir -p $(OWN)
@@ -187,6 +189,12 @@ spares:
 		--level mro_part $(BUILD)/mro_part/final.def $(ECO_PART_DEF) $(SPARE_LIMIT_PART) \
 		--level kratie_mro $(BUILD)/kratie_mro/final.def $(ECO_TOP_DEF) $(SPARE_LIMIT_TOP) \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# The integration notes include this table of the spare islands of both levels.
+spare-table: $(BUILD)/mro_part/final.def $(BUILD)/kratie_mro/final.def
+	python3 scripts/spare_table.py --level mro_part $(BUILD)/mro_part/final.def \
+		--level kratie_mro $(BUILD)/kratie_mro/final.def > doc/spare_islands.rst.new
+	mv doc/spare_islands.rst.new doc/spare_islands.rst
 
 # DRC markers on the register files inside the partitions
 # At the top the partition's GDS holds its register files as empty cells, so the supply via
