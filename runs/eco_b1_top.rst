@@ -45,23 +45,26 @@ the tables below and the picture from the last run.
 Result
 ------
 
-Run of the ECO scripts of commit 981bc35 on the B0 top with spare islands (35 islands at the
-top), with the patch of ``make b1-patch`` on that build: five gates in two levels, two
-rewired pins. The stage took about a minute at four threads, of which the scratch session
-(40,878 held nets, 716,471 shapes) took about four seconds.
+Run at commit cdb283f on the B0 top with the spare islands of that commit (53 islands at
+the top, 24 um apart in the west strip), with the patch that ``make b1-patch`` computed on
+the same build: five gates in two levels (or2, two inverters, two oai21) and two rewired
+pins. The stage took under two minutes at four threads with the B1 source, resynthesis and
+patch, of which the scratch session (about 41,000 held nets) took seconds.
 
 ========================================= ============ ============
 Figure                                    B0           B1
 ========================================= ============ ============
-Setup slack at ``op_value[0]`` (slow)     379.8 ps     248.8 ps
-Setup slack at the ERR_CFG count (slow)   193.3 ps     158.5 ps
-Hold slack at the ERR_CFG count           48.0 ps      48.0 ps
-Setup WNS, flow's final report            63.3 ps      62.0 ps
-Hold WNS, flow's final report             12.2 ps      12.2 ps
+Setup slack at ``op_value[0]`` (slow)     412.8 ps     347.4 ps
+Hold slack at ``op_value[0]``             59.8 ps      55.5 ps
+Setup slack at the ERR_CFG count (slow)   239.2 ps     220.4 ps
+Hold slack at the ERR_CFG count           43.3 ps      43.3 ps
+Setup WNS, flow's final report            31.6 ps      33.9 ps
+Hold WNS, flow's final report             9.0 ps       9.0 ps
 Transition violations (ECO's timer)       0            0
-Worst patch net slew (slow)               --           72.5 ps
-Nets routed (rerouted and new)            --           17 (9 and 8)
-Layers of the patch nets                  --           M1 to M5
+Worst patch net slew (slow)               --           62.8 ps
+Longest patch net                         --           36.6 um
+Nets routed (rerouted and new)            --           15 (8 and 7)
+Layers of the patch nets                  --           M1 to M6
 Components changed                        --           0
 ========================================= ============ ============
 
@@ -69,33 +72,33 @@ Components changed                        --           0
 
 .. image:: eco_b1_top.png
 
-The picture shows the patched region (7.6 to 42.9 um by 102.7 to 126.6 um) with only the
-patch nets drawn; the three used islands are i006 (left), i007 (middle) and i010 (top).
+The picture shows the patched region (10.5 to 48.7 um by 104.0 to 119.8 um) with only the
+patch nets drawn. The two used islands are i008 (left, next to the fan-out and first-bit
+registers) and i009 (right, next to ``op_value[0]``); the whole tie net of each is lit.
 
-The comparison with B0 passed: 138,111 components kept, 9 nets rerouted and 8 new, every
-other net identical. OpenROAD's DRC checker over 0 to 100 um by 85 to 135 um of both DEFs
-found the same 49 markers in each, none on a patch net.
+The comparison with B0 passed: 138,304 components kept, 8 nets rerouted and 7 new, every
+other net identical, and no wiring changed on M7 and above. OpenROAD's DRC checker over 0
+to 100 um by 85 to 135 um of both DEFs found the same 82 markers in each, none on a patch
+net. The router's antenna check found no violation in B1, as in B0. ``make equiv-eco-b1``
+proved the routed B1 netlist, strong buffers and unused spares included, equal to the
+resynthesised B1 netlist register by register, with ``scan_en`` held at 0 and the scan
+outputs taken off both.
 
 Findings
 --------
 
-Six nets over 10 um stay without a strong buffer, because an island holds one and the
-three islands near the patch spent theirs on longer nets. Their routed slews are 34.8 to
-67.5 ps. The worst patch slew, 72.5 ps, is on ``_12259_``, a tapped net driven by an x1
-inverter with no free repeater within a hop. It was estimated at 61.4 ps before routing,
-so routing added 11 ps there, against the 20 ps that the 60 ps target allows.
+Four nets over 10 um stay without a strong buffer, because an island holds one and the
+two islands of the patch spent theirs on ``b1_n1`` (29.4 um) and on the tapped first-bit
+net ``_02989_``, whose estimated slew passed the 60 ps target. Their routed slews are 42.2
+to 59.3 ps. The worst patch slew is 62.8 ps, on the tapped net ``_24373_``.
 
-A trial with a stand-in patch of seven gates, whose zero detect tapped the eight QN nets of
-the enqueue fan-out registers directly, broke the 80 ps limit on several of those nets (up to
-126 ps at SS). The registers are x1 scan flops with loaded outputs (B0 slews 23 to 49 ps),
-and only one island lies within 10 um of them, so the second four-input gate sat 17 um
-away. The patch of ``make b1-patch`` taps other nets and meets the limit.
-
-``make equiv-eco-b1`` proved the routed B1 netlist, strong buffers and unused spares
-included, equal to the resynthesised B1 netlist register by register, with ``scan_en``
-held at 0 and the scan outputs taken off both.
-
-The router's antenna check found no violation in B1, as in B0.
+An earlier build with 35 islands at the top put the same patch on three islands, with
+three strong buffers, and reached 72.5 ps on a tapped net. A trial there with a stand-in
+patch of seven gates, whose zero detect tapped the eight QN nets of the enqueue fan-out
+registers directly, broke the 80 ps limit on several of those nets (up to 126 ps at SS):
+the registers are x1 scan flops with loaded outputs (B0 slews 23 to 49 ps), and the second
+four-input gate sat 17 um away. Routing added up to 17 ps to the estimated slews there,
+which sets the 60 ps target.
 
 Not run: sign-off of B1 (the branch has no B1 configuration yet), and DRC or LVS of the
 whole GDS.

@@ -66,4 +66,4 @@ spare_cells,mro_part,final,105.8,0,14.7,,,,f0cbde9,flow final report; 25 spare i
 spare_cells,mro_part,eco,106.0,0,11.7,,,,f0cbde9,B0 ECO summary; 158 cells added; no spare moved; frozen 5 of 5
 spare_cells,top,final,31.6,0,14.0,,,,f0cbde9,flow final report; 53 spare islands (848 cells; 2.14%; 21.9 um reach); setup 23 ps below release 1.1
 spare_cells,top,eco,31.7,0,9.0,,,,f0cbde9,B0 ECO summary; 70 cells added; no spare moved; frozen 5 of 5
-eco_b1_top,top,eco_b1,62.0,0,12.2,,,,981bc35,B1 metal-only ECO on B0 with spares: 5 patch gates and 3 strong buffers on spares; 17 nets routed on M1-M5; 0 cells changed; endpoint setup 248.8 ps (op_value[0]) and 158.5 ps (ERR_CFG); worst patch slew 72.5 ps
+eco_b1_top,top,eco_b1,33.9,0,9.0,,,,cdb283f,B1 metal-only ECO on B0 with 53 spare islands: 5 patch gates and 2 strong buffers on spares; 15 nets routed on M1-M6; 0 cells changed; endpoint setup 347.4 ps (op_value[0]) and 220.4 ps (ERR_CFG); worst patch slew 62.8 ps
