@@ -27,11 +27,12 @@ tie nets, the rewired pins leave their nets, and every net that gained or lost a
 its wires. The script stops if such a net had wires on M7 or above.
 
 ``eco/b1_route.tcl`` routes in a scratch session read from the patched DEF, since turning
-nets into special nets is known to crash in a session opened from the database. Every net outside the
-patch is made a special net whose special wires are its own segments and vias, exactly as
-routed, so the router treats them as fixed and neither reroutes nor moves them. Wire type
-FIXED and dont_touch on ordinary nets do not stop it. Only the patch nets are then routed,
-on M2 to M6, and the router's fault report must be empty. Their wires are written op by op
+nets into special nets is known to crash in a session opened from the database. Every net
+outside the patch is made a special net whose special wires are its own segments and vias,
+exactly as routed, so the router treats them as fixed and neither reroutes nor moves them.
+Wire type FIXED and dont_touch on ordinary nets do not stop it. Only the patch nets are
+then routed, on signal layers M2 to M6 with pin access on M1, and the router's fault
+report must be empty. Their wires are written op by op
 and ``eco/b1_finish.tcl`` replays them into the patched database, which keeps every other
 wire as B0 has it. It extracts the result and times it as before, and writes the
 database as ``6_1_fill.odb`` for the flow's last steps.
@@ -46,7 +47,7 @@ Result
 ------
 
 Run at commit cdb283f on the B0 top with the spare islands of that commit (53 islands at
-the top, 24 um apart in the west strip), with the patch that ``make b1-patch`` computed on
+the top, about 24 um apart in the west strip), with the patch that ``make b1-patch`` computed on
 the same build: five gates in two levels (or2, two inverters, two oai21) and two rewired
 pins. The stage took under two minutes at four threads with the B1 source, resynthesis and
 patch, of which the scratch session (about 41,000 held nets) took seconds.
