@@ -19,8 +19,11 @@ ECO_B1_SLEW_TARGET_PS := 60
 
 ECO_B1_LEF := $(LAYOUT_LEF) $(ECO_PART_VIEWS)/mro_part.lef
 
+# make signoff builds B1 with the other ECOs
+ECO_TARGETS += b1-patch eco-b1 equiv-eco-b1
+
 ECO_B1_ENV = B1_START_DB=$(ECO_TOP_RESULTS)/6_final.odb B1_PATCH_LIST=$(ECO_B1_RESULTS)/patch.txt B1_OUT_DIR=$(ECO_B1_RESULTS) \
-	B1_SDC=constraints/kratie_mro_b0_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_SLEW_TARGET_PS=$(ECO_B1_SLEW_TARGET_PS) B1_LEF='$(ECO_B1_LEF)' \
+	B1_SDC=constraints/kratie_mro_b1_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_SLEW_TARGET_PS=$(ECO_B1_SLEW_TARGET_PS) B1_LEF='$(ECO_B1_LEF)' \
 	B1_LIBERTY_SLOW='$(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib' \
 	B1_LIBERTY_FAST='$(FAST_LIBERTY) $(ECO_PART_VIEWS)/mro_part_fast.lib'
 
@@ -31,7 +34,7 @@ endef
 
 $(ECO_B1)/eco.sum: FORCE | $(ECO_TOP_DEF) $(ECO_PART_VIEW_FILES) $(ECO_B1_PATCH)
 	$(call content_sum,$(ECO_TOP_RESULTS)/6_final.odb $(ECO_B1_PATCH) $(ECO_B1_SCRIPTS) \
-		constraints/kratie_mro_b0_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
+		constraints/kratie_mro_b1_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
 		$(ECO_THREADS) $(ECO_B1_HOP_UM) $(ECO_B1_SLEW_TARGET_PS))
 
 $(ECO_B1_RESULTS)/6_1_fill.odb: $(ECO_B1)/eco.sum

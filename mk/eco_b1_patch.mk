@@ -30,7 +30,7 @@ synth-b1: $(B1_SYNTH)/synth.sum
 # functions and proved on the netlist, once patched and once, as a bad input, without it.
 B1_FROZEN := $(ECO_TOP_RESULTS)/6_final.v
 B1_LIBERTY := $(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib
-B1_SPARE_VT := R
+B1_SPARE_VT := L
 B1_PATCH_OPTIONS := --constant scan_en=0 --ignore 'port:scan_out*' --ignore 'reg:spare_*' --ignore 'macro:spare_*' \
 	--rounds 32 --width 2048 --seed 1
 B1_PATCH_SCRIPTS := eco/netlist.py eco/b1_patch.py eco/b1_apply.py

@@ -1,4 +1,4 @@
-# hand-off views of both levels and both steppings
+# hand-off views of both levels and every stepping
 # Each configuration's views are written from its final database into HANDOFF/CONFIG: GDS,
 # LEF, Liberty at each corner, the netlist, SPEF at each corner, and SDC for each mode and
 # corner. The databases are taken as they stand, by content stamps, so that make handoff
@@ -9,7 +9,7 @@
 # A top is delivered with the partition only when its GDS holds that partition's own
 # layout, which the GDS check compares.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0
+HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_b1
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -29,13 +29,16 @@ handoff_level_mro_part := mro_part
 handoff_level_mro_part_b0 := mro_part
 handoff_level_kratie_mro := kratie_mro
 handoff_level_kratie_mro_b0 := kratie_mro
+handoff_level_kratie_mro_b1 := kratie_mro
 handoff_results_mro_part := $(PART_RESULTS)
 handoff_results_mro_part_b0 := $(ECO_PART_RESULTS)
 handoff_results_kratie_mro := $(TOP_BASE)
 handoff_results_kratie_mro_b0 := $(ECO_TOP_RESULTS)
+handoff_results_kratie_mro_b1 := $(ECO_B1_RESULTS)
 # the partition configuration that each top was built on
 handoff_block_kratie_mro := mro_part
 handoff_block_kratie_mro_b0 := mro_part_b0
+handoff_block_kratie_mro_b1 := mro_part_b0
 
 # $(call handoff_sdc_sources,config,mode): the project's constraints, the A0 file first
 handoff_sdc_sources = constraints/$(handoff_level_$(1))_$(2).sdc \
@@ -241,10 +244,12 @@ $(eval $(call handoff_common,mro_part,mro_part,$(PART_RESULTS)))
 $(eval $(call handoff_common,mro_part_b0,mro_part,$(ECO_PART_RESULTS)))
 $(eval $(call handoff_common,kratie_mro,kratie_mro,$(TOP_BASE)))
 $(eval $(call handoff_common,kratie_mro_b0,kratie_mro,$(ECO_TOP_RESULTS)))
+$(eval $(call handoff_common,kratie_mro_b1,kratie_mro,$(ECO_B1_RESULTS)))
 $(eval $(call handoff_part_views,mro_part,$(PART_VIEWS),rules))
 $(eval $(call handoff_part_views,mro_part_b0,$(ECO_PART_VIEWS),))
 $(eval $(call handoff_top_views,kratie_mro,mro_part))
 $(eval $(call handoff_top_views,kratie_mro_b0,mro_part_b0))
+$(eval $(call handoff_top_views,kratie_mro_b1,mro_part_b0))
 $(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_constraints,$(config),$(handoff_level_$(config)),$(mode),$(corner),$(handoff_block_$(config)))))))
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_checks,$(config),$(handoff_level_$(config)),$(handoff_block_$(config)))))

@@ -37,6 +37,7 @@ signoff:
 	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY); \
 	wait $$level
 	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14)
+	@$(call signoff_level,kratie_mro_b1,$(BUILD)/signoff_b1_top,14)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
 	echo "signoff: $$verdict" >> $(SIGNOFF_SUMMARY); cat $(SIGNOFF_SUMMARY); [ $$verdict = PASS ]
 
@@ -303,6 +304,7 @@ own-check-cases:
 	$(call expect_failure,own_flat_timing,python3 scripts/check_flat_timing.py $(CASE_OUT)/flat_timing.txt)
 	$(call flat_session,$(CASE_OUT)/clock_slew.txt,func,slow,SS,tests/cases/own_clock_slew/extra.sdc)
 	$(call expect_failure,own_clock_slew,python3 scripts/check_clock_slew.py $(CASE_OUT)/clock_slew.txt)
+	$(MAKE) --no-print-directory check-b1-frozen-cases
 	@echo "own check cases: PASS"
 
 # register file pins

@@ -41,11 +41,11 @@ reason = "dsp_data[123] is the upper kind bit, 0 for both dispatched kinds, and 
 
 [[mode]]
 name = "func"
-sdc = ["constraints/kratie_mro_b0_func.sdc"]
+sdc = ["constraints/kratie_mro_b1_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kratie_mro_b0_shift.sdc"]
+sdc = ["constraints/kratie_mro_b1_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
