@@ -31,6 +31,18 @@ read in the cycle before, no enable lost when it rises in the same cycle, the
 slew at the gated pins (at most 41.3 ps at SS), the register files' setup, the
 gated nets left as synthesis wrote them, and scan_en on every gate.
 
+R28 to R32 are the findings of a review of the release 1.2 plan, which adds spare
+cells to both levels and makes one functional change at the top as a metal-only
+ECO (stepping B1). The B1 change of RTL was then given to one further reviewer
+before it was mapped onto spares, working the held and disabled-port cases cycle
+by cycle and timing the patch's endpoints on a B0 top without spares. R33 and R34
+are its findings. It found sound: one count in ERR_CFG for each first replica with
+fan-out 0, in the cycle that E1 takes it, however long the word is held; no
+change for later replicas with fan-out 0; the disabled-port path as before; a
+count of 1 freed exactly once when the replica leaves; a clearing write and the
+event in one cycle; reset. It read 200.6 ps of setup slack through the counter's
+event and 408.7 ps at ``op_value[0]`` on that B0 layout.
+
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
 the sign-off command names them. The table names what covers each case, not a
@@ -345,6 +357,87 @@ result.
      - None in this release. The register files' pin record gives the hold
        slack at their inputs, which is judged against the extra 5 ps.
      - the register files' pin record at FF in A0 and B0
+   * - R28
+     - Release 1.2 plan: the B1 change went into the RTL and the testbench
+       behind a define. A frozen design's RTL and scripts stay as they are
+       when a change is asked for as an ECO, and the synthesis and
+       equivalence scripts read no define, so the ECO's own proof would have
+       read the release 1.1 function.
+     - high
+     - The B1 change of RTL, reference model and testbench is one patch,
+       ``eco/b1.patch``, that make applies to a copy (``make b1-source``).
+       The B1 design description, the resynthesis and the ECO's proofs read
+       the copy. No define is used.
+     - sign-off equiv, rtl and bench of ``kratie_mro_b1`` on the patched
+       copy; the planted fault that applies the patch without its RTL part
+       fails the bench
+   * - R29
+     - Release 1.2 plan: the ERR_CFG event was drawn from the registered
+       enqueue word alone, so a replica held at E1 for N cycles by a full
+       port, a missing credit or dispatch back-pressure counts N+1 times.
+       Forcing bit 0 of the count to 1 on a disabled port gives a count
+       that is never decremented, and the handle leaks.
+     - high
+     - The event is ``send_op && first && fanout == 0``, and bit 0 changes
+       on an enabled port only.
+     - B1 run ``zero_fanout``: held behind a full port, a withheld credit and
+       dispatch back-pressure, on an enabled and a disabled port
+   * - R30
+     - Release 1.2 plan: a spare two-input gate of x1 or smaller on a 40 um
+       patch net at SS has a rise transition of 87 to 132 ps, over the 80 ps
+       of B0, and tapping the fan-out bits loads nets that feed the dispatch
+       word.
+     - high
+     - Islands carry gates of x1 or stronger and a BUFx4. Every new or tapped
+       patch net is budgeted for slew at SS against 80 ps, and a net past the
+       budget gets a strong buffer or a repeater from an island.
+     - sign-off electrical of ``kratie_mro_b1``; the ECO record of each patch
+       net's length, driver and slew
+   * - R31
+     - Release 1.2 plan: the setup case cited the worst B0 path, not the
+       slack at the patched endpoints, and a zero detect of two-input gates
+       is three levels.
+     - medium
+     - Three- and four-input NAND and NOR in each island. The ECO reads the
+       B0 slack at ``op_value[0]`` and the ERR_CFG counter before it chooses
+       spares. The patch reuses the B0 netlist's own zero detect, so every
+       path crosses two patch gates.
+     - sign-off slack of ``kratie_mro_b1``; the ECO record's slack at both
+       endpoints before and after
+   * - R32
+     - Release 1.2 plan: spare flops without scan fail the chain check of the
+       placement stage, and a used one could not join a chain by metal alone.
+     - medium
+     - Spare flops are the kit's scan flop with clock, scan input and scan
+       enable tied, named ``spare_*``, which the chain and floorplan checks
+       count and exempt.
+     - the chain and floorplan checks with their bad inputs of a chained and
+       a clocked spare flop; scan shift simulation through every chain
+   * - R33
+     - B1 change: the plan's gate list (zero detect, one AND with ``send_op``
+       and ``first``, one OR into bit 0) has no port enable. The B0 netlist
+       forms ``op_value[0]``'s next state in one AO32 over ``send_op``,
+       fan-out bit 0 against the enable, the zero detect and the register's
+       own output, so no existing net carries the enabled branch alone. An OR
+       of that list there sets bit 0 on a disabled port too: a first replica
+       with fan-out 0 is dropped with a count of 1, no decrement ever comes,
+       and its handle leaks.
+     - medium
+     - The term at ``op_value[0]`` includes the port enable. The patch is
+       computed from the resynthesised netlist and not from the list: it
+       reads the inverted port enable and the existing zero detect, and is
+       proved equal to the resynthesised netlist.
+     - the ECO's own proof (``make b1-patch``) and sign-off equiv of
+       ``kratie_mro_b1``; B1 run ``zero_fanout`` on a disabled port
+   * - R34
+     - B1 change: the interface described only the A0 behaviour (no fan-out 0
+       source of ERR_CFG, no error for an enqueue to a disabled port, and a
+       count of 0 freed at once for fan-out 0), so a testbench written from
+       it would check B1 against the wrong outcome.
+     - low
+     - The interface and the specification give both steppings' behaviour
+       where they differ.
+     - B1 run ``zero_fanout``, written from the changed text
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline
