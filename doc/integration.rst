@@ -373,7 +373,7 @@ does.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of four configurations into
+``make handoff`` writes the views of five configurations into
 ``build/handoff/CONFIG`` from the final databases, as they stand: it starts no
 layout stage, so the levels must be built first. It then reads each set back,
 writes one verdict line for each check into ``CONFIG/checks``, and ends with a
@@ -387,6 +387,8 @@ Configuration      Level      Stepping  Database
 ``mro_part_b0``    partition  B0        the partition's ECO
 ``kratie_mro``     top        A0        the routed top, built on ``mro_part``
 ``kratie_mro_b0``  top        B0        the top's ECO, built on ``mro_part_b0``
+``kratie_mro_b1``  top        B1        the top's metal-only ECO on its B0 layout,
+                                        built on ``mro_part_b0``
 =================  =========  ========  ==========================================
 
 Each configuration's folder holds these files, named after the level (L) with
@@ -682,6 +684,28 @@ The table below is generated from the final A0 DEFs by
 ``scripts/spare_table.py`` (``make spare-table``). B0 has the same islands.
 
 .. include:: spare_islands.rst
+
+Stepping B1
+===========
+
+B1 is a third stepping of the top alone. It changes metal and vias of the top's
+B0 layout and nothing else: every cell, the clock tree, the pins, the outline and
+all wiring and grid on M7 to M9 stay as B0 has them, and the partitions inside
+are B0's. Its function differs from A0 and B0 in one case, a first replica with
+fan-out 0. On an enabled port its count starts at 1, so its handle is freed when
+the replica leaves; on a disabled port it starts at 0 and the handle is freed at
+once, as before. Every such replica counts once in ERR_CFG, in the cycle that
+the enqueue stage takes it (interface specification, Fan-out 0). No port, pin,
+budget or clock changes, so the chip connects and times B1 as it does B0, with
+B1's own views.
+
+The change is made with spare cells of the top's islands. Five gates (two
+inverters, an OR and two OAI21) are wired from existing nets of the B0 layout,
+one at the D input of the count value register's bit 0 in the enqueue steering,
+and one at the event of the ERR_CFG counter. The patch's nets are routed on M2
+to M6 with every other net's wiring held. The sources of B1 are those of release
+1.1 with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO is
+the build stage ``make eco-b1``, recorded in ``runs/eco_b1_top.rst``.
 
 SRAM model caveats
 ==================

@@ -11,7 +11,7 @@ Stage
 -----
 
 ``eco/b1_patch.tcl`` runs in the router's shell on the B0 database. It extracts the B0
-wires, reads the B0 constraints (``constraints/kratie_mro_b0_func.sdc``) with the slow and
+wires, reads the B1 constraints, which hold the bars of B0 (``constraints/kratie_mro_b1_func.sdc``), with the slow and
 fast Liberty and the partition's B0 views, and logs the slack at the patch's endpoints
 before any spare is chosen. Each gate then takes the free spare that is nearest, in sum, to
 the nets it joins: an existing net counts from its nearest pin, a new net from each pin it
