@@ -125,3 +125,8 @@ empty HOME, at a lower priority beside a build and a sign-off run, ended ``ci: 8
 At commit 1e37334, the last change of code for release 1.1, ``bash .ci/run`` from a clean
 clone with an empty HOME, at a lower priority beside two whole sign-off runs, ended
 ``ci: 8 passed, 0 failed`` in 28 minutes of wall time.
+
+At commit 566c661, whose code is that of release 1.2 (it adds the B1 bench on the patched
+copy as a fourth job beside the others), ``bash .ci/run`` from a clean clone with an empty
+HOME, at a lower priority beside a whole sign-off run of the top, ended ``ci: 9 passed,
+0 failed`` in 580 s of wall time.
