@@ -113,3 +113,32 @@ File                                                         sha256 (first 16)
 
 The partition's four files are those of f679a2d. Order 2 took 9 minutes to both ECOs at
 f679a2d, on a machine shared with the sign-off runs of order 1.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the B1 stepping, whose resynthesised netlist, routed netlist and DEF the
+digests now cover too (``scripts/build_digests.sh``). Order 1 is the clean checkout's
+``make signoff`` at commit 6cbdc4a, which builds the partition, then the top, both B0
+ECOs, the B1 patch, the B1 ECO and their proofs. Order 2 is a second clean checkout of
+the same commit in an empty folder: ``make eco-b1`` alone, which builds everything B1
+needs in its own order, then ``make eco-part`` for the partition's B0 DEF, which B1 does
+not read. The eleven digests were equal:
+
+================================================================ ==================
+File                                                             sha256 (first 16)
+================================================================ ==================
+``mro_part/results/asap7/mro_part/base/6_final.v``               7619055f3794ba06
+``mro_part/final.def``                                           cfa35ce95ada8c88
+``kratie_mro/results/asap7/kratie_mro/base/6_final.v``           652ce2464a0042c1
+``kratie_mro/final.def``                                         fbdf64b3c4f23202
+``eco/mro_part/results/asap7/mro_part/base/6_final.v``           66204dedbead8310
+``eco/mro_part/final.def``                                       cffac3d73afb8b19
+``eco/kratie_mro/results/asap7/kratie_mro/base/6_final.v``       c530d0bda3a86750
+``eco/kratie_mro/final.def``                                     8ad38a7ac0adf662
+``b1/synth/1_2_yosys.v``                                         28f8c2b41664bd54
+``eco_b1/kratie_mro/results/asap7/kratie_mro/base/6_final.v``    92e4a8e041510985
+``eco_b1/kratie_mro/final.def``                                  9d3b557825b16b29
+================================================================ ==================
+
+Order 2 took 8 minutes to the B1 database, beside the sign-off runs of order 1.
