@@ -51,19 +51,19 @@ mro_part,bench_cycles,5124
 mro_part,bench_enq_per_cycle,1
 mro_part,bench_init_enq_per_cycle,1
 mro_part,bench_rel_per_cycle,4
-mro_part,cell_area_um2,3379.59
+mro_part,cell_area_um2,3467.31
 mro_part,core_area_um2,9658.96
 mro_part,die_area_um2,10088.2
 mro_part,excepted_endpoints,0
 mro_part,exceptions,2
-mro_part,hold_slack_ns,0.013822
+mro_part,hold_slack_ns,0.014239
 mro_part,period_ns,1.111
-mro_part,power_mw,37.9654
-mro_part,setup_slack_ns,0.069996
+mro_part,power_mw,37.9276
+mro_part,setup_slack_ns,0.119748
 mro_part,synth_cells,16966
 mro_part,timed_endpoints,14064
-mro_part,wire_length_um,214953
-mro_part,workload_power_mw,5.96545
+mro_part,wire_length_um,217618
+mro_part,workload_power_mw,5.92763
 mro_part_b0,bench_activity_end_ns,2606.1
 mro_part_b0,bench_activity_start_ns,330.8
 mro_part_b0,bench_bank_fallback_rel_per_cycle,1
