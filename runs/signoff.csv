@@ -7,20 +7,20 @@ kratie_mro,bench_cycles,5124
 kratie_mro,bench_enq_per_cycle,1
 kratie_mro,bench_init_enq_per_cycle,1
 kratie_mro,bench_rel_per_cycle,4
-kratie_mro,cell_area_um2,5820.63
+kratie_mro,cell_area_um2,5920.57
 kratie_mro,core_area_um2,71484.9
 kratie_mro,die_area_um2,72395.5
 kratie_mro,excepted_endpoints,232
 kratie_mro,exceptions,14
-kratie_mro,hold_slack_ns,0.015473
+kratie_mro,hold_slack_ns,0.013905
 kratie_mro,max_delays_ns,1.111
 kratie_mro,period_ns,1.111
-kratie_mro,power_mw,183.442
-kratie_mro,setup_slack_ns,0.048819
+kratie_mro,power_mw,183.147
+kratie_mro,setup_slack_ns,0.030464
 kratie_mro,synth_cells,26593
 kratie_mro,timed_endpoints,32888
-kratie_mro,wire_length_um,284157
-kratie_mro,workload_power_mw,39.4422
+kratie_mro,wire_length_um,283726
+kratie_mro,workload_power_mw,39.1468
 kratie_mro_b0,bench_activity_end_ns,2606.1
 kratie_mro_b0,bench_activity_start_ns,330.8
 kratie_mro_b0,bench_bank_fallback_rel_per_cycle,1
