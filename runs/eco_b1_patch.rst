@@ -9,7 +9,11 @@ RTL (``make synth-b1``, the top's own synthesis script and settings on ``build/b
 ``make b1-patch`` runs ``eco/b1_patch.py``, which finds the changed registers and the
 patch and writes ``build/b1/patch.json``, then ``eco/b1_apply.py``, which writes the
 patched B0 netlist ``build/b1/patched_b0.v``, and then the equivalence checker on it.
-The figures below are from the run at commit eb8c45e.
+The figures below are from the run at commit eb8c45e, on a B0 top without spare cells.
+The release 1.2 build (``make signoff`` at commit 6cbdc4a, with spare cells) found the
+same 33 changed registers, the same two rectification points and the same five gates on
+the same nets; its patched netlist was proved equal to the resynthesised one and the
+unpatched netlist was found not equal.
 
 Method
 ------

@@ -46,8 +46,12 @@ the tables below and the picture from the last run.
 Result
 ------
 
-Run at commit cdb283f on the B0 top with the spare islands of that commit (53 islands at
-the top, about 24 um apart in the west strip), with the patch that ``make b1-patch`` computed on
+The release 1.2 build (``make signoff`` at commit 6cbdc4a) gave the same patch on the
+same spares, with the endpoint slacks, lengths and slews of the run described here; its
+comparison kept 138,236 components, because its B0 holds fewer cells since the B0 ECO pads
+no end that meets the hold margin. The included tables are from that build, and the
+summary table below from the run at commit cdb283f, on the B0 top with the spare islands
+of that commit (53 islands at the top, about 24 um apart in the west strip), with the patch that ``make b1-patch`` computed on
 the same build: five gates in two levels (or2, two inverters, two oai21) and two rewired
 pins. The stage took under two minutes at four threads with the B1 source, resynthesis and
 patch, of which the scratch session (about 41,000 held nets) took seconds.
@@ -77,7 +81,7 @@ The picture shows the patched region (10.5 to 48.7 um by 104.0 to 119.8 um) with
 patch nets drawn. The two used islands are i008 (left, next to the fan-out and first-bit
 registers) and i009 (right, next to ``op_value[0]``); the whole tie net of each is lit.
 
-The comparison with B0 passed: 138,304 components kept, 8 nets rerouted and 7 new, every
+At cdb283f the comparison with B0 passed: 138,304 components kept, 8 nets rerouted and 7 new, every
 other net identical, and no wiring changed on M7 and above. OpenROAD's DRC checker over 0
 to 100 um by 85 to 135 um of both DEFs found the same 82 markers in each, none on a patch
 net. The router's antenna check found no violation in B1, as in B0. ``make equiv-eco-b1``

@@ -46,6 +46,6 @@ err_cfg_count u_config.u_err_cfg.count[12]$_SDFFE_PP0P_/D 239.2         220.4   
 - patch nets routed: 15
 - layers of the patch nets: M1 M2 M3 M4 M5 M6
 - max transition violations: 0
-- comparison with B0: components 138304 kept; nets rerouted 8, new 7; layers of the changed nets M1 M2 M3 M4 M5 M6
+- comparison with B0: components 138236 kept; nets rerouted 8, new 7; layers of the changed nets M1 M2 M3 M4 M5 M6
 - longest patch net _12259_, 36.61 um, slew 59.3 ps
 - worst patch net slew 62.8 ps, on _24373_
