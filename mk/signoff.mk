@@ -300,6 +300,10 @@ own-check-cases:
 	$(call expect_failure,own_scan_shift,python3 scripts/scan_shift.py --top mro_part \
 		--netlist $(CASE_OUT)/scan_cut_SE.v --models models/fakeregfile_128x64.sv \
 		--out $(CASE_OUT)/scan_cut_SE --simulate '$(SIMULATE)')
+	python3 tests/cases/own_scan_shift_spare/rename_flop.py $(PART_SCAN_NETLIST) $(CASE_OUT)/scan_spare.v
+	$(call expect_failure,own_scan_shift_spare,python3 scripts/scan_shift.py --top mro_part \
+		--netlist $(CASE_OUT)/scan_spare.v --models models/fakeregfile_128x64.sv \
+		--out $(CASE_OUT)/scan_spare --simulate '$(SIMULATE)')
 	$(call flat_session,$(CASE_OUT)/flat_timing.txt,func,slow,SS,tests/cases/own_flat_timing/extra.sdc)
 	$(call expect_failure,own_flat_timing,python3 scripts/check_flat_timing.py $(CASE_OUT)/flat_timing.txt)
 	$(call flat_session,$(CASE_OUT)/clock_slew.txt,func,slow,SS,tests/cases/own_clock_slew/extra.sdc)

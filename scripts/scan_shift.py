@@ -10,6 +10,7 @@ import sys
 import layout_db
 
 SCAN_FLOPS = ("SDFH", "SDFL")
+SPARE_PREFIX = "spare_"
 PASS_CELLS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 SHIFT_PERIOD_PS = 10000
@@ -383,14 +384,23 @@ def main():
             on_chains.update(flops)
             chains[chain] = (len(flops), inversions)
             print(f"INFO  chain {chain}: {len(flops)} flops from {in_bit} to {out_bit}, {inversions} inversions")
+        # spare flops stand on no chain until a metal change wires one in
         every_flop = scan_flops(modules, args.top)
-        orphans = sorted(set(every_flop) - on_chains)
-        if orphans or not every_flop:
+        spares = {flop for flop in every_flop if flop.rsplit("/", 1)[-1].startswith(SPARE_PREFIX)}
+        chained_spares = sorted(spares & on_chains)
+        if chained_spares:
             failures += 1
-            print(f"FAIL  stitching: {len(orphans)} of {len(every_flop)} scan flops on no traced chain"
+            print(f"FAIL  spares: {len(chained_spares)} of {len(spares)} spare flops on a chain, first {chained_spares[0]}")
+        elif spares:
+            print(f"INFO  spares: {len(spares)} spare flops on no chain, counted apart")
+        logic_flops = [flop for flop in every_flop if flop not in spares]
+        orphans = sorted(set(logic_flops) - on_chains)
+        if orphans or not logic_flops:
+            failures += 1
+            print(f"FAIL  stitching: {len(orphans)} of {len(logic_flops)} scan flops on no traced chain"
                   + (f", first {orphans[0]}" if orphans else ""))
         else:
-            print(f"PASS  stitching: all {len(every_flop)} scan flops lie on the {len(chains)} chains")
+            print(f"PASS  stitching: all {len(logic_flops)} scan flops lie on the {len(chains)} chains")
         cells = {cell for module in modules.values() for cell, _, _ in module.instances if cell not in modules}
         files = model_files(cells, args.out) + list(args.models) + list(args.netlist)
     except (NetlistError, layout_db.LayoutError, OSError) as error:
