@@ -6,8 +6,9 @@ source, target, pin = sys.argv[1], sys.argv[2], sys.argv[3]
 with open(source) as handle:
     text = handle.read()
 
-# the middle scan flop of the netlist loses its pin's connection
-flops = [match for match in re.finditer(r"SDFH\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S)]
+# the middle chained scan flop of the netlist loses its pin's connection; spares are on no chain
+flops = [match for match in re.finditer(r"SDFH\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S)
+         if "spare_" not in match.group(1)]
 if not flops:
     sys.exit("no scan flop in " + source)
 flop = flops[len(flops) // 2]
