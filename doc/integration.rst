@@ -6,30 +6,28 @@ Kratie-MRO is delivered as one hardened block, ``kratie_mro``, with the
 partition ``mro_part`` placed four times inside it. The chip carries two copies
 of the block, one per ingress pipeline, and each copy connects to the enqueue
 source, the packet threads, the egress scheduler and the buffer manager. Both
-steppings are delivered: A0 at the base targets and B0, an ECO on each routed
-A0 database. These notes give what the chip needs to place, connect, supply,
-time and test the block. Ports and rules are in the interface specification,
-and sizes and budgets in the specification.
+levels are delivered in two steppings: A0 at the base targets and B0, an ECO on
+each routed A0 database. The top has a third stepping, B1, a metal-only change
+of its B0 layout (see Stepping B1). These notes give what the chip needs to
+place, connect, supply, time and test the block. Ports and rules are in the
+interface specification, and sizes and budgets in the specification.
 
-The figures describe the release 1.1 layouts, built from a clean checkout: the
-partition of both steppings at commit f679a2d and the top of both steppings at
-commit 7b79717, whose partition inputs equal those of f679a2d. ``make handoff``
-ran three times on them. The first run, at commit 527a993, wrote every file and
-read each set back, and failed only on the partition's unread input
-``qw_slot[6]``. The last, at commit a8656aa, whose build inputs equal those of
-7b79717, reused those files and ran the checks again with a timing check that
-names an input driving nothing, and all 16 checks passed (see Checks). Its
-figures equal the first run's.
+The figures describe the release 1.2 layouts, built by ``make signoff`` from a
+clean checkout of commit 6cbdc4a: the partition in A0 and B0, and the top in
+A0, B0 and B1. ``make handoff`` ran at commit 6cbdc4a on that build and passed
+all 20 of its checks, four for each of the five configurations (see Checks).
 The pin, supply, clock and scan figures below are those of the hand-off report
 ``build/handoff/CONFIG/interface.txt``, which ``make handoff`` writes from the
 final databases, so a rebuilt level is described by refreshing them from that
 file.
 
-Sign-off figures come from the sign-off runs of the same four layouts, whose
-GDS digests equal those that the hand-off records. Both partitions signed off
-there, and both tops ended open on the one DRC row that the README lists. Every
-figure that involves the SRAMs rests on their typical-only timing view or on
-their Liberty power, and is an estimate.
+Sign-off figures come from the sign-off runs of the same build. The A0
+partition signed off (SIGNOFF PASS), and the A0 top ended open on the one DRC
+row that the README lists. Their GDS digests equal those that the hand-off
+records. The sign-off runs of the B0 partition, the B0 top and the B1 top had
+not finished when these figures were taken, so their power, IR drop and clock
+slew are not given below. Every figure that involves the SRAMs rests on their
+typical-only timing view or on their Liberty power, and is an estimate.
 
 Pins
 ====
@@ -102,9 +100,9 @@ budget covers the gate. In func the scan ports carry 100 ps, so that the chain
 ends are timed and repaired like other ports although the chains move no data
 then. The reset pins are bound by a maximum delay from the pin that ignores
 clock latency, with no hold or removal check, because they assert
-asynchronously. The flat layout meets that bound with 579 ps to spare on
-``rst_core_n`` and 1,000 ps on ``rst_bm_n`` at the slow corner, in both
-steppings.
+asynchronously. The flat layout meets that bound with 491 ps to spare on
+``rst_core_n`` and 1,008 ps on ``rst_bm_n`` at the slow corner, in every
+stepping.
 
 Each input of the top drives one port buffer ahead of any logic. Timing repair
 after the clock tree keeps these buffers, and sign-off finds no port that meets
@@ -145,28 +143,36 @@ constraints' 5% derates, in mode func.
 ==============  ==============  ==============  ==============
 Clock pin       Slow            Typical         Fast
 ==============  ==============  ==============  ==============
-``clk_core``    416.4 (355.6)   302.3 (258.5)   237.0 (203.5)
-``clk_bm``      179.8 (157.5)   129.2 (112.7)   99.7 (87.0)
+``clk_core``    434.4 (372.7)   314.9 (269.3)   244.9 (211.6)
+``clk_bm``      160.8 (138.9)   114.0 (98.7)    87.3 (75.8)
 ==============  ==============  ==============  ==============
 
-Figures are in ps, late (early). The timing views carry the insertion at their
-clock pins as tree-path arcs: from 309.4 to 395.0 ps on ``clk_core`` and 152.0 to
-158.3 ps on ``clk_bm`` at the slow corner, at a clock pin with no transition. In
-B0 the insertion is the same and the arrivals differ from A0's by at most 1.4 ps
-(``clk_core`` at the slow corner).
+Figures are in ps, late (early), for A0. The timing views carry the insertion
+at their clock pins as tree-path arcs: from 327.7 to 427.3 ps on ``clk_core``
+and 136.2 to 144.1 ps on ``clk_bm`` at the slow corner, at a clock pin with no
+transition. B0 and B1 keep the A0 clock trees. Their insertion differs from
+A0's by at most 0.1 ps (the least ``clk_core`` insertion at the slow corner is
+327.8 ps). The B0 arrivals differ from A0's by at most 0.9 ps in mode func
+(``clk_core`` at the fast corner, 245.8 and 210.7 ps) and 1.1 ps in mode shift,
+and the B1 arrivals by at most 0.1 ps.
 
 Inside the block, the clk_core tree runs from the pin at the west centre to a
 central point in the horizontal channel and is balanced to the four partitions'
 clock pins, the top's registers and the clock gates of the four bank SRAMs.
 Every register file's read and write clocks are gated in its wrapper, 16 gates
 in a partition and 8 at the top, so an SRAM clock pin runs only in the cycles
-in which its port reads or writes. The partition's budgets count from 212.7 ps
-(late) and 175.7 ps (early) after its clock pin at the slow corner, and its
-views carry its insertion as 145.2 to 203.6 ps, which the top's tree balances
-against its own registers. The clk_bm tree is a small tree at the south end of
-the east strip. Clock paths meet an 80 ps transition at the slow corner. The
-B0 sign-off runs found 74.4 ps at worst at the top and 73.1 ps in the
-partition.
+in which its port reads or writes. The partition's budgets count from 219.1 ps
+(late) and 187.1 ps (early) after its clock pin at the slow corner, and its
+views carry its insertion as 153.7 to 219.1 ps, which the top's tree balances
+against its own registers. Its B0 has the same arrivals and insertion. The
+clk_bm tree is a small tree at the south end of the east strip.
+
+Clock paths meet an 80 ps transition at the slow corner. On the A0 layouts the
+project's clock slew check, which reads every pin of the tree, found 74.6 ps at
+worst at the top (``clkbuf_leaf_4_clk_core/A``) and 72.2 ps in the partition,
+in both modes. At the registers' clock pins, at the typical corner, sign-off
+gives 39.9 ps at the top and 39.8 ps in the partition. The B0 and B1 figures
+come from sign-off runs that had not finished.
 
 Resets
 ======
@@ -289,11 +295,25 @@ ahead of the bumps, in the package, the bumps and any redistribution, is not
 part of it. The limit assumes 4 mW per SRAM macro. The register files' clocks
 are gated, so their Liberty power at the workload lies far below that, and
 sign-off therefore counts each register file at its Liberty power plus 4 mW for
-the drop. On the release 1.1 layouts the partition dropped 0.22% on VDD and
-0.23% on VSS and the top 1.15% on each rail, 1.37% on VDD and 1.38% on VSS over
-both levels, which leaves about 1.6% of the 3% that the chip may add ahead of
-the bumps. B0 gave the same figures to within 0.001%. The figures are
-estimates.
+the drop. The static drop of each level, from its sign-off run, is given below
+in percent of the supply. On the A0 layouts the two levels drop 1.40% on VDD
+and 1.39% on VSS together, which leaves about 1.6% of the 3% that the chip may
+add ahead of the bumps. The figures are estimates.
+
+=================  ==========  ==========
+Configuration      VDD         VSS
+=================  ==========  ==========
+``mro_part``       0.25%       0.24%
+``mro_part_b0``    run not     run not
+                   finished    finished
+``kratie_mro``     1.15%       1.15%
+``kratie_mro_b0``  run not     run not
+                   finished    finished
+``kratie_mro_b1``  run not     run not
+                   finished    finished
+=================  ==========  ==========
+
+The B0 and B1 figures come from sign-off runs that had not finished.
 
 Power is taken by sign-off at the testbench's workload run, in mode func at the
 typical corner, from activity without cell delays, so glitch power is left out.
@@ -305,15 +325,20 @@ specification holds it to a goal.
 ==================  ==============  ==============  ==============  =============
 Configuration       Register files  Sign-off power  Workload power  Workload goal
 ==================  ==============  ==============  ==============  =============
-``mro_part``        8               37.97 mW        5.97 mW         8.5 mW
-``mro_part_b0``     8               37.97 mW        5.97 mW         8.5 mW
-``kratie_mro``      36              183.4 mW        39.4 mW         54 mW
-``kratie_mro_b0``   36              183.5 mW        39.5 mW         54 mW
+``mro_part``        8               37.93 mW        5.93 mW         8.5 mW
+``mro_part_b0``     8               run not         run not         8.5 mW
+                                    finished        finished
+``kratie_mro``      36              183.1 mW        39.1 mW         54 mW
+``kratie_mro_b0``   36              run not         run not         54 mW
+                                    finished        finished
+``kratie_mro_b1``   36              run not         run not         54 mW
+                                    finished        finished
 ==================  ==============  ==============  ==============  =============
 
-The top's figures include its four partitions, each at the 37.97 mW of the
-partition's own run. Every power figure rests on the register files' Liberty
-power and is an estimate.
+The top's figures include its four partitions, each at the 37.93 mW of the
+partition's own run. The B0 and B1 figures come from sign-off runs that had not
+finished. Every power figure rests on the register files' Liberty power and is
+an estimate.
 
 Keep-outs and routing over the block
 ====================================
@@ -357,7 +382,9 @@ the bit that a flop holds is also inverted according to its place on the
 chain, and the pattern generator takes the order and the inverters from the
 delivered netlist, where the chains are stitched by location. Chain 20 holds
 only clk_bm flops, so no chain crosses clocks. The 18 flops of the top's reset
-synchronizers have asynchronous clears and stay off the chains. The longest
+synchronizers have asynchronous clears and stay off the chains, and so do the
+spare flops (25 in each partition and 53 at the top), which are on no clock
+(see Spare cells). The chains are the same in every stepping. The longest
 chain shifts in 1,829 x 10 ns = 18.3 us.
 
 The project's shift constraints hold ``scan_en`` at 1 at its port. In the
@@ -377,8 +404,9 @@ Hand-off views
 ``build/handoff/CONFIG`` from the final databases, as they stand: it starts no
 layout stage, so the levels must be built first. It then reads each set back,
 writes one verdict line for each check into ``CONFIG/checks``, and ends with a
-summary that fails on any failed check. On the release 1.1 layouts, writing
-every file, it took 18 minutes at commit 527a993.
+summary that fails on any failed check. On the release 1.2 layouts, writing
+every file of the five configurations, it took 44 minutes at commit 6cbdc4a,
+beside sign-off runs.
 
 =================  =========  ========  ==========================================
 Configuration      Level      Stepping  Database
@@ -428,20 +456,21 @@ every input, for both edges, from ports and clock pins without transition as
 the table's first entry has them (``characterised/kratie_mro_C.holds``). The
 delivered view raises each hold table that lies under that figure by the
 difference, and then adds a hold margin of 1 ps at every input (201 hold groups
-in each top view). On the release 1.1 layouts no hold table lay under the
-timer's figure, in either stepping or at any corner, so the delivered views
-differ from the characterised ones by the margin alone.
+in each top view). On the release 1.2 layouts no hold table lay under the
+timer's figure, in any top configuration or at any corner, so the delivered
+views differ from the characterised ones by the margin alone.
 
 The margin covers the partition's view, which the top's view is written
 through. The partition view's pin is one capacitance and its tables come from
 an ideal ramp at the port, so on a long port net the view can stand above the
 partition's layout, and the top carries that on. On the release 1.0 layouts
 that reached 1.9 ps in the partition and 2.1 ps at the top's ``scan_in[3]``. On
-the release 1.1 layouts the partition's views stood at most 0.50 ps above the
-layout (``qw_data[6]``, hold). The margin replaced a blanket 5 ps, which had
-covered the full adder's error before its cause was found. ``characterised/``
-keeps the views as written. Setup arcs, clock-to-output arcs and the
-partition's views, which the top is built and read with, are as characterised.
+the release 1.2 layouts the partition's views stood at most 0.83 ps above the
+layout (``qw_data[55]``, hold, typical corner). The margin replaced a blanket
+5 ps, which had covered the full adder's error before its cause was found.
+``characterised/`` keeps the views as written. Setup arcs, clock-to-output arcs
+and the partition's views, which the top is built and read with, are as
+characterised.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are
 the same extraction, given once for each corner. The timing views are written
@@ -464,16 +493,16 @@ Checks
 ------
 
 =========  ==============================================================  =====================
-Check      Passes when                                                     Result, release 1.1
+Check      Passes when                                                     Result, release 1.2
 =========  ==============================================================  =====================
 timing     the timer (OpenSTA) reads the netlist, the kit's Liberty, the   pass: 654 ports at
-           partition views at the top, the SPEF and the hand-off SDC of    both tops in func
-           each mode and corner, with every loaded driver annotated (tie   (655 in shift), 206
-           cells and unloaded outputs aside), no warning from the SDC,     at both partitions
-           and a finite setup slack at every port that is neither a clock  and ``qw_slot[6]``
-           nor held by case analysis; an input whose fanout ends on        named as unread
-           unloaded cell outputs is named and passed
-views      at each corner, the level's timing view in a harness with the   pass, all four
+           partition views at the top, the SPEF and the hand-off SDC of    the three tops in
+           each mode and corner, with every loaded driver annotated (tie   func (655 in shift),
+           cells and unloaded outputs aside), no warning from the SDC,     206 at both
+           and a finite setup slack at every port that is neither a clock  partitions and
+           nor held by case analysis; an input whose fanout ends on        ``qw_slot[6]`` named
+           unloaded cell outputs is named and passed                       as unread
+views      at each corner, the level's timing view in a harness with the   pass, all five
            hand-off SDC of func gives each port's setup and hold slack     configurations
            within 2 ps above and 30 ps below the flat layout (the
            partition's netlist, the top's with its four partitions'
@@ -486,42 +515,40 @@ lef        the router links the harness against the kit's LEF and the      pass
 gds        KLayout reads the GDS (the router has no GDS reader): one top   pass; the top's
            cell named as the level, within the abstract's outline, a       partition cell equal
            label of every pin on its pin shape, no empty cell but the      to the partition's
-           SRAM, and in a top's GDS the partition cell equal, shape for    GDS in both
-           shape, to the partition's own GDS                               steppings
+           SRAM, and in a top's GDS the partition cell equal, shape for    GDS in all three
+           shape, to the partition's own GDS                               top steppings
 =========  ==============================================================  =====================
 
-The results are those of the last run (commit a8656aa): at both partitions 206
-ports timed in func and ``qw_slot[6]`` named as an input that drives nothing, and
-654 ports at both tops. A run between them, at commit 6b14b0c, took every input
-for one that drives nothing and so timed only the outputs. Its rule was replaced
-in a8656aa, which takes an input as driving nothing only where its fanout ends on
-cell outputs that nothing loads, and a bad case with an unconstrained input now
-shows the check failing.
+The results are those of the run at commit 6cbdc4a: at both partitions 206
+ports timed in func and ``qw_slot[6]`` named as an input that drives nothing,
+and 654 ports at each top. An input is taken as driving nothing only where its
+fanout ends on cell outputs that nothing loads.
 
 A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance,
 and the 2 ps bound keeps such errors well inside the 5 ps hold uncertainty.
 Below the layout a view costs the chip margin only. With the 1 ps hold margin
-the top's hold arcs at the enqueue inputs come out up to 26.2 ps under the
-layout at the slow corner (19.0 ps typical, 15.0 ps fast, at
-``enq_data[111]``), so 30 ps holds them, with 3.8 ps to spare, and still
-catches a view that lost a stage of its path. With the former 5 ps margin they
-stood 21.2 ps under the release 1.0 layouts. The reset pins are listed and not
+the top's hold arcs at the enqueue inputs come out up to 29.94 ps under the
+layout at the slow corner (18.74 ps typical, 12.74 ps fast, at
+``enq_data[92]``), so 30 ps holds them with only 0.06 ps to spare. Why these
+inputs stand so far under the layout was not traced, and a slightly different
+top layout can fail the views check there. The reset pins are listed and not
 held to the bounds. Their bound ignores clock latency, which a view cannot
-carry, and the views give them up to 151 ps more slack than the layout at the
-slow corner (109 ps typical, 84 ps fast). The chip should budget the reset
-pins by the layout's figures under Pins.
+carry, and the views give them up to 136 ps more slack than the layout at the
+slow corner (98 ps typical, 76 ps fast). The chip should budget the reset pins
+by the layout's figures under Pins.
 
-Worst view against the flat layout on the release 1.1 layouts, over all ports
+Worst view against the flat layout on the release 1.2 layouts, over all ports
 and the three corners, in ps:
 
 ==============  =====================================  =====================================
 Configuration   view above the layout                  view below the layout
 ==============  =====================================  =====================================
-mro_part        0.50 (fast, hold, ``qw_data[6]``)      0.63 (slow, setup, ``scan_out[3]``)
-mro_part_b0     0.49 (typ, hold, ``qw_data[6]``)       0.63 (slow, setup, ``scan_out[3]``)
-kratie_mro      0.23 (slow, hold, ``frh_handle[17]``)  26.23 (slow, hold, ``enq_data[111]``)
-kratie_mro_b0   0.23 (slow, hold, ``frh_handle[17]``)  26.23 (slow, hold, ``enq_data[111]``)
+mro_part        0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_n``)
+mro_part_b0     0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_n``)
+kratie_mro      0.20 (typ, setup, ``scan_in[13]``)     29.94 (slow, hold, ``enq_data[92]``)
+kratie_mro_b0   0.20 (typ, setup, ``scan_in[13]``)     29.93 (slow, hold, ``enq_data[92]``)
+kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     29.93 (slow, hold, ``enq_data[92]``)
 ==============  =====================================  =====================================
 
 On the release 1.0 layouts the characterised top views, without a margin,
@@ -581,11 +608,11 @@ are proved equal to A0's by the equivalence checker.
      - 80 ps
      - 80 ps
    * - partition cells (taps, fill and decoupling aside)
-     - 24,343
-     - 24,552 (209 added, 0.86%)
+     - 24,998
+     - 25,019 (21 added, 0.08%)
    * - top cells (taps, fill and decoupling aside)
-     - 40,181
-     - 40,262 (81 added, 0.20%)
+     - 40,566
+     - 40,575 (9 added, 0.02%)
    * - existing cells moved, resized or removed
      -
      - none
@@ -600,11 +627,15 @@ are proved equal to A0's by the equivalence checker.
    * - hand-off SDC
      -
      - differs in the hold uncertainty, the transition limit and the clock
-       arrivals (at most 1.4 ps)
+       arrivals (at most 1.1 ps)
 
-The cell counts are the standard cells of the hand-off netlists of the first
-run, which equal the placed cells of sign-off. The added cells and the cells
-moved, resized or removed are those of sign-off's frozen check in the B0 runs.
+The cell counts are the standard cells of the hand-off netlists, spare cells
+included, and the A0 counts equal the placed cells of sign-off. The added cells
+and the cells moved, resized or removed are those of the project's ECO limits
+check on the release 1.2 build. Sign-off's frozen check of B0 comes from runs
+that had not finished. The ECO's hold repair mends only the ends under the hold
+margin and pads none that meets it, so B0 adds far fewer cells than the 209 and
+81 of release 1.1.
 
 A chip that takes B0 takes all of a B0 configuration's files, the top with the
 B0 partition views, since the B0 top's GDS holds the B0 partition.
@@ -653,21 +684,21 @@ marks them with every other register. They are on no clock and no scan chain,
 and they keep their places like the gates. Using a spare flop
 needs a clock and a chain connection, which change the clock tree.
 
-The build of commit f0cbde9 gives these figures. The largest distance is the
-worst over the functions, from the middle of a logic cell to the middle of the
-nearest spare of that function.
+The release 1.2 build (commit 6cbdc4a) gives these figures. The largest
+distance is the worst over the functions, from the middle of a logic cell to
+the middle of the nearest spare of that function.
 
 ==============  =======  ===========  ===========  =====  ================  =====
 Level           Islands  Spare cells  Logic cells  Share  Largest distance  Limit
 ==============  =======  ===========  ===========  =====  ================  =====
 mro_part A0     25       400          24,598       1.63%  16.4 um           20 um
-mro_part B0     25       400          24,756       1.62%  16.4 um           20 um
+mro_part B0     25       400          24,619       1.62%  16.4 um           20 um
 kratie_mro A0   53       848          39,718       2.14%  21.9 um           24 um
-kratie_mro B0   53       848          39,788       2.13%  21.9 um           24 um
+kratie_mro B0   53       848          39,727       2.13%  21.9 um           24 um
 ==============  =======  ===========  ===========  =====  ================  =====
 
-In the top's west strip 18 islands stand within 19.1 um of every logic cell,
-and within 18.7 um of every cell of the enqueue steering. The top's limit
+In the top's west strip 18 islands stand within 19.4 um of every logic cell,
+and within 18.9 um of every cell of the enqueue steering (A0). The top's limit
 follows from its 30 um grid. A 20 um reach there needs a grid of about 24 um,
 whose islands along the edge bands and the channel come to an estimated 2.8%
 of the logic cells, over the 2.5% that the check allows.
@@ -703,8 +734,8 @@ The change is made with spare cells of the top's islands. Five gates (two
 inverters, an OR and two OAI21) are wired from existing nets of the B0 layout,
 one at the D input of the count value register's bit 0 in the enqueue steering,
 and one at the event of the ERR_CFG counter. The patch's nets are routed on M2
-to M6 with every other net's wiring held. The sources of B1 are those of release
-1.1 with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO is
+to M6 with every other net's wiring held. The sources of B1 are the A0 sources
+with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO is
 the build stage ``make eco-b1``, recorded in ``runs/eco_b1_top.rst``.
 
 SRAM model caveats
