@@ -409,3 +409,48 @@ Run                                  Commit   Time        Result
                                                           but ``qw_slot[6]``, which drives
                                                           nothing
 ===================================  =======  ==========  =====================================
+
+Release 1.2
+-----------
+
+``make handoff`` ran at commit 6cbdc4a on the release 1.2 build, which ``make
+signoff`` made from a clean checkout of the same commit. It wrote every file of
+the five configurations, ``kratie_mro_b1`` among them, read each set back and
+passed all 20 checks. It took 44 minutes (03:57 to 04:41 UTC), beside the
+sign-off runs of the same build. From ``summary.txt``, and from the views check
+of ``kratie_mro``:
+
+::
+
+   PASS  timing kratie_mro_b1
+   PASS  views kratie_mro_b1
+   PASS  lef kratie_mro_b1
+   PASS  gds kratie_mro_b1
+   PASS  view_slow: 652 ports, the view at most 0.11 ps above (frh_handle[23] hold) and
+         29.94 ps below (enq_data[92] hold) the layout
+
+The hold margin step again raised no table in any of the three tops, at any
+corner, and added the 1 ps margin alone. The three tops give the same figures
+to within 0.01 ps, and so do the two partitions.
+
+=====================================  ============================  ===========================
+Figure                                 release 1.1 (a8656aa)         release 1.2 (6cbdc4a)
+=====================================  ============================  ===========================
+configurations, checks passed          4, 16 of 16                   5, 20 of 20
+time, every file written               18 min (527a993)              44 min
+partition view above the layout        0.50 ps (``qw_data[6]``)      0.83 ps (``qw_data[55]``)
+partition view below the layout        0.63 ps (``scan_out[3]``)     5.26 ps (``rst_n``, setup)
+top view above the layout              0.23 ps (``frh_handle[17]``)  0.21 ps (``scan_in[13]``)
+top view below the layout, slow        26.23 ps (``enq_data[111]``)  29.94 ps (``enq_data[92]``)
+reset pins, view's extra slack, slow   151.1 ps                      136.4 ps
+flat slack of ``rst_core_n``, slow     579.3 ps                      491.5 ps
+``clk_core`` arrival, func, slow (A0)  416.4 (355.6) ps              434.4 (372.7) ps
+partition's arrival, func, slow        212.7 (175.7) ps              219.1 (187.1) ps
+=====================================  ============================  ===========================
+
+The enqueue inputs' hold now stands 0.06 ps inside the 30 ps bound below the
+layout. Its growth was not traced, and a top rebuilt with a slightly different
+layout can fail the views check on it. ``make handoff-check-cases`` was not run
+at 6cbdc4a. The sign-off runs of the B0 partition, the B0 top and the B1 top
+had not finished, so their GDS digests were not compared with those that the
+hand-off records.
