@@ -21,12 +21,12 @@ The pin, supply, clock and scan figures below are those of the hand-off report
 final databases, so a rebuilt level is described by refreshing them from that
 file.
 
-Sign-off figures come from the sign-off runs of the same build. The A0
-partition signed off (SIGNOFF PASS), and the A0 top ended open on the one DRC
-row that the README lists. Their GDS digests equal those that the hand-off
-records. The sign-off runs of the B0 partition, the B0 top and the B1 top had
-not finished when these figures were taken, so their power, IR drop and clock
-slew are not given below. Every figure that involves the SRAMs rests on their
+Sign-off figures come from the sign-off runs of the same build. The partition
+signed off in A0 and B0 (SIGNOFF PASS), and the A0 top ended open on the one
+DRC row that the README lists. Their GDS digests equal those that the hand-off
+records. The sign-off runs of the B0 top and the B1 top had not finished when
+these figures were taken, so their power, IR drop and clock slew are not given
+below. Every figure that involves the SRAMs rests on their
 typical-only timing view or on their Liberty power, and is an estimate.
 
 Pins
@@ -171,8 +171,9 @@ Clock paths meet an 80 ps transition at the slow corner. On the A0 layouts the
 project's clock slew check, which reads every pin of the tree, found 74.6 ps at
 worst at the top (``clkbuf_leaf_4_clk_core/A``) and 72.2 ps in the partition,
 in both modes. At the registers' clock pins, at the typical corner, sign-off
-gives 39.9 ps at the top and 39.8 ps in the partition. The B0 and B1 figures
-come from sign-off runs that had not finished.
+gives 39.9 ps at the top and 39.8 ps in the partition, in A0 and in the
+partition's B0. The figures of the B0 and B1 tops come from sign-off runs that
+had not finished.
 
 Resets
 ======
@@ -304,8 +305,7 @@ add ahead of the bumps. The figures are estimates.
 Configuration      VDD         VSS
 =================  ==========  ==========
 ``mro_part``       0.25%       0.24%
-``mro_part_b0``    run not     run not
-                   finished    finished
+``mro_part_b0``    0.25%       0.24%
 ``kratie_mro``     1.15%       1.15%
 ``kratie_mro_b0``  run not     run not
                    finished    finished
@@ -313,7 +313,8 @@ Configuration      VDD         VSS
                    finished    finished
 =================  ==========  ==========
 
-The B0 and B1 figures come from sign-off runs that had not finished.
+The figures of the B0 and B1 tops come from sign-off runs that had not
+finished.
 
 Power is taken by sign-off at the testbench's workload run, in mode func at the
 typical corner, from activity without cell delays, so glitch power is left out.
@@ -326,8 +327,7 @@ specification holds it to a goal.
 Configuration       Register files  Sign-off power  Workload power  Workload goal
 ==================  ==============  ==============  ==============  =============
 ``mro_part``        8               37.93 mW        5.93 mW         8.5 mW
-``mro_part_b0``     8               run not         run not         8.5 mW
-                                    finished        finished
+``mro_part_b0``     8               37.93 mW        5.93 mW         8.5 mW
 ``kratie_mro``      36              183.1 mW        39.1 mW         54 mW
 ``kratie_mro_b0``   36              run not         run not         54 mW
                                     finished        finished
@@ -336,8 +336,8 @@ Configuration       Register files  Sign-off power  Workload power  Workload goa
 ==================  ==============  ==============  ==============  =============
 
 The top's figures include its four partitions, each at the 37.93 mW of the
-partition's own run. The B0 and B1 figures come from sign-off runs that had not
-finished. Every power figure rests on the register files' Liberty power and is
+partition's own run. The figures of the B0 and B1 tops come from sign-off runs
+that had not finished. Every power figure rests on the register files' Liberty power and is
 an estimate.
 
 Keep-outs and routing over the block
@@ -632,8 +632,9 @@ are proved equal to A0's by the equivalence checker.
 The cell counts are the standard cells of the hand-off netlists, spare cells
 included, and the A0 counts equal the placed cells of sign-off. The added cells
 and the cells moved, resized or removed are those of the project's ECO limits
-check on the release 1.2 build. Sign-off's frozen check of B0 comes from runs
-that had not finished. The ECO's hold repair mends only the ends under the hold
+check on the release 1.2 build. Sign-off's frozen check found no change to the
+partition's clock tree, placement, pins or outline in B0. That of the B0 top
+comes from a run that had not finished. The ECO's hold repair mends only the ends under the hold
 margin and pads none that meets it, so B0 adds far fewer cells than the 209 and
 81 of release 1.1.
 
