@@ -29,20 +29,20 @@ kratie_mro_b0,bench_cycles,5124
 kratie_mro_b0,bench_enq_per_cycle,1
 kratie_mro_b0,bench_init_enq_per_cycle,1
 kratie_mro_b0,bench_rel_per_cycle,4
-kratie_mro_b0,cell_area_um2,5825.41
+kratie_mro_b0,cell_area_um2,5921.16
 kratie_mro_b0,core_area_um2,71484.9
 kratie_mro_b0,die_area_um2,72395.5
 kratie_mro_b0,excepted_endpoints,232
 kratie_mro_b0,exceptions,14
-kratie_mro_b0,hold_slack_ns,0.010476
+kratie_mro_b0,hold_slack_ns,0.008905
 kratie_mro_b0,max_delays_ns,1.111
 kratie_mro_b0,period_ns,1.111
-kratie_mro_b0,power_mw,183.46
-kratie_mro_b0,setup_slack_ns,0.0394
+kratie_mro_b0,power_mw,183.152
+kratie_mro_b0,setup_slack_ns,0.03046
 kratie_mro_b0,synth_cells,26593
 kratie_mro_b0,timed_endpoints,32888
-kratie_mro_b0,wire_length_um,284156
-kratie_mro_b0,workload_power_mw,39.4603
+kratie_mro_b0,wire_length_um,283704
+kratie_mro_b0,workload_power_mw,39.1515
 mro_part,bench_activity_end_ns,2606.1
 mro_part,bench_activity_start_ns,330.8
 mro_part,bench_bank_fallback_rel_per_cycle,1
@@ -72,16 +72,16 @@ mro_part_b0,bench_cycles,5124
 mro_part_b0,bench_enq_per_cycle,1
 mro_part_b0,bench_init_enq_per_cycle,1
 mro_part_b0,bench_rel_per_cycle,4
-mro_part_b0,cell_area_um2,3392.33
+mro_part_b0,cell_area_um2,3468.98
 mro_part_b0,core_area_um2,9658.96
 mro_part_b0,die_area_um2,10088.2
 mro_part_b0,excepted_endpoints,0
 mro_part_b0,exceptions,2
-mro_part_b0,hold_slack_ns,0.012017
+mro_part_b0,hold_slack_ns,0.009239
 mro_part_b0,period_ns,1.111
-mro_part_b0,power_mw,37.9696
-mro_part_b0,setup_slack_ns,0.072347
+mro_part_b0,power_mw,37.9288
+mro_part_b0,setup_slack_ns,0.119748
 mro_part_b0,synth_cells,16966
 mro_part_b0,timed_endpoints,14064
-mro_part_b0,wire_length_um,215016
-mro_part_b0,workload_power_mw,5.96964
+mro_part_b0,wire_length_um,217551
+mro_part_b0,workload_power_mw,5.92875
