@@ -79,3 +79,37 @@ of setup and 13.9 ps of hold slack (release 1.1: 48.8 and 15.5 ps)::
 The A0 layouts were built again at commit 75d6704, which reorders the island
 script, and both final databases came out byte for byte as before. Whole
 sign-off runs were not made.
+
+Release 1.2 build
+-----------------
+
+The release build (``make signoff`` at commit 6cbdc4a) placed the same islands at the same
+places as f0cbde9 (``make spare-table`` wrote the same table). Its own check ``spares``
+passed on the four final DEFs::
+
+   INFO  mro_part A0: 25 islands, 400 spare cells, 1.63% of 24598 logic cells
+   INFO  mro_part B0: 25 islands, 400 spare cells, 1.62% of 24619 logic cells
+   INFO  kratie_mro A0: 53 islands, 848 spare cells, 2.14% of 39718 logic cells
+   INFO  kratie_mro B0: 53 islands, 848 spare cells, 2.13% of 39727 logic cells
+   spares: PASS
+
+The largest distance from a logic cell to the nearest spare of a function was 16.4 um in
+the partition (limit 20 um) and 21.9 um at the top (limit 24 um), in both steppings. The
+B0 ECO, which now pads no end that meets the hold margin, added 21 cells to the partition
+and 9 to the top and moved, resized or removed no spare. Sign-off gave the partition
+119.7 ps of setup and 14.2 ps of hold slack and the top 30.5 and 13.9 ps.
+
+The top's share stays above the plan's 1.5%, because a reach of about 20 um over the
+top's narrow strips and channels needs a grid cell of about 24 to 30 um, and every grid
+cell with free rows gets a whole island. Smaller islands away from the west strip would
+bring the share down; they were not tried.
+
+The scan shift simulation, an own check, failed in the release run, because it did not
+yet exempt the spare flops that the chain check already exempted::
+
+   FAIL  stitching: 25 of 3170 scan flops on no traced chain, first spare_i000_flop
+
+From commit 461c6f6 it counts the spare flops apart and fails on a spare flop on a
+chain. Run again on the release build at that commit, it passed at both levels (25 spare
+flops in the partition, 153 at the top, all 3,145 and 19,979 other scan flops on their
+chains), and its bad inputs failed as expected at commit 374bdf8.
