@@ -43,6 +43,28 @@ kratie_mro_b0,synth_cells,26593
 kratie_mro_b0,timed_endpoints,32888
 kratie_mro_b0,wire_length_um,283704
 kratie_mro_b0,workload_power_mw,39.1515
+kratie_mro_b1,bench_activity_end_ns,2606.1
+kratie_mro_b1,bench_activity_start_ns,330.8
+kratie_mro_b1,bench_bank_fallback_rel_per_cycle,1
+kratie_mro_b1,bench_cmp_to_rel_cycles,5
+kratie_mro_b1,bench_cycles,5124
+kratie_mro_b1,bench_enq_per_cycle,1
+kratie_mro_b1,bench_init_enq_per_cycle,1
+kratie_mro_b1,bench_rel_per_cycle,4
+kratie_mro_b1,cell_area_um2,5921.16
+kratie_mro_b1,core_area_um2,71484.9
+kratie_mro_b1,die_area_um2,72395.5
+kratie_mro_b1,excepted_endpoints,232
+kratie_mro_b1,exceptions,14
+kratie_mro_b1,hold_slack_ns,0.008905
+kratie_mro_b1,max_delays_ns,1.111
+kratie_mro_b1,period_ns,1.111
+kratie_mro_b1,power_mw,183.152
+kratie_mro_b1,setup_slack_ns,0.030457
+kratie_mro_b1,synth_cells,26621
+kratie_mro_b1,timed_endpoints,32888
+kratie_mro_b1,wire_length_um,283810
+kratie_mro_b1,workload_power_mw,39.1523
 mro_part,bench_activity_end_ns,2606.1
 mro_part,bench_activity_start_ns,330.8
 mro_part,bench_bank_fallback_rel_per_cycle,1
