@@ -24,9 +24,7 @@ file.
 Sign-off figures come from the sign-off runs of the same build. The partition
 signed off in A0 and B0 (SIGNOFF PASS), and the A0 top ended open on the one
 DRC row that the README lists. Their GDS digests equal those that the hand-off
-records. The sign-off runs of the B0 top and the B1 top had not finished when
-these figures were taken, so their power, IR drop and clock slew are not given
-below. Every figure that involves the SRAMs rests on their
+records. The B0 top and the B1 top ended open on the same row. Every figure that involves the SRAMs rests on their
 typical-only timing view or on their Liberty power, and is an estimate.
 
 Pins
@@ -171,9 +169,7 @@ Clock paths meet an 80 ps transition at the slow corner. On the A0 layouts the
 project's clock slew check, which reads every pin of the tree, found 74.6 ps at
 worst at the top (``clkbuf_leaf_4_clk_core/A``) and 72.2 ps in the partition,
 in both modes. At the registers' clock pins, at the typical corner, sign-off
-gives 39.9 ps at the top and 39.8 ps in the partition, in A0 and in the
-partition's B0. The figures of the B0 and B1 tops come from sign-off runs that
-had not finished.
+gives 39.9 ps at the top and 39.8 ps in the partition, in every stepping.
 
 Resets
 ======
@@ -307,14 +303,9 @@ Configuration      VDD         VSS
 ``mro_part``       0.25%       0.24%
 ``mro_part_b0``    0.25%       0.24%
 ``kratie_mro``     1.15%       1.15%
-``kratie_mro_b0``  run not     run not
-                   finished    finished
-``kratie_mro_b1``  run not     run not
-                   finished    finished
+``kratie_mro_b0``  1.15%       1.15%
+``kratie_mro_b1``  1.15%       1.15%
 =================  ==========  ==========
-
-The figures of the B0 and B1 tops come from sign-off runs that had not
-finished.
 
 Power is taken by sign-off at the testbench's workload run, in mode func at the
 typical corner, from activity without cell delays, so glitch power is left out.
@@ -329,15 +320,12 @@ Configuration       Register files  Sign-off power  Workload power  Workload goa
 ``mro_part``        8               37.93 mW        5.93 mW         8.5 mW
 ``mro_part_b0``     8               37.93 mW        5.93 mW         8.5 mW
 ``kratie_mro``      36              183.1 mW        39.1 mW         54 mW
-``kratie_mro_b0``   36              run not         run not         54 mW
-                                    finished        finished
-``kratie_mro_b1``   36              run not         run not         54 mW
-                                    finished        finished
+``kratie_mro_b0``   36              183.2 mW        39.2 mW         54 mW
+``kratie_mro_b1``   36              183.2 mW        39.2 mW         54 mW
 ==================  ==============  ==============  ==============  =============
 
 The top's figures include its four partitions, each at the 37.93 mW of the
-partition's own run. The figures of the B0 and B1 tops come from sign-off runs
-that had not finished. Every power figure rests on the register files' Liberty power and is
+partition's own run. Every power figure rests on the register files' Liberty power and is
 an estimate.
 
 Keep-outs and routing over the block
@@ -633,8 +621,9 @@ The cell counts are the standard cells of the hand-off netlists, spare cells
 included, and the A0 counts equal the placed cells of sign-off. The added cells
 and the cells moved, resized or removed are those of the project's ECO limits
 check on the release 1.2 build. Sign-off's frozen check found no change to the
-partition's clock tree, placement, pins or outline in B0. That of the B0 top
-comes from a run that had not finished. The ECO's hold repair mends only the ends under the hold
+partition's clock tree, placement, pins or outline in B0, nor to the B0 top's. That of B1 found the
+cells, clock tree, ports, pins, outline and layers M7 to M9 as B0 has them, with 15
+nets rerouted. The ECO's hold repair mends only the ends under the hold
 margin and pads none that meets it, so B0 adds far fewer cells than the 209 and
 81 of release 1.1.
 

@@ -451,7 +451,5 @@ partition's arrival, func, slow        212.7 (175.7) ps              219.1 (187.
 The enqueue inputs' hold now stands 0.06 ps inside the 30 ps bound below the
 layout. Its growth was not traced, and a top rebuilt with a slightly different
 layout can fail the views check on it. ``make handoff-check-cases`` was not run
-at 6cbdc4a. The GDS digests of both partitions and of the A0 top equal those
-of their sign-off runs. The sign-off runs of the B0 top and the B1 top had not
-finished, so their digests were not compared with those that the hand-off
-records.
+at 6cbdc4a. The GDS digests of all five configurations equal those of their
+sign-off runs.

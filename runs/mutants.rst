@@ -119,3 +119,21 @@ The class is caught by the workload power goal instead: the planted fault
 ``register_file_clock_on`` of the partition's sign-off configuration ties both clock
 enables of ``u_oq[0]`` high in the routed layout, and the partition's workload power
 then rises from 6.0 to 10.8 mW against the goal of 8.5 mW (sign-off faults).
+
+Release 1.2
+-----------
+
+The release build (``make signoff`` at commit 6cbdc4a) drew 29 of 30 caught at both
+levels and 20 of 20 in control logic, on the design's own bench; the B1 configuration's
+run on the patched copy gave the same. The top's survivor is the error counter's upper
+carry, as before (mutant 15). The partition's run left one survivor that release 1.1's
+run had not reported::
+
+   note: survivor 8 (all): rtl/part/mro_part_scoreboard.sv:90: g_port[3].u_head.head[0]
+   inverted in 'head[p][SLOT_W-1:0] == SLOT_W'(s)', in the logic of u_scoreboard.clear
+
+Bit 0 of port 3's head slot is inverted in the compare that picks the slot whose done bit
+the scoreboard clears. No run tells it apart, so it needs a test that releases on port 3
+with the head at an even and an odd slot and checks that the next completion to the
+neighbouring slot is kept. This release changes the bench only by the head+2 test, so
+the survivor stays listed under the project's row ``bench-mutants`` for the next one.

@@ -67,3 +67,11 @@ spare_cells,mro_part,eco,106.0,0,11.7,,,,f0cbde9,B0 ECO summary; 158 cells added
 spare_cells,top,final,31.6,0,14.0,,,,f0cbde9,flow final report; 53 spare islands (848 cells; 2.14%; 21.9 um reach); setup 23 ps below release 1.1
 spare_cells,top,eco,31.7,0,9.0,,,,f0cbde9,B0 ECO summary; 70 cells added; no spare moved; frozen 5 of 5
 eco_b1_top,top,eco_b1,33.9,0,9.0,,,,cdb283f,B1 metal-only ECO on B0 with 53 spare islands: 5 patch gates and 2 strong buffers on spares; 15 nets routed on M1-M6; 0 cells changed; endpoint setup 347.4 ps (op_value[0]) and 220.4 ps (ERR_CFG); worst patch slew 62.8 ps
+release_1_2,mro_part,signoff,119.7,0,14.2,0,0,3467.3,6cbdc4a,make signoff from a clean checkout with spare cells; SIGNOFF PASS 28 checks; workload power 5.93 mW against 8.5; planted fault caught at 10.72 mW
+release_1_2,mro_part,eco,119.7,0,9.2,0,0,3469.0,6cbdc4a,make signoff; SIGNOFF PASS 28 checks; 21 cells added (0.08%) with no hold padding
+release_1_2,top,signoff,30.5,0,13.9,0,1068,5920.6,6cbdc4a,make signoff; SIGNOFF OPEN on the drc tool row alone; workload power 39.1 mW against 54; worst setup now from rel_ready[2] and dsp_ready
+release_1_2,top,eco,30.5,0,8.9,0,1068,5921.2,6cbdc4a,make signoff; SIGNOFF OPEN on the drc tool row alone; 9 cells added (0.02%); setup kept from A0
+release_1_2,top,eco_b1,30.5,0,8.9,0,1068,5921.2,6cbdc4a,make signoff; SIGNOFF OPEN on the drc tool row alone; metal-only: 0 cells changed and 15 nets rerouted; both planted faults caught
+release_run_1_2,mro_part,signoff,119.7,0,14.2,0,0,3467.3,47c2a87,signoff run --release on the release 1.2 build; SIGNOFF PASS 29 checks incl. record and faults
+release_run_1_2,top,signoff,30.5,0,13.9,0,1068,5920.6,5faa4ae,signoff run --release; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone
+release_run_1_2,mro_part,eco,119.7,0,9.2,0,0,3469.0,9e749ac,signoff run --release of mro_part_b0; SIGNOFF PASS 29 checks incl. record
