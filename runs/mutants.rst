@@ -133,7 +133,6 @@ run had not reported::
    inverted in 'head[p][SLOT_W-1:0] == SLOT_W'(s)', in the logic of u_scoreboard.clear
 
 Bit 0 of port 3's head slot is inverted in the compare that picks the slot whose done bit
-the scoreboard clears. No run tells it apart, so it needs a test that releases on port 3
-with the head at an even and an odd slot and checks that the next completion to the
-neighbouring slot is kept. This release changes the bench only by the head+2 test, so
-the survivor stays listed under the project's row ``bench-mutants`` for the next one.
+the scoreboard clears, and no run tells it apart. Why the bench misses it was not
+analysed. This release changes the bench only by the head+2 test, so the survivor stays
+listed under the project's row ``bench-mutants`` for the next one.
