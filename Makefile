@@ -15,7 +15,7 @@ include tools/tools.mk
 .PHONY: all model synth-part synth-top equiv-part floorplan-part place-part views-part early-part \
 	floorplan-top place-top early-top FORCE
 
-# Both levels to routed database and GDS, then both B0 ECOs with their proofs.
+# Both levels to routed database and GDS, then both B0 ECOs and the top's B1 ECO with their proofs.
 all:
 	$(MAKE) final-part final-top $(ECO_TARGETS)
 

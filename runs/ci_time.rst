@@ -130,3 +130,6 @@ At commit 566c661, whose code is that of release 1.2 (it adds the B1 bench on th
 copy as a fourth job beside the others), ``bash .ci/run`` from a clean clone with an empty
 HOME, at a lower priority beside a whole sign-off run of the top, ended ``ci: 9 passed,
 0 failed`` in 580 s of wall time.
+
+At commit 7fd78d1, after the scan shift check's fix, the same run beside three sign-off
+runs (the B1 top's and two release runs) ended ``ci: 9 passed, 0 failed`` in 2,000 s.

@@ -75,3 +75,5 @@ release_1_2,top,eco_b1,30.5,0,8.9,0,1068,5921.2,6cbdc4a,make signoff; SIGNOFF OP
 release_run_1_2,mro_part,signoff,119.7,0,14.2,0,0,3467.3,47c2a87,signoff run --release on the release 1.2 build; SIGNOFF PASS 29 checks incl. record and faults
 release_run_1_2,top,signoff,30.5,0,13.9,0,1068,5920.6,5faa4ae,signoff run --release; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone
 release_run_1_2,mro_part,eco,119.7,0,9.2,0,0,3469.0,9e749ac,signoff run --release of mro_part_b0; SIGNOFF PASS 29 checks incl. record
+release_run_1_2,top,eco,30.5,0,8.9,0,1068,5921.2,9e749ac,signoff run --release of kratie_mro_b0; SIGNOFF FAIL: 29 pass incl. record and frozen; drc fails on the open tool row alone
+release_run_1_2,top,eco_b1,30.5,0,8.9,0,1068,5921.2,2e454bf,signoff run --release of kratie_mro_b1; SIGNOFF FAIL: 30 pass incl. record, frozen and faults; drc fails on the open tool row alone

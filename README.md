@@ -96,13 +96,18 @@ slack, now that the ECO pads no end that meets the hold margin
 The release bars were applied to release 1.2 with `signoff run --release` on each
 configuration, on the build above, comparing each run's figures with `runs/signoff.csv`
 (the check `record`). Each ran at the commit that first held its configuration's
-recorded figures; those commits differ from 6cbdc4a in records, documents, `signoff/pending`'s project rows
-and, from 461c6f6 on, the scan shift check and its bad input, none of which the build or
-the sign-off command reads, so their build inputs and configurations are those of 6cbdc4a.
+recorded figures. Those commits differ from 6cbdc4a in records, documents, the project's
+own rows of `signoff/pending` and, from 461c6f6 on, the scan shift check and its bad
+input, none of which the build or the sign-off command reads, so their build inputs and
+configurations are those of 6cbdc4a.
 
 | Configuration | Release run, at commit | Verdict |
 |---|---|---|
-RELROWS
+| `mro_part` | 47c2a87 | SIGNOFF PASS, 29 checks, record and faults among them |
+| `mro_part_b0` | 9e749ac | SIGNOFF PASS, 29 checks, record and frozen among them |
+| `kratie_mro` | 5faa4ae | SIGNOFF FAIL: 28 checks pass, record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
+| `kratie_mro_b0` | 9e749ac | SIGNOFF FAIL: 29 checks pass, record and frozen among them; drc fails on the same row alone |
+| `kratie_mro_b1` | 2e454bf | SIGNOFF FAIL: 30 checks pass, record, frozen and faults among them; drc fails on the same row alone |
 
 The release bars let no open item stand, so the `tool:` row on the register files
 nested in the partitions fails the tops' release runs, as in releases 1.0 and 1.1.
@@ -163,7 +168,8 @@ Closed:
   netlists for all three steppings (`runs/build_order.rst`).
 - B1: five patch gates and two strong buffers on spares of two islands, 15 nets routed on
   M1 to M6 with every other wire held, no cell changed; proved equal to the resynthesised
-  netlist at netlist level and after routing, and no cell added, removed, resized or moved; 15 nets rerouted; M7 to M9 unchangedSHORT.
+  netlist at netlist level and after routing; sign-off frozen passes against B0 with no
+  cell changed and 15 nets rerouted, and both planted faults are caught.
 - The top's B0 ECO keeps the A0 setup slack (30.5 ps at both), since its hold repair
   pads no end that meets the margin (release 1.1 lost 9.4 ps there).
 - The two top mutants of the head+2 compare that survived release 1.1's locked bench
@@ -171,7 +177,8 @@ Closed:
 - Workload power 5.93 mW per partition and 39.1 mW for the block, against 8.5 and 54 mW.
 - `make handoff` on the release 1.2 layouts at commit 6cbdc4a: all 20 checks pass for
   the five configurations (`runs/handoff.rst`).
-- CI (`bash .ci/run`) passes: 9 checks in 580 s at 566c661, the code of release 1.2
+- CI (`bash .ci/run`) passes: 9 checks in 580 s at 566c661, the code of release 1.2, and
+  in 2,000 s at 7fd78d1, after the scan shift check's fix, beside three sign-off runs
   (`runs/ci_time.rst`).
 
 Open:
@@ -226,7 +233,7 @@ commit 566c661 it took 580 s beside a sign-off run (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
-| `make` | both levels to routed database and GDS, then both B0 ECOs with their equivalence proofs |
+| `make` | both levels to routed database and GDS, then both B0 ECOs and the top's B1 ECO with their equivalence proofs |
 | `make synth-part`, `make synth-top` | synthesis of each level, the partition a black box at the top |
 | `make place-part`, `make final-part` | the partition through placement, and to routed database, GDS and DEF |
 | `make views-part` | the partition's LEF and its slow, typical and fast Liberty views, from its routed database |
