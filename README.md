@@ -89,7 +89,7 @@ slack, now that the ECO pads no end that meets the hold margin
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.2 | RELCOMMIT, which records the runs below; its build inputs are those of 6cbdc4a | above | `make`, then `make signoff` or `make release`, from a checkout of main |
+| 1.2 | 93b78a6, which records the runs below; its build inputs are those of 6cbdc4a | above | `make`, then `make signoff` or `make release`, from a checkout of main |
 | 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; its configurations include the limits locked for 1.1, and `signoff lock` fails there only because the B1 limits file is missing |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
 
