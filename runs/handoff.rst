@@ -450,6 +450,7 @@ partition's arrival, func, slow        212.7 (175.7) ps              219.1 (187.
 
 The enqueue inputs' hold now stands 0.06 ps inside the 30 ps bound below the
 layout. Its growth was not traced, and a top rebuilt with a slightly different
-layout can fail the views check on it. ``make handoff-check-cases`` was not run
-at 6cbdc4a. The GDS digests of all five configurations equal those of their
+layout can fail the views check on it. ``make handoff-check-cases`` ran at commit
+dfc3da6, whose hand-off scripts are those of 6cbdc4a, and each of its ten bad inputs
+failed as expected (``handoff check cases: PASS``). The GDS digests of all five configurations equal those of their
 sign-off runs.
