@@ -558,7 +558,7 @@ arc given to the hold margin, a timer's hold file that lacks one edge of a hold
 arc, an abstract pin that is no
 port, a GDS without a pin's label, and a block cell that differs from the
 block's own layout, and an input without a delay. Each fails with the line
-that its case expects (run at commit a8656aa).
+that its case expects (run at commit dfc3da6).
 
 What the checks leave out: sign-off's own checks are not repeated on the
 hand-off files, the timing views are compared in mode func only (they are
