@@ -205,10 +205,11 @@ Duties of the neighbours
 ------------------------
 
 Buffer manager.
-   After ``rst_bm_n`` rises it grants its buffer depth as credits on each
-   lane, at most 255, the first one sampled no earlier than the third rising
-   clk_bm edge. It returns one credit per handle taken, and counts every
-   handle it receives as returned. After a reset of clk_core, or of both
+   After ``rst_bm_n`` rises it grants its buffer depth as credits on each lane,
+   at most 255, the first one sampled no earlier than the third rising clk_bm
+   edge. It returns one credit per handle taken, and counts every handle it
+   receives as returned. It gives out handles spread over the reference-count
+   banks, as Throughput describes. After a reset of clk_core, or of both
    domains, it reclaims every handle it gave to the unit and has not had back
    by the third rising clk_bm edge after ``rst_core_n`` rises. A handle can
    still arrive after ``rst_core_n`` falls, at most one per lane, and must not
@@ -251,12 +252,32 @@ traffic.
   one decrement per cycle, and once its queue fills the block releases one
   replica per cycle. Handles spread evenly over the four banks avoid this.
 * With low fan-out each release frees a handle, and a burst frees more than
-  the 1.67 handles per clk_core cycle that the two free-return lanes carry. The
-  surplus is held in the counts as deferred frees and returned when the banks
-  are idle, so releases do not slow down. The sustained free rate is at most
-  one per cycle, the enqueue rate.
+  the free-return lanes carry. The surplus is held in the counts as deferred
+  frees and returned when the banks are idle, so releases do not slow down.
 * If the buffer manager withholds credits, frees collect in the block and
   releases go on.
+
+Each free-return lane carries one handle per clk_bm cycle, 0.83 per clk_core
+cycle at 900 MHz and 0.75 at 1 GHz, and takes only the frees of its two banks.
+Lane 0 returns the handles with handle[1] = 0 (banks 0 and 1), lane 1 those
+with handle[1] = 1. A parent's handle is freed once, so with fan-out 1 the
+block frees one handle per enqueue, and one enqueue per cycle holds only while
+neither lane gets more than its rate. The buffer manager should therefore give
+out handles spread evenly over the four banks (handle[1:0]). The bound is a
+share: of the handles given out, each lane's banks may take at most the lane's
+rate times the mean fan-out of the parents. With fan-out 1, between 0.25 and
+0.75 of them must have handle[1] = 0 at 1 GHz, and between 0.17 and 0.83 at
+900 MHz. No bank should take more than half of them either, because a
+fan-out-1 parent costs its bank two operations and a bank performs one per
+cycle. From a mean fan-out of 2 one lane can carry every free.
+
+A lane that gets more falls behind although every credit is granted. With
+fan-out-1 parents at one enqueue per cycle at 1 GHz and every handle in banks 0
+and 1, lane 0's free queues and FIFO fill in about 96 cycles. Frees that find
+no room are then deferred in the counts, the buffer manager gets back 0.75
+handles per cycle, and once it has no free handle left the enqueue falls to
+that rate. The
+testbench has no run of this case, because it is locked in this release.
 
 A completion for a port's oldest replica appears on the release output 5
 cycles later without contention. The workload run of the testbench measures

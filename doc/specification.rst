@@ -286,7 +286,8 @@ round-robin and an asynchronous FIFO of FRH_FIFO_DEPTH entries with Gray
 pointers and 3-flop synchronizers. On the clk_bm side a lane sends a handle
 only while it holds a credit from the buffer manager. The credit counter of
 each lane is 8 bits wide and clears only on ``rst_bm_n``. The buffer manager
-grants its buffer depth after its own reset.
+grants its buffer depth after its own reset. The rates of the lanes, and the
+spread of handles over the banks that they need, are given under Throughput.
 
 Each side of a FIFO is held in reset by both reset pins, through their copies
 in its own domain. When ``rst_core_n`` falls, its clk_bm copy stops the clk_bm
@@ -348,18 +349,58 @@ The release rate depends on where the decrements fall.
   one per cycle. Its decrement queue of DEC_Q_DEPTH entries fills, and the
   release rate falls to one per cycle until the pattern ends.
 
-The free-handle return carries at most 2 x 750 / 900 = 1.67 handles per
-clk_core cycle. One enqueue per cycle starts at most one new parent per cycle,
-so the sustained free rate is at most 1.0 and the return has a margin of 67%.
-Bursts can exceed it. With fan-out 1 each release frees a handle, so a release
-burst at four per cycle frees four per cycle. Without deferred frees the 32
-free-queue entries, the 16 FIFO entries and the 64 decrement-queue entries
-would fill at 4 - 1.67 = 2.33 per cycle, in about 112 / 2.33 = 48 cycles, and
-releases would then fall to 1.67 per cycle. With deferred frees the excess is
-parked in the counts as 8'hFF and freed by the scan when the bank is idle, so
-decrements do not wait for the free return. If the buffer manager withholds
-credits, frees back up into the free queues and then into deferred counts, and
-releases go on.
+Each free-return lane carries one handle per clk_bm cycle, and it takes only
+the frees of its two banks. The bank is handle[1:0], so lane 0 takes the
+handles with handle[1] = 0 and lane 1 those with handle[1] = 1. With clk_bm at
+750 MHz the rates in clk_core cycles are:
+
+==========  ========  ==========  ====================================
+clk_core    One lane  Both lanes  Largest share of one lane, fan-out 1
+==========  ========  ==========  ====================================
+900 MHz     0.83      1.67        0.83
+1 GHz       0.75      1.50        0.75
+==========  ========  ==========  ====================================
+
+A parent is freed once, so at one enqueue per cycle handles are freed at
+1 / F per cycle, where F is the mean fan-out of the parents, and at one per
+cycle when every parent has fan-out 1. A lane whose banks hold a share ``s`` of
+the freed handles must return s / F per cycle. One enqueue per cycle is
+therefore sustained only while ``s`` stays at or below the lane rate times F,
+for each lane. With fan-out 1 that is 0.83 at 900 MHz and 0.75 at 1 GHz, so
+between 0.17 and 0.83, or between 0.25 and 0.75, of the freed handles must
+have handle[1] = 0. From a mean fan-out of 2 either lane can carry every free
+alone. Handles spread evenly over the four banks meet the rule at every
+fan-out, and also the limit of the banks themselves: a bank performs one
+operation per cycle and a fan-out-1 parent costs it two (its initialisation and
+its decrement), so one bank can take at most half of the parents of such a
+stream.
+
+The margin of the two lanes over the peak free rate, 67% at 900 MHz and 50% at
+1 GHz, holds only while the frees are spread in this way. Otherwise one lane
+falls behind and holds back the enqueue, although the buffer manager grants
+every credit. Fan-out-1 parents at one enqueue per cycle at 1 GHz whose handles
+all fall into banks 0 and 1 bring lane 0 one free per cycle, of which it
+returns 0.75. Its two free queues and its FIFO (24 entries) fill at 0.25 per
+cycle, in about 96 cycles (144 at 900 MHz). From then on the banks defer every
+free that finds no room, so decrements and releases go on, but the buffer
+manager gets back 0.75 handles per cycle against the one it gives out. Once it
+has no free handle left, the enqueue falls to 0.75 per cycle. Banks that held
+their decrements behind a full free queue, instead of deferring frees, would
+fill their decrement queues (32 entries) in about 128 more cycles and stall the
+releases at the same rate (design review, R37). The workload run of the
+testbench uses fan-out 4 to 8 and loads a lane with at most 0.25 frees per
+cycle. A run with every handle in one lane's banks is open, because the
+testbench is locked in this release.
+
+Bursts can exceed the lane rates. With fan-out 1 each release frees a handle,
+so a release burst at four per cycle frees four per cycle. Without deferred
+frees the 32 free-queue entries, the 16 FIFO entries and the 64
+decrement-queue entries would fill at 900 MHz at 4 - 1.67 = 2.33 per cycle, in
+about 112 / 2.33 = 48 cycles, and releases would then fall to 1.67 per cycle.
+With deferred frees the excess is parked in the counts as 8'hFF and freed by
+the scan when the bank is idle, so decrements do not wait for the free return.
+If the buffer manager withholds credits, frees back up into the free queues and
+then into deferred counts, and releases go on.
 
 Queue depths
 ============
@@ -406,7 +447,8 @@ Free-return FIFO. A handle written on the clk_core side is visible to the
 reader after the write-pointer register and three clk_bm synchronizer flops,
 and its slot is seen free again after the read-pointer register and three
 clk_core flops. The round trip is about 4 x 1.333 + 4 x 1.111 = 9.8 ns, or
-7.3 clk_bm cycles, so eight entries let a lane send in every clk_bm cycle.
+7.3 clk_bm cycles, so eight entries let a lane send in every clk_bm cycle. With
+clk_core at 1 GHz it is 9.3 ns, or 7.0 clk_bm cycles.
 
 Memories
 ========
