@@ -43,6 +43,16 @@ count of 1 freed exactly once when the replica leaves; a clearing write and the
 event in one cycle; reset. It read 200.6 ps of setup slack through the counter's
 event and 408.7 ps at ``op_value[0]`` on that B0 layout.
 
+R35 to R37 are the findings of a review of the release 1.3 plan, which closes a
+second version of the block with clk_core at 1.000 ns (the speed grade 1G) in
+the outlines, pins and macro positions of release 1.2. It found sound: the
+power goals scaled with the clock (9.4 and 60 mW), with a register file left
+ungated still failing the partition's goal at about 11.9 mW, the IR drop well
+inside each share, the register files' minimum period of 157 ps, the crossing
+bound of 1.000 ns, the reset of 16 clk_bm cycles, two lanes with their frees
+spread serving the peak free rate of one per cycle, the hold and transition
+bars of B0, and the unchanged outline, area goals and Vt limit.
+
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
 the sign-off command names them. The table names what covers each case, not a
@@ -438,6 +448,65 @@ result.
      - The interface and the specification give both steppings' behaviour
        where they differ.
      - B1 run ``zero_fanout``, written from the changed text
+   * - R35
+     - Release 1.3 plan: an RTL change that the 1G grade needs went into the
+       RTL of every configuration. The top's A0 would then be rebuilt from
+       changed RTL, B0 rerun on it and the metal-only B1 laid on a base that
+       no shipped mask set has, against the rule that a frozen design's RTL
+       stays as it is for its ECOs, and the 900 MHz figures would leave the
+       record (2% of the period is 22 ps). Two paths make such a change
+       likely: ``rel_ready[2]`` into the release clock gate enables (+30.5 ps
+       at 1.111 ns, about -80 ps at 1.000 ns), where a port register's skew
+       is held within the 30 ps window, and the partition's head-check loop,
+       whose slack moved between +54 and +120 ps over the 900 MHz layouts.
+     - high
+     - The RTL stays as it is. Any RTL change of the grade is a patch of its
+       own that make applies to a copy, after the B1 patch at the top, read
+       only by ``mro_part_1g`` and ``kratie_mro_1g`` and judged there by the
+       locked testbench.
+     - sign-off record of the five 900 MHz configurations in the release
+       run; the build-order digests of the 900 MHz databases against release
+       1.2's inputs; sign-off bench, equiv and rtl of both 1G configurations
+       on their copy
+   * - R36
+     - Release 1.3 plan: the 1G top's limits scaled the port budgets with the
+       period (396, 549, 549 and 450 ps). The budgets are time spent in the
+       chip's wires and the neighbours' clock-to-output, which the same slot
+       does not change. Enqueue data still arrives 440 ps after the edge, so an
+       input path closed to a 396 ps budget (574 ps inside) needs 1,044 ps and
+       fails by 44 ps in silicon. Dispatch and completion lose 61 ps, release
+       50 ps.
+     - high
+     - The 1G limits keep the specification's port budgets: 440, 610, 610 and
+       500 ps, and 530 ps of the clk_bm period. The inside of each port path
+       loses the whole 111 ps, and the top's paths from ``rel_ready`` and
+       ``dsp_ready`` start at about -80 ps.
+     - sign-off timing of ``kratie_mro_1g``; own check flat-timing at
+       1.000 ns
+   * - R37
+     - Release 1.3 plan: each free-return lane takes the frees of its two
+       banks only and returns 0.75 handles per clk_core cycle at 1 GHz (0.83
+       at 900 MHz). Fan-out-1 parents at one enqueue per cycle whose handles
+       all fall into banks 0 and 1 fill lane 0's free queues and FIFO in about
+       96 cycles and, under the plan's R0 room rule, its banks' decrement
+       queues in about 128 more. The releases then stall and the enqueue
+       falls to 0.75 per cycle with every credit granted. The plan claimed
+       that this coupling occurs only when the buffer manager withholds
+       credits.
+     - medium
+     - The claim is corrected. The specification (Throughput) and the
+       integration notes give each lane's rate and the spread of handles that
+       one enqueue per cycle needs: the share of freed handles in one lane's
+       banks (by handle[1]) stays at or below the lane rate times the mean
+       fan-out, 0.75 at 1 GHz and 0.83 at 900 MHz for fan-out 1. In the unit
+       the decrements do not wait for the free queue (S3, M1), so the releases
+       go on and the frees beyond the lane's rate are deferred, but the enqueue
+       still falls to 0.75 per cycle once the buffer manager has no free handle
+       left. A lane that takes from any bank's free queue would need an RTL
+       change and is left to a later release.
+     - the rate table of the specification; a testbench run with every
+       handle in one lane's banks is open, because the testbench is locked in
+       this release
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline
