@@ -10,6 +10,17 @@ BUILD := build
 THREADS := 6
 TOP_THREADS := 4
 
+# speed grade
+# The 900 MHz configurations leave GRADE empty. The 1G grade (_1g) is built by this same
+# Makefile in a build folder of its own (mk/grade_1g.mk), with its own constraints, flow
+# settings and sign-off configurations, named by the level and the grade.
+GRADE ?=
+PART_CFG := mro_part$(GRADE)
+TOP_CFG := kratie_mro$(GRADE)
+ifneq ($(GRADE),)
+include grades/grade$(GRADE).mk
+endif
+
 include tools/tools.mk
 
 .PHONY: all model synth-part synth-top equiv-part floorplan-part place-part views-part early-part \
@@ -29,7 +40,9 @@ SRAM_LIBERTY := $(LIBRARY_DIR)/fakeregfile_128x64.lib
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Slow corner, RVT and LVT. The register file comes last because the first file sets the units.
-SLOW_LIBERTY := $(foreach vt,RVT LVT,\
+# The 1G grade reads SLVT as well (mk/grade_1g.mk).
+LIBERTY_VTS ?= RVT LVT
+SLOW_LIBERTY := $(foreach vt,$(LIBERTY_VTS),\
 	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -37,7 +50,7 @@ SLOW_LIBERTY := $(foreach vt,RVT LVT,\
 	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
 	$(SRAM_LIBERTY)
 
-FAST_LIBERTY := $(foreach vt,RVT LVT,\
+FAST_LIBERTY := $(foreach vt,$(LIBERTY_VTS),\
 	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
 	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
 	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
@@ -45,7 +58,7 @@ FAST_LIBERTY := $(foreach vt,RVT LVT,\
 	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
 	$(SRAM_LIBERTY)
 
-TYPICAL_LIBERTY := $(foreach vt,RVT LVT,\
+TYPICAL_LIBERTY := $(foreach vt,$(LIBERTY_VTS),\
 	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
 	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
 	$(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
@@ -56,19 +69,24 @@ TYPICAL_LIBERTY := $(foreach vt,RVT LVT,\
 # Flops are held to DFFHQN, whose SDFH twin keeps the same QN output for the scan swap.
 # The top also needs DFFASRHQN for the asynchronous assert of its reset synchronizers.
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
-PART_DONT_USE := $(KIT_DONT_USE) DFFASRHQN*
-TOP_DONT_USE := $(KIT_DONT_USE)
+PART_DONT_USE := $(strip $(KIT_DONT_USE) DFFASRHQN* $(GRADE_SYNTH_DONT_USE))
+TOP_DONT_USE := $(strip $(KIT_DONT_USE) $(GRADE_SYNTH_DONT_USE))
 
 # The stock flow bars SDF* and ICG*; the swapped scan flops must stay sizeable.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+FLOW_DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* $(GRADE_FLOW_DONT_USE))
 
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 PART_RTL := $(call json_files,designs/mro_part.json)
+ifneq ($(GRADE_TOP_DESIGN),)
+# a generated copy, read when a recipe runs
+TOP_RTL = $(call json_files,$(GRADE_TOP_DESIGN))
+else
 TOP_RTL := $(call json_files,design.json)
 ifeq ($(strip $(TOP_RTL)),)
 TOP_RTL := rtl/common/mro_pkg.sv $(filter-out rtl/common/mro_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+endif
 endif
 
 # content stamps
@@ -86,21 +104,21 @@ PART_SYNTH := $(BUILD)/synth/mro_part
 TOP_SYNTH := $(BUILD)/synth/kratie_mro
 
 $(PART_SYNTH)/inputs.sum: FORCE
-	$(call content_sum,$(PART_RTL) constraints/mro_part_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(PART_DONT_USE) $(notdir $(SLOW_LIBERTY)) $(THREADS))
+	$(call content_sum,$(PART_RTL) constraints/$(PART_CFG)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(PART_DONT_USE) $(notdir $(SLOW_LIBERTY)) $(THREADS))
 
 $(PART_SYNTH)/synth.v: $(PART_SYNTH)/inputs.sum
-	$(call synthesize,mro_part,$(PART_RTL),constraints/mro_part_func.sdc,,$(PART_DONT_USE),$(PART_SYNTH),$(THREADS))
+	$(call synthesize,mro_part,$(PART_RTL),constraints/$(PART_CFG)_func.sdc,,$(PART_DONT_USE),$(PART_SYNTH),$(THREADS))
 
 $(PART_SYNTH)/synth.sum: FORCE | $(PART_SYNTH)/synth.v
 	$(call content_sum,$(PART_SYNTH)/synth.v)
 
 synth-part: $(PART_SYNTH)/synth.sum
 
-$(TOP_SYNTH)/inputs.sum: FORCE
-	$(call content_sum,$(TOP_RTL) constraints/kratie_mro_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_DONT_USE) $(notdir $(SLOW_LIBERTY)) $(TOP_THREADS))
+$(TOP_SYNTH)/inputs.sum: FORCE | $(GRADE_TOP_DESIGN)
+	$(call content_sum,$(TOP_RTL) constraints/$(TOP_CFG)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_DONT_USE) $(notdir $(SLOW_LIBERTY)) $(TOP_THREADS))
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sum
-	$(call synthesize,kratie_mro,$(TOP_RTL),constraints/kratie_mro_func.sdc,mro_part,$(TOP_DONT_USE),$(TOP_SYNTH),$(TOP_THREADS))
+	$(call synthesize,kratie_mro,$(TOP_RTL),constraints/$(TOP_CFG)_func.sdc,mro_part,$(TOP_DONT_USE),$(TOP_SYNTH),$(TOP_THREADS))
 
 $(TOP_SYNTH)/synth.sum: FORCE | $(TOP_SYNTH)/synth.v
 	$(call content_sum,$(TOP_SYNTH)/synth.v)
@@ -120,7 +138,7 @@ equiv-part: $(PART_SYNTH)/equivalence/pass
 # flow built after it, because the flow itself judges by dates.
 # $(call FLOW_MAKE,level,threads)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(GRADE)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(2) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
 	-o $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
@@ -128,13 +146,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call layout_stages,level,synthesis folder,floorplan inputs,place inputs,views of blocks,threads)
 define layout_stages
 $(BUILD)/$(1)/floorplan.sum: FORCE | $(2)/synth.sum $(5)
-	$$(call content_sum,$(2)/synth.v constraints/$(1)_func.sdc $(3) $(5),$(FLOW_DONT_USE) $(6))
+	$$(call content_sum,$(2)/synth.v constraints/$(1)$(GRADE)_func.sdc $(3) $(5),$(FLOW_DONT_USE) $(6))
 
 $(BUILD)/$(1)/results/asap7/$(1)/base/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(BUILD)/$(1)/results/asap7/$(1)/base
 	cp $(2)/synth.v $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
-	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+	cp constraints/$(1)$(GRADE)_func.sdc $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 	$$(call FLOW_MAKE,$(1),$(6)) floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
 $(BUILD)/$(1)/place.sum: FORCE
@@ -146,7 +164,7 @@ $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb: $(BUILD)/$(1)/results/asap7/$
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb scripts/report_placed.tcl
 	PLACED_DB=$$< PLACED_DEF=$$@ PLACED_REPORT=$(BUILD)/$(1)/placed_timing.txt \
-	PLACED_SDC=constraints/$(1)_func.sdc \
+	PLACED_SDC=constraints/$(1)$(GRADE)_func.sdc \
 	PLACED_LIBERTY_SLOW='$$(SLOW_LIBERTY) $(filter %_slow.lib,$(5))' \
 	PLACED_LIBERTY_FAST='$$(FAST_LIBERTY) $(filter %_fast.lib,$(5))' \
 	$$(ROUTER_EXE) -no_init -no_splash -threads $(6) -exit scripts/report_placed.tcl > $(BUILD)/$(1)/placed_report.log 2>&1 \
@@ -155,9 +173,9 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb scri
 endef
 
 # partition
-PART_FLOOR_INPUTS := constraints/mro_part_shift.sdc flow/mro_part/config.mk flow/mro_part/pins.tcl \
+PART_FLOOR_INPUTS := constraints/$(PART_CFG)_shift.sdc flow/mro_part/config.mk flow/mro_part/pins.tcl \
 	flow/mro_part/floorplan.tcl flow/mro_part/m6_bands.tcl flow/mro_part/scan_swap.tcl \
-	flow/mro_part/macros.tcl flow/mro_part/pdn.tcl
+	flow/mro_part/macros.tcl flow/mro_part/pdn.tcl $(GRADE_PART_CONFIG)
 PART_PLACE_INPUTS := flow/mro_part/scan_stitch.tcl flow/spare_cells.tcl
 
 $(eval $(call layout_stages,mro_part,$(PART_SYNTH),$(PART_FLOOR_INPUTS),$(PART_PLACE_INPUTS),,$(THREADS)))
@@ -180,8 +198,8 @@ PART_VIEW_FILES := $(PART_VIEWS)/mro_part.lef $(PART_VIEWS)/mro_part_slow.lib \
 views-part: $(PART_VIEW_FILES)
 
 # top
-TOP_FLOOR_INPUTS := constraints/kratie_mro_shift.sdc $(addprefix flow/kratie_mro/,config.mk outline.tcl \
-	geometry.tcl floorplan.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl)
+TOP_FLOOR_INPUTS := constraints/$(TOP_CFG)_shift.sdc $(addprefix flow/kratie_mro/,config.mk outline.tcl \
+	geometry.tcl floorplan.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl) $(GRADE_TOP_CONFIG)
 TOP_PLACE_INPUTS := flow/kratie_mro/scan_stitch.tcl flow/spare_cells.tcl
 
 $(eval $(call layout_stages,kratie_mro,$(TOP_SYNTH),$(TOP_FLOOR_INPUTS),$(TOP_PLACE_INPUTS),$(PART_VIEW_FILES),$(TOP_THREADS)))
@@ -192,15 +210,15 @@ place-top: $(BUILD)/kratie_mro/placed.def
 # early sign-off
 # The partition is judged on its placed layout; the top on its placed layout once it has
 # one, else on its netlist.
-early-part: $(BUILD)/mro_part/placed.def
-	signoff run signoff/mro_part.toml --early $<
+early-part: $(BUILD)/mro_part/placed.def | $(GRADE_DESIGNS)
+	signoff run signoff/$(PART_CFG).toml --early $<
 
-early-top: $(if $(wildcard $(BUILD)/kratie_mro/placed.def),$(BUILD)/kratie_mro/placed.def,$(TOP_SYNTH)/synth.v)
-	signoff run signoff/kratie_mro.toml --early $<
+early-top: $(if $(wildcard $(BUILD)/kratie_mro/placed.def),$(BUILD)/kratie_mro/placed.def,$(TOP_SYNTH)/synth.v) | $(GRADE_DESIGNS)
+	signoff run signoff/$(TOP_CFG).toml --early $<
 
 # floorplan and scan targets
 LAYOUT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GRADE_LAYOUT_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 check-floorplan-part: $(BUILD)/mro_part/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/mro_part/config.mk --lef $(LAYOUT_LEF) --stitched
@@ -223,7 +241,7 @@ include $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk))) mk/handoff.mk
 # continuous integration
 # The bench with coverage and mutants, the B1 bench on the patched copy, the placed
 # partition with its equivalence proofs and floorplan check, and both levels' constraints
-# are judged on every landing. The bench checks and the partition's flow run side by side.
+# in both grades are judged on every landing. The bench checks and the partition's flow run side by side.
 CI_OUT := $(BUILD)/ci
 
 # The bench checks run in the background of the flow's own make call, because the stock
@@ -232,10 +250,11 @@ CI_OUT := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/checks.log 2>&1 & checks_pid=$$!; \
-	$(MAKE) ci-flow && $(MAKE) early-part early-top; flow_status=$$?; \
+	$(MAKE) ci-flow && $(MAKE) early-part early-top && $(MAKE) grade-1g-place-part \
+		&& $(MAKE) grade-1g-early-part grade-1g-early-top; flow_status=$$?; \
 	wait $$checks_pid; checks_status=$$?; cat $(CI_OUT)/checks.log; \
 	[ $$flow_status = 0 ] && [ $$checks_status = 0 ]
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # Coverage and mutants each get a run of their own: taken together in one run, both
 # stopped on a log file that had gone from their folders. The four runs share no folder,

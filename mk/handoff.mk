@@ -9,7 +9,7 @@
 # A top is delivered with the partition only when its GDS holds that partition's own
 # layout, which the GDS check compares.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_b1
+HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_b1 mro_part_1g kratie_mro_1g
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -19,10 +19,12 @@ HANDOFF_CHECK_ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads 1 -exit
 HANDOFF_SESSION_TIMEOUT_S := 3600
 HANDOFF_SITE := asap7sc7p5t
 HANDOFF_EMPTY_CELLS := fakeregfile_128x64
+HANDOFF_LAYOUT_LEF := $(LAYOUT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-handoff_liberty_slow = $(SLOW_LIBERTY)
-handoff_liberty_typ = $(TYPICAL_LIBERTY)
-handoff_liberty_fast = $(FAST_LIBERTY)
+# every Vt, for the 1G grade's SLVT cells
+handoff_liberty_slow = $(call own_liberty,SS)
+handoff_liberty_typ = $(call own_liberty,TT)
+handoff_liberty_fast = $(call own_liberty,FF)
 
 # configurations
 handoff_level_mro_part := mro_part
@@ -35,14 +37,22 @@ handoff_results_mro_part_b0 := $(ECO_PART_RESULTS)
 handoff_results_kratie_mro := $(TOP_BASE)
 handoff_results_kratie_mro_b0 := $(ECO_TOP_RESULTS)
 handoff_results_kratie_mro_b1 := $(ECO_B1_RESULTS)
+handoff_level_mro_part_1g := mro_part
+handoff_level_kratie_mro_1g := kratie_mro
+handoff_results_mro_part_1g := $(GRADE_1G_BUILD)/mro_part/results/asap7/mro_part/base
+handoff_results_kratie_mro_1g := $(GRADE_1G_BUILD)/kratie_mro/results/asap7/kratie_mro/base
 # the partition configuration that each top was built on
 handoff_block_kratie_mro := mro_part
 handoff_block_kratie_mro_b0 := mro_part_b0
 handoff_block_kratie_mro_b1 := mro_part_b0
+handoff_block_kratie_mro_1g := mro_part_1g
 
-# $(call handoff_sdc_sources,config,mode): the project's constraints, the A0 file first
-handoff_sdc_sources = constraints/$(handoff_level_$(1))_$(2).sdc \
-	$(if $(filter-out $(handoff_level_$(1)),$(1)),constraints/$(1)_$(2).sdc)
+# $(call handoff_sdc_sources,config,mode): the project's constraints, the A0 file first; the
+# 1G grade's functional constraints stand alone
+handoff_sdc_sources = $(if $(handoff_sdc_alone_$(1)_$(2)),constraints/$(1)_$(2).sdc,\
+	constraints/$(handoff_level_$(1))_$(2).sdc $(if $(filter-out $(handoff_level_$(1)),$(1)),constraints/$(1)_$(2).sdc))
+handoff_sdc_alone_mro_part_1g_func := yes
+handoff_sdc_alone_kratie_mro_1g_func := yes
 
 # $(call handoff_common,config,level,results folder)
 define handoff_common
@@ -73,6 +83,9 @@ endef
 
 $(HANDOFF)/mro_part_b0/views.sum: FORCE
 	$(call content_sum,$(addprefix $(ECO_PART_VIEWS)/,mro_part.lef $(foreach corner,$(HANDOFF_CORNERS),mro_part_$(corner).lib)))
+
+$(HANDOFF)/mro_part_1g/views.sum: FORCE
+	$(call content_sum,$(addprefix $(GRADE_1G_BUILD)/mro_part/views/,mro_part.lef $(foreach corner,$(HANDOFF_CORNERS),mro_part_$(corner).lib)))
 
 # $(call handoff_top_views,config,block config)
 # The timing views are written from the func constraints without driving cells, as the
@@ -125,7 +138,7 @@ define handoff_constraints
 $(HANDOFF)/$(1)/$(2)_$(3)_$(4).sdc: $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2)_$(4).spef \
 		$(call handoff_sdc_sources,$(1),$(3)) scripts/handoff_sdc.tcl \
 		$(if $(5),$(HANDOFF)/$(5)/mro_part.lef $(HANDOFF)/$(5)/mro_part_$(4).lib)
-	HANDOFF_LEF='$(LAYOUT_LEF) $(if $(5),$(HANDOFF)/$(5)/mro_part.lef)' \
+	HANDOFF_LEF='$(HANDOFF_LAYOUT_LEF) $(if $(5),$(HANDOFF)/$(5)/mro_part.lef)' \
 	HANDOFF_LIBERTY='$(handoff_liberty_$(4)) $(if $(5),$(HANDOFF)/$(5)/mro_part_$(4).lib)' \
 	HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(2).v HANDOFF_TOP=$(2) HANDOFF_SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef \
 	HANDOFF_PROJECT_SDC=constraints/$(1)_$(3).sdc HANDOFF_SDC=$$@ HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
@@ -201,7 +214,7 @@ handoff-views-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/checks/$
 handoff-lef-$(1): $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(1)/die.txt $(HANDOFF)/$(1)/checks/harness.v \
 		scripts/check_handoff_lef.tcl
 	@mkdir -p $(HANDOFF)/$(1)/checks
-	HANDOFF_LEF='$(LAYOUT_LEF)' HANDOFF_BLOCK_LEF=$(HANDOFF)/$(1)/$(2).lef HANDOFF_HARNESS=$(HANDOFF)/$(1)/checks/harness.v \
+	HANDOFF_LEF='$(HANDOFF_LAYOUT_LEF)' HANDOFF_BLOCK_LEF=$(HANDOFF)/$(1)/$(2).lef HANDOFF_HARNESS=$(HANDOFF)/$(1)/checks/harness.v \
 	HANDOFF_SIZE="$$$$(cat $(HANDOFF)/$(1)/die.txt)" HANDOFF_SITE=$(HANDOFF_SITE) HANDOFF_CONFIG=$(1) \
 	HANDOFF_REPORT=$(HANDOFF)/$(1)/checks/lef.txt $$(HANDOFF_CHECK_ROUTER_RUN) scripts/check_handoff_lef.tcl \
 		> $(HANDOFF)/$(1)/checks/lef.log 2>&1; status=$$$$?; \
@@ -245,11 +258,15 @@ $(eval $(call handoff_common,mro_part_b0,mro_part,$(ECO_PART_RESULTS)))
 $(eval $(call handoff_common,kratie_mro,kratie_mro,$(TOP_BASE)))
 $(eval $(call handoff_common,kratie_mro_b0,kratie_mro,$(ECO_TOP_RESULTS)))
 $(eval $(call handoff_common,kratie_mro_b1,kratie_mro,$(ECO_B1_RESULTS)))
+$(eval $(call handoff_common,mro_part_1g,mro_part,$(handoff_results_mro_part_1g)))
+$(eval $(call handoff_common,kratie_mro_1g,kratie_mro,$(handoff_results_kratie_mro_1g)))
 $(eval $(call handoff_part_views,mro_part,$(PART_VIEWS),rules))
 $(eval $(call handoff_part_views,mro_part_b0,$(ECO_PART_VIEWS),))
+$(eval $(call handoff_part_views,mro_part_1g,$(GRADE_1G_BUILD)/mro_part/views,))
 $(eval $(call handoff_top_views,kratie_mro,mro_part))
 $(eval $(call handoff_top_views,kratie_mro_b0,mro_part_b0))
 $(eval $(call handoff_top_views,kratie_mro_b1,mro_part_b0))
+$(eval $(call handoff_top_views,kratie_mro_1g,mro_part_1g))
 $(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_constraints,$(config),$(handoff_level_$(config)),$(mode),$(corner),$(handoff_block_$(config)))))))
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_checks,$(config),$(handoff_level_$(config)),$(handoff_block_$(config)))))
@@ -325,7 +342,7 @@ handoff-check-cases:
 	$(call expect_failure,handoff_margin_no_timer,python3 scripts/liberty_hold_margin.py --margin-ps $(HANDOFF_VIEW_HOLD_MARGIN) \
 		--timer tests/cases/handoff_margin_no_timer/holds.txt tests/cases/handoff_views_optimistic/tiny_slow.lib \
 		$(HANDOFF_CASE_OUT)/margin.lib)
-	$(call expect_failure,handoff_lef_pins,( HANDOFF_LEF='$(LAYOUT_LEF)' HANDOFF_BLOCK_LEF=tests/cases/handoff_lef_pins/tiny.lef \
+	$(call expect_failure,handoff_lef_pins,( HANDOFF_LEF='$(HANDOFF_LAYOUT_LEF)' HANDOFF_BLOCK_LEF=tests/cases/handoff_lef_pins/tiny.lef \
 		HANDOFF_HARNESS=$(HANDOFF_CASE_OUT)/harness.v HANDOFF_SIZE="$$(cat $(HANDOFF_TINY)/die.txt)" \
 		HANDOFF_SITE=$(HANDOFF_SITE) HANDOFF_CONFIG=tiny HANDOFF_REPORT=$(HANDOFF_CASE_OUT)/lef.txt \
 		$(HANDOFF_CHECK_ROUTER_RUN) scripts/check_handoff_lef.tcl > $(HANDOFF_CASE_OUT)/lef.log 2>&1; \

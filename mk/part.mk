@@ -7,7 +7,7 @@ PART := $(BUILD)/mro_part
 PART_RESULTS := $(PART)/results/asap7/mro_part/base
 PART_THREADS := 5
 PART_ROUTER_RUN = $(patsubst $(THREADS),$(PART_THREADS),$(ROUTER_RUN))
-PART_FLOW_MAKE = $(call FLOW_MAKE,mro_part,$(PART_THREADS)) DESIGN_CONFIG=$(CURDIR)/flow/mro_part/backend.mk \
+PART_FLOW_MAKE = $(call FLOW_MAKE,mro_part,$(PART_THREADS)) DESIGN_CONFIG=$(CURDIR)/flow/$(PART_CFG)/backend.mk \
 	ROUTER_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' \
 	ROUTER_ROUTE_HOOK=$(ROUTER_ROUTE_HOOK)
 
@@ -18,7 +18,7 @@ endef
 
 # $(call part_report,stage,database,parasitics)
 define part_report
-	REPORT_DB=$(2) REPORT_SDC=constraints/mro_part_func.sdc REPORT_PARASITICS=$(3) \
+	REPORT_DB=$(2) REPORT_SDC=constraints/$(PART_CFG)_func.sdc REPORT_PARASITICS=$(3) \
 	REPORT_LIBERTY_SLOW='$(SLOW_LIBERTY)' REPORT_LIBERTY_FAST='$(FAST_LIBERTY)' \
 	REPORT_OUT=$(PART)/$(1)_timing.txt \
 	$(PART_ROUTER_RUN) flow/mro_part/report_timing.tcl > $(PART)/$(1)_report.log 2>&1 \
@@ -29,7 +29,7 @@ endef
 # clock tree
 $(PART)/cts.sum: FORCE
 	$(call content_sum,flow/mro_part/backend.mk flow/mro_part/cts.tcl flow/mro_part/post_cts.tcl \
-		constraints/mro_part_func.sdc,$(PART_THREADS) $(ROUTER_CTS_OPTIONS))
+		constraints/$(PART_CFG)_func.sdc $(GRADE_PART_BACKEND),$(PART_THREADS) $(ROUTER_CTS_OPTIONS))
 
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART)/cts.sum
 	rm -f $(PART_RESULTS)/4_* $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
@@ -42,7 +42,7 @@ cts-part: $(PART)/cts_timing.txt
 
 # global route
 $(PART)/grt.sum: FORCE
-	$(call content_sum,flow/mro_part/backend.mk,$(PART_THREADS))
+	$(call content_sum,flow/mro_part/backend.mk $(GRADE_PART_BACKEND),$(PART_THREADS))
 
 $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(PART)/grt.sum
 	rm -f $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
@@ -57,7 +57,7 @@ grt-part: $(PART)/grt_timing.txt
 
 # detailed route, repair on extracted wires, markers routed again, fill cells
 $(PART)/route.sum: FORCE
-	$(call content_sum,flow/mro_part/backend.mk flow/mro_part/route_check.tcl $(ROUTER_ROUTE_HOOK),$(PART_THREADS))
+	$(call content_sum,flow/mro_part/backend.mk flow/mro_part/route_check.tcl $(ROUTER_ROUTE_HOOK) $(GRADE_PART_BACKEND),$(PART_THREADS))
 
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PART)/route.sum
 	rm -f $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route.* $(PART_RESULTS)/6_*
@@ -99,7 +99,7 @@ final-part: $(PART)/final.def $(PART)/final_timing.txt $(PART)/mro_part.png
 # driver into every arc.
 PART_VIEW_DB := $(PART_RESULTS)/6_final.odb
 
-$(PART_VIEWS)/view.sdc: constraints/mro_part_func.sdc
+$(PART_VIEWS)/view.sdc: constraints/$(PART_CFG)_func.sdc
 	@mkdir -p $(PART_VIEWS)
 	grep -v set_driving_cell $< > $@
 
@@ -135,6 +135,6 @@ equiv-part-placed: $(PART)/equivalence_placed/pass
 
 # sign-off
 signoff-part: final-part $(PART_VIEW_FILES)
-	signoff run signoff/mro_part.toml --out $(BUILD)/signoff_part -j $(PART_THREADS)
+	signoff run signoff/$(PART_CFG).toml --out $(BUILD)/signoff_part -j $(PART_THREADS)
 
 .PHONY: cts-part grt-part route-part final-part equiv-part-placed signoff-part

@@ -10,36 +10,76 @@ ECO_TARGETS ?= eco-part eco-top
 # and compares its figures with that file instead (make release).
 SIGNOFF_FLAGS ?= --record
 
-OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits spares four-state scan-shift nested-pads
+OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits spares four-state scan-shift nested-pads \
+	hold-area
+GRADE_OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split spares four-state scan-shift nested-pads \
+	hold-area floorplan
 
-.PHONY: signoff release own-checks own-check-cases power-goal-part register-file-timing spare-table $(OWN_CHECKS)
+.PHONY: signoff signoff-900 signoff-grade release own-checks own-check-cases power-goal-part register-file-timing \
+	spare-table $(OWN_CHECKS) same-slot floorplan
 
-# A whole sign-off run at the top takes up to 36 GB, so it runs alone. The partition's run
-# takes far less and goes on beside the top's build, and the B0 partition's beside the own
-# checks, so the partition is built by a make call of its own first. Every run has its
-# thread count pinned, and writes its line to the summary; the last line fails on any FAIL
-# there.
+# A whole sign-off run at the top takes up to 36 GB, so it holds the sign-off lock alone. The
+# partitions' runs take far less and share it, beside the builds. The 900 MHz configurations
+# and the 1G grade go side by side, each level's build in a make call of its own, so that a
+# partition's run goes on beside its top's build. Every run has its thread count pinned and
+# writes its line to its grade's summary; the last line fails on any FAIL there and says OPEN
+# where a level is open and nothing failed.
 SIGNOFF_BUILD_LOG := $(BUILD)/signoff_build.log
+SIGNOFF_LOCK ?= $(CURDIR)/$(BUILD)/signoff.lock
+GRADE_SUMMARY := $(GRADE_1G_BUILD)/signoff_summary.txt
 
 signoff:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BUILD) $(GRADE_1G_BUILD)
+	@rm -f $(SIGNOFF_LOCK)
+	+@$(MAKE) --no-print-directory grade-1g-signoff-grade SIGNOFF_LOCK=$(SIGNOFF_LOCK) > $(GRADE_1G_BUILD)/signoff.log 2>&1 & \
+	grade=$$!; \
+	$(MAKE) --no-print-directory signoff-900; \
+	wait $$grade
+	@cat $(GRADE_SUMMARY) >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  grade 1G: no summary" >> $(SIGNOFF_SUMMARY)
+	+@if $(MAKE) --no-print-directory same-slot > $(OWN)/same-slot.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  same-slot (grade 1G)" >> $(SIGNOFF_SUMMARY)
+	@$(signoff_verdict)
+
+signoff-900:
 	@: > $(SIGNOFF_SUMMARY)
 	+@if $(MAKE) final-part > $(SIGNOFF_BUILD_LOG) 2>&1; then result=PASS; else result=FAIL; fi; \
 	echo "$$result  build: final-part" >> $(SIGNOFF_SUMMARY)
 	+@{ if $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
 		echo "$$result  build: final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY); } >> $(SIGNOFF_BUILD_LOG) 2>&1 & \
 	build=$$!; \
-	$(call signoff_level,mro_part,$(SIGNOFF_PART),8); \
+	$(call signoff_level,mro_part,$(SIGNOFF_PART),8,-s); \
 	wait $$build
-	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP),14)
-	+@{ $(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part,8); } & level=$$!; \
-	$(MAKE) -k -j 2 own-checks > $(OWN).log 2>&1; \
+	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP),14,-x)
+	+@{ $(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part,8,-s); } & level=$$!; \
+	flock -s $(SIGNOFF_LOCK) $(MAKE) -k -j 2 own-checks > $(OWN).log 2>&1; \
 	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY); \
 	wait $$level
-	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14)
-	@$(call signoff_level,kratie_mro_b1,$(BUILD)/signoff_b1_top,14)
-	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; else verdict=PASS; fi; \
+	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14,-x)
+	@$(call signoff_level,kratie_mro_b1,$(BUILD)/signoff_b1_top,14,-x)
+
+# the 1G grade, run in its own build folder by make grade-1g-signoff-grade
+signoff-grade:
+	@mkdir -p $(BUILD)
+	@: > $(SIGNOFF_SUMMARY)
+	+@$(MAKE) $(GRADE_DESIGNS) > $(SIGNOFF_BUILD_LOG) 2>&1 || echo "FAIL  build: design descriptions$(GRADE)" >> $(SIGNOFF_SUMMARY)
+	+@if $(MAKE) final-part >> $(SIGNOFF_BUILD_LOG) 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  build: final-part$(GRADE)" >> $(SIGNOFF_SUMMARY)
+	+@{ if $(MAKE) final-top; then result=PASS; else result=FAIL; fi; \
+		echo "$$result  build: final-top$(GRADE)" >> $(SIGNOFF_SUMMARY); } >> $(SIGNOFF_BUILD_LOG) 2>&1 & \
+	build=$$!; \
+	$(call signoff_level,$(PART_CFG),$(SIGNOFF_PART),8,-s); \
+	wait $$build
+	@$(call signoff_level,$(TOP_CFG),$(SIGNOFF_TOP),14,-x)
+	+@flock -s $(SIGNOFF_LOCK) $(MAKE) -k -j 2 own-checks OWN_CHECKS='$(GRADE_OWN_CHECKS)' > $(OWN).log 2>&1; \
+	sed 's/$$/ (grade 1G)/' $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null \
+		|| echo "FAIL  own checks (grade 1G): no summary" >> $(SIGNOFF_SUMMARY)
+
+# FAIL on any FAIL line, else OPEN on any OPEN line, else PASS
+define signoff_verdict
+if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then verdict=FAIL; \
+	elif grep -q '^OPEN' $(SIGNOFF_SUMMARY); then verdict=OPEN; else verdict=PASS; fi; \
 	echo "signoff: $$verdict" >> $(SIGNOFF_SUMMARY); cat $(SIGNOFF_SUMMARY); [ $$verdict = PASS ]
+endef
 
 release:
 	+$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -48,17 +88,19 @@ release:
 # register file's clocks left running must fail. Placement gives the areas that the goals
 # read too.
 power-goal-part:
-	signoff run signoff/mro_part.toml --only placement,power,goals --out $(BUILD)/power_goal_part -j 4
+	signoff run signoff/$(PART_CFG).toml --only placement,power,goals --out $(BUILD)/power_goal_part -j 4
 
 # Only SIGNOFF PASS counts: OPEN and PARTIAL exit 0 but leave the level unsigned. Each run
 # writes its main figures to runs/signoff.csv, which the next run's record check compares
 # against; commit the file after a change that moves them.
-# $(call signoff_level,name,out folder,threads)
+# $(call signoff_level,name,out folder,threads,lock mode)
+# The lock mode is -s for a partition's run and -x for a top's (flock).
 define signoff_level
-	signoff run signoff/$(1).toml --out $(2) -j $(3) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
+	flock $(4) $(SIGNOFF_LOCK) signoff run signoff/$(1).toml --out $(2) -j $(3) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2).log | tail -1); \
 	case "$$verdict" in \
 		"SIGNOFF PASS"*) echo "PASS  signoff $(1): $$verdict" ;; \
+		"SIGNOFF OPEN"*) echo "OPEN  signoff $(1): $$verdict" ;; \
 		*) echo "FAIL  signoff $(1): $${verdict:-no verdict, see $(2).log}" ;; \
 	esac >> $(SIGNOFF_SUMMARY)
 endef
@@ -109,7 +151,7 @@ define flat_session
 	TIMING_REPORT=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) \
 	TIMING_LIBERTY='$(call own_liberty,$(4))' TIMING_NETLISTS='$(abspath $(FLAT_NETLISTS))' TIMING_TOP=kratie_mro \
 	TIMING_SPEF='- $(abspath $(SIGNOFF_TOP))/parasitics/$(4).spef $(foreach copy,$(PART_COPIES),$(copy) $(abspath $(SIGNOFF_PART))/parasitics/$(4).spef)' \
-	TIMING_SDC='constraints/kratie_mro_$(2).sdc $(5)' \
+	TIMING_SDC='constraints/$(TOP_CFG)_$(2).sdc $(5)' \
 	timeout $(STA_TIMEOUT_S) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(1:.txt=.log) 2>&1 \
 	|| { tail -5 $(1:.txt=.log); echo "session $(2) $(3) stopped"; }
 endef
@@ -184,11 +226,15 @@ eco-limits:
 SPARE_LIMIT_PART := 20
 SPARE_LIMIT_TOP := 24
 
+# The 1G grade has no later stepping, so its layouts stand in for both.
+SPARES_PART_LATER ?= $(ECO_PART_DEF)
+SPARES_TOP_LATER ?= $(ECO_TOP_DEF)
+
 spares:
 	@mkdir -p $(OWN)
 	python3 scripts/check_spares.py --lef $(ECO_LEF) $(PART_VIEWS)/mro_part.lef \
-		--level mro_part $(BUILD)/mro_part/final.def $(ECO_PART_DEF) $(SPARE_LIMIT_PART) \
-		--level kratie_mro $(BUILD)/kratie_mro/final.def $(ECO_TOP_DEF) $(SPARE_LIMIT_TOP) \
+		--level $(PART_CFG) $(BUILD)/mro_part/final.def $(SPARES_PART_LATER) $(SPARE_LIMIT_PART) \
+		--level $(TOP_CFG) $(BUILD)/kratie_mro/final.def $(SPARES_TOP_LATER) $(SPARE_LIMIT_TOP) \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
 # The integration notes include this table of the spare islands of both levels.
@@ -227,7 +273,9 @@ four-state:
 	$(SIMULATE) $(OWN)/four_state/files.f four_state_tb $(OWN)/four_state/sim.log > $(OWN)/$@.txt; \
 	status=$$?; cat $(OWN)/$@.txt; exit $$status
 
-# scan shift through every chain of both levels
+# scan shift through every chain of both levels, and of the B1 top with the B0 partition
+SCAN_SHIFT_MORE ?= $(BUILD)/signoff_b1_top/layout/final.v:$(BUILD)/signoff_b0_part/layout/final.v
+
 scan-shift:
 	@mkdir -p $(OWN)
 	@{ status=0; \
@@ -235,8 +283,48 @@ scan-shift:
 		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/mro_part --simulate '$(SIMULATE)' || status=1; \
 	python3 scripts/scan_shift.py --top kratie_mro --netlist $(FLAT_NETLISTS) \
 		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro --simulate '$(SIMULATE)' || status=1; \
+	$(foreach netlists,$(SCAN_SHIFT_MORE),\
+	python3 scripts/scan_shift.py --top kratie_mro --netlist $(subst :, ,$(netlists)) \
+		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro_b1 --simulate '$(SIMULATE)' || status=1; )\
 	if [ $$status -eq 0 ]; then echo "scan shift: PASS"; else echo "scan shift: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# hold buffers against the cell area of each level
+hold-area:
+	@mkdir -p $(OWN)
+	python3 scripts/check_hold_area.py --lef $(ECO_LEF) $(PART_VIEWS)/mro_part.lef --limit 8 \
+		--level $(PART_CFG) $(SIGNOFF_PART)/layout/final.def --level $(TOP_CFG) $(SIGNOFF_TOP)/layout/final.def \
+		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# floorplan of both levels as placed, scan chains included
+floorplan:
+	@mkdir -p $(OWN)
+	@{ status=0; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/mro_part/placed.def --config flow/mro_part/config.mk \
+		--lef $(LAYOUT_LEF) --stitched || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/kratie_mro/placed.def --config flow/kratie_mro/config.mk \
+		--part-config flow/mro_part/config.mk --lef $(LAYOUT_LEF) $(PART_VIEWS)/mro_part.lef || status=1; \
+	if [ $$status -eq 0 ]; then echo "floorplan: PASS"; else echo "floorplan: FAIL"; fi; \
+	exit $$status; } > $(OWN)/$@.txt 2>&1; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# the 1G grade in the slot of the 900 MHz A0 layouts: the abstract's pins and the layout's
+# die, pins and macro places of each level
+SLOT_A0 := $(BUILD)
+SLOT_1G := $(GRADE_1G_BUILD)
+
+same-slot: $(HANDOFF)/kratie_mro/kratie_mro.lef $(HANDOFF)/kratie_mro_1g/kratie_mro.lef
+	@mkdir -p $(OWN)
+	@{ status=0; \
+	echo "INFO  level mro_part"; \
+	python3 scripts/check_same_slot.py --lef $(ECO_LEF) \
+		--lef-reference $(SLOT_A0)/mro_part/views/mro_part.lef --lef-candidate $(SLOT_1G)/mro_part/views/mro_part.lef \
+		--def-reference $(SLOT_A0)/mro_part/final.def --def-candidate $(SLOT_1G)/mro_part/final.def || status=1; \
+	echo "INFO  level kratie_mro"; \
+	python3 scripts/check_same_slot.py --lef $(ECO_LEF) $(SLOT_A0)/mro_part/views/mro_part.lef \
+		--lef-reference $(HANDOFF)/kratie_mro/kratie_mro.lef --lef-candidate $(HANDOFF)/kratie_mro_1g/kratie_mro.lef \
+		--def-reference $(SLOT_A0)/kratie_mro/final.def --def-candidate $(SLOT_1G)/kratie_mro/final.def || status=1; \
+	if [ $$status -eq 0 ]; then echo "same slot: PASS"; else echo "same slot: FAIL"; fi; \
+	exit $$status; } > $(OWN)/$@.txt 2>&1; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
 # bad inputs
 # Every case must fail its check, with the line that its expect file names.
@@ -308,6 +396,12 @@ own-check-cases:
 	$(call expect_failure,own_flat_timing,python3 scripts/check_flat_timing.py $(CASE_OUT)/flat_timing.txt)
 	$(call flat_session,$(CASE_OUT)/clock_slew.txt,func,slow,SS,tests/cases/own_clock_slew/extra.sdc)
 	$(call expect_failure,own_clock_slew,python3 scripts/check_clock_slew.py $(CASE_OUT)/clock_slew.txt)
+	$(call expect_failure,own_hold_area_over,python3 scripts/check_hold_area.py --limit 8 \
+		--level tiny tests/cases/own_hold_area_over/final.def)
+	$(call expect_failure,own_same_slot_pin,python3 scripts/check_same_slot.py \
+		--lef-reference tests/cases/own_same_slot_pin/reference.lef --lef-candidate tests/cases/own_same_slot_pin/candidate.lef)
+	$(call expect_failure,own_same_slot_macro,python3 scripts/check_same_slot.py \
+		--def-reference tests/cases/own_same_slot_macro/reference.def --def-candidate tests/cases/own_same_slot_macro/candidate.def)
 	$(MAKE) --no-print-directory check-b1-frozen-cases
 	@echo "own check cases: PASS"
 

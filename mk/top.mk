@@ -22,7 +22,7 @@ endef
 # clock tree
 $(TOP_DIR)/cts.sum: FORCE | $(PART_SLOW_LIB) $(PART_FAST_LIB)
 	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/constant_ports.tcl $(TOP_FLOW)/cts_done.tcl \
-		constraints/kratie_mro_func.sdc $(PART_SLOW_LIB) $(PART_FAST_LIB),$(TOP_THREADS) $(ROUTER_CTS_OPTIONS))
+		constraints/$(TOP_CFG)_func.sdc $(PART_SLOW_LIB) $(PART_FAST_LIB) $(GRADE_TOP_CONFIG),$(TOP_THREADS) $(ROUTER_CTS_OPTIONS))
 
 $(TOP_BASE)/4_cts.odb: $(TOP_BASE)/3_place.odb $(TOP_DIR)/cts.sum
 	rm -f $(TOP_BASE)/4_* $(TOP_BASE)/5_* $(TOP_BASE)/6_* $(TOP_DIR)/final.def
@@ -30,7 +30,7 @@ $(TOP_BASE)/4_cts.odb: $(TOP_BASE)/3_place.odb $(TOP_DIR)/cts.sum
 
 # routing
 $(TOP_DIR)/route.sum: FORCE | $(PART_SLOW_LIB) $(PART_FAST_LIB)
-	$(call content_sum,$(TOP_FLOW)/config.mk $(PART_SLOW_LIB) $(PART_FAST_LIB) $(ROUTER_ROUTE_HOOK),$(TOP_THREADS))
+	$(call content_sum,$(TOP_FLOW)/config.mk $(PART_SLOW_LIB) $(PART_FAST_LIB) $(ROUTER_ROUTE_HOOK) $(GRADE_TOP_CONFIG),$(TOP_THREADS))
 
 $(TOP_BASE)/5_route.odb: $(TOP_BASE)/4_cts.odb $(TOP_DIR)/route.sum
 	rm -f $(TOP_BASE)/5_* $(TOP_BASE)/6_* $(TOP_DIR)/final.def
@@ -41,7 +41,7 @@ $(TOP_BASE)/5_route.odb: $(TOP_BASE)/4_cts.odb $(TOP_DIR)/route.sum
 # holds the date it was written, which would rerun this stage on a new date alone.
 $(TOP_DIR)/final.sum: FORCE | $(PART_RESULTS)/6_final.gds
 	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/write_final.tcl \
-		$(TOP_FLOW)/layout_image.tcl $(PART_RESULTS)/6_final.odb,$(TOP_THREADS))
+		$(TOP_FLOW)/layout_image.tcl $(PART_RESULTS)/6_final.odb $(GRADE_TOP_CONFIG),$(TOP_THREADS))
 
 $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.gds &: $(TOP_BASE)/5_route.odb $(TOP_DIR)/final.sum
 	rm -f $(TOP_BASE)/6_* $(TOP_DIR)/final.def
@@ -58,9 +58,13 @@ $(TOP_DIR)/kratie_mro.png: $(TOP_DIR)/final.def $(TOP_FLOW)/layout_image.tcl
 
 # The bumps follow the die, so the sign-off power sources of both steppings are written
 # from the final DEF. The B0 ECO leaves the grid and the bumps as they are.
+POWER_SOURCE_CONFIGS ?= kratie_mro kratie_mro_b0
+
 $(TOP_DIR)/power_sources.txt: $(TOP_DIR)/final.def scripts/power_sources.py
-	python3 scripts/power_sources.py $< signoff/kratie_mro.toml --source $< > $@
-	python3 scripts/power_sources.py $< signoff/kratie_mro_b0.toml --source $< >> $@
+	@rm -f $@
+	for config in $(POWER_SOURCE_CONFIGS); do \
+		python3 scripts/power_sources.py $< signoff/$$config.toml --source $< >> $@ || { rm -f $@; exit 1; }; \
+	done
 
 # sign-off
 # A whole run at the top takes up to 36 GB, so it never starts beside another one.
@@ -71,7 +75,7 @@ endef
 TOP_SIGNOFF_INPUTS := $(TOP_DIR)/final.def $(TOP_BASE)/6_final.gds $(TOP_DIR)/power_sources.txt
 
 # SIGNOFF_PART_VIEWS names another folder of partition views, as the layout was built on.
-TOP_SIGNOFF_RUN = signoff run signoff/kratie_mro.toml --out $(TOP_SIGNOFF) -j $(TOP_THREADS) \
+TOP_SIGNOFF_RUN = signoff run signoff/$(TOP_CFG).toml --out $(TOP_SIGNOFF) -j $(TOP_THREADS) \
 	$(if $(SIGNOFF_PART_VIEWS),-D part_views=$(SIGNOFF_PART_VIEWS))
 
 signoff-timing-top: $(TOP_SIGNOFF_INPUTS)

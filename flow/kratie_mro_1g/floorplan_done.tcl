@@ -1,0 +1,2 @@
+source $::env(PROJECT_DIR)/flow/flop_vt.tcl
+source $::env(TOP_FLOW_DIR)/scan_swap.tcl
