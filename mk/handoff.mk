@@ -78,7 +78,11 @@ $(HANDOFF)/mro_part_b0/views.sum: FORCE
 # The timing views are written from the func constraints without driving cells, as the
 # partition's are, one corner a session, into characterised/, with the timer's hold
 # constraint at each input beside them; the delivered view raises each hold table to that
-# constraint where it lies under it, and adds the hold margin.
+# constraint where it lies under it, and adds the hold margin. Each session starts from the
+# router's settings in HANDOFF_VIEW_SESSION, which time the inputs of a gate one by one, as
+# sign-off does.
+HANDOFF_VIEW_SESSION := tools/view_session.tcl
+
 define handoff_top_views
 $(HANDOFF)/$(1)/view.sdc: $(call handoff_sdc_sources,$(1),func)
 	@mkdir -p $$(@D)
@@ -86,17 +90,17 @@ $(HANDOFF)/$(1)/view.sdc: $(call handoff_sdc_sources,$(1),func)
 
 $(HANDOFF)/$(1)/characterised/kratie_mro_slow.lib $(HANDOFF)/$(1)/characterised/kratie_mro_slow.holds \
 		$(HANDOFF)/$(1)/kratie_mro.lef &: $(HANDOFF)/$(1)/kratie_mro_slow.spef \
-		$(HANDOFF)/$(1)/view.sdc flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_slow.lib
+		$(HANDOFF)/$(1)/view.sdc flow/kratie_mro/views.tcl $(HANDOFF_VIEW_SESSION) $(HANDOFF)/$(2)/mro_part_slow.lib
 	$$(call handoff_top_view,$(1),$(2),slow,VIEW_LEF=$(HANDOFF)/$(1)/kratie_mro.lef)
 
 $(HANDOFF)/$(1)/characterised/kratie_mro_typ.lib $(HANDOFF)/$(1)/characterised/kratie_mro_typ.holds &: \
 		$(HANDOFF)/$(1)/kratie_mro_typ.spef $(HANDOFF)/$(1)/view.sdc \
-		flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_typ.lib
+		flow/kratie_mro/views.tcl $(HANDOFF_VIEW_SESSION) $(HANDOFF)/$(2)/mro_part_typ.lib
 	$$(call handoff_top_view,$(1),$(2),typ)
 
 $(HANDOFF)/$(1)/characterised/kratie_mro_fast.lib $(HANDOFF)/$(1)/characterised/kratie_mro_fast.holds &: \
 		$(HANDOFF)/$(1)/kratie_mro_fast.spef $(HANDOFF)/$(1)/view.sdc \
-		flow/kratie_mro/views.tcl $(HANDOFF)/$(2)/mro_part_fast.lib
+		flow/kratie_mro/views.tcl $(HANDOFF_VIEW_SESSION) $(HANDOFF)/$(2)/mro_part_fast.lib
 	$$(call handoff_top_view,$(1),$(2),fast)
 
 $(HANDOFF)/$(1)/kratie_mro_%.lib: $(HANDOFF)/$(1)/characterised/kratie_mro_%.lib $(HANDOFF)/$(1)/characterised/kratie_mro_%.holds \
@@ -112,7 +116,7 @@ define handoff_top_view
 	VIEW_SDC=$(HANDOFF)/$(1)/view.sdc VIEW_CORNER=$(3) \
 	VIEW_LIBERTY='$(handoff_liberty_$(3)) $(HANDOFF)/$(2)/mro_part_$(3).lib' \
 	VIEW_LIB=$(HANDOFF)/$(1)/characterised/kratie_mro_$(3).lib VIEW_HOLDS=$(HANDOFF)/$(1)/characterised/kratie_mro_$(3).holds $(4) \
-	$(HANDOFF_ROUTER_RUN) flow/kratie_mro/views.tcl > $(HANDOFF)/$(1)/view_$(3).log 2>&1 \
+	VIEW_SCRIPT=flow/kratie_mro/views.tcl $(HANDOFF_ROUTER_RUN) $(HANDOFF_VIEW_SESSION) > $(HANDOFF)/$(1)/view_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/view_$(3).log; exit 1; }
 endef
 
