@@ -227,10 +227,11 @@ endef
 # A view above the layout lets the chip pass what the layout fails. Its tables are read
 # between their points and give each pin one capacitance, which came to under 1 ps on
 # every port, so 2 ps keeps any such error well inside the 5 ps hold uncertainty. A view
-# below the layout costs the chip margin only: the top's hold arcs at the enqueue inputs
-# come out up to 19.6 ps under the layout at the slow corner, so 30 ps holds them and still
-# catches a view that lost a stage of its path. The reset pins have a bound that ignores
-# clock latency, which a view cannot carry, so they are listed and not held to either.
+# below the layout costs the chip margin only. On the release 1.2 layouts every port came
+# within 5.3 ps under the layout (rst_n setup at the partition), so 30 ps leaves room for
+# another layout and still catches a view that lost a stage of its path. The reset pins
+# have a bound that ignores clock latency, which a view cannot carry, so they are listed
+# and not held to either.
 HANDOFF_VIEW_OPTIMISM := 2
 HANDOFF_VIEW_PESSIMISM := 30
 
