@@ -454,3 +454,105 @@ layout can fail the views check on it. ``make handoff-check-cases`` ran at commi
 dfc3da6, whose hand-off scripts are those of 6cbdc4a, and each of its ten bad inputs
 failed as expected (``handoff check cases: PASS``). The GDS digests of all five configurations equal those of their
 sign-off runs.
+
+Hold of the top's views at ``enq_data[92]``
+-------------------------------------------
+
+On the release 1.2 layouts the three tops' views gave ``enq_data[92]`` 29.94 ps
+less hold slack than the flat layout at the slow corner (18.74 ps typical,
+12.74 ps fast), on the falling edge. Its neighbours ``enq_data[90]``,
+``[91]`` and ``[93]`` stood within 1.1 ps of the layout. The flat layout's shortest hold path from the port runs through
+five hold buffers and an AO32 into ``u_enqueue.skid_data[92]``, with 146.11 ps
+of slack. The session that writes the view took a second path, into
+``u_enqueue.out_data[92]`` through the AO32 cells ``_31420_`` and ``_31422_``,
+whose A2 and A3 pins each share one net (``net165`` and ``_11775_``). The
+router's timer takes two inputs on one net as switching together and shortens
+the early delay of such a gate, which sign-off's timer and the timer that reads
+the view do not do. The timer in the flat session gives these arcs 43.59 and
+36.50 ps, and the view session gave them 28.64 and 21.79 ps:
+
+::
+
+   flat layout (sign-off's timer)
+     469.529 v _31420_/A2 (AO32x1_ASAP7_75t_R)   43.589  513.117 v _31420_/Y
+     513.419 v _31422_/A2 (AO32x1_ASAP7_75t_R)   36.496  549.914 v _31422_/Y
+     600.663   data arrival time at out_data[92]/D       147.563   slack (MET)
+   view session, release 1.2
+     451.958 v _31420_/A2 (AO32x1_ASAP7_75t_R)   28.639  480.597 v _31420_/Y
+     480.898 v _31422_/A2 (AO32x1_ASAP7_75t_R)   21.785  502.683 v _31422_/Y
+     552.805   data arrival time at out_data[92]/D       121.826   slack (MET)
+
+The two gates lost 15.74 and 14.97 ps each before the 5% early derate, and the
+path arrived 30.30 ps earlier than with the inputs timed one by one. That path
+then set the view's falling hold arc, 28.8 ps above the constraint that the
+same session finds with the inputs timed one by one (the path into
+``skid_data[92]``, as in the flat layout), and the harness that reads the view
+took it as library hold time:
+
+===========================================  ===========  ===========
+``enq_data[92]``, falling, slow corner       release 1.2  fixed
+===========================================  ===========  ===========
+timer's hold constraint in the view session  238.43 ps    209.58 ps
+view's hold table, first entry               239.42 ps    210.58 ps
+library hold time in the views check         244.65 ps    215.81 ps
+slack in the views check (flat: 146.11 ps)   116.18 ps    145.02 ps
+view below the layout                        29.94 ps     1.10 ps
+===========================================  ===========  ===========
+
+The hold tables of ``enq_data[90]``, ``[91]`` and ``[93]`` did not change
+(220.50 ps falling at ``enq_data[91]``). The 1.10 ps that remain are the 1 ps
+hold margin of the delivered views and the reading of the table. This is a
+fault of how the views were written, not a property of timing models, so the
+top's view sessions now start from a router session script in the tools
+folder that times each input alone (commit b00684e), and ``mk/handoff.mk``
+runs every top view through it (commit 3645869). The bounds of the views check
+are unchanged. The router's own lines are kept with the tools.
+
+The top views and the views check of all five configurations ran again at
+commit 0cae3f9 in a scratch build folder, which held a copy of the release 1.2
+build's hand-off folder and links to its final databases. The partitions' views
+were held as they stand (``make -o``), so that only the nine top view sessions,
+their hold margin step and the read-back sessions of the views ran. Each top
+took 36 to 38 s. The slow session rewrote each top's LEF, which equals the
+release file byte for byte, and ``interface.txt`` of ``kratie_mro``, written
+again from the new views, is unchanged.
+
+===============  ======  ===============================  ===============================
+Configuration    Corner  view below the layout, release   view below the layout, fixed
+===============  ======  ===============================  ===============================
+``kratie_mro``   slow    29.94 (``enq_data[92]``, hold)   1.61 (``scan_out[10]``, setup)
+``kratie_mro``   typ     18.74 (``enq_data[92]``, hold)   1.26 (``scan_in[12]``, hold)
+``kratie_mro``   fast    12.74 (``enq_data[92]``, hold)   1.15 (``cmp_data[29]``, hold)
+===============  ======  ===============================  ===============================
+
+B0 and B1 give the same figures within 0.01 ps. Before the fix 30 inputs of
+each top lay more than 5 ps below the layout at the slow corner (22 typical, 13
+fast), ``enq_data[108]`` (16.8 ps) and ``enq_data[111]`` (10.9 ps) among them,
+and none do now.
+The view above the layout is unchanged (0.11, 0.20 and 0.14 ps at the slow,
+typical and fast corners, 0.21 ps typical in B1). The setup arcs of about 100
+inputs moved by under 1 ps, and ``dsp_ready`` setup came from 2.31 to 0.06 ps
+(typical) and from 2.77 to 0.05 ps (fast) below the layout. The partitions' views
+check gave the figures of the release run (0.83 ps above, 5.26 ps below).
+
+::
+
+   PASS  view_slow: 652 ports, the view at most 0.11 ps above (frh_handle[23] hold) and
+         1.61 ps below (scan_out[10] setup) the layout
+   handoff views kratie_mro: PASS
+
+===================================================  =======  ===========  ==================
+Run                                                  Commit   Time         Result
+===================================================  =======  ===========  ==================
+``make handoff-views-CONFIG``, five configurations,  0cae3f9  2 min        PASS, 5 of 5
+top views written again
+``make handoff-check-cases``                         3645869  under 1 min  PASS, 10 cases
+===================================================  =======  ===========  ==================
+
+Not run: the whole of ``make handoff``, and the timing, LEF and GDS checks, whose
+inputs did not change. The partitions' views are still written with the router's
+default for tied inputs, because the top's layout is built on them. Their views
+check stands within 0.83 ps above and 5.26 ps below the layout. The layout
+stages run the router's timer with the same default, which was left as it is
+because the 900 MHz layouts must not change. The integration notes and the
+README still give the release 1.2 views' figures.
