@@ -53,6 +53,8 @@ bound of 1.000 ns, the reset of 16 clk_bm cycles, two lanes with their frees
 spread serving the peak free rate of one per cycle, the hold and transition
 bars of B0, and the unchanged outline, area goals and Vt limit.
 
+R38 was found in the project while the rate text of R37 was written.
+
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
 the sign-off command names them. The table names what covers each case, not a
@@ -507,6 +509,23 @@ result.
      - the rate table of the specification; a testbench run with every
        handle in one lane's banks is open, because the testbench is locked in
        this release
+   * - R38
+     - Count bank: the count of deferred frees (``deferred`` in
+       ``mro_count_bank``) is 9 bits wide and holds at most 511, while a bank
+       covers 1,024 handles. Once more than 511 frees of one bank wait at
+       once, the counter wraps, the scan stops at zero with 8'hFF counts
+       left, and those handles are not returned until a clk_core reset. The
+       R37 stream reaches it when the buffer manager holds more than about
+       1,050 handles in banks 0 and 1, and so do credits withheld for about
+       2,000 cycles at the full enqueue rate. Found in the project by reading
+       the RTL while writing the rate text of R37, not by simulation.
+     - medium
+     - Open. The RTL is frozen for the 900 MHz steppings and the grade
+       changes no function, so a counter of 11 bits waits for a release that
+       may change function. Until then the integration notes' handle spread
+       keeps each bank's deferred frees well under 511.
+     - none yet: the locked testbench does not reach it, and a testbench run
+       that holds more than 511 frees of one bank is open
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline
