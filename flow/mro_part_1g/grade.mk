@@ -13,3 +13,6 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # The SDC holds hold uncertainty at 10 ps already. Flat timing reads hold inside the block
 # 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 8
+
+# clock tree
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/mro_part_1g/post_cts.tcl
