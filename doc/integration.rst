@@ -749,6 +749,55 @@ to M6 with every other net's wiring held. The sources of B1 are the A0 sources
 with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO is
 the build stage ``make eco-b1``, recorded in ``runs/eco_b1_top.rst``.
 
+Speed grade 1G
+==============
+
+The 1G version of the block runs clk_core at 1 GHz and drops into the slot of
+the 900 MHz A0 version. Its abstracts have A0's pins (names, layers and
+places), and its layouts A0's die, pins and register-file and partition
+places and orientations, as the project's same-slot check compares in
+``make signoff``. The supply pins, M6 bands of the partitions, the top's grid
+on M7 to M9 and its bumps are A0's too. A chip that takes the grade takes all
+of ``kratie_mro_1g``'s files with the ``mro_part_1g`` views, since its GDS
+holds the 1G partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 900 MHz (B0 and B1)
+     - 1G
+   * - clk_core
+     - 1.111 ns
+     - 1.000 ns
+   * - clk_bm, scan shift
+     - 750 MHz, 100 MHz
+     - 750 MHz, 100 MHz
+   * - hold uncertainty, transition limits
+     - 10 ps, 80 ps
+     - 10 ps, 80 ps
+   * - port budgets
+     - 440, 610, 610, 500 ps; 530 ps of clk_bm
+     - the same, since they are time outside the block
+   * - free-return rate per lane
+     - 0.83 handles per clk_core cycle
+     - 0.75 handles per clk_core cycle
+   * - function
+     - B1's at the top in B1, A0's in B0
+     - B1's (fan-out 0 counted and kept)
+   * - workload power goal, without 4 mW a register file
+     - 54 mW (block)
+     - 60 mW (block)
+   * - Vt
+     - RVT and LVT
+     - RVT, LVT and SLVT on the repaired paths
+
+The grade's function is B1's, so a chip that moves from B0 to the grade sees
+the fan-out 0 change of B1 (Stepping B1). Its handle spread must meet the
+1 GHz lane rate (Throughput). The grade has no later stepping. Its spare
+cells are in place and unused.
+
 SRAM model caveats
 ==================
 

@@ -1173,6 +1173,51 @@ port, a missing initialisation credit and dispatch back-pressure, on an
 enabled and a disabled port, and expects one count in ERR_CFG and the
 handle's free after the replica's release (enabled) or at once (disabled).
 
+Speed grade 1G
+==============
+
+The faster speed grade of the chip runs clk_core at 1 GHz. Its version of the
+block (``mro_part_1g`` and ``kratie_mro_1g``) stands in the slot of the 900 MHz
+version: the same outlines, pins (names, layers and places), register-file
+and partition places and orientations, reserved M6 bands, power grid and
+bumps, so chip integration can place either one. The grade is one stepping
+with no ECO, held to the bars of B0 from its first layout.
+
+=====================  ====================================================
+Item                   1G grade
+=====================  ====================================================
+clk_core               1.000 ns at SS, 30 ps setup uncertainty
+Hold                   10 ps uncertainty at SS and FF
+Transition             80 ps on data and clock paths
+clk_bm, shift          750 MHz and 100 MHz, as at 900 MHz
+Top port budgets       as at 900 MHz (Top ports): 440, 610, 610 and 500 ps,
+                       and 530 ps of the clk_bm period
+Partition ports        400 ps for the top, 600 ps for the partition
+Workload power         9.4 mW a partition, 60 mW for the block, without the
+                       4 mW a register file
+Static IR drop         1.0% partition, 2.0% top, as at 900 MHz
+SLVT share of cells    32% at most, as at 900 MHz
+Function               B1's at the top (its fan-out 0 rule), A0's in the
+                       partition, which B1 does not change
+=====================  ====================================================
+
+The top port budgets are time spent outside the block, in the chip's wires and
+the neighbours' clock-to-output and setup, which the same slot does not
+change, so the inside of each port path loses the whole 111 ps. The partition
+boundary keeps the top's 400 ps, which its worst path (a flop's
+clock-to-output, about 250 um of buffered M6 and the far flop's setup, some
+350 ps at SS) needs at either clock, and the partition's share falls from
+711 ps to 600 ps. Its worst use is still ``rst_n``, whose buffer tree reaches
+every flop of the partition. The free-return lanes give 0.75 handles per
+clk_core cycle at 1 GHz (see Throughput).
+
+The partition is built from the same RTL as at 900 MHz and the top from the B1
+sources, so the grade carries the fan-out 0 rule of B1 in its own logic and
+leaves its spare cells unused. Speed comes from the layout: synthesis at the
+1.000 ns constraint, SLVT cells open to the timing repairs only, which place
+them on the paths that miss, and sizing and buffering of long wires. No RTL
+change was needed for the grade.
+
 RTL freeze
 ==========
 
