@@ -48,11 +48,13 @@ handoff_block_kratie_mro_b1 := mro_part_b0
 handoff_block_kratie_mro_1g := mro_part_1g
 
 # $(call handoff_sdc_sources,config,mode): the project's constraints, the A0 file first; the
-# 1G grade's functional constraints stand alone
+# 1G grade's constraints stand alone
 handoff_sdc_sources = $(if $(handoff_sdc_alone_$(1)_$(2)),constraints/$(1)_$(2).sdc,\
 	constraints/$(handoff_level_$(1))_$(2).sdc $(if $(filter-out $(handoff_level_$(1)),$(1)),constraints/$(1)_$(2).sdc))
 handoff_sdc_alone_mro_part_1g_func := yes
 handoff_sdc_alone_kratie_mro_1g_func := yes
+handoff_sdc_alone_mro_part_1g_shift := yes
+handoff_sdc_alone_kratie_mro_1g_shift := yes
 
 # $(call handoff_common,config,level,results folder)
 define handoff_common
