@@ -30,7 +30,6 @@ GRADE_SUMMARY := $(GRADE_1G_BUILD)/signoff_summary.txt
 
 signoff:
 	@mkdir -p $(BUILD) $(GRADE_1G_BUILD)
-	@rm -f $(SIGNOFF_LOCK)
 	+@$(MAKE) --no-print-directory grade-1g-signoff-grade SIGNOFF_LOCK=$(SIGNOFF_LOCK) > $(GRADE_1G_BUILD)/signoff.log 2>&1 & \
 	grade=$$!; \
 	$(MAKE) --no-print-directory signoff-900; \
@@ -297,7 +296,7 @@ hold-area:
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
 # floorplan of both levels as placed, scan chains included
-floorplan:
+floorplan: $(BUILD)/mro_part/placed.def $(BUILD)/kratie_mro/placed.def
 	@mkdir -p $(OWN)
 	@{ status=0; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/mro_part/placed.def --config flow/mro_part/config.mk \
