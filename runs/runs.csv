@@ -77,3 +77,8 @@ release_run_1_2,top,signoff,30.5,0,13.9,0,1068,5920.6,5faa4ae,signoff run --rele
 release_run_1_2,mro_part,eco,119.7,0,9.2,0,0,3469.0,9e749ac,signoff run --release of mro_part_b0; SIGNOFF PASS 29 checks incl. record
 release_run_1_2,top,eco,30.5,0,8.9,0,1068,5921.2,9e749ac,signoff run --release of kratie_mro_b0; SIGNOFF FAIL: 29 pass incl. record and frozen; drc fails on the open tool row alone
 release_run_1_2,top,eco_b1,30.5,0,8.9,0,1068,5921.2,2e454bf,signoff run --release of kratie_mro_b1; SIGNOFF FAIL: 30 pass incl. record, frozen and faults; drc fails on the open tool row alone
+spares_timing_trace,mro_part,signoff,70.0,0,13.8,,,,7612c07,--only slack; release 1.2 flow without spare islands: equals release 1.1; worst g_port[1].u_refill.tail[0] to u_scoreboard.drop[266]
+spares_timing_trace,mro_part,signoff,92.7,0,10.3,,,,7612c07,--only slack; 36 islands on a 16.3 um grid; worst lane_data_q[30] to u_scoreboard.drop[377]
+spares_timing_trace,top,signoff,48.8,0,15.5,,,,7612c07,--only slack; no islands at either level: equals release 1.1; worst g_bank[3].u_bank.deferred[5]
+spares_timing_trace,top,signoff,46.0,0,9.8,,,,7612c07,--only slack; no top islands on the release 1.2 partition views; worst dsp_ready to u_dispatch.skid_data[68] behind two hold padding buffers
+spares_timing_trace,top,signoff,53.7,0,15.5,,,,7612c07,--only slack; 78 top islands on 27 and 22 um grids on the release 1.2 partition views; worst g_bank[3].u_bank.deferred[6]
