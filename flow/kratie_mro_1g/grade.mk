@@ -14,3 +14,4 @@ export HOLD_SLACK_MARGIN = 7
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/kratie_mro_1g/floorplan_done.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/kratie_mro_1g/global_place_done.tcl
