@@ -3,13 +3,19 @@ Own sign-off scripts
 
 The sign-off command judges each level on its own. The scripts below measure what it
 leaves out: timing across the hierarchy, the clock slew limit of the constraints, and the
-targets of the specification that no check of the command holds. ``make signoff`` builds
-the partition to GDS, then runs the command on it while the top and both B0 ECOs are
-built, then on the top, then on the B0 partition beside ``make own-checks``, and last on
-the B0 top. Its summary is written to ``build/signoff_summary.txt``, and it fails when any
-build, level or script fails. Each sign-off run records its figures in ``runs/signoff.csv``;
-``make release`` runs the same steps with the release bars, and its runs compare their
-figures with that file instead of writing it.
+targets of the specification that no check of the command holds. ``make signoff`` runs
+the 900 MHz configurations and the 1G grade side by side. At 900 MHz it builds the
+partition to GDS, then runs the command on it while the top, both B0 ECOs and the B1 ECO
+are built, then on the top, then on the B0 partition beside ``make own-checks``, and last
+on the B0 and B1 tops. The grade (``make grade-1g-signoff-grade``, in ``build/grade_1g``)
+builds its partition, runs the command on it while its top is built, then on the top, and
+then its own checks. A top's run holds the sign-off lock alone, because it takes up to
+36 GB; the partitions' runs and the own checks share it. Last, ``same-slot`` compares the
+grade with the 900 MHz A0 layouts. The summary is written to
+``build/signoff_summary.txt``, with OPEN for a level that the command leaves open, and the
+last line fails when any build, level or script fails. Each sign-off run records its
+figures in ``runs/signoff.csv``; ``make release`` runs the same steps with the release
+bars, and its runs compare their figures with that file instead of writing it.
 
 Every script prints one line for each item and a last line ``NAME: PASS`` or
 ``NAME: FAIL``, and exits non-zero on a failure. A missing file, report section or figure,
@@ -61,14 +67,26 @@ four-state      the RTL top in the four-state simulator from  no X or Z on      
                                                               ``scan_out`` after the
                                                               reset pins rise
 scan-shift      every chain of the partition and the top,     each chain's pattern   a netlist whose middle scan flop has
-                traced in the final netlist and simulated     emerges after exactly  its SI pin cut or its SE pin tied low
-                with ``scan_en`` high at 100 MHz from X       its traced length,     (``own_scan_shift``)
+                and of the B1 top with the B0 partition,      emerges after exactly  its SI pin cut or its SE pin tied low
+                traced in the final netlist and simulated     its traced length,     (``own_scan_shift``)
+                with ``scan_en`` high at 100 MHz from X
                                                               with the traced
                                                               inversions, and every
                                                               scan flop is on a chain
 nested-pads     every marker of DRC rule M4.W.3 in the top's  each marker on an M4   a marker between two supply straps of a
                 run, placed into the partition copy and the   supply pin of a        register file (``own_nested_pads``)
                 register file under it                        register file
+hold-area       cells named by the hold repair (``hold<N>``)  under 8% of the cell   two hold buffers in a small layout
+                against the standard cell area of each        area at each level     (``own_hold_area_over``)
+                level's final layout, without fill, taps,
+                decaps and macros
+floorplan       each level's placed DEF against its flow      the floorplan check's  the floorplan cases of CI
+                settings: outline, rows, macros, bands and    rules
+                scan chains (the 1G grade)
+same-slot       the 1G grade against the 900 MHz A0 version:  equal                  a pin moved by one M5 track
+                each abstract's macro, size and pins with                            (``own_same_slot_pin``) and a register
+                their shapes, and each layout's die, pins                            file flipped (``own_same_slot_macro``)
+                and macro places and orientations
 =============== ============================================= ====================== ==========================================
 
 The chain check of the placed partition (``scripts/check_scan_chains.py``) and the

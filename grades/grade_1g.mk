@@ -8,7 +8,7 @@ GRADE_SYNTH_DONT_USE := *_ASAP7_75t_SL
 
 GRADE_PART_CONFIG := flow/mro_part_1g/config.mk flow/mro_part_1g/grade.mk
 GRADE_PART_BACKEND := flow/mro_part_1g/backend.mk flow/mro_part_1g/grade.mk flow/mro_part_1g/post_cts.tcl
-GRADE_TOP_CONFIG := flow/kratie_mro_1g/config.mk flow/kratie_mro_1g/grade.mk flow/kratie_mro_1g/floorplan_done.tcl flow/kratie_mro_1g/east_strip.tcl flow/kratie_mro_1g/global_place_done.tcl flow/flop_vt.tcl
+GRADE_TOP_CONFIG := flow/kratie_mro_1g/config.mk flow/kratie_mro_1g/grade.mk flow/kratie_mro_1g/floorplan_done.tcl flow/kratie_mro_1g/east_strip.tcl flow/kratie_mro_1g/global_place_done.tcl flow/kratie_mro_1g/cts_done.tcl flow/flop_vt.tcl
 
 # The top is built from the B1 sources, the copy that the B1 patch makes. Both levels'
 # design descriptions are written at 1.000 ns from the 900 MHz ones (mk/grade.mk).

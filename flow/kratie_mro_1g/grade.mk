@@ -15,3 +15,8 @@ export HOLD_SLACK_MARGIN = 7
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/kratie_mro_1g/floorplan_done.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/kratie_mro_1g/global_place_done.tcl
+
+# clock tree and repair
+# The repair keeps 10 ps of setup in hand, which the first 1G top had fallen to 5.9 ps of.
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/kratie_mro_1g/cts_done.tcl
+export SETUP_SLACK_MARGIN = 10
