@@ -1,0 +1,130 @@
+Closing the speed grade 1G
+==========================
+
+The grade builds both levels again at 1.000 ns in the outlines, pins, register-file
+places, M6 bands, grid and bumps of release 1.2 (``make grade-1g-TARGET``, in
+``build/grade_1g``). The partition is synthesized from ``rtl/``, the top from the B1 copy.
+Synthesis maps to RVT and LVT only. SLVT is open to the layout's repairs, which change
+only cells on paths that miss, and its flops are kept out, since SLVT has the scan twin
+of the smallest flop alone. No RTL change was needed.
+
+Where the grade starts
+----------------------
+
+Two changes of release 1.2 bear on it (``runs/spares_timing_trace.rst``). The top's A0
+setup fell from 48.8 to 30.5 ps because the repairs, on a placement nudged by the spare
+islands, kept a longer cone from ``rel_ready[2]`` to the release-lane clock gates, whose
+clock arrives about 121 ps before the mean arrival that the port budgets count from; the
+partition's rose by 50 ps because its post-tree repair happened to restructure further.
+Neither comes from where the islands stand, so the grade starts from the same floorplan
+and spare grid as release 1.2.
+
+Synthesis at 1.000 ns put the partition's clock met with 5 ps to spare by its own
+estimate (16,671 cells), and the top's missed by 15 ps (26,457 cells), with the latest
+path from the port reset synchronizer to ``dsp_valid``.
+
+Partition
+---------
+
+The first placement met 1.000 ns with ideal clocks (+40.6 ps). Barring SLVT flops from
+the flow moved it to -13.1 ps at placement, and the routed layout came out at +42.9 ps
+by the flow's own report, with hold at +15.8 ps (fast). Sign-off passed every check but
+one::
+
+   fail slew/func/SS: 1 pins over; worst clock_buffer_u_oq_0__u_macro13019/A 0.08193 ns (at most 0.08)
+
+The register-file clock buffers are hung beside the leaf buffers by
+``flow/mro_part/post_cts.tcl``, each on the net that feeds its nearest leaf buffer. In
+the grade's tree that net was a BUFx12f trunk net for two of them, which the two
+BUFx12f inputs took to 86 ps at placement::
+
+   pass 2, clock_buffer_u_oq_0__u_macro13019: BUFx12f_ASAP7_75t_L fed from clknet_2_0__f_clk_core, clock arrival 240.3 ps, aim 197.4 ps, feed slew 80.6 ps
+   pass 2, clock_buffer_u_oq_1__u_macro13020: BUFx12f_ASAP7_75t_L fed from clknet_2_0__f_clk_core, clock arrival 227.4 ps, aim 197.1 ps, feed slew 85.9 ps
+
+The grade's hook (``flow/mro_part_1g/post_cts.tcl``) raises the drivers of the trunk
+nets below the root to BUFx24 before the register-file buffers are hung. Their feeds
+then stayed at 64 ps or less, or on leaf nets of 73 to 76 ps that route under the limit,
+and the partition signed off (commit a730c37, working build)::
+
+   SIGNOFF PASS mro_part_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   figures: setup_slack_ns=0.047677 hold_slack_ns=0.009464 workload_power_mw=6.71
+
+Top
+---
+
+On the 900 MHz partition views the first 1G top placed at -63.9 ps with ideal clocks::
+
+   -63.9 cmp_data[5] u_completion.c1_data[5]$_DFF_P_/D
+   -54.0 g_release[2].u_lane.out_word[50]$_DFF_P_/QN rel_data[194]
+   -33.4 g_release[2].u_lane.fill[3]$_SDFF_PP0_/QN g_release[2].u_lane.fill[3]$_SDFF_PP0_/D
+   -20.9 rel_ready[1] g_release[1].u_lane.fill[3]$_SDFF_PP0_/D
+
+Routed on the first 1G partition views, it met sign-off's slack and electrical checks at
++41.7 ps setup and +12.3 ps hold, its worst paths those that the plan foresaw, from
+``rel_ready`` into the release lanes::
+
+   0.0417 rel_ready[1] to g_release[1].u_lane.fill[3]$_SDFF_PP0_
+   0.0459 rel_ready[2] to g_release[2].u_lane.g_entry[3].u_entry_gate.g_weak.u_icg
+   0.0476 rel_ready[0] to g_release[0].u_lane.fill[3]$_SDFF_PP0_
+
+Built again on the partition with the raised trunk, the same top failed by 621 ps::
+
+   fail setup/func/SS: -0.62094 ns (at least 0), rel_ready[3] to g_release[3].u_lane.g_entry[2].u_entry_gate.g_weak.u_icg/ENA; 429 of 15975 endpoints miss
+   fail slew/func/SS: 210 pins over; worst clkbuf_2_0_0__08000_/A 0.2786 ns (at most 0.08)
+
+The count banks, the free-return lanes and most of the release lanes had been placed in
+the west strip, 230 um from their register files, the ``frh_`` pins and the ``rel_``
+pins, all on the east edge. Part of lane 3's entry 2 (16 registers) stood at the west
+edge while its clock gate stood in the east, so the gated clock net ran 250 um. Mean x
+of each group's cells, in um:
+
+====================  =========  ===============  ===========  ==============
+Group                 release    1G top on        1G top on    1G top, first
+                      1.2        1.2 views,       new views    placement held,
+                                 placed                        placed
+====================  =========  ===============  ===========  ==============
+``g_bank``            293        295              69           304
+``g_free``            315        317              29           312
+``g_release``         227        220              135          277
+``u_completion``      145        133              36           165
+====================  =========  ===============  ===========  ==============
+
+The drift arises in the flow's first global placement, which runs without the pins,
+before the scan stitch, as the cure below shows: without the pins, little but the
+register files' pins ties the banks and lanes to the east. The placement with pins then refined the result it was
+given. It happened with timing-driven placement off too (-1,130 ps at placement), and
+with release 1.2's partition abstract and the new timing views (-1,143 ps), so it is not
+a matter of the timing weights or of the abstract. A region that held those groups in
+the east strip through the whole placement kept them there but kept their repair buffers
+out, and the placement exploded to 127,669 cells. The grade's hooks therefore hold the
+groups in the strip (an inclusive region) for the first placement only
+(``flow/kratie_mro_1g/east_strip.tcl``) and release it before the placement with pins
+(``global_place_done.tcl``). The top then placed at -40.5 ps, with all 848 spare cells
+(commit ae29cca).
+
+Routed, one clock buffer input of the top's tree stood at 84.8 ps, and setup came to
+5.9 ps. The placement estimate put no clock net of that tree above 63 ps, so routing adds
+about a third. The grade's tree hook (``flow/kratie_mro_1g/cts_done.tcl``) raises each
+clock buffer whose net the estimate puts above 50 ps by one size before the timing
+repair, which raised seven buffers and then three more, and the repair keeps 10 ps of
+setup in hand. The top then met sign-off timing (commit 4d90544, working build)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=1 setup_slack_ns=0.024025 hold_slack_ns=0.013782
+
+and the flat timing across both levels at 1.000 ns passed::
+
+   PASS  func/slow: setup WNS 39.7 ps, TNS 0.0 ps, hold WNS 29.2 ps, TNS 0.0 ps
+   PASS  func/fast: setup WNS 175.9 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
+
+The release figures of both levels, their SLVT counts and pictures are those of the
+clean ``make signoff`` in the README.
+
+Not tried
+---------
+
+Useful skew at the port registers and the grade's own RTL patch were not needed. The
+placement drift was not traced to the placer's own steps; the held first placement
+stands in for that.
