@@ -67,7 +67,8 @@ four-state      the RTL top in the four-state simulator from  no X or Z on      
                                                               ``scan_out`` after the
                                                               reset pins rise
 scan-shift      every chain of the partition and the top,     each chain's pattern   a netlist whose middle scan flop has
-                and of the B1 top with the B0 partition,      emerges after exactly  its SI pin cut or its SE pin tied low
+                and (scan-shift-b1, after the B1 run) of the  emerges after exactly  its SI pin cut or its SE pin tied low
+                B1 top with the B0 partition,
                 traced in the final netlist and simulated     its traced length,     (``own_scan_shift``)
                 with ``scan_en`` high at 100 MHz from X
                                                               with the traced

@@ -26,4 +26,3 @@ GRADE_LAYOUT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # The grade has no later stepping: its spares are judged against its own layouts.
 SPARES_PART_LATER = $(BUILD)/mro_part/final.def
 SPARES_TOP_LATER = $(BUILD)/kratie_mro/final.def
-SCAN_SHIFT_MORE :=

@@ -16,7 +16,7 @@ GRADE_OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split spares fo
 	hold-area floorplan
 
 .PHONY: signoff signoff-900 signoff-grade release own-checks own-check-cases power-goal-part register-file-timing \
-	spare-table $(OWN_CHECKS) same-slot floorplan
+	spare-table $(OWN_CHECKS) same-slot floorplan scan-shift-b1
 
 # A whole sign-off run at the top takes up to 36 GB, so it holds the sign-off lock alone. The
 # partitions' runs take far less and share it, beside the builds. The 900 MHz configurations
@@ -55,6 +55,8 @@ signoff-900:
 	wait $$level
 	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14,-x)
 	@$(call signoff_level,kratie_mro_b1,$(BUILD)/signoff_b1_top,14,-x)
+	+@if flock -s $(SIGNOFF_LOCK) $(MAKE) --no-print-directory scan-shift-b1 > $(OWN)/scan-shift-b1.log 2>&1; \
+	then result=PASS; else result=FAIL; fi; echo "$$result  scan-shift-b1" >> $(SIGNOFF_SUMMARY)
 
 # the 1G grade, run in its own build folder by make grade-1g-signoff-grade
 signoff-grade:
@@ -272,9 +274,7 @@ four-state:
 	$(SIMULATE) $(OWN)/four_state/files.f four_state_tb $(OWN)/four_state/sim.log > $(OWN)/$@.txt; \
 	status=$$?; cat $(OWN)/$@.txt; exit $$status
 
-# scan shift through every chain of both levels, and of the B1 top with the B0 partition
-SCAN_SHIFT_MORE ?= $(BUILD)/signoff_b1_top/layout/final.v:$(BUILD)/signoff_b0_part/layout/final.v
-
+# scan shift through every chain of both levels
 scan-shift:
 	@mkdir -p $(OWN)
 	@{ status=0; \
@@ -282,11 +282,16 @@ scan-shift:
 		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/mro_part --simulate '$(SIMULATE)' || status=1; \
 	python3 scripts/scan_shift.py --top kratie_mro --netlist $(FLAT_NETLISTS) \
 		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro --simulate '$(SIMULATE)' || status=1; \
-	$(foreach netlists,$(SCAN_SHIFT_MORE),\
-	python3 scripts/scan_shift.py --top kratie_mro --netlist $(subst :, ,$(netlists)) \
-		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro_b1 --simulate '$(SIMULATE)' || status=1; )\
 	if [ $$status -eq 0 ]; then echo "scan shift: PASS"; else echo "scan shift: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+# scan shift through the B1 top with the B0 partitions, once the B1 run has written them
+scan-shift-b1:
+	@mkdir -p $(OWN)
+	python3 scripts/scan_shift.py --top kratie_mro \
+		--netlist $(BUILD)/signoff_b1_top/layout/final.v $(BUILD)/signoff_b0_part/layout/final.v \
+		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro_b1 --simulate '$(SIMULATE)' \
+		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
 # hold buffers against the cell area of each level
 hold-area:

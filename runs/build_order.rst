@@ -142,3 +142,16 @@ File                                                             sha256 (first 1
 ================================================================ ==================
 
 Order 2 took 8 minutes to the B1 database, beside the sign-off runs of order 1.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the speed grade 1G in a build folder of its own and leaves every input
+of the 900 MHz stages as release 1.2 has it. Before the release run, each of the 900 MHz
+stamps (synthesis, floorplan, placement, tree, routes, final, the B1 source, resynthesis
+and patch, and the three ECOs) was recomputed with the release 1.3 Makefile against the
+release 1.2 build's own stamps, and all 18 were equal. The clean checkout's
+``make signoff`` at commit 4d90544 then built the 900 MHz configurations beside the grade,
+and the eleven digests of its A0, B0 and B1 netlists and DEFs equal release 1.2's in the
+table above, byte for byte (``scripts/build_digests.sh`` on both build folders, compared
+with diff).
