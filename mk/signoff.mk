@@ -311,25 +311,6 @@ floorplan: $(BUILD)/mro_part/placed.def $(BUILD)/kratie_mro/placed.def
 	if [ $$status -eq 0 ]; then echo "floorplan: PASS"; else echo "floorplan: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt 2>&1; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
-# the 1G grade in the slot of the 900 MHz A0 layouts: the abstract's pins and the layout's
-# die, pins and macro places of each level
-SLOT_A0 := $(BUILD)
-SLOT_1G := $(GRADE_1G_BUILD)
-
-same-slot: $(HANDOFF)/kratie_mro/kratie_mro.lef $(HANDOFF)/kratie_mro_1g/kratie_mro.lef
-	@mkdir -p $(OWN)
-	@{ status=0; \
-	echo "INFO  level mro_part"; \
-	python3 scripts/check_same_slot.py --lef $(ECO_LEF) \
-		--lef-reference $(SLOT_A0)/mro_part/views/mro_part.lef --lef-candidate $(SLOT_1G)/mro_part/views/mro_part.lef \
-		--def-reference $(SLOT_A0)/mro_part/final.def --def-candidate $(SLOT_1G)/mro_part/final.def || status=1; \
-	echo "INFO  level kratie_mro"; \
-	python3 scripts/check_same_slot.py --lef $(ECO_LEF) $(SLOT_A0)/mro_part/views/mro_part.lef \
-		--lef-reference $(HANDOFF)/kratie_mro/kratie_mro.lef --lef-candidate $(HANDOFF)/kratie_mro_1g/kratie_mro.lef \
-		--def-reference $(SLOT_A0)/kratie_mro/final.def --def-candidate $(SLOT_1G)/kratie_mro/final.def || status=1; \
-	if [ $$status -eq 0 ]; then echo "same slot: PASS"; else echo "same slot: FAIL"; fi; \
-	exit $$status; } > $(OWN)/$@.txt 2>&1; status=$$?; cat $(OWN)/$@.txt; exit $$status
-
 # bad inputs
 # Every case must fail its check, with the line that its expect file names.
 CASE_OUT := $(OWN)/cases

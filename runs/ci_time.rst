@@ -133,3 +133,10 @@ HOME, at a lower priority beside a whole sign-off run of the top, ended ``ci: 9 
 
 At commit 7fd78d1, after the scan shift check's fix, the same run beside three sign-off
 runs (the B1 top's and two release runs) ended ``ci: 9 passed, 0 failed`` in 2,000 s.
+
+At commit 4d90544, whose code is that of release 1.3 (it adds the early constraint runs of
+both 1G levels after the 900 MHz ones), ``bash .ci/run`` from a clean clone with an empty
+HOME, beside the release run's builds and partition sign-off runs, ended ``ci: 11
+passed, 0 failed`` in 973 s of wall time. An earlier run at 44a3566 had failed the 1G
+top's early run on the 1.111 ns bounds that its shift constraints took from the 900 MHz
+file, which eaf10e0 mended.

@@ -556,3 +556,24 @@ check stands within 0.83 ps above and 5.26 ps below the layout. The layout
 stages run the router's timer with the same default, which was left as it is
 because the 900 MHz layouts must not change. The integration notes and the
 README still give the release 1.2 views' figures.
+
+Release 1.3
+-----------
+
+``make handoff`` on the clean build of the release run (commit 4d90544) wrote and read
+back the views of all seven configurations, the two of the 1G grade among them: 28 of 28
+checks passed, in 57 minutes beside the sign-off runs. The top's views are characterised
+with each input of a gate timed on its own (above), and stand at most 1.75 ps below the
+flat layout in every top configuration, against 29.94 ps in release 1.2.
+
+==============  ======================  ======================
+Configuration   view above the layout   view below the layout
+==============  ======================  ======================
+mro_part        0.83 (typ)              5.26 (slow, ``rst_n``)
+mro_part_b0     0.83 (typ)              5.26 (slow, ``rst_n``)
+kratie_mro      0.20 (typ)              1.61 (slow)
+kratie_mro_b0   0.20 (typ)              1.61 (slow)
+kratie_mro_b1   0.21 (typ)              1.61 (slow)
+mro_part_1g     0.43 (slow)             7.42 (slow, ``rst_n``)
+kratie_mro_1g   0.21 (typ)              1.75 (slow)
+==============  ======================  ======================

@@ -76,9 +76,26 @@ release_run_1_2,mro_part,signoff,119.7,0,14.2,0,0,3467.3,47c2a87,signoff run --r
 release_run_1_2,top,signoff,30.5,0,13.9,0,1068,5920.6,5faa4ae,signoff run --release; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone
 release_run_1_2,mro_part,eco,119.7,0,9.2,0,0,3469.0,9e749ac,signoff run --release of mro_part_b0; SIGNOFF PASS 29 checks incl. record
 release_run_1_2,top,eco,30.5,0,8.9,0,1068,5921.2,9e749ac,signoff run --release of kratie_mro_b0; SIGNOFF FAIL: 29 pass incl. record and frozen; drc fails on the open tool row alone
-release_run_1_2,top,eco_b1,30.5,0,8.9,0,1068,5921.2,2e454bf,signoff run --release of kratie_mro_b1; SIGNOFF FAIL: 30 pass incl. record, frozen and faults; drc fails on the open tool row alone
+release_run_1_2,top,eco_b1,30.5,0,8.9,0,1068,5921.2,2e454bf,"signoff run --release of kratie_mro_b1; SIGNOFF FAIL: 30 pass incl. record, frozen and faults; drc fails on the open tool row alone"
 spares_timing_trace,mro_part,signoff,70.0,0,13.8,,,,7612c07,--only slack; release 1.2 flow without spare islands: equals release 1.1; worst g_port[1].u_refill.tail[0] to u_scoreboard.drop[266]
 spares_timing_trace,mro_part,signoff,92.7,0,10.3,,,,7612c07,--only slack; 36 islands on a 16.3 um grid; worst lane_data_q[30] to u_scoreboard.drop[377]
 spares_timing_trace,top,signoff,48.8,0,15.5,,,,7612c07,--only slack; no islands at either level: equals release 1.1; worst g_bank[3].u_bank.deferred[5]
 spares_timing_trace,top,signoff,46.0,0,9.8,,,,7612c07,--only slack; no top islands on the release 1.2 partition views; worst dsp_ready to u_dispatch.skid_data[68] behind two hold padding buffers
 spares_timing_trace,top,signoff,53.7,0,15.5,,,,7612c07,--only slack; 78 top islands on 27 and 22 um grids on the release 1.2 partition views; worst g_bank[3].u_bank.deferred[6]
+grade_1g_part,mro_part,place,40.6,0,,,,,0e71e25,1G partition first placement; ideal clocks; RVT and LVT synthesis at 1.000 ns; SLVT open to repairs
+grade_1g_part,mro_part,place,-13.1,-13.1,,,,,0e71e25,SLVT flops barred from the flow; ideal clocks
+grade_1g_part,mro_part,signoff,47.7,0,9.5,,0,3660.9,0e71e25,1G partition sign-off: all pass but electrical; a register-file clock buffer input at 81.9 ps on a shared BUFx12f trunk net
+grade_1g_part,mro_part,signoff,47.7,0,9.5,,0,3660.9,a730c37,trunk drivers below the root raised to BUFx24 before the register-file clocks; SIGNOFF PASS 29 checks
+grade_1g_top,top,place,-63.9,-225.9,0.6,,,,0e71e25,1G top on the release 1.2 partition views; ideal clocks; worst cmp_data[5] to u_completion.c1_data[5]
+grade_1g_top,top,signoff,41.7,0,12.3,,,,0e71e25,--only slack electrical clocks on the first 1G partition views; all three pass; worst rel_ready[1] to g_release[1].u_lane.fill[3]
+grade_1g_top,top,signoff,-620.9,-72650,,,,,a730c37,on the second 1G partition views; banks and lanes placed in the west strip; a gated release-lane clock net of 250 um at 279 ps
+grade_1g_top,top,place,-1143.4,-163726,2.9,,,,a730c37,release 1.2 partition abstract with the new 1G timing views; banks and lanes still west
+grade_1g_top,top,place,-2765.3,-4782209,13.3,,,,a730c37,east-strip region held through the whole placement; repair buffers kept out; 127669 cells
+grade_1g_top,top,place,-40.5,-40.5,0.2,,,,ae29cca,east-strip region for the first global placement only; 848 spares
+grade_1g_top,top,signoff,5.9,0,14.0,,,,ae29cca,--only slack electrical clocks; electrical fails on one clock buffer input at 84.8 ps
+grade_1g_top,top,signoff,24.0,0,13.8,,,,4d90544,clock buffers raised where the estimate passes 50 ps; 10 ps setup margin in the repair; slack electrical and clocks pass; flat timing +39.7 and +9.5 ps
+release_1_3,mro_part,signoff,119.7,0,14.2,0,0,3467.3,4d90544,make signoff from a clean checkout; SIGNOFF PASS 28 checks; figures as release 1.2
+release_1_3,top,signoff,30.5,0,13.9,0,1068,5920.6,4d90544,make signoff from a clean checkout; SIGNOFF OPEN 27 pass; drc open on the tool row alone; figures as release 1.2
+release_1_3,mro_part,eco,119.7,0,9.2,0,0,3469.0,4d90544,make signoff from a clean checkout; mro_part_b0 SIGNOFF PASS 28 checks
+release_1_3,mro_part,grade_1g,47.7,0,9.5,0,0,3660.9,4d90544,make signoff from a clean checkout; mro_part_1g SIGNOFF PASS 28 checks; workload 6.71 mW
+release_1_3,top,grade_1g,24.0,0,13.8,0,984,6446.6,4d90544,make signoff from a clean checkout; kratie_mro_1g SIGNOFF OPEN 27 pass; drc open on the tool row alone; workload 45.1 mW
