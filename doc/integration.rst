@@ -528,7 +528,7 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
            shape, to the partition's own GDS                               top steppings
 =========  ==============================================================  =====================
 
-The results are those of the run at commit 6cbdc4a: at both partitions 206
+The results are those of the run at commit 4d90544: at every partition 206
 ports timed in func and ``qw_slot[6]`` named as an input that drives nothing,
 and 654 ports at each top. An input is taken as driving nothing only where its
 fanout ends on cell outputs that nothing loads.
@@ -536,28 +536,30 @@ fanout ends on cell outputs that nothing loads.
 A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance,
 and the 2 ps bound keeps such errors well inside the 5 ps hold uncertainty.
-Below the layout a view costs the chip margin only. With the 1 ps hold margin
-the top's hold arcs at the enqueue inputs come out up to 29.94 ps under the
-layout at the slow corner (18.74 ps typical, 12.74 ps fast, at
-``enq_data[92]``), so 30 ps holds them with only 0.06 ps to spare. Why these
-inputs stand so far under the layout was not traced, and a slightly different
-top layout can fail the views check there. The reset pins are listed and not
+Below the layout a view costs the chip margin only. The top's views are
+characterised with each input of a gate timed on its own, as sign-off times
+them. Timed with the inputs on one net switching together, the top's hold arcs at
+the enqueue inputs had come out up to 29.94 ps under the layout at
+``enq_data[92]`` in release 1.2, where two AO32 gates have two inputs on one net.
+They now stand at most 1.75 ps under it. The reset pins are listed and not
 held to the bounds. Their bound ignores clock latency, which a view cannot
 carry, and the views give them up to 136 ps more slack than the layout at the
 slow corner (98 ps typical, 76 ps fast). The chip should budget the reset pins
 by the layout's figures under Pins.
 
-Worst view against the flat layout on the release 1.2 layouts, over all ports
-and the three corners, in ps:
+Worst view against the flat layout on the release 1.3 layouts (commit
+4d90544), over all ports and the three corners, in ps:
 
 ==============  =====================================  =====================================
 Configuration   view above the layout                  view below the layout
 ==============  =====================================  =====================================
 mro_part        0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_n``)
 mro_part_b0     0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_n``)
-kratie_mro      0.20 (typ, setup, ``scan_in[13]``)     29.94 (slow, hold, ``enq_data[92]``)
-kratie_mro_b0   0.20 (typ, setup, ``scan_in[13]``)     29.93 (slow, hold, ``enq_data[92]``)
-kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     29.93 (slow, hold, ``enq_data[92]``)
+kratie_mro      0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+kratie_mro_b0   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+mro_part_1g     0.43 (slow, hold, ``qw_data[58]``)     7.42 (slow, hold, ``rst_n``)
+kratie_mro_1g   0.21 (typ, hold, ``rel_data[260]``)    1.75 (slow, setup, ``scan_out[8]``)
 ==============  =====================================  =====================================
 
 On the release 1.0 layouts the characterised top views, without a margin,

@@ -51,7 +51,7 @@ eco-limits      the B0 layout of each level against its A0    3% of cells added 
                 start: cells added or resized, cells moved,   resized, 2 um, no      (``own_eco_moved``) and a resized clock
                 clock tree cells and macros, and the area of  change, under 8% of    buffer (``own_eco_clock``)
                 added buffers and delay cells                 cell area
-spares          the spare cells in the final A0 and B0 DEFs   every function in     a missing XOR (``own_spares_missing``),
+spares          the spare cells in the final A0 and B0 DEFs   every function in      a missing XOR (``own_spares_missing``),
                 of each level: count by function, share of    each level, 1.0 to     a 4% share (``own_spares_share``), a
                 the logic cells, largest distance from a      2.5% of the logic      logic cell 36 um away
                 logic cell to the nearest spare of each       cells, 20 um in the    (``own_spares_distance``), a spare
@@ -73,7 +73,7 @@ scan-shift      every chain of the partition and the top,     each chain's patte
                 with ``scan_en`` high at 100 MHz from X
                                                               with the traced
                                                               inversions, and every
-                                                              scan flop is on a chain
+                                                              scan flop on a chain
 nested-pads     every marker of DRC rule M4.W.3 in the top's  each marker on an M4   a marker between two supply straps of a
                 run, placed into the partition copy and the   supply pin of a        register file (``own_nested_pads``)
                 register file under it                        register file

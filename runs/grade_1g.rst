@@ -119,8 +119,48 @@ and the flat timing across both levels at 1.000 ns passed::
    PASS  func/slow: setup WNS 39.7 ps, TNS 0.0 ps, hold WNS 29.2 ps, TNS 0.0 ps
    PASS  func/fast: setup WNS 175.9 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
 
-The release figures of both levels, their SLVT counts and pictures are those of the
-clean ``make signoff`` in the README.
+Release run
+-----------
+
+The clean ``make signoff`` at commit 4d90544 built both levels of the grade again and
+gave the same layouts and figures as the working build:
+
+===========================  ======================  ======================
+Figure                       ``mro_part_1g``         ``kratie_mro_1g``
+===========================  ======================  ======================
+verdict                      SIGNOFF PASS            SIGNOFF OPEN, drc
+                                                     ``tool:`` row alone
+setup at SS, 1.000 ns        +47.7 ps (e)            +24.0 ps (e)
+hold at SS and FF            +9.5 ps                 +13.8 ps
+flat timing, setup and hold                          +39.7 ps, +9.5 ps (e)
+workload power (goal)        6.71 mW (9.4) (e)       45.1 mW (60) (e)
+SLVT cells                   771 of 27,730 (2.8%)    1,578 of 45,708 (3.5%)
+hold-buffer area             2.15%                   3.22%
+===========================  ======================  ======================
+
+Worst setup paths at SS::
+
+   mro_part_1g     0.0477  rst_n to g_port[4].u_refill.tail[6]$_SDFFE_PP0P_
+                   0.0496  lane_data_q[7]$_DFF_P_ to u_scoreboard.drop[239]$_DFFE_PP_
+   kratie_mro_1g   0.0240  cmp_valid[3] to u_completion.c1_valid[3]$_SDFF_PP0_
+                   0.0291  rel_ready[2] to g_release[2].u_lane.fill[3]$_SDFF_PP0_
+                   0.0319  dsp_ready to u_dispatch.out_data[92]$_DFFE_PP_
+
+The SLVT cells went where the repairs sized or buffered a path that missed. By the
+instance names of the final layouts:
+
+=================================  ================  =================
+SLVT cells                         ``mro_part_1g``   ``kratie_mro_1g``
+=================================  ================  =================
+synthesized logic, resized         415               585
+timing repair buffers              316               817
+slew repair buffers                26                92
+named cells of the RTL, resized    13                63
+port buffers                       1                 21
+clock tree buffers                 0                 0
+=================================  ================  =================
+
+The pictures are ``runs/mro_part_1g.png`` and ``runs/kratie_mro_1g.png``.
 
 Not tried
 ---------

@@ -21,6 +21,28 @@ kratie_mro,synth_cells,26593
 kratie_mro,timed_endpoints,32888
 kratie_mro,wire_length_um,283726
 kratie_mro,workload_power_mw,39.1468
+kratie_mro_1g,bench_activity_end_ns,2335.8
+kratie_mro_1g,bench_activity_start_ns,287.8
+kratie_mro_1g,bench_bank_fallback_rel_per_cycle,1
+kratie_mro_1g,bench_cmp_to_rel_cycles,5
+kratie_mro_1g,bench_cycles,5111
+kratie_mro_1g,bench_enq_per_cycle,1
+kratie_mro_1g,bench_init_enq_per_cycle,1
+kratie_mro_1g,bench_rel_per_cycle,4
+kratie_mro_1g,cell_area_um2,6446.59
+kratie_mro_1g,core_area_um2,71484.9
+kratie_mro_1g,die_area_um2,72395.5
+kratie_mro_1g,excepted_endpoints,232
+kratie_mro_1g,exceptions,14
+kratie_mro_1g,hold_slack_ns,0.013782
+kratie_mro_1g,max_delays_ns,1
+kratie_mro_1g,period_ns,1
+kratie_mro_1g,power_mw,189.079
+kratie_mro_1g,setup_slack_ns,0.024025
+kratie_mro_1g,synth_cells,26449
+kratie_mro_1g,timed_endpoints,32888
+kratie_mro_1g,wire_length_um,323946
+kratie_mro_1g,workload_power_mw,45.0795
 kratie_mro_b0,bench_activity_end_ns,2606.1
 kratie_mro_b0,bench_activity_start_ns,330.8
 kratie_mro_b0,bench_bank_fallback_rel_per_cycle,1
@@ -86,6 +108,27 @@ mro_part,synth_cells,16966
 mro_part,timed_endpoints,14064
 mro_part,wire_length_um,217618
 mro_part,workload_power_mw,5.92763
+mro_part_1g,bench_activity_end_ns,2335.8
+mro_part_1g,bench_activity_start_ns,287.8
+mro_part_1g,bench_bank_fallback_rel_per_cycle,1
+mro_part_1g,bench_cmp_to_rel_cycles,5
+mro_part_1g,bench_cycles,5111
+mro_part_1g,bench_enq_per_cycle,1
+mro_part_1g,bench_init_enq_per_cycle,1
+mro_part_1g,bench_rel_per_cycle,4
+mro_part_1g,cell_area_um2,3660.91
+mro_part_1g,core_area_um2,9658.96
+mro_part_1g,die_area_um2,10088.2
+mro_part_1g,excepted_endpoints,0
+mro_part_1g,exceptions,2
+mro_part_1g,hold_slack_ns,0.009464
+mro_part_1g,period_ns,1
+mro_part_1g,power_mw,38.712
+mro_part_1g,setup_slack_ns,0.047677
+mro_part_1g,synth_cells,16663
+mro_part_1g,timed_endpoints,14064
+mro_part_1g,wire_length_um,227107
+mro_part_1g,workload_power_mw,6.71203
 mro_part_b0,bench_activity_end_ns,2606.1
 mro_part_b0,bench_activity_start_ns,330.8
 mro_part_b0,bench_bank_fallback_rel_per_cycle,1
