@@ -98,7 +98,7 @@ differently.
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.3 | the commit that adds this README, which records the runs below; its build inputs are those of 4d90544 | above | `make`, then `make signoff` or `make release`, from a checkout of main; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.3 | 6a5060d, which records the runs below; its build inputs are those of 4d90544 | above | `make`, then `make signoff` or `make release`, from a checkout of main; `make grade-1g-TARGET` for the 1G grade alone |
 | 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there only because the 1G limits files are missing |
 | 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; `signoff lock` fails there because the B1 and 1G limits files are missing |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
