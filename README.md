@@ -106,8 +106,9 @@ differently.
 The release bars are applied with `signoff run --release` on each configuration, on the
 build above, comparing each run's figures with `runs/signoff.csv` (the check `record`).
 They run at commit da14402, the first to hold the recorded figures of the 1G
-configurations; it differs from 4d90544 in records, documents and the own-check rules of
-25c7c68, none of which the build or the sign-off command reads. The 900 MHz rows of
+configurations; it differs from 4d90544 in records, documents, two project rows of
+`signoff/pending` (R37 and R38) and the own-check rules of 25c7c68 and bd03c96, none of
+which a build stage reads. The 900 MHz rows of
 `runs/signoff.csv` were left unchanged by the release run's `--record`, so its figures
 of those five configurations equal release 1.2's.
 
