@@ -114,13 +114,13 @@ of those five configurations equal release 1.2's.
 
 | Configuration | Release run, at commit | Verdict |
 |---|---|---|
-| `mro_part` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
-| `mro_part_b0` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
-| `kratie_mro` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
-| `kratie_mro_b0` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
-| `kratie_mro_b1` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
-| `mro_part_1g` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
-| `kratie_mro_1g` | da14402 | not finished at this landing (running in order: the three partitions side by side, then the four tops) |
+| `mro_part` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
+| `mro_part_b0` | da14402 | SIGNOFF PASS, 29 checks, record and frozen among them |
+| `kratie_mro` | da14402 | not finished at this landing (the four tops run one after another) |
+| `kratie_mro_b0` | da14402 | not finished at this landing (the four tops run one after another) |
+| `kratie_mro_b1` | da14402 | not finished at this landing (the four tops run one after another) |
+| `mro_part_1g` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
+| `kratie_mro_1g` | da14402 | not finished at this landing (the four tops run one after another) |
 
 The release bars let no open item stand, so the `tool:` row on the register files
 nested in the partitions fails the tops' release runs, as in releases 1.0 to 1.2.
@@ -227,8 +227,8 @@ Open:
   abstracts before the hand-off folder was set (an empty path); the same check at the same
   commit, with that folder given on make's command line, passes on both levels. The rule
   now stands with the hand-off rules (bd03c96).
-- The seven release runs had not finished at this landing; the table under Releases
-  gives each one's state.
+- The tops' release runs had not finished at this landing; the table under Releases
+  gives each one's state. The three partitions' release runs pass, record among them.
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives
   as before, which a write clears and only about 10^9 cycles reach; one partition mutant
   (bit 0 of a head slot in the scoreboard's clear compare) is caught by no run. Both wait
