@@ -140,3 +140,6 @@ HOME, beside the release run's builds and partition sign-off runs, ended ``ci: 1
 passed, 0 failed`` in 973 s of wall time. An earlier run at 44a3566 had failed the 1G
 top's early run on the 1.111 ns bounds that its shift constraints took from the 900 MHz
 file, which eaf10e0 mended.
+
+At commit 4c3dbca, with the own-check rules mended after the release run, the same run
+beside the 1G top's release run ended ``ci: 11 passed, 0 failed`` in 908 s.

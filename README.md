@@ -116,14 +116,15 @@ of those five configurations equal release 1.2's.
 |---|---|---|
 | `mro_part` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
 | `mro_part_b0` | da14402 | SIGNOFF PASS, 29 checks, record and frozen among them |
-| `kratie_mro` | da14402 | not finished at this landing (the four tops run one after another) |
-| `kratie_mro_b0` | da14402 | not finished at this landing (the four tops run one after another) |
-| `kratie_mro_b1` | da14402 | not finished at this landing (the four tops run one after another) |
+| `kratie_mro` | da14402 | running at this landing |
+| `kratie_mro_b0` | da14402 | not run: it waits for `kratie_mro`'s run, and the session ended first |
+| `kratie_mro_b1` | da14402 | not run: it waits for `kratie_mro`'s run, and the session ended first |
 | `mro_part_1g` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
-| `kratie_mro_1g` | da14402 | not finished at this landing (the four tops run one after another) |
+| `kratie_mro_1g` | da14402 | SIGNOFF FAIL: 28 checks pass, record among them; drc fails on the open `tool:` row alone (984 M4.W.3 markers) |
 
 The release bars let no open item stand, so the `tool:` row on the register files
-nested in the partitions fails the tops' release runs, as in releases 1.0 to 1.2.
+nested in the partitions fails the tops' release runs, as in releases 1.0 to 1.2. The
+runs' verdict lines are in `runs/signoff/release_1_3_release_runs.txt`.
 
 ## Changes since 1.2
 
@@ -205,8 +206,8 @@ Closed:
 - `make handoff` on the release run's build (4d90544): all 28 checks pass for the seven
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
   layout (`runs/handoff.rst`).
-- CI (`bash .ci/run`) passes: 11 checks in 973 s at 4d90544, beside the release run
-  (`runs/ci_time.rst`).
+- CI (`bash .ci/run`) passes: 11 checks in 973 s at 4d90544, beside the release run, and
+  in 908 s at 4c3dbca, beside a release run of the 1G top (`runs/ci_time.rst`).
 
 Open:
 
@@ -227,8 +228,13 @@ Open:
   abstracts before the hand-off folder was set (an empty path); the same check at the same
   commit, with that folder given on make's command line, passes on both levels. The rule
   now stands with the hand-off rules (bd03c96).
-- The tops' release runs had not finished at this landing; the table under Releases
-  gives each one's state. The three partitions' release runs pass, record among them.
+- Release runs: the three partitions' pass and the 1G top's fails on the DRC `tool:` row
+  alone, record passing in all four; the 900 MHz tops' release runs were not finished
+  (`kratie_mro`) or not run (`kratie_mro_b0`, `kratie_mro_b1`) within the session. For
+  those three the release record rests on `make signoff`: its `--record` runs left their
+  rows of `runs/signoff.csv` unchanged, their databases equal release 1.2's byte for byte,
+  and each ended SIGNOFF OPEN on the DRC `tool:` row alone, as in release 1.2, whose
+  release runs of the same databases passed `record`.
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives
   as before, which a write clears and only about 10^9 cycles reach; one partition mutant
   (bit 0 of a head slot in the scoreboard's clear compare) is caught by no run. Both wait
