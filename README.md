@@ -117,8 +117,8 @@ of those five configurations equal release 1.2's.
 | `mro_part` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
 | `mro_part_b0` | da14402 | SIGNOFF PASS, 29 checks, record and frozen among them |
 | `kratie_mro` | da14402 | running at this landing |
-| `kratie_mro_b0` | da14402 | not run: it waits for `kratie_mro`'s run, and the session ended first |
-| `kratie_mro_b1` | da14402 | not run: it waits for `kratie_mro`'s run, and the session ended first |
+| `kratie_mro_b0` | da14402 | not run in this session: it waits for `kratie_mro`'s run |
+| `kratie_mro_b1` | da14402 | not run in this session: it waits for `kratie_mro`'s run |
 | `mro_part_1g` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
 | `kratie_mro_1g` | da14402 | SIGNOFF FAIL: 28 checks pass, record among them; drc fails on the open `tool:` row alone (984 M4.W.3 markers) |
 
