@@ -103,3 +103,4 @@ release_1_3,mro_part,release,119.7,0,14.2,0,0,3467.3,da14402,signoff run --relea
 release_1_3,mro_part,release_b0,119.7,0,9.2,0,0,3469.0,da14402,signoff run --release of mro_part_b0; SIGNOFF PASS 29 checks incl. record and frozen
 release_1_3,mro_part,release_1g,47.7,0,9.5,0,0,3660.9,da14402,signoff run --release of mro_part_1g; SIGNOFF PASS 29 checks incl. record and faults
 release_1_3,top,release_1g,24.0,0,13.8,0,984,6446.6,da14402,signoff run --release of kratie_mro_1g; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone
+release_1_3,top,release,30.5,0,13.9,0,1068,5920.6,da14402,signoff run --release of kratie_mro; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone

@@ -116,7 +116,7 @@ of those five configurations equal release 1.2's.
 |---|---|---|
 | `mro_part` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
 | `mro_part_b0` | da14402 | SIGNOFF PASS, 29 checks, record and frozen among them |
-| `kratie_mro` | da14402 | running at this landing |
+| `kratie_mro` | da14402 | SIGNOFF FAIL: 28 checks pass, record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
 | `kratie_mro_b0` | da14402 | not run in this session: it waits for `kratie_mro`'s run |
 | `kratie_mro_b1` | da14402 | not run in this session: it waits for `kratie_mro`'s run |
 | `mro_part_1g` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
@@ -228,13 +228,13 @@ Open:
   abstracts before the hand-off folder was set (an empty path); the same check at the same
   commit, with that folder given on make's command line, passes on both levels. The rule
   now stands with the hand-off rules (bd03c96).
-- Release runs: the three partitions' pass and the 1G top's fails on the DRC `tool:` row
-  alone, record passing in all four; the 900 MHz tops' release runs were not finished
-  (`kratie_mro`) or not run (`kratie_mro_b0`, `kratie_mro_b1`) within the session. For
-  those three the release record rests on `make signoff`: its `--record` runs left their
-  rows of `runs/signoff.csv` unchanged, their databases equal release 1.2's byte for byte,
-  and each ended SIGNOFF OPEN on the DRC `tool:` row alone, as in release 1.2, whose
-  release runs of the same databases passed `record`.
+- Release runs: the three partitions' pass, and `kratie_mro`'s and the 1G top's fail on
+  the DRC `tool:` row alone, record passing in all five; the release runs of
+  `kratie_mro_b0` and `kratie_mro_b1` were not run in this session. For those two the
+  release record rests on `make signoff`: its `--record` runs left their rows of
+  `runs/signoff.csv` unchanged, their databases equal release 1.2's byte for byte, and
+  each ended SIGNOFF OPEN on the DRC `tool:` row alone, as in release 1.2, whose release
+  runs of the same databases passed `record`.
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives
   as before, which a write clears and only about 10^9 cycles reach; one partition mutant
   (bit 0 of a head slot in the scoreboard's clear compare) is caught by no run. Both wait
