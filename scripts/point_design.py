@@ -2,8 +2,8 @@
 """Points the source paths of a copied design description into the copy.
 
 A path whose first folder was copied is prefixed with the copy's folder, relative to the
-project's root; the specification and the flow's files stay where they are. A path that
-does not exist after the change fails."""
+project's root, the specification's too where its folder was copied; the flow's files stay
+where they are. A path that does not exist after the change fails."""
 import argparse
 import json
 import os
@@ -33,8 +33,9 @@ def point(path):
 for key in ("files", "inc", "verilog"):
     if design.get(key):
         design[key] = [point(path) for path in design[key]]
-if design.get("model"):
-    design["model"] = point(design["model"])
+for key in ("model", "spec"):
+    if design.get(key):
+        design[key] = point(design[key])
 bench = design.get("bench") or {}
 for key in ("files", "inc", "data"):
     if bench.get(key):
