@@ -1,8 +1,8 @@
 include = "signoff/kratie_mro_1g.limits.toml"
 # speed grade 1G: the top at 1.000 ns in the outline, pins, grid and bumps of the 900 MHz
-# layout, built in its own folder by make grade-1g-TARGET. Its sources are the B1 copy, which
+# layout, built in its own folder by make grade-1g-TARGET. Its sources are the B2 copy, which
 # make writes with its own design description at 1.000 ns.
-design = "build/grade_1g/b1/src/design_1g.json"
+design = "build/grade_1g/b2/src/design_1g.json"
 
 # The 1G partition's views. A run on views written elsewhere names their folder with
 # -D part_views=FOLDER.
@@ -60,9 +60,9 @@ output_ns = [0.0, 0.100]
 # window check are also run where the slot field is used in full
 [[extra_bench]]
 top = "kratie_mro_tb"
-files = ["build/grade_1g/b1/src/tb/mro_tb_pkg.sv", "build/grade_1g/b1/src/tb/mro_ref_model.sv",
-  "build/grade_1g/b1/src/tb/mro_thread_model.sv", "build/grade_1g/b1/src/tb/mro_bm_model.sv",
-  "build/grade_1g/b1/src/tb/mro_tb_if.sv", "build/grade_1g/b1/src/tb/mro_bench.sv", "build/grade_1g/b1/src/tb/kratie_mro_tb.sv"]
+files = ["build/grade_1g/b2/src/tb/mro_tb_pkg.sv", "build/grade_1g/b2/src/tb/mro_ref_model.sv",
+  "build/grade_1g/b2/src/tb/mro_thread_model.sv", "build/grade_1g/b2/src/tb/mro_bm_model.sv",
+  "build/grade_1g/b2/src/tb/mro_tb_if.sv", "build/grade_1g/b2/src/tb/mro_bench.sv", "build/grade_1g/b2/src/tb/kratie_mro_tb.sv"]
 timescale = "1ns/100fs"
 defines = ["MRO_OQ_DEPTH=128"]
 plusargs = ["+test=fill"]
@@ -95,7 +95,7 @@ reason = "FIFO words, read on clk_bm only below the synchronized write pointer"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/grade_1g/b1/src/models/fakeregfile_128x64.sv"]
+model = ["build/grade_1g/b2/src/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "mro_part"
