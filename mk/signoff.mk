@@ -16,7 +16,7 @@ GRADE_OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split spares fo
 	hold-area floorplan
 
 .PHONY: signoff signoff-900 signoff-grade release own-checks own-check-cases power-goal-part register-file-timing \
-	spare-table $(OWN_CHECKS) same-slot floorplan scan-shift-b1
+	spare-table $(OWN_CHECKS) same-slot floorplan scan-shift-b1 own-checks-b2
 
 # A whole sign-off run at the top takes up to 36 GB, so it holds the sign-off lock alone. The
 # partitions' runs take far less and share it, beside the builds. The 900 MHz configurations
@@ -57,6 +57,22 @@ signoff-900:
 	@$(call signoff_level,kratie_mro_b1,$(BUILD)/signoff_b1_top,14,-x)
 	+@if flock -s $(SIGNOFF_LOCK) $(MAKE) --no-print-directory scan-shift-b1 > $(OWN)/scan-shift-b1.log 2>&1; \
 	then result=PASS; else result=FAIL; fi; echo "$$result  scan-shift-b1" >> $(SIGNOFF_SUMMARY)
+	@$(call signoff_level,kratie_mro_b2,$(BUILD)/signoff_b2_top,14,-x)
+	+@flock -s $(SIGNOFF_LOCK) $(MAKE) --no-print-directory own-checks-b2 > $(OWN_B2).log 2>&1; \
+	sed 's/$$/ (B2)/' $(OWN_B2)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null \
+		|| echo "FAIL  own checks (B2): no summary" >> $(SIGNOFF_SUMMARY)
+
+# own checks of the B2 top with the B0 partitions, at B0's bars, once the B2 run has written
+# its netlist, parasitics and report
+OWN_B2 := $(BUILD)/own_checks_b2
+B2_OWN_CHECKS := flat-timing clock-slew hold-area spares scan-shift ir-split
+
+own-checks-b2:
+	+$(MAKE) --no-print-directory own-checks OWN=$(OWN_B2) OWN_CHECKS='$(B2_OWN_CHECKS)' \
+		SIGNOFF_TOP=$(BUILD)/signoff_b2_top SIGNOFF_PART=$(BUILD)/signoff_b0_part \
+		TOP_CFG=kratie_mro_b2 PART_CFG=mro_part_b0 OWN_PART_LEF=$(ECO_PART_VIEWS)/mro_part.lef \
+		SPARES_OPTIONS='--count-used --later B2' \
+		SPARES_LEVELS='--level kratie_mro_b2 $(BUILD)/kratie_mro/final.def $(ECO_B2_DEF) $(SPARE_LIMIT_TOP)'
 
 # the 1G grade, run in its own build folder by make grade-1g-signoff-grade
 signoff-grade:
@@ -231,11 +247,15 @@ SPARE_LIMIT_TOP := 24
 SPARES_PART_LATER ?= $(ECO_PART_DEF)
 SPARES_TOP_LATER ?= $(ECO_TOP_DEF)
 
+# B2 judges its top alone, with the spares that B1 and B2 wired counted as used.
+OWN_PART_LEF ?= $(PART_VIEWS)/mro_part.lef
+SPARES_OPTIONS ?=
+SPARES_LEVELS ?= --level $(PART_CFG) $(BUILD)/mro_part/final.def $(SPARES_PART_LATER) $(SPARE_LIMIT_PART) \
+	--level $(TOP_CFG) $(BUILD)/kratie_mro/final.def $(SPARES_TOP_LATER) $(SPARE_LIMIT_TOP)
+
 spares:
 	@mkdir -p $(OWN)
-	python3 scripts/check_spares.py --lef $(ECO_LEF) $(PART_VIEWS)/mro_part.lef \
-		--level $(PART_CFG) $(BUILD)/mro_part/final.def $(SPARES_PART_LATER) $(SPARE_LIMIT_PART) \
-		--level $(TOP_CFG) $(BUILD)/kratie_mro/final.def $(SPARES_TOP_LATER) $(SPARE_LIMIT_TOP) \
+	python3 scripts/check_spares.py --lef $(ECO_LEF) $(OWN_PART_LEF) $(SPARES_OPTIONS) $(SPARES_LEVELS) \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
 # The integration notes include this table of the spare islands of both levels.
@@ -296,7 +316,7 @@ scan-shift-b1:
 # hold buffers against the cell area of each level
 hold-area:
 	@mkdir -p $(OWN)
-	python3 scripts/check_hold_area.py --lef $(ECO_LEF) $(PART_VIEWS)/mro_part.lef --limit 8 \
+	python3 scripts/check_hold_area.py --lef $(ECO_LEF) $(OWN_PART_LEF) --limit 8 \
 		--level $(PART_CFG) $(SIGNOFF_PART)/layout/final.def --level $(TOP_CFG) $(SIGNOFF_TOP)/layout/final.def \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 

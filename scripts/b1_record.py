@@ -27,9 +27,11 @@ def table(headings, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="tables of the B1 ECO from its records")
+    parser = argparse.ArgumentParser(description="tables of a metal-only ECO from its records")
     parser.add_argument("results", help="results folder of the B1 ECO")
-    parser.add_argument("frozen", help="report of the comparison with B0")
+    parser.add_argument("frozen", help="report of the comparison with the start layout")
+    parser.add_argument("--before", default="B0", help="stepping of the start layout")
+    parser.add_argument("--after", default="B1", help="stepping of the patched layout")
     args = parser.parse_args()
 
     try:
@@ -61,7 +63,9 @@ def main():
     print("Worst slack at the patch's endpoints (setup at slow, hold over both corners)")
     print()
     after_by_name = {row["endpoint"]: row for row in after}
-    print(table(["Endpoint", "Worst setup pin (B1)", "B0 setup (ps)", "B1 setup (ps)", "B0 hold (ps)", "B1 hold (ps)"],
+    before_label, after_label = args.before, args.after
+    print(table(["Endpoint", f"Worst setup pin ({after_label})", f"{before_label} setup (ps)",
+                 f"{after_label} setup (ps)", f"{before_label} hold (ps)", f"{after_label} hold (ps)"],
                 [[row["endpoint"], after_by_name[row["endpoint"]]["pin"], row["setup"],
                   after_by_name[row["endpoint"]]["setup"], row["hold"], after_by_name[row["endpoint"]]["hold"]]
                  for row in before]))
@@ -69,7 +73,7 @@ def main():
     longest = max(nets, key=lambda row: float(row["length"]))
     worst = max(nets, key=lambda row: float(row["slew"]))
     for line in summary.splitlines() + [
-            f"comparison with B0: {frozen}",
+            f"comparison with {args.before}: {frozen}",
             f"longest patch net {longest['net']}, {longest['length']} um, slew {longest['slew']} ps",
             f"worst patch net slew {worst['slew']} ps, on {worst['net']}"]:
         print(f"- {line}")
