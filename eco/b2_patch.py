@@ -95,12 +95,19 @@ class Gates:
         self.prefix = prefix
         self.gates = []
 
-    def add(self, function, inputs):
+    def add(self, function, inputs, near=None, alternatives=None):
+        """A gate; near names the cell whose island it should take, and alternatives give
+        nets of the same value for an input, of which the layout takes the nearest."""
         number = len(self.gates) + 1
         output = f"{self.prefix}_n{number}"
         pins = dict(zip(mapping.PINS[function], inputs))
         pins["Y"] = output
-        self.gates.append({"name": f"{self.prefix}_g{number}", "function": function, "pins": pins})
+        gate = {"name": f"{self.prefix}_g{number}", "function": function, "pins": pins}
+        if near:
+            gate["near"] = near
+        if alternatives:
+            gate["alternatives"] = {pin: nets for pin, nets in alternatives.items() if len(nets) > 1}
+        self.gates.append(gate)
         return output
 
 
@@ -199,8 +206,9 @@ def main():
         if room_gate is None:
             stop(f"bank {bank}: no spare gate forms the free queue's room from nets of the B1 netlist")
         function, operands, is_room = room_gate
-        room = gates.add(function, operands)
         note(f"  {'room' if is_room else 'no room'}: {function}({', '.join(operands)})")
+        if function != "oai21" or is_room:
+            stop(f"bank {bank}: the lack of room is {function}, not the OAI21 that the hold's form assumes")
 
         # upper seven bits of the deferred count
         count_nets = []
@@ -252,18 +260,34 @@ def main():
             note(f"  changed points outside the bank reached: {len(outside)}")
         covered.update(p for _, _, _, _, points in moves for p in points)
 
-        # open term: no hold, !(&deferred[8:2] & !room)
-        def literal_low(item):
-            """A net that is 0 exactly when the literal of the AND is 1."""
-            net, sense = item
-            return frozen.names[net] if not sense else gates.add("inv", [frozen.names[net]])
+        # hold = &deferred[8:2] & !((A1 | A2) & B), from the OAI21 of the lack of room
+        # The carry of the demand's low sum (the operand that reads the stages' valid bits)
+        # comes late, so it enters the last gate but one: E = !&deferred[8:2] | (A1 & B)
+        # early, near the count's flops, and hold = AOI21(B, carry, E) near the issue gates.
+        def support_size(name):
+            return len(analysis.support(frozen, [frozen.index[name]]))
 
-        upper = gates.add("nor4", [literal_low(item) for item in count_nets[3:]])
-        lower = gates.add("nor3", [literal_low(item) for item in count_nets[:3]])
-        if is_room:
-            open_hold = gates.add("or2", [gates.add("nand2", [upper, lower]), room])
-        else:
-            open_hold = gates.add("nand3", [upper, lower, room])
+        first, second, enable = operands
+        fill_bit, carry = (first, second) if support_size(first) <= support_size(second) else (second, first)
+
+        def copies(name):
+            """Real nets of the frozen netlist with the same value as this one."""
+            values = [nets[frozen.index[name]] for nets in analysis.frozen_nets]
+            return sorted({frozen.names[net] for net, sense in nets_of(frozen, frozen_signatures, values)
+                           if sense}, key=lambda other: (other != name, other))
+
+        count_cell = frozen.registers[f"{prefix}.deferred[5]"]
+        issue_cell = max(moves, key=lambda move: len(move[4]))[2]
+        upper = gates.add("nor4", [frozen.names[net] for net, _ in count_nets[3:]], near=count_cell)
+        lower = gates.add("nor3", [frozen.names[net] for net, _ in count_nets[:3]], near=count_cell)
+        if any(sense for _, sense in count_nets):
+            stop(f"bank {bank}: a count bit has no complement net")
+        fill_term = gates.add("nand2", [fill_bit, enable], near=count_cell,
+                              alternatives={"A": copies(fill_bit), "B": copies(enable)})
+        early = gates.add("nand3", [upper, lower, fill_term], near=count_cell)
+        hold = gates.add("aoi21", [enable, carry, early], near=issue_cell,
+                         alternatives={"A1": copies(enable), "A2": copies(carry)})
+        note(f"  hold: aoi21({enable}, {carry}, nand3(nor4, nor3, nand2({fill_bit}, {enable})))")
 
         # The sweep nets run over the whole bank, some on M7, so they keep their pins. Each
         # gate that reads the sweep term on the issue side is corrected at its output
@@ -280,7 +304,6 @@ def main():
             for count in counts:
                 value &= count[number]
             hold_values.append(value)
-        hold_net = None
         for net, sense, instance, pin, _ in moves:
             entries = [entry for entry in frozen.program if entry[3] == instance]
             if len(entries) != 1:
@@ -310,12 +333,10 @@ def main():
                 stop(f"bank {bank}: the output of {instance} is neither its old value ANDed with the open term nor ORed with the hold")
             output_name = frozen.names[output]
             if "and" in forms:
-                corrected = gates.add("and2", [output_name, open_hold])
+                corrected = gates.add("nor2", [gates.add("inv", [output_name], near=instance), hold], near=instance)
                 form = "and"
             else:
-                if hold_net is None:
-                    hold_net = gates.add("inv", [open_hold])
-                corrected = gates.add("or2", [output_name, hold_net])
+                corrected = gates.add("or2", [output_name, hold], near=instance)
                 form = "or"
             loads = sorted(frozen.loads.get(output, []))
             if any(port == output_name for port, direction in frozen.netlist.ports.items() if direction == "output"):

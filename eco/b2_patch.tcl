@@ -114,6 +114,8 @@ proc distance {a b} {
 set gates {}
 set rewires {}
 set new_nets {}
+set near_of {}
+set alternatives {}
 set file [open $::env(B1_PATCH_LIST)]
 foreach line [split [string trim [read $file]] \n] {
   switch -- [lindex $line 0] {
@@ -125,6 +127,12 @@ foreach line [split [string trim [read $file]] \n] {
     }
     new {
       lappend new_nets [lindex $line 1]
+    }
+    near {
+      dict set near_of [lindex $line 1] [lindex $line 2]
+    }
+    alternative {
+      dict set alternatives [lindex $line 1] [lindex $line 2] [lindex $line 3]
     }
   }
 }
@@ -183,11 +191,24 @@ proc gained_points {net_name} {
 
 # Cost of a spare at a point: the distance to each net of the gate. An existing net is
 # tapped at its nearest pin; a new net is summed over the pins that it will join.
+# A gate with an island hint is drawn to the island of that cell first: the count's gates
+# to the count's flops, the hold and the corrections to the issue gates whose outputs they
+# correct. An input with copies is judged by the nearest pin of any copy.
+set near_weight 4
+
 proc placement_cost {gate point} {
   set cost 0
+  set name [dict get $gate name]
+  if {[dict exists $::near_of $name]} {
+    set cost [expr {$::near_weight * [distance $point [center [$::block findInst [dict get $::near_of $name]]]]}]
+  }
   dict for {pin net} [dict get $gate pins] {
     set nearest ""
-    foreach other [existing_points $net] {
+    set nets [list $net]
+    if {[dict exists $::alternatives $name $pin]} {
+      set nets [dict get $::alternatives $name $pin]
+    }
+    foreach other [concat {*}[lmap copy $nets {existing_points $copy}]] {
       set length [distance $point $other]
       if {$nearest eq "" || $length < $nearest} {
         set nearest $length
@@ -261,6 +282,33 @@ foreach pass {1 2} {
     lappend taken [lindex $best 1]
   }
 }
+
+# copies
+# An input with copies takes the one with a pin nearest to its spare.
+set chosen_gates {}
+foreach gate $gates {
+  set name [dict get $gate name]
+  if {[dict exists $alternatives $name]} {
+    set point [center [dict get $placed $name]]
+    dict for {pin nets} [dict get $alternatives $name] {
+      set best ""
+      foreach copy $nets {
+        foreach other [existing_points $copy] {
+          set length [distance $point $other]
+          if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $copy]
+          }
+        }
+      }
+      if {$best ne "" && [lindex $best 1] ne [dict get $gate pins $pin]} {
+        puts "copy [lindex $best 1] for $name/$pin in place of [dict get $gate pins $pin]"
+        dict set gate pins $pin [lindex $best 1]
+      }
+    }
+  }
+  lappend chosen_gates $gate
+}
+set gates $chosen_gates
 
 # pin names
 # The patch names inputs A, B, C, D in order. A cell with other names (A1, A2, B) takes

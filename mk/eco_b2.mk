@@ -89,12 +89,17 @@ b2-patch: $(B2)/equivalence/pass $(B2)/equivalence_unpatched/pass
 ECO_B2 := $(BUILD)/eco_b2/kratie_mro
 ECO_B2_RESULTS := $(ECO_B2)/results/asap7/kratie_mro/base
 ECO_B2_DEF := $(ECO_B2)/final.def
-ECO_B2_SCRIPTS := scripts/b1_patch_list.py eco/b2_patch.tcl eco/b1_route.tcl eco/b2_finish.tcl
+ECO_B2_SCRIPTS := scripts/b1_patch_list.py scripts/b2_patch_list.py eco/b2_patch.tcl eco/b1_route.tcl eco/b2_finish.tcl
 
 ECO_TARGETS += b2-patch eco-b2 equiv-eco-b2
 
+# The corrected issue nets lie on the banks' longest paths, where a strong buffer costs more
+# than the wire it drives, so only nets over 20 um get one; the slew target still adds a
+# repeater where the estimate asks for it.
+ECO_B2_HOP_UM := 20
+
 ECO_B2_ENV = B1_START_DB=$(ECO_B1_RESULTS)/6_final.odb B1_PATCH_LIST=$(ECO_B2_RESULTS)/patch.txt B1_OUT_DIR=$(ECO_B2_RESULTS) \
-	B1_SDC=constraints/kratie_mro_b2_func.sdc B1_HOP_UM=$(ECO_B1_HOP_UM) B1_SLEW_TARGET_PS=$(ECO_B1_SLEW_TARGET_PS) B1_LEF='$(ECO_B1_LEF)' \
+	B1_SDC=constraints/kratie_mro_b2_func.sdc B1_HOP_UM=$(ECO_B2_HOP_UM) B1_SLEW_TARGET_PS=$(ECO_B1_SLEW_TARGET_PS) B1_LEF='$(ECO_B1_LEF)' \
 	B1_LIBERTY_SLOW='$(SLOW_LIBERTY) $(ECO_PART_VIEWS)/mro_part_slow.lib' \
 	B1_LIBERTY_FAST='$(FAST_LIBERTY) $(ECO_PART_VIEWS)/mro_part_fast.lib'
 
@@ -106,12 +111,12 @@ endef
 $(ECO_B2)/eco.sum: FORCE | $(ECO_B1_DEF) $(ECO_PART_VIEW_FILES) $(B2)/patch.json
 	$(call content_sum,$(ECO_B1_RESULTS)/6_final.odb $(B2)/patch.json $(ECO_B2_SCRIPTS) \
 		constraints/kratie_mro_b2_func.sdc constraints/kratie_mro_func.sdc $(ECO_PART_VIEW_FILES),\
-		$(ECO_THREADS) $(ECO_B1_HOP_UM) $(ECO_B1_SLEW_TARGET_PS))
+		$(ECO_THREADS) $(ECO_B2_HOP_UM) $(ECO_B1_SLEW_TARGET_PS))
 
 $(ECO_B2_RESULTS)/6_1_fill.odb: $(ECO_B2)/eco.sum
 	rm -rf $(ECO_B2_RESULTS) $(ECO_B2_DEF)
 	@mkdir -p $(ECO_B2_RESULTS)
-	python3 scripts/b1_patch_list.py $(B2)/patch.json > $(ECO_B2_RESULTS)/patch.txt
+	python3 scripts/b2_patch_list.py $(B2)/patch.json > $(ECO_B2_RESULTS)/patch.txt
 	$(call eco_b2_step,eco/b2_patch.tcl,patch)
 	$(call eco_b2_step,eco/b1_route.tcl,route)
 	$(call eco_b2_step,eco/b2_finish.tcl,eco)
