@@ -9,7 +9,7 @@
 # A top is delivered with the partition only when its GDS holds that partition's own
 # layout, which the GDS check compares.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_b1 mro_part_1g kratie_mro_1g
+HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_b1 kratie_mro_b2 mro_part_1g kratie_mro_1g
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -32,11 +32,13 @@ handoff_level_mro_part_b0 := mro_part
 handoff_level_kratie_mro := kratie_mro
 handoff_level_kratie_mro_b0 := kratie_mro
 handoff_level_kratie_mro_b1 := kratie_mro
+handoff_level_kratie_mro_b2 := kratie_mro
 handoff_results_mro_part := $(PART_RESULTS)
 handoff_results_mro_part_b0 := $(ECO_PART_RESULTS)
 handoff_results_kratie_mro := $(TOP_BASE)
 handoff_results_kratie_mro_b0 := $(ECO_TOP_RESULTS)
 handoff_results_kratie_mro_b1 := $(ECO_B1_RESULTS)
+handoff_results_kratie_mro_b2 := $(ECO_B2_RESULTS)
 handoff_level_mro_part_1g := mro_part
 handoff_level_kratie_mro_1g := kratie_mro
 handoff_results_mro_part_1g := $(GRADE_1G_BUILD)/mro_part/results/asap7/mro_part/base
@@ -45,6 +47,7 @@ handoff_results_kratie_mro_1g := $(GRADE_1G_BUILD)/kratie_mro/results/asap7/krat
 handoff_block_kratie_mro := mro_part
 handoff_block_kratie_mro_b0 := mro_part_b0
 handoff_block_kratie_mro_b1 := mro_part_b0
+handoff_block_kratie_mro_b2 := mro_part_b0
 handoff_block_kratie_mro_1g := mro_part_1g
 
 # $(call handoff_sdc_sources,config,mode): the project's constraints, the A0 file first; the
@@ -265,6 +268,7 @@ $(eval $(call handoff_common,mro_part_b0,mro_part,$(ECO_PART_RESULTS)))
 $(eval $(call handoff_common,kratie_mro,kratie_mro,$(TOP_BASE)))
 $(eval $(call handoff_common,kratie_mro_b0,kratie_mro,$(ECO_TOP_RESULTS)))
 $(eval $(call handoff_common,kratie_mro_b1,kratie_mro,$(ECO_B1_RESULTS)))
+$(eval $(call handoff_common,kratie_mro_b2,kratie_mro,$(ECO_B2_RESULTS)))
 $(eval $(call handoff_common,mro_part_1g,mro_part,$(handoff_results_mro_part_1g)))
 $(eval $(call handoff_common,kratie_mro_1g,kratie_mro,$(handoff_results_kratie_mro_1g)))
 $(eval $(call handoff_part_views,mro_part,$(PART_VIEWS),rules))
@@ -273,6 +277,7 @@ $(eval $(call handoff_part_views,mro_part_1g,$(GRADE_1G_BUILD)/mro_part/views,))
 $(eval $(call handoff_top_views,kratie_mro,mro_part))
 $(eval $(call handoff_top_views,kratie_mro_b0,mro_part_b0))
 $(eval $(call handoff_top_views,kratie_mro_b1,mro_part_b0))
+$(eval $(call handoff_top_views,kratie_mro_b2,mro_part_b0))
 $(eval $(call handoff_top_views,kratie_mro_1g,mro_part_1g))
 $(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_constraints,$(config),$(handoff_level_$(config)),$(mode),$(corner),$(handoff_block_$(config)))))))

@@ -413,12 +413,17 @@ own-check-cases:
 # register file pins
 # Slack at the register files' inputs and outputs, their clock pins' slew and their mean
 # clock arrival beside the flops', for each configuration at SS and FF, from its sign-off
-# run's netlist and parasitics. A record for the run notes, judged by no limit here.
+# run's netlist and parasitics, the 1G grade's from its own build folder. A record for the
+# run notes, judged by no limit here.
 RF := $(BUILD)/register_files
 RF_CONFIGS := mro_part:$(SIGNOFF_PART):mro_part_func: \
 	mro_part_b0:$(BUILD)/signoff_b0_part:mro_part_b0_func: \
 	kratie_mro:$(SIGNOFF_TOP):kratie_mro_func:$(BUILD)/mro_part/views \
-	kratie_mro_b0:$(BUILD)/signoff_b0_top:kratie_mro_b0_func:$(BUILD)/eco/mro_part/views
+	kratie_mro_b0:$(BUILD)/signoff_b0_top:kratie_mro_b0_func:$(BUILD)/eco/mro_part/views \
+	kratie_mro_b1:$(BUILD)/signoff_b1_top:kratie_mro_b1_func:$(BUILD)/eco/mro_part/views \
+	kratie_mro_b2:$(BUILD)/signoff_b2_top:kratie_mro_b2_func:$(BUILD)/eco/mro_part/views \
+	mro_part_1g:$(GRADE_1G_BUILD)/signoff_part:mro_part_1g_func: \
+	kratie_mro_1g:$(GRADE_1G_BUILD)/signoff_top:kratie_mro_1g_func:$(GRADE_1G_BUILD)/mro_part/views
 RF_CORNERS := SS:slow FF:fast
 RF_REPORTS := $(foreach config,$(RF_CONFIGS),$(foreach corner,$(RF_CORNERS),\
 	$(RF)/$(word 1,$(subst :, ,$(config)))_$(word 1,$(subst :, ,$(corner))).txt))
