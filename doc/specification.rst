@@ -276,7 +276,8 @@ count or the free queue had no room.
 An R0 rule that held back every operation until the free queue had room would
 make the 8'hFF code unreachable, and would stall decrements, and through them
 the release lanes, whenever the free return is slow. The room rule is
-therefore kept for scans alone.
+therefore kept for scans alone. In A0, B0 and B1 the count of deferred frees
+can wrap, which B2 stepping gives as an erratum together with its fix.
 
 Free-handle return
 ------------------
@@ -389,8 +390,8 @@ their decrements behind a full free queue, instead of deferring frees, would
 fill their decrement queues (32 entries) in about 128 more cycles and stall the
 releases at the same rate (design review, R37). The workload run of the
 testbench uses fan-out 4 to 8 and loads a lane with at most 0.25 frees per
-cycle. A run with every handle in one lane's banks is open, because the
-testbench is locked in this release.
+cycle. The testbenches of B2 and the 1G top have a run with every handle in
+banks 0 and 1 (one_lane).
 
 Bursts can exceed the lane rates. With fan-out 1 each release frees a handle,
 so a release burst at four per cycle frees four per cycle. Without deferred
@@ -400,7 +401,9 @@ about 112 / 2.33 = 48 cycles, and releases would then fall to 1.67 per cycle.
 With deferred frees the excess is parked in the counts as 8'hFF and freed by
 the scan when the bank is idle, so decrements do not wait for the free return.
 If the buffer manager withholds credits, frees back up into the free queues and
-then into deferred counts, and releases go on.
+then into deferred counts, and releases go on. In B2 and the 1G top they go on
+until a bank holds 508 deferred frees, and then follow the free return (see B2
+stepping).
 
 Queue depths
 ============
@@ -1173,6 +1176,74 @@ port, a missing initialisation credit and dispatch back-pressure, on an
 enabled and a disabled port, and expects one count in ERR_CFG and the
 handle's free after the replica's release (enabled) or at once (disabled).
 
+B2 stepping
+===========
+
+Each bank counts its deferred frees in ``deferred``, which is 9 bits wide,
+while a bank covers 1,024 handles. In A0, B0 and B1, and in the 1G top built
+from the B1 sources, the count wraps when more than 511 frees of one bank are
+deferred at once. The scan then stops with 8'hFF counts left in the bank, and
+those handles do not return to the buffer manager until a clk_core reset
+(design review, R38). This is an erratum of those steppings, fixed in stepping
+B2 and in the base of the 1G top.
+
+In B2, while a bank's deferred count is 508 or more (``deferred[8:2]`` all
+ones), the bank issues an initialisation or a decrement only when the free
+queue has room for it and for every operation in R1 to R4. This is the room
+rule of the scans (``free_demand <= FREE_Q_DEPTH``). The four operations that
+can be in R0 to R3 when the count reaches 508 take it to 511 at most, and no
+operation issued under the rule can defer, so the count never wraps.
+Initialisations are held as well as decrements, because an initialisation to
+zero (a fan-out-1 first replica to a disabled port, for example) frees its
+handle at R3 and can defer too. The hold rests on room and not on the count
+alone, so it lifts as soon as credits return. The scan needs the same room, so
+one term gates all three issues:
+
+* ``deferred_hold = &deferred[8:2] && !free_demand_room``
+* ``issue_open = !sweep && !deferred_hold``
+
+Once both queues are empty the scan returns every deferred handle exactly once.
+``op_taken`` stays equal to the initialisation issue and ``dec_room`` is
+unchanged, so E1's credits and the release lanes' room follow the hold through
+the queues.
+
+While a bank is held, its initialisation queue (8 entries) fills, and E1 holds
+the next replica that needs a credit of that bank, with the enqueue behind it.
+Its decrement queue (16 entries) fills, ``dec_room`` falls, and the release
+lanes stall. Releases that decrement other banks lose at most a cycle through
+the FIFO. With handles spread over the banks and credits returned as the
+workload returns them, the hold is never reached. It is reached when credits
+are withheld for about 2,000 cycles, or by a stream whose handles all fall in
+one lane's banks (design review, R37). The releases, and behind them the
+enqueue, then follow the lane's free rate (see Throughput).
+
+B2 is a metal-only ECO on the routed B1 database of the 900 MHz top, made with
+its spare gates, with the partitions at B0 and the bars of B0: hold uncertainty
+10 ps, 80 ps transition and setup at 1.111 ns. A second patch, applied to the B1
+copy of the sources, makes the B2 copy, from which B2 is resynthesised, proved
+and simulated. The B1 netlist holds no net that carries the shared issue term
+alone and no net of the room, so each bank's two or three issue gates are
+corrected at their outputs, with the hold formed from the count's flops and the
+fill's adder nets. The patch takes 34 spare gates and the buffers that the
+runs record of the B2 ECO lists.
+
+The B2 testbench adds two runs. The deferred_hold run withholds credits until
+about 560 frees of one bank are owed, returns them one per 20 clk_bm cycles
+while traffic goes on, and then at the full rate. It sends first replicas to a
+disabled port while the hold is on, drains the unit and checks that every
+handle returns exactly once. The one_lane run puts every handle in banks 0 and
+1 for at least 7,000 cycles at 900 MHz and 4,500 at 1 GHz. Both run in the
+benches of B2 and the 1G top. Every bench run checks the assertion
+``deferred_count_wrap`` in the bank, which fails when the count would wrap.
+B1's function must fail the deferred_hold run, and the planted fault of
+``kratie_mro_b2``, the patch applied without its RTL, is that case.
+
+B2 is open. After three attempts the metal-only change still misses the bars
+of B0: setup by about 16 ps at the banks' queue registers, and transition, up
+to about 137 ps, on the taps of the count flops, which lie 15 to 22 um from the
+nearest spare island. The 1G top takes the same change in its base,
+resynthesised from the B2 copy, and closes at 1.000 ns.
+
 Speed grade 1G
 ==============
 
@@ -1197,8 +1268,9 @@ Workload power         9.4 mW a partition, 60 mW for the block, without the
                        4 mW a register file
 Static IR drop         1.0% partition, 2.0% top, as at 900 MHz
 SLVT share of cells    32% at most, as at 900 MHz
-Function               B1's at the top (its fan-out 0 rule), A0's in the
-                       partition, which B1 does not change
+Function               B2's at the top (the fan-out 0 rule and the
+                       deferred-count hold), A0's in the partition, which
+                       B1 and B2 do not change
 =====================  ====================================================
 
 The top port budgets are time spent outside the block, in the chip's wires and
@@ -1211,12 +1283,13 @@ clock-to-output, about 250 um of buffered M6 and the far flop's setup, some
 every flop of the partition. The free-return lanes give 0.75 handles per
 clk_core cycle at 1 GHz (see Throughput).
 
-The partition is built from the same RTL as at 900 MHz and the top from the B1
-sources, so the grade carries the fan-out 0 rule of B1 in its own logic and
-leaves its spare cells unused. Speed comes from the layout: synthesis at the
-1.000 ns constraint, SLVT cells open to the timing repairs only, which place
-them on the paths that miss, and sizing and buffering of long wires. No RTL
-change was needed for the grade.
+The partition is built from the same RTL as at 900 MHz and the top from the B2
+sources, so the grade carries the fan-out 0 rule of B1 and the deferred-count
+hold of B2 in its own logic and leaves its spare cells unused. The 1G top of
+release 1.3, built from the B1 sources, carries the erratum of B2 stepping.
+Speed comes from the layout: synthesis at the 1.000 ns constraint, SLVT cells
+open to the timing repairs only, which place them on the paths that miss, and
+sizing and buffering of long wires. No RTL change was needed for the grade.
 
 RTL freeze
 ==========
