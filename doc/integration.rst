@@ -8,7 +8,8 @@ of the block, one per ingress pipeline, and each copy connects to the enqueue
 source, the packet threads, the egress scheduler and the buffer manager. Both
 levels are delivered in two steppings: A0 at the base targets and B0, an ECO on
 each routed A0 database. The top has a third stepping, B1, a metal-only change
-of its B0 layout (see Stepping B1). These notes give what the chip needs to
+of its B0 layout (see Stepping B1), and a fourth, B2, a metal-only change of its
+B1 layout (see Stepping B2). These notes give what the chip needs to
 place, connect, supply, time and test the block. Ports and rules are in the
 interface specification, and sizes and budgets in the specification.
 
@@ -26,6 +27,7 @@ signed off in A0 and B0 (SIGNOFF PASS), and the A0 top ended open on the one
 DRC row that the README lists. Their GDS digests equal those that the hand-off
 records. The B0 top and the B1 top ended open on the same row. Every figure that involves the SRAMs rests on their
 typical-only timing view or on their Liberty power, and is an estimate.
+B2's figures are given in the release record.
 
 Pins
 ====
@@ -152,7 +154,8 @@ transition. B0 and B1 keep the A0 clock trees. Their insertion differs from
 A0's by at most 0.1 ps (the least ``clk_core`` insertion at the slow corner is
 327.8 ps). The B0 arrivals differ from A0's by at most 0.9 ps in mode func
 (``clk_core`` at the fast corner, 245.8 and 210.7 ps) and 1.1 ps in mode shift,
-and the B1 arrivals by at most 0.1 ps.
+and the B1 arrivals by at most 0.1 ps. B2 keeps the clock tree of B1, and its
+arrivals are given in the release record.
 
 Inside the block, the clk_core tree runs from the pin at the west centre to a
 central point in the horizontal channel and is balanced to the four partitions'
@@ -255,7 +258,8 @@ traffic.
   the free-return lanes carry. The surplus is held in the counts as deferred
   frees and returned when the banks are idle, so releases do not slow down.
 * If the buffer manager withholds credits, frees collect in the block and
-  releases go on.
+  releases go on. In B2 and the 1G top they go on until a bank holds 508
+  deferred frees (see Stepping B2).
 
 Each free-return lane carries one handle per clk_bm cycle, 0.83 per clk_core
 cycle at 900 MHz and 0.75 at 1 GHz, and takes only the frees of its two banks.
@@ -277,7 +281,7 @@ and 1, lane 0's free queues and FIFO fill in about 96 cycles. Frees that find
 no room are then deferred in the counts, the buffer manager gets back 0.75
 handles per cycle, and once it has no free handle left the enqueue falls to
 that rate. The
-testbench has no run of this case, because it is locked in this release.
+testbenches of B2 and the 1G top have a run of this case.
 
 A completion for a port's oldest replica appears on the release output 5
 cycles later without contention. The workload run of the testbench measures
@@ -328,6 +332,8 @@ Configuration      VDD         VSS
 ``kratie_mro_b1``  1.15%       1.15%
 =================  ==========  ==========
 
+B2's figures are given in the release record.
+
 Power is taken by sign-off at the testbench's workload run, in mode func at the
 typical corner, from activity without cell delays, so glitch power is left out.
 The sign-off power carries the 4 mW per register file that the drop analysis
@@ -347,7 +353,8 @@ Configuration       Register files  Sign-off power  Workload power  Workload goa
 
 The top's figures include its four partitions, each at the 37.93 mW of the
 partition's own run. Every power figure rests on the register files' Liberty power and is
-an estimate.
+an estimate. B2's figures are given in the release record, and its goal is
+54 mW as for the other 900 MHz tops.
 
 Keep-outs and routing over the block
 ====================================
@@ -409,7 +416,7 @@ does.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of five configurations into
+``make handoff`` writes the views of each configuration into
 ``build/handoff/CONFIG`` from the final databases, as they stand: it starts no
 layout stage, so the levels must be built first. It then reads each set back,
 writes one verdict line for each check into ``CONFIG/checks``, and ends with a
@@ -426,6 +433,9 @@ Configuration      Level      Stepping  Database
 ``kratie_mro_b0``  top        B0        the top's ECO, built on ``mro_part_b0``
 ``kratie_mro_b1``  top        B1        the top's metal-only ECO on its B0 layout,
                                         built on ``mro_part_b0``
+``kratie_mro_b2``  top        B2        the top's metal-only ECO on its B1 layout
+                                        (``build/eco_b2``), built on
+                                        ``mro_part_b0``
 =================  =========  ========  ==========================================
 
 Each configuration's folder holds these files, named after the level (L) with
@@ -531,7 +541,8 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
 The results are those of the run at commit 4d90544: at every partition 206
 ports timed in func and ``qw_slot[6]`` named as an input that drives nothing,
 and 654 ports at each top. An input is taken as driving nothing only where its
-fanout ends on cell outputs that nothing loads.
+fanout ends on cell outputs that nothing loads. B2's results are given in the
+release record.
 
 A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance,
@@ -561,6 +572,8 @@ kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan
 mro_part_1g     0.43 (slow, hold, ``qw_data[58]``)     7.42 (slow, hold, ``rst_n``)
 kratie_mro_1g   0.21 (typ, hold, ``rel_data[260]``)    1.75 (slow, setup, ``scan_out[8]``)
 ==============  =====================================  =====================================
+
+B2's figures are given in the release record.
 
 On the release 1.0 layouts the characterised top views, without a margin,
 stood up to 3.77 ps above the layout (``rel_ready[2]``, slow, B0), which failed
@@ -751,6 +764,54 @@ to M6 with every other net's wiring held. The sources of B1 are the A0 sources
 with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO is
 the build stage ``make eco-b1``, recorded in ``runs/eco_b1_top.rst``.
 
+Stepping B2
+===========
+
+B2 is a fourth stepping of the top alone, a metal-only change of the top's B1
+layout. Every cell, the clock tree, the pins, the outline and all wiring and
+grid on M7 to M9 stay as B1 has them, and the partitions inside are B0's. B2
+has the same pins and abstract as B1, and no budget or clock changes, so the
+chip connects and times B2 as it does B1, with B2's own views.
+
+B2 fixes an erratum of A0, B0 and B1, and of the 1G top of release 1.3. Each
+reference-count bank counts its deferred frees (the frees that found its free
+queue full) in 9 bits, while it covers 1,024 handles. Once more than 511 frees
+of one bank wait at once, the count wraps, and the handles still deferred in
+that bank do not return on ``frh_handle`` until a reset of clk_core. The
+buffer manager then runs short of buffers. A buffer manager that withholds
+credits for about 2,000 cycles at the full enqueue rate reaches it, and so does
+a stream whose handles all fall in one lane's banks.
+
+In B2 a bank that holds 508 deferred frees or more issues a count operation
+only when its free queue has room for it and for every operation in flight, so
+the count never wraps, and the hold lifts as soon as credits return. At the
+ports the hold is seen as backpressure. The bank's initialisation queue fills,
+so the enqueue stops at the next replica that needs that bank and ``enq_ready``
+goes low. Its decrement queue fills, so the release lanes stall, and releases
+that decrement other banks lose at most a cycle. When a neighbour's buffer
+manager withholds free credits, or gives out handles that all fall in one
+lane's banks, the enqueue and the releases therefore slow to the rate at which
+that lane returns handles (see Throughput). Once credits return, every deferred
+handle is returned exactly once.
+
+The chip reaches the hold only through the buffer manager. To keep B2 at the
+rates of B1, the buffer manager must return a credit for each handle it takes,
+without holding credits back, and give out handles spread over the four banks
+(handle[1:0]) as Throughput describes. The hold is then never reached.
+
+The change is made with spare gates of the top's islands near the banks: 34
+gates and the buffers that the runs record of the B2 ECO lists, correcting
+each bank's two or three issue gates at their outputs. The patch's nets are
+routed with every other net's wiring held. The sources of B2 are the B1 copy
+with ``eco/b2.patch`` applied (``make b2-source``), and the ECO is the build
+stage ``make eco-b2``.
+
+B2 is not signed off. After three attempts the metal-only change misses B0's
+bars, by about 16 ps of setup at the banks' queue registers and with
+transitions up to about 137 ps on the taps of the count flops, which lie 15 to
+22 um from the nearest spare island. Its views are built from its routed
+database as it stands.
+
 Speed grade 1G
 ==============
 
@@ -768,7 +829,7 @@ holds the 1G partition.
    :widths: 30 35 35
 
    * - Item
-     - 900 MHz (B0 and B1)
+     - 900 MHz (B0, B1 and B2)
      - 1G
    * - clk_core
      - 1.111 ns
@@ -786,8 +847,8 @@ holds the 1G partition.
      - 0.83 handles per clk_core cycle
      - 0.75 handles per clk_core cycle
    * - function
-     - B1's at the top in B1, A0's in B0
-     - B1's (fan-out 0 counted and kept)
+     - B2's at the top in B2, B1's in B1, A0's in B0
+     - B2's (fan-out 0 counted and kept, deferred-count hold)
    * - workload power goal, without 4 mW a register file
      - 54 mW (block)
      - 60 mW (block)
@@ -795,8 +856,10 @@ holds the 1G partition.
      - RVT and LVT
      - RVT, LVT and SLVT on the repaired paths
 
-The grade's function is B1's, so a chip that moves from B0 to the grade sees
-the fan-out 0 change of B1 (Stepping B1). Its handle spread must meet the
+The grade's top is built from the B2 sources, so its function is B2's, and a
+chip that moves from B0 to the grade sees the fan-out 0 change of B1 (Stepping
+B1) and the hold of B2 (Stepping B2). The 1G top of release 1.3, built from the
+B1 sources, carries the erratum that B2 fixes. Its handle spread must meet the
 1 GHz lane rate (Throughput). The grade has no later stepping. Its spare
 cells are in place and unused.
 
