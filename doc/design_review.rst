@@ -55,6 +55,18 @@ bars of B0, and the unchanged outline, area goals and Vt limit.
 
 R38 was found in the project while the rate text of R37 was written.
 
+R39 to R43 are the findings of a review of the release 1.4 plan, which fixes
+R38 in stepping B2, a metal-only change of the 900 MHz top's B1 layout, and in
+the base of the 1G top. The review read the design's RTL as well as the plan.
+It found sound: a threshold of 508 on the count's upper seven bits, which
+covers the four operations in R0 to R3, initialisations still applied before
+any decrement of their handle, forwarding from R4 to R6 that sees a deferred
+value just written with no double return, one bank without room costing the
+releases of other banks one cycle through the FIFO (6 cycles against the limit
+of 7) with no loss of rate, the count cleared by a clk_core reset, a hold that
+starts at registers, so that ``rel_ready`` and not the bank stays the worst
+input at 1 GHz, and the 14 spare islands of the east strip near the banks.
+
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
 the sign-off command names them. The table names what covers each case, not a
@@ -506,9 +518,8 @@ result.
        still falls to 0.75 per cycle once the buffer manager has no free handle
        left. A lane that takes from any bank's free queue would need an RTL
        change and is left to a later release.
-     - the rate table of the specification; a testbench run with every
-       handle in one lane's banks is open, because the testbench is locked in
-       this release
+     - the rate table of the specification; run ``one_lane`` on the B2 and
+       1G testbenches
    * - R38
      - Count bank: the count of deferred frees (``deferred`` in
        ``mro_count_bank``) is 9 bits wide and holds at most 511, while a bank
@@ -520,12 +531,90 @@ result.
        2,000 cycles at the full enqueue rate. Found in the project by reading
        the RTL while writing the rate text of R37, not by simulation.
      - medium
-     - Open. The RTL is frozen for the 900 MHz steppings and the grade
-       changes no function, so a counter of 11 bits waits for a release that
-       may change function. Until then the integration notes' handle spread
-       keeps each bank's deferred frees well under 511.
-     - none yet: the locked testbench does not reach it, and a testbench run
-       that holds more than 511 frees of one bank is open
+     - Fixed in stepping B2 by a hold: while the count is 508 or more, an
+       initialisation or a decrement issues only under the scans' room rule
+       (R39 to R41). B2 is a metal-only change of the top's B1 layout and is
+       open on B0's bars. The 1G top takes the same change in its base. A0, B0
+       and B1 keep the fault as an erratum.
+     - run ``deferred_hold``; the assertion ``deferred_count_wrap`` in every
+       bench run
+   * - R39
+     - Release 1.4 plan: the hold was to lift as soon as a bank's free queue
+       had room, but R3 judges room three cycles after the issue. With the
+       queue full, the count at 508 and fan-out-1 parents in one bank, one
+       credit frees one entry. R0 sees room and issues four decrements in four
+       cycles. The first pushes, the next three find no room at R3 and defer,
+       and the count reaches 511. The next credit takes it to 512, which wraps
+       to 0, within tens of cycles of credits at the lane's rate. A hold on
+       the count alone instead keeps ``dec_fill`` above zero, so the scan
+       never issues and the bank stops for good.
+     - high
+     - The hold rests on the scans' room rule: while the count is 508 or
+       more, an initialisation or a decrement issues only when the free queue
+       has room for it and for every operation in R1 to R4. The hold lifts
+       when credits return.
+     - the assertion ``deferred_count_wrap`` in every bench run; run
+       ``deferred_hold``, whose credits return slowly while traffic goes on
+   * - R40
+     - Release 1.4 plan: only decrements were held, but an initialisation to
+       zero (a fan-out-1 first replica to a disabled port) also defers at R3.
+       With decrements held at 508, four such replicas to one bank take the
+       count to 512.
+     - high
+     - The hold covers the initialisation queue as well as the decrement
+       queue.
+     - run ``deferred_hold``, with first replicas to a disabled port while
+       the hold is on; the assertion ``deferred_count_wrap``
+   * - R41
+     - Release 1.4 plan: the bank's acceptance from E1 (``op_taken``) and its
+       room towards the release lanes (``dec_room``) were to be gated apart
+       from the issue. With ``op_taken`` low while an initialisation issues,
+       E1's credit for the bank never returns. After eight such cycles the
+       credit stays at zero, and E1 holds its next first replica for the bank,
+       and all behind it, until a reset. Gating ``op_valid`` instead would
+       drop an operation that E1 has paid for.
+     - high
+     - ``op_taken`` stays equal to the initialisation issue and ``dec_room``
+       stays as it is. Both follow the hold through the queues.
+     - run ``deferred_hold``, which checks that every handle returns exactly
+       once and that the enqueue resumes after the credits return
+   * - R42
+     - Release 1.4 plan: the bench run asked for (credits withheld until more
+       than 511 frees wait, then all granted at once) reaches a deferred count
+       of only about 493 to 499, because up to 8 frees sit in the free queue
+       and 4 to 8 in the lane's FIFO. B1's function passes it, so the planted
+       fault would not fail and the hold would never be exercised, and
+       granting every credit at once misses R39. Once B2 holds, the bench's
+       no-progress watchdog of 5,000 cycles can stop the run.
+     - medium
+     - Run ``deferred_hold`` withholds credits until about 560 frees of the
+       bank are owed or no release has come for 500 cycles, returns them one
+       per 20 clk_bm cycles while traffic goes on and then at the full rate,
+       drains, and checks every handle exactly once. The watchdog allows for
+       the hold. Run ``one_lane`` (R37) lasts at least 7,000 cycles at
+       900 MHz and 4,500 at 1 GHz.
+     - runs ``deferred_hold`` and ``one_lane`` on the B2 and 1G testbenches;
+       the planted fault of ``kratie_mro_b2`` (the patch without its RTL),
+       which must fail ``deferred_hold``
+   * - R43
+     - Release 1.4 plan: the B1 mapping takes a new value only as an old net
+       ANDed or ORed with a product of existing nets, and drops a
+       rectification point whose compare points overlap one already chosen.
+       The fix changes ``issue_init`` and ``issue_dec``, which share the R1
+       stage's selects, so mapping B2 as B1 was mapped works only if one
+       frozen net carries the shared ``!sweep`` term to the issue logic
+       alone.
+     - medium
+     - Under the room rule the scan cannot issue while the hold is on, so one
+       AND of the ``!sweep`` term with the inverse of the hold is exact. The
+       B1 netlist was searched for that term and for a room net in each bank
+       before B2 was committed to metal only. It holds neither, so the mapping
+       follows the bank's structure: the lack of room from the fill's adder
+       nets by one OAI21, and each bank's two or three issue gates corrected
+       at their outputs.
+     - the search record of the B2 ECO; the structural mapping; the netlist
+       proof of the patched B1 netlist against the resynthesised B2 netlist
+       and the proof of the routed B2 database
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline
