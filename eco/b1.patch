@@ -93,9 +93,9 @@ diff -ru a/rtl/top/mro_enqueue_steer.sv b/rtl/top/mro_enqueue_steer.sv
 diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
 --- a/tb/mro_bench.sv
 +++ b/tb/mro_bench.sv
-@@ -13,6 +13,9 @@
-   localparam longint MAX_CYCLES = 48000;
-   localparam longint STALL_CYCLES = 5000;
+@@ -27,6 +27,9 @@
+   localparam int ONE_LANE_CYCLES_MAX = 12000;
+   localparam int ONE_LANE_THRESHOLD = 8;
  
 +  // count operations to one bank that E1 can send while the banks clear their words after reset
 +  localparam int INIT_CREDITS = 8;
@@ -103,7 +103,7 @@ diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
    typedef int int_q[$];
  
    class bench;
-@@ -1707,7 +1710,7 @@
+@@ -1807,7 +1810,7 @@
          drain(2000);
        end
  
@@ -112,7 +112,7 @@ diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
        void'(make_parent(one_port(7), 0, -1, 0, 1));
        drain(2000);
  
-@@ -1926,6 +1929,140 @@
+@@ -2177,6 +2180,140 @@
        quiet_check();
      endtask
  
@@ -253,39 +253,29 @@ diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
      task test_reset_core();
        logic [31:0] value;
        int depth;
-@@ -2264,6 +2401,7 @@
+@@ -2552,6 +2689,7 @@
          "reset_bm": test_reset_bm();
          "reset_both": test_reset_both();
          "random": test_random();
 +        "zero_fanout": test_zero_fanout();
+         "deferred_hold": test_deferred_hold();
+         "one_lane": test_one_lane();
          default: bench_fail($sformatf("unknown test %s", test_name));
-       endcase
-       finish_run();
 diff -ru a/tb/mro_ref_model.sv b/tb/mro_ref_model.sv
 --- a/tb/mro_ref_model.sv
 +++ b/tb/mro_ref_model.sv
-@@ -315,6 +315,7 @@
-     function void enqueue_replica(enq_item item, longint cycle);
-       int port;
-       int h;
-+      bit zero;
-       replica_record rec;
-       expected_dispatch expect_word;
-       port = item.word[109:105];
-@@ -323,19 +324,31 @@
+@@ -334,12 +334,19 @@
          bench_fail($sformatf("testbench sent handle %03h that it does not own", h));
          return;
        end
 +      // A first replica with fan-out 0 counts one in ERR_CFG. It initialises 1 on an enabled
 +      // port, and 0 with no decrement on a disabled port, where its handle is due at once.
-+      zero = item.word[104] && item.word[103:96] == 8'd0;
+       zero = item.word[104] && item.word[103:96] == 8'd0;
        if (item.word[104]) begin
          h_begun[h] = 1;
          h_count[h] = item.word[103:96];
--        if (h_count[h] == 0) begin
--          h_spent[h] = 1;
+         if (zero) begin
 -          mark_due(h);
-+        if (zero) begin
 +          err_cfg++;
 +          if (port_enable[port]) begin
 +            h_count[h] = 1;
@@ -295,16 +285,13 @@ diff -ru a/tb/mro_ref_model.sv b/tb/mro_ref_model.sv
          end
        end else if (!h_begun[h]) begin
          bench_fail($sformatf("testbench sent a replica of handle %03h before its first (%h)", h, item.word));
-       end
-       if (!port_enable[port]) begin
-         n_drop++;
--        retire(h);
-+        if (zero) begin
-+          h_left[h]--;
-+          recycle(h);
-+        end else begin
-+          retire(h);
-+        end
+@@ -356,9 +363,6 @@
+         end
          return;
        end
+-      if (zero) begin
+-        h_spent[h] = 1;
+-      end
        rec = new();
+       rec.port = port;
+       rec.slot = tail[port];

@@ -1,12 +1,23 @@
 diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -80,7 +80,9 @@
+@@ -70,17 +70,17 @@
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload",
+-      "+test=latency",
++      "+test=latency +then=relstall",
+       "+test=fill",
+-      "+test=config",
+       "+test=refcount",
+-      "+test=relstall",
+       "+test=reset_core",
+       "+test=reset_bm",
        "+test=reset_both",
        "+test=random +seed=1",
        "+test=random +seed=2",
 -      "+test=zero_fanout"
-+      "+test=zero_fanout",
++      "+test=zero_fanout +then=config",
 +      "+test=deferred_hold",
 +      "+test=one_lane"
      ]

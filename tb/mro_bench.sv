@@ -13,6 +13,20 @@ package mro_bench;
   localparam longint MAX_CYCLES = 48000;
   localparam longint STALL_CYCLES = 5000;
 
+  // deferred_hold run
+  localparam int HOLD_DROP_PORT = 21;
+  localparam int HOLD_OWED = 560;
+  localparam int HOLD_QUIET = 500;
+  localparam int HOLD_DROPS_FROM = 480;
+  localparam int HOLD_SPACING = 20;
+  localparam int HOLD_SLOW_CREDITS = 64;
+
+  // one_lane run, in clk_core cycles
+  localparam int ONE_LANE_CYCLES = 7000;
+  localparam int ONE_LANE_WINDOW = 1024;
+  localparam int ONE_LANE_CYCLES_MAX = 12000;
+  localparam int ONE_LANE_THRESHOLD = 8;
+
   typedef int int_q[$];
 
   class bench;
@@ -104,6 +118,12 @@ package mro_bench;
     bit traffic_on;
     int quiet_port;
     int traffic_fanout_max;
+    int traffic_banks[$];
+    int traffic_turn;
+    int traffic_drop_port;
+    int traffic_drop_pct;
+    int traffic_drops;
+    int traffic_starved;
     bit frh_logging;
     int frh_order[FRH_LANES][$];
     bit rr_check;
@@ -817,6 +837,14 @@ package mro_bench;
     // both pins low from the start, or a random state first
     task bring_up(bit from_random);
       logic [31:0] value;
+      if (core_armed) begin
+        if (from_random) begin
+          bench_fail("a test from a random state cannot follow another test");
+        end
+        last_progress = cycle;
+        $display("bench %s: follows the previous test, clk_core %0.3f ns", test_name, core_period_ns);
+        return;
+      end
       random_start = from_random;
       ready_always();
       if (!from_random) begin
@@ -854,11 +882,27 @@ package mro_bench;
     // background parents while traffic_on is set
     task traffic_loop();
       int n;
+      int bank;
       forever begin
         @(core_tick);
         if (traffic_on && src_q.size() < 8) begin
-          n = rng.range(1, traffic_fanout_max);
-          void'(make_parent(pick_ports(n, -1, quiet_port), n, -1, 0, 1));
+          bank = -1;
+          if (traffic_banks.size() != 0) begin
+            bank = traffic_banks[traffic_turn % traffic_banks.size()];
+          end
+          // a bank short of handles waits for its frees, so that a stuck count shows as handles never returned
+          if (bank >= 0 && model.pool[bank].size() < 8) begin
+            traffic_starved++;
+            continue;
+          end
+          traffic_turn++;
+          if (traffic_drop_pct > 0 && rng.chance(traffic_drop_pct)) begin
+            void'(make_parent(one_port(traffic_drop_port), 1, bank, 0, 1));
+            traffic_drops++;
+          end else begin
+            n = rng.range(1, traffic_fanout_max);
+            void'(make_parent(pick_ports(n, -1, quiet_port), n, bank, 0, 1));
+          end
         end
       end
     endtask
@@ -1178,6 +1222,7 @@ package mro_bench;
       ahead_walk();
       ahead_hits(32);
       scoreboard_sweep();
+      full_walk();
       quiet_check();
     endtask
 
@@ -1386,6 +1431,60 @@ package mro_bench;
       end
     endtask
 
+    // The ports of partition 0, whose logic the partition's own sign-off mutates, are kept
+    // full for OQ_DEPTH steps, so that each head visits every slot with its queue full. At
+    // each step the newest entry, in the slot just behind the head, is completed before the
+    // head. A done bit cleared late by the head's release is then still set when that slot's
+    // new entry completes, and the completion is rejected.
+    task full_walk();
+      enq_item queued[PART_PORTS][$];
+      enq_item items[$];
+      enq_item heads[$];
+      longint at;
+      int depth;
+      depth = model.depth;
+      for (int k = 0; k < depth; k++) begin
+        for (int p = 0; p < PART_PORTS; p++) begin
+          void'(make_parent(one_port(p), 1, -1, 1, 1));
+          queued[p].push_back(last_items[0]);
+          items.push_back(last_items[0]);
+        end
+      end
+      wait_dispatched(items, 3 * depth * PART_PORTS);
+      for (int step = 0; step < depth; step++) begin
+        ticks(2);
+        at = cycle + 1;
+        heads.delete();
+        for (int p = 0; p < PART_PORTS; p++) begin
+          complete_at(queued[p][$].rec, 2'(step % 2), -1, at + p / LANES);
+          heads.push_back(queued[p][0]);
+          if (!queued[p][0].rec.completed) begin
+            complete_at(queued[p][0].rec, 2'((step + p) % 2), -1, at + 3 + p / LANES);
+          end
+        end
+        wait_released(heads, 400);
+        items.delete();
+        for (int p = 0; p < PART_PORTS; p++) begin
+          void'(queued[p].pop_front());
+          void'(make_parent(one_port(p), 1, -1, 1, 1));
+          queued[p].push_back(last_items[0]);
+          items.push_back(last_items[0]);
+        end
+        wait_dispatched(items, 400);
+      end
+      items.delete();
+      at = cycle + 1;
+      for (int k = 0; k < depth; k++) begin
+        for (int p = 0; p < PART_PORTS; p++) begin
+          items.push_back(queued[p][k]);
+          if (!queued[p][k].rec.completed) begin
+            complete_at(queued[p][k].rec, 2'd0, -1, at + (k * PART_PORTS + p) / LANES);
+          end
+        end
+      end
+      wait_released(items, 4 * depth * PART_PORTS);
+    endtask
+
     task test_config();
       int depth;
       int saved[PORTS];
@@ -1474,6 +1573,7 @@ package mro_bench;
       void'(make_parent({17, 2, 30}, 3, -1, 0, 1));
       void'(make_parent({5, 17}, 2, -1, 0, 1));
       void'(make_parent({30, 2, 17, 9}, 4, -1, 0, 1));
+      void'(make_parent(one_port(17), 0, -1, 0, 1));
       drain(3000);
 
       // first replicas dropped one per cycle into one bank
@@ -1926,6 +2026,157 @@ package mro_bench;
       quiet_check();
     endtask
 
+    // Fan-out-1 parents whose handles all fall in bank 0, with lane 0's credits withheld
+    // until about 560 frees of the bank are owed, or until no release has come for 500
+    // cycles, which is where the deferred-count hold stops the bank. From close to the hold
+    // on, a quarter of the first replicas go to a disabled port, each an initialisation to
+    // zero. Credits then return one per 20 clk_bm cycles while the traffic goes on, and then
+    // at the full rate. The bank takes an initialisation and a decrement for each parent and
+    // issues its initialisations first, so the stream offers half a parent a cycle, or the
+    // decrements would wait behind the initialisations and no free would be owed.
+    task test_deferred_hold();
+      longint last_release;
+      longint start;
+      longint start_count;
+      int drops_before;
+      real rate;
+      bring_up(0);
+      threads.delay_min = 0;
+      threads.delay_max = 8;
+      queue_write(REG_PORT_ENABLE, ~(32'd1 << HOLD_DROP_PORT));
+      bm.withhold[0] = 1;
+      traffic_fanout_max = 1;
+      quiet_port = HOLD_DROP_PORT;
+      traffic_banks = {0};
+      traffic_drop_port = HOLD_DROP_PORT;
+      enq_gap_pct = 50;
+      traffic_on = 1;
+
+      // credits withheld
+      // The releases stop for 500 cycles at most here, well inside the no-progress
+      // watchdog, and from then on every credit returns a handle.
+      start = cycle;
+      last_release = cycle;
+      while (model.bank_owed[0] < HOLD_OWED && cycle - last_release < HOLD_QUIET) begin
+        @(core_tick);
+        for (int l = 0; l < LANES; l++) begin
+          if (rel_lane_last[l] > last_release) begin
+            last_release = rel_lane_last[l];
+          end
+        end
+        if (model.bank_owed[0] >= HOLD_DROPS_FROM) begin
+          traffic_drop_pct = 25;
+        end
+      end
+      $display("bench %s: credits withheld for %0d cycles, %0d frees of bank 0 owed, last release %0d cycles ago, %0d first replicas dropped",
+               test_name, cycle - start, model.bank_owed[0], cycle - last_release, traffic_drops);
+      if (traffic_drops == 0) begin
+        bench_fail("no first replica reached the disabled port before the credits returned");
+      end
+
+      // credits one per 20 clk_bm cycles, traffic going on
+      drops_before = traffic_drops;
+      start_count = enq_accepted;
+      start = cycle;
+      bm.spacing[0] = HOLD_SPACING;
+      bm.withhold[0] = 0;
+      bm_ticks(HOLD_SLOW_CREDITS * HOLD_SPACING);
+      $display("bench %s: %0d credits one per %0d clk_bm cycles over %0d cycles, %0d enqueues, %0d of them dropped",
+               test_name, HOLD_SLOW_CREDITS, HOLD_SPACING, cycle - start, enq_accepted - start_count,
+               traffic_drops - drops_before);
+
+      // full rate
+      bm.spacing[0] = 0;
+      traffic_drop_pct = 0;
+      ticks(200);
+      start_count = enq_accepted;
+      ticks(1024);
+      rate = real'(enq_accepted - start_count) / 1024.0;
+      $display("FIGURE hold_resumed_enq_per_cycle %0.3f", rate);
+      if (rate < 0.4) begin
+        bench_fail($sformatf("enqueue resumed at only %0.3f per cycle once credits came back", rate));
+      end
+
+      // drain: every handle back exactly once
+      traffic_on = 0;
+      drain(6000);
+      $display("bench %s: frees of bank 0 owed at most %0d", test_name, model.bank_owed_peak[0]);
+      queue_write(REG_PORT_ENABLE, '1);
+      quiet_check();
+    endtask
+
+    // Fan-out-1 parents at the full enqueue rate whose handles alternate between banks 0
+    // and 1, both on free-return lane 0, with credits granted as the buffer manager
+    // returns them. The lane returns one handle per clk_bm cycle, fewer than the enqueue
+    // brings, so the deferred counts climb to the hold, the releases then slow to the
+    // lane's rate and the ports fill to their threshold, and the enqueue must follow. A
+    // window below 0.95 enqueues a cycle marks the hold. The threshold of 8 keeps the
+    // ports' backlog within the two banks' handles, or the handle supply and not the unit
+    // would hold the stream.
+    task test_one_lane();
+      longint start;
+      longint hold_cycle;
+      longint window_count;
+      longint free_count;
+      real lane_rate;
+      real rate;
+      bring_up(0);
+      threads.delay_min = 0;
+      threads.delay_max = 8;
+      traffic_fanout_max = 1;
+      quiet_port = -1;
+      // The buffer manager returns each credit within two clk_bm cycles, so that its eight
+      // credits keep the lane busy.
+      bm.delay_max = 2;
+      for (int p = 0; p < PORTS; p++) begin
+        queue_write(REG_THRESH + p, ONE_LANE_THRESHOLD);
+      end
+      traffic_banks = {0, 1};
+      traffic_on = 1;
+      lane_rate = core_period_ns / bm_period_ns;
+      while (enq_accepted < 64) begin
+        @(core_tick);
+      end
+      start = cycle;
+      hold_cycle = -1;
+      while (hold_cycle < 0 || cycle < hold_cycle + 256 || cycle < start + ONE_LANE_CYCLES - ONE_LANE_WINDOW) begin
+        if (cycle > start + ONE_LANE_CYCLES_MAX) begin
+          bench_fail($sformatf("enqueue still above 0.95 per cycle after %0d cycles of one lane's handles", cycle - start));
+          break;
+        end
+        window_count = enq_accepted;
+        ticks(256);
+        rate = real'(enq_accepted - window_count) / 256.0;
+
+        if (hold_cycle < 0 && rate < 0.95) begin
+          hold_cycle = cycle;
+          $display("bench %s: enqueue fell to %0.3f per cycle %0d cycles into the stream, frees owed %0d and %0d",
+                   test_name, rate, cycle - start, model.bank_owed[0], model.bank_owed[1]);
+        end
+      end
+      window_count = enq_accepted;
+      free_count = model.n_free;
+      ticks(ONE_LANE_WINDOW);
+      rate = real'(enq_accepted - window_count) / real'(ONE_LANE_WINDOW);
+      $display("FIGURE one_lane_enq_per_cycle %0.3f", rate);
+      $display("FIGURE one_lane_free_per_cycle %0.3f", real'(model.n_free - free_count) / real'(ONE_LANE_WINDOW));
+      if (traffic_starved != 0) begin
+        bench_fail($sformatf("the stream waited %0d cycles for handles, so it was not the unit that held the enqueue",
+                             traffic_starved));
+      end
+      $display("bench %s: %0d cycles of the stream, lane rate %0.3f handles per clk_core cycle, frees owed at most %0d and %0d",
+               test_name, cycle - start, lane_rate, model.bank_owed_peak[0], model.bank_owed_peak[1]);
+      if (rate > lane_rate + 0.02 || rate < lane_rate - 0.05) begin
+        bench_fail($sformatf("enqueue at %0.3f per cycle with the lane at %0.3f", rate, lane_rate));
+      end
+      traffic_on = 0;
+      drain(8000);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_write(REG_THRESH + p, model.depth);
+      end
+      quiet_check();
+    endtask
+
     task test_reset_core();
       logic [31:0] value;
       int depth;
@@ -2248,11 +2499,48 @@ package mro_bench;
     endfunction
 
 
+    // A second test named by +then follows the first without a reset, from the idle unit
+    // that the first one's closing check leaves, so that two short tests share one run.
     task run();
+      string next_name;
       fork
         traffic_loop();
         watchdog();
       join_none
+      run_test();
+      if ($value$plusargs("then=%s", next_name)) begin
+        test_defaults();
+        test_name = next_name;
+        run_test();
+      end
+      finish_run();
+    endtask
+
+    function void test_defaults();
+      threads.delay_min = 0;
+      threads.delay_max = 16;
+      threads.pct_drop = 10;
+      threads.pct_reserved = 0;
+      threads.lanes_max = LANES;
+      threads.pct_twin = 0;
+      enq_gap_pct = 0;
+      junk_idle = 0;
+      traffic_on = 0;
+      quiet_port = -1;
+      traffic_fanout_max = 6;
+      traffic_banks.delete();
+      traffic_drop_pct = 0;
+      rr_check = 0;
+      for (int l = 0; l < FRH_LANES; l++) begin
+        bm.withhold[l] = 0;
+        bm.spacing[l] = 0;
+      end
+      bm.delay_min = 0;
+      bm.delay_max = 6;
+      ready_always();
+    endfunction
+
+    task run_test();
       case (test_name)
         "workload": test_workload();
         "latency": test_latency();
@@ -2264,9 +2552,10 @@ package mro_bench;
         "reset_bm": test_reset_bm();
         "reset_both": test_reset_both();
         "random": test_random();
+        "deferred_hold": test_deferred_hold();
+        "one_lane": test_one_lane();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
-      finish_run();
     endtask
   endclass
 

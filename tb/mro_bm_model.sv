@@ -12,6 +12,8 @@ package mro_bm_model;
     int owed[FRH_LANES];
     longint due[FRH_LANES][$];
     bit withhold[FRH_LANES];
+    int spacing[FRH_LANES];
+    longint last_grant[FRH_LANES];
     int extra[FRH_LANES];
     int received[FRH_LANES];
     int probe;
@@ -33,6 +35,8 @@ package mro_bm_model;
         credits[i] = 0;
         owed[i] = 0;
         extra[i] = 0;
+        spacing[i] = 0;
+        last_grant[i] = -1000;
         due[i].delete();
         probe_counted[i] = 0;
       end
@@ -82,10 +86,11 @@ package mro_bm_model;
           pulse[i] = 1'b1;
           extra[i]--;
           credits[i]++;
-        end else if (!withhold[i] && owed[i] > 0 && next_edge >= first_edge) begin
+        end else if (!withhold[i] && owed[i] > 0 && next_edge >= first_edge && bm_cycle - last_grant[i] >= spacing[i]) begin
           pulse[i] = 1'b1;
           owed[i]--;
           credits[i]++;
+          last_grant[i] = bm_cycle;
         end
       end
       return pulse;

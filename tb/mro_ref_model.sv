@@ -84,6 +84,8 @@ package mro_ref_model;
     longint free_wait_max;
     int pool[BANKS][$];
     int frees_owed;
+    int bank_owed[BANKS];
+    int bank_owed_peak[BANKS];
 
     int n_dispatch;
     int n_release;
@@ -174,6 +176,10 @@ package mro_ref_model;
         h_due_cycle[h] = now_cycle;
         if (!h_lost[h]) begin
           frees_owed++;
+          bank_owed[bank_of(h)]++;
+          if (bank_owed[bank_of(h)] > bank_owed_peak[bank_of(h)]) begin
+            bank_owed_peak[bank_of(h)] = bank_owed[bank_of(h)];
+          end
         end
       end
     endfunction
@@ -214,6 +220,9 @@ package mro_ref_model;
         end
       end
       frees_owed = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_owed[b] = 0;
+      end
       reset_unit();
     endfunction
 
@@ -228,6 +237,7 @@ package mro_ref_model;
         if (h_alloc[h] && !h_lost[h] && h_due[h] && !h_returned[h] && !h_maybe[h]) begin
           h_maybe[h] = 1;
           frees_owed--;
+          bank_owed[bank_of(h)]--;
         end
       end
     endfunction
@@ -315,6 +325,7 @@ package mro_ref_model;
     function void enqueue_replica(enq_item item, longint cycle);
       int port;
       int h;
+      bit zero;
       replica_record rec;
       expected_dispatch expect_word;
       port = item.word[109:105];
@@ -323,11 +334,11 @@ package mro_ref_model;
         bench_fail($sformatf("testbench sent handle %03h that it does not own", h));
         return;
       end
+      zero = item.word[104] && item.word[103:96] == 8'd0;
       if (item.word[104]) begin
         h_begun[h] = 1;
         h_count[h] = item.word[103:96];
-        if (h_count[h] == 0) begin
-          h_spent[h] = 1;
+        if (zero) begin
           mark_due(h);
         end
       end else if (!h_begun[h]) begin
@@ -335,8 +346,18 @@ package mro_ref_model;
       end
       if (!port_enable[port]) begin
         n_drop++;
-        retire(h);
+        // a dropped first replica with fan-out 0 initialises 0 and sends no decrement
+        if (zero) begin
+          h_left[h]--;
+          h_spent[h] = h_left[h] != 0;
+          recycle(h);
+        end else begin
+          retire(h);
+        end
         return;
+      end
+      if (zero) begin
+        h_spent[h] = 1;
       end
       rec = new();
       rec.port = port;
@@ -487,6 +508,7 @@ package mro_ref_model;
       end
       if (h_due[h] && !h_maybe[h] && !h_lost[h]) begin
         frees_owed--;
+        bank_owed[bank_of(h)]--;
       end
       if (h_due[h] && !h_maybe[h] && !h_lost[h]) begin
         if (free_wait_min == 0 || now_cycle - h_due_cycle[h] < free_wait_min) begin
