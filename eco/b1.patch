@@ -93,7 +93,7 @@ diff -ru a/rtl/top/mro_enqueue_steer.sv b/rtl/top/mro_enqueue_steer.sv
 diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
 --- a/tb/mro_bench.sv
 +++ b/tb/mro_bench.sv
-@@ -27,6 +27,9 @@
+@@ -28,6 +28,9 @@
    localparam int ONE_LANE_CYCLES_MAX = 12000;
    localparam int ONE_LANE_THRESHOLD = 8;
  
@@ -103,7 +103,7 @@ diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
    typedef int int_q[$];
  
    class bench;
-@@ -1807,7 +1810,7 @@
+@@ -1808,7 +1811,7 @@
          drain(2000);
        end
  
@@ -112,7 +112,7 @@ diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
        void'(make_parent(one_port(7), 0, -1, 0, 1));
        drain(2000);
  
-@@ -2177,6 +2180,140 @@
+@@ -2197,6 +2200,140 @@
        quiet_check();
      endtask
  
@@ -253,7 +253,7 @@ diff -ru a/tb/mro_bench.sv b/tb/mro_bench.sv
      task test_reset_core();
        logic [31:0] value;
        int depth;
-@@ -2552,6 +2689,7 @@
+@@ -2572,6 +2709,7 @@
          "reset_bm": test_reset_bm();
          "reset_both": test_reset_both();
          "random": test_random();

@@ -20,6 +20,7 @@ package mro_bench;
   localparam int HOLD_DROPS_FROM = 480;
   localparam int HOLD_SPACING = 20;
   localparam int HOLD_SLOW_CREDITS = 64;
+  localparam int HOLD_DRAIN_SPACING = 8;
 
   // one_lane run, in clk_core cycles
   localparam int ONE_LANE_CYCLES = 7000;
@@ -2036,6 +2037,8 @@ package mro_bench;
     // decrements would wait behind the initialisations and no free would be owed.
     task test_deferred_hold();
       longint last_release;
+      longint last_free_cycle;
+      int last_free;
       longint start;
       longint start_count;
       int drops_before;
@@ -2090,16 +2093,33 @@ package mro_bench;
       traffic_drop_pct = 0;
       ticks(200);
       start_count = enq_accepted;
-      ticks(1024);
-      rate = real'(enq_accepted - start_count) / 1024.0;
+      ticks(512);
+      rate = real'(enq_accepted - start_count) / 512.0;
       $display("FIGURE hold_resumed_enq_per_cycle %0.3f", rate);
       if (rate < 0.4) begin
         bench_fail($sformatf("enqueue resumed at only %0.3f per cycle once credits came back", rate));
       end
 
-      // drain: every handle back exactly once
+      // drain with one credit per 8 clk_bm cycles, then at the full rate
+      // With the lane's fifo and the free queue full, the scan returns the deferred handles
+      // one at a time, so the count ends exactly. A count that wrapped reaches zero with its
+      // handles still deferred, where scans in flight together could take it below zero again.
       traffic_on = 0;
-      drain(6000);
+      bm.spacing[0] = HOLD_DRAIN_SPACING;
+      start = cycle;
+      last_free = model.n_free;
+      last_free_cycle = cycle;
+      while (model.bank_owed[0] != 0 && cycle - last_free_cycle < HOLD_QUIET) begin
+        @(core_tick);
+        if (model.n_free != last_free) begin
+          last_free = model.n_free;
+          last_free_cycle = cycle;
+        end
+      end
+      $display("bench %s: drained at one credit per %0d clk_bm cycles for %0d cycles, %0d frees of bank 0 still owed",
+               test_name, HOLD_DRAIN_SPACING, cycle - start, model.bank_owed[0]);
+      bm.spacing[0] = 0;
+      drain(2000);
       $display("bench %s: frees of bank 0 owed at most %0d", test_name, model.bank_owed_peak[0]);
       queue_write(REG_PORT_ENABLE, '1);
       quiet_check();
