@@ -6,7 +6,7 @@ diff -ru a/design.json b/design.json
      "plusargs": [
        "+test=workload",
 -      "+test=latency",
-+      "+test=latency +then=relstall",
++      "+test=relstall +then=latency",
        "+test=fill",
 -      "+test=config",
        "+test=refcount",
