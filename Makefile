@@ -239,7 +239,7 @@ check-floorplan-cases:
 include $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk))) mk/handoff.mk
 
 # continuous integration
-# The bench with coverage and mutants, the B1 bench on the patched copy, the placed
+# The bench with coverage and mutants, the B1 and B2 benches on the patched copies, the placed
 # partition with its equivalence proofs and floorplan check, and both levels' constraints
 # in both grades are judged on every landing. The bench checks and the partition's flow run side by side.
 CI_OUT := $(BUILD)/ci
@@ -254,15 +254,15 @@ ci:
 		&& $(MAKE) grade-1g-early-part grade-1g-early-top; flow_status=$$?; \
 	wait $$checks_pid; checks_status=$$?; cat $(CI_OUT)/checks.log; \
 	[ $$flow_status = 0 ] && [ $$checks_status = 0 ]
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # Coverage and mutants each get a run of their own: taken together in one run, both
 # stopped on a log file that had gone from their folders. The four runs share no folder,
 # so they go side by side, and the lines of each are printed together.
-CI_FUNCTION := ci-bench ci-bench-b1 ci-coverage ci-mutants
+CI_FUNCTION := ci-bench ci-bench-b1 ci-bench-b2 ci-coverage ci-mutants
 
 ci-function:
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=target $(CI_FUNCTION)
+	$(MAKE) --no-print-directory -k -j 5 --output-sync=target $(CI_FUNCTION)
 
 ci-bench:
 	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
@@ -270,6 +270,10 @@ ci-bench:
 ci-bench-b1:
 	$(MAKE) --no-print-directory b1-source
 	signoff run signoff/kratie_mro_b1.toml --only design,bench --out $(CI_OUT)/function_b1 -j 4
+
+ci-bench-b2:
+	$(MAKE) --no-print-directory b2-source
+	signoff run signoff/kratie_mro_b2.toml --only design,bench --out $(CI_OUT)/function_b2 -j 4
 
 ci-coverage:
 	signoff run signoff/kratie_mro.toml --only coverage --out $(CI_OUT)/coverage
