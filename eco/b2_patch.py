@@ -278,8 +278,14 @@ def main():
 
         count_cell = frozen.registers[f"{prefix}.deferred[5]"]
         issue_cell = max(moves, key=lambda move: len(move[4]))[2]
-        upper = gates.add("nor4", [frozen.names[net] for net, _ in count_nets[3:]], near=count_cell)
-        lower = gates.add("nor3", [frozen.names[net] for net, _ in count_nets[:3]], near=count_cell)
+        # The count's flops are weak and far from the islands, so each bit may come from a
+        # buffered copy of its output instead.
+        upper_nets = [frozen.names[net] for net, _ in count_nets[3:]]
+        lower_nets = [frozen.names[net] for net, _ in count_nets[:3]]
+        upper = gates.add("nor4", upper_nets, near=count_cell,
+                          alternatives=dict(zip(mapping.PINS["nor4"], map(copies, upper_nets))))
+        lower = gates.add("nor3", lower_nets, near=count_cell,
+                          alternatives=dict(zip(mapping.PINS["nor3"], map(copies, lower_nets))))
         if any(sense for _, sense in count_nets):
             stop(f"bank {bank}: a count bit has no complement net")
         fill_term = gates.add("nand2", [fill_bit, enable], near=count_cell,

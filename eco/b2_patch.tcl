@@ -284,7 +284,19 @@ foreach pass {1 2} {
 }
 
 # copies
-# An input with copies takes the one with a pin nearest to its spare.
+# An input with copies takes the one with a pin nearest to its spare. A copy driven by a
+# flop counts at twice its distance, because the kit's scan flops drive a long branch
+# slowly and a buffered copy does not.
+proc flop_driven {net_name} {
+  set net [$::block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chosen_gates {}
 foreach gate $gates {
   set name [dict get $gate name]
@@ -293,8 +305,9 @@ foreach gate $gates {
     dict for {pin nets} [dict get $alternatives $name] {
       set best ""
       foreach copy $nets {
+        set weight [expr {[flop_driven $copy] ? 2 : 1}]
         foreach other [existing_points $copy] {
-          set length [distance $point $other]
+          set length [expr {$weight * [distance $point $other]}]
           if {$best eq "" || $length < [lindex $best 0]} {
             set best [list $length $copy]
           }
