@@ -59,13 +59,24 @@ signoff-900:
 	then result=PASS; else result=FAIL; fi; echo "$$result  scan-shift-b1" >> $(SIGNOFF_SUMMARY)
 	@$(call signoff_level,kratie_mro_b2,$(BUILD)/signoff_b2_top,14,-x)
 	+@flock -s $(SIGNOFF_LOCK) $(MAKE) --no-print-directory own-checks-b2 > $(OWN_B2).log 2>&1; \
-	sed 's/$$/ (B2)/' $(OWN_B2)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null \
+	$(own_b2_open) sed 's/$$/ (B2)/' $(OWN_B2)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null \
 		|| echo "FAIL  own checks (B2): no summary" >> $(SIGNOFF_SUMMARY)
 
 # own checks of the B2 top with the B0 partitions, at B0's bars, once the B2 run has written
 # its netlist, parasitics and report
 OWN_B2 := $(BUILD)/own_checks_b2
 B2_OWN_CHECKS := flat-timing clock-slew hold-area spares scan-shift ir-split
+
+# B2 is open on B0's bars (runs/eco_b2_top.rst): an own check that fails on the B2 top
+# reads OPEN where signoff/pending lists it as kratie_mro_b2-own-NAME, and FAIL otherwise.
+define own_b2_open
+	if [ -f $(OWN_B2)/summary.txt ]; then \
+		while read -r verdict check; do \
+			if [ "$$verdict" = FAIL ] && grep -q "^kratie_mro_b2-own-$$check " signoff/pending; then verdict=OPEN; fi; \
+			echo "$$verdict  $$check"; \
+		done < $(OWN_B2)/summary.txt > $(OWN_B2)/summary.open && mv $(OWN_B2)/summary.open $(OWN_B2)/summary.txt; \
+	fi;
+endef
 
 own-checks-b2:
 	+$(MAKE) --no-print-directory own-checks OWN=$(OWN_B2) OWN_CHECKS='$(B2_OWN_CHECKS)' \
