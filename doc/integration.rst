@@ -806,10 +806,11 @@ routed with every other net's wiring held. The sources of B2 are the B1 copy
 with ``eco/b2.patch`` applied (``make b2-source``), and the ECO is the build
 stage ``make eco-b2``.
 
-B2 is not signed off. After three attempts the metal-only change misses B0's
-bars, by about 16 ps of setup at the banks' queue registers and with
-transitions up to about 137 ps on the taps of the count flops, which lie 15 to
-22 um from the nearest spare island. Its views are built from its routed
+B2 is not signed off. After four attempts the metal-only change misses B0's
+bars: one decrement-queue register misses setup by 4.1 ps, and 32 pins on the
+taps of the count flops, which lie 11 to 23 um from the nearest spare island,
+pass the 80 ps transition limit at SS, by up to 38 ps (sign-off run of
+``kratie_mro_b2`` at commit 1d4d7e6). Its views are built from its routed
 database as it stands.
 
 Speed grade 1G

@@ -1224,8 +1224,8 @@ copy of the sources, makes the B2 copy, from which B2 is resynthesised, proved
 and simulated. The B1 netlist holds no net that carries the shared issue term
 alone and no net of the room, so each bank's two or three issue gates are
 corrected at their outputs, with the hold formed from the count's flops and the
-fill's adder nets. The patch takes 34 spare gates and the buffers that the
-runs record of the B2 ECO lists.
+fill's adder nets. The patch takes 34 spare gates, 7 strong buffers and 8
+repeater cells.
 
 The B2 testbench adds two runs. The deferred_hold run withholds credits until
 about 560 frees of one bank are owed, returns them one per 20 clk_bm cycles
@@ -1238,9 +1238,9 @@ benches of B2 and the 1G top. Every bench run checks the assertion
 B1's function must fail the deferred_hold run, and the planted fault of
 ``kratie_mro_b2``, the patch applied without its RTL, is that case.
 
-B2 is open. After three attempts the metal-only change still misses the bars
-of B0: setup by about 16 ps at the banks' queue registers, and transition, up
-to about 137 ps, on the taps of the count flops, which lie 15 to 22 um from the
+B2 is open. After four attempts the metal-only change still misses the bars
+of B0: setup by 4.1 ps at one decrement-queue register, and transition, up to
+118 ps at SS, on the taps of the count flops, which lie 11 to 23 um from the
 nearest spare island. The 1G top takes the same change in its base,
 resynthesised from the B2 copy, and closes at 1.000 ns.
 

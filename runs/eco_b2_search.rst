@@ -54,9 +54,10 @@ Bank No room
 ==== ==========================================
 
 The count's upper seven bits are the outputs of their own flops, which hold the
-complement, so a NOR4 and a NOR3 give their AND, and a NAND3 with the lack of room gives
-the open term. Each bank thus needs seven or eight gates (OAI21, NOR4, NOR3, NAND3, an inverter for the
-hold, one AND2 and one or two OR2), 30 in all, of functions that every spare island holds.
+complement, so a NOR4 and a NOR3 give their AND. The first mapping took a NAND3 of these
+with the lack of room as the open term, seven or eight gates a bank and 30 in all. The
+mapping that stands (runs record: B2 metal-only ECO) moves the late carry of the room to
+the last gate but one and takes 34 gates, all of functions that every spare island holds.
 
 B1 sign-off slack at the endpoints
 ----------------------------------
