@@ -29,20 +29,20 @@ kratie_mro_1g,bench_cycles,5111
 kratie_mro_1g,bench_enq_per_cycle,1
 kratie_mro_1g,bench_init_enq_per_cycle,1
 kratie_mro_1g,bench_rel_per_cycle,4
-kratie_mro_1g,cell_area_um2,6446.59
+kratie_mro_1g,cell_area_um2,6552.7
 kratie_mro_1g,core_area_um2,71484.9
 kratie_mro_1g,die_area_um2,72395.5
 kratie_mro_1g,excepted_endpoints,232
 kratie_mro_1g,exceptions,14
-kratie_mro_1g,hold_slack_ns,0.013782
+kratie_mro_1g,hold_slack_ns,0.013025
 kratie_mro_1g,max_delays_ns,1
 kratie_mro_1g,period_ns,1
-kratie_mro_1g,power_mw,189.079
-kratie_mro_1g,setup_slack_ns,0.024025
-kratie_mro_1g,synth_cells,26449
+kratie_mro_1g,power_mw,188.466
+kratie_mro_1g,setup_slack_ns,0.02957
+kratie_mro_1g,synth_cells,26496
 kratie_mro_1g,timed_endpoints,32888
-kratie_mro_1g,wire_length_um,323946
-kratie_mro_1g,workload_power_mw,45.0795
+kratie_mro_1g,wire_length_um,339573
+kratie_mro_1g,workload_power_mw,44.4659
 kratie_mro_b0,bench_activity_end_ns,2606.1
 kratie_mro_b0,bench_activity_start_ns,330.8
 kratie_mro_b0,bench_bank_fallback_rel_per_cycle,1
@@ -87,6 +87,31 @@ kratie_mro_b1,synth_cells,26621
 kratie_mro_b1,timed_endpoints,32888
 kratie_mro_b1,wire_length_um,283810
 kratie_mro_b1,workload_power_mw,39.1523
+kratie_mro_b2,bench_activity_end_ns,2606.1
+kratie_mro_b2,bench_activity_start_ns,330.8
+kratie_mro_b2,bench_bank_fallback_rel_per_cycle,1
+kratie_mro_b2,bench_cmp_to_rel_cycles,5
+kratie_mro_b2,bench_cycles,5124
+kratie_mro_b2,bench_enq_per_cycle,1
+kratie_mro_b2,bench_hold_resumed_enq_per_cycle,0.523
+kratie_mro_b2,bench_init_enq_per_cycle,1
+kratie_mro_b2,bench_one_lane_enq_per_cycle,0.827
+kratie_mro_b2,bench_one_lane_free_per_cycle,0.833
+kratie_mro_b2,bench_rel_per_cycle,4
+kratie_mro_b2,cell_area_um2,5921.16
+kratie_mro_b2,core_area_um2,71484.9
+kratie_mro_b2,die_area_um2,72395.5
+kratie_mro_b2,excepted_endpoints,232
+kratie_mro_b2,exceptions,14
+kratie_mro_b2,hold_slack_ns,0.008905
+kratie_mro_b2,max_delays_ns,1.111
+kratie_mro_b2,period_ns,1.111
+kratie_mro_b2,power_mw,183.156
+kratie_mro_b2,setup_slack_ns,-0.004145
+kratie_mro_b2,synth_cells,26583
+kratie_mro_b2,timed_endpoints,32888
+kratie_mro_b2,wire_length_um,285087
+kratie_mro_b2,workload_power_mw,39.156
 mro_part,bench_activity_end_ns,2606.1
 mro_part,bench_activity_start_ns,330.8
 mro_part,bench_bank_fallback_rel_per_cycle,1

@@ -10,21 +10,28 @@ at 900 MHz (clk_core) with a 750 MHz free-return clock (clk_bm), as a top level
 reference-count SRAMs at the top: 36 SRAM macros in all, each with its read and write
 clock gated. Both levels carry islands of spare cells. The B0 stepping is a hold and
 transition ECO on the routed A0 databases of both levels, and the B1 stepping of the top
-is a metal-only functional ECO on its B0 layout, made with those spares. The speed grade
-1G (`mro_part_1g`, `kratie_mro_1g`) is a second version of the block with clk_core at
-1 GHz, with B1's function, in the same outlines, pins and macro places, so that chip
-integration can place either version in the same slot.
+is a metal-only functional ECO on its B0 layout, made with those spares. Stepping B2 of
+the top fixes an erratum of A0, B0 and B1 (a count bank's deferred-free count can wrap,
+design review R38) by a second metal-only ECO, on the B1 layout. The speed grade 1G
+(`mro_part_1g`, `kratie_mro_1g`) is a second version of the block with clk_core at
+1 GHz, with B2's function at the top, in the same outlines, pins and macro places, so
+that chip integration can place either version in the same slot.
 
 <img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade" width="480">
 
-Release 1.3 signs off the partition in both steppings and in the 1G grade: SIGNOFF PASS
-for `mro_part`, `mro_part_b0` and `mro_part_1g`, each with its workload power goal met.
-The tops are not signed off by the sign-off command: `kratie_mro`, `kratie_mro_b0`,
-`kratie_mro_b1` and `kratie_mro_1g` end SIGNOFF OPEN, every check passed but DRC, whose
-one open rule is a `tool:` row (the register files nested in the partitions, below).
-`make handoff` passes all 28 checks for the seven configurations. Two own checks of the
-release run stopped on the run's own order and not on the layouts, and both pass when run
-again at the same commit on the same build (below). A checkout of main carries no tag, so each release is named here by its commit.
+Release 1.3 (below) is the last recorded release. It signs off the partition in both
+steppings and in the 1G grade: SIGNOFF PASS for `mro_part`, `mro_part_b0` and
+`mro_part_1g`, each with its workload power goal met. The tops are not signed off by the
+sign-off command: `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1` and the 1G top of that
+release end SIGNOFF OPEN, every check passed but DRC, whose one open rule is a `tool:`
+row (the register files nested in the partitions, below). A checkout of main carries no
+tag, so each release is named here by its commit.
+
+Release 1.4 (stepping B2 and the 1G top rebuilt with B2's function) is built and run in
+the working build of this landing but not yet recorded: no clean `make signoff` of one
+commit, no release runs and no `make handoff` of its eight configurations were made.
+Its state is given under "Release 1.4 in progress". B2 does not meet B0's bars with the
+spares near the count banks after four attempts, and is listed open.
 
 ## Targets and results
 
@@ -94,11 +101,43 @@ setup changes of release 1.2 are traced in `runs/spares_timing_trace.rst`: the s
 moved neither level's logic, but nudged the placement on which the repairs then settled
 differently.
 
+## Release 1.4 in progress
+
+The figures below come from runs in the working build of this landing, not from one
+clean `make signoff`: the B2 layout of commit 1d4d7e6 and its sign-off run, and the 1G
+top built from the B2 copy with the inputs of bafb745 (which later commits keep), signed
+off whole at that layout and its function checks (design, bench, coverage, mutants,
+gatesim) run again at 646766a with the new bench. The A0, B0 and B1 netlists and DEFs of
+this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
+`runs/build_order.rst`), and so is `mro_part_1g`.
+
+| Item | Target | Top B2 (B0 partitions) | Top 1G, release 1.4 (release 1.3) | Source |
+|---|---|---|---|---|
+| clk_core setup at SS | met at 1.111 ns; 1.000 ns | -4.1 ps, one endpoint (`g_bank[1]` decrement queue) (e) | +29.6 ps (+24.0 ps) (e) | sign-off slack |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.9 ps | +13.0 ps (+13.8 ps) | sign-off slack |
+| Max transition | 80 ps | 32 pins over at SS, worst 117.9 ps; none at TT | met | sign-off electrical |
+| Flat timing, clock-path slew, hold-buffer area, spares, scan shift, IR split | own bars | see below | pass; flat setup +49.6 ps, hold +9.5 ps (e); hold buffers 4.48% (3.22%) | own checks |
+| Metal only against B1 | cells, tree, pins, outline, M7 to M9 kept | no cell added, removed, resized or moved; 58 nets rerouted, 49 new, on M1 to M6 | | sign-off frozen; `runs/eco_b2_top.rst` |
+| Equivalence with the resynthesised B2 copy | proved | patched netlist and routed netlist proved; unpatched B1 proved different | sign-off equiv passes | `make b2-patch equiv-eco-b2`; sign-off equiv |
+| Planted faults | patch without RTL fails the bench; a moved cell fails frozen | both caught | | sign-off faults |
+| Deferred-count hold | count never wraps; every handle returned once | deferred_hold and one_lane pass; resumed enqueue 0.523 a cycle, one-lane enqueue 0.827 against 0.833 | one-lane enqueue 0.748 against 0.750 | bench (`runs/bench_b2.rst`) |
+| B1's function under the B2 bench | fails deferred_hold | fails: count wraps, 512 handles out | | bench by hand and the planted fault |
+| Coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.3% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | 96.7%, 100% | sign-off mutants |
+| Workload power | 54 mW; 60 mW | 39.2 mW (e) | 44.5 mW (45.1 mW) (e) | sign-off goals |
+| Static IR drop, top share 2.0% | 3% per rail | 1.15% (e) | 1.18% (1.37%) (e) | sign-off ir |
+| DRC | | open: 1,068 M4.W.3 on nested register files (`tool:`) | open: the same rule (`tool:`), as in 1.3 | sign-off drc |
+| Verdict | SIGNOFF PASS | FAIL on slack, electrical and drc (run before B2's pending rows were written) | drc open on the `tool:` row; every other check passes across the two runs | sign-off |
+
+Own checks on the B2 top and on the 1G grade are listed under "Closed and open items".
+The partition's mutant 8 of release 1.3 is now caught (`test=fill`, 30 of 30). 
+
 ## Releases
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.3 | 6a5060d, which records the runs below; its build inputs are those of 4d90544 | above | `make`, then `make signoff` or `make release`, from a checkout of main; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.4 | not recorded yet (stepping B2 and the 1G top with B2's function are built in this landing, "Release 1.4 in progress") | | `make`, then `make signoff`, from a checkout of main |
+| 1.3 | 6a5060d, which records the runs below; its build inputs are those of 4d90544 | above | `git checkout 6a5060d`, then `make` and `make signoff` (or `make release`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone; main's 900 MHz A0, B0 and B1 databases and `mro_part_1g` are release 1.3's, byte for byte, while main's 1G top carries B2's function |
 | 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there only because the 1G limits files are missing |
 | 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; `signoff lock` fails there because the B1 and 1G limits files are missing |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
@@ -126,40 +165,36 @@ The release bars let no open item stand, so the `tool:` row on the register file
 nested in the partitions fails the tops' release runs, as in releases 1.0 to 1.2. The
 runs' verdict lines are in `runs/signoff/release_1_3_release_runs.txt`.
 
-## Changes since 1.2
+## Changes since 1.3
 
-- Speed grade 1G. Two more configurations, `mro_part_1g` and `kratie_mro_1g`, close the
-  block at 1.000 ns in the outlines, pins, register-file and partition places, M6 bands,
-  grid and bumps of release 1.2 (specification, Speed grade 1G; integration notes, Speed
-  grade 1G). The same Makefile builds them in `build/grade_1g` (`make grade-1g-TARGET`),
-  from constraints by mode (`constraints/*_1g_*.sdc`), flow settings that reuse the
-  900 MHz hooks (`flow/*_1g/`, `grades/grade_1g.mk`) and design descriptions written at
-  1.000 ns (`scripts/grade_design.py`). The partition is built from `rtl/`, the top from
-  the B1 copy, so the grade carries B1's function. `rtl/`, `tb/` and `eco/b1.patch` are
-  unchanged, and no RTL change was needed for the grade (review R35).
-- Closure at 1 GHz (`runs/grade_1g.rst`): synthesis at 1.000 ns; SLVT open to the
-  layout's repairs only, SLVT flops kept out; the partition's clock trunk raised before
-  the register-file clocks are hung on it; the top's count banks and free-return and
-  release lanes held in the east strip for the first global placement, which had drifted
-  west; the top's clock buffers raised where the estimate passes 50 ps; 10 ps of setup
-  kept in hand by the top's repair.
-- The 1G limits keep the specification's port budgets (R36); the partition boundary is
-  400 ps for the top and 600 ps for the partition.
-- `make signoff` runs all seven configurations, the 900 MHz ones and the grade side by
-  side under a sign-off lock that lets one top run at a time, and says OPEN for an open
-  level. New own checks: `hold-area` (hold buffers under 8% of cell area at each level),
-  `floorplan` (the grade's placed layouts) and `same-slot` (the grade's abstracts and
-  layouts against the 900 MHz A0 ones), each with a bad input; scan shift now also
-  simulates the B1 top with the B0 partition and both 1G netlists.
-- Hand-off: the 1G views with the other five configurations. The top's timing views are
-  now characterised with each input of a gate timed on its own, as sign-off times them,
-  which takes the views' pessimism at `enq_data[92]` from 29.94 to 1.10 ps
-  (`runs/handoff.rst`).
-- The two setup changes of release 1.2 are traced (`runs/spares_timing_trace.rst`).
-- Specification and integration notes: the free-return rate per lane (0.83 and 0.75
-  handles per clk_core cycle at 900 MHz and 1 GHz) and the handle spread that one enqueue
-  per cycle needs (R37). Review rows R35 to R38.
-- CI also runs the early constraint runs of both 1G levels (11 checks).
+The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
+
+- Stepping B2 (specification, B2 stepping; integration notes, Stepping B2).
+  `eco/b2.patch` applies to the B1 copy: the deferred-count hold in `mro_count_bank`
+  (initialisations and decrements held at 508 deferred frees under the scans' room rule),
+  the assertion `deferred_count_wrap`, the B2 copy's specification text and its bench run
+  list. make writes the B2 copy (`make b2-source`), resynthesises it, maps the difference
+  onto spares (`eco/b2_patch.py`, which maps by the bank's structure where the B1 mapping
+  cannot express the change, R43), proves the patch, routes it on M1 to M6 with every
+  other wire held and proves the routed netlist (`make b2-patch eco-b2 equiv-eco-b2`).
+  The search of the B1 netlist is in `runs/eco_b2_search.rst`, the four attempts and
+  their limit in `runs/eco_b2_top.rst`.
+- Configuration `kratie_mro_b2` with its locked limits, the B0 partitions, `[frozen]`
+  against the B1 layout and two planted faults (the patch without its RTL, a moved cell);
+  own checks on the B2 top with the B0 partitions (flat timing, clock-path slew,
+  hold-buffer area, spares with the used ones counted, scan shift, IR split), which read
+  OPEN where `signoff/pending` lists them.
+- The 1G top is built from the B2 copy and closed again at 1.000 ns; `mro_part_1g` is
+  unchanged.
+- Testbench (`tb/`, no longer locked): the runs `deferred_hold` (R38, R39 to R42) and
+  `one_lane` (R37), run by the B2 and 1G benches, which pair two short runs to stay within
+  twelve; a full-queue walk in `fill` that catches the partition's mutant 8; the reference
+  model's error count on a fan-out-0 drop at a disabled port corrected to the RTL.
+  `eco/b1.patch` keeps its RTL hunks byte for byte (`runs/bench_b2.rst`).
+- `make register-file-timing` covers B1, B2 and both 1G configurations; `make handoff`
+  covers B2.
+- Documents: B2 in the specification and the integration notes, review rows R39 to R43,
+  R37 and R38 closed by runs. CI adds the B2 bench (12 checks).
 
 ## Closed and open items
 
@@ -174,16 +209,24 @@ Closed:
   grade's clocks, budgets and power.
 - Two protocol models, run by `make model`, each with a variant that is seen to fail.
 - RTL of both levels at full size, OQ_DEPTH 64, as release 1.1 has it. The B1 change is
-  `eco/b1.patch` on a copy, with no define. The grade needed no RTL change (R35).
-- The bench passes in the sign-off command at both levels, on the B1 copy and on the
-  grade's top; coverage and mutants pass their bars. CI runs the B1 bench too.
-- The locked limits, the locked testbench and the locked B1 patch are the project's
-  copies and pass `signoff lock`; none was found to misstate the requirements.
-- The speed grade 1G: `mro_part_1g` SIGNOFF PASS and `kratie_mro_1g` SIGNOFF OPEN on the
-  DRC `tool:` row alone, at 1.000 ns with the specification's port budgets (R36); flat
-  timing at 1.000 ns, utilization, Vt mix, clock-path slew, hold-buffer area, chains,
-  scan shift, spares, IR split, floorplan and same slot pass on its layouts
-  (`runs/grade_1g.rst`).
+  `eco/b1.patch` on a copy and the B2 change `eco/b2.patch` on the B1 copy, with no
+  define. The grade needed no RTL change of its own (R35).
+- The bench passes in the sign-off command at both levels, on the B1 and B2 copies and
+  on the grade's top; coverage and mutants pass their bars. CI runs the B1 and B2 benches
+  too. R37 and R38 have their bench runs (`one_lane`, `deferred_hold`), and
+  `deferred_hold` fails on B1's function (`runs/bench_b2.rst`). The partition's mutant 8
+  is caught. The reference model's error count on a fan-out-0 drop at a disabled port
+  follows the RTL.
+- The locked limits, eight files with B2's, are the project's copies and pass
+  `signoff lock`; none was found to misstate the requirements.
+- The speed grade 1G (release 1.3 record): `mro_part_1g` SIGNOFF PASS and
+  `kratie_mro_1g` SIGNOFF OPEN on the DRC `tool:` row alone, at 1.000 ns with the
+  specification's port budgets (R36) (`runs/grade_1g.rst`). Rebuilt from the B2 copy in
+  this landing's working build, the 1G top passes every sign-off check but the DRC
+  `tool:` row, over its whole run and the function run with the new bench, and all
+  twelve own checks of the grade pass on it (flat timing, clock-path slew, utilization,
+  Vt mix, IR split, spares, four-state, scan shift, nested pads, hold-buffer area,
+  floorplan, same slot).
 - The 900 MHz databases are release 1.2's, byte for byte, and their sign-off verdicts and
   recorded figures repeat release 1.2's.
 - Spare islands in A0 and B0 of both levels and in the grade, unmoved and unused by every
@@ -211,51 +254,45 @@ Closed:
 
 Open:
 
-- Top DRC (`tool:` rows of `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1` and
-  `kratie_mro_1g` in `signoff/pending`): 1,068 markers of M4.W.3 at 900 MHz and 984 in
-  the grade, all on the supply via pads of the register files inside the partitions. The
-  partition's GDS holds those macros as empty cells, and the sign-off command draws a
-  black box's LEF pins only for the top's own register files, where the same pads give no
-  marker. The own check nested-pads stands in and passes on every marker
-  (`runs/drc_nested_register_files.rst`). The tops' DRC is therefore not signed off by the
-  command. Tried again this session with the command at 1.6d: the same markers.
-- The release run's own check scan-shift at 900 MHz failed because it read the B1 top's
-  netlist before the B1 sign-off run had written it; the same check at the same commit,
-  run after the B1 run on the same build, passes on all three netlists (the partition, the
-  top and the B1 top with the B0 partitions). The check now runs as scan-shift-b1 after
-  the B1 run (25c7c68).
-- The release run's own check same-slot failed because its rule named the hand-off
-  abstracts before the hand-off folder was set (an empty path); the same check at the same
-  commit, with that folder given on make's command line, passes on both levels. The rule
-  now stands with the hand-off rules (bd03c96).
-- Release runs: the three partitions' pass, and `kratie_mro`'s and the 1G top's fail on
-  the DRC `tool:` row alone, record passing in all five; the release runs of
-  `kratie_mro_b0` and `kratie_mro_b1` were not run in this session. For those two the
-  release record rests on `make signoff`: its `--record` runs left their rows of
-  `runs/signoff.csv` unchanged, their databases equal release 1.2's byte for byte, and
-  each ended SIGNOFF OPEN on the DRC `tool:` row alone, as in release 1.2, whose release
-  runs of the same databases passed `record`.
-- Mutants (project row `bench-mutants`): the top's error counter's upper carry survives
-  as before, which a write clears and only about 10^9 cycles reach; one partition mutant
-  (bit 0 of a head slot in the scoreboard's clear compare) is caught by no run. Both wait
-  for a release that may change `tb/`, which is locked for this one. Both levels stand
-  at 29 of 30, and the grade's too.
-- R37: no bench run puts every handle into one lane's banks (project row
-  `bench-one-lane-handles`), since `tb/` is locked.
-- R38: the count bank's deferred-free count is 9 bits against 1,024 handles a bank, found
-  by reading the RTL and reached by no run (project row `count-bank-deferred-width`); the
-  frozen RTL keeps it.
-- The reference model in `tb/` counts a fan-out-0 drop on a disabled port as an
-  ERR_COUNT error, which the RTL does not do; no A0 run reaches the case. The B1 copy,
-  and so the grade, corrects it; `tb/` keeps it.
-- The top's spares come to 2.14% of its logic cells at 900 MHz (1.89% in the grade), over
-  the plan's about 1.5%, to keep every logic cell within 21.9 um (22.2 um) of each
-  function (limit set at 24 um, against the plan's about 20 um).
+- Release 1.4 is not recorded: no clean `make signoff` of one commit (eight
+  configurations, every own check), no release runs of the eight configurations and no
+  `make handoff` of them were made in this landing. The rules for B2 are in place but
+  their first whole run (B2 own checks after the B2 run, hand-off of B2) is untried in a
+  `make signoff`.
+- B2 (`kratie_mro_b2`, pending rows): after four attempts the metal-only fix misses B0's
+  bars, by 4.1 ps of setup at one decrement-queue register and with 32 pins over the
+  80 ps transition limit at SS (worst 117.9 ps) on the taps of count flops that lie 11 to
+  23 um from the spare islands (`runs/eco_b2_top.rst`). Its sign-off run ends FAIL on
+  slack, electrical and the DRC `tool:` row; with the pending rows written after it, a run
+  of slack and electrical alone reads both OPEN. Own checks on the B2 top: see below.
+- Erratum of A0, B0 and B1 (project row `count-bank-deferred-width`, R38): their
+  databases stay as released and keep the wrapping count; B2 and the 1G top hold.
+- Top DRC (`tool:` rows of `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1`,
+  `kratie_mro_b2` and `kratie_mro_1g` in `signoff/pending`): 1,068 markers of M4.W.3 at
+  900 MHz and 984 in the grade at release 1.3, all on the supply via pads of the register
+  files inside the partitions. The partition's GDS holds those macros as empty cells, and
+  the sign-off command draws a black box's LEF pins only for the top's own register
+  files, where the same pads give no marker. The own check nested-pads stands in and
+  passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in this
+  landing with the command at 1.6d on B2 and the 1G top: the same rule, 1,068 markers on
+  B2.
+- Release runs of release 1.3: `kratie_mro_b0` and `kratie_mro_b1` were not run
+  (their record rests on that release's `make signoff`). That `make signoff` stopped two
+  own checks on the run's order (scan-shift read the B1 netlist before the B1 run,
+  same-slot named the hand-off folder before it was set); both passed when run again at
+  the same commit, and their mended rules (25c7c68, bd03c96) have not yet run inside a
+  whole `make signoff`.
+- Mutants (project row `bench-mutants`): the top's error counter's upper carry survives,
+  which a write clears and only about 10^9 cycles reach; the tops of B2 and 1G stand at
+  29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
+  than the room (`free_demand_room` stuck at 0, caught).
+- The top's spares come to 2.14% of its logic cells at 900 MHz (1.82% in the 1.4 grade
+  top), over the plan's about 1.5%, to keep every logic cell within 24 um of each
+  function.
 - B1: four patch nets over 10 um have no strong buffer (routed slews 42 to 59 ps).
-- The grade's register-file clock pins were not measured (`make register-file-timing`
-  covers the 900 MHz configurations only). The grade's top placement depends on holding
-  its east-strip groups for the first global placement; what in the new partition views
-  set the unheld placement off was not traced.
+- The grade's top placement depends on holding its east-strip groups for the first
+  global placement; what in the partition views set the unheld placement off was not
+  traced.
 - Review findings left open from release 1.1: R25, R26, R27 (see the review table).
 - Every figure that rests on the register files' typical-only timing view or on their
   Liberty power is an estimate (marked (e)); the kit has no GDS for them either, so they
@@ -264,7 +301,7 @@ Open:
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the testbench, coverage and
-mutants through the sign-off command, and the B1 bench on the patched copy, side by side,
+mutants through the sign-off command, and the B1 and B2 benches on the patched copies, side by side,
 and beside them the partition through synthesis and global placement with equivalence
 proofs of its synthesized and placed netlists, the floorplan check on the placed
 partition and on its bad cases, and then the early constraint runs on both levels, at
@@ -282,14 +319,17 @@ partition and on its bad cases, and then the early constraint runs on both level
 | `make b1-source`, `make synth-b1` | the patched copy of the sources in `build/b1/src`, and its resynthesis |
 | `make b1-patch` | the B1 patch from the B0 netlist and the resynthesised one, mapped onto spare functions and proved on the netlist |
 | `make eco-b1`, `make equiv-eco-b1` | the metal-only B1 ECO on the top's routed B0 database, and the proof of its routed netlist |
-| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the seven configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (183 minutes at 4d90544) |
+| `make b2-source`, `make synth-b2`, `make b2-patch` | the B2 copy in `build/b2/src` (the B1 copy with `eco/b2.patch`), its resynthesis, and the B2 patch from the routed B1 netlist, mapped onto spare functions and proved |
+| `make eco-b2`, `make equiv-eco-b2`, `make b2-record` | the metal-only B2 ECO on the top's routed B1 database, the proof of its routed netlist, and its record's tables and picture in `runs/` |
+| `make own-checks-b2` | the own checks of the B2 top with the B0 partitions, after its sign-off run |
+| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (183 minutes for seven configurations at 4d90544; not yet run with B2) |
 | `make grade-1g-TARGET` | TARGET of the 1G grade in `build/grade_1g`, for example `make grade-1g-final-top` or `make grade-1g-signoff-grade` |
 | `make release` | `make signoff` with the release bars, comparing the figures with `runs/signoff.csv` instead of writing them |
-| `make register-file-timing` | slack, clock transition and clock arrival at the register files' pins of each A0 and B0 configuration at SS and FF, from the sign-off runs |
+| `make register-file-timing` | slack, clock transition and clock arrival at the register files' pins of each configuration at SS and FF, from the sign-off runs |
 | `make power-goal-part` | the partition's workload power and goals alone (what its planted fault runs) |
 | `make spare-table`, `make b1-record` | the spare island table of the integration notes, and the B1 record's tables and picture in `runs/` |
 | `make own-checks`, `make own-check-cases` | the own checks on the sign-off runs' outputs, and each of them on its bad input |
-| `make handoff`, `make handoff-check-cases` | the hand-off views of the seven configurations, each read back once, and each read-back check on its bad input |
+| `make handoff`, `make handoff-check-cases` | the hand-off views of the eight configurations, each read back once, and each read-back check on its bad input |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
 
 Each stage's stamp holds the content of its inputs and its level's fixed thread count, so
@@ -312,6 +352,6 @@ helper, so they need that command where it is installed; the hand-off SDC does n
 - `doc/integration.rst`: notes for chip integration, the spare islands and the hand-off views
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/signoff_scripts.rst`: the project's own checks beside the sign-off command
-- `eco/`: the B0 ECO script, the B1 patch of the sources and the B1 ECO's scripts
+- `eco/`: the B0 ECO script, the B1 and B2 patches of the sources and the ECOs' scripts
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something
 - `tools/`: the tool layer, with the tools' versions and the step each one runs
