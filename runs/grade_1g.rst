@@ -168,3 +168,33 @@ Not tried
 Useful skew at the port registers and the grade's own RTL patch were not needed. The
 placement drift was not traced to the placer's own steps; the held first placement
 stands in for that.
+
+Release 1.4: the top from the B2 copy
+-------------------------------------
+
+The 1G top was built again from the B2 copy (the hold of stepping B2 in its base), with
+its flow, constraints and hooks as in release 1.3; ``mro_part_1g`` was not rebuilt. The
+flow closed without a new step: the east-strip hold of the first global placement and the
+clock-buffer rule served as they stand. Figures from the sign-off run of the rebuilt top
+in the landing's working build (inputs of commit bafb745), beside release 1.3's:
+
+==============================  ================  ================
+Figure                          Release 1.3       Rebuilt from B2
+==============================  ================  ================
+Synthesized cells               26,449            26,496
+Placed cells                    45,708            47,338
+Setup at SS (ps)                +24.0             +29.6
+Hold at FF (ps)                 +13.8             +13.0
+Flat timing, setup / hold (ps)  +39.7 / +9.5      +49.6 / +9.5
+SLVT share                      3.5%              3.2%
+Hold-buffer area                3.22%             4.48%
+Workload power (mW)             45.1              44.5
+Static IR drop                  1.37%             1.18%
+==============================  ================  ================
+
+Every sign-off check passes but DRC, whose M4.W.3 markers (828 on this run's draw of
+windows) lie on the nested register files' pads (own check nested-pads), and every own
+check of the grade passes, same slot included. The bench's new runs were checked in a
+function run of their own (design, bench, coverage, mutants and gate-level simulation all
+pass; one-lane enqueue 0.748 a cycle against the lane's 0.750). The hold-buffer area rose
+by 1.3 points; its cause was not traced.

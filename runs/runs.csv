@@ -104,3 +104,10 @@ release_1_3,mro_part,release_b0,119.7,0,9.2,0,0,3469.0,da14402,signoff run --rel
 release_1_3,mro_part,release_1g,47.7,0,9.5,0,0,3660.9,da14402,signoff run --release of mro_part_1g; SIGNOFF PASS 29 checks incl. record and faults
 release_1_3,top,release_1g,24.0,0,13.8,0,984,6446.6,da14402,signoff run --release of kratie_mro_1g; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone
 release_1_3,top,release,30.5,0,13.9,0,1068,5920.6,da14402,signoff run --release of kratie_mro; SIGNOFF FAIL: 28 pass incl. record; drc fails on the open tool row alone
+b2_attempt1,top,eco,-85.3,,37.0,0,,,9c4e2b5,metal-only B2 ECO on the B1 layout; router timing after the patch; 99 pins over 80 ps; worst patch net 152.9 ps
+b2_attempt2,top,eco,-23.0,,37.1,0,,,bbd76fa,late carry into the last gate but one; island hints and input copies; hop 10 um; 85 pins over 80 ps
+b2_attempt3,top,eco,-15.8,,37.1,0,,,bbd76fa,strong buffers only above 20 um; 87 pins over 80 ps; sign-off setup -4.7 ps on 2 endpoints and 70 pins over 80 ps at SS
+b2_attempt4,top,eco,-15.7,,37.1,0,,,1d4d7e6,buffered copies of the count bits; 36 pins over 80 ps (router)
+signoff_b2,top,signoff,-4.1,-4.1,8.9,0,1068,5921.2,1d4d7e6,signoff run of kratie_mro_b2; SIGNOFF FAIL on slack (1 endpoint) electrical (32 pins over 80 ps at SS) and the drc tool row; frozen and both faults pass
+signoff_1g_b2,top,signoff_1g,29.6,0,13.0,0,828,6552.7,bafb745,signoff run of kratie_mro_1g rebuilt from the B2 copy; every check passes but drc (open tool row) and the function checks that predate the new bench
+signoff_1g_b2_function,top,function_1g,,,,,,,646766a,design bench coverage mutants gatesim of kratie_mro_1g with the new bench; all pass; lines 100% branches 99.3%; mutants 96.7% and 100%

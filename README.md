@@ -126,7 +126,8 @@ this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | 96.7%, 100% | sign-off mutants |
 | Workload power | 54 mW; 60 mW | 39.2 mW (e) | 44.5 mW (45.1 mW) (e) | sign-off goals |
 | Static IR drop, top share 2.0% | 3% per rail | 1.15% (e) | 1.18% (1.37%) (e) | sign-off ir |
-| DRC | | open: 1,068 M4.W.3 on nested register files (`tool:`) | open: the same rule (`tool:`), as in 1.3 | sign-off drc |
+| DRC | | open: 1,068 M4.W.3 on nested register files (`tool:`) | open: 828 M4.W.3 on nested register files (`tool:`) (984), own check nested-pads passes on every one | sign-off drc; own check nested-pads |
+| Register-file clock pins | 80 ps, aimed 10 ps ahead | 41.5 ps at SS, 7.0 ps ahead | 42.3 ps, 3.8 ps ahead; partition 1G 41.9 ps, 3.5 ps behind (not measured in 1.3) | `make register-file-timing` (`runs/register_file_timing.rst`) |
 | Verdict | SIGNOFF PASS | FAIL on slack, electrical and drc (run before B2's pending rows were written) | drc open on the `tool:` row; every other check passes across the two runs | sign-off |
 
 Own checks on the B2 top and on the 1G grade are listed under "Closed and open items".
@@ -191,8 +192,8 @@ The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
   twelve; a full-queue walk in `fill` that catches the partition's mutant 8; the reference
   model's error count on a fan-out-0 drop at a disabled port corrected to the RTL.
   `eco/b1.patch` keeps its RTL hunks byte for byte (`runs/bench_b2.rst`).
-- `make register-file-timing` covers B1, B2 and both 1G configurations; `make handoff`
-  covers B2.
+- `make register-file-timing` covers B1, B2 and both 1G configurations
+  (`runs/register_file_timing.rst`); the hand-off rules cover B2 (not yet run).
 - Documents: B2 in the specification and the integration notes, review rows R39 to R43,
   R37 and R38 closed by runs. CI adds the B2 bench (12 checks).
 
@@ -275,7 +276,7 @@ Open:
   files, where the same pads give no marker. The own check nested-pads stands in and
   passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in this
   landing with the command at 1.6d on B2 and the 1G top: the same rule, 1,068 markers on
-  B2.
+  B2 and 828 on the rebuilt 1G top (the deck runs on a draw of the die's windows).
 - Release runs of release 1.3: `kratie_mro_b0` and `kratie_mro_b1` were not run
   (their record rests on that release's `make signoff`). That `make signoff` stopped two
   own checks on the run's order (scan-shift read the B1 netlist before the B1 run,
