@@ -143,3 +143,11 @@ file, which eaf10e0 mended.
 
 At commit 4c3dbca, with the own-check rules mended after the release run, the same run
 beside the 1G top's release run ended ``ci: 11 passed, 0 failed`` in 908 s.
+
+Release 1.4 landing
+-------------------
+
+The CI run gained the B2 bench (12 checks, the function checks at five side by side). A
+dry run of ``bash .ci/run`` from a clean clone of commit 796b993, with an empty HOME and
+an empty build folder, passed all 12 checks in 667 s (11 min 7 s), beside the hand-off
+build and the own checks of the B2 top in the working build.

@@ -116,7 +116,7 @@ this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
 | clk_core setup at SS | met at 1.111 ns; 1.000 ns | -4.1 ps, one endpoint (`g_bank[1]` decrement queue) (e) | +29.6 ps (+24.0 ps) (e) | sign-off slack |
 | Hold at SS and FF, 10 ps uncertainty | met | +8.9 ps | +13.0 ps (+13.8 ps) | sign-off slack |
 | Max transition | 80 ps | 32 pins over at SS, worst 117.9 ps; none at TT | met | sign-off electrical |
-| Flat timing, clock-path slew, hold-buffer area, spares, scan shift, IR split | own bars | see below | pass; flat setup +49.6 ps, hold +9.5 ps (e); hold buffers 4.48% (3.22%) | own checks |
+| Flat timing, clock-path slew, hold-buffer area, spares, scan shift, IR split | own bars | flat timing misses setup by 4.1 ps at func/slow (hold +8.9 ps), listed open; the rest pass: clock pins at most 74.6 ps, hold buffers 2.91%, 56 spares used (7 by B1, 49 by B2), unmoved, scan shift on the B2 netlist, IR 1.15% + 0.25% | pass; flat setup +49.6 ps, hold +9.5 ps (e); hold buffers 4.48% (3.22%) | own checks |
 | Metal only against B1 | cells, tree, pins, outline, M7 to M9 kept | no cell added, removed, resized or moved; 58 nets rerouted, 49 new, on M1 to M6 | | sign-off frozen; `runs/eco_b2_top.rst` |
 | Equivalence with the resynthesised B2 copy | proved | patched netlist and routed netlist proved; unpatched B1 proved different | sign-off equiv passes | `make b2-patch equiv-eco-b2`; sign-off equiv |
 | Planted faults | patch without RTL fails the bench; a moved cell fails frozen | both caught | | sign-off faults |
@@ -130,7 +130,7 @@ this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
 | Register-file clock pins | 80 ps, aimed 10 ps ahead | 41.5 ps at SS, 7.0 ps ahead | 42.3 ps, 3.8 ps ahead; partition 1G 41.9 ps, 3.5 ps behind (not measured in 1.3) | `make register-file-timing` (`runs/register_file_timing.rst`) |
 | Verdict | SIGNOFF PASS | FAIL on slack, electrical and drc (run before B2's pending rows were written) | drc open on the `tool:` row; every other check passes across the two runs | sign-off |
 
-Own checks on the B2 top and on the 1G grade are listed under "Closed and open items".
+Own checks on the 1G grade all pass on the rebuilt top (under "Closed and open items").
 The partition's mutant 8 of release 1.3 is now caught (`test=fill`, 30 of 30). 
 
 ## Releases
@@ -250,8 +250,9 @@ Closed:
 - `make handoff` on the release run's build (4d90544): all 28 checks pass for the seven
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
   layout (`runs/handoff.rst`).
-- CI (`bash .ci/run`) passes: 11 checks in 973 s at 4d90544, beside the release run, and
-  in 908 s at 4c3dbca, beside a release run of the 1G top (`runs/ci_time.rst`).
+- CI (`bash .ci/run`) passes: 12 checks in 667 s at 796b993, with an empty HOME from a
+  clean clone, beside the hand-off build and the B2 own checks; at release 1.3, 11 checks
+  in 973 s at 4d90544 (`runs/ci_time.rst`).
 
 Open:
 
@@ -265,7 +266,9 @@ Open:
   80 ps transition limit at SS (worst 117.9 ps) on the taps of count flops that lie 11 to
   23 um from the spare islands (`runs/eco_b2_top.rst`). Its sign-off run ends FAIL on
   slack, electrical and the DRC `tool:` row; with the pending rows written after it, a run
-  of slack and electrical alone reads both OPEN. Own checks on the B2 top: see below.
+  of slack and electrical alone reads both OPEN. Own checks on the B2 top pass but flat
+  timing, which misses setup by 4.1 ps on the same register (project row
+  `kratie_mro_b2-own-flat-timing`, read as OPEN).
 - Erratum of A0, B0 and B1 (project row `count-bank-deferred-width`, R38): their
   databases stay as released and keep the wrapping count; B2 and the 1G top hold.
 - Top DRC (`tool:` rows of `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1`,
@@ -306,7 +309,7 @@ mutants through the sign-off command, and the B1 and B2 benches on the patched c
 and beside them the partition through synthesis and global placement with equivalence
 proofs of its synthesized and placed netlists, the floorplan check on the placed
 partition and on its bad cases, and then the early constraint runs on both levels, at
-900 MHz and in the 1G grade. At commit 4d90544 it took 973 s beside a sign-off run
+900 MHz and in the 1G grade. At commit 796b993 it took 667 s beside other runs
 (`runs/ci_time.rst`).
 
 | Target | What it does |
