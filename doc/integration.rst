@@ -800,7 +800,7 @@ without holding credits back, and give out handles spread over the four banks
 (handle[1:0]) as Throughput describes. The hold is then never reached.
 
 The change is made with spare gates of the top's islands near the banks: 34
-gates and the buffers that the runs record of the B2 ECO lists, correcting
+gates, 7 strong buffers and 8 repeater cells, correcting
 each bank's two or three issue gates at their outputs. The patch's nets are
 routed with every other net's wiring held. The sources of B2 are the B1 copy
 with ``eco/b2.patch`` applied (``make b2-source``), and the ECO is the build

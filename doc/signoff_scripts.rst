@@ -96,6 +96,19 @@ flop on a chain (``own_scan_chains_spare_chained``, ``floorplan_part_spare_chain
 spare flop on the clock (``own_scan_chains_spare_clocked``) and a scan flop left off the
 chains (``own_scan_chains_left``, ``floorplan_part_scan_left``).
 
+Stepping B2 is judged by ``make own-checks-b2`` after its sign-off run: flat timing,
+clock slew, hold area, spares, scan shift and IR split on the B2 top with the B0
+partitions, at B0's bars (``constraints/kratie_mro_b2_*.sdc``). Its spares check judges
+the top alone and counts the spares that B1 and B2 wired as used (``--count-used``), so
+only the unused ones must stay on their tie nets; every spare must still stand where A0
+placed it (bad input ``own_spares_used_moved``). B2 is open on B0's bars, so within
+``make signoff`` a check of B2 that fails reads OPEN where ``signoff/pending`` has a
+project row ``kratie_mro_b2-own-NAME``, and FAIL otherwise.
+
+``scripts/endpoint_slack.py`` reads a sign-off run's timing facts for the worst slack at
+groups of register endpoints; the B2 record uses it for the B1 slack at the patch's
+endpoints. It fails on a run with no slack facts (``own_endpoint_slack_empty``).
+
 ``make own-check-cases`` runs every bad input and fails unless each check fails on it with
 the line that the case's ``expect`` file names. The flat timing and clock slew cases need
 the final layouts, because they add their constraint to a real session.

@@ -385,6 +385,10 @@ own-check-cases:
 		tests/cases/own_spares_wired/a0.def tests/cases/own_spares_wired/a0.def 20)
 	$(call expect_failure,own_spares_moved,python3 scripts/check_spares.py --level case \
 		tests/cases/own_spares_moved/a0.def tests/cases/own_spares_moved/b0.def 20)
+	$(call expect_failure,own_spares_used_moved,python3 scripts/check_spares.py --count-used --later B2 --level case \
+		tests/cases/own_spares_moved/a0.def tests/cases/own_spares_moved/b0.def 20)
+	$(call expect_failure,own_endpoint_slack_empty,python3 scripts/endpoint_slack.py tests/cases/own_endpoint_slack_empty \
+		queues='g_bank[0].u_bank.dec_fill*/D')
 	$(call expect_failure,own_scan_chains_spare_chained,python3 scripts/check_scan_chains.py \
 		tests/cases/own_scan_chains_spare_chained/partition.def)
 	$(call expect_failure,own_scan_chains_spare_clocked,python3 scripts/check_scan_chains.py \
