@@ -577,3 +577,20 @@ kratie_mro_b1   0.21 (typ)              1.61 (slow)
 mro_part_1g     0.43 (slow)             7.42 (slow, ``rst_n``)
 kratie_mro_1g   0.21 (typ)              1.75 (slow)
 ==============  ======================  ======================
+
+Release 1.4 landing
+-------------------
+
+``make handoff`` on the landing's working build (commit ead03c1; the B2 layout of 1d4d7e6
+and the 1G top rebuilt from the B2 copy, every other database release 1.3's) built the
+views of the eight configurations and passed all 32 checks in 37 minutes. The largest
+differences of the two new tops' views from their flat layouts:
+
+==============  ======================  ======================
+Configuration   View above layout (ps)  View below layout (ps)
+==============  ======================  ======================
+kratie_mro_b2   0.20 (typ)              1.61 (slow)
+kratie_mro_1g   0.25 (typ and fast)     1.79 (slow)
+==============  ======================  ======================
+
+B2's largest differences lie within 0.01 ps of B1's.

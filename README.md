@@ -29,7 +29,8 @@ tag, so each release is named here by its commit.
 
 Release 1.4 (stepping B2 and the 1G top rebuilt with B2's function) is built and run in
 the working build of this landing but not yet recorded: no clean `make signoff` of one
-commit, no release runs and no `make handoff` of its eight configurations were made.
+commit and no release runs were made. `make handoff` passes all 32 checks of its eight
+configurations on that build.
 Its state is given under "Release 1.4 in progress". B2 does not meet B0's bars with the
 spares near the count banks after four attempts, and is listed open.
 
@@ -193,7 +194,8 @@ The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
   model's error count on a fan-out-0 drop at a disabled port corrected to the RTL.
   `eco/b1.patch` keeps its RTL hunks byte for byte (`runs/bench_b2.rst`).
 - `make register-file-timing` covers B1, B2 and both 1G configurations
-  (`runs/register_file_timing.rst`); the hand-off rules cover B2 (not yet run).
+  (`runs/register_file_timing.rst`); `make handoff` builds and checks B2's views (32
+  checks for eight configurations).
 - Documents: B2 in the specification and the integration notes, review rows R39 to R43,
   R37 and R38 closed by runs. CI adds the B2 bench (12 checks).
 
@@ -257,10 +259,11 @@ Closed:
 Open:
 
 - Release 1.4 is not recorded: no clean `make signoff` of one commit (eight
-  configurations, every own check), no release runs of the eight configurations and no
-  `make handoff` of them were made in this landing. The rules for B2 are in place but
-  their first whole run (B2 own checks after the B2 run, hand-off of B2) is untried in a
-  `make signoff`.
+  configurations, every own check) and no release runs of the eight configurations were
+  made in this landing. The rules for B2 inside `make signoff` (its sign-off run and own
+  checks after the B1 run) are untried in a whole run. On the landing's build the own
+  checks, `make own-check-cases` and `make handoff` (32 of 32, `runs/handoff.rst`) pass,
+  B2's flat timing aside (listed open).
 - B2 (`kratie_mro_b2`, pending rows): after four attempts the metal-only fix misses B0's
   bars, by 4.1 ps of setup at one decrement-queue register and with 32 pins over the
   80 ps transition limit at SS (worst 117.9 ps) on the taps of count flops that lie 11 to
