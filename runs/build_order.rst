@@ -155,3 +155,14 @@ release 1.2 build's own stamps, and all 18 were equal. The clean checkout's
 and the eleven digests of its A0, B0 and B1 netlists and DEFs equal release 1.2's in the
 table above, byte for byte (``scripts/build_digests.sh`` on both build folders, compared
 with diff).
+
+Release 1.4 landing
+-------------------
+
+B2 adds three digests to ``scripts/build_digests.sh``: the resynthesised B2 netlist, and
+the B2 ECO's netlist and DEF. With the B2 patch and ECO folders moved aside, ``make
+b2-patch eco-b2`` built them again in the landing's working build and gave the same patch
+description, netlist and DEF, byte for byte (patch ``0f1483e9d00a1941``, netlist
+``d091bf25eff0bd47``, DEF ``4530a0de5960e9e8``). The eleven A0, B0 and B1 digests of that
+build equal release 1.3's in the table above. A whole clean build of B2 in another folder
+has not been made.

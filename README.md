@@ -342,7 +342,7 @@ partition and on its bad cases, and then the early constraint runs on both level
 Each stage's stamp holds the content of its inputs and its level's fixed thread count, so
 a stage runs again only when that content changes, whichever target make is given. The
 top is always built on the routed partition. `scripts/build_digests.sh FOLDER` prints the
-digests of the A0, B0 and B1 netlists and DEFs in a build folder, so that two builds
+digests of the A0, B0, B1 and B2 netlists and DEFs in a build folder, so that two builds
 compare with diff.
 
 Results go to `build/`, which is best made a link to a cache folder. The flow needs
