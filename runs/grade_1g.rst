@@ -198,3 +198,5 @@ check of the grade passes, same slot included. The bench's new runs were checked
 function run of their own (design, bench, coverage, mutants and gate-level simulation all
 pass; one-lane enqueue 0.748 a cycle against the lane's 0.750). The hold-buffer area rose
 by 1.3 points; its cause was not traced.
+
+The picture ``runs/kratie_mro_1g.png`` now shows the top rebuilt from the B2 copy.

@@ -17,7 +17,7 @@ design review R38) by a second metal-only ECO, on the B1 layout. The speed grade
 1 GHz, with B2's function at the top, in the same outlines, pins and macro places, so
 that chip integration can place either version in the same slot.
 
-<img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade" width="480">
+<img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade, rebuilt from the B2 copy" width="480">
 
 Release 1.3 (below) is the last recorded release. It signs off the partition in both
 steppings and in the 1G grade: SIGNOFF PASS for `mro_part`, `mro_part_b0` and
@@ -30,8 +30,7 @@ tag, so each release is named here by its commit.
 Release 1.4 (stepping B2 and the 1G top rebuilt with B2's function) is built and run in
 the working build of this landing but not yet recorded: no clean `make signoff` of one
 commit and no release runs were made. `make handoff` passes all 32 checks of its eight
-configurations on that build.
-Its state is given under "Release 1.4 in progress". B2 does not meet B0's bars with the
+configurations on that build. Its state is given under "Release 1.4 in progress". B2 does not meet B0's bars with the
 spares near the count banks after four attempts, and is listed open.
 
 ## Targets and results
@@ -117,7 +116,7 @@ this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
 | clk_core setup at SS | met at 1.111 ns; 1.000 ns | -4.1 ps, one endpoint (`g_bank[1]` decrement queue) (e) | +29.6 ps (+24.0 ps) (e) | sign-off slack |
 | Hold at SS and FF, 10 ps uncertainty | met | +8.9 ps | +13.0 ps (+13.8 ps) | sign-off slack |
 | Max transition | 80 ps | 32 pins over at SS, worst 117.9 ps; none at TT | met | sign-off electrical |
-| Flat timing, clock-path slew, hold-buffer area, spares, scan shift, IR split | own bars | flat timing misses setup by 4.1 ps at func/slow (hold +8.9 ps), listed open; the rest pass: clock pins at most 74.6 ps, hold buffers 2.91%, 56 spares used (7 by B1, 49 by B2), unmoved, scan shift on the B2 netlist, IR 1.15% + 0.25% | pass; flat setup +49.6 ps, hold +9.5 ps (e); hold buffers 4.48% (3.22%) | own checks |
+| Flat timing, clock-path slew, hold-buffer area, spares, scan shift, IR split | own bars | flat timing misses setup by 4.1 ps at func/slow (hold +8.9 ps), listed open; the rest pass: clock pins at most 74.6 ps, hold buffers 2.91%, 56 spares used (7 by B1, 49 by B2), unmoved, scan shift on the B2 netlist, IR 1.15% + 0.25% | pass; flat setup +49.6 ps (+39.7 ps), hold +9.5 ps (+9.5 ps) (e); hold buffers 4.48% (3.22%) | own checks |
 | Metal only against B1 | cells, tree, pins, outline, M7 to M9 kept | no cell added, removed, resized or moved; 58 nets rerouted, 49 new, on M1 to M6 | | sign-off frozen; `runs/eco_b2_top.rst` |
 | Equivalence with the resynthesised B2 copy | proved | patched netlist and routed netlist proved; unpatched B1 proved different | sign-off equiv passes | `make b2-patch equiv-eco-b2`; sign-off equiv |
 | Planted faults | patch without RTL fails the bench; a moved cell fails frozen | both caught | | sign-off faults |
@@ -132,7 +131,9 @@ this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
 | Verdict | SIGNOFF PASS | FAIL on slack, electrical and drc (run before B2's pending rows were written) | drc open on the `tool:` row; every other check passes across the two runs | sign-off |
 
 Own checks on the 1G grade all pass on the rebuilt top (under "Closed and open items").
-The partition's mutant 8 of release 1.3 is now caught (`test=fill`, 30 of 30). 
+The partition's mutant 8 of release 1.3 is now caught (`test=fill`, 30 of 30). The
+picture of the 1G top above is its layout rebuilt from the B2 copy; B2's patch is drawn
+in `runs/eco_b2_top.png`.
 
 ## Releases
 
