@@ -151,3 +151,6 @@ The CI run gained the B2 bench (12 checks, the function checks at five side by s
 dry run of ``bash .ci/run`` from a clean clone of commit 796b993, with an empty HOME and
 an empty build folder, passed all 12 checks in 667 s (11 min 7 s), beside the hand-off
 build and the own checks of the B2 top in the working build.
+
+A second dry run from a clean clone of commit 45d9a0f, with nothing else running but the
+clone's own build, passed all 12 checks in 565 s.

@@ -253,8 +253,9 @@ Closed:
 - `make handoff` on the release run's build (4d90544): all 28 checks pass for the seven
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
   layout (`runs/handoff.rst`).
-- CI (`bash .ci/run`) passes: 12 checks in 667 s at 796b993, with an empty HOME from a
-  clean clone, beside the hand-off build and the B2 own checks; at release 1.3, 11 checks
+- CI (`bash .ci/run`) passes: 12 checks in 565 s at 45d9a0f (which differs from the
+  landing only in records) and in 667 s at 796b993, each with an empty HOME from a clean
+  clone; at release 1.3, 11 checks
   in 973 s at 4d90544 (`runs/ci_time.rst`).
 
 Open:
@@ -313,8 +314,7 @@ mutants through the sign-off command, and the B1 and B2 benches on the patched c
 and beside them the partition through synthesis and global placement with equivalence
 proofs of its synthesized and placed netlists, the floorplan check on the placed
 partition and on its bad cases, and then the early constraint runs on both levels, at
-900 MHz and in the 1G grade. At commit 796b993 it took 667 s beside other runs
-(`runs/ci_time.rst`).
+900 MHz and in the 1G grade. At commit 45d9a0f it took 565 s (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
