@@ -197,6 +197,38 @@ windows) lie on the nested register files' pads (own check nested-pads), and eve
 check of the grade passes, same slot included. The bench's new runs were checked in a
 function run of their own (design, bench, coverage, mutants and gate-level simulation all
 pass; one-lane enqueue 0.748 a cycle against the lane's 0.750). The hold-buffer area rose
-by 1.3 points; its cause was not traced.
+by 1.3 points, traced below.
+
+Hold buffers of the two 1G tops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's 1G top was built again from its commit (6a5060d, ``make grade-1g-final-top``
+in a clean checkout of its own) and gave the 3.22% that release 1.3 recorded (2,848 hold
+buffers, 207.56 um2). ``scripts/hold_buffer_sinks.py`` follows each
+chain of hold buffers from the pin that drives it to the pins it ends on, in both final
+DEFs:
+
+====================================  =============  =============
+Chains ending on                      Release 1.3    Rebuilt (um2)
+                                      (um2)
+====================================  =============  =============
+scan input of a release-lane flop     113.5          149.6
+scan input of a count-bank flop       27.9           49.5
+data input of a release-lane flop     2.9            20.9
+another cell (logic or a buffer)      16.3           31.1
+data input of the enqueue's flops     14.4           16.4
+data input of the completion's flops  10.4           7.6
+ports, register files, other flops    22.1           18.7
+Total                                 207.6          293.8
+====================================  =============  =============
+
+Of the rise of 86.2 um2, 75.7 lie on shift paths into the scan inputs of the release lanes
+and the count banks and on the release lanes' data inputs. The tree differs: the rebuilt
+top's flops are clocked from 251.9 to 488.5 ps against 209.8 to 442.6 ps (the tree step's
+estimate), and the first hold repair found 463 endpoints against 261. The B2 change sits in
+the count banks only; the placement it perturbs gives a different tree (and, since the
+chains are stitched by location, a different scan order, which was not compared), on which
+the repair settles differently. The area stays under its 8% bar, so nothing was
+changed.
 
 The picture ``runs/kratie_mro_1g.png`` now shows the top rebuilt from the B2 copy.
