@@ -154,3 +154,6 @@ build and the own checks of the B2 top in the working build.
 
 A second dry run from a clean clone of commit 45d9a0f, with nothing else running but the
 clone's own build, passed all 12 checks in 565 s.
+
+A third dry run from a clean clone of commit 632ff3c, with an empty HOME, beside the
+release run's top sign-off runs (14 threads), passed all 12 checks in 749 s.
