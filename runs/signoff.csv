@@ -27,7 +27,10 @@ kratie_mro_1g,bench_bank_fallback_rel_per_cycle,1
 kratie_mro_1g,bench_cmp_to_rel_cycles,5
 kratie_mro_1g,bench_cycles,5111
 kratie_mro_1g,bench_enq_per_cycle,1
+kratie_mro_1g,bench_hold_resumed_enq_per_cycle,0.52
 kratie_mro_1g,bench_init_enq_per_cycle,1
+kratie_mro_1g,bench_one_lane_enq_per_cycle,0.748
+kratie_mro_1g,bench_one_lane_free_per_cycle,0.75
 kratie_mro_1g,bench_rel_per_cycle,4
 kratie_mro_1g,cell_area_um2,6552.7
 kratie_mro_1g,core_area_um2,71484.9
