@@ -538,11 +538,11 @@ gds        KLayout reads the GDS (the router has no GDS reader): one top   pass;
            shape, to the partition's own GDS                               top steppings
 =========  ==============================================================  =====================
 
-The results are those of the run at commit 4d90544: at every partition 206
-ports timed in func and ``qw_slot[6]`` named as an input that drives nothing,
-and 654 ports at each top. An input is taken as driving nothing only where its
-fanout ends on cell outputs that nothing loads. B2's results are given in the
-release record.
+The results are those of the release 1.4 run's build (commit 5305d76), all 32
+checks passing for the eight configurations: at every partition 206 ports timed
+in func and ``qw_slot[6]`` named as an input that drives nothing, and 654 ports
+at each top. An input is taken as driving nothing only where its fanout ends on
+cell outputs that nothing loads.
 
 A view above the layout would let the chip pass what the layout fails. The
 views' tables are read between their points and give each pin one capacitance,
@@ -552,14 +552,14 @@ characterised with each input of a gate timed on its own, as sign-off times
 them. Timed with the inputs on one net switching together, the top's hold arcs at
 the enqueue inputs had come out up to 29.94 ps under the layout at
 ``enq_data[92]`` in release 1.2, where two AO32 gates have two inputs on one net.
-They now stand at most 1.75 ps under it. The reset pins are listed and not
+They now stand at most 1.79 ps under it. The reset pins are listed and not
 held to the bounds. Their bound ignores clock latency, which a view cannot
 carry, and the views give them up to 136 ps more slack than the layout at the
 slow corner (98 ps typical, 76 ps fast). The chip should budget the reset pins
 by the layout's figures under Pins.
 
-Worst view against the flat layout on the release 1.3 layouts (commit
-4d90544), over all ports and the three corners, in ps:
+Worst view against the flat layout on the release 1.4 layouts (commit
+5305d76), over all ports and the three corners, in ps:
 
 ==============  =====================================  =====================================
 Configuration   view above the layout                  view below the layout
@@ -569,11 +569,12 @@ mro_part_b0     0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_
 kratie_mro      0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
 kratie_mro_b0   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
 kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+kratie_mro_b2   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
 mro_part_1g     0.43 (slow, hold, ``qw_data[58]``)     7.42 (slow, hold, ``rst_n``)
-kratie_mro_1g   0.21 (typ, hold, ``rel_data[260]``)    1.75 (slow, setup, ``scan_out[8]``)
+kratie_mro_1g   0.25 (typ, hold, ``rel_data[247]``)    1.79 (slow, setup, ``scan_out[3]``)
 ==============  =====================================  =====================================
 
-B2's figures are given in the release record.
+The 1G top of release 1.3, with B1's function, stood at 0.21 and 1.75 ps.
 
 On the release 1.0 layouts the characterised top views, without a margin,
 stood up to 3.77 ps above the layout (``rel_ready[2]``, slow, B0), which failed

@@ -164,5 +164,15 @@ the B2 ECO's netlist and DEF. With the B2 patch and ECO folders moved aside, ``m
 b2-patch eco-b2`` built them again in the landing's working build and gave the same patch
 description, netlist and DEF, byte for byte (patch ``0f1483e9d00a1941``, netlist
 ``d091bf25eff0bd47``, DEF ``4530a0de5960e9e8``). The eleven A0, B0 and B1 digests of that
-build equal release 1.3's in the table above. A whole clean build of B2 in another folder
-has not been made.
+build equal release 1.3's in the table above.
+
+Release 1.4
+-----------
+
+The clean checkout's ``make release`` at commit 5305d76 built every level from RTL in an
+empty build folder. ``scripts/build_digests.sh`` on that folder and on the landing's
+working build gave the same fourteen digests, compared with diff: the eleven A0, B0 and B1
+files equal release 1.3's, and B2's three files equal the working build's above. The 1G
+partition's and top's netlists and DEFs of the two folders are equal too (sha256 of the
+four files in each folder; ``scripts/build_digests.sh`` does not list the grade's
+folder).

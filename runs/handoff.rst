@@ -594,3 +594,27 @@ kratie_mro_1g   0.25 (typ and fast)     1.79 (slow)
 ==============  ======================  ======================
 
 B2's largest differences lie within 0.01 ps of B1's.
+
+Release 1.4
+-----------
+
+``make handoff`` on the clean build of the release run (``make release`` at commit
+5305d76; run at 2dd5346, whose changes no hand-off stage reads) built the views of the
+eight configurations and passed all 32 checks in 37 minutes. Each configuration's largest
+differences from its flat layout equal those of the working build above, and for the six
+configurations that release 1.4 left unchanged, release 1.3's: at most 0.83 ps above
+(``mro_part``, typical, hold at ``qw_data[55]``) and 7.42 ps below (``mro_part_1g``, slow,
+hold at ``rst_n``).
+
+==============  =====================================  =====================================
+Configuration   view above the layout                  view below the layout
+==============  =====================================  =====================================
+mro_part        0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_n``)
+mro_part_b0     0.83 (typ, hold, ``qw_data[55]``)      5.26 (slow, setup, ``rst_n``)
+kratie_mro      0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+kratie_mro_b0   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+kratie_mro_b2   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
+mro_part_1g     0.43 (slow, hold, ``qw_data[58]``)     7.42 (slow, hold, ``rst_n``)
+kratie_mro_1g   0.25 (typ, hold, ``rel_data[247]``)    1.79 (slow, setup, ``scan_out[3]``)
+==============  =====================================  =====================================

@@ -111,3 +111,12 @@ b2_attempt4,top,eco,-15.7,,37.1,0,,,1d4d7e6,buffered copies of the count bits; 3
 signoff_b2,top,signoff,-4.1,-4.1,8.9,0,1068,5921.2,1d4d7e6,signoff run of kratie_mro_b2; SIGNOFF FAIL on slack (1 endpoint) electrical (32 pins over 80 ps at SS) and the drc tool row; frozen and both faults pass
 signoff_1g_b2,top,signoff_1g,29.6,0,13.0,0,828,6552.7,bafb745,signoff run of kratie_mro_1g rebuilt from the B2 copy; every check passes but drc (open tool row) and the function checks that predate the new bench
 signoff_1g_b2_function,top,function_1g,,,,,,,646766a,design bench coverage mutants gatesim of kratie_mro_1g with the new bench; all pass; lines 100% branches 99.3%; mutants 96.7% and 100%
+release_1_4,mro_part,release,119.7,0,14.2,0,0,3467.3,5305d76,make release from a clean checkout; SIGNOFF PASS 30 checks incl. lock record and faults
+release_1_4,top,release,30.5,0,13.9,0,1068,5920.6,5305d76,make release; SIGNOFF FAIL: 29 pass incl. lock and record; drc fails on the open tool row alone
+release_1_4,mro_part,release_b0,119.7,0,9.2,0,0,3469.0,5305d76,make release; mro_part_b0 SIGNOFF PASS 30 checks incl. record and frozen
+release_1_4,top,release_b0,30.5,0,8.9,0,1068,5921.2,5305d76,make release; kratie_mro_b0 SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the open tool row alone
+release_1_4,top,release_b1,30.5,0,8.9,0,1068,5921.2,5305d76,make release; kratie_mro_b1 SIGNOFF FAIL: 31 pass incl. record frozen and faults; drc fails on the open tool row alone
+release_1_4,top,release_b2,-4.1,-4.1,8.9,0,1068,5921.2,5305d76,make release; kratie_mro_b2 SIGNOFF FAIL: 29 pass incl. record frozen equiv and faults; slack electrical (32 pins over 80 ps at SS) and drc fail on their open rows
+release_1_4,mro_part,release_1g,47.7,0,9.5,0,0,3660.9,5305d76,make release; mro_part_1g SIGNOFF PASS 30 checks incl. record and faults
+release_1_4,top,release_1g,29.6,0,13.0,0,828,6552.7,5305d76,make release; kratie_mro_1g SIGNOFF FAIL: 28 pass; drc fails on the open tool row and record on three unrecorded bench figures
+release_1_4,top,release_1g,29.6,0,13.0,0,828,6552.7,2dd5346,signoff run --release of kratie_mro_1g again on the release build with the three bench figures recorded; SIGNOFF FAIL: 29 pass incl. lock and record; drc fails on the open tool row alone
