@@ -19,154 +19,127 @@ that chip integration can place either version in the same slot.
 
 <img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade, rebuilt from the B2 copy" width="480">
 
-Release 1.3 (below) is the last recorded release. It signs off the partition in both
-steppings and in the 1G grade: SIGNOFF PASS for `mro_part`, `mro_part_b0` and
-`mro_part_1g`, each with its workload power goal met. The tops are not signed off by the
-sign-off command: `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1` and the 1G top of that
-release end SIGNOFF OPEN, every check passed but DRC, whose one open rule is a `tool:`
-row (the register files nested in the partitions, below). A checkout of main carries no
-tag, so each release is named here by its commit.
-
-Release 1.4 (stepping B2 and the 1G top rebuilt with B2's function) is built and run in
-the working build of this landing but not yet recorded: no clean `make signoff` of one
-commit and no release runs were made. `make handoff` passes all 32 checks of its eight
-configurations on that build. Its state is given under "Release 1.4 in progress". B2 does not meet B0's bars with the
-spares near the count banks after four attempts, and is listed open.
+Release 1.4 (below) is the last recorded release. It adds stepping B2 of the top and the
+1G top rebuilt with B2's function. The partition signs off in every stepping and grade:
+SIGNOFF PASS for `mro_part`, `mro_part_b0` and `mro_part_1g` under the release bars,
+each with its workload power goal met. The tops are not signed off by the sign-off
+command: `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1` and `kratie_mro_1g` fail the
+release bars on DRC alone, whose one failing rule is an open `tool:` row (the register
+files nested in the partitions, below), and B2 (`kratie_mro_b2`) misses B0's setup and
+transition bars as well after four attempts at its metal-only fix, and is listed open.
+A checkout of main carries no tag, so each release is named here by its commit.
 
 ## Targets and results
 
-The figures of release 1.3 come from one `make signoff` on a clean checkout of commit
-4d90544 (`runs/signoff/release_1_3.txt`, `runs/signoff.csv`): every level built to GDS
-at 900 MHz with both B0 ECOs, the B1 patch and the B1 ECO, and both levels of the 1G
-grade, the sign-off command run whole on all seven configurations, and the own checks.
-The clean checkout had no lock folder beside it, so the runs' `lock` check had nothing to
-compare (N/A); `signoff lock` passes in the working checkout. The 900 MHz databases are
-release 1.2's, byte for byte (`runs/build_order.rst`), and every 900 MHz figure that the
-sign-off command records equals release 1.2's; where a figure of this table was not
-measured again, it says so. Figures marked (e) rest on the register files' typical-only
-timing view or on their Liberty power, and are estimates.
+The figures of release 1.4 come from one `make release` on a clean checkout of commit
+5305d76 (`runs/signoff/release_1_4.txt`): `make signoff` with the sign-off command's
+release bars on each of its eight runs, which compare each run's figures with
+`runs/signoff.csv` (the check `record`) instead of writing them. It built every level
+from RTL to GDS at 900 MHz with both B0 ECOs, the B1 and B2 patches and ECOs and their
+proofs, and both levels of the 1G grade, ran the sign-off command whole on all eight
+configurations, and ran every own check, in 202 minutes. Every own check passed in that
+run, but B2's flat timing, which reads OPEN through its pending row. The lock folder
+stood beside the checkout, so each run's `lock` check compared the limits and passed.
+The 1G top's run also failed `record`: three figures of the bench's new runs were
+missing from `runs/signoff.csv`, since the run that had written its figures predates
+them. Commit 2dd5346 records them (by `signoff run --only bench --record`), and the 1G
+top's release run was made again at that commit on the same build (below); that one
+verdict thus comes from a second commit, which differs from 5305d76 in records,
+documents and one analysis script that no build stage reads. The eleven A0, B0 and B1
+netlists and DEFs equal release 1.3's, and B2's and the 1G files equal those of the
+landing's working build (`scripts/build_digests.sh`). A figure in brackets is release
+1.3's, given where a figure moved. Figures marked (e) rest on the register files'
+typical-only timing view or on their Liberty power, and are estimates.
 
-| Item | Target (900 MHz; 1G) | Partition | Top | Partition 1G | Top 1G | Source |
-|---|---|---|---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.111 ns; 1.000 ns; 30 ps uncertainty | +119.7 ps (e) | +30.5 ps (e) | +47.7 ps (e) | +24.0 ps (e) | sign-off slack |
-| Hold at SS and FF | 5 ps uncertainty; 10 ps | +14.2 ps | +13.9 ps | +9.5 ps | +13.8 ps | sign-off slack |
-| Flat timing across the hierarchy | no negative slack | | setup +39.6 ps, hold +13.9 ps (e) | | setup +39.7 ps, hold +9.5 ps (e) | own check flat-timing |
-| Max transition, data and clock | 100 and 80 ps; 80 and 80 ps | met | met | met | met | sign-off electrical; own check clock-slew, worst 74.6 ps (900 MHz) and 77.7 ps (1G) |
-| Register-file clock pins | 80 ps, gated, aimed 10 ps ahead | 42.2 ps at SS; 18 ps ahead of the flops' mean (release 1.2, not run again) | 41.5 ps; 7 ps ahead on the mean (release 1.2, not run again) | not run | not run | `make register-file-timing` (`runs/register_file_clock_gating.rst`) |
-| Clock-pin slew at typical | 60 ps (sign-off bar) | 39.8 ps | 39.9 ps | 35.4 ps | 33.5 ps | sign-off clocks |
-| Port registers from the mean clock arrival | 30 ps; 50 ps | 8.6 ps | 21.5 ps | 10.6 ps | 17.1 ps | sign-off clocks |
-| Partition utilization | 52% starting figure | 51.4% at floorplan, 59.8% routed | | 51.2% at floorplan, 61.8% routed | | own check utilization |
-| Outline | 3:2 top, goals 11,000 and 78,300 um2 | 100.44 x 100.44 um (10,088 um2) | 329.40 x 219.78 um (72,396 um2) | as at 900 MHz | as at 900 MHz | sign-off goals, floorplan check |
-| Same slot as the 900 MHz A0 | pins, die and macro places equal | | | equal: 211 pins and 241 pin shapes, die, 8 register files | equal: 673 pins and 860 pin shapes, die, 4 partitions and 4 register files | own check same-slot |
-| Spare cells, share of logic cells and reach | about 1.5%, about 20 um | 400 in 25 islands, 1.63%, 16.4 um | 848 in 53 islands, 2.14%, 21.9 um | 400, 1.46%, 16.4 um | 848, 1.89%, 22.2 um | own check spares (`runs/spare_cells.rst`) |
-| SLVT share of cells | 32% at most | 0% | 0% | 2.8% (771 of 27,730) | 3.5% (1,578 of 45,708) | own check vt-mix |
-| Hold-buffer area | under 8% of cell area | 1.50% | 2.91% | 2.15% | 3.22% | own check hold-area |
-| Static IR drop, shares 1.0% and 2.0%, each register file at 4 mW over Liberty | 3% per rail | 0.25% (e) | 1.15% (e) | 0.38% (e) | 1.37% (e) | sign-off ir; own check ir-split, sums 1.40% and 1.75% |
-| DRC and LVS | no class beyond a stock block's | pass | lvs pass; drc open, 1,068 M4.W.3 markers on nested register files (`tool:`) | pass | lvs pass; drc open, 984 M4.W.3 markers on nested register files (`tool:`) | sign-off drc, lvs; own check nested-pads |
-| Enqueue rate | 1 per cycle | | 1.000 | | 1.000 | bench workload |
-| Release rate | 4 per cycle | | 4.000 | | 4.000 | bench workload |
-| Completion to release | 7 cycles at most | | 5 | | 5 | bench latency |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 98.9%; B1 copy 100%, 99.3% | 100%, 100% | 100%, 99.3% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100%; B1 copy 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | sign-off mutants (`runs/mutants.rst`) |
-| Sign-off power at the workload, 4 mW added for each register file | | 37.93 mW (e) | 183.1 mW with the partitions (e) | 38.71 mW (e) | 189.1 mW with the partitions (e) | sign-off power |
-| Workload power (less 4 mW a register file) | 8.5 and 54 mW; 9.4 and 60 mW | 5.93 mW (e) | 39.1 mW (e) | 6.71 mW (e) | 45.1 mW (e) | sign-off goals |
-| Planted fault: one register file's clocks left running | fails the power goal | 10.72 mW, caught | | 12.03 mW, caught | | sign-off faults |
-| B0 hold at 10 ps uncertainty, SS and FF | met | +9.2 ps | +8.9 ps | | | sign-off slack of the B0 runs |
-| B0 max transition, data and clock | 80 ps | met | met | | | sign-off electrical of the B0 runs |
-| B0 setup still met | 30 ps uncertainty | +119.7 ps (e) | +30.5 ps (e) | | | sign-off slack of the B0 runs |
-| B0 instances added or resized | 3% at most | 21 of 24,998 (0.08%) | 9 of 40,566 (0.02%) | | | own check eco-limits |
-| B0 largest move of an existing cell | 2 um at most | 0 um | 0 um | | | own check eco-limits |
-| B0 hold-buffer area | under 8% of cell area | 0.05% | 0.01% | | | own check eco-limits |
-| B0 clock tree, macros and spare cells | unchanged | unchanged (190 tree cells, 8 macros, 400 spares) | unchanged (512 tree cells, 4 partitions and 4 SRAMs, 848 spares) | | | sign-off frozen, own checks eco-limits and spares |
-| B1 function | fan-out 0 counted and kept | | bench and equivalence on the patched copy pass | | bench and equivalence on the 1G copy pass | sign-off bench, equiv, rtl of `kratie_mro_b1` and `kratie_mro_1g` |
-| B1 metal only | cells, tree, pins, outline and M7 to M9 as B0 | | no cell added, removed, resized or moved; 15 nets rerouted; M7 to M9 unchanged | | | sign-off frozen of `kratie_mro_b1`; own comparison (`runs/eco_b1_top.rst`) |
-| B1 timing at B0's bars | setup met, hold at 10 ps, 80 ps transition | | setup +30.5 ps, hold +8.9 ps (e); transitions met | | | sign-off slack and electrical of `kratie_mro_b1` |
-| B1 patch endpoints | B0 slack read before mapping | | `op_value[0]` 412.8 to 347.4 ps, ERR_CFG 239.2 to 220.4 ps; worst patch slew 62.8 ps | | | `make eco-b1` (`runs/eco_b1_top.rst`) |
-| B1 planted faults | patch without RTL fails bench; moved cell fails frozen | | both caught | | | sign-off faults of `kratie_mro_b1` |
-| Scan shift through every chain | every chain shifts its pattern | pass | pass; B1 top with B0 partitions pass | pass | pass | own check scan-shift |
-| Build order | same databases | the eleven A0, B0 and B1 netlists and DEFs equal to release 1.2's | | | | `runs/build_order.rst` |
+| Item | Target (900 MHz; 1G) | Partition | Top | Top B2 | Partition 1G | Top 1G | Source |
+|---|---|---|---|---|---|---|---|
+| clk_core setup at SS, 0.63 V, 100 C | 1.111 ns; 1.000 ns; 30 ps uncertainty | +119.7 ps (e) | +30.5 ps (e) | -4.1 ps, one endpoint (`g_bank[1]` decrement queue), open (e) | +47.7 ps (e) | +29.6 ps (+24.0) (e) | sign-off slack |
+| Hold at SS and FF | 5 ps uncertainty (B0 to B2: 10 ps); 10 ps | +14.2 ps | +13.9 ps | +8.9 ps | +9.5 ps | +13.0 ps (+13.8) | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | setup +39.6 ps, hold +13.9 ps (e) | setup -4.1 ps (open), hold +8.9 ps, B0 partitions (e) | | setup +49.6 ps (+39.7), hold +9.5 ps (e) | own check flat-timing |
+| Max transition, data and clock | 100 and 80 ps (B0 to B2: 80 ps); 80 and 80 ps | met | met | 32 pins over 80 ps at SS, worst 117.9 ps, open; none at TT | met | met | sign-off electrical; own check clock-slew, worst clock pin 74.6 ps (900 MHz, B2 too) and 77.7 ps (1G) |
+| Register-file clock pins | 80 ps, gated, aimed 10 ps ahead | 42.2 ps at SS; 17.9 ps ahead of the flops' mean | 41.5 ps; 7.0 ps ahead | 41.5 ps; 7.0 ps ahead | 41.9 ps; 3.5 ps behind (traced, `runs/register_file_timing.rst`) | 42.3 ps; 3.8 ps ahead | `make register-file-timing` |
+| Clock-pin slew at typical | 60 ps (sign-off bar) | 39.8 ps | 39.9 ps | 39.9 ps | 35.4 ps | 39.3 ps (33.5) | sign-off clocks |
+| Port registers from the mean clock arrival | 30 ps; 50 ps | 8.6 ps | 21.5 ps | 21.3 ps | 10.6 ps | 31.7 ps (17.1) | sign-off clocks |
+| Partition utilization | 52% starting figure | 51.4% at floorplan, 59.8% routed | | | 51.2% at floorplan, 61.8% routed | | own check utilization |
+| Outline | 3:2 top, goals 11,000 and 78,300 um2 | 100.44 x 100.44 um (10,088 um2) | 329.40 x 219.78 um (72,396 um2) | as the top | as at 900 MHz | as at 900 MHz | sign-off goals, floorplan check |
+| Same slot as the 900 MHz A0 | pins, die and macro places equal | | | | equal: 211 pins and 241 pin shapes, die, 8 register files | equal: 673 pins and 860 pin shapes, die, 4 partitions and 4 register files | own check same-slot |
+| Spare cells, share of logic cells and reach | about 1.5%, about 20 um | 400 in 25 islands, 1.63%, 16.4 um | 848 in 53 islands, 2.14%, 21.9 um | 56 used (7 by B1, 49 by B2), none moved | 400, 1.46%, 16.4 um | 848, 1.82% (1.89%), 22.1 um (22.2) | own check spares (`runs/spare_cells.rst`) |
+| SLVT share of cells | 32% at most | 0% | 0% | 0% | 2.8% (771 of 27,730) | 3.2% (1,506 of 47,338) (3.5%) | own check vt-mix |
+| Hold-buffer area | under 8% of cell area | 1.50% | 2.91% | 2.91% | 2.15% | 4.48% (3.22%, traced in `runs/grade_1g.rst`) | own check hold-area |
+| Static IR drop, shares 1.0% and 2.0%, each register file at 4 mW over Liberty | 3% per rail | 0.25% (e) | 1.15% (e) | 1.15% (e) | 0.38% (e) | 1.18% (1.37%) (e) | sign-off ir; own check ir-split, sums 1.40% (B2 too) and 1.56% (1.75%) |
+| DRC and LVS | no class beyond a stock block's | pass | lvs pass; drc open, 1,068 M4.W.3 markers on nested register files (`tool:`) | as the top | pass | lvs pass; drc open, 828 M4.W.3 markers (984) on nested register files (`tool:`) | sign-off drc, lvs; own check nested-pads |
+| Enqueue rate | 1 per cycle | | 1.000 | 1.000 | | 1.000 | bench workload |
+| Release rate | 4 per cycle | | 4.000 | 4.000 | | 4.000 | bench workload |
+| Completion to release | 7 cycles at most | | 5 | 5 | | 5 | bench latency |
+| Deferred-count hold (R38) | count never wraps; every handle back once | | fails: the count wraps, 512 handles out (erratum of A0 to B1) | deferred_hold passes; enqueue 0.52 a cycle once resumed; one_lane 0.827 against the lane's 0.833 | | deferred_hold passes; one_lane 0.748 against 0.750 | bench (`runs/bench_b2.rst`) |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 99.3% (99.7%, 98.9%) | 100%, 99.3% | 100%, 100% | 100%, 99.3% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% (96.7%, 100%) | 96.7%, 100% | 96.7%, 100% | 100%, 100% (96.7%, 100%) | 96.7%, 100% | sign-off mutants (`runs/mutants.rst`) |
+| Sign-off power at the workload, 4 mW added for each register file | | 37.93 mW (e) | 183.1 mW with the partitions (e) | 183.2 mW (e) | 38.71 mW (e) | 188.5 mW (189.1) (e) | sign-off power |
+| Workload power (less 4 mW a register file) | 8.5 and 54 mW; 9.4 and 60 mW | 5.93 mW (e) | 39.1 mW (e) | 39.2 mW (e) | 6.71 mW (e) | 44.5 mW (45.1) (e) | sign-off goals |
+| Planted faults | caught | register file's clocks left running: 10.72 mW, caught | | patch without its RTL fails the bench; a moved cell fails frozen: both caught | 12.03 mW, caught | | sign-off faults |
+| B0 hold at 10 ps uncertainty, SS and FF | met | +9.2 ps | +8.9 ps | | | | sign-off slack of the B0 runs |
+| B0 max transition, data and clock | 80 ps | met | met | | | | sign-off electrical of the B0 runs |
+| B0 setup still met | 30 ps uncertainty | +119.7 ps (e) | +30.5 ps (e) | | | | sign-off slack of the B0 runs |
+| B0 instances added or resized | 3% at most | 21 of 24,998 (0.08%) | 9 of 40,566 (0.02%) | | | | own check eco-limits |
+| B0 largest move of an existing cell | 2 um at most | 0 um | 0 um | | | | own check eco-limits |
+| B0 hold-buffer area | under 8% of cell area | 0.05% | 0.01% | | | | own check eco-limits |
+| B0 clock tree, macros and spare cells | unchanged | unchanged (190 tree cells, 8 macros, 400 spares) | unchanged (512 tree cells, 4 partitions and 4 SRAMs, 848 spares) | | | | sign-off frozen, own checks eco-limits and spares |
+| B1 function | fan-out 0 counted and kept | | bench and equivalence on the patched copy pass | | | bench and equivalence on the 1G copy pass | sign-off bench, equiv, rtl of `kratie_mro_b1` and `kratie_mro_1g` |
+| B1 metal only | cells, tree, pins, outline and M7 to M9 as B0 | | no cell added, removed, resized or moved; 15 nets rerouted; M7 to M9 unchanged | | | | sign-off frozen of `kratie_mro_b1`; `runs/eco_b1_top.rst` |
+| B1 timing at B0's bars | setup met, hold at 10 ps, 80 ps transition | | setup +30.5 ps, hold +8.9 ps (e); transitions met | | | | sign-off slack and electrical of `kratie_mro_b1` |
+| B2 metal only | cells, tree, pins, outline and M7 to M9 as B1 | | | no cell added, removed, resized or moved; 107 nets rerouted on M1 to M6, 49 spares used | | | sign-off frozen of `kratie_mro_b2`; `runs/eco_b2_top.rst` |
+| B2 equivalence | routed netlist equals the resynthesised B2 copy | | | patched and routed netlists proved; unpatched B1 proved different | | sign-off equiv passes | `make b2-patch equiv-eco-b2`; sign-off equiv |
+| Scan shift through every chain | every chain shifts its pattern | pass | pass; B1 top with B0 partitions pass | pass on the B2 netlist | pass | pass | own check scan-shift |
+| Build order | same databases | the eleven A0, B0 and B1 netlists and DEFs equal to release 1.3's; B2's and the 1G files equal to the working build's | | | | | `runs/build_order.rst`, `scripts/build_digests.sh` |
 
 Sizes: 16,966 synthesized cells and 3,145 registers per partition, 26,593 cells and
 7,417 registers at the top (OQ_DEPTH 64), as in release 1.1; the B1 resynthesis gives
-26,621 at the top. Placed instances: 24,998 per partition, 400 of them spare cells, and
-40,566 at the top, 848 of them spare cells. The 1G grade synthesizes 16,663 cells per
-partition and 26,449 at the top (the B1 copy), and places 27,730 and 45,708, with the
-same spares. The own checks count the spares apart from logic cells.
+26,621 at the top and the B2 resynthesis 26,583. Placed instances: 24,998 per
+partition, 400 of them spare cells, and 40,566 at the top, 848 of them spare cells
+(40,575 in B1 and B2, whose ECOs use spares and add no cell). The 1G grade synthesizes
+16,663 cells per partition and 26,496 at the top (the B2 copy; 26,449 from the B1 copy
+in release 1.3), and places 27,730 and 47,338 (45,708), with the same spares. The own
+checks count the spares apart from logic cells.
 
 At 1 GHz the partition's worst paths are `rst_n` into its buffer tree (+47.7 ps) and the
-completion lanes into the scoreboard (+49.6 ps); the top's run from `cmp_valid[3]`
-(+24.0 ps), from `rel_ready[2]` into a release lane (+29.1 ps) and from `dsp_ready`
-(+31.9 ps). No RTL change and no useful skew were needed (`runs/grade_1g.rst`). The two
-setup changes of release 1.2 are traced in `runs/spares_timing_trace.rst`: the spares
-moved neither level's logic, but nudged the placement on which the repairs then settled
-differently.
-
-## Release 1.4 in progress
-
-The figures below come from runs in the working build of this landing, not from one
-clean `make signoff`: the B2 layout of commit 1d4d7e6 and its sign-off run, and the 1G
-top built from the B2 copy with the inputs of bafb745 (which later commits keep), signed
-off whole at that layout and its function checks (design, bench, coverage, mutants,
-gatesim) run again at 646766a with the new bench. The A0, B0 and B1 netlists and DEFs of
-this build are release 1.3's, byte for byte (`scripts/build_digests.sh` against
-`runs/build_order.rst`), and so is `mro_part_1g`.
-
-| Item | Target | Top B2 (B0 partitions) | Top 1G, release 1.4 (release 1.3) | Source |
-|---|---|---|---|---|
-| clk_core setup at SS | met at 1.111 ns; 1.000 ns | -4.1 ps, one endpoint (`g_bank[1]` decrement queue) (e) | +29.6 ps (+24.0 ps) (e) | sign-off slack |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.9 ps | +13.0 ps (+13.8 ps) | sign-off slack |
-| Max transition | 80 ps | 32 pins over at SS, worst 117.9 ps; none at TT | met | sign-off electrical |
-| Flat timing, clock-path slew, hold-buffer area, spares, scan shift, IR split | own bars | flat timing misses setup by 4.1 ps at func/slow (hold +8.9 ps), listed open; the rest pass: clock pins at most 74.6 ps, hold buffers 2.91%, 56 spares used (7 by B1, 49 by B2), unmoved, scan shift on the B2 netlist, IR 1.15% + 0.25% | pass; flat setup +49.6 ps (+39.7 ps), hold +9.5 ps (+9.5 ps) (e); hold buffers 4.48% (3.22%) | own checks |
-| Metal only against B1 | cells, tree, pins, outline, M7 to M9 kept | no cell added, removed, resized or moved; 58 nets rerouted, 49 new, on M1 to M6 | | sign-off frozen; `runs/eco_b2_top.rst` |
-| Equivalence with the resynthesised B2 copy | proved | patched netlist and routed netlist proved; unpatched B1 proved different | sign-off equiv passes | `make b2-patch equiv-eco-b2`; sign-off equiv |
-| Planted faults | patch without RTL fails the bench; a moved cell fails frozen | both caught | | sign-off faults |
-| Deferred-count hold | count never wraps; every handle returned once | deferred_hold and one_lane pass; resumed enqueue 0.523 a cycle, one-lane enqueue 0.827 against 0.833 | one-lane enqueue 0.748 against 0.750 | bench (`runs/bench_b2.rst`) |
-| B1's function under the B2 bench | fails deferred_hold | fails: count wraps, 512 handles out | | bench by hand and the planted fault |
-| Coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.3% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | 96.7%, 100% | sign-off mutants |
-| Workload power | 54 mW; 60 mW | 39.2 mW (e) | 44.5 mW (45.1 mW) (e) | sign-off goals |
-| Static IR drop, top share 2.0% | 3% per rail | 1.15% (e) | 1.18% (1.37%) (e) | sign-off ir |
-| DRC | | open: 1,068 M4.W.3 on nested register files (`tool:`) | open: 828 M4.W.3 on nested register files (`tool:`) (984), own check nested-pads passes on every one | sign-off drc; own check nested-pads |
-| Register-file clock pins | 80 ps, aimed 10 ps ahead | 41.5 ps at SS, 7.0 ps ahead | 42.3 ps, 3.8 ps ahead; partition 1G 41.9 ps, 3.5 ps behind (not measured in 1.3) | `make register-file-timing` (`runs/register_file_timing.rst`) |
-| Verdict | SIGNOFF PASS | FAIL on slack, electrical and drc (run before B2's pending rows were written) | drc open on the `tool:` row; every other check passes across the two runs | sign-off |
-
-Own checks on the 1G grade all pass on the rebuilt top (under "Closed and open items").
-The partition's mutant 8 of release 1.3 is now caught (`test=fill`, 30 of 30). The
-picture of the 1G top above is its layout rebuilt from the B2 copy; B2's patch is drawn
-in `runs/eco_b2_top.png`.
+completion lanes into the scoreboard (+49.6 ps). The top rebuilt from the B2 copy runs
+from `rel_ready[1]` into a count bank's decrement register (+29.6 ps) and from
+`rel_ready[2]` and `rel_ready[0]` into the release lanes (+32.2 and +32.9 ps); release
+1.3's ran from `cmp_valid[3]` (+24.0 ps). No RTL change of the grade's own and no useful
+skew were needed (`runs/grade_1g.rst`). B2's one setup miss runs from a count register of
+bank 1 through the B1 demand adder's carry into the hold and the decrement queue
+(`runs/eco_b2_top.rst`). The two setup changes of release 1.2 are traced in
+`runs/spares_timing_trace.rst`.
 
 ## Releases
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.4 | not recorded yet (stepping B2 and the 1G top with B2's function are built in this landing, "Release 1.4 in progress") | | `make`, then `make signoff`, from a checkout of main |
-| 1.3 | 6a5060d, which records the runs below; its build inputs are those of 4d90544 | above | `git checkout 6a5060d`, then `make` and `make signoff` (or `make release`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone; main's 900 MHz A0, B0 and B1 databases and `mro_part_1g` are release 1.3's, byte for byte, while main's 1G top carries B2's function |
-| 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there only because the 1G limits files are missing |
-| 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; `signoff lock` fails there because the B1 and 1G limits files are missing |
+| 1.4 | 4f4cfca, which records the runs below (this file describes them from the next commit); its build inputs are those of 5305d76 | above | `git checkout 4f4cfca`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.3 | 6a5060d, which records its runs; its build inputs are those of 4d90544 | `runs/signoff/release_1_3.txt`, `runs/signoff/release_1_3_release_runs.txt` and this file at that commit | `git checkout 6a5060d`, then `make` and `make signoff` in an empty build folder; its 900 MHz A0, B0 and B1 databases and `mro_part_1g` are those of release 1.4, byte for byte, while its 1G top carries B1's function (built again from that commit in the release 1.4 landing, `runs/grade_1g.rst`); `signoff lock` fails there only because B2's limits file is missing |
+| 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there because the 1G and B2 limits files are missing |
+| 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; `signoff lock` fails there because the B1, 1G and B2 limits files are missing |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
 
-The release bars are applied with `signoff run --release` on each configuration, on the
-build above, comparing each run's figures with `runs/signoff.csv` (the check `record`).
-They run at commit da14402, the first to hold the recorded figures of the 1G
-configurations; it differs from 4d90544 in records, documents, two project rows of
-`signoff/pending` (R37 and R38) and the own-check rules of 25c7c68 and bd03c96, none of
-which a build stage reads. The 900 MHz rows of
-`runs/signoff.csv` were left unchanged by the release run's `--record`, so its figures
-of those five configurations equal release 1.2's.
+The release runs of release 1.4 are the eight runs of `make release` above; each printed
+its items, and the failed ones are those of `signoff/pending`, which the release bars let
+none stand, but for the 1G top's `record` at 5305d76:
 
 | Configuration | Release run, at commit | Verdict |
 |---|---|---|
-| `mro_part` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
-| `mro_part_b0` | da14402 | SIGNOFF PASS, 29 checks, record and frozen among them |
-| `kratie_mro` | da14402 | SIGNOFF FAIL: 28 checks pass, record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
-| `kratie_mro_b0` | da14402 | not run in this session: it waits for `kratie_mro`'s run |
-| `kratie_mro_b1` | da14402 | not run in this session: it waits for `kratie_mro`'s run |
-| `mro_part_1g` | da14402 | SIGNOFF PASS, 29 checks, record and faults among them |
-| `kratie_mro_1g` | da14402 | SIGNOFF FAIL: 28 checks pass, record among them; drc fails on the open `tool:` row alone (984 M4.W.3 markers) |
+| `mro_part` | 5305d76 | SIGNOFF PASS, 30 checks, lock, record and faults among them |
+| `mro_part_b0` | 5305d76 | SIGNOFF PASS, 30 checks, lock, record and frozen among them |
+| `kratie_mro` | 5305d76 | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
+| `kratie_mro_b0` | 5305d76 | SIGNOFF FAIL: 30 checks pass, frozen and record among them; drc fails on the open `tool:` row alone (1,068) |
+| `kratie_mro_b1` | 5305d76 | SIGNOFF FAIL: 31 checks pass, frozen, faults and record among them; drc fails on the open `tool:` row alone (1,068) |
+| `kratie_mro_b2` | 5305d76 | SIGNOFF FAIL: 29 checks pass, frozen, equiv, faults and record among them; slack (-4.1 ps, one endpoint), electrical (32 pins over 80 ps at SS) and drc (1,068, `tool:`) fail, each on its open row |
+| `mro_part_1g` | 5305d76 | SIGNOFF PASS, 30 checks, lock, record and faults among them |
+| `kratie_mro_1g` | 5305d76 | SIGNOFF FAIL: 28 checks pass; drc fails on the open `tool:` row (828 M4.W.3 markers), and record on three figures missing from `runs/signoff.csv` |
+| `kratie_mro_1g` | 2dd5346, same build | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (828) |
 
-The release bars let no open item stand, so the `tool:` row on the register files
-nested in the partitions fails the tops' release runs, as in releases 1.0 to 1.2. The
-runs' verdict lines are in `runs/signoff/release_1_3_release_runs.txt`.
+Release 1.3's release runs are listed in this file at commit 6a5060d and later; its
+`kratie_mro_b0` and `kratie_mro_b1` were never run under the release bars, and release
+1.4's runs above stand in for them, on databases equal to release 1.3's.
 
 ## Changes since 1.3
 
@@ -181,14 +154,16 @@ The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
   cannot express the change, R43), proves the patch, routes it on M1 to M6 with every
   other wire held and proves the routed netlist (`make b2-patch eco-b2 equiv-eco-b2`).
   The search of the B1 netlist is in `runs/eco_b2_search.rst`, the four attempts and
-  their limit in `runs/eco_b2_top.rst`.
+  their limit in `runs/eco_b2_top.rst`, the patch's picture in `runs/eco_b2_top.png`.
 - Configuration `kratie_mro_b2` with its locked limits, the B0 partitions, `[frozen]`
   against the B1 layout and two planted faults (the patch without its RTL, a moved cell);
   own checks on the B2 top with the B0 partitions (flat timing, clock-path slew,
   hold-buffer area, spares with the used ones counted, scan shift, IR split), which read
   OPEN where `signoff/pending` lists them.
 - The 1G top is built from the B2 copy and closed again at 1.000 ns; `mro_part_1g` is
-  unchanged.
+  unchanged. Its hold-buffer area rose from 3.22% to 4.48%, traced to the shift paths of
+  the release lanes and count banks on a different tree (`runs/grade_1g.rst`,
+  `scripts/hold_buffer_sinks.py`).
 - Testbench (`tb/`, no longer locked): the runs `deferred_hold` (R38, R39 to R42) and
   `one_lane` (R37), run by the B2 and 1G benches, which pair two short runs to stay within
   twelve; a full-queue walk in `fill` that catches the partition's mutant 8; the reference
@@ -199,6 +174,8 @@ The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
   checks for eight configurations).
 - Documents: B2 in the specification and the integration notes, review rows R39 to R43,
   R37 and R38 closed by runs. CI adds the B2 bench (12 checks).
+- `make signoff` runs B2's sign-off and own checks after the B1 run; release 1.4 is the
+  first release whose own checks all passed inside the whole run of its commit.
 
 ## Closed and open items
 
@@ -207,8 +184,8 @@ Closed:
 - Specification, interface, integration notes and the review table (`doc/`), with the
   findings of both plan reviews, of the later review (R13 to R17), of both reviews of the
   clock-gated register files (R18 to R27), of the release 1.2 plan and the B1 change
-  (R28 to R34) and of the release 1.3 plan (R35 to R37), each covered by a named run or
-  check, or listed open. The specification and the integration notes give the free-return
+  (R28 to R34), of the release 1.3 plan (R35 to R37), the project's own R38 and the release 1.4 plan (R39 to
+  R43), each covered by a named run or check, or listed open. The specification and the integration notes give the free-return
   rate per lane and the handle spread that one enqueue per cycle needs (R37), and the
   grade's clocks, budgets and power.
 - Two protocol models, run by `make model`, each with a variant that is seen to fail.
@@ -223,16 +200,21 @@ Closed:
   follows the RTL.
 - The locked limits, eight files with B2's, are the project's copies and pass
   `signoff lock`; none was found to misstate the requirements.
-- The speed grade 1G (release 1.3 record): `mro_part_1g` SIGNOFF PASS and
-  `kratie_mro_1g` SIGNOFF OPEN on the DRC `tool:` row alone, at 1.000 ns with the
-  specification's port budgets (R36) (`runs/grade_1g.rst`). Rebuilt from the B2 copy in
-  this landing's working build, the 1G top passes every sign-off check but the DRC
-  `tool:` row, over its whole run and the function run with the new bench, and all
-  twelve own checks of the grade pass on it (flat timing, clock-path slew, utilization,
-  Vt mix, IR split, spares, four-state, scan shift, nested pads, hold-buffer area,
-  floorplan, same slot).
-- The 900 MHz databases are release 1.2's, byte for byte, and their sign-off verdicts and
-  recorded figures repeat release 1.2's.
+- Release 1.4 is recorded from one `make release` on a clean checkout of 5305d76: all
+  eight configurations built and run whole under the release bars, and every own check
+  passing in the same run (B2's flat timing read OPEN through its pending row), 202
+  minutes (`runs/signoff/release_1_4.txt`). The release runs of `kratie_mro_b0` and
+  `kratie_mro_b1`, missing from release 1.3, are among them.
+- The speed grade 1G at 1.000 ns with the specification's port budgets (R36)
+  (`runs/grade_1g.rst`): `mro_part_1g` SIGNOFF PASS under the release bars; the 1G top,
+  rebuilt from the B2 copy, passes every sign-off check but the DRC `tool:` row in one
+  whole run (its `record` aside at 5305d76, above), and all twelve own checks of the grade
+  pass on it (flat timing, clock-path slew, utilization, Vt mix, IR split, spares,
+  four-state, scan shift, nested pads, hold-buffer area, floorplan, same slot).
+- The 900 MHz A0, B0 and B1 databases are release 1.2's and 1.3's, byte for byte, and
+  their recorded figures repeat release 1.2's (`record` passes in each release run).
+- The 1G partition's register-file clock, 3.5 ps behind its flops' mean, and the 1G top's
+  hold-buffer rise are traced (`runs/register_file_timing.rst`, `runs/grade_1g.rst`).
 - Spare islands in A0 and B0 of both levels and in the grade, unmoved and unused by every
   stage and the B0 ECO, counted and measured by the own check `spares`.
 - `make` builds the routed A0 database and GDS of each level, the B0 database and GDS of
@@ -250,30 +232,29 @@ Closed:
   does, and the worst difference is 1.61 ps on the release 1.2 layouts
   (`runs/handoff.rst`).
 - `make signoff` says OPEN for an open level.
-- `make handoff` on the release run's build (4d90544): all 28 checks pass for the seven
+- `make handoff` on the release run's build (5305d76): all 32 checks pass for the eight
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
-  layout (`runs/handoff.rst`).
-- CI (`bash .ci/run`) passes: 12 checks in 565 s at 45d9a0f (which differs from the
-  landing only in records) and in 667 s at 796b993, each with an empty HOME from a clean
-  clone; at release 1.3, 11 checks
-  in 973 s at 4d90544 (`runs/ci_time.rst`).
+  layout (`runs/handoff.rst`); the integration notes give each configuration's figures.
+- CI (`bash .ci/run`) passes: 12 checks in 749 s at 632ff3c (beside the release run's top
+  sign-off), 565 s at 45d9a0f and 667 s at 796b993, each with an empty HOME from a clean
+  clone (`runs/ci_time.rst`); later commits differ only in records and documents.
 
 Open:
 
-- Release 1.4 is not recorded: no clean `make signoff` of one commit (eight
-  configurations, every own check) and no release runs of the eight configurations were
-  made in this landing. The rules for B2 inside `make signoff` (its sign-off run and own
-  checks after the B1 run) are untried in a whole run. On the landing's build the own
-  checks, `make own-check-cases` and `make handoff` (32 of 32, `runs/handoff.rst`) pass,
-  B2's flat timing aside (listed open).
+- No top is signed off: the five tops fail the release bars on the DRC `tool:` row, and B2
+  on its own misses as well (below). The 1G top's release verdict on the committed
+  figures comes from its run at 2dd5346 on the release build, not from the run of
+  5305d76, whose `record` failed on three unrecorded figures.
 - B2 (`kratie_mro_b2`, pending rows): after four attempts the metal-only fix misses B0's
   bars, by 4.1 ps of setup at one decrement-queue register and with 32 pins over the
   80 ps transition limit at SS (worst 117.9 ps) on the taps of count flops that lie 11 to
-  23 um from the spare islands (`runs/eco_b2_top.rst`). Its sign-off run ends FAIL on
-  slack, electrical and the DRC `tool:` row; with the pending rows written after it, a run
-  of slack and electrical alone reads both OPEN. Own checks on the B2 top pass but flat
-  timing, which misses setup by 4.1 ps on the same register (project row
-  `kratie_mro_b2-own-flat-timing`, read as OPEN).
+  23 um from the spare islands (`runs/eco_b2_top.rst`). Its release run fails on slack,
+  electrical and the DRC `tool:` row, each item on its pending row, and passes the other
+  29 checks, frozen, equiv and both planted faults among them. Own checks on the B2 top
+  pass but flat timing, which misses setup by 4.1 ps on the same register (project row
+  `kratie_mro_b2-own-flat-timing`, read as OPEN). A fifth idea was not tried: count terms
+  built from NAND gates on the INVx1 true copies of bank 3's bits that have no buffered
+  complement copy.
 - Erratum of A0, B0 and B1 (project row `count-bank-deferred-width`, R38): their
   databases stay as released and keep the wrapping count; B2 and the 1G top hold.
 - Top DRC (`tool:` rows of `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1`,
@@ -282,15 +263,10 @@ Open:
   files inside the partitions. The partition's GDS holds those macros as empty cells, and
   the sign-off command draws a black box's LEF pins only for the top's own register
   files, where the same pads give no marker. The own check nested-pads stands in and
-  passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in this
-  landing with the command at 1.6d on B2 and the 1G top: the same rule, 1,068 markers on
-  B2 and 828 on the rebuilt 1G top (the deck runs on a draw of the die's windows).
-- Release runs of release 1.3: `kratie_mro_b0` and `kratie_mro_b1` were not run
-  (their record rests on that release's `make signoff`). That `make signoff` stopped two
-  own checks on the run's order (scan-shift read the B1 netlist before the B1 run,
-  same-slot named the hand-off folder before it was set); both passed when run again at
-  the same commit, and their mended rules (25c7c68, bd03c96) have not yet run inside a
-  whole `make signoff`.
+  passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in release
+  1.4's run with the command at 1.6d on all five tops: the same rule alone, 1,068 markers
+  on each 900 MHz top and 828 on the rebuilt 1G top (the deck runs on a draw of the die's
+  windows).
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives,
   which a write clears and only about 10^9 cycles reach; the tops of B2 and 1G stand at
   29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
@@ -302,6 +278,13 @@ Open:
 - The grade's top placement depends on holding its east-strip groups for the first
   global placement; what in the partition views set the unheld placement off was not
   traced.
+- The 1G partition's register files are clocked 3.5 ps behind its flops' mean against an
+  aim of 10 ps ahead: four of eight keep their leaf's feed, 39 to 47 ps after their aim
+  (`runs/register_file_timing.rst`). Setup and hold at their pins hold; a finer feed would
+  change the 1G partition's database, which this release keeps.
+- The 1G top's hold-buffer area rose to 4.48% (3.22% in release 1.3), under its 8% bar;
+  traced to the shift paths of the release lanes and count banks on a tree that came out
+  different, not reduced (`runs/grade_1g.rst`).
 - Review findings left open from release 1.1: R25, R26, R27 (see the review table).
 - Every figure that rests on the register files' typical-only timing view or on their
   Liberty power is an estimate (marked (e)); the kit has no GDS for them either, so they
@@ -330,7 +313,7 @@ partition and on its bad cases, and then the early constraint runs on both level
 | `make b2-source`, `make synth-b2`, `make b2-patch` | the B2 copy in `build/b2/src` (the B1 copy with `eco/b2.patch`), its resynthesis, and the B2 patch from the routed B1 netlist, mapped onto spare functions and proved |
 | `make eco-b2`, `make equiv-eco-b2`, `make b2-record` | the metal-only B2 ECO on the top's routed B1 database, the proof of its routed netlist, and its record's tables and picture in `runs/` |
 | `make own-checks-b2` | the own checks of the B2 top with the B0 partitions, after its sign-off run |
-| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (183 minutes for seven configurations at 4d90544; not yet run with B2) |
+| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (as `make release`, 202 minutes for the eight configurations at 5305d76) |
 | `make grade-1g-TARGET` | TARGET of the 1G grade in `build/grade_1g`, for example `make grade-1g-final-top` or `make grade-1g-signoff-grade` |
 | `make release` | `make signoff` with the release bars, comparing the figures with `runs/signoff.csv` instead of writing them |
 | `make register-file-timing` | slack, clock transition and clock arrival at the register files' pins of each configuration at SS and FF, from the sign-off runs |
