@@ -184,10 +184,11 @@ Closed:
 - Specification, interface, integration notes and the review table (`doc/`), with the
   findings of both plan reviews, of the later review (R13 to R17), of both reviews of the
   clock-gated register files (R18 to R27), of the release 1.2 plan and the B1 change
-  (R28 to R34), of the release 1.3 plan (R35 to R37), the project's own R38 and the release 1.4 plan (R39 to
-  R43), each covered by a named run or check, or listed open. The specification and the integration notes give the free-return
-  rate per lane and the handle spread that one enqueue per cycle needs (R37), and the
-  grade's clocks, budgets and power.
+  (R28 to R34), of the release 1.3 plan (R35 to R37), the project's own R38 and the
+  release 1.4 plan (R39 to R43), each covered by a named run or check, or listed open.
+  The specification and the integration notes give the free-return rate per lane and the
+  handle spread that one enqueue per cycle needs (R37), and the grade's clocks, budgets
+  and power.
 - Two protocol models, run by `make model`, each with a variant that is seen to fail.
 - RTL of both levels at full size, OQ_DEPTH 64, as release 1.1 has it. The B1 change is
   `eco/b1.patch` on a copy and the B2 change `eco/b2.patch` on the B1 copy, with no
