@@ -5,7 +5,9 @@ Register-file pins in every configuration
 in the working build of the release 1.4 landing: the 900 MHz A0, B0 and B1 runs of
 release 1.3 (their databases unchanged), the B2 run of commit 1d4d7e6, the 1G partition's
 run of release 1.3 and the 1G top's run on its layout rebuilt from the B2 copy. The
-report folder is ``build/register_files``. Clock arrivals are the register files' clock
+report folder is ``build/register_files``. Run again on the clean build of the release 1.4
+run (``make release`` at commit 5305d76), it wrote the same sixteen reports and summary,
+byte for byte. Clock arrivals are the register files' clock
 pins against the mean of the flops', at SS; the gated clocks are aimed about 10 ps ahead
 (design review R23).
 

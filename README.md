@@ -57,7 +57,7 @@ typical-only timing view or on their Liberty power, and are estimates.
 | Hold at SS and FF | 5 ps uncertainty (B0 to B2: 10 ps); 10 ps | +14.2 ps | +13.9 ps | +8.9 ps | +9.5 ps | +13.0 ps (+13.8) | sign-off slack |
 | Flat timing across the hierarchy | no negative slack | | setup +39.6 ps, hold +13.9 ps (e) | setup -4.1 ps (open), hold +8.9 ps, B0 partitions (e) | | setup +49.6 ps (+39.7), hold +9.5 ps (e) | own check flat-timing |
 | Max transition, data and clock | 100 and 80 ps (B0 to B2: 80 ps); 80 and 80 ps | met | met | 32 pins over 80 ps at SS, worst 117.9 ps, open; none at TT | met | met | sign-off electrical; own check clock-slew, worst clock pin 74.6 ps (900 MHz, B2 too) and 77.7 ps (1G) |
-| Register-file clock pins | 80 ps, gated, aimed 10 ps ahead | 42.2 ps at SS; 17.9 ps ahead of the flops' mean | 41.5 ps; 7.0 ps ahead | 41.5 ps; 7.0 ps ahead | 41.9 ps; 3.5 ps behind (traced, `runs/register_file_timing.rst`) | 42.3 ps; 3.8 ps ahead | `make register-file-timing` |
+| Register-file clock pins | 80 ps, gated, aimed 10 ps ahead | 42.2 ps at SS; 17.9 ps ahead of the flops' mean | 41.5 ps; 7.0 ps ahead | 41.5 ps; 7.0 ps ahead | 41.9 ps; 3.5 ps behind (traced, `runs/register_file_timing.rst`) | 42.3 ps; 3.8 ps ahead | `make register-file-timing` on the release build |
 | Clock-pin slew at typical | 60 ps (sign-off bar) | 39.8 ps | 39.9 ps | 39.9 ps | 35.4 ps | 39.3 ps (33.5) | sign-off clocks |
 | Port registers from the mean clock arrival | 30 ps; 50 ps | 8.6 ps | 21.5 ps | 21.3 ps | 10.6 ps | 31.7 ps (17.1) | sign-off clocks |
 | Partition utilization | 52% starting figure | 51.4% at floorplan, 59.8% routed | | | 51.2% at floorplan, 61.8% routed | | own check utilization |
