@@ -157,3 +157,9 @@ clone's own build, passed all 12 checks in 565 s.
 
 A third dry run from a clean clone of commit 632ff3c, with an empty HOME, beside the
 release run's top sign-off runs (14 threads), passed all 12 checks in 749 s.
+
+Release 1.4
+-----------
+
+A dry run from a clean clone of commit 4e2b813, which holds the release 1.4 records, with
+an empty HOME and nothing else running, passed all 12 checks in 668 s.

@@ -236,9 +236,9 @@ Closed:
 - `make handoff` on the release run's build (5305d76): all 32 checks pass for the eight
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
   layout (`runs/handoff.rst`); the integration notes give each configuration's figures.
-- CI (`bash .ci/run`) passes: 12 checks in 749 s at 632ff3c (beside the release run's top
-  sign-off), 565 s at 45d9a0f and 667 s at 796b993, each with an empty HOME from a clean
-  clone (`runs/ci_time.rst`); later commits differ only in records and documents.
+- CI (`bash .ci/run`) passes: 12 checks in 668 s at 4e2b813 and 749 s at 632ff3c (beside
+  the release run's top sign-off), each with an empty HOME from a clean clone
+  (`runs/ci_time.rst`); later commits differ only in records.
 
 Open:
 
@@ -298,7 +298,7 @@ mutants through the sign-off command, and the B1 and B2 benches on the patched c
 and beside them the partition through synthesis and global placement with equivalence
 proofs of its synthesized and placed netlists, the floorplan check on the placed
 partition and on its bad cases, and then the early constraint runs on both levels, at
-900 MHz and in the 1G grade. At commit 45d9a0f it took 565 s (`runs/ci_time.rst`).
+900 MHz and in the 1G grade. At commit 4e2b813 it took 668 s (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
