@@ -169,7 +169,8 @@ Bits     Field
 
 Queue-empty-after is taken in the partition in the cycle of the grant. It is 1
 when the partition held no further entry for the port after this one, counting
-the writes that had reached the partition by then.
+the write in the partition input register in the grant cycle, so every replica
+of the port that passed E1 at least two cycles before the grant.
 
 Free handle
 -----------
@@ -216,7 +217,9 @@ Address    Name         Access  Reset       Meaning
 0x20-0x3F  THRESH[p]    rw      OQ_DEPTH    queue-full threshold of port ``p``,
                                             bits [7:0]
 0x40-0x5F  OCC[p]       ro      0           occupancy of port ``p`` at E1,
-                                            bits [7:0]
+                                            bits [7:0]; a release
+                                            transferred at the end of
+                                            cycle r counts from cycle r+4
 =========  ===========  ======  ==========  ====================================
 
 Unused bits read as 0. The four error counters are 32 bits wide and saturate
@@ -261,7 +264,9 @@ from cycle ``t+2``, unless E1 holds. E1 holds a replica while its port's
 occupancy is at or above the port's threshold, while the dispatch register
 cannot take a word, or while the replica needs an initialisation credit for its
 handle's bank and none is free. E1 also holds a replica for an enabled port in
-the cycle after any configuration write. While E1 holds, the enqueue interface
+the cycle after any configuration write. E1 never holds a configuration write
+or a word of kind 3, and holds a read only while the dispatch register cannot
+take a word. While E1 holds, the enqueue interface
 takes at most one more word (into its skid register) and then lowers
 ``enq_ready``.
 
@@ -487,7 +492,9 @@ A configuration write and the replica behind it.
 
 A clearing write and an error event in one cycle.
    An event that reaches an error counter in the cycle of a write to that
-   counter is dropped, and the counter reads 0 afterwards.
+   counter is dropped, and the counter reads 0 afterwards. The delay from an
+   event to its counter is free, so an event shortly before a clearing write
+   may be dropped or counted after it.
 
 Frees on both lanes.
    The lanes are independent. Each has its own credits and may send in the

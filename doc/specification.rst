@@ -91,9 +91,11 @@ holds any replica for an enabled port in the cycle after a configuration write,
 whatever the register written, and a new threshold is compared before it is
 used. A read produces a status response at E2 in enqueue order.
 
-Occupancy counts up at E1 and down when the west strip hears of the port's
-release transfer, three cycles after it. Occupancy therefore over-counts for
-those cycles, and a port can never hold more entries than its threshold.
+Occupancy counts up at E1, and down for E1 from the fourth cycle after the
+port's release transfer (a release transferred at the end of cycle r is
+counted at E1 in cycle r+4), both in OCC and in the full check. Occupancy
+therefore over-counts for those cycles, and a port can never hold more entries
+than its threshold.
 Thresholds are clamped to 1 to OQ_DEPTH and reset to OQ_DEPTH. Thresholds and
 occupancies are stored in $clog2(OQ_DEPTH + 1) bits, 7 at a depth of 64, and
 read as 8-bit fields.
@@ -891,9 +893,9 @@ The ready and valid outputs each pass one reset gate after their flop (see
 Resets), and the budget covers the gate.
 
 In mode ``shift`` every port has 2.5 ns outside the block in each direction, a
-quarter of the 10 ns period. In ``func`` the top's scan ports carry no budget,
-because ``scan_en`` is held at 0 and the chains move no data, and the
-constraints give that reason with the exception.
+quarter of the 10 ns period. In ``func`` the top's scan ports carry 100 ps in
+and out, so that the chain ends are timed and repaired like other ports,
+although the chains move no data while ``scan_en`` is held at 0.
 
 Partition ports
 ---------------

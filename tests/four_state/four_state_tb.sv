@@ -65,8 +65,10 @@ module four_state_tb;
     end
   end
 
-  // Both resets are held for the minimum length of 16 clk_bm cycles, and the outputs are
-  // watched from the edge at which the reset pins rise. The ready inputs are low for the
+  // Both resets are held for 16 clk_bm cycles, far longer than the 0.2 ns that the
+  // specification asks, so that every register that clears on a clock edge, in either
+  // domain, has taken its reset before the pins rise; the outputs are watched from the
+  // edge at which the reset pins rise. The ready inputs are low for the
   // first half of the watch and high for the second, so a register that would clear itself
   // once ready is high shows its unknown value first.
   initial begin
