@@ -78,8 +78,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_bm]
 set_false_path -hold -from [get_clocks clk_bm] -to [get_clocks clk_core]
 
 # resets
-# Both resets assert asynchronously at the pins and enter three-flop synchronizers in their
-# own domains, so the pins get a delay bound in place of a budget and no hold check.
+# Both resets assert asynchronously at the pins and enter synchronizers in both domains
+# (three flops, five for the free-return FIFOs' clk_bm side), so the pins get a delay bound in
+# place of a budget and no hold check. A synchronizer of the other domain reaches the FIFOs
+# only through a two-flop copy on the local clock, a path within one clock that is timed as
+# any other.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_bm_n}]
 # no removal check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_core_n rst_bm_n}]

@@ -67,6 +67,8 @@ of 7) with no loss of rate, the count cleared by a clk_core reset, a hold that
 starts at registers, so that ``rel_ready`` and not the bank stays the worst
 input at 1 GHz, and the 14 spare islands of the east strip near the banks.
 
+R44 was found in the project, in the reset crossings of the free return.
+
 Runs are the testbench's, selected with ``+test=NAME``. The fill run is also
 made in a second bench build at another depth. Sign-off checks are named as
 the sign-off command names them. The table names what covers each case, not a
@@ -615,6 +617,35 @@ result.
      - the search record of the B2 ECO; the structural mapping; the netlist
        proof of the patched B1 netlist against the resynthesised B2 netlist
        and the proof of the routed B2 database
+   * - R44
+     - Free return: each side of a free-return FIFO was held in reset by the
+       other domain's reset synchronizer directly, whose flops clear at once
+       when that pin falls, and the same net gated the banks' pops
+       (``free_pop``) and the lanes' sends (``send``). Either pin may fall
+       alone at any time, so a bank's free-queue fill and read pointer, kept
+       over a clk_bm reset, or a lane's credit counter, ``frh_valid`` and
+       ``frh_handle``, kept over a clk_core reset, could take a change inside
+       their capture window, bit by bit: a fill that steps without its
+       pointer, or of 0 or 15, returns handles twice or strands them; a
+       credit count of any value, or a handle mixed from two. RTL simulation
+       has no capture window, so no bench run showed it. A0, B0, B1 and B2,
+       and the 1G top of releases 1.3 and 1.4, carry it.
+     - high
+     - Each side is held by its own reset and by a copy of the other pin's
+       synchronizer taken through two flops of its own clock without a clear
+       (``mro_reset_copy``), which also gates the pops and sends. The copy
+       in clk_bm falls no later than the cleared write pointer can reach it,
+       and the clk_bm side leaves its own reset two edges later than the rest
+       of its domain (a five-flop synchronizer), after the clk_core side has
+       cleared its write pointer. The interface's reset rules give the new
+       windows and the later reclaim point. Built into the 1G top from the
+       reset-crossing copy (``eco/reset_crossing.patch``); the 900 MHz
+       steppings keep the fault as an erratum, since the copies are new
+       flops.
+     - own check ``reset-crossing`` on the synthesized netlist (fails on the
+       A0 and B2 netlists, passes on the 1G top's); runs ``reset_core``,
+       ``reset_bm`` and ``reset_both`` with the bench's free-return windows
+       of the new rules; the four-state test
 
 The review found these sound: the field widths and the handle split over
 banks, words and counts, the three-entry head buffer, the done-bit pipeline

@@ -186,17 +186,20 @@ transfer while the logic behind it is in reset.
 Pin              Low for   Clocks that must run after it       First use after it rises
                  at least  rises
 ===============  ========  ==================================  ====================================
-``rst_core_n``   0.2 ns    3 rising edges of clk_core and of   completions from clk_core edge 4,
-                           clk_bm                              first enqueue at edge 5
-``rst_bm_n``     0.2 ns    3 rising edges of clk_bm and of     first counted credit sampled at
-                           clk_core                            clk_bm edge 3
+``rst_core_n``   0.2 ns    5 rising edges of clk_core and of   completions from clk_core edge 4,
+                           clk_bm (3 in A0 to B2)              first enqueue at edge 5
+``rst_bm_n``     0.2 ns    5 rising edges of clk_bm and of     first counted credit sampled at
+                           clk_core (3 in A0 to B2)            clk_bm edge 3
 ===============  ========  ==================================  ====================================
 
 Edges are numbered from the first one at which the pin's synchronizer samples
 it high, and a pin that rises close to an edge may be taken one edge later. A
 reset of the minimum length holds the clk_core logic for about 3.5 ns and the
 clk_bm logic for about 4.2 ns. Each pin also resets one side of the free-return
-FIFOs in the other domain, which is why both clocks must run. The two pins feed
+FIFOs in the other domain, through a synchronizer and a two-flop copy in that
+domain's clock, which is why both clocks must run. In steppings A0 to B2, and
+in the 1G top of releases 1.3 and 1.4, that side is held by the synchronizer
+directly, which falls without a clock edge (erratum, design review R44). The two pins feed
 separate synchronizers, so asserting them together needs no longer pulse.
 
 At power-up both pins should be asserted together and may be released in
@@ -214,9 +217,10 @@ Buffer manager.
    receives as returned. It gives out handles spread over the reference-count
    banks, as Throughput describes. After a reset of clk_core, or of both
    domains, it reclaims every handle it gave to the unit and has not had back
-   by the third rising clk_bm edge after ``rst_core_n`` rises. A handle can
-   still arrive after ``rst_core_n`` falls, at most one per lane, and must not
-   be reclaimed as well. After a reset of clk_bm alone, up to 16 handles that
+   after the fourth rising clk_bm edge after ``rst_core_n`` rises (the third
+   in A0 to B2). Handles can still arrive after ``rst_core_n`` falls, at the
+   first four rising clk_bm edges, at most one per lane and edge (one per lane
+   in all in A0 to B2), and must not be reclaimed as well. After a reset of clk_bm alone, up to 16 handles that
    were in the free-return FIFOs or on ``frh_valid`` are lost, and the unit
    cannot say which. The buffer manager recovers them by its own means, for
    example at the next reset of both domains.

@@ -336,7 +336,8 @@ Rules in reset
 
 Both reset pins are active low and act at once. Each must be held low for at
 least 0.2 ns, alone or together with the other, and both clocks must run for
-three edges after it rises. The specification derives this figure.
+five edges after it rises (three in steppings A0 to B2). The specification
+derives these figures.
 
 When a pin falls, the reset synchronizers of both domains clear at once. In the
 same instant the domain's valid and ready outputs go low, and they stay low
@@ -370,7 +371,8 @@ which the synchronizer's output rises, is therefore the first that counts.
 Pulses sampled at edge 2 or before are lost. A buffer manager whose credit
 output is a clk_bm flop may launch its first credit at edge 2. It must not
 send a credit earlier, because the lane would stay short of that credit until
-the next reset.
+the next reset. The lanes send no handle before edge 6, after either pin (edge
+4 in steppings A0 to B2).
 
 Reset of clk_core alone
 -----------------------
@@ -381,15 +383,25 @@ handles of every parent that was in the unit are never returned, and the
 buffer manager must reclaim them. The free-handle credits are kept, since the
 buffer manager does not see this reset.
 
-The clk_bm side of the free return stops sending when ``rst_core_n`` falls,
-clears at the next rising clk_bm edge, and stays in reset until the third
-rising clk_bm edge after ``rst_core_n`` rises. A handle that is already on
-``frh_valid`` when ``rst_core_n`` falls is still transferred at that next
-clk_bm edge, which can come after ``rst_core_n`` has risen if the reset is
-short. It is the last handle from before the reset, one per lane at most. The
-buffer manager counts every handle it receives as returned, and reclaims only
-the handles still outstanding at the third rising clk_bm edge after
-``rst_core_n`` rises. A handle reclaimed earlier could be returned twice.
+The clk_bm side of the free return stops sending on the second or third
+rising clk_bm edge after ``rst_core_n`` falls, clears on the next, and stays
+in reset until the fifth rising clk_bm edge after ``rst_core_n`` rises. Until
+it stops, each lane may still transfer a handle at each of the first four
+rising clk_bm edges after the fall, the first being one already on
+``frh_valid``; these can come after ``rst_core_n`` has risen if the reset is
+short. Each is a whole handle that the unit freed before the reset. The buffer
+manager counts every handle it receives as returned, and reclaims only the
+handles still outstanding after the fourth rising clk_bm edge after
+``rst_core_n`` rises, by which all of them have arrived. A handle reclaimed
+earlier could be returned twice.
+
+In steppings A0 to B2, and in the 1G top of releases 1.3 and 1.4, the clk_bm
+side stops sending at once when ``rst_core_n`` falls and leaves reset on the
+third rising clk_bm edge after it rises, only the handle already on
+``frh_valid`` is still transferred, and the reclaim point is the third rising
+clk_bm edge after ``rst_core_n`` rises. There a pin that falls alone close to
+an edge of the other clock can corrupt the free queues or a lane's credits
+(erratum, design review R44).
 
 The threads must discard every tag that was dispatched before the reset. A new
 replica can reuse the same tag, and a stale completion would release it early.
@@ -404,10 +416,12 @@ Reset of clk_bm alone
 
 The free-return FIFOs are emptied and the handles in them are lost, up to
 FRH_FIFO_DEPTH per lane, counting a handle that is on ``frh_valid`` when
-``rst_bm_n`` falls. The buffer manager must reclaim them. The credit counters
-clear. The clk_core side holds further frees in its free queues and deferred
-counts until the FIFOs leave reset, so no free still in the clk_core domain is
-lost. Releases and enqueues go on.
+``rst_bm_n`` falls and those that the banks pass to the FIFO until they stop,
+on the second or third rising clk_core edge after the fall. The buffer manager
+must reclaim them. The credit counters clear. The clk_core side holds further
+frees in its free queues and deferred counts until the FIFOs leave reset, on
+the fifth rising clk_core edge after ``rst_bm_n`` rises, so no free still in
+the clk_core domain is lost. Releases and enqueues go on.
 
 Reset of both
 -------------
@@ -502,7 +516,8 @@ Frees on both lanes.
 
 A handle on ``frh_valid`` when ``rst_core_n`` falls.
    The transfer completes at the next rising clk_bm edge and the handle counts
-   as returned (see Reset of clk_core alone). When ``rst_bm_n`` falls instead,
+   as returned, and so do up to three more per lane at the next three edges
+   (see Reset of clk_core alone). When ``rst_bm_n`` falls instead,
    ``frh_valid`` drops at once and the handle is lost with the FIFO.
 
 Fan-out 0.

@@ -292,18 +292,50 @@ each lane is 8 bits wide and clears only on ``rst_bm_n``. The buffer manager
 grants its buffer depth after its own reset. The rates of the lanes, and the
 spread of handles over the banks that they need, are given under Throughput.
 
-Each side of a FIFO is held in reset by both reset pins, through their copies
-in its own domain. When ``rst_core_n`` falls, its clk_bm copy stops the clk_bm
-side at once, so no further handle is sent. The side's pointers, pointer
-synchronizers and ``frh_valid`` register clear at the next rising clk_bm edge,
-and it stays in reset until the third rising clk_bm edge after
-``rst_core_n`` rises. A handle that is already on ``frh_valid`` when the pin
-falls is not withdrawn, because ``frh_valid`` is gated only by the reset of
-``rst_bm_n``. It is transferred at that next clk_bm edge, which comes after the pin
-has risen again if the reset is short. The buffer manager therefore counts
-every handle it receives as returned, and after a clk_core reset reclaims only
-the handles still outstanding when the clk_bm side leaves reset. The credits at
-the lanes are kept through a clk_core reset.
+Each side of a FIFO is held in reset by its own domain's reset and by a copy
+of the other pin's synchronizer taken through two flops of its own clock that
+have no asynchronous clear (``mro_reset_copy``). The same two terms gate the
+banks' pops on the clk_core side and the sends on the clk_bm side. The other
+pin therefore reaches each side, and the state kept over that pin's reset (the
+banks' free queues; the lanes' credits, ``frh_valid`` and ``frh_handle``), only
+on edges of the local clock, and each register there takes either the old or
+the new value whole (design review R44).
+
+When ``rst_core_n`` falls, the clk_bm copy falls on the second or third rising
+clk_bm edge after it, which can be no later than the cleared write pointer
+reaches the clk_bm side through its three-flop synchronizer. Until then the
+side sends as before, so the handles transferred at the first four rising
+clk_bm edges after the fall, one per lane and edge at most, are whole handles
+that the banks freed before the reset; some arrive after the pin has risen again
+if the reset is short. The side's pointers, pointer synchronizers and
+``frh_valid`` register clear on the next edge, and the side stays in reset until
+the fifth rising clk_bm edge after ``rst_core_n`` rises. The buffer manager
+counts every handle it receives as returned, and after a clk_core reset
+reclaims only the handles still outstanding after the fourth rising clk_bm edge
+after ``rst_core_n`` rises, by which every such handle has arrived. The credits
+at the lanes are kept through a clk_core reset.
+
+When ``rst_bm_n`` falls, the clk_bm side stops at once and clears on the next
+clk_bm edge, and the handles in the FIFO and on ``frh_valid`` are lost. The
+clk_core copy falls on the second or third rising clk_core edge after the fall,
+and the banks' last pop is at that edge; the handles they pop until then, within
+the FIFO's room, are lost with the FIFO. The clk_core side stays in reset until
+the fifth rising clk_core edge after ``rst_bm_n`` rises, and the free queues keep
+every other free until then. The clk_bm side leaves its own reset on the fifth
+rising clk_bm edge after the pin rises (``u_bm_fifo_reset``, five flops), two
+edges after the rest of its domain, so that the clk_core side has cleared its
+write pointer, by the fourth rising clk_core edge after the fall, before the
+clk_bm side first samples it. That holds while five clk_bm periods and the
+minimum pulse exceed four clk_core periods, with 2.4 ns to spare at 750 MHz
+against 900 MHz.
+
+In steppings A0 to B2, and in the 1G top of releases 1.3 and 1.4, each side is
+held, and the pops and sends are gated, by the other pin's synchronizer output
+directly, which falls without a clock edge. A pin that falls alone close to an
+edge of the other clock can then corrupt a bank's free queue or a lane's
+credits and handle (erratum, design review R44). Their clk_bm side stops at once
+when ``rst_core_n`` falls and leaves reset on the third rising clk_bm edge after
+it rises, and only the handle on ``frh_valid`` at the fall is still transferred.
 
 Latency
 =======
@@ -611,23 +643,34 @@ Resets
 
 ``rst_core_n`` and ``rst_bm_n`` are active low. Each pin feeds three-flop
 synchronizers (``mro_reset_sync``) whose flops clear asynchronously when the
-pin falls and release on the third rising edge of their clock after it rises.
-The logic below uses synchronous reset, because the kit's scan flops have no
-asynchronous one.
+pin falls and release on the third rising edge of their clock after it rises;
+the clk_bm side of the free-return FIFOs has one of five flops. The logic below
+uses synchronous reset, because the kit's scan flops have no asynchronous one.
+A synchronizer in the other pin's domain reaches the free-return FIFOs only
+through a clocked copy (``mro_reset_copy``, two flops without a clear), which
+asserts and releases on edges of its own clock (see Free-handle return).
 
 =====================  ==========  ============================================
 Synchronizer           Pin         Resets
 =====================  ==========  ============================================
 ``u_core_reset``       rst_core_n  clk_core logic, partitions (``rst_n``),
                                    clk_core side of the free-return FIFOs
-``u_core_reset_bm``    rst_core_n  clk_bm side of the free-return FIFOs
+``u_core_reset_bm``    rst_core_n  clk_bm side of the free-return FIFOs,
+                                   through ``u_core_reset_copy_bm``
 ``u_core_port_reset``  rst_core_n  gates on ``enq_ready``, ``dsp_valid``,
                                    ``rel_valid``
-``u_bm_reset``         rst_bm_n    clk_bm logic and credit counters, clk_bm
-                                   side of the free-return FIFOs
-``u_bm_reset_core``    rst_bm_n    clk_core side of the free-return FIFOs
+``u_bm_reset``         rst_bm_n    clk_bm logic and credit counters
+``u_bm_fifo_reset``    rst_bm_n    clk_bm side of the free-return FIFOs,
+                                   five flops
+``u_bm_reset_core``    rst_bm_n    clk_core side of the free-return FIFOs,
+                                   through ``u_bm_reset_copy_core``
 ``u_bm_port_reset``    rst_bm_n    gate on ``frh_valid``
 =====================  ==========  ============================================
+
+In steppings A0 to B2, and in the 1G top of releases 1.3 and 1.4, there are no
+copies and no ``u_bm_fifo_reset``: ``u_core_reset_bm`` and ``u_bm_reset_core``
+hold the FIFO sides directly, and ``u_bm_reset`` holds the clk_bm side
+(erratum, design review R44).
 
 The gates hold the ready and valid outputs low from the moment a pin falls,
 because the output registers clear only at the next clock edge. No port
@@ -660,7 +703,9 @@ The minimum length of a reset follows from what it must clear.
      - none
    * - both sides of each free-return FIFO, pointers and pointer
        synchronizers
-     - each side held by both pins' copies in its own domain
+     - each side held by its own pin's synchronizer and by the clocked copy
+       of the other pin's, until the fifth edge of its clock after the pin
+       rises
      - none
    * - bank SRAM counts (``rst_core_n`` only)
      - a sweep of 128 cycles after the reset ends
@@ -679,8 +724,9 @@ so asserting them together needs no longer pulse.
 A domain's logic stays in reset from the pin's fall until the third rising edge
 of its clock after the pin rises, so a reset of minimum length holds the
 clk_core logic for about 3.5 ns and the clk_bm logic for about 4.2 ns. Both clocks must run
-for three edges after either pin rises, because each pin also resets one side
-of the free-return FIFOs in the other domain. The bank sweep then takes
+for five edges after either pin rises, because each pin also resets one side
+of the free-return FIFOs in the other domain, through a synchronizer and its
+two-flop copy (three edges in steppings A0 to B2). The bank sweep then takes
 128 cycles (142 ns) in normal operation, and the pin need not cover it.
 
 The rules seen at the ports, including the first cycle after each reset and the

@@ -10,9 +10,10 @@ GRADE_PART_CONFIG := flow/mro_part_1g/config.mk flow/mro_part_1g/grade.mk
 GRADE_PART_BACKEND := flow/mro_part_1g/backend.mk flow/mro_part_1g/grade.mk flow/mro_part_1g/post_cts.tcl
 GRADE_TOP_CONFIG := flow/kratie_mro_1g/config.mk flow/kratie_mro_1g/grade.mk flow/kratie_mro_1g/floorplan_done.tcl flow/kratie_mro_1g/east_strip.tcl flow/kratie_mro_1g/global_place_done.tcl flow/kratie_mro_1g/cts_done.tcl flow/flop_vt.tcl
 
-# The top is built from the B2 sources, the copy that the B1 and B2 patches make. Both levels'
-# design descriptions are written at 1.000 ns from the 900 MHz ones (mk/grade.mk).
-GRADE_TOP_DESIGN := $(BUILD)/b2/src/design_1g.json
+# The top is built from the reset-crossing copy: the B2 sources, which the B1 and B2 patches
+# make, with the reset-crossing mend (mk/reset_crossing.mk). Both levels' design descriptions
+# are written at 1.000 ns from the 900 MHz ones (mk/grade.mk).
+GRADE_TOP_DESIGN := $(BUILD)/rc/src/design_1g.json
 GRADE_PART_DESIGN := $(BUILD)/designs/mro_part.json
 GRADE_DESIGNS := $(GRADE_PART_DESIGN) $(GRADE_TOP_DESIGN)
 

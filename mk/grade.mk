@@ -12,7 +12,7 @@ $(GRADE_PART_DESIGN): designs/mro_part.json scripts/grade_design.py
 	python3 scripts/grade_design.py $< $@ --clock clk_core=1.0 \
 		--config flow/mro_part$(GRADE)/config.mk --sdc constraints/mro_part$(GRADE)_func.sdc
 
-$(GRADE_TOP_DESIGN): $(BUILD)/b2/src/design.json scripts/grade_design.py
+$(GRADE_TOP_DESIGN): $(BUILD)/rc/src/design.json scripts/grade_design.py
 	python3 scripts/grade_design.py $< $@ --clock clk_core=1.0 \
 		--config flow/kratie_mro$(GRADE)/config.mk --sdc constraints/kratie_mro$(GRADE)_func.sdc
 endif

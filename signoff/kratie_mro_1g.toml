@@ -1,8 +1,9 @@
 include = "signoff/kratie_mro_1g.limits.toml"
 # speed grade 1G: the top at 1.000 ns in the outline, pins, grid and bumps of the 900 MHz
-# layout, built in its own folder by make grade-1g-TARGET. Its sources are the B2 copy, which
-# make writes with its own design description at 1.000 ns.
-design = "build/grade_1g/b2/src/design_1g.json"
+# layout, built in its own folder by make grade-1g-TARGET. Its sources are the reset-crossing
+# copy (the B2 copy with eco/reset_crossing.patch), which make writes with its own design
+# description at 1.000 ns.
+design = "build/grade_1g/rc/src/design_1g.json"
 
 # The 1G partition's views. A run on views written elsewhere names their folder with
 # -D part_views=FOLDER.
@@ -60,9 +61,9 @@ output_ns = [0.0, 0.100]
 # window check are also run where the slot field is used in full
 [[extra_bench]]
 top = "kratie_mro_tb"
-files = ["build/grade_1g/b2/src/tb/mro_tb_pkg.sv", "build/grade_1g/b2/src/tb/mro_ref_model.sv",
-  "build/grade_1g/b2/src/tb/mro_thread_model.sv", "build/grade_1g/b2/src/tb/mro_bm_model.sv",
-  "build/grade_1g/b2/src/tb/mro_tb_if.sv", "build/grade_1g/b2/src/tb/mro_bench.sv", "build/grade_1g/b2/src/tb/kratie_mro_tb.sv"]
+files = ["build/grade_1g/rc/src/tb/mro_tb_pkg.sv", "build/grade_1g/rc/src/tb/mro_ref_model.sv",
+  "build/grade_1g/rc/src/tb/mro_thread_model.sv", "build/grade_1g/rc/src/tb/mro_bm_model.sv",
+  "build/grade_1g/rc/src/tb/mro_tb_if.sv", "build/grade_1g/rc/src/tb/mro_bench.sv", "build/grade_1g/rc/src/tb/kratie_mro_tb.sv"]
 timescale = "1ns/100fs"
 defines = ["MRO_OQ_DEPTH=128"]
 plusargs = ["+test=fill"]
@@ -78,14 +79,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_port_reset.stage", "u_core_reset.stage", "u_core_reset_bm.stage"]
 modes = ["func"]
-reason = "the clk_core reset pin, asserted asynchronously and released through three-flop synchronizers in both domains"
+reason = "the clk_core reset pin, asserted asynchronously and released through three-flop synchronizers in both domains; its clk_bm synchronizer reaches the free-return FIFOs' clk_bm side and the lanes' credits and outputs only through two further clk_bm flops without a clear (u_core_reset_copy_bm), so that side stops and restarts on clk_bm edges (own check reset-crossing)"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_bm_n"]
-to = ["u_bm_port_reset.stage", "u_bm_reset.stage", "u_bm_reset_core.stage"]
+to = ["u_bm_port_reset.stage", "u_bm_reset.stage", "u_bm_reset_core.stage", "u_bm_fifo_reset.stage"]
 modes = ["func"]
-reason = "the clk_bm reset pin, asserted asynchronously and released through three-flop synchronizers in both domains"
+reason = "the clk_bm reset pin, asserted asynchronously and released through three-flop synchronizers in both domains, and a five-flop one for the free-return FIFOs' clk_bm side; its clk_core synchronizer reaches the FIFOs' clk_core side and the banks' free queues only through two further clk_core flops without a clear (u_bm_reset_copy_core), so the banks stop and resume popping on clk_core edges (own check reset-crossing)"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,7 +96,7 @@ reason = "FIFO words, read on clk_bm only below the synchronized write pointer"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/grade_1g/b2/src/models/fakeregfile_128x64.sv"]
+model = ["build/grade_1g/rc/src/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "mro_part"
