@@ -240,8 +240,9 @@ include $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk))) mk/handoff.mk
 
 # continuous integration
 # The bench with coverage and mutants, the B1 and B2 benches on the patched copies, the placed
-# partition with its equivalence proofs and floorplan check, and both levels' constraints
-# in both grades are judged on every landing. The bench checks and the partition's flow run side by side.
+# partition with its equivalence proofs and floorplan check, both levels' constraints in both
+# grades, and the reset-crossing copy's bench and check are judged on every landing. The bench
+# checks and the partition's flow run side by side.
 CI_OUT := $(BUILD)/ci
 
 # The bench checks run in the background of the flow's own make call, because the stock
@@ -251,10 +252,10 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/checks.log 2>&1 & checks_pid=$$!; \
 	$(MAKE) ci-flow && $(MAKE) early-part early-top && $(MAKE) grade-1g-place-part \
-		&& $(MAKE) grade-1g-early-part grade-1g-early-top; flow_status=$$?; \
+		&& $(MAKE) grade-1g-early-part grade-1g-early-top && $(MAKE) ci-reset-crossing; flow_status=$$?; \
 	wait $$checks_pid; checks_status=$$?; cat $(CI_OUT)/checks.log; \
 	[ $$flow_status = 0 ] && [ $$checks_status = 0 ]
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 15 passed, 0 failed"
 
 # Coverage and mutants each get a run of their own: taken together in one run, both
 # stopped on a log file that had gone from their folders. The four runs share no folder,
@@ -284,4 +285,13 @@ ci-mutants:
 ci-flow:
 	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
 
-.PHONY: ci ci-function $(CI_FUNCTION) ci-flow check-floorplan-part check-floorplan-top check-floorplan-cases
+# The reset-crossing copy that the 1G top is built from: its bench, the own check
+# reset-crossing on the 1G top's synthesized netlist, and the check's bad inputs (a small
+# case, and the A0 and B2 netlists, which keep the erratum). It follows the 1G top's early
+# run, which writes the copy and its netlist.
+ci-reset-crossing:
+	signoff run signoff/kratie_mro_1g.toml --only design,bench --out $(CI_OUT)/function_1g -j 4
+	$(MAKE) --no-print-directory grade-1g-reset-crossing
+	$(MAKE) --no-print-directory reset-crossing-cases
+
+.PHONY: ci ci-function $(CI_FUNCTION) ci-flow ci-reset-crossing check-floorplan-part check-floorplan-top check-floorplan-cases

@@ -88,6 +88,17 @@ same-slot       the 1G grade against the 900 MHz A0 version:  equal             
                 each abstract's macro, size and pins with                            (``own_same_slot_pin``) and a register
                 their shapes, and each layout's die, pins                            file flipped (``own_same_slot_macro``)
                 and macro places and orientations
+reset-crossing  the top's synthesized netlist (the 1G         no violation           a small netlist whose synchronizer
+                grade): each reset pin followed forward                              output gates a register of the other
+                through logic and through the registers                              clock (``own_reset_crossing_gate``);
+                that it clears at once, to every register                            the A0 and B2 netlists, which keep the
+                data input, clock-gate enable, black-box                             erratum of design review R44
+                input and output port that it reaches; a                             (``own_reset_crossing_a0``,
+                register of the other clock that the pin                             ``own_reset_crossing_b2``)
+                does not clear may take it only as a
+                synchronizer's first stage (data straight
+                from a register, output to one register of
+                its own clock and nothing else)
 =============== ============================================= ====================== ==========================================
 
 The chain check of the placed partition (``scripts/check_scan_chains.py``) and the
@@ -108,6 +119,14 @@ project row ``kratie_mro_b2-own-NAME``, and FAIL otherwise.
 ``scripts/endpoint_slack.py`` reads a sign-off run's timing facts for the worst slack at
 groups of register endpoints; the B2 record uses it for the B1 slack at the patch's
 endpoints. It fails on a run with no slack facts (``own_endpoint_slack_empty``).
+
+The reset-crossing check reads the synthesized netlist, before scan, since the scan path
+from a reset synchronizer to the next flop of a chain moves no data in functional
+operation. It takes a register of the pin's own clock as reset with it, because a reset of
+either pin clears or discards all state of its own domain (interface specification,
+Reset). It judges the design only as drawn: clock skew inside the crossings and the timing
+of the copies against the pointer synchronizers rest on the specification's derivation
+(Free-handle return) and are not measured. CI runs it on the 1G top and on its bad inputs.
 
 ``make own-check-cases`` runs every bad input and fails unless each check fails on it with
 the line that the case's ``expect`` file names. The flat timing and clock slew cases need

@@ -13,10 +13,10 @@ SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split eco-limits spares four-state scan-shift nested-pads \
 	hold-area
 GRADE_OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split spares four-state scan-shift nested-pads \
-	hold-area floorplan
+	hold-area floorplan reset-crossing
 
 .PHONY: signoff signoff-900 signoff-grade release own-checks own-check-cases power-goal-part register-file-timing \
-	spare-table $(OWN_CHECKS) same-slot floorplan scan-shift-b1 own-checks-b2
+	spare-table $(OWN_CHECKS) same-slot floorplan scan-shift-b1 own-checks-b2 reset-crossing reset-crossing-cases
 
 # A whole sign-off run at the top takes up to 36 GB, so it holds the sign-off lock alone. The
 # partitions' runs take far less and share it, beside the builds. The 900 MHz configurations
@@ -324,6 +324,27 @@ scan-shift-b1:
 		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro_b1 --simulate '$(SIMULATE)' \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
+# reset crossings of the top's synthesized netlist (design review R44)
+# Each reset pin, and every register that it clears at once, may reach a register of the
+# other clock that it does not clear only through a synchronizer's first stage. The 1G top
+# carries the mend and must pass; the 900 MHz tops (A0, whose netlist B0 and B1 keep, and B2's
+# resynthesis) keep the erratum, and reset-crossing-cases holds them as the check's bad inputs.
+RESET_CROSSING_NETLIST ?= $(TOP_SYNTH)/synth.v
+reset_crossing = python3 scripts/check_reset_crossing.py $(1) $(addprefix --liberty ,$(call own_liberty,SS)) \
+	--blackbox rtl/part/mro_part.sv --clock clk_core --clock clk_bm --reset rst_core_n=clk_core \
+	--reset rst_bm_n=clk_bm --output-domain 'clk_bm=frh_*,scan_out[20]' --output-domain 'clk_core=*'
+
+reset-crossing: synth-top
+	@mkdir -p $(OWN)
+	$(call reset_crossing,$(RESET_CROSSING_NETLIST)) > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
+
+reset-crossing-cases: synth-top synth-b2
+	$(call expect_failure,own_reset_crossing_gate,python3 scripts/check_reset_crossing.py \
+		tests/cases/own_reset_crossing_gate/netlist.v $(addprefix --liberty ,$(call own_liberty,SS)) \
+		--clock clk_a --clock clk_b --reset rst_a_n=clk_a --output-domain 'clk_b=q_*')
+	$(call expect_failure,own_reset_crossing_a0,$(call reset_crossing,$(TOP_SYNTH)/synth.v))
+	$(call expect_failure,own_reset_crossing_b2,$(call reset_crossing,$(B2_SYNTH)/1_2_yosys.v))
+
 # hold buffers against the cell area of each level
 hold-area:
 	@mkdir -p $(OWN)
@@ -423,6 +444,7 @@ own-check-cases:
 	$(call expect_failure,own_same_slot_macro,python3 scripts/check_same_slot.py \
 		--def-reference tests/cases/own_same_slot_macro/reference.def --def-candidate tests/cases/own_same_slot_macro/candidate.def)
 	$(MAKE) --no-print-directory check-b1-frozen-cases
+	$(MAKE) --no-print-directory reset-crossing-cases
 	@echo "own check cases: PASS"
 
 # register file pins
