@@ -562,8 +562,9 @@ carry, and the views give them up to 136 ps more slack than the layout at the
 slow corner (98 ps typical, 76 ps fast). The chip should budget the reset pins
 by the layout's figures under Pins.
 
-Worst view against the flat layout on the release 1.4 layouts (commit
-5305d76), over all ports and the three corners, in ps:
+Worst view against the flat layout, over all ports and the three corners, in
+ps, on the release 1.4 layouts (commit 5305d76), and for ``kratie_mro_1g`` on
+its layout with the reset-crossing mend (design review R44; commit 89bacf9):
 
 ==============  =====================================  =====================================
 Configuration   view above the layout                  view below the layout
@@ -575,10 +576,12 @@ kratie_mro_b0   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan
 kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
 kratie_mro_b2   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
 mro_part_1g     0.43 (slow, hold, ``qw_data[58]``)     7.42 (slow, hold, ``rst_n``)
-kratie_mro_1g   0.25 (typ, hold, ``rel_data[247]``)    1.79 (slow, setup, ``scan_out[3]``)
+kratie_mro_1g   0.17 (typ, hold, ``rel_data[185]``)    1.70 (slow, setup, ``scan_out[1]``)
 ==============  =====================================  =====================================
 
-The 1G top of release 1.3, with B1's function, stood at 0.21 and 1.75 ps.
+The 1G top of release 1.4, with B2's function and without the mend, stood at
+0.25 and 1.79 ps, and that of release 1.3, with B1's function, at 0.21 and
+1.75 ps.
 
 On the release 1.0 layouts the characterised top views, without a margin,
 stood up to 3.77 ps above the layout (``rel_ready[2]``, slow, B0), which failed
@@ -854,7 +857,8 @@ holds the 1G partition.
      - 0.75 handles per clk_core cycle
    * - function
      - B2's at the top in B2, B1's in B1, A0's in B0
-     - B2's (fan-out 0 counted and kept, deferred-count hold)
+     - B2's (fan-out 0 counted and kept, deferred-count hold), with the
+       reset-crossing mend
    * - workload power goal, without 4 mW a register file
      - 54 mW (block)
      - 60 mW (block)
@@ -862,10 +866,14 @@ holds the 1G partition.
      - RVT and LVT
      - RVT, LVT and SLVT on the repaired paths
 
-The grade's top is built from the B2 sources, so its function is B2's, and a
-chip that moves from B0 to the grade sees the fan-out 0 change of B1 (Stepping
-B1) and the hold of B2 (Stepping B2). The 1G top of release 1.3, built from the
-B1 sources, carries the erratum that B2 fixes. Its handle spread must meet the
+The grade's top is built from the B2 sources with the reset-crossing mend, so
+its function is B2's, and a chip that moves from B0 to the grade sees the
+fan-out 0 change of B1 (Stepping B1), the hold of B2 (Stepping B2) and the
+free-return reset rules of the mend: two more clock edges to run after a reset
+pin rises, up to four handles a lane after ``rst_core_n`` falls and the later
+reclaim point (Resets; Duties of the neighbours). The 1G top of release 1.3,
+built from the B1 sources, carries the erratum that B2 fixes, and the 1G tops
+of releases 1.3 and 1.4 carry the reset-crossing erratum (design review R44). Its handle spread must meet the
 1 GHz lane rate (Throughput). The grade has no later stepping. Its spare
 cells are in place and unused.
 

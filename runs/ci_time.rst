@@ -163,3 +163,12 @@ Release 1.4
 
 A dry run from a clean clone of commit 4e2b813, which holds the release 1.4 records, with
 an empty HOME and nothing else running, passed all 12 checks in 668 s.
+
+Reset-crossing mend
+-------------------
+
+CI gained the 1G bench on the reset-crossing copy, the own check reset-crossing on the 1G
+top's synthesized netlist and that check's three bad inputs, after the 1G top's early run
+(15 checks). A dry run from a clean clone of commit 89bacf9, on a rebuilt machine with an
+empty HOME and an empty build folder, beside the 1G partition's sign-off run (8 threads),
+passed all 15 checks in 642 s.

@@ -32,20 +32,20 @@ kratie_mro_1g,bench_init_enq_per_cycle,1
 kratie_mro_1g,bench_one_lane_enq_per_cycle,0.748
 kratie_mro_1g,bench_one_lane_free_per_cycle,0.75
 kratie_mro_1g,bench_rel_per_cycle,4
-kratie_mro_1g,cell_area_um2,6552.7
+kratie_mro_1g,cell_area_um2,6524.27
 kratie_mro_1g,core_area_um2,71484.9
 kratie_mro_1g,die_area_um2,72395.5
-kratie_mro_1g,excepted_endpoints,232
+kratie_mro_1g,excepted_endpoints,252
 kratie_mro_1g,exceptions,14
-kratie_mro_1g,hold_slack_ns,0.013025
+kratie_mro_1g,hold_slack_ns,0.014041
 kratie_mro_1g,max_delays_ns,1
 kratie_mro_1g,period_ns,1
-kratie_mro_1g,power_mw,188.466
-kratie_mro_1g,setup_slack_ns,0.02957
-kratie_mro_1g,synth_cells,26496
-kratie_mro_1g,timed_endpoints,32888
-kratie_mro_1g,wire_length_um,339573
-kratie_mro_1g,workload_power_mw,44.4659
+kratie_mro_1g,power_mw,188.574
+kratie_mro_1g,setup_slack_ns,0.005235
+kratie_mro_1g,synth_cells,26530
+kratie_mro_1g,timed_endpoints,32922
+kratie_mro_1g,wire_length_um,344120
+kratie_mro_1g,workload_power_mw,44.5745
 kratie_mro_b0,bench_activity_end_ns,2606.1
 kratie_mro_b0,bench_activity_start_ns,330.8
 kratie_mro_b0,bench_bank_fallback_rel_per_cycle,1

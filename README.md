@@ -14,10 +14,11 @@ is a metal-only functional ECO on its B0 layout, made with those spares. Steppin
 the top fixes an erratum of A0, B0 and B1 (a count bank's deferred-free count can wrap,
 design review R38) by a second metal-only ECO, on the B1 layout. The speed grade 1G
 (`mro_part_1g`, `kratie_mro_1g`) is a second version of the block with clk_core at
-1 GHz, with B2's function at the top, in the same outlines, pins and macro places, so
-that chip integration can place either version in the same slot.
+1 GHz, with B2's function at the top and the mend of the free return's reset crossings
+(design review R44), in the same outlines, pins and macro places, so that chip
+integration can place either version in the same slot.
 
-<img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade, rebuilt from the B2 copy" width="480">
+<img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade, built from the reset-crossing copy" width="480">
 
 Release 1.4 (below) is the last recorded release. It adds stepping B2 of the top and the
 1G top rebuilt with B2's function. The partition signs off in every stepping and grade:
@@ -28,6 +29,16 @@ release bars on DRC alone, whose one failing rule is an open `tool:` row (the re
 files nested in the partitions, below), and B2 (`kratie_mro_b2`) misses B0's setup and
 transition bars as well after four attempts at its metal-only fix, and is listed open.
 A checkout of main carries no tag, so each release is named here by its commit.
+
+Since release 1.4 the 1G top carries the reset-crossing mend (R44, `runs/reset_crossing.rst`,
+and below under Reset-crossing mend). A reset pin that falls alone close to an edge of the
+other clock could leave a bank's free queue, or a lane's credits and handle, half updated,
+because the other domain's reset reached them without a clock edge. A0, B0, B1 and B2 keep
+that fault as an erratum, since the mend needs new flops and those steppings are metal
+changes; the 1G tops of releases 1.3 and 1.4 carry it too. The mended 1G top passes every
+sign-off check but the DRC `tool:` row (SIGNOFF OPEN at commit 89bacf9) and every own
+check of the grade, the new reset-crossing check among them. The table below gives
+release 1.4's figures; the mended 1G top's stand under Reset-crossing mend.
 
 ## Targets and results
 
@@ -141,6 +152,69 @@ Release 1.3's release runs are listed in this file at commit 6a5060d and later; 
 `kratie_mro_b0` and `kratie_mro_b1` were never run under the release bars, and release
 1.4's runs above stand in for them, on databases equal to release 1.3's.
 
+## Reset-crossing mend
+
+`eco/reset_crossing.patch` applies to the B2 copy (`make rc-source`, `build/rc/src`): each
+side of a free-return FIFO now takes the other domain's reset through two flops of its own
+clock without a clear, which also gate the banks' pops and the lanes' sends, and the clk_bm
+side leaves its own reset two edges later than the rest of its domain. The interface
+changes at the free return: both clocks run five edges after a pin rises (three before), up
+to four handles a lane still arrive at the first four clk_bm edges after `rst_core_n` falls,
+and the buffer manager reclaims after the fourth clk_bm edge after `rst_core_n` rises (the
+third before). The specification, interface specification and integration notes give the
+rules and keep the old ones for A0 to B2 as an erratum (project row
+`free-return-reset-crossing` in `signoff/pending`).
+
+The 1G top was built from this copy and run by `make grade-1g-signoff-grade` on the working
+build of commit 89bacf9, whose 1G netlists and DEFs a clean checkout of that commit built
+again byte for byte (`runs/signoff/reset_crossing_1g.txt`). Release 1.4's 1G top, built
+from the B2 copy, stands beside it:
+
+| Item | Target (1G) | Top 1G with the mend (89bacf9) | Top 1G of release 1.4 (5305d76) | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; drc open on the `tool:` row alone (M4.W.3, 984 markers on the deck's draw of 146 windows) | FAIL under the release bars on the same row (828) | sign-off |
+| clk_core setup at SS | 1.000 ns, 30 ps uncertainty | +5.2 ps (`cmp_data[16]` into the completion register) (e) | +29.6 ps (e) | sign-off slack |
+| Hold at SS and FF | 10 ps uncertainty | +14.0 ps | +13.0 ps | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | setup +24.2 ps, hold +9.5 ps (e) | setup +49.6 ps, hold +9.5 ps (e) | own check flat-timing |
+| Max transition, data and clock | 80 and 80 ps | met; worst clock pin 63.0 ps | met; 77.7 ps | sign-off electrical; own check clock-slew |
+| Clock-pin slew at typical, port registers from the mean arrival | 60 ps; 50 ps | 41.3 ps; 25.7 ps | 39.3 ps; 31.7 ps | sign-off clocks |
+| Register-file clock pins | 80 ps, aimed 10 ps ahead | 41.4 ps at SS; 4.8 ps ahead | 42.3 ps; 3.8 ps ahead | register-file timing of the 1G run |
+| Reset crossings | each pin reaches the other domain only through a synchronizer | pass: two first stages, no violation | not run; the B2 netlist of its function fails (82 and 264 violations) | own check reset-crossing |
+| Spares, SLVT, hold-buffer area | about 1.5%; 32%; under 8% | 848, 1.84%, 22.1 um; 3.9%; 3.45% | 848, 1.82%, 22.1 um; 3.2%; 4.48% | own checks spares, vt-mix, hold-area |
+| Static IR drop | 3% per rail, 2.0% at the top | 1.18%, sum 1.56% (e) | 1.18%, sum 1.56% (e) | sign-off ir; own check ir-split |
+| Bench rates, completion to release | 1 and 4 per cycle; 7 cycles | 1.000, 4.000; 5 | 1.000, 4.000; 5 | bench |
+| Coverage; mutants | 90%; 85% of 30, 70% of 20 in control | 100%, 99.3%; 96.7%, 100% | the same | sign-off coverage, mutants |
+| Workload power (less 4 mW a register file) | 60 mW | 44.6 mW (e) | 44.5 mW (e) | sign-off goals |
+| Same slot as the 900 MHz A0 | pins, die and macro places equal | equal | equal | own check same-slot |
+| Hand-off views against the flat layout | within the view check's bounds | 16 of 16 checks pass for `mro_part`, `kratie_mro` and both 1G configurations; at most 0.17 ps above and 1.70 ps below | 0.25 and 1.79 ps | `make handoff` |
+
+Sizes: 26,538 synthesized cells and 7,426 registers at the top (nine registers more than
+the B2 copy: the two copies and the clk_bm side's five-stage synchronizer), 46,832 placed.
+The floorplan check failed inside the run, because a comment in the 1G constraints changed
+the top's synthesis stamp and the check's prerequisite started the flow again under a
+parallel make; after `make grade-1g-final-top` rebuilt the same database it passed alone.
+The 900 MHz configurations were not run again; their figures are release 1.4's.
+
+## Changes since 1.4
+
+- The reset-crossing mend (design review R44), above: `eco/reset_crossing.patch` on the B2
+  copy, `make rc-source`, the 1G top built from it, the bench's free-return windows, the
+  new reset rules in the specification, interface specification and integration notes,
+  the 1G top's reset crossing declarations and constraint comments, and the erratum of A0
+  to B2 (`signoff/pending`, `doc/design_review.rst`).
+- Own check `reset-crossing` (`scripts/check_reset_crossing.py`, `make reset-crossing`,
+  `doc/signoff_scripts.rst`) among the grade's own checks, with its bad inputs (a small
+  netlist, and the A0 and B2 netlists) in `make reset-crossing-cases`, which
+  `make own-check-cases` runs.
+- Documents: occupancy counted at E1 from the fourth cycle after a release, the write in
+  the partition input register counted by queue-empty-after, configuration words and
+  kind 3 never held at E1 and reads held only for the dispatch register, and the free delay
+  from an error event to its counter are stated; the specification's scan-port budget in
+  func (100 ps in and out) and the four-state test's comment on its reset length are
+  corrected.
+- CI runs the 1G bench on the reset-crossing copy, the reset-crossing check on the 1G top
+  and its bad inputs after the 1G top's early run: 15 checks.
+
 ## Changes since 1.3
 
 The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
@@ -185,14 +259,16 @@ Closed:
   findings of both plan reviews, of the later review (R13 to R17), of both reviews of the
   clock-gated register files (R18 to R27), of the release 1.2 plan and the B1 change
   (R28 to R34), of the release 1.3 plan (R35 to R37), the project's own R38 and the
-  release 1.4 plan (R39 to R43), each covered by a named run or check, or listed open.
+  release 1.4 plan (R39 to R43) and the project's own R44, each covered by a named run or
+  check, or listed open.
   The specification and the integration notes give the free-return rate per lane and the
   handle spread that one enqueue per cycle needs (R37), and the grade's clocks, budgets
   and power.
 - Two protocol models, run by `make model`, each with a variant that is seen to fail.
 - RTL of both levels at full size, OQ_DEPTH 64, as release 1.1 has it. The B1 change is
-  `eco/b1.patch` on a copy and the B2 change `eco/b2.patch` on the B1 copy, with no
-  define. The grade needed no RTL change of its own (R35).
+  `eco/b1.patch` on a copy, the B2 change `eco/b2.patch` on the B1 copy and the
+  reset-crossing mend `eco/reset_crossing.patch` on the B2 copy, with no define. The grade
+  needed no RTL change of its own (R35).
 - The bench passes in the sign-off command at both levels, on the B1 and B2 copies and
   on the grade's top; coverage and mutants pass their bars. CI runs the B1 and B2 benches
   too. R37 and R38 have their bench runs (`one_lane`, `deferred_hold`), and
@@ -208,14 +284,23 @@ Closed:
   `kratie_mro_b1`, missing from release 1.3, are among them.
 - The speed grade 1G at 1.000 ns with the specification's port budgets (R36)
   (`runs/grade_1g.rst`): `mro_part_1g` SIGNOFF PASS under the release bars; the 1G top,
-  rebuilt from the B2 copy, passes every sign-off check but the DRC `tool:` row in one
-  whole run (its `record` aside at 5305d76, above), and all twelve own checks of the grade
-  pass on it (flat timing, clock-path slew, utilization, Vt mix, IR split, spares,
-  four-state, scan shift, nested pads, hold-buffer area, floorplan, same slot).
+  rebuilt from the B2 copy, passed every sign-off check but the DRC `tool:` row in
+  release 1.4's whole run (its `record` aside at 5305d76, above), and all twelve own
+  checks of the grade passed on it (flat timing, clock-path slew, utilization, Vt mix, IR
+  split, spares, four-state, scan shift, nested pads, hold-buffer area, floorplan, same
+  slot).
+- The reset-crossing mend (R44) in the 1G top (`runs/reset_crossing.rst`): built from the
+  reset-crossing copy, SIGNOFF OPEN at 89bacf9 on the DRC `tool:` row alone (28 checks
+  pass, setup +5.2 ps, hold +14.0 ps), `mro_part_1g` SIGNOFF PASS again, and all thirteen
+  own checks of the grade pass, the new reset-crossing check among them (the floorplan
+  check after a rebuild, above); the check fails on the A0 and B2 netlists and on its
+  small case. The bench passes on the copy with the new free-return windows, and a clean
+  checkout of 89bacf9 builds the same 1G netlists and DEFs.
 - The 900 MHz A0, B0 and B1 databases are release 1.2's and 1.3's, byte for byte, and
   their recorded figures repeat release 1.2's (`record` passes in each release run).
-- The 1G partition's register-file clock, 3.5 ps behind its flops' mean, and the 1G top's
-  hold-buffer rise are traced (`runs/register_file_timing.rst`, `runs/grade_1g.rst`).
+- The 1G partition's register-file clock, 3.5 ps behind its flops' mean, and release 1.4's
+  1G top's hold-buffer rise are traced (`runs/register_file_timing.rst`,
+  `runs/grade_1g.rst`).
 - Spare islands in A0 and B0 of both levels and in the grade, unmoved and unused by every
   stage and the B0 ECO, counted and measured by the own check `spares`.
 - `make` builds the routed A0 database and GDS of each level, the B0 database and GDS of
@@ -236,16 +321,25 @@ Closed:
 - `make handoff` on the release run's build (5305d76): all 32 checks pass for the eight
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
   layout (`runs/handoff.rst`); the integration notes give each configuration's figures.
-- CI (`bash .ci/run`) passes: 12 checks in 668 s at 4e2b813 and 749 s at 632ff3c (beside
-  the release run's top sign-off), each with an empty HOME from a clean clone
-  (`runs/ci_time.rst`); later commits differ only in records.
+  For the mended 1G top (89bacf9), 16 of 16 checks pass for `mro_part`, `kratie_mro` and
+  both 1G configurations.
+- CI (`bash .ci/run`) passes: 15 checks in 642 s at 89bacf9, beside the 1G partition's
+  sign-off run, with an empty HOME from a clean clone (`runs/ci_time.rst`); later commits
+  differ only in records and documents.
 
 Open:
 
 - No top is signed off: the five tops fail the release bars on the DRC `tool:` row, and B2
-  on its own misses as well (below). The 1G top's release verdict on the committed
-  figures comes from its run at 2dd5346 on the release build, not from the run of
-  5305d76, whose `record` failed on three unrecorded figures.
+  on its own misses as well (below). The mended 1G top's run at 89bacf9 was made with the
+  normal bars and `--record`, and is OPEN on that row alone; no release run has been
+  made on it, and `runs/signoff.csv` now holds its figures, not those of release 1.4's 1G
+  top.
+- Erratum of A0, B0, B1 and B2 (project row `free-return-reset-crossing`, R44): their
+  databases stay as released and keep the reset crossings that the own check
+  reset-crossing fails on; a 900 MHz top with the mend needs new base layers, and none
+  has been built. The mended 1G top rests on the derivation of its edge counts in the
+  specification; no gate-level simulation with timing of a pin falling near an edge of
+  the other clock was run.
 - B2 (`kratie_mro_b2`, pending rows): after four attempts the metal-only fix misses B0's
   bars, by 4.1 ps of setup at one decrement-queue register and with 32 pins over the
   80 ps transition limit at SS (worst 117.9 ps) on the taps of count flops that lie 11 to
@@ -267,7 +361,7 @@ Open:
   passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in release
   1.4's run with the command at 1.6d on all five tops: the same rule alone, 1,068 markers
   on each 900 MHz top and 828 on the rebuilt 1G top (the deck runs on a draw of the die's
-  windows).
+  windows), and again on the mended 1G top at 89bacf9 (984 markers).
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives,
   which a write clears and only about 10^9 cycles reach; the tops of B2 and 1G stand at
   29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
@@ -283,9 +377,12 @@ Open:
   aim of 10 ps ahead: four of eight keep their leaf's feed, 39 to 47 ps after their aim
   (`runs/register_file_timing.rst`). Setup and hold at their pins hold; a finer feed would
   change the 1G partition's database, which this release keeps.
-- The 1G top's hold-buffer area rose to 4.48% (3.22% in release 1.3), under its 8% bar;
-  traced to the shift paths of the release lanes and count banks on a tree that came out
-  different, not reduced (`runs/grade_1g.rst`).
+- Release 1.4's 1G top had 4.48% of hold-buffer area (3.22% in release 1.3), under its
+  8% bar, traced to the shift paths of the release lanes and count banks on a tree that
+  came out different, not reduced (`runs/grade_1g.rst`); the mended 1G top has 3.45%.
+- The mended 1G top meets setup by 5.2 ps at the completion inputs (`cmp_data[16]` into
+  C1), against 29.6 ps for release 1.4's 1G top from `rel_ready[1]`; the change was not
+  traced.
 - Review findings left open from release 1.1: R25, R26, R27 (see the review table).
 - Every figure that rests on the register files' typical-only timing view or on their
   Liberty power is an estimate (marked (e)); the kit has no GDS for them either, so they
@@ -297,8 +394,10 @@ The test command is `bash .ci/run`, which runs `make ci`: the testbench, coverag
 mutants through the sign-off command, and the B1 and B2 benches on the patched copies, side by side,
 and beside them the partition through synthesis and global placement with equivalence
 proofs of its synthesized and placed netlists, the floorplan check on the placed
-partition and on its bad cases, and then the early constraint runs on both levels, at
-900 MHz and in the 1G grade. At commit 4e2b813 it took 668 s (`runs/ci_time.rst`).
+partition and on its bad cases, then the early constraint runs on both levels, at
+900 MHz and in the 1G grade, and last the 1G bench on the reset-crossing copy, the own
+check reset-crossing on the 1G top's netlist and that check's bad inputs (15 checks). At
+commit 89bacf9 it took 642 s (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
@@ -314,6 +413,8 @@ partition and on its bad cases, and then the early constraint runs on both level
 | `make b2-source`, `make synth-b2`, `make b2-patch` | the B2 copy in `build/b2/src` (the B1 copy with `eco/b2.patch`), its resynthesis, and the B2 patch from the routed B1 netlist, mapped onto spare functions and proved |
 | `make eco-b2`, `make equiv-eco-b2`, `make b2-record` | the metal-only B2 ECO on the top's routed B1 database, the proof of its routed netlist, and its record's tables and picture in `runs/` |
 | `make own-checks-b2` | the own checks of the B2 top with the B0 partitions, after its sign-off run |
+| `make rc-source` | the reset-crossing copy in `build/rc/src` (the B2 copy with `eco/reset_crossing.patch`), which the 1G top is built from |
+| `make reset-crossing`, `make reset-crossing-cases` | the own check reset-crossing on a top's synthesized netlist (`make grade-1g-reset-crossing` for the 1G top), and its bad inputs: a small netlist and the A0 and B2 netlists |
 | `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (as `make release`, 202 minutes for the eight configurations at 5305d76) |
 | `make grade-1g-TARGET` | TARGET of the 1G grade in `build/grade_1g`, for example `make grade-1g-final-top` or `make grade-1g-signoff-grade` |
 | `make release` | `make signoff` with the release bars, comparing the figures with `runs/signoff.csv` instead of writing them |
