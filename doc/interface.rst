@@ -371,8 +371,9 @@ which the synchronizer's output rises, is therefore the first that counts.
 Pulses sampled at edge 2 or before are lost. A buffer manager whose credit
 output is a clk_bm flop may launch its first credit at edge 2. It must not
 send a credit earlier, because the lane would stay short of that credit until
-the next reset. The lanes send no handle before edge 6, after either pin (edge
-4 in steppings A0 to B2).
+the next reset. The lanes send no handle before clk_bm edge 6 after either pin
+rises, counted from the first clk_bm edge at which that pin's clk_bm
+synchronizer samples it high (edge 4 in steppings A0 to B2).
 
 Reset of clk_core alone
 -----------------------

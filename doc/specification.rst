@@ -302,8 +302,8 @@ on edges of the local clock, and each register there takes either the old or
 the new value whole (design review R44).
 
 When ``rst_core_n`` falls, the clk_bm copy falls on the second or third rising
-clk_bm edge after it, which can be no later than the cleared write pointer
-reaches the clk_bm side through its three-flop synchronizer. Until then the
+clk_bm edge after it, no later than the cleared write pointer can reach the
+clk_bm side through its three-flop synchronizer. Until then the
 side sends as before, so the handles transferred at the first four rising
 clk_bm edges after the fall, one per lane and edge at most, are whole handles
 that the banks freed before the reset; some arrive after the pin has risen again
