@@ -84,14 +84,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_port_reset.stage", "u_core_reset.stage", "u_core_reset_bm.stage"]
 modes = ["func"]
-reason = "the clk_core reset pin, asserted asynchronously and released through three-flop synchronizers in both domains"
+reason = "the clk_core reset pin, asserted asynchronously and released through three-flop synchronizers in both domains; the release is synchronized, but the assertion of the clk_bm synchronizer reaches the lanes' credits, frh_valid and frh_handle through logic without a clk_bm edge (erratum, design review R44; the own check reset-crossing fails on the A0 and B2 netlists)"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_bm_n"]
 to = ["u_bm_port_reset.stage", "u_bm_reset.stage", "u_bm_reset_core.stage"]
 modes = ["func"]
-reason = "the clk_bm reset pin, asserted asynchronously and released through three-flop synchronizers in both domains"
+reason = "the clk_bm reset pin, asserted asynchronously and released through three-flop synchronizers in both domains; the release is synchronized, but the assertion of the clk_core synchronizer reaches the banks' free queues through logic without a clk_core edge (erratum, design review R44; the own check reset-crossing fails on the A0 and B2 netlists)"
 
 [[crossing]]
 scheme = "qualified"
