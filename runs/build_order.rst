@@ -176,3 +176,20 @@ files equal release 1.3's, and B2's three files equal the working build's above.
 partition's and top's netlists and DEFs of the two folders are equal too (sha256 of the
 four files in each folder; ``scripts/build_digests.sh`` does not list the grade's
 folder).
+
+Reset-crossing mend
+-------------------
+
+The project moved to a rebuilt machine with an empty build folder. Its working build of
+the 900 MHz A0 levels gave the digests of release 1.2 to 1.4 above (partition netlist
+``7619055f3794ba06``, DEF ``cfa35ce95ada8c88``; top netlist ``652ce2464a0042c1``, DEF
+``fbdf64b3c4f23202``). The 1G top, now built from the reset-crossing copy, gave netlist
+``3655b4eac3729625`` and DEF ``fe893e72368ab004`` in the working build and in a clean
+checkout of commit 89bacf9 built from an empty folder (``make grade-1g-final-top``); the
+1G partition gave netlist ``df916eb6cd8ea1c9`` and DEF ``89bca79fe5f96e6b`` in both.
+
+The clean checkout's ``make release`` at commit e231d68, in an empty build folder, gave
+the eleven A0, B0 and B1 digests of the release 1.2 table above and B2's netlist
+``d091bf25eff0bd47`` and DEF ``4530a0de5960e9e8`` of the release 1.4 landing; B2's
+resynthesised netlist gave ``84223afc09533176``, as in the working build. Its four 1G
+files equal the working build's above.

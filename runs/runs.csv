@@ -122,3 +122,11 @@ release_1_4,top,release_1g,29.6,0,13.0,0,828,6552.7,5305d76,make release; kratie
 release_1_4,top,release_1g,29.6,0,13.0,0,828,6552.7,2dd5346,signoff run --release of kratie_mro_1g again on the release build with the three bench figures recorded; SIGNOFF FAIL: 29 pass incl. lock and record; drc fails on the open tool row alone
 reset_crossing_1g,mro_part,signoff_1g,47.7,0,9.5,0,0,3660.9,89bacf9,make grade-1g-signoff-grade (--record) on the rebuilt machine; mro_part_1g SIGNOFF PASS 29 checks; figures equal release 1.4's
 reset_crossing_1g,top,signoff_1g,5.2,0,14.0,0,984,6524.3,89bacf9,1G top from the reset-crossing copy; kratie_mro_1g SIGNOFF OPEN 28 pass; drc open on the tool row alone (984 M4.W.3 on 146 of 726 windows); worst setup cmp_data[16] into C1; own checks pass (floorplan again alone after a rebuild)
+release_1_5,mro_part,release_a0,119.7,0,14.2,0,0,3467.3,e231d68,make release on a rebuilt machine; mro_part SIGNOFF PASS 30 checks incl. record and faults
+release_1_5,top,release_a0,30.5,0,13.9,0,1068,5920.6,e231d68,make release; kratie_mro SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
+release_1_5,mro_part,release_b0,119.7,0,9.2,0,0,3469.0,e231d68,make release; mro_part_b0 SIGNOFF PASS 30 checks incl. record and frozen
+release_1_5,top,release_b0,30.5,0,8.9,0,1068,5921.2,e231d68,make release; kratie_mro_b0 SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the open tool row alone
+release_1_5,top,release_b1,30.5,0,8.9,0,1068,5921.2,e231d68,make release; kratie_mro_b1 SIGNOFF FAIL: 31 pass incl. record frozen and faults; drc fails on the open tool row alone
+release_1_5,top,release_b2,-4.1,-4.1,8.9,0,1068,5921.2,e231d68,make release; kratie_mro_b2 SIGNOFF FAIL: 29 pass incl. record frozen equiv and faults; slack electrical and drc fail on their open rows
+release_1_5,mro_part,release_1g,47.7,0,9.5,0,0,3660.9,e231d68,make release; mro_part_1g SIGNOFF PASS 30 checks incl. record and faults
+release_1_5,top,release_1g,5.2,0,14.0,0,984,6524.3,e231d68,make release; kratie_mro_1g with the reset-crossing mend SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone

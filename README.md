@@ -20,30 +20,32 @@ integration can place either version in the same slot.
 
 <img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade, built from the reset-crossing copy" width="480">
 
-Release 1.4 (below) is the last recorded release. It adds stepping B2 of the top and the
-1G top rebuilt with B2's function. The partition signs off in every stepping and grade:
-SIGNOFF PASS for `mro_part`, `mro_part_b0` and `mro_part_1g` under the release bars,
-each with its workload power goal met. The tops are not signed off by the sign-off
-command: `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1` and `kratie_mro_1g` fail the
-release bars on DRC alone, whose one failing rule is an open `tool:` row (the register
-files nested in the partitions, below), and B2 (`kratie_mro_b2`) misses B0's setup and
-transition bars as well after four attempts at its metal-only fix, and is listed open.
-A checkout of main carries no tag, so each release is named here by its commit.
+Release 1.5 (below) is the last recorded release. It puts the reset-crossing mend into the
+1G top (R44, `runs/reset_crossing.rst`, and below under Reset-crossing mend). A reset pin
+that falls alone close to an edge of the other clock could leave a bank's free queue, or a
+lane's credits and handle, half updated, because the other domain's reset reached them
+without a clock edge. A0, B0, B1 and B2 keep that fault as an erratum, since the mend needs
+new flops and those steppings are metal changes; the 1G tops of releases 1.3 and 1.4 carry
+it too. Release 1.5's 900 MHz databases are those of releases 1.2 to 1.4, byte for byte.
 
-Since release 1.4 the 1G top carries the reset-crossing mend (R44, `runs/reset_crossing.rst`,
-and below under Reset-crossing mend). A reset pin that falls alone close to an edge of the
-other clock could leave a bank's free queue, or a lane's credits and handle, half updated,
-because the other domain's reset reached them without a clock edge. A0, B0, B1 and B2 keep
-that fault as an erratum, since the mend needs new flops and those steppings are metal
-changes; the 1G tops of releases 1.3 and 1.4 carry it too. The mended 1G top passes every
-sign-off check but the DRC `tool:` row (SIGNOFF OPEN at commit 89bacf9) and every own
-check of the grade, the new reset-crossing check among them. The table below gives
-release 1.4's figures; the mended 1G top's stand under Reset-crossing mend.
+The partition signs off in every stepping and grade: SIGNOFF PASS for `mro_part`,
+`mro_part_b0` and `mro_part_1g` under the release bars, each with its workload power goal
+met. The tops are not signed off by the sign-off command: `kratie_mro`, `kratie_mro_b0`,
+`kratie_mro_b1` and `kratie_mro_1g` (with the mend) fail the release bars on DRC alone,
+whose one failing rule is an open `tool:` row (the register files nested in the
+partitions, below), and B2 (`kratie_mro_b2`) misses B0's setup and transition bars as well
+after four attempts at its metal-only fix, and is listed open. Every own check passed in
+the release run, the new reset-crossing check among them, but B2's flat timing, which
+reads OPEN through its pending row. A checkout of main carries no tag, so each release is
+named here by its commit.
 
 ## Targets and results
 
-The figures of release 1.4 come from one `make release` on a clean checkout of commit
-5305d76 (`runs/signoff/release_1_4.txt`): `make signoff` with the sign-off command's
+The table's figures were first given by release 1.4 and repeat in release 1.5 (below),
+whose `record` check passed on all eight configurations against `runs/signoff.csv`, except
+the column Top 1G: that is release 1.4's 1G top, without the mend, and release 1.5's 1G top
+stands under Reset-crossing mend. The figures of release 1.4 come from one `make release`
+on a clean checkout of commit 5305d76 (`runs/signoff/release_1_4.txt`): `make signoff` with the sign-off command's
 release bars on each of its eight runs, which compare each run's figures with
 `runs/signoff.csv` (the check `record`) instead of writing them. It built every level
 from RTL to GDS at 900 MHz with both B0 ECOs, the B1 and B2 patches and ECOs and their
@@ -126,31 +128,38 @@ bank 1 through the B1 demand adder's carry into the hold and the decrement queue
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.4 | 4f4cfca, which records the runs below (this file describes them from the next commit); its build inputs are those of 5305d76 | above | `git checkout 4f4cfca`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.5 | the commit that adds `runs/signoff/release_1_5.txt`; its build inputs are those of e231d68 | below, above for the 900 MHz configurations and the 1G partition, and under Reset-crossing mend for the 1G top | `git checkout` that commit, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.4 | 4f4cfca, which records its runs (this file describes them from the next commit); its build inputs are those of 5305d76 | above, and `runs/signoff/release_1_4.txt` | `git checkout 4f4cfca`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
 | 1.3 | 6a5060d, which records its runs; its build inputs are those of 4d90544 | `runs/signoff/release_1_3.txt`, `runs/signoff/release_1_3_release_runs.txt` and this file at that commit | `git checkout 6a5060d`, then `make` and `make signoff` in an empty build folder; its 900 MHz A0, B0 and B1 databases and `mro_part_1g` are those of release 1.4, byte for byte, while its 1G top carries B1's function (built again from that commit in the release 1.4 landing, `runs/grade_1g.rst`); `signoff lock` fails there only because B2's limits file is missing |
 | 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there because the 1G and B2 limits files are missing |
 | 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; `signoff lock` fails there because the B1, 1G and B2 limits files are missing |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
 
-The release runs of release 1.4 are the eight runs of `make release` above; each printed
-its items, and the failed ones are those of `signoff/pending`, which the release bars let
-none stand, but for the 1G top's `record` at 5305d76:
+The release runs of release 1.5 are the eight runs of one `make release` on a clean
+checkout of e231d68 in an empty build folder, on a rebuilt machine, in 138 minutes
+(`runs/signoff/release_1_5.txt`). The lock folder stood beside the checkout, so `lock`
+compared the limits and passed in every run, and `record` passed in every run against the
+figures of `runs/signoff.csv`. Each printed its items, and the failed ones are those of
+`signoff/pending`, which the release bars let none stand:
 
-| Configuration | Release run, at commit | Verdict |
-|---|---|---|
-| `mro_part` | 5305d76 | SIGNOFF PASS, 30 checks, lock, record and faults among them |
-| `mro_part_b0` | 5305d76 | SIGNOFF PASS, 30 checks, lock, record and frozen among them |
-| `kratie_mro` | 5305d76 | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
-| `kratie_mro_b0` | 5305d76 | SIGNOFF FAIL: 30 checks pass, frozen and record among them; drc fails on the open `tool:` row alone (1,068) |
-| `kratie_mro_b1` | 5305d76 | SIGNOFF FAIL: 31 checks pass, frozen, faults and record among them; drc fails on the open `tool:` row alone (1,068) |
-| `kratie_mro_b2` | 5305d76 | SIGNOFF FAIL: 29 checks pass, frozen, equiv, faults and record among them; slack (-4.1 ps, one endpoint), electrical (32 pins over 80 ps at SS) and drc (1,068, `tool:`) fail, each on its open row |
-| `mro_part_1g` | 5305d76 | SIGNOFF PASS, 30 checks, lock, record and faults among them |
-| `kratie_mro_1g` | 5305d76 | SIGNOFF FAIL: 28 checks pass; drc fails on the open `tool:` row (828 M4.W.3 markers), and record on three figures missing from `runs/signoff.csv` |
-| `kratie_mro_1g` | 2dd5346, same build | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (828) |
+| Configuration | Verdict of its release run at e231d68 |
+|---|---|
+| `mro_part` | SIGNOFF PASS, 30 checks, lock, record and faults among them |
+| `mro_part_b0` | SIGNOFF PASS, 30 checks, lock, record and frozen among them |
+| `kratie_mro` | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
+| `kratie_mro_b0` | SIGNOFF FAIL: 30 checks pass, frozen and record among them; drc fails on the open `tool:` row alone (1,068) |
+| `kratie_mro_b1` | SIGNOFF FAIL: 31 checks pass, frozen, faults and record among them; drc fails on the open `tool:` row alone (1,068) |
+| `kratie_mro_b2` | SIGNOFF FAIL: 29 checks pass, frozen, equiv, faults and record among them; slack (-4.1 ps, one endpoint), electrical (32 pins over 80 ps at SS) and drc (1,068, `tool:`) fail, each on its open row |
+| `mro_part_1g` | SIGNOFF PASS, 30 checks, lock, record and faults among them |
+| `kratie_mro_1g`, with the mend | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (984 M4.W.3 markers) |
 
-Release 1.3's release runs are listed in this file at commit 6a5060d and later; its
-`kratie_mro_b0` and `kratie_mro_b1` were never run under the release bars, and release
-1.4's runs above stand in for them, on databases equal to release 1.3's.
+The same run built every level from RTL, both B0 ECOs, the B1 and B2 patches and ECOs with
+their proofs and both levels of the 1G grade, and ran every own check: all pass, but B2's
+flat timing, which reads OPEN through its pending row; reset-crossing and same-slot are
+among them. `make own-check-cases` on that build then saw every check fail on its bad
+input. The build gave the fourteen digests of `scripts/build_digests.sh` of release 1.4
+and the working build's 1G files (`runs/build_order.rst`). Release 1.4's release runs are
+listed in this file at commit 63c031f and earlier, and release 1.3's at 6a5060d.
 
 ## Reset-crossing mend
 
@@ -172,7 +181,7 @@ from the B2 copy, stands beside it:
 
 | Item | Target (1G) | Top 1G with the mend (89bacf9) | Top 1G of release 1.4 (5305d76) | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; drc open on the `tool:` row alone (M4.W.3, 984 markers on the deck's draw of 146 windows) | FAIL under the release bars on the same row (828) | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; drc open on the `tool:` row alone (M4.W.3, 984 markers on the deck's draw of 146 windows); under the release bars in release 1.5 (e231d68), FAIL on that row alone, 29 checks pass, record among them | FAIL under the release bars on the same row (828) | sign-off |
 | clk_core setup at SS | 1.000 ns, 30 ps uncertainty | +5.2 ps (`cmp_data[16]` into the completion register) (e) | +29.6 ps (e) | sign-off slack |
 | Hold at SS and FF | 10 ps uncertainty | +14.0 ps | +13.0 ps | sign-off slack |
 | Flat timing across the hierarchy | no negative slack | setup +24.2 ps, hold +9.5 ps (e) | setup +49.6 ps, hold +9.5 ps (e) | own check flat-timing |
@@ -277,6 +286,12 @@ Closed:
   follows the RTL.
 - The locked limits, eight files with B2's, are the project's copies and pass
   `signoff lock`; none was found to misstate the requirements.
+- Release 1.5 is recorded from one `make release` on a clean checkout of e231d68, on a
+  rebuilt machine: all eight configurations built and run whole under the release bars,
+  `record` passing in all eight, and every own check passing in the same run, the
+  reset-crossing check among them (B2's flat timing read OPEN through its pending row),
+  138 minutes (`runs/signoff/release_1_5.txt`); `make own-check-cases` passed on its
+  build. Its 900 MHz databases equal releases 1.2 to 1.4's, byte for byte.
 - Release 1.4 is recorded from one `make release` on a clean checkout of 5305d76: all
   eight configurations built and run whole under the release bars, and every own check
   passing in the same run (B2's flat timing read OPEN through its pending row), 202
@@ -285,7 +300,7 @@ Closed:
 - The speed grade 1G at 1.000 ns with the specification's port budgets (R36)
   (`runs/grade_1g.rst`): `mro_part_1g` SIGNOFF PASS under the release bars; the 1G top,
   rebuilt from the B2 copy, passed every sign-off check but the DRC `tool:` row in
-  release 1.4's whole run (its `record` aside at 5305d76, above), and all twelve own
+  release 1.4's whole run (its `record` aside at 5305d76, as this file at commit 63c031f gives), and all twelve own
   checks of the grade passed on it (flat timing, clock-path slew, utilization, Vt mix, IR
   split, spares, four-state, scan shift, nested pads, hold-buffer area, floorplan, same
   slot).
@@ -293,8 +308,8 @@ Closed:
   reset-crossing copy, SIGNOFF OPEN at 89bacf9 on the DRC `tool:` row alone (28 checks
   pass, setup +5.2 ps, hold +14.0 ps), `mro_part_1g` SIGNOFF PASS again, and all thirteen
   own checks of the grade pass, the new reset-crossing check among them (the floorplan
-  check after a rebuild, above); the check fails on the A0 and B2 netlists and on its
-  small case. The bench passes on the copy with the new free-return windows, and a clean
+  check after a rebuild, above), and all of them again inside release 1.5's run; the check
+  fails on the A0 and B2 netlists and on its small case. The bench passes on the copy with the new free-return windows, and a clean
   checkout of 89bacf9 builds the same 1G netlists and DEFs.
 - The 900 MHz A0, B0 and B1 databases are release 1.2's and 1.3's, byte for byte, and
   their recorded figures repeat release 1.2's (`record` passes in each release run).
@@ -330,9 +345,8 @@ Closed:
 Open:
 
 - No top is signed off: the five tops fail the release bars on the DRC `tool:` row, and B2
-  on its own misses as well (below). The mended 1G top's run at 89bacf9 was made with the
-  normal bars and `--record`, and is OPEN on that row alone; no release run has been
-  made on it, and `runs/signoff.csv` now holds its figures, not those of release 1.4's 1G
+  on its own misses as well (below). The mended 1G top fails the release bars on that row
+  alone (release 1.5); `runs/signoff.csv` holds its figures, not those of release 1.4's 1G
   top.
 - Erratum of A0, B0, B1 and B2 (project row `free-return-reset-crossing`, R44): their
   databases stay as released and keep the reset crossings that the own check
@@ -361,7 +375,8 @@ Open:
   passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in release
   1.4's run with the command at 1.6d on all five tops: the same rule alone, 1,068 markers
   on each 900 MHz top and 828 on the rebuilt 1G top (the deck runs on a draw of the die's
-  windows), and again on the mended 1G top at 89bacf9 (984 markers).
+  windows), and again in release 1.5's run on all five tops: 1,068 on each 900 MHz top
+  and 984 on the mended 1G top.
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives,
   which a write clears and only about 10^9 cycles reach; the tops of B2 and 1G stand at
   29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
@@ -415,7 +430,7 @@ commit 89bacf9 it took 642 s (`runs/ci_time.rst`).
 | `make own-checks-b2` | the own checks of the B2 top with the B0 partitions, after its sign-off run |
 | `make rc-source` | the reset-crossing copy in `build/rc/src` (the B2 copy with `eco/reset_crossing.patch`), which the 1G top is built from |
 | `make reset-crossing`, `make reset-crossing-cases` | the own check reset-crossing on a top's synthesized netlist (`make grade-1g-reset-crossing` for the 1G top), and its bad inputs: a small netlist and the A0 and B2 netlists |
-| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (as `make release`, 202 minutes for the eight configurations at 5305d76) |
+| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (as `make release`, 138 minutes for the eight configurations at e231d68) |
 | `make grade-1g-TARGET` | TARGET of the 1G grade in `build/grade_1g`, for example `make grade-1g-final-top` or `make grade-1g-signoff-grade` |
 | `make release` | `make signoff` with the release bars, comparing the figures with `runs/signoff.csv` instead of writing them |
 | `make register-file-timing` | slack, clock transition and clock arrival at the register files' pins of each configuration at SS and FF, from the sign-off runs |
