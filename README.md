@@ -128,7 +128,7 @@ bank 1 through the B1 demand adder's carry into the hold and the decrement queue
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.5 | the commit that adds `runs/signoff/release_1_5.txt`; its build inputs are those of e231d68 | below, above for the 900 MHz configurations and the 1G partition, and under Reset-crossing mend for the 1G top | `git checkout` that commit, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.5 | 572c43e, which records its runs (this file describes them from the next commit); its build inputs are those of e231d68 | below, above for the 900 MHz configurations and the 1G partition, and under Reset-crossing mend for the 1G top | `git checkout 572c43e`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
 | 1.4 | 4f4cfca, which records its runs (this file describes them from the next commit); its build inputs are those of 5305d76 | above, and `runs/signoff/release_1_4.txt` | `git checkout 4f4cfca`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
 | 1.3 | 6a5060d, which records its runs; its build inputs are those of 4d90544 | `runs/signoff/release_1_3.txt`, `runs/signoff/release_1_3_release_runs.txt` and this file at that commit | `git checkout 6a5060d`, then `make` and `make signoff` in an empty build folder; its 900 MHz A0, B0 and B1 databases and `mro_part_1g` are those of release 1.4, byte for byte, while its 1G top carries B1's function (built again from that commit in the release 1.4 landing, `runs/grade_1g.rst`); `signoff lock` fails there only because B2's limits file is missing |
 | 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there because the 1G and B2 limits files are missing |
