@@ -56,7 +56,8 @@ stood beside the checkout, so each run's `lock` check compared the limits and pa
 The 1G top's run also failed `record`: three figures of the bench's new runs were
 missing from `runs/signoff.csv`, since the run that had written its figures predates
 them. Commit 2dd5346 records them (by `signoff run --only bench --record`), and the 1G
-top's release run was made again at that commit on the same build (below); that one
+top's release run was made again at that commit on the same build (this file at commit
+63c031f lists it); that one
 verdict thus comes from a second commit, which differs from 5305d76 in records,
 documents and one analysis script that no build stage reads. The eleven A0, B0 and B1
 netlists and DEFs equal release 1.3's, and B2's and the 1G files equal those of the
