@@ -172,3 +172,9 @@ top's synthesized netlist and that check's three bad inputs, after the 1G top's 
 (15 checks). A dry run from a clean clone of commit 89bacf9, on a rebuilt machine with an
 empty HOME and an empty build folder, beside the 1G partition's sign-off run (8 threads),
 passed all 15 checks in 642 s.
+
+Release 1.5
+-----------
+
+A dry run from a clean clone of commit 5029cf9, which holds the release 1.5 records, with
+an empty HOME and nothing else running, passed all 15 checks in 532 s.

@@ -339,9 +339,9 @@ Closed:
   layout (`runs/handoff.rst`); the integration notes give each configuration's figures.
   For the mended 1G top (89bacf9), 16 of 16 checks pass for `mro_part`, `kratie_mro` and
   both 1G configurations.
-- CI (`bash .ci/run`) passes: 15 checks in 642 s at 89bacf9, beside the 1G partition's
-  sign-off run, with an empty HOME from a clean clone (`runs/ci_time.rst`); later commits
-  differ only in records and documents.
+- CI (`bash .ci/run`) passes: 15 checks in 532 s at 5029cf9 and 642 s at 89bacf9 (beside
+  the 1G partition's sign-off run), each with an empty HOME from a clean clone
+  (`runs/ci_time.rst`); later commits differ only in records and documents.
 
 Open:
 
@@ -413,7 +413,7 @@ proofs of its synthesized and placed netlists, the floorplan check on the placed
 partition and on its bad cases, then the early constraint runs on both levels, at
 900 MHz and in the 1G grade, and last the 1G bench on the reset-crossing copy, the own
 check reset-crossing on the 1G top's netlist and that check's bad inputs (15 checks). At
-commit 89bacf9 it took 642 s (`runs/ci_time.rst`).
+commit 5029cf9 it took 532 s (`runs/ci_time.rst`).
 
 | Target | What it does |
 |---|---|
