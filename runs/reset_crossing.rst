@@ -96,8 +96,9 @@ release 1.2's to 1.4's (``runs/build_order.rst``).
 - ``kratie_mro_1g`` SIGNOFF OPEN: 28 checks pass; DRC is open on its ``tool:`` row alone
   (M4.W.3, 984 markers on the register files nested in the partitions, on the 146 of 726
   windows that the deck drew this time; 828 in release 1.4's run). Setup +5.2 ps at SS
-  (``cmp_data[16]`` into the completion register C1; release 1.4's 1G top: +29.6 ps from
-  ``rel_ready[1]``), hold +14.0 ps at FF, no transition over 80 ps, mutants 96.7% with the
+  (``cmp_data[16]`` into the completion register C1, through four hold buffers of 165 ps
+  at SS, with C1 clocked 62 ps before the port budgets' reference pin; release 1.4's 1G
+  top: +29.6 ps from ``rel_ready[1]``), hold +14.0 ps at FF, no transition over 80 ps, mutants 96.7% with the
   same survivor (the error counter's upper carry) and 100% in control, coverage 100% of
   lines and 99.3% of branches, workload power 44.57 mW (e).
 - Own checks of the grade: all pass, reset-crossing among them. Flat timing func/slow

@@ -397,8 +397,10 @@ Open:
   8% bar, traced to the shift paths of the release lanes and count banks on a tree that
   came out different, not reduced (`runs/grade_1g.rst`); the mended 1G top has 3.45%.
 - The mended 1G top meets setup by 5.2 ps at the completion inputs (`cmp_data[16]` into
-  C1), against 29.6 ps for release 1.4's 1G top from `rel_ready[1]`; the change was not
-  traced.
+  C1), against 29.6 ps for release 1.4's 1G top from `rel_ready[1]`. Read off the
+  sign-off path only: the input carries four hold buffers (165 ps at SS) and C1 is
+  clocked 62 ps before the port budgets' reference pin; why the hold repair put the
+  buffers there, and what moved from release 1.4's layout, was not traced.
 - Review findings left open from release 1.1: R25, R26, R27 (see the review table).
 - Every figure that rests on the register files' typical-only timing view or on their
   Liberty power is an estimate (marked (e)); the kit has no GDS for them either, so they
