@@ -10,10 +10,11 @@ BUILD := build
 THREADS := 6
 TOP_THREADS := 4
 
-# speed grade
-# The 900 MHz configurations leave GRADE empty. The 1G grade (_1g) is built by this same
-# Makefile in a build folder of its own (mk/grade_1g.mk), with its own constraints, flow
-# settings and sign-off configurations, named by the level and the grade.
+# speed grade and stepping
+# The 900 MHz configurations of A0 and B0 leave GRADE empty. The 1G grade (_1g) and the
+# stepping C0 of the top (_c0) are built by this same Makefile in build folders of their own
+# (mk/grade.mk, grades/), with their own constraints, flow settings and sign-off
+# configurations, named by the level and the grade or stepping.
 GRADE ?=
 PART_CFG := mro_part$(GRADE)
 TOP_CFG := kratie_mro$(GRADE)
@@ -26,9 +27,11 @@ include tools/tools.mk
 .PHONY: all model synth-part synth-top equiv-part floorplan-part place-part views-part early-part \
 	floorplan-top place-top early-top FORCE
 
-# Both levels to routed database and GDS, then both B0 ECOs and the top's B1 ECO with their proofs.
+# Both levels of A0 to routed database and GDS, then both B0 ECOs with their proofs, and the C0
+# top on the B0 partitions.
 all:
 	$(MAKE) final-part final-top $(ECO_TARGETS)
+	$(C0_MAKE) final-top
 
 model:
 	$(MAKE) -C model
@@ -40,7 +43,7 @@ SRAM_LIBERTY := $(LIBRARY_DIR)/fakeregfile_128x64.lib
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Slow corner, RVT and LVT. The register file comes last because the first file sets the units.
-# The 1G grade reads SLVT as well (mk/grade_1g.mk).
+# The 1G grade reads SLVT as well (grades/grade_1g.mk).
 LIBERTY_VTS ?= RVT LVT
 SLOW_LIBERTY := $(foreach vt,$(LIBERTY_VTS),\
 	$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -190,7 +193,8 @@ place-part: $(BUILD)/mro_part/placed.def $(BUILD)/mro_part/scan_chains.txt
 
 # partition views for the top
 # Their rules stand with the partition's later stages in mk/part.mk.
-PART_VIEWS := $(BUILD)/mro_part/views
+# A stepping built on another folder's partitions names their views (grades/grade_c0.mk).
+PART_VIEWS := $(or $(GRADE_PART_VIEWS),$(BUILD)/mro_part/views)
 PART_PLACED_DB := $(BUILD)/mro_part/results/asap7/mro_part/base/3_place.odb
 PART_VIEW_FILES := $(PART_VIEWS)/mro_part.lef $(PART_VIEWS)/mro_part_slow.lib \
 	$(PART_VIEWS)/mro_part_typ.lib $(PART_VIEWS)/mro_part_fast.lib
@@ -239,10 +243,11 @@ check-floorplan-cases:
 include $(filter-out mk/handoff.mk,$(sort $(wildcard mk/*.mk))) mk/handoff.mk
 
 # continuous integration
-# The bench with coverage and mutants, the B1 and B2 benches on the patched copies, the placed
-# partition with its equivalence proofs and floorplan check, both levels' constraints in both
-# grades, and the reset-crossing copy's bench and check are judged on every landing. The bench
-# checks and the partition's flow run side by side.
+# The bench with coverage and mutants, the bench of the reset-crossing copy at 900 MHz (C0),
+# the placed partition with its equivalence proofs and floorplan check, both levels'
+# constraints in both grades, and the reset-crossing copy's bench at 1 GHz and the
+# reset-crossing check on the C0 and 1G tops are judged on every landing. The bench checks
+# and the partition's flow run side by side.
 CI_OUT := $(BUILD)/ci
 
 # The bench checks run in the background of the flow's own make call, because the stock
@@ -260,7 +265,7 @@ ci:
 # Coverage and mutants each get a run of their own: taken together in one run, both
 # stopped on a log file that had gone from their folders. The four runs share no folder,
 # so they go side by side, and the lines of each are printed together.
-CI_FUNCTION := ci-bench ci-bench-b1 ci-bench-b2 ci-coverage ci-mutants
+CI_FUNCTION := ci-bench ci-bench-c0 ci-coverage ci-mutants
 
 ci-function:
 	$(MAKE) --no-print-directory -k -j 5 --output-sync=target $(CI_FUNCTION)
@@ -268,13 +273,9 @@ ci-function:
 ci-bench:
 	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
 
-ci-bench-b1:
-	$(MAKE) --no-print-directory b1-source
-	signoff run signoff/kratie_mro_b1.toml --only design,bench --out $(CI_OUT)/function_b1 -j 4
-
-ci-bench-b2:
-	$(MAKE) --no-print-directory b2-source
-	signoff run signoff/kratie_mro_b2.toml --only design,bench --out $(CI_OUT)/function_b2 -j 4
+ci-bench-c0:
+	$(C0_MAKE) rc-source
+	signoff run signoff/kratie_mro_c0.toml --only design,bench --out $(CI_OUT)/function_c0 -j 4
 
 ci-coverage:
 	signoff run signoff/kratie_mro.toml --only coverage --out $(CI_OUT)/coverage
@@ -285,13 +286,14 @@ ci-mutants:
 ci-flow:
 	$(MAKE) place-part equiv-part equiv-part-placed check-floorplan-part check-floorplan-cases
 
-# The reset-crossing copy that the 1G top is built from: its bench, the own check
-# reset-crossing on the 1G top's synthesized netlist, and the check's bad inputs (a small
-# case, and the A0 and B2 netlists, which keep the erratum). It follows the 1G top's early
-# run, which writes the copy and its netlist.
+# The reset-crossing copy that the C0 and 1G tops are built from: its bench at 1 GHz, the own
+# check reset-crossing on the synthesized netlists of both tops, and the check's bad inputs (a
+# small case, and the A0 and B2 netlists, which keep the erratum). It follows the 1G top's
+# early run, which writes the 1G copy and its netlist; the C0 top is synthesized here.
 ci-reset-crossing:
 	signoff run signoff/kratie_mro_1g.toml --only design,bench --out $(CI_OUT)/function_1g -j 4
 	$(MAKE) --no-print-directory grade-1g-reset-crossing
+	$(C0_MAKE) reset-crossing
 	$(MAKE) --no-print-directory reset-crossing-cases
 
 .PHONY: ci ci-function $(CI_FUNCTION) ci-flow ci-reset-crossing check-floorplan-part check-floorplan-top check-floorplan-cases

@@ -9,7 +9,7 @@
 # A top is delivered with the partition only when its GDS holds that partition's own
 # layout, which the GDS check compares.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_b1 kratie_mro_b2 mro_part_1g kratie_mro_1g
+HANDOFF_CONFIGS := mro_part mro_part_b0 kratie_mro kratie_mro_b0 kratie_mro_c0 mro_part_1g kratie_mro_1g
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -31,14 +31,12 @@ handoff_level_mro_part := mro_part
 handoff_level_mro_part_b0 := mro_part
 handoff_level_kratie_mro := kratie_mro
 handoff_level_kratie_mro_b0 := kratie_mro
-handoff_level_kratie_mro_b1 := kratie_mro
-handoff_level_kratie_mro_b2 := kratie_mro
+handoff_level_kratie_mro_c0 := kratie_mro
 handoff_results_mro_part := $(PART_RESULTS)
 handoff_results_mro_part_b0 := $(ECO_PART_RESULTS)
 handoff_results_kratie_mro := $(TOP_BASE)
 handoff_results_kratie_mro_b0 := $(ECO_TOP_RESULTS)
-handoff_results_kratie_mro_b1 := $(ECO_B1_RESULTS)
-handoff_results_kratie_mro_b2 := $(ECO_B2_RESULTS)
+handoff_results_kratie_mro_c0 := $(C0_BUILD)/kratie_mro/results/asap7/kratie_mro/base
 handoff_level_mro_part_1g := mro_part
 handoff_level_kratie_mro_1g := kratie_mro
 handoff_results_mro_part_1g := $(GRADE_1G_BUILD)/mro_part/results/asap7/mro_part/base
@@ -46,18 +44,19 @@ handoff_results_kratie_mro_1g := $(GRADE_1G_BUILD)/kratie_mro/results/asap7/krat
 # the partition configuration that each top was built on
 handoff_block_kratie_mro := mro_part
 handoff_block_kratie_mro_b0 := mro_part_b0
-handoff_block_kratie_mro_b1 := mro_part_b0
-handoff_block_kratie_mro_b2 := mro_part_b0
+handoff_block_kratie_mro_c0 := mro_part_b0
 handoff_block_kratie_mro_1g := mro_part_1g
 
 # $(call handoff_sdc_sources,config,mode): the project's constraints, the A0 file first; the
-# 1G grade's constraints stand alone
+# constraints of the 1G grade and of C0 stand alone
 handoff_sdc_sources = $(if $(handoff_sdc_alone_$(1)_$(2)),constraints/$(1)_$(2).sdc,\
 	constraints/$(handoff_level_$(1))_$(2).sdc $(if $(filter-out $(handoff_level_$(1)),$(1)),constraints/$(1)_$(2).sdc))
 handoff_sdc_alone_mro_part_1g_func := yes
 handoff_sdc_alone_kratie_mro_1g_func := yes
 handoff_sdc_alone_mro_part_1g_shift := yes
 handoff_sdc_alone_kratie_mro_1g_shift := yes
+handoff_sdc_alone_kratie_mro_c0_func := yes
+handoff_sdc_alone_kratie_mro_c0_shift := yes
 
 # $(call handoff_common,config,level,results folder)
 define handoff_common
@@ -267,8 +266,7 @@ $(eval $(call handoff_common,mro_part,mro_part,$(PART_RESULTS)))
 $(eval $(call handoff_common,mro_part_b0,mro_part,$(ECO_PART_RESULTS)))
 $(eval $(call handoff_common,kratie_mro,kratie_mro,$(TOP_BASE)))
 $(eval $(call handoff_common,kratie_mro_b0,kratie_mro,$(ECO_TOP_RESULTS)))
-$(eval $(call handoff_common,kratie_mro_b1,kratie_mro,$(ECO_B1_RESULTS)))
-$(eval $(call handoff_common,kratie_mro_b2,kratie_mro,$(ECO_B2_RESULTS)))
+$(eval $(call handoff_common,kratie_mro_c0,kratie_mro,$(handoff_results_kratie_mro_c0)))
 $(eval $(call handoff_common,mro_part_1g,mro_part,$(handoff_results_mro_part_1g)))
 $(eval $(call handoff_common,kratie_mro_1g,kratie_mro,$(handoff_results_kratie_mro_1g)))
 $(eval $(call handoff_part_views,mro_part,$(PART_VIEWS),rules))
@@ -276,8 +274,7 @@ $(eval $(call handoff_part_views,mro_part_b0,$(ECO_PART_VIEWS),))
 $(eval $(call handoff_part_views,mro_part_1g,$(GRADE_1G_BUILD)/mro_part/views,))
 $(eval $(call handoff_top_views,kratie_mro,mro_part))
 $(eval $(call handoff_top_views,kratie_mro_b0,mro_part_b0))
-$(eval $(call handoff_top_views,kratie_mro_b1,mro_part_b0))
-$(eval $(call handoff_top_views,kratie_mro_b2,mro_part_b0))
+$(eval $(call handoff_top_views,kratie_mro_c0,mro_part_b0))
 $(eval $(call handoff_top_views,kratie_mro_1g,mro_part_1g))
 $(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_constraints,$(config),$(handoff_level_$(config)),$(mode),$(corner),$(handoff_block_$(config)))))))
@@ -367,13 +364,14 @@ handoff-check-cases:
 
 .PHONY: handoff-check-cases
 
-# own check same-slot: the 1G grade in the slot of the 900 MHz A0 layouts, the abstract's
-# pins and the layout's die, pins and macro places of each level. It stands here because it
-# reads the tops' hand-off abstracts.
+# own check same-slot: the 1G grade and the C0 top in the slot of the 900 MHz A0 layouts,
+# the abstract's pins and the layout's die, pins and macro places of each level. It stands
+# here because it reads the tops' hand-off abstracts.
 SLOT_A0 := $(BUILD)
 SLOT_1G := $(GRADE_1G_BUILD)
+SLOT_C0 := $(C0_BUILD)
 
-same-slot: $(HANDOFF)/kratie_mro/kratie_mro.lef $(HANDOFF)/kratie_mro_1g/kratie_mro.lef
+same-slot: $(HANDOFF)/kratie_mro/kratie_mro.lef $(HANDOFF)/kratie_mro_1g/kratie_mro.lef $(HANDOFF)/kratie_mro_c0/kratie_mro.lef
 	@mkdir -p $(OWN)
 	@{ status=0; \
 	echo "INFO  level mro_part"; \
@@ -384,5 +382,9 @@ same-slot: $(HANDOFF)/kratie_mro/kratie_mro.lef $(HANDOFF)/kratie_mro_1g/kratie_
 	python3 scripts/check_same_slot.py --lef $(ECO_LEF) $(SLOT_A0)/mro_part/views/mro_part.lef \
 		--lef-reference $(HANDOFF)/kratie_mro/kratie_mro.lef --lef-candidate $(HANDOFF)/kratie_mro_1g/kratie_mro.lef \
 		--def-reference $(SLOT_A0)/kratie_mro/final.def --def-candidate $(SLOT_1G)/kratie_mro/final.def || status=1; \
+	echo "INFO  level kratie_mro, stepping C0"; \
+	python3 scripts/check_same_slot.py --lef $(ECO_LEF) $(SLOT_A0)/mro_part/views/mro_part.lef \
+		--lef-reference $(HANDOFF)/kratie_mro/kratie_mro.lef --lef-candidate $(HANDOFF)/kratie_mro_c0/kratie_mro.lef \
+		--def-reference $(SLOT_A0)/kratie_mro/final.def --def-candidate $(SLOT_C0)/kratie_mro/final.def || status=1; \
 	if [ $$status -eq 0 ]; then echo "same slot: PASS"; else echo "same slot: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt 2>&1; status=$$?; cat $(OWN)/$@.txt; exit $$status

@@ -97,6 +97,8 @@ final-part: $(PART)/final.def $(PART)/final_timing.txt $(PART)/mro_part.png
 # always built on the routed partition. Each corner is written in a session of its own,
 # from an SDC without driving cells, because a timing model counts the clock port's
 # driver into every arc.
+# A stepping built on another folder's partitions reads their views as they stand.
+ifeq ($(GRADE_PART_VIEWS),)
 PART_VIEW_DB := $(PART_RESULTS)/6_final.odb
 
 $(PART_VIEWS)/view.sdc: constraints/$(PART_CFG)_func.sdc
@@ -121,6 +123,7 @@ $(PART_VIEWS)/mro_part_typ.lib: $(PART_VIEW_INPUTS)
 
 $(PART_VIEWS)/mro_part_fast.lib: $(PART_VIEW_INPUTS)
 	$(call part_routed_view,fast,$(FAST_LIBERTY))
+endif
 
 # equivalence of the placed netlist
 # The netlist after the scan swap and stitch is proved against the RTL with scan_en low.

@@ -1,5 +1,6 @@
 # sign-off of every level, then the project's own checks
-SIGNOFF_PART := $(BUILD)/signoff_part
+# A stepping built on another folder's partitions reads their sign-off run (grades/grade_c0.mk).
+SIGNOFF_PART := $(or $(GRADE_SIGNOFF_PART),$(BUILD)/signoff_part)
 SIGNOFF_TOP := $(BUILD)/signoff_top
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 OWN := $(BUILD)/own_checks
@@ -16,7 +17,7 @@ GRADE_OWN_CHECKS := flat-timing clock-slew utilization vt-mix ir-split spares fo
 	hold-area floorplan reset-crossing
 
 .PHONY: signoff signoff-900 signoff-grade release own-checks own-check-cases power-goal-part register-file-timing \
-	spare-table $(OWN_CHECKS) same-slot floorplan scan-shift-b1 own-checks-b2 reset-crossing reset-crossing-cases
+	spare-table $(OWN_CHECKS) same-slot floorplan own-checks-c0 reset-crossing reset-crossing-cases
 
 # A whole sign-off run at the top takes up to 36 GB, so it holds the sign-off lock alone. The
 # partitions' runs take far less and share it, beside the builds. The 900 MHz configurations
@@ -43,47 +44,35 @@ signoff-900:
 	@: > $(SIGNOFF_SUMMARY)
 	+@if $(MAKE) final-part > $(SIGNOFF_BUILD_LOG) 2>&1; then result=PASS; else result=FAIL; fi; \
 	echo "$$result  build: final-part" >> $(SIGNOFF_SUMMARY)
-	+@{ if $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
+	+@if $(MAKE) eco-part >> $(SIGNOFF_BUILD_LOG) 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  build: eco-part" >> $(SIGNOFF_SUMMARY)
+	+@mkdir -p $(C0_BUILD); { if $(C0_MAKE) final-top; then result=PASS; else result=FAIL; fi; \
+		echo "$$result  build: final-top (C0)" >> $(SIGNOFF_SUMMARY); } > $(C0_BUILD)/build.log 2>&1 & \
+	c0=$$!; \
+	{ if $(MAKE) final-top && $(MAKE) $(ECO_TARGETS); then result=PASS; else result=FAIL; fi; \
 		echo "$$result  build: final-top $(ECO_TARGETS)" >> $(SIGNOFF_SUMMARY); } >> $(SIGNOFF_BUILD_LOG) 2>&1 & \
 	build=$$!; \
 	$(call signoff_level,mro_part,$(SIGNOFF_PART),8,-s); \
-	wait $$build
+	wait $$build; wait $$c0
 	@$(call signoff_level,kratie_mro,$(SIGNOFF_TOP),14,-x)
 	+@{ $(call signoff_level,mro_part_b0,$(BUILD)/signoff_b0_part,8,-s); } & level=$$!; \
 	flock -s $(SIGNOFF_LOCK) $(MAKE) -k -j 2 own-checks > $(OWN).log 2>&1; \
 	cat $(OWN)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  own checks: no summary" >> $(SIGNOFF_SUMMARY); \
 	wait $$level
 	@$(call signoff_level,kratie_mro_b0,$(BUILD)/signoff_b0_top,14,-x)
-	@$(call signoff_level,kratie_mro_b1,$(BUILD)/signoff_b1_top,14,-x)
-	+@if flock -s $(SIGNOFF_LOCK) $(MAKE) --no-print-directory scan-shift-b1 > $(OWN)/scan-shift-b1.log 2>&1; \
-	then result=PASS; else result=FAIL; fi; echo "$$result  scan-shift-b1" >> $(SIGNOFF_SUMMARY)
-	@$(call signoff_level,kratie_mro_b2,$(BUILD)/signoff_b2_top,14,-x)
-	+@flock -s $(SIGNOFF_LOCK) $(MAKE) --no-print-directory own-checks-b2 > $(OWN_B2).log 2>&1; \
-	$(own_b2_open) sed 's/$$/ (B2)/' $(OWN_B2)/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null \
-		|| echo "FAIL  own checks (B2): no summary" >> $(SIGNOFF_SUMMARY)
+	@$(call signoff_level,kratie_mro_c0,$(C0_BUILD)/signoff_top,14,-x)
+	+@flock -s $(SIGNOFF_LOCK) $(C0_MAKE) own-checks-c0 > $(C0_BUILD)/own_checks.log 2>&1; \
+	sed 's/$$/ (C0)/' $(C0_BUILD)/own_checks/summary.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null \
+		|| echo "FAIL  own checks (C0): no summary" >> $(SIGNOFF_SUMMARY)
 
-# own checks of the B2 top with the B0 partitions, at B0's bars, once the B2 run has written
-# its netlist, parasitics and report
-OWN_B2 := $(BUILD)/own_checks_b2
-B2_OWN_CHECKS := flat-timing clock-slew hold-area spares scan-shift ir-split
+# own checks of the C0 top with the B0 partitions, at B0's bars, once its run and the B0
+# partition's have written their netlists, parasitics and reports; run in the C0 build folder
+# (make c0-own-checks-c0)
+C0_OWN_CHECKS := flat-timing clock-slew vt-mix ir-split spares four-state scan-shift nested-pads hold-area \
+	floorplan reset-crossing
 
-# B2 is open on B0's bars (runs/eco_b2_top.rst): an own check that fails on the B2 top
-# reads OPEN where signoff/pending lists it as kratie_mro_b2-own-NAME, and FAIL otherwise.
-define own_b2_open
-	if [ -f $(OWN_B2)/summary.txt ]; then \
-		while read -r verdict check; do \
-			if [ "$$verdict" = FAIL ] && grep -q "^kratie_mro_b2-own-$$check " signoff/pending; then verdict=OPEN; fi; \
-			echo "$$verdict  $$check"; \
-		done < $(OWN_B2)/summary.txt > $(OWN_B2)/summary.open && mv $(OWN_B2)/summary.open $(OWN_B2)/summary.txt; \
-	fi;
-endef
-
-own-checks-b2:
-	+$(MAKE) --no-print-directory own-checks OWN=$(OWN_B2) OWN_CHECKS='$(B2_OWN_CHECKS)' \
-		SIGNOFF_TOP=$(BUILD)/signoff_b2_top SIGNOFF_PART=$(BUILD)/signoff_b0_part \
-		TOP_CFG=kratie_mro_b2 PART_CFG=mro_part_b0 OWN_PART_LEF=$(ECO_PART_VIEWS)/mro_part.lef \
-		SPARES_OPTIONS='--count-used --later B2' \
-		SPARES_LEVELS='--level kratie_mro_b2 $(BUILD)/kratie_mro/final.def $(ECO_B2_DEF) $(SPARE_LIMIT_TOP)'
+own-checks-c0:
+	+$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(C0_OWN_CHECKS)'
 
 # the 1G grade, run in its own build folder by make grade-1g-signoff-grade
 signoff-grade:
@@ -258,7 +247,7 @@ SPARE_LIMIT_TOP := 24
 SPARES_PART_LATER ?= $(ECO_PART_DEF)
 SPARES_TOP_LATER ?= $(ECO_TOP_DEF)
 
-# B2 judges its top alone, with the spares that B1 and B2 wired counted as used.
+# C0, which has no partition of its own, judges its top alone (grades/grade_c0.mk).
 OWN_PART_LEF ?= $(PART_VIEWS)/mro_part.lef
 SPARES_OPTIONS ?=
 SPARES_LEVELS ?= --level $(PART_CFG) $(BUILD)/mro_part/final.def $(SPARES_PART_LATER) $(SPARE_LIMIT_PART) \
@@ -316,19 +305,11 @@ scan-shift:
 	if [ $$status -eq 0 ]; then echo "scan shift: PASS"; else echo "scan shift: FAIL"; fi; \
 	exit $$status; } > $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
-# scan shift through the B1 top with the B0 partitions, once the B1 run has written them
-scan-shift-b1:
-	@mkdir -p $(OWN)
-	python3 scripts/scan_shift.py --top kratie_mro \
-		--netlist $(BUILD)/signoff_b1_top/layout/final.v $(BUILD)/signoff_b0_part/layout/final.v \
-		--models models/fakeregfile_128x64.sv --out $(OWN)/scan/kratie_mro_b1 --simulate '$(SIMULATE)' \
-		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
-
 # reset crossings of the top's synthesized netlist (design review R44)
 # Each reset pin, and every register that it clears at once, may reach a register of the
-# other clock that it does not clear only through a synchronizer's first stage. The 1G top
-# carries the mend and must pass; the 900 MHz tops (A0, whose netlist B0 and B1 keep, and B2's
-# resynthesis) keep the erratum, and reset-crossing-cases holds them as the check's bad inputs.
+# other clock that it does not clear only through a synchronizer's first stage. The C0 and 1G
+# tops carry the mend and must pass; A0, whose netlist B0 keeps, and B2's resynthesis keep the
+# erratum, and reset-crossing-cases holds them as the check's bad inputs.
 RESET_CROSSING_NETLIST ?= $(TOP_SYNTH)/synth.v
 reset_crossing = python3 scripts/check_reset_crossing.py $(1) $(addprefix --liberty ,$(call own_liberty,SS)) \
 	--blackbox rtl/part/mro_part.sv --clock clk_core --clock clk_bm --reset rst_core_n=clk_core \
@@ -352,12 +333,15 @@ hold-area:
 		--level $(PART_CFG) $(SIGNOFF_PART)/layout/final.def --level $(TOP_CFG) $(SIGNOFF_TOP)/layout/final.def \
 		> $(OWN)/$@.txt; status=$$?; cat $(OWN)/$@.txt; exit $$status
 
-# floorplan of both levels as placed, scan chains included
-floorplan: $(BUILD)/mro_part/placed.def $(BUILD)/kratie_mro/placed.def
+# floorplan of both levels as placed, scan chains included; of the top alone where the
+# partitions come from another folder (C0)
+FLOORPLAN_PART := $(if $(GRADE_PART_VIEWS),,$(BUILD)/mro_part/placed.def)
+
+floorplan: $(FLOORPLAN_PART) $(BUILD)/kratie_mro/placed.def
 	@mkdir -p $(OWN)
 	@{ status=0; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/mro_part/placed.def --config flow/mro_part/config.mk \
-		--lef $(LAYOUT_LEF) --stitched || status=1; \
+	$(if $(FLOORPLAN_PART),python3 scripts/check_floorplan.py --def $(FLOORPLAN_PART) --config flow/mro_part/config.mk \
+		--lef $(LAYOUT_LEF) --stitched || status=1;) \
 	python3 scripts/check_floorplan.py --def $(BUILD)/kratie_mro/placed.def --config flow/kratie_mro/config.mk \
 		--part-config flow/mro_part/config.mk --lef $(LAYOUT_LEF) $(PART_VIEWS)/mro_part.lef || status=1; \
 	if [ $$status -eq 0 ]; then echo "floorplan: PASS"; else echo "floorplan: FAIL"; fi; \
@@ -443,7 +427,6 @@ own-check-cases:
 		--lef-reference tests/cases/own_same_slot_pin/reference.lef --lef-candidate tests/cases/own_same_slot_pin/candidate.lef)
 	$(call expect_failure,own_same_slot_macro,python3 scripts/check_same_slot.py \
 		--def-reference tests/cases/own_same_slot_macro/reference.def --def-candidate tests/cases/own_same_slot_macro/candidate.def)
-	$(MAKE) --no-print-directory check-b1-frozen-cases
 	$(MAKE) --no-print-directory reset-crossing-cases
 	@echo "own check cases: PASS"
 
@@ -457,8 +440,7 @@ RF_CONFIGS := mro_part:$(SIGNOFF_PART):mro_part_func: \
 	mro_part_b0:$(BUILD)/signoff_b0_part:mro_part_b0_func: \
 	kratie_mro:$(SIGNOFF_TOP):kratie_mro_func:$(BUILD)/mro_part/views \
 	kratie_mro_b0:$(BUILD)/signoff_b0_top:kratie_mro_b0_func:$(BUILD)/eco/mro_part/views \
-	kratie_mro_b1:$(BUILD)/signoff_b1_top:kratie_mro_b1_func:$(BUILD)/eco/mro_part/views \
-	kratie_mro_b2:$(BUILD)/signoff_b2_top:kratie_mro_b2_func:$(BUILD)/eco/mro_part/views \
+	kratie_mro_c0:$(C0_BUILD)/signoff_top:kratie_mro_c0_func:$(BUILD)/eco/mro_part/views \
 	mro_part_1g:$(GRADE_1G_BUILD)/signoff_part:mro_part_1g_func: \
 	kratie_mro_1g:$(GRADE_1G_BUILD)/signoff_top:kratie_mro_1g_func:$(GRADE_1G_BUILD)/mro_part/views
 RF_CORNERS := SS:slow FF:fast

@@ -38,10 +38,13 @@ $(TOP_BASE)/5_route.odb: $(TOP_BASE)/4_cts.odb $(TOP_DIR)/route.sum
 
 # final layout, merged GDS, DEF and picture
 # The partition's GDS is merged. Its database is summed in its place, because the GDS
-# holds the date it was written, which would rerun this stage on a new date alone.
-$(TOP_DIR)/final.sum: FORCE | $(PART_RESULTS)/6_final.gds
+# holds the date it was written, which would rerun this stage on a new date alone. A stepping
+# built on another folder's partitions names their results folder (grades/grade_c0.mk).
+TOP_PART_RESULTS := $(or $(GRADE_PART_RESULTS),$(PART_RESULTS))
+
+$(TOP_DIR)/final.sum: FORCE | $(TOP_PART_RESULTS)/6_final.gds
 	$(call content_sum,$(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/write_final.tcl \
-		$(TOP_FLOW)/layout_image.tcl $(PART_RESULTS)/6_final.odb $(GRADE_TOP_CONFIG),$(TOP_THREADS))
+		$(TOP_FLOW)/layout_image.tcl $(TOP_PART_RESULTS)/6_final.odb $(GRADE_TOP_CONFIG),$(TOP_THREADS))
 
 $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.gds &: $(TOP_BASE)/5_route.odb $(TOP_DIR)/final.sum
 	rm -f $(TOP_BASE)/6_* $(TOP_DIR)/final.def

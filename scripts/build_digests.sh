@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Prints the sha256 of each level's A0 and B0 netlist and DEF, and of the top's B1 and B2
-# resynthesised netlists, netlists and DEFs, in a build folder, by path under that folder,
-# so that two folders compare with diff. A missing file fails.
+# Prints the sha256 of each level's A0 and B0 netlist and DEF, and of the C0 top's netlist
+# and DEF, in a build folder, by path under that folder, so that two folders compare with
+# diff. A missing file fails.
 set -euo pipefail
 
 build=${1:-build}
@@ -15,12 +15,8 @@ files=(
   eco/mro_part/final.def
   eco/kratie_mro/results/asap7/kratie_mro/base/6_final.v
   eco/kratie_mro/final.def
-  b1/synth/1_2_yosys.v
-  eco_b1/kratie_mro/results/asap7/kratie_mro/base/6_final.v
-  eco_b1/kratie_mro/final.def
-  b2/synth/1_2_yosys.v
-  eco_b2/kratie_mro/results/asap7/kratie_mro/base/6_final.v
-  eco_b2/kratie_mro/final.def
+  c0/kratie_mro/results/asap7/kratie_mro/base/6_final.v
+  c0/kratie_mro/final.def
 )
 
 status=0

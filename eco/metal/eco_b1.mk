@@ -1,4 +1,5 @@
 # B1 stepping: a metal-only functional ECO on the top's routed B0 database
+# (make fragment, outside the build; see eco/metal/README.rst)
 # The patch names its gates by function and its nets by their B0 names. Each gate goes on a
 # free spare, and only the patch's nets are routed, up to M6, in a scratch session that holds
 # every other net as special wiring. Their wires are then replayed into the patched database,

@@ -1,4 +1,5 @@
 # B1 stepping: resynthesis of the patched copy and the functional patch of the top
+# (make fragment, outside the build; see eco/metal/README.rst)
 # The patched copy in $(B1_SRC) is made by the B1 source rule; its design.json lists the
 # patched sources. The top's synthesis runs on it with the top's own settings.
 B1 := $(BUILD)/b1
