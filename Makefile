@@ -274,7 +274,7 @@ ci-bench:
 	signoff run signoff/kratie_mro.toml --only lock,design,bench --out $(CI_OUT)/function
 
 ci-bench-c0:
-	$(C0_MAKE) rc-source
+	$(C0_MAKE) designs
 	signoff run signoff/kratie_mro_c0.toml --only design,bench --out $(CI_OUT)/function_c0 -j 4
 
 ci-coverage:

@@ -15,6 +15,11 @@ c0-%:
 	+$(MAKE) --no-print-directory eco-part
 	+$(C0_MAKE) $*
 
+# a grade's or stepping's design descriptions alone (make c0-designs, make grade-1g-designs)
+designs: $(GRADE_DESIGNS)
+
+.PHONY: designs
+
 ifeq ($(GRADE),_1g)
 # design descriptions at 1.000 ns
 $(GRADE_PART_DESIGN): designs/mro_part.json scripts/grade_design.py
