@@ -115,6 +115,31 @@ kratie_mro_b2,synth_cells,26583
 kratie_mro_b2,timed_endpoints,32888
 kratie_mro_b2,wire_length_um,285087
 kratie_mro_b2,workload_power_mw,39.156
+kratie_mro_c0,bench_activity_end_ns,2606.1
+kratie_mro_c0,bench_activity_start_ns,330.8
+kratie_mro_c0,bench_bank_fallback_rel_per_cycle,1
+kratie_mro_c0,bench_cmp_to_rel_cycles,5
+kratie_mro_c0,bench_cycles,5124
+kratie_mro_c0,bench_enq_per_cycle,1
+kratie_mro_c0,bench_hold_resumed_enq_per_cycle,0.523
+kratie_mro_c0,bench_init_enq_per_cycle,1
+kratie_mro_c0,bench_one_lane_enq_per_cycle,0.827
+kratie_mro_c0,bench_one_lane_free_per_cycle,0.833
+kratie_mro_c0,bench_rel_per_cycle,4
+kratie_mro_c0,cell_area_um2,6493.61
+kratie_mro_c0,core_area_um2,71484.9
+kratie_mro_c0,die_area_um2,72395.5
+kratie_mro_c0,excepted_endpoints,252
+kratie_mro_c0,exceptions,14
+kratie_mro_c0,hold_slack_ns,0.012576
+kratie_mro_c0,max_delays_ns,1.111
+kratie_mro_c0,period_ns,1.111
+kratie_mro_c0,power_mw,183.681
+kratie_mro_c0,setup_slack_ns,0.02273
+kratie_mro_c0,synth_cells,26565
+kratie_mro_c0,timed_endpoints,32922
+kratie_mro_c0,wire_length_um,294163
+kratie_mro_c0,workload_power_mw,39.6812
 mro_part,bench_activity_end_ns,2606.1
 mro_part,bench_activity_start_ns,330.8
 mro_part,bench_bank_fallback_rel_per_cycle,1
