@@ -536,8 +536,8 @@ result.
      - Fixed in stepping B2 by a hold: while the count is 508 or more, an
        initialisation or a decrement issues only under the scans' room rule
        (R39 to R41). B2 is a metal-only change of the top's B1 layout and is
-       open on B0's bars. The 1G top takes the same change in its base. A0, B0
-       and B1 keep the fault as an erratum.
+       open on B0's bars. C0 and the 1G top take the same change in their
+       base. A0, B0 and B1 keep the fault as an erratum.
      - run ``deferred_hold``; the assertion ``deferred_count_wrap`` in every
        bench run
    * - R39
@@ -638,12 +638,13 @@ result.
        and the clk_bm side leaves its own reset two edges later than the rest
        of its domain (a five-flop synchronizer), after the clk_core side has
        cleared its write pointer. The interface's reset rules give the new
-       windows and the later reclaim point. Built into the 1G top from the
-       reset-crossing copy (``eco/reset_crossing.patch``); the 900 MHz
-       steppings keep the fault as an erratum, since the copies are new
-       flops.
+       windows and the later reclaim point. Built from the reset-crossing
+       copy (``eco/reset_crossing.patch``) into stepping C0, the 900 MHz top
+       with new base layers, and into the 1G top; A0, B0, B1 and B2 keep the
+       fault as an erratum, since the copies are new flops and B1 and B2 are
+       metal-only changes.
      - own check ``reset-crossing`` on the synthesized netlist (fails on the
-       A0 and B2 netlists, passes on the 1G top's); runs ``reset_core``,
+       A0 and B2 netlists, passes on the C0 and 1G tops'); runs ``reset_core``,
        ``reset_bm`` and ``reset_both`` with the bench's free-return windows
        of the new rules; the four-state test
 

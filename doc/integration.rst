@@ -769,8 +769,9 @@ inverters, an OR and two OAI21) are wired from existing nets of the B0 layout,
 one at the D input of the count value register's bit 0 in the enqueue steering,
 and one at the event of the ERR_CFG counter. The patch's nets are routed on M2
 to M6 with every other net's wiring held. The sources of B1 are the A0 sources
-with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO is
-the build stage ``make eco-b1``, recorded in ``runs/eco_b1_top.rst``.
+with ``eco/b1.patch`` applied to a copy (``make b1-source``), and the ECO,
+recorded in ``runs/eco_b1_top.rst``, is built at commit 572c43e by ``make eco-b1``
+(its make fragment now stands in ``eco/metal``).
 
 Stepping B2
 ===========
@@ -811,8 +812,9 @@ The change is made with spare gates of the top's islands near the banks: 34
 gates, 7 strong buffers and 8 repeater cells, correcting
 each bank's two or three issue gates at their outputs. The patch's nets are
 routed with every other net's wiring held. The sources of B2 are the B1 copy
-with ``eco/b2.patch`` applied (``make b2-source``), and the ECO is the build
-stage ``make eco-b2``.
+with ``eco/b2.patch`` applied (``make b2-source``), and the ECO is built at
+commit 572c43e by ``make eco-b2`` (its make fragment now stands in
+``eco/metal``).
 
 B2 is not signed off. After four attempts the metal-only change misses B0's
 bars: one decrement-queue register misses setup by 4.1 ps, and 32 pins on the
@@ -838,7 +840,7 @@ holds the 1G partition.
    :widths: 30 35 35
 
    * - Item
-     - 900 MHz (B0, B1 and B2)
+     - 900 MHz (B0 to C0)
      - 1G
    * - clk_core
      - 1.111 ns
@@ -856,7 +858,8 @@ holds the 1G partition.
      - 0.83 handles per clk_core cycle
      - 0.75 handles per clk_core cycle
    * - function
-     - B2's at the top in B2, B1's in B1, A0's in B0
+     - B2's at the top in C0 (with the reset-crossing mend) and B2, B1's in
+       B1, A0's in B0
      - B2's (fan-out 0 counted and kept, deferred-count hold), with the
        reset-crossing mend
    * - workload power goal, without 4 mW a register file

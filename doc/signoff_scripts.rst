@@ -5,13 +5,14 @@ The sign-off command judges each level on its own. The scripts below measure wha
 leaves out: timing across the hierarchy, the clock slew limit of the constraints, and the
 targets of the specification that no check of the command holds. ``make signoff`` runs
 the 900 MHz configurations and the 1G grade side by side. At 900 MHz it builds the
-partition to GDS, then runs the command on it while the top, both B0 ECOs and the B1 ECO
-are built, then on the top, then on the B0 partition beside ``make own-checks``, and last
-on the B0 and B1 tops. The grade (``make grade-1g-signoff-grade``, in ``build/grade_1g``)
+partition to GDS and its B0 ECO, then runs the command on it while the top, the top's B0
+ECO and the C0 top (``build/c0``, on the B0 partitions) are built, then on the top, then on
+the B0 partition beside ``make own-checks``, then on the B0 and C0 tops, and last the C0
+top's own checks (``make c0-own-checks-c0``). The grade (``make grade-1g-signoff-grade``, in ``build/grade_1g``)
 builds its partition, runs the command on it while its top is built, then on the top, and
 then its own checks. A top's run holds the sign-off lock alone, because it takes up to
 36 GB; the partitions' runs and the own checks share it. Last, ``same-slot`` compares the
-grade with the 900 MHz A0 layouts. The summary is written to
+grade and the C0 top with the 900 MHz A0 layouts. The summary is written to
 ``build/signoff_summary.txt``, with OPEN for a level that the command leaves open, and the
 last line fails when any build, level or script fails. Each sign-off run records its
 figures in ``runs/signoff.csv``; ``make release`` runs the same steps with the release
@@ -67,9 +68,8 @@ four-state      the RTL top in the four-state simulator from  no X or Z on      
                                                               ``scan_out`` after the
                                                               reset pins rise
 scan-shift      every chain of the partition and the top,     each chain's pattern   a netlist whose middle scan flop has
-                and (scan-shift-b1, after the B1 run) of the  emerges after exactly  its SI pin cut or its SE pin tied low
-                B1 top with the B0 partition,
-                traced in the final netlist and simulated     its traced length,     (``own_scan_shift``)
+                traced in the final netlist and simulated     emerges after exactly  its SI pin cut or its SE pin tied low
+                                                              its traced length,     (``own_scan_shift``)
                 with ``scan_en`` high at 100 MHz from X
                                                               with the traced
                                                               inversions, and every
@@ -83,12 +83,14 @@ hold-area       cells named by the hold repair (``hold<N>``)  under 8% of the ce
                 decaps and macros
 floorplan       each level's placed DEF against its flow      the floorplan check's  the floorplan cases of CI
                 settings: outline, rows, macros, bands and    rules
-                scan chains (the 1G grade)
-same-slot       the 1G grade against the 900 MHz A0 version:  equal                  a pin moved by one M5 track
+                scan chains (the 1G grade; the top alone for
+                C0)
+same-slot       the 1G grade and the C0 top against the       equal                  a pin moved by one M5 track
+                900 MHz A0 version:
                 each abstract's macro, size and pins with                            (``own_same_slot_pin``) and a register
                 their shapes, and each layout's die, pins                            file flipped (``own_same_slot_macro``)
                 and macro places and orientations
-reset-crossing  the top's synthesized netlist (the 1G         no violation           a small netlist whose synchronizer
+reset-crossing  the top's synthesized netlist (C0 and the 1G   no violation           a small netlist whose synchronizer
                 grade): each reset pin followed forward                              output gates a register of the other
                 through logic and through the registers                              clock (``own_reset_crossing_gate``);
                 that it clears at once, to every register                            the A0 and B2 netlists, which keep the
@@ -107,14 +109,13 @@ flop on a chain (``own_scan_chains_spare_chained``, ``floorplan_part_spare_chain
 spare flop on the clock (``own_scan_chains_spare_clocked``) and a scan flop left off the
 chains (``own_scan_chains_left``, ``floorplan_part_scan_left``).
 
-Stepping B2 is judged by ``make own-checks-b2`` after its sign-off run: flat timing,
-clock slew, hold area, spares, scan shift and IR split on the B2 top with the B0
-partitions, at B0's bars (``constraints/kratie_mro_b2_*.sdc``). Its spares check judges
-the top alone and counts the spares that B1 and B2 wired as used (``--count-used``), so
-only the unused ones must stay on their tie nets; every spare must still stand where A0
-placed it (bad input ``own_spares_used_moved``). B2 is open on B0's bars, so within
-``make signoff`` a check of B2 that fails reads OPEN where ``signoff/pending`` has a
-project row ``kratie_mro_b2-own-NAME``, and FAIL otherwise.
+Stepping C0 is judged by ``make c0-own-checks-c0`` after its sign-off run and the B0
+partition's, in ``build/c0``: flat timing, clock slew, Vt mix, IR split, spares, four-state,
+scan shift, nested pads, hold area, floorplan and reset crossing on the C0 top with the B0
+partitions, at B0's bars (``constraints/kratie_mro_c0_*.sdc``). C0 has no partition of its
+own, so its floorplan and spares checks read the top alone, and its spares check has no
+later stepping to compare places with. Stepping B2 was judged by ``make own-checks-b2`` at commit 572c43e, where
+B2 is still built (``eco/metal/README.rst``).
 
 ``scripts/endpoint_slack.py`` reads a sign-off run's timing facts for the worst slack at
 groups of register endpoints; the B2 record uses it for the B1 slack at the patch's
@@ -126,7 +127,8 @@ operation. It takes a register of the pin's own clock as reset with it, because 
 either pin clears or discards all state of its own domain (interface specification,
 Reset). It judges the design only as drawn: clock skew inside the crossings and the timing
 of the copies against the pointer synchronizers rest on the specification's derivation
-(Free-handle return) and are not measured. CI runs it on the 1G top and on its bad inputs.
+(Free-handle return) and are not measured. CI runs it on the C0 and 1G tops and on its bad
+inputs.
 
 ``make own-check-cases`` runs every bad input and fails unless each check fails on it with
 the line that the case's ``expect`` file names. The flat timing and clock slew cases need

@@ -329,9 +329,9 @@ clk_bm side first samples it. That holds while five clk_bm periods and the
 minimum pulse exceed four clk_core periods, with 2.4 ns to spare at 750 MHz
 against 900 MHz.
 
-In steppings A0 to B2, and in the 1G top of releases 1.3 and 1.4, each side is
-held, and the pops and sends are gated, by the other pin's synchronizer output
-directly, which falls without a clock edge. A pin that falls alone close to an
+C0 and the 1G top carry this mend. In steppings A0 to B2, and in the 1G top of
+releases 1.3 and 1.4, each side is held, and the pops and sends are gated, by
+the other pin's synchronizer output directly, which falls without a clock edge. A pin that falls alone close to an
 edge of the other clock can then corrupt a bank's free queue or a lane's
 credits and handle (erratum, design review R44). Their clk_bm side stops at once
 when ``rst_core_n`` falls and leaves reset on the third rising clk_bm edge after
@@ -1233,7 +1233,7 @@ from the B1 sources, the count wraps when more than 511 frees of one bank are
 deferred at once. The scan then stops with 8'hFF counts left in the bank, and
 those handles do not return to the buffer manager until a clk_core reset
 (design review, R38). This is an erratum of those steppings, fixed in stepping
-B2 and in the base of the 1G top.
+B2 and in the base of C0 and the 1G top.
 
 In B2, while a bank's deferred count is 508 or more (``deferred[8:2]`` all
 ones), the bank issues an initialisation or a decrement only when the free
@@ -1289,8 +1289,28 @@ B1's function must fail the deferred_hold run, and the planted fault of
 B2 is open. After four attempts the metal-only change still misses the bars
 of B0: setup by 4.1 ps at one decrement-queue register, and transition, up to
 118 ps at SS, on the taps of the count flops, which lie 11 to 23 um from the
-nearest spare island. The 1G top takes the same change in its base,
-resynthesised from the B2 copy, and closes at 1.000 ns.
+nearest spare island. The C0 stepping and the 1G top take the same change in
+their base, resynthesised from the B2 copy with the reset-crossing mend.
+
+C0 stepping
+===========
+
+C0 gives the top new base layers at 900 MHz. It is built from RTL, from the B2
+sources with the mend of the free return's reset crossings (design review R44,
+see Free-handle return and Resets), on the B0 partitions, in A0's outline, pins,
+grid, bumps and partition and register-file places. It is held to the bars of
+B0 from its first layout: hold uncertainty 10 ps, 80 ps transition on data and
+clock paths, and setup at 1.111 ns. Its function is B2's: the fan-out 0 rule of
+B1 and the deferred-count hold of B2, with the reset-crossing copies and the
+five-flop synchronizer of the FIFOs' clk_bm side in its logic. The partitions,
+whose function no stepping changes, stay at B0.
+
+C0 is the current stepping of the 900 MHz top. A0, B0, B1 and B2 keep the
+reset-crossing fault as an erratum, and A0, B0 and B1 the wrapping deferred
+count; A0 and B0 stay the released databases of those steppings. B1 and B2 were
+metal-only ECOs, which C0 needs neither of, since it takes their function in its
+base. C0 uses no spare cell and keeps its own islands for later metal-only
+changes.
 
 Speed grade 1G
 ==============
