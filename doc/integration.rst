@@ -334,9 +334,11 @@ Configuration      VDD         VSS
 ``kratie_mro``     1.15%       1.15%
 ``kratie_mro_b0``  1.15%       1.15%
 ``kratie_mro_b1``  1.15%       1.15%
+``kratie_mro_c0``  1.21%       1.15%
 =================  ==========  ==========
 
-B2's figures are given in the release record.
+B2's figures are given in the release record. C0's come from its first run
+(commit 080093c).
 
 Power is taken by sign-off at the testbench's workload run, in mode func at the
 typical corner, from activity without cell delays, so glitch power is left out.
@@ -353,6 +355,7 @@ Configuration       Register files  Sign-off power  Workload power  Workload goa
 ``kratie_mro``      36              183.1 mW        39.1 mW         54 mW
 ``kratie_mro_b0``   36              183.2 mW        39.2 mW         54 mW
 ``kratie_mro_b1``   36              183.2 mW        39.2 mW         54 mW
+``kratie_mro_c0``   36              183.7 mW        39.7 mW         54 mW
 ==================  ==============  ==============  ==============  =============
 
 The top's figures include its four partitions, each at the 37.93 mW of the
@@ -437,10 +440,13 @@ Configuration      Level      Stepping  Database
 ``kratie_mro_b0``  top        B0        the top's ECO, built on ``mro_part_b0``
 ``kratie_mro_b1``  top        B1        the top's metal-only ECO on its B0 layout,
                                         built on ``mro_part_b0``
-``kratie_mro_b2``  top        B2        the top's metal-only ECO on its B1 layout
-                                        (``build/eco_b2``), built on
+``kratie_mro_c0``  top        C0        the top built from RTL with the
+                                        reset-crossing mend (``build/c0``), on
                                         ``mro_part_b0``
 =================  =========  ========  ==========================================
+
+The views of ``kratie_mro_b1`` and ``kratie_mro_b2`` are written by ``make handoff``
+at commit 572c43e, where their ECOs are still built.
 
 Each configuration's folder holds these files, named after the level (L) with
 the corners slow, typ and fast (C) and the modes func and shift (M).
@@ -822,6 +828,31 @@ taps of the count flops, which lie 11 to 23 um from the nearest spare island,
 pass the 80 ps transition limit at SS, by up to 38 ps (sign-off run of
 ``kratie_mro_b2`` at commit 1d4d7e6). Its views are built from its routed
 database as it stands.
+
+Stepping C0
+===========
+
+C0 is the current stepping of the 900 MHz top. It has new base layers, built from
+RTL with B2's function and the mend of the free return's reset crossings (design
+review R44), on the B0 partitions. Its layout keeps A0's die, pins (names,
+layers and places), supply pins, grid on M7 to M9, bumps, and partition and
+register-file places and orientations, which the project's same-slot check
+compares in ``make signoff``; its cells, clock tree and routing are its own. A
+chip that takes C0 takes all of ``kratie_mro_c0``'s files with the
+``mro_part_b0`` views, since its GDS holds the B0 partition.
+
+C0 is held to B0's bars: 10 ps of hold uncertainty, 80 ps transitions on data
+and clock paths, and setup at 1.111 ns, with the port budgets of A0 (Pins). Its
+function is B2's: the fan-out 0 rule of B1 (Stepping B1) and the deferred-count
+hold of B2 (Stepping B2), whose buffer-manager duties it shares. The reset rules
+of the free return are those of the mend (Resets; Duties of the neighbours):
+both clocks run five edges after a reset pin rises, up to four handles a lane
+still arrive after ``rst_core_n`` falls, and the buffer manager reclaims only
+after the fourth clk_bm edge after ``rst_core_n`` rises. A chip that moves from
+B0 to C0 must follow those three rules; the rest of the interface is B0's.
+
+The reset-crossing erratum stays in A0, B0, B1 and B2, whose databases are as
+released. C0 carries the mend, and its spare cells are in place and unused.
 
 Speed grade 1G
 ==============

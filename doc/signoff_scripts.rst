@@ -69,8 +69,7 @@ four-state      the RTL top in the four-state simulator from  no X or Z on      
                                                               reset pins rise
 scan-shift      every chain of the partition and the top,     each chain's pattern   a netlist whose middle scan flop has
                 traced in the final netlist and simulated     emerges after exactly  its SI pin cut or its SE pin tied low
-                                                              its traced length,     (``own_scan_shift``)
-                with ``scan_en`` high at 100 MHz from X
+                with ``scan_en`` high at 100 MHz from X       its traced length,     (``own_scan_shift``)
                                                               with the traced
                                                               inversions, and every
                                                               scan flop on a chain
@@ -86,12 +85,12 @@ floorplan       each level's placed DEF against its flow      the floorplan chec
                 scan chains (the 1G grade; the top alone for
                 C0)
 same-slot       the 1G grade and the C0 top against the       equal                  a pin moved by one M5 track
-                900 MHz A0 version:
-                each abstract's macro, size and pins with                            (``own_same_slot_pin``) and a register
-                their shapes, and each layout's die, pins                            file flipped (``own_same_slot_macro``)
-                and macro places and orientations
-reset-crossing  the top's synthesized netlist (C0 and the 1G   no violation           a small netlist whose synchronizer
-                grade): each reset pin followed forward                              output gates a register of the other
+                900 MHz A0 version: each abstract's macro,                           (``own_same_slot_pin``) and a register
+                size and pins with their shapes, and each                            file flipped (``own_same_slot_macro``)
+                layout's die, pins and macro places and
+                orientations
+reset-crossing  the top's synthesized netlist (C0 and the     no violation           a small netlist whose synchronizer
+                1G grade): each reset pin followed forward                           output gates a register of the other
                 through logic and through the registers                              clock (``own_reset_crossing_gate``);
                 that it clears at once, to every register                            the A0 and B2 netlists, which keep the
                 data input, clock-gate enable, black-box                             erratum of design review R44

@@ -178,3 +178,14 @@ Release 1.5
 
 A dry run from a clean clone of commit 5029cf9, which holds the release 1.5 records, with
 an empty HOME and nothing else running, passed all 15 checks in 532 s.
+
+Stepping C0
+-----------
+
+CI benches the C0 configuration on the reset-crossing copy in place of the B1 and B2 copies,
+and runs the own check reset-crossing on the C0 top's synthesized netlist as well as the 1G
+top's (15 checks). A dry run from a clean clone of commit 9538b3c, with an empty HOME, beside
+the C0 top's sign-off run (14 threads), stopped in the C0 bench, which read a design
+description that nothing had written yet; the other 14 checks passed. Commit 080093c writes
+it first (make c0-designs), and a dry run from a clean clone of that commit, beside the same
+sign-off run, passed all 15 checks in 691 s.
