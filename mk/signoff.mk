@@ -37,7 +37,7 @@ signoff:
 	wait $$grade
 	@cat $(GRADE_SUMMARY) >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "FAIL  grade 1G: no summary" >> $(SIGNOFF_SUMMARY)
 	+@if $(MAKE) --no-print-directory same-slot > $(OWN)/same-slot.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	echo "$$result  same-slot (grade 1G)" >> $(SIGNOFF_SUMMARY)
+	echo "$$result  same-slot (grade 1G and C0)" >> $(SIGNOFF_SUMMARY)
 	@$(signoff_verdict)
 
 signoff-900:
