@@ -569,8 +569,10 @@ slow corner (98 ps typical, 76 ps fast). The chip should budget the reset pins
 by the layout's figures under Pins.
 
 Worst view against the flat layout, over all ports and the three corners, in
-ps, on the release 1.4 layouts (commit 5305d76), and for ``kratie_mro_1g`` on
-its layout with the reset-crossing mend (design review R44; commit 89bacf9):
+ps, on the release 1.4 layouts (commit 5305d76), for ``kratie_mro_1g`` on its
+layout with the reset-crossing mend (design review R44; commit 89bacf9), and for
+``kratie_mro_c0`` on the release 1.6 build (commit 7150643), where the views of
+the other configurations repeat:
 
 ==============  =====================================  =====================================
 Configuration   view above the layout                  view below the layout
@@ -583,6 +585,7 @@ kratie_mro_b1   0.21 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan
 kratie_mro_b2   0.20 (typ, setup, ``scan_in[13]``)     1.61 (slow, setup, ``scan_out[10]``)
 mro_part_1g     0.43 (slow, hold, ``qw_data[58]``)     7.42 (slow, hold, ``rst_n``)
 kratie_mro_1g   0.17 (typ, hold, ``rel_data[185]``)    1.70 (slow, setup, ``scan_out[1]``)
+kratie_mro_c0   0.72 (fast, hold, ``frh_handle[23]``)  1.90 (fast, hold, ``frh_credit[1]``)
 ==============  =====================================  =====================================
 
 The 1G top of release 1.4, with B2's function and without the mend, stood at
@@ -850,6 +853,16 @@ both clocks run five edges after a reset pin rises, up to four handles a lane
 still arrive after ``rst_core_n`` falls, and the buffer manager reclaims only
 after the fourth clk_bm edge after ``rst_core_n`` rises. A chip that moves from
 B0 to C0 must follow those three rules; the rest of the interface is B0's.
+
+C0's clock trees are its own, so the arrivals that the port budgets count from
+differ from A0's (Clocks): in mode func, ``clk_core`` at 498.9 (433.9) ps slow,
+356.6 (311.2) typical and 276.0 (240.2) fast, late (early), and ``clk_bm`` at
+131.7 (112.4), 91.2 (78.1) and 68.7 (58.9) ps. The chip should clock the
+registers on the other side of each interface by C0's figures when it takes
+C0. Its timing views carry the insertion at the clock pins as tree-path arcs:
+383.3 to 473.5 ps on ``clk_core`` and 83.2 to 90.2 ps on ``clk_bm`` at the slow
+corner. The figures are those of ``make handoff`` on the release 1.6 build
+(commit 7150643), whose ``interface.txt`` gives every mode and corner.
 
 The reset-crossing erratum stays in A0, B0, B1 and B2, whose databases are as
 released. C0 carries the mend, and its spare cells are in place and unused.

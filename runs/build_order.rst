@@ -193,3 +193,15 @@ the eleven A0, B0 and B1 digests of the release 1.2 table above and B2's netlist
 ``d091bf25eff0bd47`` and DEF ``4530a0de5960e9e8`` of the release 1.4 landing; B2's
 resynthesised netlist gave ``84223afc09533176``, as in the working build. Its four 1G
 files equal the working build's above.
+
+Stepping C0
+-----------
+
+``scripts/build_digests.sh`` now lists the A0 and B0 netlists and DEFs of both levels and
+the C0 top's netlist and DEF (ten files); B1 and B2 are no longer built at this commit
+(``eco/metal/README.rst``). The clean checkout's ``make release`` at commit 7150643, in an
+empty build folder, gave the eight A0 and B0 digests of releases 1.2 to 1.5 above, and the
+C0 netlist ``2bd3a8406166070d`` and DEF ``0d1e7a2617dabec0`` of the working build, where C0
+was built at commit 821aecc's layout inputs. Its four 1G files equal release 1.5's (1G top
+netlist ``3655b4eac3729625``, DEF ``fe893e72368ab004``; partition DEF
+``89bca79fe5f96e6b``).

@@ -130,3 +130,11 @@ release_1_5,top,release_b1,30.5,0,8.9,0,1068,5921.2,e231d68,make release; kratie
 release_1_5,top,release_b2,-4.1,-4.1,8.9,0,1068,5921.2,e231d68,make release; kratie_mro_b2 SIGNOFF FAIL: 29 pass incl. record frozen equiv and faults; slack electrical and drc fail on their open rows
 release_1_5,mro_part,release_1g,47.7,0,9.5,0,0,3660.9,e231d68,make release; mro_part_1g SIGNOFF PASS 30 checks incl. record and faults
 release_1_5,top,release_1g,5.2,0,14.0,0,984,6524.3,e231d68,make release; kratie_mro_1g with the reset-crossing mend SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
+stepping_c0,top,signoff_c0,22.7,0,12.6,0,954,6493.6,080093c,C0 top from the reset-crossing copy on the B0 partitions at B0's bars; kratie_mro_c0 SIGNOFF FAIL 28 pass (--record); drc on M4.W.3 alone before its tool row was listed; worst setup cmp_valid[2] into C1; eleven own checks pass
+release_1_6,mro_part,release_a0,119.7,0,14.2,0,0,3467.3,7150643,make release; mro_part SIGNOFF PASS 30 checks incl. record
+release_1_6,top,release_a0,30.5,0,13.9,0,1068,5920.6,7150643,make release; kratie_mro SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone
+release_1_6,mro_part,release_b0,119.7,0,9.2,0,0,3469.0,7150643,make release; mro_part_b0 SIGNOFF PASS 30 checks incl. record and frozen
+release_1_6,top,release_b0,30.5,0,8.9,0,1068,5921.2,7150643,make release; kratie_mro_b0 SIGNOFF FAIL: 30 pass incl. record and frozen; drc fails on the open tool row alone
+release_1_6,top,release_c0,22.7,0,12.6,0,954,6493.6,7150643,make release; kratie_mro_c0 SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone (954 M4.W.3); eleven own checks pass
+release_1_6,mro_part,release_1g,47.7,0,9.5,0,0,3660.9,7150643,make release; mro_part_1g SIGNOFF PASS 30 checks incl. record
+release_1_6,top,release_1g,5.2,0,14.0,0,984,6524.3,7150643,make release; kratie_mro_1g with the reset-crossing mend SIGNOFF FAIL: 29 pass incl. record; drc fails on the open tool row alone

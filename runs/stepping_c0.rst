@@ -59,9 +59,10 @@ flow's final report       setup +18.7 ps             setup +32.5 ps
 ========================= ========================== ================================
 
 The hold repair works to 17 ps (7 ps of margin over 10 ps of uncertainty) against A0's
-17 ps (12 over 5), so the difference in hold buffers does not come from the margin; the
-80 ps transition limit adds repeaters on long nets, and the rc copy has nine registers
-more. Why the repair after global routing took 2,070 buffers here was not traced.
+17 ps (12 over 5), so the difference in hold buffers (3,684 against A0's 2,319, own check
+hold-area) does not come from the repair's target, which is the same; the 80 ps
+transition limit and the rc copy's nine more registers are the other differences. Why the repair after global routing
+took 2,070 buffers here was not traced.
 Setup after the tree stood 36 ps below A0's; the routed worst path (below) runs from
 ``cmp_valid[2]`` into the completion register, where the 1G top's also does. Neither was
 traced further, since both bars are met.
@@ -148,6 +149,17 @@ floorplan       the placed top: outline, channels of 11.88 um, bands, 7,403 scan
                 chains 16 to 20 and 53 spare flops apart from them
 reset-crossing  as above, no violation
 =============== ==============================================================================
+
+Register files
+--------------
+
+The ``make register-file-timing`` sessions of C0 alone (``build/register_files/
+kratie_mro_c0_SS.txt`` and ``_FF.txt``) on the same build: the four register files' clock
+pins at 41.7 ps of slew at SS (19.7 ps at FF), clocked at 501.3 ps against the flops' mean
+of 500.9 ps at SS (0.4 ps behind, against the aim of 10 ps ahead; A0's stood 7.0 ps ahead)
+and 1.1 ps ahead at FF; least input setup slack 507.8 ps (SS), least input hold slack
+20.4 ps (FF), least output setup slack 787.2 ps (SS). Why the register files' feed lost its
+lead was not traced.
 
 What was not run
 ----------------
