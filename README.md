@@ -9,42 +9,86 @@ at 900 MHz (clk_core) with a 750 MHz free-return clock (clk_bm), as a top level
 (`mro_part`, 100.44 um square, 8 ports and 8 order-queue SRAMs each), with four
 reference-count SRAMs at the top: 36 SRAM macros in all, each with its read and write
 clock gated. Both levels carry islands of spare cells. The B0 stepping is a hold and
-transition ECO on the routed A0 databases of both levels, and the B1 stepping of the top
-is a metal-only functional ECO on its B0 layout, made with those spares. Stepping B2 of
-the top fixes an erratum of A0, B0 and B1 (a count bank's deferred-free count can wrap,
-design review R38) by a second metal-only ECO, on the B1 layout. The speed grade 1G
-(`mro_part_1g`, `kratie_mro_1g`) is a second version of the block with clk_core at
-1 GHz, with B2's function at the top and the mend of the free return's reset crossings
-(design review R44), in the same outlines, pins and macro places, so that chip
-integration can place either version in the same slot.
+transition ECO on the routed A0 databases of both levels. Steppings B1 and B2 of the top
+were metal-only functional ECOs on its B0 and B1 layouts, made with those spares: B1 keeps
+the handle of a fan-out 0 replica until it leaves, and B2 fixes an erratum of A0, B0 and B1
+(a count bank's deferred-free count can wrap, design review R38). Stepping C0, the current
+900 MHz top, gives the top new base layers: it is built from RTL with B2's function and the
+mend of the free return's reset crossings (design review R44), on the B0 partitions, in
+A0's outline, pins and macro places, and held to B0's bars. The speed grade 1G
+(`mro_part_1g`, `kratie_mro_1g`) is a second version of the block with clk_core at 1 GHz,
+built from the same sources as C0 at the top, in the same outlines, pins and macro places,
+so that chip integration can place any of them in the same slot.
 
-<img src="runs/kratie_mro.png" alt="Routed top level" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade, built from the reset-crossing copy" width="480">
+<img src="runs/kratie_mro_c0.png" alt="Routed top level of stepping C0" width="480"> <img src="runs/kratie_mro_1g.png" alt="Routed top level of the 1G grade" width="480">
 
-Release 1.5 (below) is the last recorded release. It puts the reset-crossing mend into the
-1G top (R44, `runs/reset_crossing.rst`, and below under Reset-crossing mend). A reset pin
-that falls alone close to an edge of the other clock could leave a bank's free queue, or a
-lane's credits and handle, half updated, because the other domain's reset reached them
-without a clock edge. A0, B0, B1 and B2 keep that fault as an erratum, since the mend needs
-new flops and those steppings are metal changes; the 1G tops of releases 1.3 and 1.4 carry
-it too. Release 1.5's 900 MHz databases are those of releases 1.2 to 1.4, byte for byte.
+Release 1.6 (below) is the last recorded release. It adds stepping C0 (under Stepping C0,
+and `runs/stepping_c0.rst`). A reset pin that falls alone close to an edge of the other
+clock could leave a bank's free queue, or a lane's credits and handle, half updated,
+because the other domain's reset reached them without a clock edge. C0 and the 1G top carry
+the mend; A0, B0, B1 and B2 keep the fault as an erratum. A0 and B0 remain the released
+databases of those steppings, byte for byte those of releases 1.2 to 1.5. B1 and B2, whose
+metal-only ECOs C0 no longer needs, stand outside the build and are built at commit
+572c43e (release 1.5; `eco/metal/README.rst`).
 
 The partition signs off in every stepping and grade: SIGNOFF PASS for `mro_part`,
 `mro_part_b0` and `mro_part_1g` under the release bars, each with its workload power goal
-met. The tops are not signed off by the sign-off command: `kratie_mro`, `kratie_mro_b0`,
-`kratie_mro_b1` and `kratie_mro_1g` (with the mend) fail the release bars on DRC alone,
-whose one failing rule is an open `tool:` row (the register files nested in the
-partitions, below), and B2 (`kratie_mro_b2`) misses B0's setup and transition bars as well
-after four attempts at its metal-only fix, and is listed open. Every own check passed in
-the release run, the new reset-crossing check among them, but B2's flat timing, which
-reads OPEN through its pending row. A checkout of main carries no tag, so each release is
-named here by its commit.
+met. No top is signed off by the sign-off command: `kratie_mro`, `kratie_mro_b0`,
+`kratie_mro_c0` and `kratie_mro_1g` fail the release bars on DRC alone, whose one failing
+rule is an open `tool:` row (the register files nested in the partitions, below), as
+`kratie_mro_b1` did in release 1.5, and B2 (`kratie_mro_b2`) missed B0's setup and
+transition bars as well in release 1.5, after four attempts at its metal-only fix, and is
+listed open. Every own check passed in release 1.6's run, C0's eleven among them. A
+checkout of main carries no tag, so each release is named here by its commit.
+
+## Stepping C0
+
+C0 (`kratie_mro_c0`, its own locked limits) is the top built from the reset-crossing copy
+(`make rc-source`: the B2 sources with `eco/reset_crossing.patch`) on the B0 partitions, in
+`build/c0` (`make c0-TARGET`, `grades/grade_c0.mk`), with standalone constraints at
+1.111 ns, B0's 10 ps of hold uncertainty and 80 ps transition limit from its first layout,
+and A0's floorplan, pins, grid, bumps and hooks (`flow/kratie_mro_c0`). One build was
+made, with no change to its layout inputs after the first: the working build at commit
+821aecc's layout inputs, run at commit 080093c, whose C0 netlist and DEF the release 1.6
+run built again byte for byte. The record is `runs/stepping_c0.rst`, with the sign-off
+lines in `runs/signoff/stepping_c0.txt`.
+
+| Item | Target (B0's bars) | Top C0 | Source |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | FAIL under the release bars in release 1.6 (7150643) on the DRC `tool:` row alone: 29 checks pass, lock and record among them; in its first run (080093c) FAIL on the same rule before its row was listed, 28 checks pass | sign-off |
+| clk_core setup at SS | 1.111 ns, 30 ps uncertainty | +22.7 ps, `cmp_valid[2]` into the completion register (e) | sign-off slack |
+| Hold at SS and FF | 10 ps uncertainty | +12.6 ps (FF) | sign-off slack |
+| Flat timing across the hierarchy, B0 partitions | no negative slack | setup +38.3 ps, hold +9.2 ps (e) | own check flat-timing |
+| Max transition, data and clock | 80 ps | met; worst 72.2 ps, a clock buffer input at SS | sign-off electrical; own check clock-slew |
+| Clock-pin slew at typical, port registers from the mean arrival | 60 ps; 30 ps | 42.2 ps; 16.1 ps | sign-off clocks |
+| Register-file clock pins | 80 ps, gated, aimed 10 ps ahead | 41.7 ps at SS; 0.4 ps behind the flops' mean at SS, 1.1 ps ahead at FF; least input hold slack 20.4 ps (FF) | `make register-file-timing` targets of C0 on the working build |
+| Reset crossings (R44) | each pin reaches the other domain only through a synchronizer | pass: two first stages, no violation (A0 and B2 netlists fail) | own check reset-crossing |
+| Static IR drop, top share 2.0% | 3% per rail | 1.21%, sum with the partition 1.46% (e) | sign-off ir; own check ir-split |
+| DRC and LVS | no class beyond a stock block's | lvs pass; drc open, 954 M4.W.3 markers on the nested register files (`tool:`) | sign-off drc, lvs; own check nested-pads |
+| Bench rates, completion to release | 1 and 4 per cycle; 7 cycles | 1.000, 4.000; 5 | bench |
+| Deferred-count hold (R38) | count never wraps | deferred_hold passes; resumed enqueue 0.523 a cycle; one_lane 0.827 against 0.833 | bench |
+| Coverage; mutants | 90%; 85% of 30, 70% of 20 in control | 100%, 99.3%; 96.7%, 100% (the error counter's carry survives) | sign-off coverage, mutants |
+| Workload power (less 4 mW a register file) | 54 mW | 39.7 mW (183.7 mW at sign-off) (e) | sign-off goals |
+| Spares, SLVT, hold-buffer area | about 1.5%, 24 um; 32%; under 8% | 848 in 53 islands, 1.85%, 22.0 um, none used; 0%; 4.31% | own checks spares, vt-mix, hold-area |
+| Scan shift, four-state, floorplan | every chain; no X after reset; the floorplan rules | pass | own checks |
+| Same slot as A0 | pins, die and macro places equal | equal: 673 pins and 860 pin shapes, die, 4 partitions and 4 register files (release 1.6) | own check same-slot |
+| Hand-off views | within the view check's bounds | 4 of 4 checks pass; at most 0.72 ps above and 1.90 ps below the layout (release 1.6 build); clock arrivals in the integration notes (Stepping C0) | `make handoff` |
+
+Sizes: 26,565 synthesized cells and 7,426 registers, 46,728 placed (A0: 26,593, 7,417 and
+40,566). C0 has 3,684 hold buffers (4.31% of its cell area) against A0's 2,319 (2.91%):
+its repair works to the same 17 ps of hold slack as A0's (7 ps over 10 ps of uncertainty,
+against 12 over 5), and 2,070 of them came from the repair after global routing; why, and
+why setup after the tree stood 36 ps below A0's, was not traced, since both bars are met
+(`runs/stepping_c0.rst`). Figures marked (e) are estimates.
 
 ## Targets and results
 
-The table's figures were first given by release 1.4 and repeat in release 1.5 (below),
-whose `record` check passed on all eight configurations against `runs/signoff.csv`, except
-the column Top 1G: that is release 1.4's 1G top, without the mend, and release 1.5's 1G top
-stands under Reset-crossing mend. The figures of release 1.4 come from one `make release`
+The table's figures were first given by release 1.4. Those of the partitions, A0, B0 and
+the 1G partition repeat in releases 1.5 and 1.6 (below), whose `record` checks passed
+against `runs/signoff.csv`. The column Top B2 is B2 as built at release 1.5, and B2 is not
+built since; the column Top 1G is release 1.4's 1G top, without the mend, and the mended 1G
+top of releases 1.5 and 1.6 stands under Reset-crossing mend. C0's figures stand under
+Stepping C0. The figures of release 1.4 come from one `make release`
 on a clean checkout of commit 5305d76 (`runs/signoff/release_1_4.txt`): `make signoff` with the sign-off command's
 release bars on each of its eight runs, which compare each run's figures with
 `runs/signoff.csv` (the check `record`) instead of writing them. It built every level
@@ -129,38 +173,39 @@ bank 1 through the B1 demand adder's carry into the hold and the decrement queue
 
 | Release | Commit | Figures | How to build it |
 |---|---|---|---|
-| 1.5 | 572c43e, which records its runs (this file describes them from the next commit); its build inputs are those of e231d68 | below, above for the 900 MHz configurations and the 1G partition, and under Reset-crossing mend for the 1G top | `git checkout 572c43e`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
+| 1.6 | 2bbe9ac, which records its runs (this file describes them from the next commit); its build inputs are those of 7150643 | below, above for the 900 MHz A0 and B0 configurations and the 1G partition, under Stepping C0 for C0 and under Reset-crossing mend for the 1G top | `git checkout 7150643` or later, then `make` and `make release` (or `make signoff`) in an empty build folder; `make c0-TARGET` and `make grade-1g-TARGET` for C0 and the 1G grade alone; B1 and B2 at release 1.5 |
+| 1.5 | 572c43e, which records its runs (this file describes them from the next commit); its build inputs are those of e231d68 | `runs/signoff/release_1_5.txt` and this file at commit 7ff9fd5; above for the 900 MHz A0, B0 and B2 configurations and the 1G partition, and under Reset-crossing mend for the 1G top | `git checkout 572c43e`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
 | 1.4 | 4f4cfca, which records its runs (this file describes them from the next commit); its build inputs are those of 5305d76 | above, and `runs/signoff/release_1_4.txt` | `git checkout 4f4cfca`, then `make` and `make release` (or `make signoff`) in an empty build folder; `make grade-1g-TARGET` for the 1G grade alone |
 | 1.3 | 6a5060d, which records its runs; its build inputs are those of 4d90544 | `runs/signoff/release_1_3.txt`, `runs/signoff/release_1_3_release_runs.txt` and this file at that commit | `git checkout 6a5060d`, then `make` and `make signoff` in an empty build folder; its 900 MHz A0, B0 and B1 databases and `mro_part_1g` are those of release 1.4, byte for byte, while its 1G top carries B1's function (built again from that commit in the release 1.4 landing, `runs/grade_1g.rst`); `signoff lock` fails there only because B2's limits file is missing |
 | 1.2 | 93b78a6 (tagged `release-1.2` where tags are kept); build inputs of 6cbdc4a | `runs/signoff/release_1_2.txt` and this file at that commit | `git checkout 93b78a6`, then `make` and `make signoff` in an empty build folder; its 900 MHz databases are those of release 1.3, byte for byte; `signoff lock` fails there because the 1G and B2 limits files are missing |
 | 1.1 | 96fbbf7 (tagged `release-1.1` where tags are kept); build inputs of 7b79717 | `runs/signoff/release_1_1.txt` and this file at that commit | `git checkout 96fbbf7`, then `make` and `make signoff` in an empty build folder; `signoff lock` fails there because the B1, 1G and B2 limits files are missing |
 | 1.0 | f4ea4f5 (tagged `release-1.0` where tags are kept); build inputs of c762b91 | `runs/signoff/release_tops.txt`, `runs/signoff/release_partitions.txt` at that commit | `git checkout f4ea4f5`, then `make`; its sign-off configurations include the limits locked for 1.0, so `signoff lock` fails there against the present lock |
 
-The release runs of release 1.5 are the eight runs of one `make release` on a clean
-checkout of e231d68 in an empty build folder, on a rebuilt machine, in 138 minutes
-(`runs/signoff/release_1_5.txt`). The lock folder stood beside the checkout, so `lock`
+The release runs of release 1.6 are the seven runs of one `make release` on a clean
+checkout of 7150643 in an empty build folder, in 123 minutes
+(`runs/signoff/release_1_6.txt`). The lock folder stood beside the checkout, so `lock`
 compared the limits and passed in every run, and `record` passed in every run against the
 figures of `runs/signoff.csv`. Each printed its items, and the failed ones are those of
 `signoff/pending`, which the release bars let none stand:
 
-| Configuration | Verdict of its release run at e231d68 |
+| Configuration | Verdict of its release run at 7150643 |
 |---|---|
 | `mro_part` | SIGNOFF PASS, 30 checks, lock, record and faults among them |
 | `mro_part_b0` | SIGNOFF PASS, 30 checks, lock, record and frozen among them |
 | `kratie_mro` | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (1,068 M4.W.3 markers) |
 | `kratie_mro_b0` | SIGNOFF FAIL: 30 checks pass, frozen and record among them; drc fails on the open `tool:` row alone (1,068) |
-| `kratie_mro_b1` | SIGNOFF FAIL: 31 checks pass, frozen, faults and record among them; drc fails on the open `tool:` row alone (1,068) |
-| `kratie_mro_b2` | SIGNOFF FAIL: 29 checks pass, frozen, equiv, faults and record among them; slack (-4.1 ps, one endpoint), electrical (32 pins over 80 ps at SS) and drc (1,068, `tool:`) fail, each on its open row |
+| `kratie_mro_c0` | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (954) |
 | `mro_part_1g` | SIGNOFF PASS, 30 checks, lock, record and faults among them |
-| `kratie_mro_1g`, with the mend | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (984 M4.W.3 markers) |
+| `kratie_mro_1g`, with the mend | SIGNOFF FAIL: 29 checks pass, lock and record among them; drc fails on the open `tool:` row alone (984) |
 
-The same run built every level from RTL, both B0 ECOs, the B1 and B2 patches and ECOs with
-their proofs and both levels of the 1G grade, and ran every own check: all pass, but B2's
-flat timing, which reads OPEN through its pending row; reset-crossing and same-slot are
-among them. `make own-check-cases` on that build then saw every check fail on its bad
-input. The build gave the fourteen digests of `scripts/build_digests.sh` of release 1.4
-and the working build's 1G files (`runs/build_order.rst`). Release 1.4's release runs are
-listed in this file at commit 63c031f and earlier, and release 1.3's at 6a5060d.
+The same run built every level from RTL, both B0 ECOs with their proofs, the C0 top and
+both levels of the 1G grade, and ran every own check: all pass, C0's eleven and same-slot
+for C0 and the grade among them. `make own-check-cases` on that build then saw every
+check fail on its bad input (603 s), and `make handoff-check-cases` every read-back check.
+The build gave the eight A0 and B0 digests of `scripts/build_digests.sh` of releases 1.2
+to 1.5, the working build's C0 netlist and DEF, and release 1.5's 1G files
+(`runs/build_order.rst`). Release 1.5's release runs, with B1 and B2, are listed in this
+file at commit 7ff9fd5, and release 1.4's at 63c031f.
 
 ## Reset-crossing mend
 
@@ -205,61 +250,33 @@ the top's synthesis stamp and the check's prerequisite started the flow again un
 parallel make; after `make grade-1g-final-top` rebuilt the same database it passed alone.
 The 900 MHz configurations were not run again; their figures are release 1.4's.
 
-## Changes since 1.4
+## Changes since 1.5
 
-- The reset-crossing mend (design review R44), above: `eco/reset_crossing.patch` on the B2
-  copy, `make rc-source`, the 1G top built from it, the bench's free-return windows, the
-  new reset rules in the specification, interface specification and integration notes,
-  the 1G top's reset crossing declarations and constraint comments, and the erratum of A0
-  to B2 (`signoff/pending`, `doc/design_review.rst`).
-- Own check `reset-crossing` (`scripts/check_reset_crossing.py`, `make reset-crossing`,
-  `doc/signoff_scripts.rst`) among the grade's own checks, with its bad inputs (a small
-  netlist, and the A0 and B2 netlists) in `make reset-crossing-cases`, which
-  `make own-check-cases` runs.
-- Documents: occupancy counted at E1 from the fourth cycle after a release, the write in
-  the partition input register counted by queue-empty-after, configuration words and
-  kind 3 never held at E1 and reads held only for the dispatch register, and the free delay
-  from an error event to its counter are stated; the specification's scan-port budget in
-  func (100 ps in and out) and the four-state test's comment on its reset length are
-  corrected.
-- CI runs the 1G bench on the reset-crossing copy, the reset-crossing check on the 1G top
-  and its bad inputs after the 1G top's early run: 15 checks.
+- Stepping C0 (specification, C0 stepping; integration notes, Stepping C0): the top at
+  900 MHz built from RTL with B2's function and the reset-crossing mend, on the B0
+  partitions, in A0's slot and at B0's bars; its locked limits copied
+  (`signoff/kratie_mro_c0.limits.toml`), its configuration (`signoff/kratie_mro_c0.toml`,
+  whose reset crossing declarations are the mended design's), standalone constraints,
+  flow settings that reuse the top's hooks, its design description written at 900 MHz,
+  and its own build folder (`make c0-TARGET`). The same Makefile reads another folder's
+  partition views, results and sign-off run for it.
+- `make` builds A0, B0 and C0; `make signoff` and `make release` run A0, B0, C0 and the 1G
+  grade (seven configurations), C0's eleven own checks, and same-slot for C0 as well as
+  the 1G grade; `make handoff` and `make register-file-timing` take C0 in place of B1 and
+  B2; `scripts/build_digests.sh` lists A0, B0 and C0.
+- The B1 and B2 metal-only ECOs leave the build and CI: their make fragments move to
+  `eco/metal` (README there), their scripts, configurations and cases stay, and they run at
+  commit 572c43e. The B1 and B2 source copies and B2's resynthesis stay in the build.
+- CI benches C0 in place of B1 and B2 and runs the reset-crossing check on the C0 top's
+  netlist too (15 checks).
+- `signoff/pending`: C0's DRC `tool:` row; the erratum row of R44 names C0 and the 1G top
+  as the mended steppings. Documents: C0 in the specification, the integration notes, the
+  review rows R38 and R44 and the own-check document.
 
-## Changes since 1.3
+## Changes since 1.4 and earlier
 
-The changes of release 1.3 over 1.2 are listed in this file at commit 6a5060d.
-
-- Stepping B2 (specification, B2 stepping; integration notes, Stepping B2).
-  `eco/b2.patch` applies to the B1 copy: the deferred-count hold in `mro_count_bank`
-  (initialisations and decrements held at 508 deferred frees under the scans' room rule),
-  the assertion `deferred_count_wrap`, the B2 copy's specification text and its bench run
-  list. make writes the B2 copy (`make b2-source`), resynthesises it, maps the difference
-  onto spares (`eco/b2_patch.py`, which maps by the bank's structure where the B1 mapping
-  cannot express the change, R43), proves the patch, routes it on M1 to M6 with every
-  other wire held and proves the routed netlist (`make b2-patch eco-b2 equiv-eco-b2`).
-  The search of the B1 netlist is in `runs/eco_b2_search.rst`, the four attempts and
-  their limit in `runs/eco_b2_top.rst`, the patch's picture in `runs/eco_b2_top.png`.
-- Configuration `kratie_mro_b2` with its locked limits, the B0 partitions, `[frozen]`
-  against the B1 layout and two planted faults (the patch without its RTL, a moved cell);
-  own checks on the B2 top with the B0 partitions (flat timing, clock-path slew,
-  hold-buffer area, spares with the used ones counted, scan shift, IR split), which read
-  OPEN where `signoff/pending` lists them.
-- The 1G top is built from the B2 copy and closed again at 1.000 ns; `mro_part_1g` is
-  unchanged. Its hold-buffer area rose from 3.22% to 4.48%, traced to the shift paths of
-  the release lanes and count banks on a different tree (`runs/grade_1g.rst`,
-  `scripts/hold_buffer_sinks.py`).
-- Testbench (`tb/`, no longer locked): the runs `deferred_hold` (R38, R39 to R42) and
-  `one_lane` (R37), run by the B2 and 1G benches, which pair two short runs to stay within
-  twelve; a full-queue walk in `fill` that catches the partition's mutant 8; the reference
-  model's error count on a fan-out-0 drop at a disabled port corrected to the RTL.
-  `eco/b1.patch` keeps its RTL hunks byte for byte (`runs/bench_b2.rst`).
-- `make register-file-timing` covers B1, B2 and both 1G configurations
-  (`runs/register_file_timing.rst`); `make handoff` builds and checks B2's views (32
-  checks for eight configurations).
-- Documents: B2 in the specification and the integration notes, review rows R39 to R43,
-  R37 and R38 closed by runs. CI adds the B2 bench (12 checks).
-- `make signoff` runs B2's sign-off and own checks after the B1 run; release 1.4 is the
-  first release whose own checks all passed inside the whole run of its commit.
+The changes of release 1.5 over 1.4 are listed in this file at commit 572c43e, and those
+of release 1.3 over 1.2 at commit 6a5060d.
 
 ## Closed and open items
 
@@ -279,14 +296,25 @@ Closed:
   `eco/b1.patch` on a copy, the B2 change `eco/b2.patch` on the B1 copy and the
   reset-crossing mend `eco/reset_crossing.patch` on the B2 copy, with no define. The grade
   needed no RTL change of its own (R35).
-- The bench passes in the sign-off command at both levels, on the B1 and B2 copies and
-  on the grade's top; coverage and mutants pass their bars. CI runs the B1 and B2 benches
-  too. R37 and R38 have their bench runs (`one_lane`, `deferred_hold`), and
+- The bench passes in the sign-off command at both levels, on C0 and the grade's top (the
+  reset-crossing copy), and on the B1 and B2 copies in release 1.5; coverage and mutants
+  pass their bars. CI runs the C0 bench too. R37 and R38 have their bench runs (`one_lane`, `deferred_hold`), and
   `deferred_hold` fails on B1's function (`runs/bench_b2.rst`). The partition's mutant 8
   is caught. The reference model's error count on a fan-out-0 drop at a disabled port
   follows the RTL.
-- The locked limits, eight files with B2's, are the project's copies and pass
+- The locked limits, nine files with C0's, are the project's copies and pass
   `signoff lock`; none was found to misstate the requirements.
+- Stepping C0, the 900 MHz top with the reset-crossing mend (`runs/stepping_c0.rst`):
+  built once from RTL on the B0 partitions in A0's slot; its layout meets B0's bars (setup
+  +22.7 ps, hold +12.6 ps at 10 ps of uncertainty, transitions within 80 ps) and passes
+  every sign-off check but the DRC `tool:` row; its eleven own checks pass, the
+  reset-crossing check with no violation among them, and same-slot finds A0's pins, die
+  and macro places; the bench runs the mend's free-return reset windows on it.
+- Release 1.6 is recorded from one `make release` on a clean checkout of 7150643: all
+  seven configurations built and run whole under the release bars, `record` passing in all
+  seven, and every own check passing in the same run, 123 minutes
+  (`runs/signoff/release_1_6.txt`). Its A0 and B0 databases equal releases 1.2 to 1.5's,
+  byte for byte, and its C0 netlist and DEF the working build's.
 - Release 1.5 is recorded from one `make release` on a clean checkout of e231d68, on a
   rebuilt machine: all eight configurations built and run whole under the release bars,
   `record` passing in all eight, and every own check passing in the same run, the
@@ -312,18 +340,19 @@ Closed:
   check after a rebuild, above), and all of them again inside release 1.5's run; the check
   fails on the A0 and B2 netlists and on its small case. The bench passes on the copy with the new free-return windows, and a clean
   checkout of 89bacf9 builds the same 1G netlists and DEFs.
-- The 900 MHz A0, B0 and B1 databases are release 1.2's and 1.3's, byte for byte, and
+- The 900 MHz A0 and B0 databases are those of releases 1.2 to 1.5, byte for byte, and
   their recorded figures repeat release 1.2's (`record` passes in each release run).
 - The 1G partition's register-file clock, 3.5 ps behind its flops' mean, and release 1.4's
   1G top's hold-buffer rise are traced (`runs/register_file_timing.rst`,
   `runs/grade_1g.rst`).
-- Spare islands in A0 and B0 of both levels and in the grade, unmoved and unused by every
-  stage and the B0 ECO, counted and measured by the own check `spares`.
+- Spare islands in A0 and B0 of both levels, in C0 and in the grade, unmoved and unused by
+  every stage and the B0 ECO, counted and measured by the own check `spares`.
 - `make` builds the routed A0 database and GDS of each level, the B0 database and GDS of
-  each level by the ECO script, and the top's B1 database and GDS by the metal-only ECO,
-  with the equivalence proof of each ECO; two build orders give the same databases and
-  netlists for all three steppings (`runs/build_order.rst`).
-- B1: five patch gates and two strong buffers on spares of two islands, 15 nets routed on
+  each level by the ECO script, with the equivalence proof of each ECO, and the C0 top's
+  database and GDS; two build orders gave the same databases and netlists for A0, B0 and
+  B1 (`runs/build_order.rst`), and a clean checkout builds C0's netlist and DEF of the
+  working build again byte for byte.
+- B1, as built at release 1.5: five patch gates and two strong buffers on spares of two islands, 15 nets routed on
   M1 to M6 with every other wire held, no cell changed; proved equal to the resynthesised
   netlist at netlist level and after routing; sign-off frozen passes against B0 with no
   cell changed and 15 nets rerouted, and both planted faults are caught. Scan shift passes
@@ -334,28 +363,31 @@ Closed:
   does, and the worst difference is 1.61 ps on the release 1.2 layouts
   (`runs/handoff.rst`).
 - `make signoff` says OPEN for an open level.
-- `make handoff` on the release run's build (5305d76): all 32 checks pass for the eight
+- `make handoff` on release 1.6's build (7150643): all 28 checks pass for the seven
+  configurations in 1,283 s, C0's view at most 1.90 ps below and 0.72 ps above its layout,
+  and every other configuration's worst figures as before. On the release 1.4 build
+  (5305d76): all 32 checks pass for the eight
   configurations, with every view at most 7.42 ps below and 0.83 ps above its flat
   layout (`runs/handoff.rst`); the integration notes give each configuration's figures.
   For the mended 1G top (89bacf9), 16 of 16 checks pass for `mro_part`, `kratie_mro` and
   both 1G configurations.
-- CI (`bash .ci/run`) passes: 15 checks in 532 s at 5029cf9 and 642 s at 89bacf9 (beside
-  the 1G partition's sign-off run), each with an empty HOME from a clean clone
-  (`runs/ci_time.rst`); later commits differ only in records and documents.
+- CI (`bash .ci/run`) passes: 15 checks in 691 s at 080093c, beside the C0 top's sign-off
+  run, with an empty HOME from a clean clone (`runs/ci_time.rst`); later commits differ in
+  records, documents and one line of `make signoff`'s summary.
 
 Open:
 
-- No top is signed off: the five tops fail the release bars on the DRC `tool:` row, and B2
-  on its own misses as well (below). The mended 1G top fails the release bars on that row
-  alone (release 1.5); `runs/signoff.csv` holds its figures, not those of release 1.4's 1G
-  top.
+- No top is signed off: A0, B0, C0 and the 1G top fail the release bars on the DRC
+  `tool:` row alone (release 1.6), as B1 did in release 1.5, and B2 misses B0's bars as
+  well (below). `runs/signoff.csv` holds the mended 1G top's figures, not those of release
+  1.4's 1G top.
 - Erratum of A0, B0, B1 and B2 (project row `free-return-reset-crossing`, R44): their
   databases stay as released and keep the reset crossings that the own check
-  reset-crossing fails on; a 900 MHz top with the mend needs new base layers, and none
-  has been built. The mended 1G top rests on the derivation of its edge counts in the
-  specification; no gate-level simulation with timing of a pin falling near an edge of
-  the other clock was run.
-- B2 (`kratie_mro_b2`, pending rows): after four attempts the metal-only fix misses B0's
+  reset-crossing fails on; C0 and the 1G top carry the mend. Both rest on the derivation
+  of its edge counts in the specification; no gate-level simulation with timing of a pin
+  falling near an edge of the other clock was run.
+- B2 (`kratie_mro_b2`, pending rows; built and run at release 1.5, 572c43e, and not since,
+  since C0 takes its function in its base): after four attempts the metal-only fix misses B0's
   bars, by 4.1 ps of setup at one decrement-queue register and with 32 pins over the
   80 ps transition limit at SS (worst 117.9 ps) on the taps of count flops that lie 11 to
   23 um from the spare islands (`runs/eco_b2_top.rst`). Its release run fails on slack,
@@ -366,9 +398,9 @@ Open:
   built from NAND gates on the INVx1 true copies of bank 3's bits that have no buffered
   complement copy.
 - Erratum of A0, B0 and B1 (project row `count-bank-deferred-width`, R38): their
-  databases stay as released and keep the wrapping count; B2 and the 1G top hold.
+  databases stay as released and keep the wrapping count; B2, C0 and the 1G top hold.
 - Top DRC (`tool:` rows of `kratie_mro`, `kratie_mro_b0`, `kratie_mro_b1`,
-  `kratie_mro_b2` and `kratie_mro_1g` in `signoff/pending`): 1,068 markers of M4.W.3 at
+  `kratie_mro_b2`, `kratie_mro_c0` and `kratie_mro_1g` in `signoff/pending`): 1,068 markers of M4.W.3 at
   900 MHz and 984 in the grade at release 1.3, all on the supply via pads of the register
   files inside the partitions. The partition's GDS holds those macros as empty cells, and
   the sign-off command draws a black box's LEF pins only for the top's own register
@@ -376,16 +408,19 @@ Open:
   passes on every marker (`runs/drc_nested_register_files.rst`). Tried again in release
   1.4's run with the command at 1.6d on all five tops: the same rule alone, 1,068 markers
   on each 900 MHz top and 828 on the rebuilt 1G top (the deck runs on a draw of the die's
-  windows), and again in release 1.5's run on all five tops: 1,068 on each 900 MHz top
-  and 984 on the mended 1G top.
+  windows), again in release 1.5's run on all five tops: 1,068 on each 900 MHz top and
+  984 on the mended 1G top, and in release 1.6's run on its four tops: 1,068 on A0 and B0,
+  954 on C0 and 984 on the 1G top; nested-pads, run on A0, C0 and the 1G top, places
+  every one of their markers on those pads.
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives,
-  which a write clears and only about 10^9 cycles reach; the tops of B2 and 1G stand at
-  29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
+  which a write clears and only about 10^9 cycles reach; the tops of B2, C0 and 1G stand
+  at 29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
   than the room (`free_demand_room` stuck at 0, caught).
-- The top's spares come to 2.14% of its logic cells at 900 MHz (1.82% in the 1.4 grade
-  top), over the plan's about 1.5%, to keep every logic cell within 24 um of each
+- The top's spares come to 2.14% of its logic cells in A0 (1.85% in C0, 1.82% in the 1.4
+  grade top), over the plan's about 1.5%, to keep every logic cell within 24 um of each
   function.
-- B1: four patch nets over 10 um have no strong buffer (routed slews 42 to 59 ps).
+- B1 (release 1.5): four patch nets over 10 um have no strong buffer (routed slews 42 to
+  59 ps).
 - The grade's top placement depends on holding its east-strip groups for the first
   global placement; what in the partition views set the unheld placement off was not
   traced.
@@ -401,6 +436,13 @@ Open:
   sign-off path only: the input carries four hold buffers (165 ps at SS) and C1 is
   clocked 62 ps before the port budgets' reference pin; why the hold repair put the
   buffers there, and what moved from release 1.4's layout, was not traced.
+- C0 has 3,684 hold buffers (4.31% of its cell area, under the 8% bar) against A0's 2,319
+  (2.91%), 2,070 of them from the repair after global routing, and its setup after the
+  tree stood 36 ps below A0's (+7.2 against +43.0 ps; +22.7 ps at sign-off); neither was
+  traced (`runs/stepping_c0.rst`).
+- C0's four register files are clocked 0.4 ps behind its flops' mean at SS against the aim
+  of 10 ps ahead (A0: 7.0 ps ahead); setup and hold at their pins hold (least hold slack
+  20.4 ps at FF). Not traced.
 - Review findings left open from release 1.1: R25, R26, R27 (see the review table).
 - Every figure that rests on the register files' typical-only timing view or on their
   Liberty power is an estimate (marked (e)); the kit has no GDS for them either, so they
@@ -409,38 +451,39 @@ Open:
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the testbench, coverage and
-mutants through the sign-off command, and the B1 and B2 benches on the patched copies, side by side,
-and beside them the partition through synthesis and global placement with equivalence
-proofs of its synthesized and placed netlists, the floorplan check on the placed
-partition and on its bad cases, then the early constraint runs on both levels, at
+mutants through the sign-off command, and the C0 bench on the reset-crossing copy, side by
+side, and beside them the partition through synthesis and global placement with
+equivalence proofs of its synthesized and placed netlists, the floorplan check on the
+placed partition and on its bad cases, then the early constraint runs on both levels, at
 900 MHz and in the 1G grade, and last the 1G bench on the reset-crossing copy, the own
-check reset-crossing on the 1G top's netlist and that check's bad inputs (15 checks). At
-commit 5029cf9 it took 532 s (`runs/ci_time.rst`).
+check reset-crossing on the C0 and 1G tops' netlists and that check's bad inputs (15
+checks). At commit 080093c it took 691 s (`runs/ci_time.rst`).
+
+The B1 and B2 metal-only ECOs are no longer part of the build or of CI, since C0 takes their
+function in its base: their make fragments stand in `eco/metal` with their scripts in
+`eco/` and `scripts/`, and they run at commit 572c43e (`eco/metal/README.rst`). The B1 and
+B2 source copies are still built, because the reset-crossing copy is made from them.
 
 | Target | What it does |
 |---|---|
-| `make` | both levels to routed database and GDS, then both B0 ECOs and the top's B1 ECO with their equivalence proofs |
+| `make` | both levels of A0 to routed database and GDS, then both B0 ECOs with their equivalence proofs, and the C0 top on the B0 partitions |
 | `make synth-part`, `make synth-top` | synthesis of each level, the partition a black box at the top |
 | `make place-part`, `make final-part` | the partition through placement, and to routed database, GDS and DEF |
 | `make views-part` | the partition's LEF and its slow, typical and fast Liberty views, from its routed database |
 | `make final-top` | the top to routed database, merged GDS and DEF |
 | `make eco-part`, `make eco-top` | the B0 ECO on each routed A0 database, with its equivalence proof |
-| `make b1-source`, `make synth-b1` | the patched copy of the sources in `build/b1/src`, and its resynthesis |
-| `make b1-patch` | the B1 patch from the B0 netlist and the resynthesised one, mapped onto spare functions and proved on the netlist |
-| `make eco-b1`, `make equiv-eco-b1` | the metal-only B1 ECO on the top's routed B0 database, and the proof of its routed netlist |
-| `make b2-source`, `make synth-b2`, `make b2-patch` | the B2 copy in `build/b2/src` (the B1 copy with `eco/b2.patch`), its resynthesis, and the B2 patch from the routed B1 netlist, mapped onto spare functions and proved |
-| `make eco-b2`, `make equiv-eco-b2`, `make b2-record` | the metal-only B2 ECO on the top's routed B1 database, the proof of its routed netlist, and its record's tables and picture in `runs/` |
-| `make own-checks-b2` | the own checks of the B2 top with the B0 partitions, after its sign-off run |
-| `make rc-source` | the reset-crossing copy in `build/rc/src` (the B2 copy with `eco/reset_crossing.patch`), which the 1G top is built from |
-| `make reset-crossing`, `make reset-crossing-cases` | the own check reset-crossing on a top's synthesized netlist (`make grade-1g-reset-crossing` for the 1G top), and its bad inputs: a small netlist and the A0 and B2 netlists |
-| `make signoff` | every level from a clean checkout to GDS, ECOs and the 1G grade included, then the sign-off command on each of the eight configurations, recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side (as `make release`, 138 minutes for the eight configurations at e231d68) |
+| `make b1-source`, `make b2-source`, `make synth-b2` | the B1 copy of the sources in `build/b1/src`, the B2 copy in `build/b2/src` (the B1 copy with `eco/b2.patch`), and B2's resynthesis, a bad input of the reset-crossing check |
+| `make rc-source` | the reset-crossing copy in `build/rc/src` (the B2 copy with `eco/reset_crossing.patch`), which the C0 and 1G tops are built from |
+| `make c0-TARGET` | TARGET of the C0 top in `build/c0`, on the B0 partitions of `build`, for example `make c0-final-top`, `make c0-own-checks-c0` or `make c0-designs` |
+| `make reset-crossing`, `make reset-crossing-cases` | the own check reset-crossing on a top's synthesized netlist (`make c0-reset-crossing` and `make grade-1g-reset-crossing` for the C0 and 1G tops), and its bad inputs: a small netlist and the A0 and B2 netlists |
+| `make signoff` | every level from a clean checkout to GDS, the B0 ECOs, the C0 top and the 1G grade included, then the sign-off command on each of the seven configurations (`mro_part`, `mro_part_b0`, `kratie_mro`, `kratie_mro_b0`, `kratie_mro_c0`, `mro_part_1g`, `kratie_mro_1g`), recording their figures, and the project's own checks, the 900 MHz configurations and the grade side by side |
 | `make grade-1g-TARGET` | TARGET of the 1G grade in `build/grade_1g`, for example `make grade-1g-final-top` or `make grade-1g-signoff-grade` |
 | `make release` | `make signoff` with the release bars, comparing the figures with `runs/signoff.csv` instead of writing them |
 | `make register-file-timing` | slack, clock transition and clock arrival at the register files' pins of each configuration at SS and FF, from the sign-off runs |
 | `make power-goal-part` | the partition's workload power and goals alone (what its planted fault runs) |
-| `make spare-table`, `make b1-record` | the spare island table of the integration notes, and the B1 record's tables and picture in `runs/` |
+| `make spare-table` | the spare island table of the integration notes |
 | `make own-checks`, `make own-check-cases` | the own checks on the sign-off runs' outputs, and each of them on its bad input |
-| `make handoff`, `make handoff-check-cases` | the hand-off views of the eight configurations, each read back once, and each read-back check on its bad input |
+| `make handoff`, `make handoff-check-cases` | the hand-off views of the seven configurations, each read back once, and each read-back check on its bad input |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
 
 Each stage's stamp holds the content of its inputs and its level's fixed thread count, so
