@@ -620,8 +620,8 @@ clock-to-output and input-to-output arcs whose path passes an output-to-output
 arc are missed by the timing model in the same way, and only the hold tables
 are raised to the timer's figures. A layout whose top views err by more than
 the margin fails the views check again. That the hand-off SDC
-times the ports as the project's constraints do was compared once by hand on
-the release 1.0 layouts, not by a check: on both A0 levels in mode func at the
+times the ports as the project's constraints do was compared once on the
+release 1.0 layouts, outside the checks: on both A0 levels in mode func at the
 slow corner, every port's setup and hold slack under the hand-off SDC agreed
 with that under the project's constraints to 0.001 ps.
 
