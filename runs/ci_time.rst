@@ -189,3 +189,9 @@ the C0 top's sign-off run (14 threads), stopped in the C0 bench, which read a de
 description that nothing had written yet; the other 14 checks passed. Commit 080093c writes
 it first (make c0-designs), and a dry run from a clean clone of that commit, beside the same
 sign-off run, passed all 15 checks in 691 s.
+
+Release 1.6
+-----------
+
+A dry run from a clean clone of commit d865692, which holds the release 1.6 records and
+README, with an empty HOME and nothing else running, passed all 15 checks in 507 s.

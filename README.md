@@ -371,9 +371,9 @@ Closed:
   layout (`runs/handoff.rst`); the integration notes give each configuration's figures.
   For the mended 1G top (89bacf9), 16 of 16 checks pass for `mro_part`, `kratie_mro` and
   both 1G configurations.
-- CI (`bash .ci/run`) passes: 15 checks in 691 s at 080093c, beside the C0 top's sign-off
-  run, with an empty HOME from a clean clone (`runs/ci_time.rst`); later commits differ in
-  records, documents and one line of `make signoff`'s summary.
+- CI (`bash .ci/run`) passes: 15 checks in 507 s at d865692 with nothing else running,
+  and in 691 s at 080093c beside the C0 top's sign-off run, each with an empty HOME from a
+  clean clone (`runs/ci_time.rst`); later commits differ in records and documents only.
 
 Open:
 
@@ -457,7 +457,7 @@ equivalence proofs of its synthesized and placed netlists, the floorplan check o
 placed partition and on its bad cases, then the early constraint runs on both levels, at
 900 MHz and in the 1G grade, and last the 1G bench on the reset-crossing copy, the own
 check reset-crossing on the C0 and 1G tops' netlists and that check's bad inputs (15
-checks). At commit 080093c it took 691 s (`runs/ci_time.rst`).
+checks). At commit d865692 it took 507 s (`runs/ci_time.rst`).
 
 The B1 and B2 metal-only ECOs are no longer part of the build or of CI, since C0 takes their
 function in its base: their make fragments stand in `eco/metal` with their scripts in
