@@ -506,6 +506,7 @@ helper, so they need that command where it is installed; the hand-off SDC does n
 - `doc/integration.rst`: notes for chip integration, the spare islands and the hand-off views
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/signoff_scripts.rst`: the project's own checks beside the sign-off command
-- `eco/`: the B0 ECO script, the B1 and B2 patches of the sources and the ECOs' scripts
+- `eco/`: the B0 ECO script, the B1, B2 and reset-crossing patches of the sources, and the
+  B1 and B2 ECOs' scripts, with their make fragments, outside the build, in `eco/metal`
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something
 - `tools/`: the tool layer, with the tools' versions and the step each one runs
