@@ -8,10 +8,12 @@ of the block, one per ingress pipeline, and each copy connects to the enqueue
 source, the packet threads, the egress scheduler and the buffer manager. Both
 levels are delivered in two steppings: A0 at the base targets and B0, an ECO on
 each routed A0 database. The top has a third stepping, B1, a metal-only change
-of its B0 layout (see Stepping B1), and a fourth, B2, a metal-only change of its
-B1 layout (see Stepping B2). These notes give what the chip needs to
-place, connect, supply, time and test the block. Ports and rules are in the
-interface specification, and sizes and budgets in the specification.
+of its B0 layout (see Stepping B1), a fourth, B2, a metal-only change of its
+B1 layout (see Stepping B2), and a fifth, C0, new base layers built from RTL
+with B2's function and the reset-crossing mend (see Stepping C0). These notes
+give what the chip needs to place, connect, supply, time and test the block.
+Ports and rules are in the interface specification, and sizes and budgets in
+the specification.
 
 The figures describe the release 1.2 layouts, built by ``make signoff`` from a
 clean checkout of commit 6cbdc4a: the partition in A0 and B0, and the top in
@@ -852,7 +854,9 @@ of the free return are those of the mend (Resets; Duties of the neighbours):
 both clocks run five edges after a reset pin rises, up to four handles a lane
 still arrive after ``rst_core_n`` falls, and the buffer manager reclaims only
 after the fourth clk_bm edge after ``rst_core_n`` rises. A chip that moves from
-B0 to C0 must follow those three rules; the rest of the interface is B0's.
+B0 to C0 must follow those three rules and the buffer manager's duties of
+Stepping B2. A first replica with fan-out 0 behaves as in B1 (Stepping B1). The
+rest of the interface is B0's.
 
 C0's clock trees are its own, so the arrivals that the port budgets count from
 differ from A0's (Clocks): in mode func, ``clk_core`` at 498.9 (433.9) ps slow,

@@ -13,8 +13,9 @@ free-handle return is in the clk_bm domain.
 This document gives what is seen at the ports and registers of the unit and of
 its partition ``mro_part``. Sizes, budgets and the pipeline behind the ports
 are derived in the specification. Steppings A0 and B0 behave alike at the
-ports. Stepping B1 differs only for a first replica with fan-out 0, as given
-under ERR_CFG, Enqueue to a disabled port and Fan-out 0.
+ports. Steppings B1, B2 and C0 differ for a first replica with fan-out 0, as
+given under ERR_CFG, Enqueue to a disabled port and Fan-out 0. C0 also has the
+free-return reset rules given under Reset without a stepping.
 
 Parameters
 ==========
@@ -230,9 +231,9 @@ OQ_DEPTH, a slot outside the port's window, a slot whose done flop is already
 set, and the higher lane of two lanes that complete one slot in one cycle.
 ERR_STATUS counts completions with status 2 or 3. ERR_CFG counts threshold
 writes outside 1 to OQ_DEPTH, reads and writes of unknown addresses, writes to
-read-only registers, and enqueue words of kind 3. In stepping B1 it also counts
-every first replica with fan-out 0, on an enabled or a disabled port, once in
-the cycle that E1 takes it. ERR_COUNT counts decrements
+read-only registers, and enqueue words of kind 3. In steppings B1, B2 and C0 it
+also counts every first replica with fan-out 0, on an enabled or a disabled
+port, once in the cycle that E1 takes it. ERR_COUNT counts decrements
 by ``k`` of a count below ``k``. One completion can be counted in both ERR_STATUS
 and ERR_CMP.
 
@@ -492,9 +493,9 @@ Enqueue to a full port.
 
 Enqueue to a disabled port.
    The replica is dropped with one count operation, as described under
-   Enqueue and dispatch. No error is counted, except that in stepping B1 a
-   first replica with fan-out 0 is counted in ERR_CFG (see Fan-out 0). Entries
-   already queued for the port are completed and released as usual.
+   Enqueue and dispatch. No error is counted, except that in steppings B1, B2
+   and C0 a first replica with fan-out 0 is counted in ERR_CFG (see Fan-out 0).
+   Entries already queued for the port are completed and released as usual.
 
 Configuration writes in mid-traffic.
    A write takes effect for the next enqueue. A threshold lowered below the
@@ -528,8 +529,8 @@ Fan-out 0.
    replica then finds a zero count and is counted in ERR_COUNT, and the buffer
    can be freed while its replica is still queued.
 
-   In stepping B1 a first replica with fan-out 0 on an enabled port
-   initialises a count of 1, so the handle is freed after that replica is
+   In steppings B1, B2 and C0 a first replica with fan-out 0 on an enabled
+   port initialises a count of 1, so the handle is freed after that replica is
    released, and no error is counted in ERR_COUNT. On a disabled port it
    initialises 0 and the handle is freed at once, as in A0 and B0. On either
    port it is counted once in ERR_CFG, in the cycle that E1 takes it, however
