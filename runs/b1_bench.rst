@@ -38,7 +38,7 @@ comes back after its release. On the disabled port it comes back without a relea
    * - ``signoff run signoff/kratie_mro.toml --only lock,design,bench --out build/so_a0_bench -j 4``
      - PASS
      - 15 of 15 bench items on release 1.1's sources
-   * - fault ``b1_patch_without_rtl`` by hand, in a copy of the project:
+   * - fault ``b1_patch_without_rtl`` outside make, in a copy of the project:
        ``drop_rtl.py eco/b1.patch``, ``make b1-source``, then ``--only design,bench``
      - FAIL, as it must
      - refcount, random seeds 1 and 2 and zero_fanout fail, 12 of 16 items pass
@@ -53,7 +53,7 @@ The lines of the fault's runs:
    fail run/test=zero_fanout: BENCH FAIL cycle 156: status response 4000003000000000000000000000000, expected 4000003000000010000000000000000
 
 Two wrong versions of the RTL change, from the design review of the release 1.2 plan
-(R29), were also simulated by hand in the copy with the zero_fanout run and were not
+(R29), were also simulated outside make in the copy with the zero_fanout run and were not
 kept. An ERR_CFG event taken from the E1 word while it waits, rather than from
 ``send_op``, counted 113, 51 and 59 for one replica held for a credit, at a full port and
 under dispatch back-pressure. Bit 0 of the count forced on a disabled port as well left

@@ -53,7 +53,7 @@ Results
 -------
 
 The figures come from the sign-off bench runs of the B2 and 1G configurations at commit
-212fd16, and from the same runs by hand with the probe on the B2 copy and on the copy
+212fd16, and from the same runs repeated outside the sign-off command with the probe on the B2 copy and on the copy
 without the RTL hunk. The deferred-count figures are the probe's.
 
 .. list-table::
@@ -167,10 +167,10 @@ Sign-off bench runs
      - 16 of 16 bench items, 12 runs at 1.000 ns, at 212fd16, on the description that
        ``make BUILD=build/grade_1g GRADE=_1g build/grade_1g/b2/src/design_1g.json`` wrote
 
-The fill run of the depth-128 extra bench, built by hand with ``MRO_OQ_DEPTH=128``,
+The fill run of the depth-128 extra bench, built outside make with ``MRO_OQ_DEPTH=128``,
 passes in 45,939 cycles, within 4% of the bench's cycle budget of 48,000.
 
 Not run: coverage and mutants of the tops, the fault ``b2_patch_without_rtl`` through
-the sign-off command (its effect was simulated by hand as above), the config run with the
+the sign-off command (its effect was simulated outside it as above), the config run with the
 old model (which would count one decrement error too many for the dropped replica), and
 gate-level simulation of the new runs. B0's bench is A0's and was not run apart.

@@ -195,3 +195,10 @@ Release 1.6
 
 A dry run from a clean clone of commit d865692, which holds the release 1.6 records and
 README, with an empty HOME and nothing else running, passed all 15 checks in 507 s.
+
+Interface documents
+-------------------
+
+A dry run from a clean clone of commit db25dea (documents only after release 1.6), with
+an empty HOME, beside a DRC run of the sign-off command on the C0 top (8 threads), passed
+all 15 checks in about 400 s (clone at 14:48:53, log's last line at 14:55:34).

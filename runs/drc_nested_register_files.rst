@@ -56,10 +56,28 @@ another 146 of the 726 windows on the same build (the clean run of commit c762b9
 a clean checkout of the release commit. By the positions of their active shapes, 54 of
 those windows were not in the first draw, so the two draws cover about 200 windows. It
 reported 868 markers of M4.W.3 and none of any other judged rule, and the own check
-nested-pads, run by hand on that report with the clean run's layouts, placed all 868 on
+nested-pads, run outside make signoff on that report with the clean run's layouts, placed all 868 on
 the M4 supply pins of the register files inside the partitions::
 
    PASS  M4.W.3: 868 of 868 markers lie on the M4 supply pins of fakeregfile_128x64 inside mro_part
    nested pads: PASS
 
 The other 526 windows or so remain unread by the deck.
+
+Tried again on C0
+-----------------
+
+The sign-off command as installed on the present machine (still 1.6d) ran the DRC check
+alone on the C0 top of the working build (the layout of release 1.6, 6_final.v digest
+2bd3a8406166070d), with ``signoff run signoff/kratie_mro_c0.toml --only drc`` and its own
+output folder, at commit db25dea::
+
+   fail rule/M4.W.3: 954 of 'M4 vertical width may not be an even integer multiple of its
+        minimum width' at (156.02, 214.23) in kratie_mro, (155.70, 214.23) in kratie_mro,
+        (155.30, 214.61) in kratie_mro and 951 more; stock blocks have none
+   note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+   note: the deck ran on 146 of the die's 726 windows; --seed draws others
+   SIGNOFF PARTIAL kratie_mro_c0 (not signed off): 0 passed; open: drc
+
+The same rule alone and the same 954 markers as C0's first run and release 1.6, so the
+``tool:`` row of ``kratie_mro_c0`` stays. The other tops were not run again.

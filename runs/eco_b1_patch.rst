@@ -133,7 +133,7 @@ Not done
   names used above come from the unchanged synthesis.
 - The patch cells are written as RVT cells in ``patched_b0.v``. The proof does not depend
   on the threshold voltage.
-- The patched copy of the sources was made by hand from the B1 RTL patch, until the rule
+- The patched copy of the sources was made outside make from the B1 RTL patch, until the rule
   that makes it from ``eco/`` exists. The bench was not run on it.
 - With ``scan_en`` held at 0 and the clock rule off, shift mode and glitches on clocks and
   resets are not compared. The patch touches no scan, clock or reset pin.

@@ -236,7 +236,7 @@ The fix (commit 72e351c): the session that writes each top view also writes
 the timer's hold constraint at every input and edge (``characterised/``), the
 delivered view raises each hold table that lies under it by the difference, and
 the blanket margin falls from 5 to 1 ps, which covers the partition's pin.
-The views check on B0, with views written by hand from the committed scripts
+The views check on B0, with views written outside make from the committed scripts
 and read back against the release run's flat reports:
 
 ================  ==================  ==================  ==================  ==================
@@ -371,7 +371,7 @@ Configuration       Corner  view above the layout                view below the 
 
 The top's views now stand at most 0.23 ps above the layout, against 0.99 and
 1.10 ps at ``scan_in[3]`` when the timer's constraints and the 1 ps margin were
-checked by hand on the release 1.0 layouts of B0. Below the layout the enqueue
+checked once, outside the hand-off checks, on the release 1.0 layouts of B0. Below the layout the enqueue
 inputs' hold grew to 26.23 ps at the slow corner, from 17.24 ps in that check,
 which leaves 3.8 ps under the 30 ps bound. The cause of that growth was not
 traced. Outside the bounds the views gave the reset pins up to 151.1 ps

@@ -74,7 +74,7 @@ steps every lane meets every slot bit of head+2 at 0 and at 1, from any start sl
 both depths. Two ports of different partitions go together, pairs three cycles apart. The
 walk adds about 3,500 cycles to the fill run (19,730 to 23,251 at depth 64), and the
 run's cycle watchdog rises from 40,000 to 48,000 so that the fill run at depth 128 (40,208
-cycles) still fits. Before the sign-off run, both mutants were planted by hand in each of
+cycles) still fits. Before the sign-off run, both mutants were planted, one run at a time, in each of
 the eight head instances of their partition, and the new walk stopped each of the sixteen
 with ``replicas not released in time``.
 

@@ -411,7 +411,8 @@ Open:
   windows), again in release 1.5's run on all five tops: 1,068 on each 900 MHz top and
   984 on the mended 1G top, and in release 1.6's run on its four tops: 1,068 on A0 and B0,
   954 on C0 and 984 on the 1G top; nested-pads, run on A0, C0 and the 1G top, places
-  every one of their markers on those pads.
+  every one of their markers on those pads. Tried again on C0 alone at commit db25dea with
+  the command as reinstalled (still 1.6d): the same 954 markers.
 - Mutants (project row `bench-mutants`): the top's error counter's upper carry survives,
   which a write clears and only about 10^9 cycles reach; the tops of B2, C0 and 1G stand
   at 29 of 30 with the same survivor. No drawn mutant falls on the hold's own terms other
